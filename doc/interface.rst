@@ -51,7 +51,7 @@ Clocks and resets
      - what it covers
    * - ``rst_n``
      - 16 cycles of ``clk`` and 8 cycles of ``pclk``, whichever is longer, with both clocks running
-     - four cycles to enter reset, the ``pclk`` side learning of it through its synchronizer (three cycles of ``pclk``), ending the APB access under way with an error (two cycles of ``pclk``), and the dropped request reaching the ``clk`` side (three cycles of ``clk``) before that side leaves reset
+     - up to four cycles of ``clk`` to enter reset, then the ``pclk`` side learning of it through its synchronizer (three cycles of ``pclk``) and ending the APB access under way with an error (two cycles of ``pclk``), with the dropped request reaching the ``clk`` side within the three or four cycles that the domain takes to leave reset after ``rst_n`` rises
    * - ``presetn``
      - 4 cycles of ``pclk``
      - the release synchronizer and the clearing of the request flag
@@ -251,7 +251,7 @@ Vertex ALU (north)
      - in
      - the tag of the instruction
 
-The vertex ALU has exactly two register stages. A result must be on ``va_res_*`` in the second cycle after its operand beat: for a beat in cycle k the result is presented in cycle k+2 and written into the temporary at the edge that ends cycle k+2. The block relies on this to issue a thread's next instruction in cycle k+4 with the new value, so the rule is an interface requirement, and the testbench asserts it. A result is written into temporary dst of the thread named in the tag, with the instruction's write mask, if that thread has an ALU instruction outstanding with that destination. Any other result is dropped and counted. A result with dst 12 to 15 is accepted and written nowhere.
+The vertex ALU has exactly two register stages. A result must be on ``va_res_*`` in the second cycle after its operand beat: for a beat in cycle k the result is presented in cycle k+2 and written into the temporary at the edge that ends cycle k+2. The block relies on this to send the thread's next operand beat, which may read the new value, in cycle k+4, so the rule is an interface requirement, and the testbench asserts it. A result is written into temporary dst of the thread named in the tag, with the instruction's write mask, if that thread has an ALU instruction outstanding with that destination. Any other result is dropped and counted. A result with dst 12 to 15 is accepted and written nowhere.
 
 Vertex fetch and output (north)
 -------------------------------

@@ -1,0 +1,10 @@
+zomba-srf
+=========
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review

@@ -1,0 +1,541 @@
+Specification
+=============
+
+zomba-srf is the shader register file pair of the graphics processor, and the chip carries two copies. The pixel half holds the registers of up to 128 quads in four banks of RAM, issues one quad instruction every two cycles to the pixel ALU on the east edge, sends texture requests south and takes their returns in any order, and hands finished quads to the ROP on the west edge. The vertex half holds the registers of its vertex threads in flops and sends three operands a cycle to the vertex ALU on the north edge. Programs and vertex constants are loaded over APB. The behaviour at the ports is specified in the Interface document, and this document describes how the block is built to give it.
+
+The block is one flat level, ``zomba_srf``, on sky130hd with 15 RAM macros. The number of vertex threads is the parameter ``VERTEX_THREADS`` (n), 1 to 5, planned at 4 and fixed at the trial synthesis (see `Outline and vertex threads`_). Every unit is built at full size.
+
+Units and hierarchy
+-------------------
+
+The instance names below are used by the floorplan and the flow scripts to find the units and their RAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - function
+   * - ``u_clk_reset``
+     - ``srf_reset_sync``
+     - ``clk`` domain reset, synchronized at assertion and release, and the RAM quiet signal ``ram_quiet``
+   * - ``u_pclk_reset``
+     - ``srf_reset_sync``
+     - ``pclk`` domain reset, asserted asynchronously and released through a synchronizer
+   * - ``u_apb``
+     - ``srf_apb_bridge``
+     - APB slave in the ``pclk`` domain and the request and acknowledge handshake into ``clk``
+   * - ``u_regs``
+     - ``srf_regs``
+     - control and status registers and the decode of host requests to the program RAM, the constants and the registers
+   * - ``u_program``
+     - ``srf_program_mem``
+     - program RAM (``u_ram``) with its port arbitration
+   * - ``u_pixel``
+     - ``srf_pixel_half``
+     - wiring of the pixel half
+   * - ``u_pixel/u_quad_table``
+     - ``srf_quad_table``
+     - 128 entries of quad state, slot allocation and the arrival order for export
+   * - ``u_pixel/u_quad_in``
+     - ``srf_quad_in``
+     - rasterizer quad stream into the banks and the quad table
+   * - ``u_pixel/u_pixel_seq``
+     - ``srf_pixel_seq``
+     - round-robin quad pick, instruction fetch and decode, bank addresses, write-slot plan, issue
+   * - ``u_pixel/u_bank_0`` to ``u_bank_3``
+     - ``srf_pixel_bank``
+     - the registers of one pixel of every quad in three RAMs (``u_ram_0`` to ``u_ram_2``), with read and write slot control
+   * - ``u_pixel/u_write_arb``
+     - ``srf_write_arb``
+     - write-slot arbitration and the ALU write-back queue
+   * - ``u_pixel/u_operand_path``
+     - ``srf_operand_path``
+     - operand staging and the two operand beats to the pixel ALU
+   * - ``u_pixel/u_tex_path``
+     - ``srf_tex_path``
+     - texture requests and tags, FP16 to FP24 conversion, resequencing queue
+   * - ``u_pixel/u_rop_out``
+     - ``srf_rop_out``
+     - export, FP24 to FP16 conversion, ROP stream
+   * - ``u_vertex``
+     - ``srf_vertex_half``
+     - wiring of the vertex half
+   * - ``u_vertex/u_vertex_regs``
+     - ``srf_vertex_regs``
+     - three-read flop file of n threads, each with 16 inputs and 12 temporaries of FP32 vec4
+   * - ``u_vertex/u_vertex_seq``
+     - ``srf_vertex_seq``
+     - thread allocation, round-robin pick, prefetch, operand selects, export order
+   * - ``u_vertex/u_vertex_const``
+     - ``srf_vertex_const``
+     - 256 FP32 vec4 constants in two RAMs (``u_ram_0``, ``u_ram_1``)
+
+The RAM macro, the clock-gate cell and the synchronizers are used only through the wrappers ``srf_sram_512x32`` (macro instance ``u_macro``), ``srf_clock_gate``, ``srf_sync`` and ``srf_reset_sync``. The two halves meet only at the program RAM and at ``u_regs``.
+
+.. list-table:: Connections between the halves and the shared units
+   :header-rows: 1
+
+   * - signals
+     - between
+     - use
+   * - ``fetch_valid``, ``fetch_address``, ``fetch_data``
+     - ``u_pixel`` and ``u_program``
+     - pixel instruction fetch on program RAM port 0, never in two consecutive cycles
+   * - ``vfetch_valid``, ``vfetch_address``, ``vfetch_taken``, ``vfetch_data``
+     - ``u_vertex`` and ``u_program``
+     - vertex prefetch on program RAM port 1, retried when ``vfetch_taken`` is low
+   * - ``prog_request`` to ``prog_read_data``
+     - ``u_regs`` and ``u_program``
+     - host access on port 0 in a cycle without pixel fetch
+   * - ``const_request`` to ``const_read_data``
+     - ``u_regs`` and ``u_vertex``
+     - host access to one constant component
+   * - ``cfg_pixel_start``, ``cfg_pixel_inputs``, ``cfg_regs_code``, ``input_open``
+     - ``u_regs`` to ``u_pixel``
+     - pixel configuration and the quad input gate
+   * - ``quad_count``, ``quad_partial``, ``drop_alu``, ``drop_tex``
+     - ``u_pixel`` to ``u_regs``
+     - pixel status and drop pulses
+   * - ``cfg_vertex_start``, ``loaded_threads``, ``free_threads``, ``drop_vertex``
+     - ``u_regs`` and ``u_vertex``
+     - vertex configuration, status and drop pulses
+   * - ``host_request`` to ``host_read_data``
+     - ``u_apb`` and ``u_regs``
+     - one host access at a time, in the ``clk`` domain
+
+Memories
+--------
+
+All 15 RAMs are ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros of 683.10 x 416.54 um (0.2845 mm2). Port 0 reads and writes with a byte mask, and port 1 only reads. Both ports latch their inputs at the rising edge of ``clk`` and give read data after the falling edge, so a read takes half a cycle and its data is registered at the next rising edge. The wrapper drives every macro input from a register. A port 0 write and a port 1 read of the same word in one cycle is never issued.
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - RAMs
+     - organisation
+     - ports
+   * - pixel banks
+     - 12
+     - 4 banks of 3 RAMs, bank p holding pixel p of every quad. An entry is one FP24 vec4 of 96 bits, RAM j holding bits [32j+31:32j], so component c lies in bytes 3c to 3c+2 and a component write mask maps to byte masks.
+     - port 1 reads two operands an instruction, port 0 reads one and writes one
+   * - vertex constants
+     - 2
+     - constant k in words 2k and 2k+1 of each RAM, x and y in RAM 0, z and w in RAM 1
+     - port 0 reads word 2k and port 1 word 2k+1, so a whole constant is read in one cycle. Host access takes port 0 for a cycle.
+   * - program
+     - 1
+     - 512 instruction words, shared by both halves
+     - port 0 for pixel fetch and host access on alternate cycles, port 1 for vertex prefetch
+
+With R registers per quad, the quad in table slot s owns bank addresses s*R to s*R+R-1, so 512/R quads fit (128, 64 or 32). The three RAMs of a bank share one address.
+
+Pixel issue
+-----------
+
+A quad instruction issues every two cycles at most, and the four banks work in lockstep on it. The sequencer picks the next eligible quad round robin by slot, starting after the last slot picked, fetches its instruction on program RAM port 0 and turns the register numbers into bank addresses.
+
+.. list-table:: Pixel issue timing
+   :header-rows: 1
+
+   * - edge
+     - banks
+     - east port
+   * - E0 (issue)
+     - src0 addressed on port 1, src2 on port 0
+     -
+   * - E1
+     - src0 and src2 registered, src1 addressed on port 1, port 0 is a write slot
+     -
+   * - E2
+     - src1 registered, the next instruction issues
+     -
+   * - E3
+     - beat 0 in the east transport register
+     -
+   * - E4
+     - beat 1 in the transport register
+     - beat 0 launched
+   * - E5
+     -
+     - beat 1 launched
+
+Reads and writes never meet on a port, and each bank carries three reads and one write per instruction. Beat 0 holds the x and y components of the three operands and beat 1 their z and w, so each bank owns a fixed 144-bit quarter of ``pa_op_data`` and a 48-bit quarter of ``pa_res_data`` (Interface, Pixel ALU), and no operand or result crosses the row of another bank. Inside a bank, src0 and src1 share one 96-bit bus from port 1, and src2 and the write data use 48-bit halves on the port 0 side. The last beat leaves five cycles after issue, one cycle inside the limit of six.
+
+A quad has at most one ALU result outstanding, and its next instruction is not picked until that result is written. A read therefore never meets a pending write of its own quad, and no bypass is needed.
+
+Write slots
+~~~~~~~~~~~
+
+Port 0 of every bank gives a write slot at E1 of each instruction, and a second one at E0 when the instruction reads no src2 or nothing issues. ALU write-back, texture returns and quad input compete for the slots as described in Interface, Write slots. Write-back and texture returns alternate round robin, the next grant going to the writer not served last. Quad input takes a slot that both leave free.
+
+The pixel ALU cannot be stalled, so ALU results collect in a write-back queue. When the queue holds its threshold of 2 results, write-back takes every slot and ``tx_ret_ready`` falls. The queue is 4 entries deep. The bound follows from two rates. A result is complete only after two beats and the ALU sends at most one result in any two cycles, while every two-cycle issue period has at least one write slot. Once the threshold is reached, every period therefore removes at least one result and adds at most one, and the queue can pass the threshold only by the result that completes before its first override slot. It never holds more than 3, and the fourth entry is spare. The bound does not depend on the ALU latency, so no credit is taken at issue and issue is never held for write-back.
+
+Texture pass
+~~~~~~~~~~~~
+
+A texture instruction reads its coordinate register, sends x, y and z of the four pixels with a tag of slot and destination, and records its write mask. The quad then enters the resequencing queue, in issue order. Returns arrive in any order, are converted to FP24, are written in free write slots and mark their queue entry done. Quads leave the queue and become eligible again strictly in the order in which they entered it, whatever the order of the returns. Request buffer space is counted at issue, so a low ``tx_req_ready`` holds issue and loses nothing.
+
+Export order
+~~~~~~~~~~~~
+
+An export reads one register, converts it to FP16 and sends it with the quad header. Quads leave in arrival order, and the table slot is freed when the export issues. Export buffer space is counted at issue like the texture requests.
+
+The instruction before an export carries the export-next bit, which is recorded in the quad table when it issues. A quad with the bit set stays out of the round robin until it heads the arrival list, so a younger quad waiting to export never blocks the pick. An export fetched for a quad that is not the oldest is dropped for that slot, and the quad then waits in the same way. A missing bit costs one issue slot and cannot deadlock the pick.
+
+Registers per quad
+~~~~~~~~~~~~~~~~~~
+
+A new R is written to ``PIXEL_REGS`` and held pending. Quad input closes at the next quad boundary (``input_open`` low), and once the table is empty the block reports drained. Input stays closed until software writes ``PIXEL_RESUME``, which applies R and reopens input. Software loads the program for the new R in between, so no quad can run the old program with the new R. The register interface is given in Interface, Registers per quad.
+
+Vertex issue
+------------
+
+The n threads are picked round robin, at most one instruction a cycle. Each thread keeps its next instruction in a prefetch register, which program RAM port 1 refills for one thread a cycle. A thread is picked one cycle before it issues, so the constant RAMs are read before the operand cycle.
+
+.. list-table:: Vertex issue timing
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - F-1 (pick)
+     - thread picked from its prefetch register, constant RAMs addressed
+   * - F0 (issue)
+     - replicated one-hot operand selects registered, constant registered at the south edge of the north band
+   * - F1
+     - three operands through the (28n):1 mux, registered in ``va_op_data``
+   * - F2
+     - vertex ALU input register
+   * - F3
+     - vertex ALU output register drives ``va_res_data``
+   * - F4
+     - result written into its temporary, and the same thread's next instruction issues and reads it
+
+The vertex ALU has exactly two register stages (Interface, Vertex ALU). A thread can therefore be picked again four cycles after its last pick without waiting on its result, and the loop from issue to issue is four cycles. Four threads fill every cycle, n threads give n/4 of that, and at n = 5 one thread can load while four run.
+
+The F1 read is the hardest path in the block. It runs in one cycle from the issue register to the registered north port through a mux over every thread's 28 registers. The select lines fan out to 384 x 28n mux inputs, so the issue register holds decoded selects in several copies, and the mux is built as a 28:1 stage in each thread followed by an n:1 stage.
+
+Vertex fetch writes only input registers and ALU results write only temporaries, so the two write paths never meet. An export reads one register into ``vo_data``. Vertices leave whole and in load order because of an export token. The oldest loaded thread holds the token, a thread whose next instruction is an export is picked only while it holds it, and the token passes on at the export marked ``vo_last``. Output buffer space is counted at pick.
+
+Host access to the RAMs
+-----------------------
+
+Host requests reach ``u_regs`` one at a time through the APB handshake. A program access uses program RAM port 0 in a cycle without pixel fetch, so it never waits for the pixel half. When a program write names the word that the vertex prefetch reads in the same cycle, the prefetch is retried in the next cycle (``vfetch_taken`` low), so every fetch after the write sees the new word.
+
+A constant access takes port 0 of RAM c/2 at word 2k + (c mod 2) for one cycle, and the vertex pick skips one cycle so that no constant read meets it. A constant is written as four words and an instruction picked between them can read a mix of old and new components, so software writes programs and constants only while nothing runs them (Interface, Address map).
+
+Throughput
+----------
+
+Two figures measure the sustained workload of the testbench, each over a steady window, with a target of at least 95.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - window
+   * - ``pixel_issue_pct``
+     - quad instructions issued per two cycles, in percent
+     - the cycles in which the quad table holds at least 32 quads whose input is complete
+   * - ``vertex_issue_pct``
+     - vertex instructions issued per cycle as a percentage of min(n,4)/4
+     - the cycles in which every thread holds a loaded vertex
+
+The measured figures are given in the run record of the workload bench run.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - functional period
+     - shift period
+     - domain
+   * - ``clk``
+     - 9.615 ns (104 MHz)
+     - 50 ns
+     - everything but the APB front end, all 15 RAMs
+   * - ``pclk``
+     - 20 ns (50 MHz), asynchronous to ``clk``
+     - 50 ns
+     - APB slave and its half of the handshake
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - use
+   * - ``func``
+     - 0
+     - 0
+     - functional operation
+   * - ``shift``
+     - 1
+     - 1
+     - scan shift at 20 MHz on both clocks
+
+The only crossings between the domains are the APB handshake and the reset state of the ``clk`` domain as seen by the ``pclk`` side. Both pass through ``srf_sync``. The data that crosses with the handshake (the request's address, write data and direction, and the read data) is held stable until the other side has taken it, so it needs no synchronizer. The request registers have no reset, so a ``presetn`` alone cannot change a request that the ``clk`` side is about to capture.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. ``u_clk_reset`` synchronizes ``rst_n`` in both directions, and the domain reset it drives is launched from a ``clk`` flop. One cycle before the domain enters reset, ``ram_quiet`` drives every RAM chip select inactive, so no RAM sees its address or control pins change while it is selected. ``u_pclk_reset`` clears the ``pclk`` domain asynchronously and releases it through a synchronizer. When ``test_mode`` is high, both synchronizers are bypassed. The outcome of each reset alone, as seen at the ports, is given in Interface, Clocks and resets.
+
+Wide data registers have no reset, and no unreset value reaches a valid or control output. The neighbours on ``clk`` are reset with ``rst_n``, and a result or return whose tag names nothing that waits for it is dropped and counted, so nothing from before a reset enters the new state.
+
+The minimum lengths in Interface, Clocks and resets are derived as follows. The ``clk`` domain enters reset at the third or fourth rising edge after ``rst_n`` falls and leaves it at the third or fourth after ``rst_n`` rises. It is therefore held in reset for at least the low time of ``rst_n`` less one ``clk`` cycle. In that time the ``pclk`` side must see the reset through its synchronizer (three ``pclk`` cycles), end the access under way with an error (two ``pclk`` cycles), and the dropped request must reach the ``clk`` side through its synchronizer (three ``clk`` cycles). The low time must therefore be at least 4 ``clk`` cycles and 5 ``pclk`` cycles in sum.
+
+.. list-table:: Minimum length of ``rst_n``
+   :header-rows: 1
+
+   * - mode
+     - needed, 4 ``clk`` + 5 ``pclk``
+     - specified, the longer of 16 ``clk`` and 8 ``pclk``
+   * - ``func``
+     - 138.5 ns
+     - 160 ns
+   * - ``shift``
+     - 450 ns
+     - 800 ns
+
+The specified length covers the need for any ratio of the two periods. 8 ``pclk`` cycles cover it whenever the ``pclk`` period is at least 4/3 of the ``clk`` period, and 16 ``clk`` cycles whenever it is at most 2.4 times the ``clk`` period.
+
+``presetn`` clears the ``pclk`` side at once, so its minimum of 4 ``pclk`` cycles (80 ns in ``func``) only covers the clearing of the request flag and a full pass through the release synchronizer. The ``clk`` side closes the handshake on its own, and the first access after the release waits for it.
+
+Scan
+~~~~
+
+Scan is full, in 24 chains from ``scan_in[23:0]`` to ``scan_out[23:0]``. The scan flops are swapped in at the floorplan and the chains are stitched by location after global placement. The ``pclk`` flops form their own part of one chain, behind a lockup latch. No chain ends on the first stage of a synchronizer. RAM chip selects are held inactive while ``scan_en`` is high, so shifting never writes a RAM. With the estimate of about 30,300 flops at n = 4 (see `Outline and vertex threads`_), a chain holds about 1,260 flops and one load takes about 63 us at 20 MHz.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every register group of 16 bits or more that shares one load enable is clocked through ``srf_clock_gate``, which holds a ``sky130_fd_sc_hd__sdlclkp`` cell with its test enable on ``scan_en``. Groups follow the natural granularity of the design, such as one vertex register of 128 bits, the wide fields of one quad table entry or one staging register group.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.25:1, taller than it is wide, planned at about 2360 um wide and 2950 um high (6.96 mm2, an estimate). It is set at RTL freeze from 55% standard-cell utilization of the area outside the macros and the keep-out, and never exceeds 7 mm2. The measured outline and utilization are given in the run record of the trial placement.
+
+Signals use met1 to met4 and met5 carries the power grid. The RAMs block met1 to met4 over their whole outline, so every signal between regions runs in the channels, the column gaps and the strips.
+
+RAM array
+~~~~~~~~~
+
+The 15 RAMs form an array of five rows of three, with columns 60 um apart, so the array is 2169 um wide. It is centered between a west strip and an east strip of about 95 um each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - RAMs
+     - orientation
+     - side facing south
+   * - 0 (bottom)
+     - bank 0
+     - R0
+     - port 0
+   * - 1
+     - bank 1
+     - MX
+     - port 1
+   * - 2
+     - bank 2
+     - R0
+     - port 0
+   * - 3
+     - bank 3
+     - MX
+     - port 1
+   * - 4 (top)
+     - program RAM (west), constant RAM 0, constant RAM 1
+     - R0
+     - port 0
+
+The mirrored rows make rows face each other across the horizontal channels. The port 0 sides share the channels below row 0, between rows 1 and 2 and between rows 3 and 4, and the port 1 sides share the channels between rows 0 and 1 and between rows 2 and 3. Each bank's operand staging, write mux and address drivers sit in its two channels, and the pixel ALU beat registers sit in the east strip at the channel mouths.
+
+Regions
+~~~~~~~
+
+Each bank's texture slice (72 coordinate bits and 64 texel bits) runs along the south channel and up the strips. The rasterizer and ROP logic sits in the west strip beside the bank rows. The program RAM takes the west end of row 4, with the quad table and the pixel sequencer in the upper west strip and the west end of the channel below row 4. The constant RAMs face the north band with port 1, and their port 0 data rises through the column gaps. The north band holds the vertex flop file and sequencer, with the operand registers along the north edge.
+
+The keep-out is a 250 x 250 um square in the northeast corner for the chip's process monitor. It holds no cell and no shape on met1 to met4.
+
+.. list-table:: First plan of the regions (estimates)
+   :header-rows: 1
+
+   * - region
+     - area (mm2)
+   * - RAMs
+     - 4.27
+   * - keep-out
+     - 0.06
+   * - north band, at 480 um
+     - 1.06
+   * - channels, column gaps and strips
+     - 1.57
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interfaces
+     - pins
+     - edge length available
+   * - west
+     - rasterizer (418), ROP (290), APB (85), clocks, resets and scan (54)
+     - 847
+     - 2950 um
+   * - east
+     - pixel ALU
+     - 802
+     - 2700 um, south of the keep-out
+   * - south
+     - texture unit
+     - 574
+     - 2360 um
+   * - north
+     - vertex ALU (536), vertex fetch (135), vertex output (135)
+     - 806
+     - 2110 um, west of the keep-out
+
+On the east edge each bank's operand and result quarters sit at the mouths of its two channels. On the west edge each bank's quad input and export slices sit beside its row, and APB sits beside the north band. On the south edge the texture slices sit where their banks' wires come down the strips and the south channel. The north edge carries fetch, vertex ALU and vertex output from west to east.
+
+Power grid
+~~~~~~~~~~
+
+The grid has met1 rails, vertical met4 straps and horizontal met5 straps, and the RAMs' own met4 rings join the met5 straps above them. Because met5 is the top metal, the chip cannot feed the grid over its area. The grid is fed only at the ends of the met5 straps, which are block pins on the east and west edges, and the IR drop is judged from those pins.
+
+Sizes and margins
+-----------------
+
+Port budgets
+~~~~~~~~~~~~
+
+An external budget B on an edge leaves 9.615 - 0.29 - B ns inside the block for the path between the port and its register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - external budget
+     - inside the block
+   * - east (pixel ALU)
+     - 3.4 ns
+     - 5.9 ns
+   * - north (vertex ALU, fetch and output)
+     - 3.9 ns
+     - 5.4 ns
+   * - west (rasterizer and ROP)
+     - 4.3 ns
+     - 5.0 ns
+   * - south (texture unit)
+     - 5.0 ns
+     - 4.3 ns
+   * - APB, against ``pclk``
+     - 10 ns
+     - 9.7 ns
+   * - scan ports in ``shift``
+     - 40% of 50 ns
+     - 29.7 ns
+
+Channels and north band
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel's height is set from its own count of long wires. After the bank slicing a channel carries about 200, and the clock trunk at double width and spacing takes about three tracks more. The channels have about 2.9 usable horizontal tracks per um of height on met1 and met3, so each needs about 70 um (estimate).
+
+The north band's height is set from its own cell area at no more than 60% starting density. At n = 4 the band holds about 0.73 mm2 of cells (69% of the 1.06 mm2 of a 480 um band). At 60% this needs 1.22 mm2 plus the keep-out across the 2360 um width, about 545 um, which is rounded up to about 600 um to leave room for the taps, clock tree and repair buffers added after placement.
+
+Five RAM rows take 2083 um, which leaves 867 um of the planned height for the five channels and the band. Five channels of 70 um leave about 517 um for the band, less than the 545 um that 60% density needs at n = 4. The trial placement therefore decides between a taller band, narrower strips and a smaller n, in the order of precedence below. The first global route's congestion map then confirms or corrects the channel heights. The measured band density and channel heights are given in the run records of the trial placement and the first global route.
+
+Outline and vertex threads
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cell estimate at n = 4 is about 70,000 cells and 1.4 mm2 of cell area with scan flops, and each thread adds about 7,500 cells and 0.17 mm2. The outline at 55% is the RAM area plus the cell area over 0.55 plus the keep-out.
+
+.. list-table:: Outline estimates
+   :header-rows: 1
+
+   * - n
+     - cell area
+     - outline
+   * - 4
+     - 1.40 mm2 (estimate)
+     - 4.27 + 1.40 / 0.55 + 0.06 = 6.9 mm2
+   * - 5
+     - 1.57 mm2 (estimate)
+     - 4.27 + 1.57 / 0.55 + 0.06 = 7.2 mm2
+
+Each macro takes 0.2845 mm2 against the 0.25 mm2 allowed for it in the block targets, so the planned 85,000 cells (about 20 um2 each) would need 7.4 mm2 at 55% and the cell count and the area limit cannot both be met. ``VERTEX_THREADS`` is set at the trial synthesis and placement in this order of precedence:
+
+1. the outline at 55% utilization stays under 7 mm2,
+2. the north band and the channels route,
+3. the cell count is the nearest to 85,000 within 1 to 5 threads.
+
+The planned cell count is then corrected to the measured one, and no logic is added to reach a size. The measured cell count is given in the run record of the first synthesis.
+
+.. list-table:: Flop estimate at n = 4
+   :header-rows: 1
+
+   * - group
+     - flops
+   * - vertex registers
+     - 14,300
+   * - quad table
+     - 6,400
+   * - pixel staging
+     - 6,000
+   * - write-back queue
+     - 1,600
+   * - other
+     - 2,000
+
+Timing margins
+~~~~~~~~~~~~~~
+
+Timing is closed at ss_100C_1v60 with 5% OCV, a setup uncertainty of 0.29 ns and a hold uncertainty of 0.05 ns. Each stage of the flow must leave the setup margin below. The measured slack at each stage is given in the run record of that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - margin
+     - at 9.615 ns
+   * - after placement
+     - 12%
+     - 1.15 ns
+   * - after clock tree
+     - 8%
+     - 0.77 ns
+   * - after global route
+     - 5%
+     - 0.48 ns
+   * - sign-off
+     - 0
+     - 0
+
+Only a typical Liberty view of the RAM exists, so every slack that ends at or starts from a RAM pin is an estimate. The RAM read data arrives about 5.4 ns into the cycle at the slow corner (estimate, typical model with a derate), and is registered with little logic before it.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The static IR drop limit is 3% of 1.8 V, 54 mV per rail. The project has one level, so the whole limit is the block's own. Each RAM is taken as 5 mW on top of its Liberty power. The estimated power at typical conditions is about 150 mW in the RAMs and 100 mW in logic, an estimate because it rests on the typical-only RAM model. The measured drop and power are given in the run record of the first routed run.
+
+Correlation
+~~~~~~~~~~~
+
+The RC table of the flow release must keep the pre-route resistance and capacitance of each layer within 10% of extraction, and the estimated slack of the 1,000 worst endpoints within 3% of the period (0.29 ns) of the extracted slack. The measured correlation is given in the run record that sets the RC table.
+
+Protocol models
+---------------
+
+Two Murphi models (``make model``) check the pixel half before its RTL. The lifecycle model follows the messages of a quad's life (issue, write-back, texture request, return in any order, resequenced resume, export and slot reuse) at the smallest size at which quads collide. The pipeline model follows the pixel issue pipeline cycle by cycle with its tables and checks the write-back queue bound. Both check ownership, data, order and deadlock. Their results and what each leaves out are given in the run record of the models.
