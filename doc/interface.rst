@@ -302,7 +302,7 @@ APB (west)
 
 ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_addr[15:0]``, ``apb_wdata[31:0]``, ``apb_rdata[31:0]``, ``apb_ready`` and ``apb_slverr`` form an APB slave in the ``pclk`` domain, with the usual setup and access phases. ``apb_ready`` is high in exactly one cycle of each access phase, the last one, and ``apb_slverr`` and (for a read) ``apb_rdata`` are valid in that cycle. Every access is carried into the ``clk`` domain by a request and acknowledge handshake, so it takes several cycles of ``pclk``, and accesses are done one at a time in the order given. ``apb_addr[1:0]`` are ignored.
 
-An access ends with ``apb_slverr`` high, and no effect, when its address is unmapped, when it writes a read-only register, when it is a ``PIXEL_RESUME`` write while the block is not drained, or when the ``clk`` domain is in reset as seen through the ``pclk`` side's synchronizer. An access that was under way when the ``clk`` domain entered reset ends with ``apb_slverr`` high and may have taken effect. Because the ``pclk`` side learns of the ``clk`` domain's reset state through a synchronizer, an access that starts within four cycles of ``pclk`` after either edge of the ``clk`` domain's reset can end either way, and the testbench accepts both outcomes there.
+An access ends with ``apb_slverr`` high, and no effect, when its address is unmapped, when it writes a read-only register, when it is a ``PIXEL_RESUME`` write while the block is not drained, or when the ``clk`` domain is in reset as seen through the ``pclk`` side's synchronizer. An access that was under way when the ``clk`` domain entered reset ends with ``apb_slverr`` high and may have taken effect, unless the ``clk`` side had already acknowledged it, in which case it can also end normally with its effect. The testbench accepts either outcome for an access whose ``apb_ready`` comes within four cycles of ``pclk`` after the ``clk`` domain enters reset. Because the ``pclk`` side learns of the ``clk`` domain's reset state through a synchronizer, an access that starts within four cycles of ``pclk`` after either edge of the ``clk`` domain's reset can end either way, and the testbench accepts both outcomes there.
 
 When ``presetn`` falls during an access, the access is abandoned on the APB side. Its address, data and direction registers have no reset and hold their values until the ``clk`` side has finished or dropped the request, so a write under way is either done whole at its own address or not at all. The first access after ``presetn`` rises waits (``apb_ready`` low) until the ``clk`` side has closed the handshake.
 
@@ -376,7 +376,7 @@ Registers per quad
 
 A shader declares R registers per quad, R in {4, 8, 16}, so 128, 64 or 32 quads can be in flight. A quad in table slot s owns bank addresses s*R to s*R+R-1, and register index bits at or above log2(R) are ignored.
 
-A write to ``PIXEL_REGS`` records the new R and closes quad input at the next quad boundary (a quad whose first beat has been taken still receives its remaining beats). Once input is closed and the quad table is empty, ``PIXEL_STATUS.drained`` is set and input stays closed. Software then loads the new program and writes ``PIXEL_RESUME``, which applies R and reopens input. A ``PIXEL_RESUME`` write while the block is not drained ends with ``apb_slverr`` and changes nothing. Applying R never disturbs a quad, because the table is empty.
+A write to ``PIXEL_REGS`` records the new R and closes quad input at the next quad boundary (a quad whose first beat has been taken still receives its remaining beats). Once input is closed and the quad table is empty, ``PIXEL_STATUS.drained`` is set and input stays closed. Software then loads the new program and writes ``PIXEL_RESUME``, which applies R and reopens input. A ``PIXEL_RESUME`` write while the block is not drained ends with ``apb_slverr`` and changes nothing, and one with bit 0 clear while the block is drained does nothing. Applying R never disturbs a quad, because the table is empty.
 
 Pixel instructions
 ------------------

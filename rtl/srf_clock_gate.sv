@@ -1,0 +1,15 @@
+module srf_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clock
+);
+
+  sky130_fd_sc_hd__sdlclkp_4 u_cell (
+    .GATE (enable),
+    .SCE  (scan_en),
+    .CLK  (clk),
+    .GCLK (gated_clock)
+  );
+
+endmodule
