@@ -30,7 +30,6 @@ module srf_reset_sync #(
   end else begin : g_sync
 
     logic reset_flop_n;
-    logic quiet_flop;
 
     // the pin is sampled in both directions, so clk must run during reset
     always_ff @(posedge clk) begin
@@ -39,13 +38,9 @@ module srf_reset_sync #(
       reset_flop_n <= sample_1;
     end
 
-    // quiet rises one edge ahead of the domain reset and falls with its release
-    always_ff @(posedge clk) begin
-      quiet_flop <= ~sample_0 | ~sample_1;
-    end
-
+    // quiet leads the domain reset by one edge; only the last stage may fan out
     assign reset_out_n = test_mode ? reset_in_n : reset_flop_n;
-    assign ram_quiet = test_mode ? ~reset_in_n : quiet_flop;
+    assign ram_quiet = test_mode ? ~reset_in_n : ~sample_1;
 
   end
 

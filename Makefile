@@ -1,0 +1,140 @@
+DESIGN := zomba_srf
+THREADS ?= 8
+BUILD := build
+SETUP := $(BUILD)/setup
+RESULTS := $(BUILD)/$(DESIGN)
+LOGS := $(RESULTS)/logs
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+KIT := $(PDK_ROOT)/sky130A
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+LIB_SLOW := $(KIT)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_LIB := $(SETUP)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := $(wildcard constraints/$(DESIGN)_*.sdc)
+
+include tools/tools.mk
+
+# the layout scripts find the set-up and their databases here
+export SETUP_DIR = $(SETUP)
+export RESULTS_DIR = $(RESULTS)
+
+.PHONY: all setup cells-check synth floorplan place cts route final picture early bench equiv \
+	check flow-check floorplan-check signoff model clean FORCE
+.DELETE_ON_ERROR:
+
+all: check
+
+# a stage runs when the sha256 of its inputs differs from the one in its stamp, whatever the dates.
+# $(1) holds the input files and $(2) the recipe, as one shell command.
+define by_content
+	@mkdir -p $(@D) $(LOGS)
+	@sum=$$(cat $(1) | sha256sum | cut -c1-64); \
+	if [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ]; then \
+	  echo "$@: inputs unchanged"; \
+	else \
+	  rm -f $@; ( $(2) ) && echo "$$sum" > $@; \
+	fi
+endef
+
+# technology set-up
+CELL_LISTS := $(wildcard flow/cells/*.txt)
+KIT_INPUTS := $(LIB_SLOW) \
+	$(KIT)/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+	$(KIT)/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+	$(KIT)/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+	$(wildcard $(KIT)/libs.tech/openlane/rules.openrcx.sky130A.*.calibre)
+
+setup: $(SETUP)/setup.stamp
+
+cells-check:
+	@rm -rf $(SETUP)/cells && mkdir -p $(SETUP)/cells
+	tclsh flow/cells/generate.tcl $(SETUP)/cells
+	diff -r --exclude=generate.tcl flow/cells $(SETUP)/cells
+
+$(SETUP)/setup.stamp: cells-check FORCE
+	$(call by_content,flow/setup/setup.tcl flow/cells/generate.tcl $(CELL_LISTS) $(KIT_INPUTS),tclsh flow/setup/setup.tcl $(SETUP))
+
+# synthesis, with the equivalence reference of the same RTL
+synth: $(RESULTS)/synth.stamp
+
+$(RESULTS)/synth.stamp: $(SETUP)/setup.stamp FORCE
+	$(call by_content,$(SETUP)/setup.stamp design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,\
+	  mkdir -p $(RESULTS)/reports && \
+	  $(SYNTHESIZE) $(RESULTS) $(THREADS) $(RTL_FILES) 2>&1 | tee $(LOGS)/1_synth.log && \
+	  $(REFERENCE) -o $(RESULTS)/1_ref.v --findings $(RESULTS)/1_ref.findings $(RTL_FILES) 2>&1 | tee $(LOGS)/1_ref.log)
+
+# layout stages, each a script of flow/ that reads the database of the one before
+LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILES) tools/tools.mk
+
+define layout_stage
+$(1): $(RESULTS)/$(1).stamp
+
+$(RESULTS)/$(1).stamp: $(RESULTS)/$(2).stamp FORCE
+	$$(call by_content,$(RESULTS)/$(2).stamp flow/$(1).tcl $(LAYOUT_COMMON),\
+	  test -f flow/$(1).tcl && $$(RUN_LAYOUT) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log)
+endef
+
+$(eval $(call layout_stage,floorplan,synth))
+$(eval $(call layout_stage,place,floorplan))
+$(eval $(call layout_stage,cts,place))
+$(eval $(call layout_stage,route,cts))
+$(eval $(call layout_stage,final,route))
+
+# picture of the latest layout, drawn by OpenROAD from its DEF
+picture: FORCE
+	@mkdir -p $(LOGS)
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+
+# constraints and taps on the placed design
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# netlist against the RTL, on the last netlist that the flow wrote
+EQUIV_NETLIST ?= $(firstword $(wildcard $(RESULTS)/6_final.v $(RESULTS)/5_route.v $(RESULTS)/3_place.v) $(RESULTS)/1_synth.v)
+
+equiv: synth
+	$(EQUIV_CHECK) $(RESULTS) $(EQUIV_NETLIST) $(THREADS) 2>&1 | tee $(LOGS)/equiv.log
+
+# what CI runs: the flow as far as its scripts go, then the checks on it
+LAYOUT_STAGES := floorplan place cts route final
+BUILT_STAGES := $(foreach stage,$(LAYOUT_STAGES),$(if $(wildcard flow/$(stage).tcl),$(stage)))
+
+flow-check: synth
+	@for stage in $(LAYOUT_STAGES); do \
+	  if [ ! -f flow/$$stage.tcl ]; then echo "flow ends before $$stage: flow/$$stage.tcl is not written yet"; break; fi; \
+	  $(MAKE) --no-print-directory $$stage || exit 1; \
+	done
+
+FLOORPLAN_CHECK := flow/check_floorplan.tcl
+
+floorplan-check: place
+	test -f $(FLOORPLAN_CHECK)
+	$(RUN_LAYOUT) $(FLOORPLAN_CHECK) 2>&1 | tee $(LOGS)/check_floorplan.log
+
+check: bench flow-check early floorplan-check equiv
+
+signoff:
+	$(MAKE) clean
+	$(MAKE) final
+	signoff run $(SIGNOFF_CONFIG)
+
+# model checks, outside CI
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+model:
+	@echo "model/model.mk is not written yet"; exit 1
+endif
+
+# further fragments (testbench targets, hand-off views) are included here
+-include tb/tb.mk
+
+clean:
+	rm -rf $(RESULTS) $(SETUP) $(BUILD)/signoff
+
+FORCE:

@@ -1,0 +1,51 @@
+set sram_cell sky130_sram_2kbyte_1rw1r_32x512_8
+set port_driver sky130_fd_sc_hd__buf_4
+set period 50.0
+set budget [expr {0.4 * $period}]
+
+# clocks, both driven by the tester at 20 MHz
+create_clock -name clk -period $period [get_ports clk]
+create_clock -name pclk -period $period [get_ports pclk]
+set_clock_uncertainty -setup 0.29 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# scan shift with both reset synchronizers bypassed
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell $port_driver -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# on-chip variation, wider on the RAMs, which have a typical view only
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram_cell]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$sram_cell]
+
+# the RAM view limits its address and mask pins to 0.04 ns, which no driver meets. the run-time
+# view drops that limit, and the pins are held instead to this design-wide 0.5 ns, the view's own
+# limit on its other inputs.
+set_max_transition 0.5 [current_design]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set apb_outside [at_mean_arrival pclk]
+
+# every port but APB against clk
+set clk_inputs [get_ports {rst_n scan_in* rq_valid rq_data* rop_ready pa_res_* tx_req_ready tx_ret_valid tx_ret_data* tx_ret_tag* va_res_* vf_valid vf_data* vf_reg* vf_last vo_ready}]
+set clk_outputs [get_ports {scan_out* rq_ready rop_valid rop_data* rop_quad* pa_op_* tx_req_valid tx_req_coord* tx_req_tag* tx_req_sampler* tx_ret_ready va_op_* vf_ready vo_valid vo_data* vo_reg* vo_last}]
+set_input_delay {*}$outside -max $budget $clk_inputs
+set_input_delay {*}$outside -min 0.0 $clk_inputs
+set_output_delay {*}$outside -max $budget $clk_outputs
+set_output_delay {*}$outside -min 0.0 $clk_outputs
+
+# APB and its reset against pclk
+set pclk_inputs [get_ports {presetn apb_sel apb_enable apb_write apb_addr* apb_wdata*}]
+set pclk_outputs [get_ports {apb_rdata* apb_ready apb_slverr}]
+set_input_delay {*}$apb_outside -max $budget $pclk_inputs
+set_input_delay {*}$apb_outside -min 0.0 $pclk_inputs
+set_output_delay {*}$apb_outside -max $budget $pclk_outputs
+set_output_delay {*}$apb_outside -min 0.0 $pclk_outputs

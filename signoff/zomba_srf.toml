@@ -1,0 +1,61 @@
+include = "signoff/zomba_srf.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/zomba_srf/1_synth.v"
+def = "build/zomba_srf/6_final.def"
+gds = "build/zomba_srf/6_final.gds"
+
+# the run-time LEF carries the antenna gate area of every input pin
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/setup/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zomba_srf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zomba_srf_shift.sdc"]
+
+[[timing.macro_pin]]
+name = ["*/addr0[*]", "*/addr1[*]", "*/wmask0[*]"]
+reason = "the RAM view limits these pins to 0.04 ns, beyond its own table range and below any driver's slew, so they are held to the SDC's 0.5 ns"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into 24 chains after global placement"
+
+# resets in functional mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is sampled by the two-flop synchronizer of the clk domain and applied synchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "presetn clears the pclk domain at once and is released through the pclk reset synchronizer"
+
+# resets in scan shift
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, and the tester holds both resets high while it shifts"
+
+# APB handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.ack", "u_apb.busy", "u_apb.alive"]
+reason = "the request flag enters clk through u_apb.u_request_sync, and the acknowledge, busy and alive flags enter pclk through u_apb.u_status_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_write", "u_apb.request_address", "u_apb.request_data", "u_apb.response_error", "u_apb.response_data"]
+reason = "the request payload is held from the start of an access until the next one and is copied in clk by the gate that the synchronized request opens, and the response is held while the acknowledge is high and is taken in pclk by the gate that the synchronized acknowledge opens"
