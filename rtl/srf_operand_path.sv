@@ -1,0 +1,279 @@
+module srf_operand_path (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // issue from the sequencer
+  input  logic         issue_alu,
+  input  logic         issue_src2,
+  input  logic [7:0]   issue_opcode,
+  input  logic [10:0]  issue_tag,
+
+  // bank read registers, pixel p in [96p+95:96p]
+  input  logic [383:0] read_data,
+  input  logic [383:0] port0_read_data,
+
+  // pixel ALU
+  output logic         pa_op_valid,
+  output logic         pa_op_first,
+  output logic [575:0] pa_op_data,
+  output logic [7:0]   pa_op_code,
+  output logic [10:0]  pa_op_tag,
+  input  logic         pa_res_valid,
+  input  logic         pa_res_first,
+  input  logic [191:0] pa_res_data,
+  input  logic [10:0]  pa_res_tag,
+
+  // quad table check of a result beat 0
+  output logic [6:0]   result_check_slot,
+  output logic [3:0]   result_check_dst,
+  input  logic         result_due,
+  input  logic [3:0]   result_mask,
+
+  // whole results to the write-back queue
+  output logic         result_valid,
+  output logic [6:0]   result_slot,
+  output logic [3:0]   result_dst,
+  output logic [3:0]   result_mask_out,
+  output logic [383:0] result_data,
+
+  output logic         drop_alu
+);
+
+  // stage k is high in the cycle after issue edge plus k
+  logic [5:0] stage;
+  logic [3:0] stage_src2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= '0;
+      stage_src2 <= '0;
+    end else begin
+      stage <= {stage[4:0], issue_alu};
+      stage_src2 <= {stage_src2[2:0], issue_src2 & issue_alu};
+    end
+  end
+
+  // opcode and tag, handed on before the next issue overwrites them
+  logic [18:0] issued_info;
+  logic [18:0] staged_info;
+  logic [18:0] launch_info;
+  logic        issued_clock;
+  logic        staged_clock;
+  logic        launch_clock;
+  logic        port_info_clock;
+
+  srf_clock_gate u_issued_gate (
+    .clk         (clk),
+    .enable      (issue_alu),
+    .scan_en     (scan_en),
+    .gated_clock (issued_clock)
+  );
+
+  always_ff @(posedge issued_clock) begin
+    issued_info <= {issue_opcode, issue_tag};
+  end
+
+  srf_clock_gate u_staged_gate (
+    .clk         (clk),
+    .enable      (stage[1]),
+    .scan_en     (scan_en),
+    .gated_clock (staged_clock)
+  );
+
+  always_ff @(posedge staged_clock) begin
+    staged_info <= issued_info;
+  end
+
+  srf_clock_gate u_launch_gate (
+    .clk         (clk),
+    .enable      (stage[3]),
+    .scan_en     (scan_en),
+    .gated_clock (launch_clock)
+  );
+
+  always_ff @(posedge launch_clock) begin
+    launch_info <= staged_info;
+  end
+
+  srf_clock_gate u_port_info_gate (
+    .clk         (clk),
+    .enable      (stage[4]),
+    .scan_en     (scan_en),
+    .gated_clock (port_info_clock)
+  );
+
+  always_ff @(posedge port_info_clock) begin
+    pa_op_code <= launch_info[18:11];
+    pa_op_tag <= launch_info[10:0];
+  end
+
+  // operand staging per bank
+  logic [575:0] transport;
+
+  for (genvar p = 0; p < 4; p++) begin : g_bank
+    logic [95:0]  src0;
+    logic [95:0]  upper;
+    logic [47:0]  src2_low;
+    logic [47:0]  src2_high;
+    logic         src0_clock;
+    logic         upper_clock;
+    logic         transport_clock;
+    logic [143:0] beat;
+
+    assign src2_low = stage_src2[3] ? port0_read_data[96*p +: 48] : 48'd0;
+    assign src2_high = stage_src2[3] ? port0_read_data[96*p + 48 +: 48] : 48'd0;
+
+    // src0 leaves the shared port 1 register before src1 arrives
+    srf_clock_gate u_src0_gate (
+      .clk         (clk),
+      .enable      (stage[2]),
+      .scan_en     (scan_en),
+      .gated_clock (src0_clock)
+    );
+
+    always_ff @(posedge src0_clock) begin
+      src0 <= read_data[96*p +: 96];
+    end
+
+    // z and w of src1 and src2 wait one edge for beat 1
+    srf_clock_gate u_upper_gate (
+      .clk         (clk),
+      .enable      (stage[3]),
+      .scan_en     (scan_en),
+      .gated_clock (upper_clock)
+    );
+
+    always_ff @(posedge upper_clock) begin
+      upper <= {src2_high, read_data[96*p + 48 +: 48]};
+    end
+
+    srf_clock_gate u_transport_gate (
+      .clk         (clk),
+      .enable      (stage[3] | stage[4]),
+      .scan_en     (scan_en),
+      .gated_clock (transport_clock)
+    );
+
+    always_ff @(posedge transport_clock) begin
+      if (stage[3]) begin
+        beat <= {src2_low, read_data[96*p +: 48], src0[47:0]};
+      end else begin
+        beat <= {upper, src0[95:48]};
+      end
+    end
+
+    assign transport[144*p +: 144] = beat;
+  end
+
+  // east port
+  logic port_clock;
+
+  srf_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (stage[4] | stage[5]),
+    .scan_en     (scan_en),
+    .gated_clock (port_clock)
+  );
+
+  always_ff @(posedge port_clock) begin
+    pa_op_data <= transport;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pa_op_valid <= 1'b0;
+      pa_op_first <= 1'b0;
+    end else begin
+      pa_op_valid <= stage[4] | stage[5];
+      pa_op_first <= stage[4];
+    end
+  end
+
+  // result beats
+  logic         beat_valid;
+  logic         beat_first;
+  logic [10:0]  beat_tag;
+  logic [191:0] beat_data;
+  logic         beat_clock;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_first <= 1'b0;
+    end else begin
+      beat_valid <= pa_res_valid;
+      beat_first <= pa_res_first;
+    end
+  end
+
+  srf_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (pa_res_valid),
+    .scan_en     (scan_en),
+    .gated_clock (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    beat_tag <= pa_res_tag;
+    beat_data <= pa_res_data;
+  end
+
+  assign result_check_slot = beat_tag[10:4];
+  assign result_check_dst = beat_tag[3:0];
+
+  // beat 0 waits for beat 1 in the next cycle
+  logic         held_valid;
+  logic         held_due;
+  logic [10:0]  held_tag;
+  logic [3:0]   held_mask;
+  logic [191:0] held_data;
+  logic         held_clock;
+  logic         take_first;
+  logic         complete;
+  logic         drop;
+
+  assign take_first = beat_valid & beat_first;
+  assign complete = held_valid & beat_valid & ~beat_first & (beat_tag == held_tag);
+  assign drop = (held_valid & ~complete) | (beat_valid & ~beat_first & ~held_valid) | (complete & ~held_due);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      held_due <= 1'b0;
+      drop_alu <= 1'b0;
+    end else begin
+      held_valid <= take_first;
+      if (take_first) begin
+        held_due <= result_due;
+      end
+      drop_alu <= drop;
+    end
+  end
+
+  srf_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (take_first),
+    .scan_en     (scan_en),
+    .gated_clock (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held_tag <= beat_tag;
+    held_mask <= result_mask;
+    held_data <= beat_data;
+  end
+
+  // bank p: x and y from beat 0, z and w from beat 1
+  assign result_valid = complete & held_due;
+  assign result_slot = held_tag[10:4];
+  assign result_dst = held_tag[3:0];
+  assign result_mask_out = held_mask;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      result_data[96*p +: 96] = {beat_data[48*p +: 48], held_data[48*p +: 48]};
+    end
+  end
+
+endmodule

@@ -1,0 +1,161 @@
+module srf_write_arb (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [1:0]   cfg_regs_code,
+
+  // ALU results from the operand path
+  input  logic         result_valid,
+  input  logic [6:0]   result_slot,
+  input  logic [3:0]   result_dst,
+  input  logic [3:0]   result_mask,
+  input  logic [383:0] result_data,
+  output logic         result_written,
+  output logic [6:0]   result_written_slot,
+  output logic         queue_at_threshold,
+
+  // texture returns
+  input  logic         texel_valid,
+  input  logic [6:0]   texel_slot,
+  input  logic [3:0]   texel_dst,
+  input  logic [3:0]   texel_mask,
+  input  logic [383:0] texel_data,
+  output logic         texel_grant,
+
+  // quad input
+  input  logic         input_valid,
+  input  logic [6:0]   input_slot,
+  input  logic [3:0]   input_register,
+  input  logic [383:0] input_data,
+  output logic         input_grant,
+
+  // src2 read from the sequencer
+  input  logic         src2_read,
+  input  logic [8:0]   src2_address,
+
+  // port 0 of every bank, values for the next edge
+  output logic         port0_enable,
+  output logic         port0_write,
+  output logic [3:0]   port0_mask,
+  output logic [8:0]   port0_address,
+  output logic [383:0] write_data
+);
+
+  localparam int DEPTH = 4;
+  localparam int THRESHOLD = 2;
+
+  function automatic logic [8:0] bank_address(logic [6:0] slot, logic [3:0] register, logic [1:0] code);
+    case (code)
+      2'd0: bank_address = {slot, register[1:0]};
+      2'd1: bank_address = {slot[5:0], register[2:0]};
+      default: bank_address = {slot[4:0], register[3:0]};
+    endcase
+  endfunction
+
+  // write-back queue
+  logic [DEPTH-1:0][383:0] queue_data;
+  logic [DEPTH-1:0][6:0]   queue_slot;
+  logic [DEPTH-1:0][3:0]   queue_dst;
+  logic [DEPTH-1:0][3:0]   queue_mask;
+  logic [1:0]              queue_write;
+  logic [1:0]              queue_read;
+  logic [2:0]              queued;
+  logic [2:0]              queued_next;
+  logic                    queue_grant;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic         entry_clock;
+    logic [383:0] entry_data;
+    logic [6:0]   entry_slot;
+    logic [3:0]   entry_dst;
+    logic [3:0]   entry_mask;
+
+    srf_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (result_valid & (queue_write == 2'(e))),
+      .scan_en     (scan_en),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_data <= result_data;
+      entry_slot <= result_slot;
+      entry_dst <= result_dst;
+      entry_mask <= result_mask;
+    end
+
+    assign queue_data[e] = entry_data;
+    assign queue_slot[e] = entry_slot;
+    assign queue_dst[e] = entry_dst;
+    assign queue_mask[e] = entry_mask;
+  end
+
+  assign queued_next = queued + 3'(result_valid) - 3'(queue_grant);
+  assign queue_at_threshold = queued_next >= 3'(THRESHOLD);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write <= 2'd0;
+      queue_read <= 2'd0;
+      queued <= 3'd0;
+    end else begin
+      if (result_valid) begin
+        queue_write <= queue_write + 2'd1;
+      end
+      if (queue_grant) begin
+        queue_read <= queue_read + 2'd1;
+      end
+      queued <= queued_next;
+      // results arrive at most once per write slot, so the threshold override keeps the queue within its depth
+      assert (!(result_valid && !queue_grant && queued == 3'(DEPTH)))
+        else $error("write-back queue overflow");
+    end
+  end
+
+  // slot grant: write-back and texture returns alternate, write-back alone at the threshold
+  logic write_slot;
+  logic queue_waiting;
+  logic force_queue;
+  logic queue_served_last;
+
+  assign write_slot = ~src2_read;
+  assign queue_waiting = queued != 3'd0;
+  assign force_queue = queued >= 3'(THRESHOLD);
+  assign queue_grant = write_slot & queue_waiting & (force_queue | ~texel_valid | ~queue_served_last);
+  assign texel_grant = write_slot & texel_valid & ~queue_grant;
+  assign input_grant = write_slot & input_valid & ~queue_waiting & ~texel_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_served_last <= 1'b0;
+    end else if (queue_grant) begin
+      queue_served_last <= 1'b1;
+    end else if (texel_grant) begin
+      queue_served_last <= 1'b0;
+    end
+  end
+
+  assign result_written = queue_grant;
+  assign result_written_slot = queue_slot[queue_read];
+
+  // port 0 command
+  always_comb begin
+    port0_enable = src2_read | queue_grant | texel_grant | input_grant;
+    port0_write = queue_grant | texel_grant | input_grant;
+    port0_address = src2_address;
+    port0_mask = 4'hf;
+    write_data = input_data;
+    if (queue_grant) begin
+      port0_address = bank_address(queue_slot[queue_read], queue_dst[queue_read], cfg_regs_code);
+      port0_mask = queue_mask[queue_read];
+      write_data = queue_data[queue_read];
+    end else if (texel_grant) begin
+      port0_address = bank_address(texel_slot, texel_dst, cfg_regs_code);
+      port0_mask = texel_mask;
+      write_data = texel_data;
+    end else if (input_grant) begin
+      port0_address = bank_address(input_slot, input_register, cfg_regs_code);
+    end
+  end
+
+endmodule
