@@ -293,7 +293,7 @@ Vertex fetch and output (north)
      - out
      - last output of the vertex
 
-A vertex is loaded into the lowest-numbered free thread, one input register a beat, in any register order and any count. Input registers that the vertex does not write keep their previous values. The beat with ``vf_last`` completes the load, and the thread starts at ``VERTEX_START``. ``vf_ready`` is low while no thread is free and no vertex is being loaded, and while the ``clk`` domain is in reset.
+A vertex is loaded into the lowest-numbered free thread, one input register a beat, in any register order and any count. Input registers that the vertex does not write keep their previous values. The beat with ``vf_last`` completes the load, and the thread starts at ``VERTEX_START``. Beats pass through a two-entry input buffer before a thread is chosen, so ``vf_ready`` depends only on the buffer's fill and can be high while no thread is free. A beat then waits in the buffer until a thread is freed. ``vf_ready`` is low while the buffer is full and while the ``clk`` domain is in reset.
 
 Vertices leave whole and in load order. All exports of one vertex are sent before any export of the next, and the export with ``vo_last`` ends the vertex and frees its thread. ``vo_ready`` may stay low for any time: output buffer space is counted when an export is picked.
 
