@@ -43,5 +43,6 @@ write_register_record $results_dir/1_registers.tsv
 report_cell_usage > $results_dir/reports/synth_cells.rpt
 report_design_area > $results_dir/reports/synth_area.rpt
 report_checks -path_count 20 > $results_dir/reports/synth_checks.rpt
+report_checks -path_count 5000 -slack_max 0.5 -format end > $results_dir/reports/synth_endpoints.rpt
 report_wns > $results_dir/reports/synth_wns.rpt
 report_tns >> $results_dir/reports/synth_wns.rpt
