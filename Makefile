@@ -72,20 +72,21 @@ define layout_stage
 $(1): $(RESULTS)/$(1).stamp
 
 $(RESULTS)/$(1).stamp: $(RESULTS)/$(2).stamp FORCE
-	$$(call by_content,$(RESULTS)/$(2).stamp flow/$(1).tcl $(LAYOUT_COMMON),\
+	$$(call by_content,$(RESULTS)/$(2).stamp flow/$(1).tcl $(3) $(LAYOUT_COMMON),\
 	  test -f flow/$(1).tcl && $$(RUN_LAYOUT) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log)
 endef
 
-$(eval $(call layout_stage,floorplan,synth))
-$(eval $(call layout_stage,place,floorplan))
-$(eval $(call layout_stage,cts,place))
-$(eval $(call layout_stage,route,cts))
-$(eval $(call layout_stage,final,route))
+$(eval $(call layout_stage,floorplan,synth,flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl))
+$(eval $(call layout_stage,gplace,floorplan))
+$(eval $(call layout_stage,scan_stitch,gplace))
+$(eval $(call layout_stage,dplace,scan_stitch))
+
+place: dplace
 
 # picture of the latest layout, drawn by OpenROAD from its DEF
-picture: FORCE
+picture: place
 	@mkdir -p $(LOGS)
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl 2>&1 | tee $(LOGS)/picture.log
 
 # constraints and taps on the placed design
 early: place
@@ -101,7 +102,7 @@ equiv: synth
 	$(EQUIV_CHECK) $(RESULTS) $(EQUIV_NETLIST) $(THREADS) 2>&1 | tee $(LOGS)/equiv.log
 
 # what CI runs: the flow as far as its scripts go, then the checks on it
-LAYOUT_STAGES := floorplan place cts route final
+LAYOUT_STAGES := floorplan gplace scan_stitch dplace cts route final
 BUILT_STAGES := $(foreach stage,$(LAYOUT_STAGES),$(if $(wildcard flow/$(stage).tcl),$(stage)))
 
 flow-check: synth
@@ -110,11 +111,11 @@ flow-check: synth
 	  $(MAKE) --no-print-directory $$stage || exit 1; \
 	done
 
-FLOORPLAN_CHECK := flow/check_floorplan.tcl
-
+# floorplan and scan targets held on the placed design, and the check seen to fail on a bad case
 floorplan-check: place
-	test -f $(FLOORPLAN_CHECK)
-	$(RUN_LAYOUT) $(FLOORPLAN_CHECK) 2>&1 | tee $(LOGS)/check_floorplan.log
+	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --floorplan $(RESULTS)/2_floorplan.def \
+	  --chains $(RESULTS)/scan_chains.txt 2>&1 | tee $(LOGS)/check_floorplan.log
+	python3 scripts/check_floorplan.py --def tests/cases/check_floorplan/keepout.def --only keepout; test $$? -eq 1
 
 check: bench flow-check early floorplan-check equiv
 

@@ -1,0 +1,239 @@
+source flow/common.tcl
+
+read_lef $TECH_LEF
+read_lef $SC_LEF
+read_lef $SRAM_LEF
+read_verilog $RESULTS_DIR/1_synth.v
+link_design $DESIGN_NAME
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+foreach lib [$db getLibs] {
+  set core_site [$lib findSite $SITE]
+  if {$core_site ne "NULL"} {
+    break
+  }
+}
+set site_width [um [$core_site getWidth]]
+set row_height [um [$core_site getHeight]]
+
+# cell area with every flop at its scan twin
+set scan_twin [dict create {*}$SCAN_FLOPS]
+set cell_area 0.0
+set band_area 0.0
+set band_pattern "(^|\[./\])([join $BAND_UNITS |])\[./\]"
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[dict exists $scan_twin [$master getName]]} {
+    set master [$db findMaster [dict get $scan_twin [$master getName]]]
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp $band_pattern [$inst getName]]} {
+    set band_area [expr {$band_area + $area}]
+  }
+}
+
+set sram [$db findMaster $SRAM_MACRO]
+set sram_width [um [$sram getWidth]]
+set sram_height [um [$sram getHeight]]
+set sram_count [llength [sram_instances]]
+set macro_area [expr {$sram_count * $sram_width * $sram_height}]
+set keepout_area [expr {$KEEPOUT_SIZE * $KEEPOUT_SIZE}]
+
+# outline from utilization, or the frozen one
+set core_area [expr {$macro_area + $keepout_area + $cell_area / $CORE_UTILIZATION}]
+if {$DIE_WIDTH ne {} && $DIE_HEIGHT ne {}} {
+  set die_width $DIE_WIDTH
+  set die_height $DIE_HEIGHT
+} else {
+  set a $CORE_ASPECT_RATIO
+  set b [expr {2.0 * $a * $CORE_MARGIN_X - 2.0 * $CORE_MARGIN_Y}]
+  set core_width [expr {(-$b + sqrt($b * $b + 4.0 * $a * $core_area)) / (2.0 * $a)}]
+  set array_core_width [expr {$ARRAY_COLUMNS * $sram_width + ($ARRAY_COLUMNS - 1) * $COLUMN_GAP + 2.0 * $STRIP_MIN_WIDTH}]
+  if {$core_width < $array_core_width} {
+    puts "WARNING: cell area gives a core [format %.1f $core_width] um wide, widened to [format %.1f $array_core_width] um for the array"
+    set core_width $array_core_width
+  }
+  set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+  set core_height [expr {$a * ($core_width + 2.0 * $CORE_MARGIN_X) - 2.0 * $CORE_MARGIN_Y}]
+  set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+  set die_width [expr {$core_width + 2.0 * $CORE_MARGIN_X}]
+  set die_height [expr {$core_height + 2.0 * $CORE_MARGIN_Y}]
+
+  # The outline limit comes first, so a die over it is cut back and starts
+  # denser than the utilization target.
+  while {$die_width * $die_height >= $DIE_AREA_LIMIT} {
+    set core_width [expr {$core_width - $site_width}]
+    set core_height [expr {floor(($a * ($core_width + 2.0 * $CORE_MARGIN_X) - 2.0 * $CORE_MARGIN_Y) / $row_height) * $row_height}]
+    set die_width [expr {$core_width + 2.0 * $CORE_MARGIN_X}]
+    set die_height [expr {$core_height + 2.0 * $CORE_MARGIN_Y}]
+  }
+}
+set core_x0 $CORE_MARGIN_X
+set core_y0 $CORE_MARGIN_Y
+set core_x1 [expr {$core_x0 + floor(($die_width - 2.0 * $CORE_MARGIN_X) / $site_width + 1e-6) * $site_width}]
+set core_y1 [expr {$core_y0 + floor(($die_height - 2.0 * $CORE_MARGIN_Y) / $row_height + 1e-6) * $row_height}]
+set utilization [expr {$cell_area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $macro_area - $keepout_area)}]
+if {$utilization > $CORE_UTILIZATION + 0.005} {
+  puts "WARNING: the outline limit gives a starting utilization of [format %.3f $utilization]"
+}
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $SITE
+make_tracks
+
+# ram array columns
+set gap [expr {ceil($COLUMN_GAP / $site_width) * $site_width}]
+set array_width [expr {$ARRAY_COLUMNS * $sram_width + ($ARRAY_COLUMNS - 1) * $gap}]
+set strip [expr {floor(($core_x1 - $core_x0 - $array_width) / 2.0 / $site_width) * $site_width}]
+if {$strip < $STRIP_MIN_WIDTH} {
+  error "strips of $strip um are under $STRIP_MIN_WIDTH um"
+}
+set column_x {}
+for {set column 0} {$column < $ARRAY_COLUMNS} {incr column} {
+  lappend column_x [expr {$core_x0 + $strip + $column * ($sram_width + $gap)}]
+}
+
+# ram array rows, each top edge on the sram grid
+proc sram_grid_up {y} {
+  set step [expr {ceil(($y - $::SRAM_TOP_OFFSET) / $::SRAM_Y_GRID - 1e-9)}]
+  return [expr {$step * $::SRAM_Y_GRID + $::SRAM_TOP_OFFSET}]
+}
+proc sram_grid_down {y} {
+  set step [expr {floor(($y - $::SRAM_TOP_OFFSET) / $::SRAM_Y_GRID + 1e-9)}]
+  return [expr {$step * $::SRAM_Y_GRID + $::SRAM_TOP_OFFSET}]
+}
+
+# Each channel gets the height of its long wires, the north band the height
+# of its own cells at the band density, and the channels share what is left.
+set core_width [expr {$core_x1 - $core_x0}]
+set band_needed [expr {max($KEEPOUT_SIZE, ($band_area / $BAND_MAX_DENSITY + $keepout_area) / $core_width)}]
+set channel_minimum [lmap wires $CHANNEL_LONG_WIRES {
+  expr {($wires + $CHANNEL_TRUNK_TRACKS) / $CHANNEL_TRACKS_PER_UM}
+}]
+set spare [expr {$core_y1 - $core_y0 - $ARRAY_ROWS * $sram_height - $band_needed - [tcl::mathop::+ {*}$channel_minimum]}]
+set share [expr {max(0.0, $spare / [llength $channel_minimum])}]
+set row_y {}
+set channel_heights {}
+set below $core_y0
+foreach minimum $channel_minimum {
+  set top [sram_grid_up [expr {$below + $minimum + $sram_height}]]
+  set top [expr {max($top, [sram_grid_down [expr {$below + $minimum + $share + $sram_height}]])}]
+  set bottom [expr {round(($top - $sram_height) * 1000.0) / 1000.0}]
+  lappend channel_heights [expr {$bottom - $below}]
+  lappend row_y $bottom
+  set below $top
+}
+set band_height [expr {$core_y1 - $below}]
+if {$band_height < $KEEPOUT_SIZE} {
+  error "north band of $band_height um is lower than the keep-out"
+}
+if {$band_height < $band_needed - 1.0} {
+  puts "WARNING: north band of [format %.1f $band_height] um, [format %.1f $band_needed] um needed"
+}
+
+# macros by unit: bank p in row p, the program RAM west in row 4 and the
+# constant RAMs beside it
+set placement {
+  {(^|[./])u_(pixel_)?bank_([0-3])[./]u_ram_([0-2])[./]u_macro$ bank}
+  {(^|[./])u_program(_mem)?[./]u_ram[./]u_macro$ program}
+  {(^|[./])u_vertex_const[./]u_ram_([01])[./]u_macro$ constant}
+}
+set placed 0
+foreach inst [sram_instances] {
+  set name [$inst getName]
+  set row {}
+  foreach entry $placement {
+    lassign $entry pattern role
+    if {![regexp $pattern $name -> first second third fourth]} {
+      continue
+    }
+    switch $role {
+      bank {
+        set row $third
+        set column $fourth
+      }
+      program {
+        set row 4
+        set column 0
+      }
+      constant {
+        set row 4
+        set column [expr {$second + 1}]
+      }
+    }
+  }
+  if {$row eq {}} {
+    error "no array position for RAM $name"
+  }
+  place_macro -macro_name $name -location [list [lindex $column_x $column] [lindex $row_y $row]] \
+    -orientation [lindex $ROW_ORIENTATIONS $row] -exact
+  $inst setPlacementStatus LOCKED
+  incr placed
+}
+if {$placed != $ARRAY_ROWS * $ARRAY_COLUMNS} {
+  error "placed $placed RAMs, expected [expr {$ARRAY_ROWS * $ARRAY_COLUMNS}]"
+}
+
+# keep-out
+lassign [keepout_box] kx0 ky0 kx1 ky1
+odb::dbBlockage_create $block $kx0 $ky0 $kx1 $ky1
+foreach layer $KEEPOUT_LAYERS {
+  odb::dbObstruction_create $block [[$db getTech] findLayer $layer] $kx0 $ky0 $kx1 $ky1
+}
+
+# rows around the macros and out of the keep-out
+cut_rows -halo_width_x $MACRO_ROWS_HALO_X -halo_width_y $MACRO_ROWS_HALO_Y
+set row_x_limit [expr {$kx0 - [dbu $MACRO_ROWS_HALO_X]}]
+set row_y_limit [expr {$ky0 - [dbu $MACRO_ROWS_HALO_Y]}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= $row_x_limit || [$box yMax] <= $row_y_limit} {
+    continue
+  }
+  set name [$row getName]
+  set origin [$row getOrigin]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  set sites [expr {($row_x_limit - [lindex $origin 0]) / $spacing}]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $core_site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites $spacing
+  }
+}
+
+source flow/pins.tcl
+source flow/scan_swap.tcl
+
+tapcell -distance $TAP_DISTANCE -tapcell_master $TAP_CELL
+
+source flow/pdn.tcl
+
+# figures
+set report [open $RESULTS_DIR/reports/floorplan.rpt w]
+set band_free [expr {($core_x1 - $core_x0) * $band_height - $keepout_area}]
+puts $report "cell_area_um2 [format %.0f $cell_area]"
+puts $report "band_cell_area_um2 [format %.0f $band_area]"
+puts $report "die_um [format %.2f $die_width] x [format %.2f $die_height]"
+puts $report "die_area_mm2 [format %.3f [expr {$die_width * $die_height / 1e6}]]"
+puts $report "core_um [format %.2f $core_x0] [format %.2f $core_y0] [format %.2f $core_x1] [format %.2f $core_y1]"
+puts $report "utilization [format %.3f $utilization]"
+puts $report "strip_um [format %.2f $strip]"
+puts $report "column_gap_um [format %.2f $gap]"
+puts $report "channel_um [lmap h $channel_heights {format %.2f $h}]"
+puts $report "band_um [format %.2f $band_height]"
+puts $report "band_density [format %.3f [expr {$band_area / $band_free}]]"
+puts $report "band_needed_um [format %.1f $band_needed]"
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [sram_instances]] {
+  lassign [$inst getLocation] x y
+  puts $report "macro [$inst getName] [format %.2f [um $x]] [format %.2f [um $y]] [$inst getOrient]"
+}
+close $report
+puts [exec cat $RESULTS_DIR/reports/floorplan.rpt]
+
+write_db $RESULTS_DIR/2_floorplan.odb
+write_def $RESULTS_DIR/2_floorplan.def
