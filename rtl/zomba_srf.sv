@@ -1,5 +1,5 @@
 module zomba_srf #(
-  parameter int VERTEX_THREADS = 4
+  parameter int VERTEX_THREADS = 3
 ) (
   // clocks, resets, test
   input  logic         clk,
