@@ -53,9 +53,32 @@
       "sync": false
     }
   ],
-  "bench": null,
-  "spec": "doc/interface.rst",
-  "model": null,
+  "bench": {
+    "top": "zomba_srf_tb",
+    "files": [
+      "tb/srf_model.sv",
+      "tb/zomba_srf_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=2",
+      "+test=texture +seed=3",
+      "+test=export +seed=4",
+      "+test=regs +seed=5",
+      "+test=vertex +seed=6",
+      "+test=apb +seed=7",
+      "+test=drops +seed=8",
+      "+test=reset_clk +seed=9",
+      "+test=reset_pclk +seed=10",
+      "+test=reset_both +seed=11",
+      "+test=random +seed=12"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/srf_model.sv",
   "macros": [
     "sky130_sram_2kbyte_1rw1r_32x512_8"
   ],

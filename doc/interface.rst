@@ -134,7 +134,7 @@ Pixel ALU (east)
      - the instruction's ALU opcode, on both beats
    * - ``pa_op_tag[10:0]``
      - out
-     - {slot[6:0], dst[3:0]}, on both beats
+     - {slot[6:0], dst[3:0]}, on both beats, dst as written in the instruction
    * - ``pa_res_valid``
      - in
      - a result beat is on the bus
@@ -293,7 +293,7 @@ Vertex fetch and output (north)
      - out
      - last output of the vertex
 
-A vertex is loaded into the lowest-numbered free thread, one input register a beat, in any register order and any count. Input registers that the vertex does not write keep their previous values. The beat with ``vf_last`` completes the load, and the thread starts at ``VERTEX_START``. Beats pass through a two-entry input buffer before a thread is chosen, so ``vf_ready`` depends only on the buffer's fill and can be high while no thread is free. A beat then waits in the buffer until a thread is freed. ``vf_ready`` is low while the buffer is full and while the ``clk`` domain is in reset.
+A vertex is loaded into the lowest-numbered free thread, one input register a beat, in any register order and any count. Input registers that the vertex does not write keep their previous values. The beat with ``vf_last`` completes the load. The thread starts at the address that ``VERTEX_START`` held when the load's first beat was taken, because its first instruction is prefetched from then on. Beats pass through a two-entry input buffer before a thread is chosen, so ``vf_ready`` depends only on the buffer's fill and can be high while no thread is free. A beat then waits in the buffer until a thread is freed. ``vf_ready`` is low while the buffer is full and while the ``clk`` domain is in reset.
 
 Vertices leave whole and in load order. All exports of one vertex are sent before any export of the next, and the export with ``vo_last`` ends the vertex and frees its thread. ``vo_ready`` may stay low for any time: output buffer space is counted when an export is picked.
 
@@ -347,7 +347,7 @@ Address map
    * - 0x2014
      - ``PIXEL_STATUS``
      - R
-     - [0] input open, [1] drained, [5:4] registers per quad in use (code as ``PIXEL_REGS``), [15:8] quads in the table
+     - [0] input open, [1] drained, [5:4] registers per quad in use (the ``PIXEL_REGS`` code as written), [15:8] quads in the table
    * - 0x2018
      - ``VERTEX_START``
      - R/W
