@@ -26,13 +26,16 @@ module srf_operand_path (
 
   // quad table check of a result beat 0
   output logic [6:0]   result_check_slot,
-  output logic [3:0]   result_check_dst,
+  output logic [7:0][3:0] result_check_dst,
   input  logic         result_due,
-  input  logic [3:0]   result_mask,
+  input  logic [15:0][3:0] result_mask_part,
 
   // whole results to the write-back queue
   output logic         result_valid,
   output logic [6:0]   result_slot,
+  output logic [15:0]  result_group,
+  output logic [7:0]   result_member,
+  output logic [127:0] result_onehot,
   output logic [3:0]   result_dst,
   output logic [3:0]   result_mask_out,
   output logic [383:0] result_data,
@@ -194,6 +197,7 @@ module srf_operand_path (
   logic         beat_valid;
   logic         beat_first;
   logic [10:0]  beat_tag;
+  logic [6:0]   check_slot;
   logic [191:0] beat_data;
   logic         beat_clock;
 
@@ -216,17 +220,19 @@ module srf_operand_path (
 
   always_ff @(posedge beat_clock) begin
     beat_tag <= pa_res_tag;
+    check_slot <= pa_res_tag[10:4];
+    result_check_dst <= {8{pa_res_tag[3:0]}};
     beat_data <= pa_res_data;
   end
 
-  assign result_check_slot = beat_tag[10:4];
-  assign result_check_dst = beat_tag[3:0];
+  // the table lookups have their own copy of the tag
+  assign result_check_slot = check_slot;
 
   // beat 0 waits for beat 1 in the next cycle
   logic         held_valid;
   logic         held_due;
   logic [10:0]  held_tag;
-  logic [3:0]   held_mask;
+  logic [15:0][3:0] held_mask_part;
   logic [191:0] held_data;
   logic         held_clock;
   logic         take_first;
@@ -260,7 +266,9 @@ module srf_operand_path (
 
   always_ff @(posedge held_clock) begin
     held_tag <= beat_tag;
-    held_mask <= result_mask;
+    held_mask_part <= result_mask_part;
+    result_group <= 16'd1 << check_slot[6:3];
+    result_member <= 8'd1 << check_slot[2:0];
     held_data <= beat_data;
   end
 
@@ -268,7 +276,14 @@ module srf_operand_path (
   assign result_valid = complete & held_due;
   assign result_slot = held_tag[10:4];
   assign result_dst = held_tag[3:0];
-  assign result_mask_out = held_mask;
+  assign result_mask_out = held_mask_part[held_tag[10:7]];
+
+  // the slot also through its decoded group and member, for the table
+  always_comb begin
+    for (int s = 0; s < 128; s++) begin
+      result_onehot[s] = result_group[s / 8] & result_member[s % 8];
+    end
+  end
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin

@@ -60,7 +60,6 @@ module srf_pixel_half (
   logic         alloc_valid;
   logic [31:0]  alloc_header;
   logic         loaded_valid;
-  logic [6:0]   loaded_slot;
   logic         input_valid;
   logic [6:0]   input_slot;
   logic [3:0]   input_register;
@@ -70,18 +69,23 @@ module srf_pixel_half (
   // pick and issue
   logic [127:0] eligible;
   logic         pick_valid;
-  logic [6:0]   pick_slot;
+  logic [127:0] pick_onehot;
+  logic [1:0]   pick_class;
   logic [8:0]   fetch_pc;
   logic         cancel_valid;
-  logic [6:0]   cancel_slot;
-  logic         head_valid;
-  logic [6:0]   head_slot;
+  logic [127:0] cancel_onehot;
+  logic         head_next_valid;
+  logic [6:0]   head_next_slot;
+  logic [127:0] resume_onehot;
   logic         texture_space;
   logic         export_space;
   logic         issue_alu;
   logic         issue_texture;
   logic         issue_export;
   logic         issue_park;
+  logic [127:0] issue_onehot;
+  logic [127:0] issue_header_select;
+  logic [1:0]   issue_header_class;
   logic [6:0]   issue_slot;
   logic [3:0]   issue_dst;
   logic [3:0]   issue_mask;
@@ -89,7 +93,6 @@ module srf_pixel_half (
   logic         issue_src2;
   logic [7:0]   issue_opcode;
   logic [8:0]   issue_next_pc;
-  logic [6:0]   header_slot;
   logic [31:0]  slot_header;
 
   // bank ports
@@ -107,27 +110,33 @@ module srf_pixel_half (
 
   // results and texels
   logic [6:0]   result_check_slot;
-  logic [3:0]   result_check_dst;
+  logic [7:0][3:0] result_check_dst;
   logic         result_due;
-  logic [3:0]   result_mask;
+  logic [15:0][3:0] result_mask_part;
   logic         result_valid;
   logic [6:0]   result_slot;
+  logic [127:0] result_onehot;
   logic [3:0]   result_dst;
   logic [3:0]   result_queue_mask;
   logic [383:0] result_data;
   logic         result_written;
-  logic [6:0]   result_written_slot;
+  logic [15:0]  result_written_group;
+  logic [7:0]   result_written_member;
+  logic [15:0]  result_group;
+  logic [7:0]   result_member;
   logic         queue_at_threshold;
   logic [6:0]   texel_slot;
-  logic [3:0]   texel_dst;
-  logic [3:0]   texel_mask;
-  logic         texel_move;
-  logic         texel_accept;
+  logic [2:0]   texel_member;
+  logic [7:0][3:0] texel_dst;
+  logic [15:0][3:0] texel_mask_part;
+  logic         texel_due;
+  logic         texel_held;
   logic         resume_head;
-  logic [6:0]   resume_slot;
   logic         resume_valid;
   logic         held_valid;
   logic [6:0]   held_slot;
+  logic [15:0]  held_group;
+  logic [7:0]   held_member;
   logic [3:0]   held_dst;
   logic [3:0]   held_mask;
   logic [383:0] held_data;
@@ -145,17 +154,16 @@ module srf_pixel_half (
     .alloc_valid         (alloc_valid),
     .alloc_header        (alloc_header),
     .loaded_valid        (loaded_valid),
-    .loaded_slot         (loaded_slot),
     .eligible            (eligible),
     .pick_valid          (pick_valid),
-    .pick_slot           (pick_slot),
-    .fetch_slot          (pick_slot),
+    .pick_onehot         (pick_onehot),
+    .pick_class          (pick_class),
     .fetch_pc            (fetch_pc),
     .cancel_valid        (cancel_valid),
-    .cancel_slot         (cancel_slot),
-    .head_valid          (head_valid),
-    .head_slot           (head_slot),
-    .issue_slot          (issue_slot),
+    .cancel_onehot       (cancel_onehot),
+    .head_next_valid     (head_next_valid),
+    .head_next_slot      (head_next_slot),
+    .issue_onehot        (issue_onehot),
     .issue_alu           (issue_alu),
     .issue_texture       (issue_texture),
     .issue_export        (issue_export),
@@ -164,25 +172,29 @@ module srf_pixel_half (
     .issue_mask          (issue_mask),
     .issue_export_next   (issue_export_next),
     .issue_next_pc       (issue_next_pc),
-    .header_slot         (header_slot),
+    .header_select       (issue_header_select),
+    .header_class        (issue_header_class),
     .slot_header         (slot_header),
     .result_check_slot   (result_check_slot),
     .result_check_dst    (result_check_dst),
     .result_due          (result_due),
-    .result_mask         (result_mask),
+    .result_mask_part    (result_mask_part),
     .result_accept       (result_valid),
-    .result_slot         (result_slot),
+    .result_onehot       (result_onehot),
     .result_written      (result_written),
-    .result_written_slot (result_written_slot),
+    .result_written_group (result_written_group),
+    .result_written_member (result_written_member),
     .texel_slot          (texel_slot),
+    .texel_member        (texel_member),
     .texel_dst           (texel_dst),
-    .texel_mask          (texel_mask),
-    .texel_move          (texel_move),
-    .texel_accept        (texel_accept),
+    .texel_mask_part     (texel_mask_part),
+    .texel_due           (texel_due),
+    .texel_held          (texel_held),
     .texel_written       (texel_grant),
-    .texel_written_slot  (held_slot),
+    .texel_written_group (held_group),
+    .texel_written_member (held_member),
     .resume_head         (resume_head),
-    .resume_slot         (resume_slot),
+    .resume_onehot       (resume_onehot),
     .resume_valid        (resume_valid),
     .quad_count          (quad_count)
   );
@@ -202,7 +214,6 @@ module srf_pixel_half (
     .alloc_valid      (alloc_valid),
     .alloc_header     (alloc_header),
     .loaded_valid     (loaded_valid),
-    .loaded_slot      (loaded_slot),
     .input_valid      (input_valid),
     .input_slot       (input_slot),
     .input_register   (input_register),
@@ -214,24 +225,29 @@ module srf_pixel_half (
   srf_pixel_seq u_pixel_seq (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .cfg_regs_code     (cfg_regs_code),
     .eligible          (eligible),
     .pick_valid        (pick_valid),
-    .pick_slot         (pick_slot),
-    .fetch_pc          (fetch_pc),
+    .pick_onehot       (pick_onehot),
+    .pick_class        (pick_class),
     .cancel_valid      (cancel_valid),
-    .cancel_slot       (cancel_slot),
-    .head_valid        (head_valid),
-    .head_slot         (head_slot),
+    .cancel_onehot     (cancel_onehot),
+    .head_next_valid   (head_next_valid),
+    .head_next_slot    (head_next_slot),
     .fetch_valid       (fetch_valid),
     .fetch_address     (fetch_address),
     .fetch_data        (fetch_data),
+    .fetch_pc          (fetch_pc),
     .texture_space     (texture_space),
     .export_space      (export_space),
     .issue_alu         (issue_alu),
     .issue_texture     (issue_texture),
     .issue_export      (issue_export),
     .issue_park        (issue_park),
+    .issue_onehot      (issue_onehot),
+    .issue_header_select (issue_header_select),
+    .issue_header_class  (issue_header_class),
     .issue_slot        (issue_slot),
     .issue_dst         (issue_dst),
     .issue_mask        (issue_mask),
@@ -252,11 +268,14 @@ module srf_pixel_half (
     .cfg_regs_code       (cfg_regs_code),
     .result_valid        (result_valid),
     .result_slot         (result_slot),
+    .result_group        (result_group),
+    .result_member       (result_member),
     .result_dst          (result_dst),
     .result_mask         (result_queue_mask),
     .result_data         (result_data),
     .result_written      (result_written),
-    .result_written_slot (result_written_slot),
+    .result_written_group (result_written_group),
+    .result_written_member (result_written_member),
     .queue_at_threshold  (queue_at_threshold),
     .texel_valid         (held_valid),
     .texel_slot          (held_slot),
@@ -300,9 +319,12 @@ module srf_pixel_half (
     .result_check_slot (result_check_slot),
     .result_check_dst  (result_check_dst),
     .result_due        (result_due),
-    .result_mask       (result_mask),
+    .result_mask_part  (result_mask_part),
     .result_valid      (result_valid),
     .result_slot       (result_slot),
+    .result_group      (result_group),
+    .result_member     (result_member),
+    .result_onehot     (result_onehot),
     .result_dst        (result_dst),
     .result_mask_out   (result_queue_mask),
     .result_data       (result_data),
@@ -328,16 +350,19 @@ module srf_pixel_half (
     .tx_ret_data        (tx_ret_data),
     .tx_ret_tag         (tx_ret_tag),
     .texel_slot         (texel_slot),
+    .texel_member       (texel_member),
     .texel_dst          (texel_dst),
-    .texel_mask         (texel_mask),
-    .texel_move         (texel_move),
-    .texel_accept       (texel_accept),
+    .texel_mask_part    (texel_mask_part),
+    .texel_due          (texel_due),
+    .texel_held         (texel_held),
     .resume_head        (resume_head),
-    .resume_slot        (resume_slot),
+    .resume_onehot      (resume_onehot),
     .resume_valid       (resume_valid),
     .queue_at_threshold (queue_at_threshold),
     .held_valid         (held_valid),
     .held_slot          (held_slot),
+    .held_group         (held_group),
+    .held_member        (held_member),
     .held_dst           (held_dst),
     .held_mask          (held_mask),
     .held_data          (held_data),
@@ -350,8 +375,6 @@ module srf_pixel_half (
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .issue_export (issue_export),
-    .issue_slot   (issue_slot),
-    .header_slot  (header_slot),
     .slot_header  (slot_header),
     .export_space (export_space),
     .read_data    (read_data),

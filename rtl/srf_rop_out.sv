@@ -5,8 +5,6 @@ module srf_rop_out (
 
   // export issue from the sequencer
   input  logic         issue_export,
-  input  logic [6:0]   issue_slot,
-  output logic [6:0]   header_slot,
   input  logic [31:0]  slot_header,
   output logic         export_space,
 
@@ -24,27 +22,40 @@ module srf_rop_out (
 
   logic [2:0]   export_stage;
   logic [1:0]   credits;
+  logic [31:0]  header_issued;
   logic [31:0]  header;
+  logic         issued_clock;
   logic         header_clock;
   logic [255:0] converted;
 
+  logic [1:0]   credits_next;
+
+  assign credits_next = credits - 2'(issue_export) + 2'(rop_valid & rop_ready);
+
+  // the space flag is registered with the count, so the issue does not wait for the compare
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       export_stage <= '0;
       credits <= 2'(EXPORTS);
+      export_space <= 1'b1;
     end else begin
       export_stage <= {export_stage[1:0], issue_export};
-      credits <= credits - 2'(issue_export) + 2'(rop_valid & rop_ready);
+      credits <= credits_next;
+      export_space <= credits_next != 2'd0;
     end
   end
 
-  assign export_space = credits != 2'd0;
+  // header read in the issue cycle, before the freed slot can be given out again,
+  // and moved on before the next export can issue
+  srf_clock_gate u_issued_gate (
+    .clk         (clk),
+    .enable      (issue_export),
+    .scan_en     (scan_en),
+    .gated_clock (issued_clock)
+  );
 
-  // header one edge after issue, before the freed slot can be given out again
-  always_ff @(posedge clk) begin
-    if (issue_export) begin
-      header_slot <= issue_slot;
-    end
+  always_ff @(posedge issued_clock) begin
+    header_issued <= slot_header;
   end
 
   srf_clock_gate u_header_gate (
@@ -55,7 +66,7 @@ module srf_rop_out (
   );
 
   always_ff @(posedge header_clock) begin
-    header <= slot_header;
+    header <= header_issued;
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_pixel

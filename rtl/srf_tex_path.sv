@@ -25,18 +25,21 @@ module srf_tex_path (
 
   // quad table
   output logic [6:0]   texel_slot,
-  output logic [3:0]   texel_dst,
-  input  logic [3:0]   texel_mask,
-  output logic         texel_move,
-  input  logic         texel_accept,
+  output logic [2:0]   texel_member,
+  output logic [7:0][3:0] texel_dst,
+  input  logic [15:0][3:0] texel_mask_part,
+  input  logic         texel_due,
+  output logic         texel_held,
   output logic         resume_head,
-  output logic [6:0]   resume_slot,
+  output logic [127:0] resume_onehot,
   input  logic         resume_valid,
 
   // converted texels to the write arbiter
   input  logic         queue_at_threshold,
   output logic         held_valid,
   output logic [6:0]   held_slot,
+  output logic [15:0]  held_group,
+  output logic [7:0]   held_member,
   output logic [3:0]   held_dst,
   output logic [3:0]   held_mask,
   output logic [383:0] held_data,
@@ -54,17 +57,22 @@ module srf_tex_path (
   logic [1:0]  credits;
   logic [302:0] request;
 
+  logic [1:0]  credits_next;
+
+  assign credits_next = credits - 2'(issue_texture) + 2'(tx_req_valid & tx_req_ready);
+
+  // the space flag is registered with the count, so the issue does not wait for the compare
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_stage <= '0;
       credits <= 2'(REQUESTS);
+      texture_space <= 1'b1;
     end else begin
       request_stage <= {request_stage[1:0], issue_texture};
-      credits <= credits - 2'(issue_texture) + 2'(tx_req_valid & tx_req_ready);
+      credits <= credits_next;
+      texture_space <= credits_next != 2'd0;
     end
   end
-
-  assign texture_space = credits != 2'd0;
 
   always_ff @(posedge clk) begin
     if (issue_texture) begin
@@ -99,12 +107,19 @@ module srf_tex_path (
   // returns
   logic         return_valid;
   logic [10:0]  return_tag;
+  logic [6:0]   lookup_slot;
+  logic [2:0]   mask_member;
   logic [255:0] return_data;
   logic         return_clock;
   logic         return_take;
   logic         return_next;
   logic [383:0] converted;
   logic         held_clock;
+  logic         texel_move;
+  logic         texel_accept;
+  logic         held_new;
+  logic         held_busy;
+  logic [15:0][3:0] held_mask_part;
 
   assign return_take = tx_ret_valid & tx_ret_ready;
 
@@ -117,13 +132,23 @@ module srf_tex_path (
 
   always_ff @(posedge return_clock) begin
     return_tag <= tx_ret_tag;
+    lookup_slot <= tx_ret_tag[10:4];
+    texel_dst <= {8{tx_ret_tag[3:0]}};
+    mask_member <= tx_ret_tag[6:4];
     return_data <= tx_ret_data;
   end
 
-  assign texel_slot = return_tag[10:4];
-  assign texel_dst = return_tag[3:0];
-  assign texel_move = return_valid & (~held_valid | texel_grant);
+  // the table lookups have their own copy of the tag
+  assign texel_slot = lookup_slot;
+  assign texel_member = mask_member;
+  assign texel_move = return_valid & (~held_busy | texel_grant);
   assign return_next = (return_valid & ~texel_move) | return_take;
+
+  // the table marks a slot's texel held one edge after the move, so a return
+  // right behind it for the same slot is not waiting
+  assign texel_accept = texel_due & ~(texel_held & (held_slot == return_tag[10:4]));
+  assign texel_held = held_new & held_busy;
+  assign held_valid = held_busy;
 
   for (genvar c = 0; c < 16; c++) begin : g_convert
     srf_fp16_to_fp24 u_convert (
@@ -136,14 +161,17 @@ module srf_tex_path (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       return_valid <= 1'b0;
-      held_valid <= 1'b0;
+      held_busy <= 1'b0;
+      held_new <= 1'b0;
       tx_ret_ready <= 1'b0;
       drop_tex <= 1'b0;
     end else begin
       return_valid <= return_next;
-      held_valid <= (held_valid & ~texel_grant) | texel_accept;
+      // every return moves, and the check taken with it decides whether it is kept
+      held_busy <= texel_move ? texel_accept : (held_busy & ~texel_grant);
+      held_new <= texel_move;
       // counts a dropped return as kept, which keeps the texel check off this path
-      tx_ret_ready <= ~(return_next & ((held_valid & ~texel_grant) | texel_move)) & ~queue_at_threshold;
+      tx_ret_ready <= ~(return_next & ((held_busy & ~texel_grant) | texel_move)) & ~queue_at_threshold;
       drop_tex <= texel_move & ~texel_accept;
     end
   end
@@ -156,40 +184,100 @@ module srf_tex_path (
   );
 
   always_ff @(posedge held_clock) begin
-    held_slot <= texel_slot;
-    held_dst <= texel_dst;
-    held_mask <= texel_mask;
+    held_slot <= return_tag[10:4];
+    held_group <= 16'd1 << return_tag[10:7];
+    held_member <= 8'd1 << return_tag[6:4];
+    held_dst <= return_tag[3:0];
+    held_mask_part <= texel_mask_part;
     held_data <= converted;
   end
 
-  // resequencing queue, quads resume in the order they entered
-  logic [127:0][6:0] waiting;
-  logic [7:0]        waiting_write;
-  logic [7:0]        waiting_read;
+  assign held_mask = held_mask_part[held_slot[6:3]];
 
+  // resequencing queue, quads resume in the order they entered; a quad enters
+  // one edge after its issue, from the request tag, long before its return.
+  // Positions go round four banks with a one-hot pointer each, so the head is
+  // read from 32 entries and the bank is chosen last.
+  logic [3:0][31:0][6:0] waiting;
+  logic [7:0]            waiting_write;
+  logic [3:0][31:0]      waiting_pointer;
+  logic [1:0]            waiting_bank;
+  logic                  waiting_lap;
+  logic [3:0][6:0]       bank_head;
+  logic [6:0]            waiting_head;
+  logic [15:0]           resume_group;
+  logic [7:0]            resume_member;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting_write <= 8'd0;
-      waiting_read <= 8'd0;
+      waiting_bank <= 2'd0;
+      waiting_lap <= 1'b0;
       resume_head <= 1'b0;
     end else begin
-      if (issue_texture) begin
+      if (request_stage[0]) begin
         waiting_write <= waiting_write + 8'd1;
       end
+      // the read position is the pointers, the bank and a lap bit, so no adder waits for the resume
       if (resume_valid) begin
-        waiting_read <= waiting_read + 8'd1;
+        waiting_bank <= waiting_bank + 2'd1;
+        waiting_lap <= waiting_lap ^ ((waiting_bank == 2'd3) & waiting_pointer[3][31]);
       end
       // one cycle late after a resume, when the stale head has already left TEX_DONE
-      resume_head <= waiting_write != waiting_read;
+      resume_head <= ~((waiting_write[1:0] == waiting_bank) & waiting_pointer[waiting_bank][waiting_write[6:2]] & (waiting_write[7] == waiting_lap));
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_texture) begin
-      waiting[waiting_write[6:0]] <= issue_tag[10:4];
+  // each bank pointer turns behind a clock gate, so the resume meets four gates, not 128 flops
+  for (genvar n = 0; n < 4; n++) begin : g_bank
+    logic        pointer_clock;
+    logic [31:0] pointer;
+
+    srf_clock_gate u_pointer_gate (
+      .clk         (clk),
+      .enable      (resume_valid & (waiting_bank == 2'(n))),
+      .scan_en     (scan_en),
+      .gated_clock (pointer_clock)
+    );
+
+    always_ff @(posedge pointer_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        pointer <= 32'd1;
+      end else begin
+        pointer <= {pointer[30:0], pointer[31]};
+      end
     end
-    resume_slot <= waiting[waiting_read[6:0]];
+
+    assign waiting_pointer[n] = pointer;
+  end
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      for (int b = 0; b < 7; b++) begin
+        logic [31:0] terms;
+        for (int k = 0; k < 32; k++) begin
+          terms[k] = waiting_pointer[n][k] & waiting[n][k][b];
+        end
+        bank_head[n][b] = |terms;
+      end
+    end
+  end
+
+  assign waiting_head = bank_head[waiting_bank];
+
+  always_ff @(posedge clk) begin
+    if (request_stage[0]) begin
+      waiting[waiting_write[1:0]][waiting_write[6:2]] <= request_info[10:4];
+    end
+    resume_group <= 16'd1 << waiting_head[6:3];
+    resume_member <= 8'd1 << waiting_head[2:0];
+  end
+
+  // the head decoded through its group and member registers
+  always_comb begin
+    for (int s = 0; s < 128; s++) begin
+      resume_onehot[s] = resume_group[s / 8] & resume_member[s % 8];
+    end
   end
 
 endmodule

@@ -7,11 +7,14 @@ module srf_write_arb (
   // ALU results from the operand path
   input  logic         result_valid,
   input  logic [6:0]   result_slot,
+  input  logic [15:0]  result_group,
+  input  logic [7:0]   result_member,
   input  logic [3:0]   result_dst,
   input  logic [3:0]   result_mask,
   input  logic [383:0] result_data,
   output logic         result_written,
-  output logic [6:0]   result_written_slot,
+  output logic [15:0]  result_written_group,
+  output logic [7:0]   result_written_member,
   output logic         queue_at_threshold,
 
   // texture returns
@@ -57,11 +60,15 @@ module srf_write_arb (
   logic [DEPTH-1:0][6:0]   queue_slot;
   logic [DEPTH-1:0][3:0]   queue_dst;
   logic [DEPTH-1:0][3:0]   queue_mask;
+  logic [DEPTH-1:0][15:0]  queue_group;
+  logic [DEPTH-1:0][7:0]   queue_member;
   logic [1:0]              queue_write;
   logic [1:0]              queue_read;
   logic [2:0]              queued;
   logic [2:0]              queued_next;
   logic                    queue_grant;
+  logic                    queue_waiting;
+  logic                    force_queue;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic         entry_clock;
@@ -69,6 +76,8 @@ module srf_write_arb (
     logic [6:0]   entry_slot;
     logic [3:0]   entry_dst;
     logic [3:0]   entry_mask;
+    logic [15:0]  entry_group;
+    logic [7:0]   entry_member;
 
     srf_clock_gate u_entry_gate (
       .clk         (clk),
@@ -82,22 +91,32 @@ module srf_write_arb (
       entry_slot <= result_slot;
       entry_dst <= result_dst;
       entry_mask <= result_mask;
+      entry_group <= result_group;
+      entry_member <= result_member;
     end
 
     assign queue_data[e] = entry_data;
     assign queue_slot[e] = entry_slot;
     assign queue_dst[e] = entry_dst;
     assign queue_mask[e] = entry_mask;
+    assign queue_group[e] = entry_group;
+    assign queue_member[e] = entry_member;
   end
 
-  assign queued_next = queued + 3'(result_valid) - 3'(queue_grant);
-  assign queue_at_threshold = queued_next >= 3'(THRESHOLD);
+  // the count after the grant first, so the late result only adds at the end
+  logic [2:0] queued_kept;
+
+  assign queued_kept = queued - 3'(queue_grant);
+  assign queued_next = queued_kept + 3'(result_valid);
+  assign queue_at_threshold = (queued_kept >= 3'(THRESHOLD)) | (result_valid & (queued_kept == 3'(THRESHOLD - 1)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_write <= 2'd0;
       queue_read <= 2'd0;
       queued <= 3'd0;
+      queue_waiting <= 1'b0;
+      force_queue <= 1'b0;
     end else begin
       if (result_valid) begin
         queue_write <= queue_write + 2'd1;
@@ -106,6 +125,9 @@ module srf_write_arb (
         queue_read <= queue_read + 2'd1;
       end
       queued <= queued_next;
+      // the grant's inputs from the count, registered
+      queue_waiting <= result_valid | (queued_kept != 3'd0);
+      force_queue <= queue_at_threshold;
     end
   end
 
@@ -120,15 +142,16 @@ module srf_write_arb (
 
   // slot grant: write-back and texture returns alternate, write-back alone at the threshold
   logic write_slot;
-  logic queue_waiting;
-  logic force_queue;
   logic queue_served_last;
+  logic queue_selected;
+  logic texel_selected;
 
+  // the writer is chosen apart from the slot, so the wide data selects need not wait for it
   assign write_slot = ~src2_read;
-  assign queue_waiting = queued != 3'd0;
-  assign force_queue = queued >= 3'(THRESHOLD);
-  assign queue_grant = write_slot & queue_waiting & (force_queue | ~texel_valid | ~queue_served_last);
-  assign texel_grant = write_slot & texel_valid & ~queue_grant;
+  assign queue_selected = queue_waiting & (force_queue | ~texel_valid | ~queue_served_last);
+  assign texel_selected = texel_valid & ~queue_selected;
+  assign queue_grant = write_slot & queue_selected;
+  assign texel_grant = write_slot & texel_selected;
   assign input_grant = write_slot & input_valid & ~queue_waiting & ~texel_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -142,25 +165,29 @@ module srf_write_arb (
   end
 
   assign result_written = queue_grant;
-  assign result_written_slot = queue_slot[queue_read];
+  // the table takes the written slot as its decoded group and member
+  assign result_written_group = queue_group[queue_read];
+  assign result_written_member = queue_member[queue_read];
 
-  // port 0 command
+  // port 0 command; without a grant the address, mask and data are not used, as the
+  // port is idle, reads with src2_address or ignores the mask and the data
   always_comb begin
     port0_enable = src2_read | queue_grant | texel_grant | input_grant;
     port0_write = queue_grant | texel_grant | input_grant;
-    port0_address = src2_address;
     port0_mask = 4'hf;
     write_data = input_data;
-    if (queue_grant) begin
+    port0_address = bank_address(input_slot, input_register, cfg_regs_code);
+    if (queue_selected) begin
       port0_address = bank_address(queue_slot[queue_read], queue_dst[queue_read], cfg_regs_code);
       port0_mask = queue_mask[queue_read];
       write_data = queue_data[queue_read];
-    end else if (texel_grant) begin
+    end else if (texel_selected) begin
       port0_address = bank_address(texel_slot, texel_dst, cfg_regs_code);
       port0_mask = texel_mask;
       write_data = texel_data;
-    end else if (input_grant) begin
-      port0_address = bank_address(input_slot, input_register, cfg_regs_code);
+    end
+    if (src2_read) begin
+      port0_address = src2_address;
     end
   end
 
