@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # bash tools/equiv.sh RESULTS_DIR NETLIST THREADS
+# NETLIST is a verilog netlist, or a layout database (.odb) whose netlist is written first
 set -euo pipefail
 
 results=$(realpath "$1")
@@ -12,7 +13,11 @@ work=$results/equiv
 rm -rf "$work"
 mkdir -p "$work/in"
 cp "$results/1_ref.v" "$results/1_ref.v.boxes" "$work/in/"
-cp "$netlist" "$work/in/netlist.v"
+if [[ $netlist == *.odb ]]; then
+  NETLIST_ODB=$netlist NETLIST_OUT=$work/in/netlist.v laypnr -no_init -no_splash -exit tools/odb_netlist.tcl
+else
+  cp "$netlist" "$work/in/netlist.v"
+fi
 cp -r "$results/1_hints" "$work/in/hints"
 cp "$(realpath build/setup/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib)" "$work/in/sram.lib"
 cp "$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib" "$work/in/cells.lib"
@@ -28,6 +33,16 @@ rest = re.sub(r'\boutput\s+(\[23:0\]\s*)?scan_out\s*;', r'wire \1scan_out;', res
 open(path, 'w').write(head + ');' + rest)
 EDIT
 
+# where the rtl leaves a value open (a read past the end of an array, an x), the reference
+# holds an x and the findings list it; the netlist may then hold any value there.
+golden_x=free
+if grep -q -E '^(x|undriven|full_case|parallel_case) ' "$results/1_ref.findings"; then
+  golden_x=dont_care
+  grep -E '^(x|undriven|full_case|parallel_case) ' "$results/1_ref.findings" | sed 's/^/open value in the reference: /'
+fi
+
+# no reset is named: every power-up of the netlist has to act as one of the rtl, which
+# covers the states after any reset too.
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/1_ref.v', 'in/1_ref.v.boxes']
@@ -36,14 +51,14 @@ verilog_design1_top: 'zomba_srf'
 verilog_design2_top: 'zomba_srf'
 liberty_files: ['in/cells.lib', 'in/sram.lib']
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: ['clk', 'pclk']
 control_rule: off
 constants: {scan_en: 0}
 hints: ['in/hints']
 threads: $threads
-budget_wall_s: 3000
+budget_wall_s: 840
 report_json: 'report.json'
 log_file: 'equiv.log'
 JOB
