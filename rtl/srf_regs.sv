@@ -168,7 +168,7 @@ module srf_regs #(
     end
   end
 
-  // drop counters
+  // drop counters, incremented in two bytes to keep the carry chain short
   assign clear_pixel = register_write && index == DROP_PIXEL;
   assign clear_vertex = register_write && index == DROP_VERTEX;
   assign alu_count_enable = clear_pixel || (drop_alu && drop_alu_count != 16'hffff);
@@ -202,7 +202,10 @@ module srf_regs #(
     end else if (clear_pixel) begin
       drop_alu_count <= '0;
     end else begin
-      drop_alu_count <= drop_alu_count + 16'd1;
+      drop_alu_count[7:0] <= drop_alu_count[7:0] + 8'd1;
+      if (drop_alu_count[7:0] == 8'hff) begin
+        drop_alu_count[15:8] <= drop_alu_count[15:8] + 8'd1;
+      end
     end
   end
 
@@ -212,7 +215,10 @@ module srf_regs #(
     end else if (clear_pixel) begin
       drop_tex_count <= '0;
     end else begin
-      drop_tex_count <= drop_tex_count + 16'd1;
+      drop_tex_count[7:0] <= drop_tex_count[7:0] + 8'd1;
+      if (drop_tex_count[7:0] == 8'hff) begin
+        drop_tex_count[15:8] <= drop_tex_count[15:8] + 8'd1;
+      end
     end
   end
 
@@ -222,7 +228,10 @@ module srf_regs #(
     end else if (clear_vertex) begin
       drop_vertex_count <= '0;
     end else begin
-      drop_vertex_count <= drop_vertex_count + 16'd1;
+      drop_vertex_count[7:0] <= drop_vertex_count[7:0] + 8'd1;
+      if (drop_vertex_count[7:0] == 8'hff) begin
+        drop_vertex_count[15:8] <= drop_vertex_count[15:8] + 8'd1;
+      end
     end
   end
 

@@ -86,6 +86,18 @@ module srf_vertex_out_fifo #(
     assign entry_data[i] = value;
   end
 
+  // head entry, with pointer values past the last entry reading entry 0
+  logic [WIDTH-1:0] head_word;
+
+  always_comb begin
+    head_word = entry_data[0];
+    for (int i = 1; i < STORE; i++) begin
+      if (read_pointer == POINTER_BITS'(i)) begin
+        head_word = entry_data[i];
+      end
+    end
+  end
+
   // output register
   logic output_clock;
 
@@ -97,7 +109,7 @@ module srf_vertex_out_fifo #(
   );
 
   always_ff @(posedge output_clock) begin
-    output_word <= (stored != '0) ? entry_data[read_pointer] : write_word;
+    output_word <= (stored != '0) ? head_word : write_word;
   end
 
   assign vo_data = output_word[127:0];

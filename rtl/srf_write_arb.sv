@@ -134,7 +134,7 @@ module srf_write_arb (
   // results arrive at most once per write slot, so the threshold override keeps the queue within its depth.
   // the check waits for a known reset, because the synchronized reset is unknown at power-up.
   always_ff @(posedge clk) begin
-    if (rst_n === 1'b1) begin
+    if (rst_n) begin
       assert (!(result_valid && !queue_grant && queued == 3'(DEPTH)))
         else $error("write-back queue overflow");
     end
