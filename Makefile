@@ -20,7 +20,7 @@ include tools/tools.mk
 export SETUP_DIR = $(SETUP)
 export RESULTS_DIR = $(RESULTS)
 
-.PHONY: all setup cells-check synth floorplan place cts route final picture early bench equiv \
+.PHONY: all setup cells-check synth floorplan place cts grt route final picture early bench equiv \
 	check flow-check floorplan-check signoff model clean FORCE
 .DELETE_ON_ERROR:
 
@@ -80,29 +80,36 @@ $(eval $(call layout_stage,floorplan,synth,flow/pins.tcl flow/scan_swap.tcl flow
 $(eval $(call layout_stage,gplace,floorplan))
 $(eval $(call layout_stage,scan_stitch,gplace))
 $(eval $(call layout_stage,dplace,scan_stitch))
+$(eval $(call layout_stage,cts,dplace))
+$(eval $(call layout_stage,grt,cts))
+$(eval $(call layout_stage,route,grt))
+$(eval $(call layout_stage,final,route,scripts/def_to_gds.py))
 
 place: dplace
 
 # picture of the latest layout, drawn by OpenROAD from its DEF
+PICTURE_DEF ?= $(firstword $(wildcard $(RESULTS)/6_final.def $(RESULTS)/5_route.def $(RESULTS)/4_cts.def) $(RESULTS)/3_place.def)
+
 picture: place
 	@mkdir -p $(LOGS)
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl 2>&1 | tee $(LOGS)/picture.log
+	PICTURE_DEF=$(PICTURE_DEF) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
+	  2>&1 | tee $(LOGS)/picture.log
 
 # constraints and taps on the placed design
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 # netlist against the RTL, on the last netlist that the flow wrote
-EQUIV_NETLIST ?= $(firstword $(wildcard $(RESULTS)/6_final.v $(RESULTS)/5_route.v $(RESULTS)/3_place.v) $(RESULTS)/1_synth.v)
+EQUIV_NETLIST ?= $(firstword $(wildcard $(RESULTS)/6_final.v $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb $(RESULTS)/3_place.odb) $(RESULTS)/1_synth.v)
 
 equiv: synth
 	$(EQUIV_CHECK) $(RESULTS) $(EQUIV_NETLIST) $(THREADS) 2>&1 | tee $(LOGS)/equiv.log
 
 # what CI runs: the flow as far as its scripts go, then the checks on it
-LAYOUT_STAGES := floorplan gplace scan_stitch dplace cts route final
+LAYOUT_STAGES := floorplan gplace scan_stitch dplace cts grt route final
 BUILT_STAGES := $(foreach stage,$(LAYOUT_STAGES),$(if $(wildcard flow/$(stage).tcl),$(stage)))
 
 flow-check: synth

@@ -7,12 +7,25 @@ source $SETUP_DIR/platform.tcl
 source $SETUP_DIR/cells.tcl
 source flow/settings.tcl
 
-read_liberty $LIB_SLOW
-read_liberty $SRAM_LIB
+# slow corner with the highest wire RC for setup, fast with the lowest for
+# hold; the RAMs have a typical view only
+define_corners slow fast
+read_liberty -corner slow $LIB_SLOW
+read_liberty -corner fast $LIB_FAST
+read_liberty -corner slow $SRAM_LIB
+read_liberty -corner fast $SRAM_LIB
 
 proc read_mode_constraints {mode} {
   read_sdc $::SDC_DIR/$::DESIGN_NAME\_$mode.sdc
-  source $::RC_FILE
+  foreach {corner file} [list slow $::RC_FILE fast [file join [file dirname $::RC_FILE] rc_min.tcl]] {
+    set handle [open $file]
+    foreach line [split [read $handle] \n] {
+      if {[string match set_* $line]} {
+        {*}$line -corner $corner
+      }
+    }
+    close $handle
+  }
 }
 
 proc um {dbu} {
@@ -80,6 +93,155 @@ proc floorplan_regions {} {
   }
   lappend regions [list column_gaps {*}$gaps]
   return [list $row_boxes $regions]
+}
+
+# Unit of each cell: registers, macros and clock gates by their instance
+# name, since synthesis leaves the logic without hierarchical names. Logic
+# takes the unit that most of its inputs come from, each input weighted by
+# one over the loads of its net, so a read mux goes with the registers that
+# it reads and not with the select lines that it shares. Logic fed only by
+# ports or constants takes the unit of its loads.
+proc cell_units {units} {
+  set block [ord::get_db_block]
+  set found {}
+  set logic {}
+  set inputs {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    if {!([$master isSequential] || [$master isBlock] || ([$master getName] in $::CLOCK_GATE))} {
+      lappend logic $inst
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    set label {}
+    foreach unit $units {
+      if {[string match "$unit.*" $name] || [string match "$unit\\\[*" $name]} {
+        set label $unit
+        break
+      }
+    }
+    if {$label eq {}} {
+      set label [join [lrange [split $name .] 0 1] .]
+    }
+    dict set found $inst $label
+  }
+
+  # inputs of each logic cell, and the logic cells that each one feeds
+  set pending {}
+  set fanout {}
+  foreach inst $logic {
+    set sources {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver [driver_of $net]
+      if {$driver eq {}} {
+        continue
+      }
+      lappend sources [$driver getInst] [expr {1.0 / max(1, [llength [$net getITerms]] - 1)}]
+    }
+    dict set inputs $inst $sources
+    set count 0
+    foreach {source weight} $sources {
+      if {![[$source getMaster] isSequential] && ![[$source getMaster] isBlock]} {
+        dict lappend fanout $source $inst
+        incr count
+      }
+    }
+    dict set pending $inst $count
+  }
+
+  # logic in topological order, from registers and ports onwards
+  set queue {}
+  dict for {inst count} $pending {
+    if {$count == 0} {
+      lappend queue $inst
+    }
+  }
+  set order {}
+  for {set head 0} {$head < [llength $queue]} {incr head} {
+    set inst [lindex $queue $head]
+    lappend order $inst
+    set votes {}
+    foreach {source weight} [dict get $inputs $inst] {
+      if {[dict exists $found $source]} {
+        set unit [dict get $found $source]
+        dict set votes $unit [expr {([dict exists $votes $unit] ? [dict get $votes $unit] : 0.0) + $weight}]
+      }
+    }
+    if {[dict size $votes] > 0} {
+      set best [lindex [lsort -stride 2 -index 1 -real -decreasing $votes] 0]
+      dict set found $inst $best
+    }
+    if {[dict exists $fanout $inst]} {
+      foreach load [dict get $fanout $inst] {
+        dict incr pending $load -1
+        if {[dict get $pending $load] == 0} {
+          lappend queue $load
+        }
+      }
+    }
+  }
+
+  # logic without a labelled input, from its loads
+  foreach inst [lreverse $order] {
+    if {[dict exists $found $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && [dict exists $found [$load getInst]]} {
+          dict set found $inst [dict get $found [$load getInst]]
+          break
+        }
+      }
+    }
+  }
+  return [dict filter $found script {inst unit} {expr {$unit in $units}}]
+}
+
+proc cell_area {inst} {
+  set master [$inst getMaster]
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# halves of a list of {object x y}, split across its wider side
+proc split_by_location {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set items [lsort -integer -index $index $items]
+  set half [expr {[llength $items] / 2}]
+  return [list [lrange $items 0 [expr {$half - 1}]] [lrange $items $half end]]
+}
+
+# entries of a violation report, as the global router writes for overflow
+# and the detailed router for rule violations
+proc listed_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set handle [open $report]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
 }
 
 proc keepout_box {} {

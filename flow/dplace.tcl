@@ -5,16 +5,110 @@ set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set block [ord::get_db_block]
 
-# ties and electrical repair
+# ties
 foreach tie [list $TIE_LOW $TIE_HIGH] {
   lassign $tie cell port
   repair_tie_fanout -separation 1 [get_full_name [lindex [get_lib_cells */$cell] 0]]/$port
 }
+
+# Scan enable and the resets reach thousands of pins, and repair_design
+# buffers such a net as one long chain. Each gets a balanced tree by
+# location instead: every level splits the loads into four equal groups,
+# halving twice along the wider side, down to leaves of about 32 loads.
+
+# subtree over the loads, each {iterm x y}, returned as its buffer's {input x y}
+proc fanout_tree {name loads depth} {
+  if {$depth == 0} {
+    set children $loads
+    set cell $::FANOUT_TREE_LEAF_BUFFER
+  } else {
+    set children {}
+    foreach half [split_by_location $loads] {
+      foreach quarter [split_by_location $half] {
+        lappend children [fanout_tree $name $quarter [expr {$depth - 1}]]
+      }
+    }
+    set cell $::FANOUT_TREE_BRANCH_BUFFER
+  }
+  set block [ord::get_db_block]
+  set buffer_name "${name}_tree_[incr ::tree_buffers]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $buffer_name]
+  set net [odb::dbNet_create $block "${buffer_name}_net"]
+  [$buffer findITerm X] connect $net
+  set x 0
+  set y 0
+  foreach child $children {
+    lassign $child iterm child_x child_y
+    $iterm disconnect
+    $iterm connect $net
+    incr x $child_x
+    incr y $child_y
+  }
+  set x [expr {$x / [llength $children]}]
+  set y [expr {$y / [llength $children]}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [list [$buffer findITerm A] $x $y]
+}
+
+set tree_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= $FANOUT_TREE_MIN_LOADS} {
+    continue
+  }
+  if {"CLOCK" ni [lmap iterm [$net getITerms] {[$iterm getMTerm] getSigType}]} {
+    lappend tree_nets $net
+  }
+}
+set tree_report {}
+foreach net $tree_nets {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list $iterm {*}[centre [$iterm getInst]]]
+    }
+  }
+  set name [string map {\\ {} [ _ ] _ / _ . _} [$net getName]]
+  set depth [expr {max(0, round(log([llength $loads] / double($FANOUT_TREE_LEAF_LOADS)) / log(4.0)))}]
+  set tree_buffers 0
+  [lindex [fanout_tree $name $loads $depth] 0] connect $net
+  lappend tree_report "[$net getName] [llength $loads] loads, $tree_buffers buffers in [expr {$depth + 1}] levels"
+}
+global_connect
+
+# electrical repair, legalization, then setup at the slow corner
 estimate_parasitics -placement
 repair_design
 
+# Later steps leave the scan enable tree, with the repeaters that
+# repair_design gave its long nets, as it is. The net is constant in every
+# mode, so nothing times it, and setup repair would take its buffers out for
+# area and chain new ones.
+set scan_tree_nets [list [port_input_net $SCAN_ENABLE]]
+set scan_tree_cells {}
+for {set i 0} {$i < [llength $scan_tree_nets]} {incr i} {
+  foreach iterm [[lindex $scan_tree_nets $i] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {__(clk)?(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+      lappend scan_tree_cells [$inst getName]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend scan_tree_nets [$output getNet]
+        }
+      }
+    }
+  }
+}
+set_dont_touch [get_cells $scan_tree_cells]
+set_dont_touch [get_nets [lmap net $scan_tree_nets {$net getName}]]
+puts "scan enable tree kept: [llength $scan_tree_cells] cells"
+
 # The conb tie cell breaks npc.2 beside some cells, so it is padded by a site.
 set_placement_padding -masters [lindex $TIE_LOW 0] -left $CELL_PAD_CONB -right $CELL_PAD_CONB
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $PLACE_SETUP_MARGIN -skip_last_gasp
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -56,7 +150,10 @@ foreach region $array_regions {
 close $report
 puts [exec cat $RESULTS_DIR/reports/place_density.rpt]
 
-# scan enable tree
+# scan enable and reset trees, as repair left them
+foreach line $tree_report {
+  puts "fanout tree: $line"
+}
 set sinks 0
 set other_loads 0
 set repeaters 0
@@ -99,6 +196,6 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_checks -path_delay max -group_path_count 5 -format end > $RESULTS_DIR/reports/place_timing.rpt
-
-# congestion estimate
-check_routability -allow_congestion -report_file $RESULTS_DIR/reports/place_congestion.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 \
+  > $RESULTS_DIR/reports/place_paths.rpt
+report_design_area

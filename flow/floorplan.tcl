@@ -21,7 +21,7 @@ set row_height [um [$core_site getHeight]]
 set scan_twin [dict create {*}$SCAN_FLOPS]
 set cell_area 0.0
 set band_area 0.0
-set band_pattern "(^|\[./\])([join $BAND_UNITS |])\[./\]"
+set band_cells [cell_units $BAND_UNITS]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
   }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp $band_pattern [$inst getName]]} {
+  if {[dict exists $band_cells $inst]} {
     set band_area [expr {$band_area + $area}]
   }
 }

@@ -19,6 +19,35 @@ foreach region $array_regions {
   create_blockage -region [list [expr {$x1 - $MOUTH_BLOCKAGE_LENGTH}] $y0 $x1 $y1] -soft
 }
 
+# The column gaps carry the vertical wires between the channels and reach
+# the RAMs' address pins, so they take few cells.
+set gap_blockages {}
+foreach box [lrange [lsearch -index 0 -inline $array_regions column_gaps] 1 end] {
+  lappend gap_blockages [create_blockage -region [lmap v $box {um $v}] -max_density $GAP_MAX_DENSITY]
+}
+
+# the vertex half in the north band, which the floorplan sized for it
+set band_box [lmap v [lindex [lsearch -index 0 -inline $array_regions north_band] 1] {um $v}]
+set band_region [odb::dbRegion_create $block north_band]
+$band_region setRegionType EXCLUSIVE
+odb::dbBox_create $band_region {*}[lmap v $band_box {dbu $v}]
+set band_group [odb::dbGroup_create $band_region north_band]
+dict for {inst unit} [cell_units $BAND_UNITS] {
+  $band_group addInst $inst
+}
+puts "north band fence: [llength [$band_group getInsts]] cells"
+
+# The registers behind one clock gate are pulled together, so that its
+# branch of the clock tree stays short.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $CLOCK_GATE} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      $net setWeight $GATED_CLOCK_NET_WEIGHT
+    }
+  }
+}
+
 set options [list -density $PLACE_DENSITY]
 if {$GPL_TIMING_DRIVEN} {
   lappend options -timing_driven
@@ -27,5 +56,21 @@ if {$GPL_ROUTABILITY_DRIVEN} {
   lappend options -routability_driven
 }
 global_placement {*}$options
+
+# The fences and gap blockages steer global placement only. Repair and
+# clock buffers join no fence, and the taps in the gaps are fixed cells
+# under a blockage, which the legalizer's check refuses.
+foreach blockage $gap_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 write_db $RESULTS_DIR/3_1_gplace.odb

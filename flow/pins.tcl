@@ -129,11 +129,20 @@ lassign [region_box north_band] x0 y0 x1 y1
 place_edge_pins west [concat pclk presetn apb_sel apb_enable apb_write apb_ready apb_slverr \
   [bus apb_addr 15] [bus apb_wdata 31] [bus apb_rdata 31]] $y0 [expr {$die_y1 - $low_limit}]
 
-# north: fetch, vertex ALU and vertex output, west to east
+# north: fetch, vertex ALU and vertex output, west to east. The three
+# operands and the result of one bit read and write the same registers, so
+# they stand side by side, with the ALU control in the middle.
+set va_bits {}
+for {set bit 0} {$bit < 128} {incr bit} {
+  if {$bit == 64} {
+    lappend va_bits va_op_valid {*}[bus va_op_code 7] {*}[bus va_op_tag 6] va_res_valid {*}[bus va_res_tag 6]
+  }
+  lappend va_bits "va_op_data\[$bit\]" "va_op_data\[[expr {128 + $bit}]\]" \
+    "va_op_data\[[expr {256 + $bit}]\]" "va_res_data\[$bit\]"
+}
 set north_groups [list \
   [concat vf_valid vf_ready vf_last [bus vf_reg 3] [bus vf_data 127]] \
-  [concat va_op_valid [bus va_op_code 7] [bus va_op_tag 6] [bus va_op_data 383] \
-    va_res_valid [bus va_res_tag 6] [bus va_res_data 127]] \
+  $va_bits \
   [concat vo_valid vo_ready vo_last [bus vo_reg 3] [bus vo_data 127]]]
 set north_count 0
 foreach group $north_groups {

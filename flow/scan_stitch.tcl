@@ -56,11 +56,6 @@ proc clock_source {net} {
   return $result
 }
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # scan flops by clock domain, by their scan data pin, since placement may
 # have resized a twin
 set domains {}

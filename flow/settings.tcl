@@ -70,11 +70,31 @@ set SCAN_MAIN_CLOCK clk
 
 # placement
 set PLACE_DENSITY 0.62
-set GPL_TIMING_DRIVEN 1
+
+# Timing-driven global placement sized and buffered the netlist while the
+# cells still overlapped, and kept a third more cell area. Repair works on
+# the legal places instead.
+set GPL_TIMING_DRIVEN 0
 set GPL_ROUTABILITY_DRIVEN 0
 set MOUTH_BLOCKAGE_LENGTH 40.0
+set GAP_MAX_DENSITY 25
+set GATED_CLOCK_NET_WEIGHT 3
 set CELL_PAD_CONB 1
+set FANOUT_TREE_MIN_LOADS 500
+set FANOUT_TREE_LEAF_LOADS 32
+set FANOUT_TREE_LEAF_BUFFER sky130_fd_sc_hd__buf_4
+set FANOUT_TREE_BRANCH_BUFFER sky130_fd_sc_hd__buf_8
+set PLACE_SETUP_MARGIN 0.0
+
+# clock tree
+set CTS_ROOT_BUFFER sky130_fd_sc_hd__clkbuf_16
+set CTS_MAX_SLEW 0.25
+set CTS_SETUP_MARGIN 0.0
+set CTS_HOLD_MARGIN 0.1
 
 # routing
 set SIGNAL_LAYERS {met1 met2 met3 met4}
 set GRID_LAYERS {met1 met4 met5}
+set GRT_LAYER_ADJUSTMENTS {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set GRT_SETUP_MARGIN 0.0
+set ANTENNA_RATIO_MARGIN 30
