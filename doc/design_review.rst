@@ -33,7 +33,7 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
      - A younger quad picked with its export ahead of an older one either holds the issue stage or is picked again every round, so export in arrival order deadlocks or wastes slots.
      - serious
      - The export-next bit is recorded in the quad table, and such a quad waits outside the round robin until it heads the arrival list. A wrong bit costs one slot.
-     - lifecycle model, ``test=export_order``
+     - lifecycle model, ``test=export``
    * - 5
      - Write-back credits taken at issue limit pixel issue to the queue depth over the issue-to-write time, 62 to 80% with the planned flops.
      - serious
@@ -53,7 +53,7 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
      - A quad placed at R = 4 in slot 40 is addressed at 640 to 655 once R becomes 16, which wraps onto slot 8.
      - serious
      - The new R is held pending, quad input closes, and R is applied only once the table is empty.
-     - ``test=regs_change``
+     - ``test=regs``
    * - 9
      - About 1,536 pixel data wires must reach the east strip through 387 um of channel mouths (about 1,138 tracks), and beats shared by two banks cross RAM rows.
      - serious
@@ -128,7 +128,7 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
      - A change of R during operation is not tied to the change of program, so new quads can run the old program with the new R.
      - serious
      - After the drain, quad input stays closed until software writes ``PIXEL_RESUME``.
-     - ``test=regs_change``
+     - ``test=regs``
    * - c
      - ``presetn`` alone, while the ``clk`` side is about to capture a request, can turn a write into one at another address.
      - serious

@@ -481,7 +481,9 @@ Each macro takes 0.2845 mm2 against the 0.25 mm2 allowed for it in the block tar
 2. the north band and the channels route,
 3. the cell count is the nearest to 85,000 within 1 to 5 threads.
 
-The planned cell count is then corrected to the measured one, and no logic is added to reach a size. The measured cell count is given in the run record of the first synthesis.
+The planned cell count is then corrected to the measured one, and no logic is added to reach a size.
+
+The first synthesis at n = 4 (run synth-1) gave 87,791 cells, and its placement (run place-1) needed 7.04 mm2 at 55% once every flop was a scan flop, over the limit, so rule 1 set n = 3. At n = 3 the synthesized netlist has 78,524 cells (run synth-2, after the timing fixes of the pixel issue stage), which is the corrected planned count, and the outline is 2328.52 x 2913.12 um (6.783 mm2) at 54.8% starting utilization (run place-2). Each thread costs about 10,600 cells, against the plan's 7,500. Three threads give the vertex ALU three instructions in every four cycles.
 
 .. list-table:: Flop estimate at n = 4
    :header-rows: 1

@@ -1,0 +1,92 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - synth-1
+     - n = 4
+     - synthesis
+     - -1.52
+     - -62.9
+     - not timed
+     - not routed
+     - not routed
+     - 87,791 cells, 1.229 mm2 of cells
+   * - place-1
+     - n = 4, pixel rework in progress
+     - detailed placement
+     - -1.44
+     - -32
+     - not timed
+     - global-route estimate: 74% of the die over capacity
+     - not routed
+     - 6.999 mm2 die, 55.8% start
+   * - synth-2
+     - n = 3
+     - synthesis
+     - 0.00 (met)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 78,524 cells, 1.110 mm2 of cells
+   * - place-2
+     - n = 3
+     - detailed placement
+     - +0.27
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 6.783 mm2 die, 54.8% start
+   * - bench-1
+     - RTL, n = 3
+     - sign-off lock, design, bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     - see `Sign-off excerpts`_
+
+Slacks are at ss_100C_1v60 with the functional constraints, ideal clocks before the clock tree. Every slack that ends at or starts from a RAM pin is an estimate, because the RAMs have a typical Liberty view only.
+
+Records: ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``.
+
+Sign-off excerpts
+-----------------
+
+bench-1 is ``signoff run signoff/zomba_srf.toml --only lock,design,bench`` and ``--only coverage,mutants -j 4`` on the RTL at three threads.
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 3 s
+  PASS  bench        16 of 16 items passed, 49 s
+  figures: bench_pixel_issue_pct=99.16 bench_vertex_issue_pct=97.83 bench_cycles=19384
+  PASS  coverage     3 of 3 items passed, 61 s
+  PASS  mutants      2 of 2 items passed, 468 s
+        note: survivor 3 (all): rtl/srf_program_mem.sv:55: u_program.prog_write inverted in 'host_issue && prog_write', in the logic of u_vertex.u_vertex_seq.vfetch_taken
+        note: survivor 18 (all): rtl/srf_reset_sync.sv:27: u_pclk_reset.reset_in_n inverted in 'test_mode ? reset_in_n : sample_1', in the logic of u_pclk_reset.reset_out_n
+        note: survivor 30 (all): rtl/srf_quad_table.sv:218: u_pixel.u_quad_table.below_limit[74] stuck at 0 in '(state[s] == FREE) & below_limit[s]', in the logic of u_pixel.u_quad_table.free_vector
+        note: survivor 94 (control): rtl/srf_write_arb.sv:130: u_pixel.u_write_arb.force_queue inverted in 'force_queue | ~texel_valid', in the logic of u_pixel.u_write_arb.queue_grant
+        note: survivor 107 (control): rtl/srf_pixel_seq.sv:223: u_pixel.u_pixel_seq.at_head stuck at 1 in 'is_export & at_head', in the logic of u_pixel.u_pixel_seq.hold
+
+The early sign-off of place-2 (``signoff run signoff/zomba_srf.toml --early build/zomba_srf/3_place.def``)::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  placement    2 of 2 items passed, 70 s
+        note: only taps were judged, by the rows and by the 119005 of 119005 cells that lie on one
+  PASS  exceptions   3 of 3 items passed, 113 s
+  PASS  constrained  19 of 19 items passed, 115 s
+  PASS  sdc          21 of 21 items passed, 117 s
