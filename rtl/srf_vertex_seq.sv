@@ -141,6 +141,7 @@ module srf_vertex_seq #(
   logic [THREADS-1:0] pick_history [2];
   logic [2:0]         credits;
   logic [2:0]         credits_next;
+  logic               output_returned;
   logic               pick_export;
   logic [2:0]         pick_number;
   logic [4:0]         pick_opcode;
@@ -332,8 +333,9 @@ module srf_vertex_seq #(
   assign const_read = picked & picked_instruction[8] & ~picked_export;
   assign const_index = picked_instruction[7:0];
 
+  // a taken output returns its credit one edge late, so vo_ready meets only a flop
   assign output_take = vo_valid & vo_ready;
-  assign credits_next = credits - 3'(picked_export) + 3'(output_take);
+  assign credits_next = credits - 3'(picked_export) + 3'(output_returned);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -341,6 +343,7 @@ module srf_vertex_seq #(
       pick_history[0] <= '0;
       pick_history[1] <= '0;
       credits <= 3'(OUTPUT_DEPTH);
+      output_returned <= 1'b0;
       pick_valid <= 1'b0;
       pick_export <= 1'b0;
       pick_use_constant <= 1'b0;
@@ -351,6 +354,7 @@ module srf_vertex_seq #(
       pick_history[0] <= pick_grant;
       pick_history[1] <= pick_history[0];
       credits <= credits_next;
+      output_returned <= output_take;
       pick_valid <= picked;
       pick_export <= picked_export;
       pick_use_constant <= const_read;
