@@ -115,6 +115,11 @@ BUILT_STAGES := $(foreach stage,$(LAYOUT_STAGES),$(if $(wildcard flow/$(stage).t
 flow-check: synth
 	@for stage in $(LAYOUT_STAGES); do \
 	  if [ ! -f flow/$$stage.tcl ]; then echo "flow ends before $$stage: flow/$$stage.tcl is not written yet"; break; fi; \
+	  if [ $$stage = route ] && [ "$$(cat $(RESULTS)/reports/grt_overflow.txt)" != 0 ]; then \
+	    echo "flow ends at global route: $$(cat $(RESULTS)/reports/grt_overflow.txt) gcell edges over capacity, listed in signoff/pending"; \
+	    grep -q '^zomba_srf:routing ' signoff/pending || exit 1; \
+	    break; \
+	  fi; \
 	  $(MAKE) --no-print-directory $$stage || exit 1; \
 	done
 

@@ -95,6 +95,7 @@ set CTS_HOLD_MARGIN 0.1
 # routing
 set SIGNAL_LAYERS {met1 met2 met3 met4}
 set GRID_LAYERS {met1 met4 met5}
+# met1 and met2 also reach the cell pins, so they keep more tracks back
 set GRT_LAYER_ADJUSTMENTS {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set GRT_SETUP_MARGIN 0.0
 set ANTENNA_RATIO_MARGIN 30

@@ -1,0 +1,20 @@
+source flow/common.tcl
+read_db $RESULTS_DIR/5_route.odb
+set ::clock_tree_built 1
+read_mode_constraints func
+
+# Filler cells close the rows. Decap cells would go in before routing, as
+# they can break spacing to the wires.
+filler_placement $FILL_CELLS
+global_connect
+check_placement -verbose
+
+write_db $RESULTS_DIR/6_final.odb
+write_def $RESULTS_DIR/6_final.def
+write_verilog -remove_cells [concat $TAP_CELL $FILL_CELLS $DECAP_CELLS] $RESULTS_DIR/6_final.v
+
+# GDS from the DEF and the kit's cell and RAM layouts
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+exec $python scripts/def_to_gds.py --def $RESULTS_DIR/6_final.def \
+  --lef $TECH_LEF $SC_LEF $SRAM_LEF --gds $SC_GDS $SRAM_GDS \
+  --layer-map $PDK_DIR/libs.tech/klayout/tech/sky130A.map --out $RESULTS_DIR/6_final.gds >@ stdout 2>@ stderr

@@ -1,0 +1,62 @@
+source flow/common.tcl
+read_db $RESULTS_DIR/4_cts.odb
+set ::clock_tree_built 1
+read_mode_constraints func
+set_dont_use $DONT_USE_CELLS
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set_placement_padding -masters [lindex $TIE_LOW 0] -left $CELL_PAD_CONB -right $CELL_PAD_CONB
+set block [ord::get_db_block]
+
+# Each layer keeps a share of its tracks for detailed routing. The placer
+# reads these adjustments too, so they are set in this step alone.
+foreach {layer adjustment} $GRT_LAYER_ADJUSTMENTS {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set congestion_report $RESULTS_DIR/reports/grt_congestion.rpt
+file delete -force $congestion_report
+global_route -allow_congestion -congestion_report_file $congestion_report -verbose
+set overflow [listed_violations $congestion_report]
+puts "global route: $overflow gcell edges listed over capacity"
+
+# timing on the global routes, and its repair where they hold
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+if {$overflow == 0} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $GRT_SETUP_MARGIN -skip_last_gasp
+  unset_dont_use $HOLD_CELLS
+  repair_timing -hold -hold_margin $CTS_HOLD_MARGIN
+  set_dont_use $HOLD_CELLS
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+# The RAM pins carry an antenna gate area in the run-time LEF, so their nets
+# are repaired too.
+repair_antennas $DIODE_CELL -ratio_margin $ANTENNA_RATIO_MARGIN
+check_antennas
+check_placement -verbose
+
+write_db $RESULTS_DIR/5_1_grt.odb
+
+# timing and congestion on the global routes
+set overflow [listed_violations $congestion_report]
+puts "global route: $overflow gcell edges listed over capacity"
+set count_file [open $RESULTS_DIR/reports/grt_overflow.txt w]
+puts $count_file $overflow
+close $count_file
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_tns -min -digits 3
+foreach corner {slow fast} {
+  foreach delay {max min} {
+    puts "worst $delay path at $corner"
+    report_checks -path_delay $delay -corner $corner -group_path_count 1 -format end -digits 3
+  }
+}
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
+  -digits 3 > $RESULTS_DIR/reports/grt_setup.rpt
+report_design_area
