@@ -49,6 +49,15 @@ Runs
      - not routed
      - not routed
      - 6.783 mm2 die, 54.8% start
+   * - grt-1
+     - n = 3
+     - global route (stops before detailed routing)
+     - -1.55 (clock tree: -0.32)
+     - -78.9
+     - ss -0.40, ff -0.16 (clock tree: met)
+     - 79% of the die over capacity
+     - not routed
+     - 1.876 mm2 of cells, 78% utilization
    * - bench-1
      - RTL, n = 3
      - sign-off lock, design, bench, coverage, mutants
@@ -59,9 +68,11 @@ Runs
      -
      - see `Sign-off excerpts`_
 
+Commits: synth-1 and place-1 ran on the first versions of the two halves, before commit 41a4d5b; synth-2 on commit b7bd2ec and place-2 on commit 61eb6cd; grt-1 on the netlist of b7bd2ec with the stage scripts of commit 88320c8; bench-1 on commit 0b1f5d8.
+
 Slacks are at ss_100C_1v60 with the functional constraints, ideal clocks before the clock tree. Every slack that ends at or starts from a RAM pin is an estimate, because the RAMs have a typical Liberty view only.
 
-Records: ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``.
+Records: ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``.
 
 Sign-off excerpts
 -----------------
