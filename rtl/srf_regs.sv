@@ -171,9 +171,21 @@ module srf_regs #(
   // drop counters, incremented in two bytes to keep the carry chain short
   assign clear_pixel = register_write && index == DROP_PIXEL;
   assign clear_vertex = register_write && index == DROP_VERTEX;
-  assign alu_count_enable = clear_pixel || (drop_alu && drop_alu_count != 16'hffff);
-  assign tex_count_enable = clear_pixel || (drop_tex && drop_tex_count != 16'hffff);
-  assign vertex_count_enable = clear_vertex || (drop_vertex && drop_vertex_count != 16'hffff);
+  logic counter_restart;
+
+  assign alu_count_enable = counter_restart || clear_pixel || (drop_alu && drop_alu_count != 16'hffff);
+  assign tex_count_enable = counter_restart || clear_pixel || (drop_tex && drop_tex_count != 16'hffff);
+  assign vertex_count_enable = counter_restart || clear_vertex || (drop_vertex && drop_vertex_count != 16'hffff);
+
+  // the counters' gates are closed in reset, so the first edge after it clears them once more.
+  // a simulation whose reset never falls would otherwise leave them unknown.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counter_restart <= 1'b1;
+    end else begin
+      counter_restart <= 1'b0;
+    end
+  end
 
   srf_clock_gate u_alu_count_gate (
     .clk         (clk),
@@ -199,7 +211,7 @@ module srf_regs #(
   always_ff @(posedge alu_count_clock or negedge rst_n) begin
     if (!rst_n) begin
       drop_alu_count <= '0;
-    end else if (clear_pixel) begin
+    end else if (clear_pixel || counter_restart) begin
       drop_alu_count <= '0;
     end else begin
       drop_alu_count[7:0] <= drop_alu_count[7:0] + 8'd1;
@@ -212,7 +224,7 @@ module srf_regs #(
   always_ff @(posedge tex_count_clock or negedge rst_n) begin
     if (!rst_n) begin
       drop_tex_count <= '0;
-    end else if (clear_pixel) begin
+    end else if (clear_pixel || counter_restart) begin
       drop_tex_count <= '0;
     end else begin
       drop_tex_count[7:0] <= drop_tex_count[7:0] + 8'd1;
@@ -225,7 +237,7 @@ module srf_regs #(
   always_ff @(posedge vertex_count_clock or negedge rst_n) begin
     if (!rst_n) begin
       drop_vertex_count <= '0;
-    end else if (clear_vertex) begin
+    end else if (clear_vertex || counter_restart) begin
       drop_vertex_count <= '0;
     end else begin
       drop_vertex_count[7:0] <= drop_vertex_count[7:0] + 8'd1;

@@ -228,6 +228,18 @@ module srf_tex_path (
     end
   end
 
+  // the gated pointers get no clock while in reset, so they load their start
+  // position again at the first edge after it, through the gate
+  logic pointer_restart;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pointer_restart <= 1'b1;
+    end else begin
+      pointer_restart <= 1'b0;
+    end
+  end
+
   // each bank pointer turns behind a clock gate, so the resume meets four gates, not 128 flops
   for (genvar n = 0; n < 4; n++) begin : g_bank
     logic        pointer_clock;
@@ -235,13 +247,15 @@ module srf_tex_path (
 
     srf_clock_gate u_pointer_gate (
       .clk         (clk),
-      .enable      (resume_valid & (waiting_bank == 2'(n))),
+      .enable      (pointer_restart | (resume_valid & (waiting_bank == 2'(n)))),
       .scan_en     (scan_en),
       .gated_clock (pointer_clock)
     );
 
     always_ff @(posedge pointer_clock or negedge rst_n) begin
       if (!rst_n) begin
+        pointer <= 32'd1;
+      end else if (pointer_restart) begin
         pointer <= 32'd1;
       end else begin
         pointer <= {pointer[30:0], pointer[31]};
