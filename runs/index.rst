@@ -58,6 +58,15 @@ Runs
      - 79% of the die over capacity
      - not routed
      - 1.876 mm2 of cells, 78% utilization
+   * - flow-2
+     - n = 3
+     - global route (stops before detailed routing)
+     - -1.136 (placement +0.153, clock tree +0.216)
+     - -50.0
+     - ss -0.179 (clock tree: met)
+     - 130% of met1 to met4 capacity in demand
+     - not routed
+     - 78,687 cells
    * - bench-1
      - RTL, n = 3
      - sign-off lock, design, bench, coverage, mutants
@@ -72,7 +81,7 @@ Commits: synth-1 and place-1 ran on the first versions of the two halves, before
 
 Slacks are at ss_100C_1v60 with the functional constraints, ideal clocks before the clock tree. Every slack that ends at or starts from a RAM pin is an estimate, because the RAMs have a typical Liberty view only.
 
-Records: ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``.
+Records: ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``.
 
 Sign-off excerpts
 -----------------

@@ -12,18 +12,18 @@ Targets and results
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 104 MHz (9.615 ns) at ss_100C_1v60, 290 ps setup and 50 ps hold uncertainty, 5% OCV | +0.27 ns after placement (ideal clocks), -0.32 ns after the clock tree, -1.55 ns on overflowing global routes | place-2, grt-1 |
-| setup margin 12% after placement (+1.15 ns) | +0.27 ns, not met | place-2 |
-| setup margin 8% after the clock tree (+0.77 ns) | -0.32 ns, not met | grt-1 |
-| setup margin 5% after global route (+0.48 ns), zero at sign-off | -1.55 ns, not met; no routed layout | grt-1 |
-| hold | met after the clock tree (+0.189 ns ss, +0.100 ns ff) | grt-1 |
+| core clock 104 MHz (9.615 ns) at ss_100C_1v60, 290 ps setup and 50 ps hold uncertainty, 5% OCV | +0.153 ns after placement (ideal clocks), +0.216 ns after the clock tree, -1.136 ns on overflowing global routes | flow-2 |
+| setup margin 12% after placement (+1.15 ns) | +0.153 ns, not met | flow-2 |
+| setup margin 8% after the clock tree (+0.77 ns) | +0.216 ns, not met | flow-2 |
+| setup margin 5% after global route (+0.48 ns), zero at sign-off | -1.136 ns, not met; no routed layout | flow-2 |
+| hold | met after the clock tree at ss and ff | grt-1, flow-2 |
 | outline about 1.25:1, 55% starting utilization, under 7 mm2 | 2328.52 x 2913.12 um, 6.783 mm2, 1.251:1, 54.8% | place-2 |
 | about 85,000 cells, VERTEX_THREADS 1 to 5 | 78,524 cells at VERTEX_THREADS = 3 (87,791 at 4 needed 7.04 mm2) | synth-1, synth-2 |
 | 250 x 250 um northeast keep-out | clear of cells and met1 to met4 | place-2 (floorplan check) |
 | full scan in 24 chains | 24 chains of 1,345 to 1,353 flops, pclk flops behind a lockup latch | place-2 |
 | pixel issue at least 95% of one quad instruction per two cycles | 99.16% | bench-1 |
 | vertex issue at least 95% of min(n,4)/4 | 97.83% | bench-1 |
-| routed with no overflow and no router DRC violation | global route overflows on 79% of the die | grt-1 |
+| routed with no overflow and no router DRC violation | global route demand is 130% of met1 to met4 capacity, over capacity on 79% of the die | grt-1, flow-2 |
 | static IR drop 3% per rail | not measured (the grid's own estimate on the placement: 0.47%) | none |
 | pre-route R and C within 10%, slack within 3% of the period | not measured | none |
 
