@@ -76,6 +76,15 @@ Runs
      -
      -
      - see `Sign-off excerpts`_
+   * - bench-2
+     - RTL of fbdb1e9
+     - sign-off design, bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     - mutants 24 of 30 (bar 26), see `Sign-off excerpts`_
 
 Commits: synth-1 and place-1 ran on the first versions of the two halves, before commit 41a4d5b; synth-2 on commit b7bd2ec and place-2 on commit 61eb6cd; grt-1 on the netlist of b7bd2ec with the stage scripts of commit 88320c8; bench-1 on commit 0b1f5d8.
 
@@ -101,6 +110,21 @@ bench-1 is ``signoff run signoff/zomba_srf.toml --only lock,design,bench`` and `
         note: survivor 30 (all): rtl/srf_quad_table.sv:218: u_pixel.u_quad_table.below_limit[74] stuck at 0 in '(state[s] == FREE) & below_limit[s]', in the logic of u_pixel.u_quad_table.free_vector
         note: survivor 94 (control): rtl/srf_write_arb.sv:130: u_pixel.u_write_arb.force_queue inverted in 'force_queue | ~texel_valid', in the logic of u_pixel.u_write_arb.queue_grant
         note: survivor 107 (control): rtl/srf_pixel_seq.sv:223: u_pixel.u_pixel_seq.at_head stuck at 1 in 'is_export & at_head', in the logic of u_pixel.u_pixel_seq.hold
+
+bench-2 is the same set of checks in a run of ``.ci/run`` on a clean clone of commit fbdb1e9, after the pixel rework (the lock check had no locked files beside that clone, so it printed N/A there)::
+
+  PASS  design       14 of 14 items passed, 3 s
+  PASS  bench        16 of 16 items passed, 56 s
+  PASS  coverage     3 of 3 items passed, 71 s
+  FAIL  mutants      1 of 2 items passed, 418 s
+        note: survivor 2 (all): rtl/srf_quad_table.sv:271: u_pixel.u_quad_table.state_next[464] stuck at 1 (Yosys's $mux, pin Y, bit 0 of 4)
+        note: survivor 5 (all): rtl/srf_program_mem.sv:55: u_program.prog_write inverted in 'host_issue && prog_write', in the logic of u_vertex.u_vertex_seq.vfetch_taken
+        note: survivor 8 (all): rtl/srf_pixel_seq.sv:192: 'first_below | quarter_group_any[q]' stuck at 1, in the logic of u_pixel.u_pixel_seq.picked_after
+        note: survivor 17 (all): rtl/srf_operand_path.sv:284: u_pixel.u_operand_path.result_onehot[70] stuck at 1
+        note: survivor 19 (all): rtl/srf_reset_sync.sv:27: u_pclk_reset.reset_in_n inverted in 'test_mode ? reset_in_n : sample_1', in the logic of u_pclk_reset.reset_out_n
+        note: survivor 27 (all): rtl/srf_quad_table.sv:248: '~accept_hit[s]' stuck at 1, in the logic of u_pixel.u_quad_table.result_match
+        note: survivor 92 (control): rtl/srf_quad_table.sv:225: u_pixel.u_quad_table.texel_written_hit[94] stuck at 1
+        note: survivor 105 (control): rtl/srf_quad_table.sv:162: u_pixel.u_quad_table.alloc_group[7] stuck at 1 in 'alloc_valid & alloc_group[s / 8]', in the logic of u_pixel.u_quad_table.alloc_hit
 
 The early sign-off of place-2 (``signoff run signoff/zomba_srf.toml --early build/zomba_srf/3_place.def``)::
 
