@@ -85,6 +85,15 @@ Runs
      -
      -
      - mutants 24 of 30 (bar 26), see `Sign-off excerpts`_
+   * - bench-3
+     - RTL of fbdb1e9, testbench with directed tests for the survivors
+     - sign-off lock, design, bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     - mutants 28 of 30 and 20 of 20, coverage 100% of lines and branches
 
 Commits: synth-1 and place-1 ran on the first versions of the two halves, before commit 41a4d5b; synth-2 on commit b7bd2ec and place-2 on commit 61eb6cd; grt-1 on the netlist of b7bd2ec with the stage scripts of commit 88320c8; bench-1 on commit 0b1f5d8.
 
@@ -125,6 +134,19 @@ bench-2 is the same set of checks in a run of ``.ci/run`` on a clean clone of co
         note: survivor 27 (all): rtl/srf_quad_table.sv:248: '~accept_hit[s]' stuck at 1, in the logic of u_pixel.u_quad_table.result_match
         note: survivor 92 (control): rtl/srf_quad_table.sv:225: u_pixel.u_quad_table.texel_written_hit[94] stuck at 1
         note: survivor 105 (control): rtl/srf_quad_table.sv:162: u_pixel.u_quad_table.alloc_group[7] stuck at 1 in 'alloc_valid & alloc_group[s / 8]', in the logic of u_pixel.u_quad_table.alloc_hit
+
+bench-3 repeats them after directed tests were added for the survivors of bench-2, for the protocol models' counterexamples and for the reset cases of the second review::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  bench        16 of 16 items passed, 56 s
+  PASS  coverage     3 of 3 items passed, 58 s
+  PASS  mutants      2 of 2 items passed, 313 s
+        note: survivor 8 (all): rtl/srf_pixel_seq.sv:192: 'first_below | quarter_group_any[q]' stuck at 1, in the logic of u_pixel.u_pixel_seq.picked_after
+        note: survivor 27 (all): rtl/srf_quad_table.sv:248: '~accept_hit[s]' stuck at 1, in the logic of u_pixel.u_quad_table.result_match
+  figures: bench_pixel_issue_pct=99.16 bench_vertex_issue_pct=97.83 bench_cycles=19384
+
+The two survivors of bench-3 are still without a catching test and are listed as weaknesses in the testbench's README.
 
 The early sign-off of place-2 (``signoff run signoff/zomba_srf.toml --early build/zomba_srf/3_place.def``)::
 

@@ -213,6 +213,8 @@ package srf_model_pkg;
     bit          check_slot;
     bit [127:0]  slot_candidates;
     int          instructions;
+    int          texture_tag = -1;
+    int          texture_instruction = -1;
   endclass
 
   // one vertex
@@ -882,6 +884,8 @@ package srf_model_pkg;
       quad.waiting_return = 1;
       quad.returned = 0;
       quad.after_texture = 1;
+      quad.texture_tag = int'(tag);
+      quad.texture_instruction = quad.instructions - 1;
       texture_order.push_back(quad);
     endfunction
 
@@ -1051,6 +1055,14 @@ package srf_model_pkg;
         if (index < 28) learn_vertex(thread, index, data[128*k +: 128]);
       end
       if (!word[8] && int'(word[4:0]) < 28) learn_vertex(thread, int'(word[4:0]), data[383:256]);
+      if (word[8])
+        for (int c = 0; c < 4; c++) begin
+          index = 4 * int'(word[7:0]) + c;
+          if (!constant_ram[index].known && constant_ram[index].change_to == 0) begin
+            constant_ram[index].value = data[256 + 32*c +: 32];
+            constant_ram[index].known = 1;
+          end
+        end
       result = vertex_alu(word[31:27], data[127:0], data[255:128], data[383:256]);
       if (word[26:23] < 12)
         for (int c = 0; c < 4; c++)

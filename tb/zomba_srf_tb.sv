@@ -105,6 +105,7 @@ module zomba_srf_tb;
   // ROP
   int        rop_stall_pct = 0;
   int        rop_burst = 0;
+  bit        rop_hold = 0;
 
   // stalls of many cycles, in tenths of a percent of cycles
   int        long_stall_permille = 0;
@@ -112,6 +113,7 @@ module zomba_srf_tb;
   // pixel ALU
   typedef struct packed {
     logic [63:0]  due;
+    logic [31:0]  quad;
     logic [10:0]  tag;
     logic [383:0] value;
     logic [1:0]   kind;
@@ -126,6 +128,18 @@ module zomba_srf_tb;
   int          alu_latency_max = 12;
   int          slow_slot = -1;
   int          slow_latency = 600;
+  bit          alu_hold_all = 0;
+  int          alu_hold_quad = -1;
+  int          alu_hold_below = -1;
+  int          slow_below = -1;
+  int          alu_duplicate_left = 0;
+  bit          alu_duplicate_next = 0;
+  alu_result_t alu_duplicate;
+  bit          order_check = 0;
+  int          order_last = -1;
+  longint      slot_ready[128];
+  int          alu_hold_after_texture = 0;
+  longint      pa_first_beats = 0;
   bit          alu_have_first = 0;
   logic [575:0] alu_first_data = 0;
   logic [10:0] alu_first_tag = 0;
@@ -136,6 +150,7 @@ module zomba_srf_tb;
   typedef struct packed {
     logic [63:0]  due;
     logic [63:0]  order;
+    logic [31:0]  quad;
     logic [10:0]  tag;
     logic [255:0] data;
     logic         stale;
@@ -147,6 +162,11 @@ module zomba_srf_tb;
   int          tex_latency_max = 40;
   int          tx_req_stall_pct = 0;
   int          tx_req_burst = 0;
+  bit          tx_req_hold = 0;
+  int          tex_hold_from = -1;
+  int          tex_bus_quad = -1;
+  int          tex_watch_quad = -1;
+  longint      tex_watch_taken = 0;
   int          tx_ret_gap_pct = 0;
   longint      tex_requests = 0;
   int          tex_out_of_order = 0;
@@ -197,6 +217,8 @@ module zomba_srf_tb;
   int          progress_mark = 0;
   longint      va_op_cycles[$];
   bit          collect_va_cycles = 0;
+  // clk cycles from a call to apb_access to its RAM cycle, about
+  int          chain_lead = 6;
 
   // background APB traffic
   bit          apb_pause = 0;
@@ -277,6 +299,7 @@ module zomba_srf_tb;
     alu_pending.delete();
     alu_second_beat = 0;
     alu_quiet_next = 0;
+    alu_duplicate_next = 0;
     alu_have_first = 0;
     alu_stale_left = 0;
     alu_stale_queued = 0;
@@ -323,10 +346,10 @@ module zomba_srf_tb;
       if (!rst_n) begin
         edges_low++;
         edges_high = 0;
-        if (edges_low >= 5) check_quiet("while rst_n is low");
+        if (edges_low >= (test_mode ? 1 : 5)) check_quiet("while rst_n is low");
       end else begin
         edges_high++;
-        if (edges_high <= 3) check_quiet("before the clk domain leaves reset");
+        if (edges_high <= 3 && !test_mode) check_quiet("before the clk domain leaves reset");
         if (edges_high == 3 && inject_after_reset) begin
           inject_after_reset = 0;
           alu_stale_left = 1;
@@ -390,7 +413,7 @@ module zomba_srf_tb;
   // ROP
   task automatic step_rop();
     if (rop_valid && rop_ready) model.observe_rop(rop_data, rop_quad);
-    rop_ready <= !hold(rop_stall_pct, rop_burst);
+    rop_ready <= !hold(rop_stall_pct, rop_burst) && !rop_hold;
   endtask
 
   // pixel ALU
@@ -406,11 +429,18 @@ module zomba_srf_tb;
     int due[$];
 
     // the block samples beat 1 at this edge
-    if (pa_res_valid && !pa_res_first && pa_res_real) model.alu_result_delivered(pa_res_tag);
+    if (pa_res_valid && !pa_res_first && pa_res_real) begin
+      model.alu_result_delivered(pa_res_tag);
+      slot_ready[pa_res_tag[10:4]] = NEVER;
+      if (model.slot_owner[pa_res_tag[10:4]] != null && !model.next_is_export(model.slot_owner[pa_res_tag[10:4]]))
+        slot_ready[pa_res_tag[10:4]] = cycle;
+    end
 
     // operand beats
     if (pa_op_valid) begin
       if (pa_op_first) begin
+        pa_first_beats++;
+        if (order_check) check_pick_order(int'(pa_op_tag[10:4]));
         if (alu_have_first) fail("pixel ALU beat 0 followed by another beat 0");
         if (cycle - alu_last_first < 2)
           fail($sformatf("pixel instructions %0d cycle apart", cycle - alu_last_first));
@@ -433,6 +463,8 @@ module zomba_srf_tb;
         model.observe_alu(pa_op_tag, pa_op_code, operands);
         entry.tag = pa_op_tag;
         entry.kind = 0;
+        entry.quad = -1;
+        if (model.slot_owner[pa_op_tag[10:4]] != null) entry.quad = model.slot_owner[pa_op_tag[10:4]].number;
         for (int p = 0; p < 4; p++)
           entry.value[96*p +: 96] = pixel_alu(pa_op_code, operands[p][0], operands[p][1], operands[p][2]);
         if (int'(pa_op_tag[10:4]) == slow_slot) begin
@@ -440,6 +472,8 @@ module zomba_srf_tb;
           slow_slot = -1;
         end else
           entry.due = cycle + rng.range(alu_latency_min, alu_latency_max);
+        if (int'(pa_op_tag[10:4]) < slow_below) entry.due += rng.range(40, 150);
+        if (alu_hold_after_texture > 0 && entry.quad >= 0) second_texel(entry);
         alu_pending.push_back(entry);
       end
     end else if (alu_have_first) begin
@@ -469,12 +503,29 @@ module zomba_srf_tb;
       pa_res_data <= beat_of(alu_sending.value, 1);
       pa_res_real = alu_sending.kind == 0;
       alu_second_beat = 0;
+      if (alu_sending.kind == 0 && alu_duplicate_left > 0) begin
+        alu_duplicate = alu_sending;
+        alu_duplicate.kind = 1;
+        for (int i = 0; i < 12; i++) alu_duplicate.value[32*i +: 32] = rng.next();
+        alu_duplicate_next = 1;
+        alu_duplicate_left--;
+      end
     end else if (alu_quiet_next) begin
       pa_res_valid <= 0;
       pa_res_real = 0;
       alu_quiet_next = 0;
+    end else if (alu_duplicate_next) begin
+      alu_sending = alu_duplicate;
+      alu_duplicate_next = 0;
+      model.count_drop(0);
+      pa_res_valid <= 1;
+      pa_res_first <= 1;
+      pa_res_tag <= alu_sending.tag;
+      pa_res_data <= beat_of(alu_sending.value, 0);
+      pa_res_real = 0;
+      alu_second_beat = 1;
     end else begin
-      foreach (alu_pending[i]) if (alu_pending[i].due <= cycle) due.push_back(i);
+      foreach (alu_pending[i]) if (alu_pending[i].due <= cycle && !alu_result_held(alu_pending[i])) due.push_back(i);
       if (due.size() > 0) begin
         int pick;
         pick = due[rng.range(0, due.size() - 1)];
@@ -503,6 +554,43 @@ module zomba_srf_tb;
     end
   endtask
 
+  function automatic bit alu_result_held(alu_result_t entry);
+    return entry.kind == 0 && (alu_hold_all || (alu_hold_quad >= 0 && int'(entry.quad) == alu_hold_quad)
+                               || int'(entry.tag[10:4]) < alu_hold_below);
+  endfunction
+
+  // a slot whose result came 30 cycles before an issue was eligible at its pick, so the pick
+  // passed over it only if it lies outside the round robin from the last pick
+  task automatic check_pick_order(int slot);
+    if (order_last >= 0)
+      for (int t = (order_last + 1) % 128; t != slot; t = (t + 1) % 128)
+        if (slot_ready[t] <= cycle - 30) begin
+          fail($sformatf("slot %0d picked after slot %0d, passing over slot %0d, eligible since cycle %0d", slot,
+                         order_last, t, slot_ready[t]));
+          break;
+        end
+    slot_ready[slot] = NEVER;
+    order_last = slot;
+  endtask
+
+  // second texel for a quad that now waits on the ALU
+  task automatic second_texel(ref alu_result_t entry);
+    texture_return_t extra;
+    srf_quad quad;
+    quad = model.slot_owner[entry.tag[10:4]];
+    if (quad == null || quad.texture_tag < 0 || quad.instructions != quad.texture_instruction + 2) return;
+    entry.due = cycle + 80;
+    extra.tag = 11'(quad.texture_tag);
+    extra.stale = 1;
+    extra.order = '1;
+    extra.quad = -1;
+    extra.data = {rng.vec32(), rng.vec32()};
+    extra.due = cycle;
+    tex_pending.push_back(extra);
+    tex_stale_queued++;
+    alu_hold_after_texture--;
+  endtask
+
   // a quad that waits this long for its result is surely still in the table
   function automatic bit alu_result_far(int cycles);
     foreach (alu_pending[i]) if (alu_pending[i].kind == 0 && alu_pending[i].due > cycle + cycles) return 1;
@@ -524,6 +612,7 @@ module zomba_srf_tb;
     bus_free = !tx_ret_valid;
     if (tx_ret_valid && tx_ret_ready) begin
       bus_free = 1;
+      if (tex_bus_quad >= 0 && tex_bus_quad == tex_watch_quad) tex_watch_taken = cycle;
       if (tx_ret_stale) begin
         model.count_drop(1);
         tex_stale_taken++;
@@ -535,13 +624,15 @@ module zomba_srf_tb;
     if (tx_req_valid && tx_req_ready) begin
       model.observe_texture(tx_req_tag, tx_req_sampler, tx_req_coord);
       entry.tag = tx_req_tag;
+      entry.quad = -1;
+      if (model.slot_owner[tx_req_tag[10:4]] != null) entry.quad = model.slot_owner[tx_req_tag[10:4]].number;
       entry.stale = 0;
       entry.order = tex_requests++;
       for (int p = 0; p < 4; p++) entry.data[64*p +: 64] = texel(tx_req_coord[72*p +: 72], tx_req_sampler);
       entry.due = cycle + rng.range(tex_latency_min, tex_latency_max);
       tex_pending.push_back(entry);
     end
-    tx_req_ready <= !hold(tx_req_stall_pct, tx_req_burst);
+    tx_req_ready <= !hold(tx_req_stall_pct, tx_req_burst) && !tx_req_hold;
 
     if (tex_stale_left > 0 && cycle % stale_spacing == 0 && tex_stale_queued < 2) begin
       int low;
@@ -549,6 +640,7 @@ module zomba_srf_tb;
       entry.tag = {7'(rng.range(low, 127)), 4'(rng.range(0, 15))};
       entry.stale = 1;
       entry.order = '1;
+      entry.quad = -1;
       entry.data = {rng.vec32(), rng.vec32()};
       entry.due = cycle;
       if (!model.slot_waits_for_return(int'(entry.tag[10:4]))) begin
@@ -559,7 +651,9 @@ module zomba_srf_tb;
     end
 
     if (bus_free) begin
-      foreach (tex_pending[i]) if (tex_pending[i].due <= cycle) due.push_back(i);
+      foreach (tex_pending[i])
+        if (tex_pending[i].due <= cycle && (tex_hold_from < 0 || int'(tex_pending[i].quad) < tex_hold_from))
+          due.push_back(i);
       if (due.size() > 0 && !rng.chance(tx_ret_gap_pct)) begin
         int pick;
         pick = due[rng.range(0, due.size() - 1)];
@@ -574,6 +668,7 @@ module zomba_srf_tb;
         tx_ret_tag <= entry.tag;
         tx_ret_data <= entry.data;
         tx_ret_stale = entry.stale;
+        tex_bus_quad = entry.stale ? -1 : int'(entry.quad);
         if (entry.stale) tex_stale_queued--;
       end else
         tx_ret_valid <= 0;
@@ -874,13 +969,15 @@ module zomba_srf_tb;
     for (int c = 0; c < 4; c++) apb_write_word(16'h1000 + 16'(16 * index + 4 * c), value[32*c +: 32]);
   endtask
 
-  task automatic wait_drained();
+  task automatic wait_drained(int code_before = -1);
     logic [31:0] data;
     bit valid;
     int polls;
     polls = 0;
     do begin
       apb_read_word(PIXEL_STATUS, data, valid);
+      if (valid && code_before >= 0 && data[5:4] != 2'(code_before))
+        fail($sformatf("PIXEL_STATUS 0x%08h while draining, expected code %0d in use", data, code_before));
       if (++polls > 2000) begin
         fail("PIXEL_STATUS never shows drained");
         finish_run();
@@ -921,6 +1018,7 @@ module zomba_srf_tb;
     deadline = cycle + limit;
     while (!(raster_quads == 0 && raster_left == 0 && vf_vertices == 0 && vf_regs.size() == 0
              && model.pixel_idle() && model.vertex_idle() && alu_pending.size() == 0 && !alu_second_beat
+             && !alu_duplicate_next
              && tex_pending.size() == 0 && !tx_ret_valid && alu_stale_left == 0 && tex_stale_left == 0
              && va_stale_left == 0)) begin
       @(posedge clk);
@@ -1148,9 +1246,116 @@ module zomba_srf_tb;
     print_figures = 1;
   endtask
 
+  // table filled to 512/R quads with the results held
+  task automatic fill_table(int code);
+    logic [31:0] pixel[$];
+    logic [31:0] status;
+    bit valid;
+    int slots;
+    int low;
+    slots = 512 / model.registers_for(2'(code));
+    pixel = '{pixel_alu_word(8'h13, 1, 15, 0, 0, 0, 0),
+              pixel_alu_word(8'h24, 2, 15, 1, 0, 0, 0, 1),
+              pixel_export_word(2)};
+    configure_pixel(code, 0, 460, pixel);
+    set_traffic(0, 0, 0, 0, 0, 0, 0);
+    alu_latency_min = 1;
+    alu_latency_max = 6;
+    alu_hold_all = 1;
+    raster_quads = slots + 4;
+    low = 0;
+    while (low < 100) begin
+      @(posedge clk);
+      if (rq_valid && !rq_ready) low++;
+      else low = 0;
+      if (low == 24 && model.arrivals.size() < slots)
+        fail($sformatf("rq_ready low for 24 cycles with %0d quads in a table of %0d slots",
+                       model.arrivals.size(), slots));
+    end
+    if (model.arrivals.size() != slots)
+      fail($sformatf("input stopped at %0d quads in a table of %0d slots", model.arrivals.size(), slots));
+    apb_read_word(PIXEL_STATUS, status, valid);
+    if (valid && status[15:8] != 8'(slots))
+      fail($sformatf("PIXEL_STATUS 0x%08h with the table full, expected %0d quads", status, slots));
+    alu_hold_all = 0;
+    wait_idle();
+  endtask
+
+  // round robin with slots 0 to 31 waiting on their results and slots 32 to 63 slow, so the
+  // pick often goes round to a group above 3 and a lower slot becomes ready just after
+  task automatic pick_order();
+    logic [31:0] pixel[$];
+    longint start;
+    pixel.delete();
+    pixel.push_back(pixel_alu_word(8'hC0, 1, 15, 0, 0, 0, 0));
+    for (int i = 0; i < 22; i++) pixel.push_back(pixel_alu_word(8'hC1 + i, 1 + i % 3, 15, i % 4, (i + 1) % 4, 0, 0));
+    pixel.push_back(pixel_alu_word(8'hE0, 3, 15, 1, 2, 0, 0, 1));
+    pixel.push_back(pixel_export_word(3));
+    configure_pixel(0, 0, 200, pixel);
+    set_traffic(0, 0, 0, 0, 0, 0, 0);
+    alu_latency_min = 1;
+    alu_latency_max = 20;
+    foreach (slot_ready[t]) slot_ready[t] = NEVER;
+    order_last = -1;
+    alu_hold_below = 32;
+    slow_below = 64;
+    order_check = 1;
+    raster_quads = 100;
+    start = pa_first_beats;
+    while (pa_first_beats < start + 900) @(posedge clk);
+    order_check = 0;
+    alu_hold_below = -1;
+    slow_below = -1;
+    wait_idle();
+  endtask
+
+  // port held low past a full buffer
+  task automatic held_port(bit texture);
+    logic [31:0] pixel[$];
+    logic [31:0] status;
+    bit valid;
+    longint issued;
+    string port;
+    port = texture ? "texture request" : "ROP";
+    if (texture)
+      pixel = '{pixel_alu_word(8'h31, 1, 15, 0, 0, 0, 0),
+                pixel_texture_word(8'h06, 2, 15, 1),
+                pixel_alu_word(8'h42, 3, 15, 2, 1, 0, 0, 1),
+                pixel_export_word(3)};
+    else
+      pixel = '{pixel_alu_word(8'h53, 1, 15, 0, 0, 0, 0),
+                pixel_alu_word(8'h64, 2, 15, 1, 0, 0, 0, 1),
+                pixel_export_word(2)};
+    configure_pixel(1, 0, 380, pixel);
+    set_traffic(0, 0, 0, 0, 0, 0, 0);
+    alu_latency_min = 1;
+    alu_latency_max = 8;
+    tex_latency_min = 1;
+    tex_latency_max = 20;
+    tx_req_hold = texture;
+    rop_hold = !texture;
+    raster_quads = 24;
+    wait_cycles(300);
+    issued = pa_first_beats;
+    wait_cycles(150);
+    if (pa_first_beats != issued)
+      fail($sformatf("%0d ALU instructions issued while the %s port was held", pa_first_beats - issued, port));
+    apb_read_word(PIXEL_STATUS, status, valid);
+    if (valid) $display("quads in the table with the %s port held: %0d", port, status[15:8]);
+    tx_req_hold = 0;
+    rop_hold = 0;
+    wait_idle();
+  endtask
+
   task automatic test_stalls();
     logic [31:0] pixel[$];
     logic [31:0] vertex[$];
+    fill_table(0);
+    fill_table(1);
+    fill_table(2);
+    pick_order();
+    held_port(1);
+    held_port(0);
     set_traffic(20, 40, 40, 30, 20, 40, 4);
     alu_latency_min = 1;
     alu_latency_max = 40;
@@ -1197,7 +1402,54 @@ module zomba_srf_tb;
     if (tex_out_of_order < 50)
       fail($sformatf("only %0d texture returns came out of order", tex_out_of_order));
     $display("texture returns out of order: %0d of %0d", tex_out_of_order, tex_requests);
+    texels_in_stream(1);
+    texels_in_stream(6);
     final_checks();
+  endtask
+
+  // texels released into a stream of src2 instructions. The results are held briefly first,
+  // so the write-back queue empties and a lone texel then meets it below the threshold.
+  task automatic texels_in_stream(int texels);
+    logic [31:0] pixel[$];
+    int first;
+    int lone;
+    longint deadline;
+    pixel.delete();
+    pixel.push_back(pixel_alu_word(8'hA0, 1, 15, 0, 1, 2, 1));
+    pixel.push_back(pixel_texture_word(8'h0E, 2, 15, 1));
+    for (int i = 0; i < 40; i++)
+      pixel.push_back(pixel_alu_word(8'hA1 + i % 16, 1 + i % 3, 15, (i + 1) % 4, (i + 2) % 4, i % 4, 1));
+    pixel.push_back(pixel_export_word(1));
+    configure_pixel(1, 0, 420, pixel);
+    set_traffic(0, 0, 0, 0, 0, 0, 0);
+    alu_latency_min = 1;
+    alu_latency_max = 2;
+    tex_latency_min = 1;
+    tex_latency_max = 4;
+    first = model.quads_arrived;
+    lone = first + 24;
+    tex_hold_from = lone;
+    tex_watch_quad = (texels == 1) ? lone : -1;
+    tex_watch_taken = 0;
+    raster_quads = 24 + texels;
+    wait_instructions(first, lone + texels - 1, 2, 2000, "texture pass before the stream");
+    wait_instructions(first, lone - 1, 8, 2000, "stream");
+    alu_hold_all = 1;
+    wait_cycles(12);
+    alu_hold_all = 0;
+    wait_cycles(30);
+    tex_hold_from = -1;
+    if (texels == 1) begin
+      deadline = cycle + 2000;
+      while (quad_instructions(lone) < 3 && cycle < deadline) @(posedge clk);
+      $display("lone texel taken in cycle %0d, its quad issued again %0d cycles later", tex_watch_taken,
+               cycle - tex_watch_taken);
+      if (tex_watch_taken == 0 || cycle - tex_watch_taken > 100)
+        fail($sformatf("a lone texel taken in cycle %0d left its quad waiting until cycle %0d", tex_watch_taken,
+                       cycle));
+      tex_watch_quad = -1;
+    end
+    wait_idle();
   endtask
 
   task automatic test_export();
@@ -1244,13 +1496,110 @@ module zomba_srf_tb;
     slow_slot = -1;
     if (model.reversed_slots == 0) fail("no younger quad was placed below an older one");
     $display("younger quads placed below older ones: %0d", model.reversed_slots);
+    held_oldest(1);
+    held_oldest(0);
+    parked_export();
     final_checks();
+  endtask
+
+  // -1 before arrival, 1000 after export
+  function automatic int quad_instructions(int number);
+    if (number >= model.quads_arrived) return -1;
+    foreach (model.arrivals[i]) if (model.arrivals[i].number == number) return model.arrivals[i].instructions;
+    return 1000;
+  endfunction
+
+  task automatic wait_instructions(int first, int last, int count, int limit, string what);
+    longint deadline;
+    bit done;
+    deadline = cycle + limit;
+    do begin
+      @(posedge clk);
+      done = 1;
+      for (int q = first; q <= last; q++) if (quad_instructions(q) < count) done = 0;
+      if (!done && cycle > deadline) begin
+        fail($sformatf("%s: quads %0d to %0d did not issue %0d instructions within %0d cycles", what, first, last,
+                       count, limit));
+        return;
+      end
+    end while (!done);
+  endtask
+
+  // oldest quad's first result held
+  task automatic held_oldest(bit export_next);
+    logic [31:0] pixel[$];
+    int first;
+    int exported;
+    pixel = '{pixel_alu_word(8'h61, 1, 15, 0, 0, 0, 0),
+              pixel_texture_word(8'h07, 2, 15, 1),
+              pixel_alu_word(8'h72, 1, 15, 1, 2, 0, 0, export_next),
+              pixel_export_word(1)};
+    configure_pixel(0, 0, 120, pixel);
+    set_traffic(0, 0, 0, 0, 0, 0, 0);
+    alu_latency_min = 1;
+    alu_latency_max = 4;
+    tex_latency_min = 2;
+    tex_latency_max = 10;
+    first = model.quads_arrived;
+    exported = model.quads_exported;
+    alu_hold_quad = first;
+    raster_quads = 3;
+    wait_instructions(first + 1, first + 2, 3, 2000, "younger quads behind a held one");
+    wait_cycles(40);
+    if (model.quads_exported != exported) fail("a quad exported ahead of the held oldest quad");
+    alu_hold_quad = -1;
+    wait_quads(3, 120);
+  endtask
+
+  // export of a younger quad with the ROP buffer full
+  task automatic parked_export();
+    logic [31:0] pixel[$];
+    logic [31:0] status;
+    bit valid;
+    int depth;
+    int first;
+    pixel = '{pixel_alu_word(8'h15, 1, 15, 0, 0, 0, 0),
+              pixel_alu_word(8'h26, 2, 15, 1, 0, 0, 0),
+              pixel_alu_word(8'h37, 3, 15, 2, 1, 0, 0),
+              pixel_export_word(3)};
+    configure_pixel(0, 0, 140, pixel);
+    set_traffic(0, 0, 0, 0, 0, 0, 0);
+    alu_latency_min = 1;
+    alu_latency_max = 6;
+
+    // buffer depth, from the quads that leave the table
+    rop_hold = 1;
+    raster_quads = 12;
+    wait_cycles(300);
+    apb_read_word(PIXEL_STATUS, status, valid);
+    depth = 12 - int'(status[15:8]);
+    if (!valid || depth < 1 || depth > 10) begin
+      fail($sformatf("PIXEL_STATUS 0x%08h with the ROP held and 12 quads sent", status));
+      depth = 2;
+    end
+    rop_hold = 0;
+    wait_idle();
+
+    // buffer full, next quad held, younger quads without export-next
+    rop_hold = 1;
+    first = model.quads_arrived;
+    alu_hold_quad = first + depth;
+    raster_quads = depth + 11;
+    wait_instructions(first + depth + 1, first + depth + 10, 3, 1500, "ROP buffer full and a parked export");
+    alu_hold_quad = -1;
+    wait_cycles(50);
+    rop_hold = 0;
+    wait_idle();
   endtask
 
   task automatic test_regs();
     logic [31:0] pixel[$];
     logic [31:0] vertex[$];
+    logic [31:0] status;
+    bit valid;
     int codes[$];
+    int start;
+    int code_before;
     set_traffic(10, 10, 10, 10, 10, 10, 0);
     alu_latency_min = 1;
     alu_latency_max = 120;
@@ -1263,25 +1612,39 @@ module zomba_srf_tb;
     raster_quads = 100000;
     wait_quads(60);
     codes = '{1, 2, 3, 0, 1, 2};
+    start = 0;
+    code_before = 0;
     foreach (codes[i]) begin
       int registers;
-      int start;
       registers = model.registers_for(2'(codes[i]));
-      start = rng.range(0, 300);
+
+      // odd rounds load over the old program
+      if (i % 2 == 0) start = rng.range(0, 300);
 
       // PIXEL_RESUME is refused while quads run
       apb_write_word(PIXEL_RESUME, 1, 1);
-      apb_write_word(PIXEL_REGS, 32'(codes[i]));
+      apb_write_word(PIXEL_REGS, i % 3 == 1 ? 32'(codes[i] ^ 1) : 32'(codes[i]));
       if (alu_result_far(60)) apb_write_word(PIXEL_RESUME, 1, 1);
-      wait_drained();
+      wait_drained(code_before);
+
+      // R unchanged until PIXEL_RESUME
+      if (i % 3 == 1) apb_write_word(PIXEL_REGS, 32'(codes[i]));
       pixel_program(rng.range(3, 9), 25, rng.range(0, 1), pixel);
       load_program(start, pixel);
       apb_write_word(PIXEL_INPUTS, 32'(rng.range(0, registers - 1)));
       apb_write_word(PIXEL_START, 32'(start));
       apb_read_checked(PIXEL_REGS);
       apb_read_checked(PIXEL_INPUTS);
+      apb_read_word(PIXEL_STATUS, status, valid);
+      if (valid && (status[0] !== 0 || status[1] !== 1 || status[5:4] != code_before || status[15:8] !== 0))
+        fail($sformatf("PIXEL_STATUS 0x%08h before PIXEL_RESUME, expected closed, drained, code %0d", status,
+                       code_before));
       model.resume_expected = 1;
       apb_write_word(PIXEL_RESUME, 1);
+      apb_read_word(PIXEL_STATUS, status, valid);
+      if (valid && (status[0] !== 1 || status[5:4] != 2'(codes[i])))
+        fail($sformatf("PIXEL_STATUS 0x%08h after PIXEL_RESUME, expected open with code %0d", status, codes[i]));
+      code_before = codes[i];
       wait_quads(registers == 4 ? 150 : 70);
     end
     raster_quads = 0;
@@ -1314,6 +1677,14 @@ module zomba_srf_tb;
       if (va_op_cycles[i] - va_op_cycles[i - 1] != 4)
         fail($sformatf("dependent instruction %0d issued %0d cycles after the one before, expected 4", i,
                        va_op_cycles[i] - va_op_cycles[i - 1]));
+
+    // program accesses aimed at the prefetch
+    vertex.delete();
+    vertex.push_back(vertex_alu_word(3, 0, 15, 0, 1, 2, 0));
+    for (int i = 1; i < 96; i++) vertex.push_back(vertex_alu_word(1 + i % 29, 0, 15, 16, 1 + i % 3, 16, 0));
+    vertex.push_back(vertex_export_word(5, 16, 1));
+    configure_vertex(400, vertex);
+    for (int pass = 0; pass < 6; pass++) aimed_chain(400, 96, pass >= 3);
 
     // several threads exporting several registers each, with constants
     write_constants(16);
@@ -1360,6 +1731,55 @@ module zomba_srf_tb;
     wait_idle();
     apb_read_checked(16'((start + 2) * 4));
     final_checks();
+  endtask
+
+  // chain with program accesses aimed at its prefetch
+  task automatic aimed_chain(int start, int length, bit write);
+    longint write_from[int];
+    longint write_to[int];
+    int delayed;
+    collect_va_cycles = 1;
+    va_op_cycles.delete();
+    vf_mode = 0;
+    vf_vertices = 1;
+    wait (va_op_cycles.size() > 0);
+    while (1) begin
+      int last;
+      int next;
+      longint target;
+      logic [31:0] word;
+      logic [15:0] address;
+      @(posedge pclk);
+      last = va_op_cycles.size() - 1;
+      target = cycle + rng.range(chain_lead, chain_lead + 3);
+      next = last + 1 + int'((target + 1 - va_op_cycles[last] + 3) / 4);
+      if (next >= length - 1) break;
+      address = 16'(4 * (start + next));
+      if (write) begin
+        word = model.program_ram[start + next].value;
+        word[31:27] = 5'((int'(word[31:27]) + 7) % 31);
+        write_from[next] = cycle;
+        apb_write_word(address, word);
+        write_to[next] = cycle;
+      end else
+        apb_read_checked(address);
+    end
+    wait_idle();
+    collect_va_cycles = 0;
+    delayed = 0;
+    if (va_op_cycles.size() != length) fail($sformatf("chain issued %0d instructions, expected %0d",
+                                                      va_op_cycles.size(), length));
+    for (int i = 1; i < va_op_cycles.size(); i++) begin
+      longint gap;
+      gap = va_op_cycles[i] - va_op_cycles[i - 1];
+      if (gap == 5 && write && write_from.exists(i) && write_from[i] <= va_op_cycles[i]
+          && write_to[i] >= va_op_cycles[i] - 8)
+        delayed++;
+      else if (gap != 4)
+        fail($sformatf("chain instruction %0d issued %0d cycles after the one before, with program %s",
+                       i, gap, write ? "writes" : "reads"));
+    end
+    if (write) $display("chain prefetches delayed by a program write: %0d", delayed);
   endtask
 
   task automatic test_apb();
@@ -1500,6 +1920,26 @@ module zomba_srf_tb;
     read_drops(pixel_count, vertex_count);
     model.check_drops(pixel_count, vertex_count);
     apb_write_word(DROP_VERTEX, 32'hFFFF_FFFF);
+    read_drops(pixel_count, vertex_count);
+    model.check_drops(pixel_count, vertex_count);
+
+    // second texel to a quad waiting on the ALU, r2 read again later
+    pixel = '{pixel_alu_word(8'h19, 1, 15, 0, 0, 0, 0),
+              pixel_texture_word(8'h0A, 2, 15, 1),
+              pixel_alu_word(8'h2B, 3, 15, 2, 1, 0, 0),
+              pixel_alu_word(8'h3C, 1, 15, 2, 3, 0, 0, 1),
+              pixel_export_word(1)};
+    configure_pixel(2, 0, 160, pixel);
+    alu_latency_min = 1;
+    alu_latency_max = 10;
+    tex_latency_min = 1;
+    tex_latency_max = 20;
+    alu_hold_after_texture = 12;
+    alu_duplicate_left = 12;
+    raster_quads = 16;
+    wait_idle();
+    if (alu_hold_after_texture != 0)
+      fail($sformatf("%0d second texels were not sent", alu_hold_after_texture));
     read_drops(pixel_count, vertex_count);
     model.check_drops(pixel_count, vertex_count);
 
@@ -1666,10 +2106,57 @@ module zomba_srf_tb;
     apb_read_checked(address);
   endtask
 
+  // known contents for the reset tests. The model learns the constants from a vertex program
+  // that reads each one once.
+  localparam int SCAN_START = 16;
+  localparam int TRIAL_WORD = 300;
+
+  task automatic fill_program();
+    logic [31:0] scan[$];
+    scan.delete();
+    for (int k = 0; k < 256; k++) scan.push_back(vertex_alu_word(k % 31, 12, 15, 0, 1, k, 1));
+    scan.push_back(vertex_export_word(0, 0, 1));
+    for (int w = 10; w < 512; w++)
+      if (w >= SCAN_START && w < SCAN_START + scan.size()) apb_write_word(16'(4 * w), scan[w - SCAN_START]);
+      else if (!model.program_ram[w].known || model.program_ram[w].change_to == NEVER)
+        apb_write_word(16'(4 * w), rng.next());
+    for (int i = 0; i < 1024; i++)
+      if (model.constant_ram[i].change_to == NEVER) apb_read_checked(16'h1000 + 16'(4 * i));
+  endtask
+
+  task automatic scan_constants();
+    apb_write_word(VERTEX_START, SCAN_START);
+    vf_mode = 0;
+    vf_vertices = 1;
+    wait_idle();
+    apb_write_word(VERTEX_START, 0);
+  endtask
+
+  // every program word, register and constant
+  task automatic read_everything();
+    for (int w = 0; w < 512; w++) apb_read_checked(16'(4 * w));
+    apb_read_checked(PIXEL_START);
+    apb_read_checked(PIXEL_INPUTS);
+    apb_read_checked(PIXEL_REGS);
+    apb_read_checked(VERTEX_START);
+    scan_constants();
+  endtask
+
   task automatic test_reset_pclk();
+    logic [15:0] address;
     reset_traffic_setup();
-    for (int k = 0; k < 14; k++) begin
-      presetn_in_transfer(k, (k % 2 == 0) ? 16'(4 * (500 + k % 12)) : 16'h1000 + 16'(4 * (1000 + k)));
+    raster_quads = 0;
+    vf_vertices = 0;
+    wait_idle();
+    fill_program();
+    scan_constants();
+
+    // program words and constants under traffic
+    raster_quads = 100000;
+    vf_vertices = 100000;
+    for (int k = 0; k < 28; k++) begin
+      address = (k % 2 == 0) ? 16'(4 * (TRIAL_WORD + k)) : 16'h1000 + 16'(4 * (512 + 7 * k));
+      presetn_in_transfer(k / 2, address);
       wait_cycles(rng.range(5, 40));
     end
 
@@ -1683,26 +2170,82 @@ module zomba_srf_tb;
     end
     apb_write_word(PIXEL_INPUTS, 1);
     apb_write_word(PIXEL_START, 0);
-    apb_write_word(VERTEX_START, 0);
+    read_everything();
+    test_mode_resets();
+    apb_write_word(PIXEL_INPUTS, 1);
     raster_quads = 100;
     vf_vertices = 40;
     wait_idle();
     final_checks();
   endtask
 
-  // rst_n in each cycle of an APB transfer
-  task automatic rst_in_transfer(int offset, logic [15:0] address);
+  // reset pins act directly in test mode
+  task automatic test_mode_resets();
+    test_mode = 1;
+    apb_read_checked(ID);
+    apb_write_word(PIXEL_START, 32'(rng.range(0, 511)));
+    apb_read_checked(PIXEL_START);
+
+    // presetn during an access
+    fork
+      apb_write_word(VERTEX_START, 32'(rng.range(0, 511)));
+      begin
+        wait (apb_phase == 2);
+        #(real'(rng.range(100, 900)) / 1000.0 * pclk_period);
+        presetn = 0;
+        #(1.0);
+        if (apb_ready !== 0) fail("apb_ready high with presetn low in test mode");
+        #(presetn_minimum);
+        presetn = 1;
+      end
+    join
+    apb_read_checked(VERTEX_START);
+    apb_write_word(VERTEX_START, 0);
+
+    // rst_n in traffic
+    apb_write_word(PIXEL_START, 0);
+    raster_quads = 100000;
+    vf_vertices = 100000;
+    wait_cycles(400);
+    off_edge();
+    rst_n = 0;
+    raster_quads = 0;
+    vf_vertices = 0;
+    @(posedge clk);
+    #(1.0);
+    check_quiet("at the first edge after rst_n falls in test mode");
+    #(rst_minimum);
+    rst_n = 1;
+    repeat (2) @(posedge clk);
+    #(1.0);
+    if (rq_ready !== 1 || vf_ready !== 1)
+      fail($sformatf("rq_ready %b vf_ready %b at the second edge after rst_n rises in test mode", rq_ready,
+                     vf_ready));
+    wait_cycles(10);
+    repeat (8) @(posedge pclk);
+    read_drops_checked();
+    apb_read_checked(PIXEL_START);
+    test_mode = 0;
+  endtask
+
+  task automatic read_drops_checked();
+    logic [31:0] pixel;
+    logic [31:0] vertex;
+    read_drops(pixel, vertex);
+    model.check_drops(pixel, vertex);
+  endtask
+
+  // rst_n a given number of clk cycles into a write
+  task automatic rst_in_transfer(int step, logic [15:0] address);
     fork
       apb_write_word(address, rng.next());
       begin
         wait (apb_phase == 1);
-        repeat (offset) @(posedge pclk);
-        #(real'(rng.range(100, 900)) / 1000.0 * pclk_period);
+        #((real'(step) + real'(rng.range(100, 900)) / 1000.0) * clk_period);
         reset_pulse(rst_minimum);
       end
     join
-    wait_cycles(6);
-    apb_read_checked(address);
+    repeat (8) @(posedge pclk);
     apb_read_checked(address);
   endtask
 
@@ -1721,11 +2264,15 @@ module zomba_srf_tb;
     raster_quads = 0;
     vf_vertices = 0;
     wait_idle();
-    for (int k = 0; k < 14; k++) begin
-      rst_in_transfer(k, (k % 2 == 0) ? PIXEL_START : 16'(4 * (500 + k % 12)));
+
+    // rst_n in each clk cycle of a RAM write
+    fill_program();
+    scan_constants();
+    for (int k = 0; k < 48; k++) begin
+      rst_in_transfer(k / 2, (k % 2 == 0) ? 16'(4 * (TRIAL_WORD + k)) : 16'h1000 + 16'(4 * (512 + 7 * k)));
       wait_cycles(rng.range(5, 40));
     end
-    apb_write_word(VERTEX_START, 0);
+    read_everything();
     raster_quads = 100;
     vf_vertices = 40;
     wait_idle();
