@@ -146,7 +146,13 @@ bench-3 repeats them after directed tests were added for the survivors of bench-
         note: survivor 27 (all): rtl/srf_quad_table.sv:248: '~accept_hit[s]' stuck at 1, in the logic of u_pixel.u_quad_table.result_match
   figures: bench_pixel_issue_pct=99.16 bench_vertex_issue_pct=97.83 bench_cycles=19384
 
-The two survivors of bench-3 are still without a catching test and are listed as weaknesses in the testbench's README.
+bench-4 repeats the checks after tests were added to ``stalls`` for the two survivors of bench-3 (``--only lock,design,bench`` and ``--only coverage,mutants -j 4``)::
+
+  bench     pass
+  coverage  pass (100% of lines and branches)
+  mutants   100 % (at least 85), 30 of 30 caught; 100 % (at least 70), 20 of 20 caught
+
+One mutant counts as caught because it hangs the ``drops`` run.
 
 The early sign-off of place-2 (``signoff run signoff/zomba_srf.toml --early build/zomba_srf/3_place.def``)::
 

@@ -132,6 +132,11 @@ module zomba_srf_tb;
   int          alu_hold_quad = -1;
   int          alu_hold_below = -1;
   int          slow_below = -1;
+  int          release_low = -1;
+  int          release_high = -1;
+  int          release_watch = -1;
+  int          release_slot = -1;
+  longint      release_at = 0;
   int          alu_duplicate_left = 0;
   bit          alu_duplicate_next = 0;
   alu_result_t alu_duplicate;
@@ -140,6 +145,8 @@ module zomba_srf_tb;
   longint      slot_ready[128];
   int          alu_hold_after_texture = 0;
   longint      pa_first_beats = 0;
+  longint      pa_first_cycles[$];
+  bit          collect_pa_cycles = 0;
   bit          alu_have_first = 0;
   logic [575:0] alu_first_data = 0;
   logic [10:0] alu_first_tag = 0;
@@ -440,6 +447,7 @@ module zomba_srf_tb;
     if (pa_op_valid) begin
       if (pa_op_first) begin
         pa_first_beats++;
+        if (collect_pa_cycles) pa_first_cycles.push_back(cycle);
         if (order_check) check_pick_order(int'(pa_op_tag[10:4]));
         if (alu_have_first) fail("pixel ALU beat 0 followed by another beat 0");
         if (cycle - alu_last_first < 2)
@@ -529,6 +537,11 @@ module zomba_srf_tb;
       if (due.size() > 0) begin
         int pick;
         pick = due[rng.range(0, due.size() - 1)];
+        foreach (due[i])
+          if (alu_pending[due[i]].kind == 0 && int'(alu_pending[due[i]].tag[10:4]) == release_slot) begin
+            pick = due[i];
+            release_slot = -1;
+          end
         alu_sending = alu_pending[pick];
         alu_pending.delete(pick);
         pa_res_valid <= 1;
@@ -555,22 +568,37 @@ module zomba_srf_tb;
   endtask
 
   function automatic bit alu_result_held(alu_result_t entry);
-    return entry.kind == 0 && (alu_hold_all || (alu_hold_quad >= 0 && int'(entry.quad) == alu_hold_quad)
-                               || int'(entry.tag[10:4]) < alu_hold_below);
+    if (entry.kind != 0) return 0;
+    if (int'(entry.tag[10:4]) == release_slot && cycle >= release_at) return 0;
+    return alu_hold_all || (alu_hold_quad >= 0 && int'(entry.quad) == alu_hold_quad)
+           || int'(entry.tag[10:4]) < alu_hold_below;
   endfunction
 
-  // a slot whose result came 30 cycles before an issue was eligible at its pick, so the pick
-  // passed over it only if it lies outside the round robin from the last pick
+  // a slot whose result came 24 cycles before an operand beat was eligible at its pick, so the
+  // pick passes over it only outside the round robin from the last pick
   task automatic check_pick_order(int slot);
     if (order_last >= 0)
       for (int t = (order_last + 1) % 128; t != slot; t = (t + 1) % 128)
-        if (slot_ready[t] <= cycle - 30) begin
+        if (slot_ready[t] <= cycle - 24) begin
           fail($sformatf("slot %0d picked after slot %0d, passing over slot %0d, eligible since cycle %0d", slot,
                          order_last, t, slot_ready[t]));
           break;
         end
     slot_ready[slot] = NEVER;
     order_last = slot;
+
+    // one held result of the release range, freed as the watched slot issues
+    if (slot == release_watch && release_slot < 0) begin
+      int held[$];
+      foreach (alu_pending[i])
+        if (alu_pending[i].kind == 0 && int'(alu_pending[i].tag[10:4]) >= release_low
+            && int'(alu_pending[i].tag[10:4]) <= release_high)
+          held.push_back(int'(alu_pending[i].tag[10:4]));
+      if (held.size() > 0) begin
+        release_slot = held[rng.range(0, held.size() - 1)];
+        release_at = cycle + rng.range(0, 1);
+      end
+    end
   endtask
 
   // second texel for a quad that now waits on the ALU
@@ -1262,6 +1290,7 @@ module zomba_srf_tb;
     alu_latency_min = 1;
     alu_latency_max = 6;
     alu_hold_all = 1;
+    alu_duplicate_left = (code == 0) ? slots : 0;
     raster_quads = slots + 4;
     low = 0;
     while (low < 100) begin
@@ -1281,14 +1310,14 @@ module zomba_srf_tb;
     wait_idle();
   endtask
 
-  // round robin with slots 0 to 31 waiting on their results and slots 32 to 63 slow, so the
-  // pick often goes round to a group above 3 and a lower slot becomes ready just after
-  task automatic pick_order();
+  // pick order, with the results of the slots below hold_limit held and those up to
+  // slow_limit slow
+  task automatic pick_order(int hold_limit, int slow_limit, int length, int picks);
     logic [31:0] pixel[$];
     longint start;
     pixel.delete();
     pixel.push_back(pixel_alu_word(8'hC0, 1, 15, 0, 0, 0, 0));
-    for (int i = 0; i < 22; i++) pixel.push_back(pixel_alu_word(8'hC1 + i, 1 + i % 3, 15, i % 4, (i + 1) % 4, 0, 0));
+    for (int i = 0; i < length - 2; i++) pixel.push_back(pixel_alu_word(8'hC1 + i, 1 + i % 3, 15, i % 4, (i + 1) % 4, 0, 0));
     pixel.push_back(pixel_alu_word(8'hE0, 3, 15, 1, 2, 0, 0, 1));
     pixel.push_back(pixel_export_word(3));
     configure_pixel(0, 0, 200, pixel);
@@ -1297,12 +1326,12 @@ module zomba_srf_tb;
     alu_latency_max = 20;
     foreach (slot_ready[t]) slot_ready[t] = NEVER;
     order_last = -1;
-    alu_hold_below = 32;
-    slow_below = 64;
+    alu_hold_below = hold_limit;
+    slow_below = slow_limit;
     order_check = 1;
-    raster_quads = 100;
+    raster_quads = 128;
     start = pa_first_beats;
-    while (pa_first_beats < start + 900) @(posedge clk);
+    while (pa_first_beats < start + picks) @(posedge clk);
     order_check = 0;
     alu_hold_below = -1;
     slow_below = -1;
@@ -1353,7 +1382,16 @@ module zomba_srf_tb;
     fill_table(0);
     fill_table(1);
     fill_table(2);
-    pick_order();
+    pick_order(32, 64, 8, 450);
+
+    // a result of slots 96 to 103 released as slot 120 issues, so that the slot becomes ready
+    // just after the round robin wraps to slot 104 or above
+    release_low = 96;
+    release_high = 103;
+    release_watch = 120;
+    pick_order(104, 104, 32, 740);
+    release_watch = -1;
+    release_slot = -1;
     held_port(1);
     held_port(0);
     set_traffic(20, 40, 40, 30, 20, 40, 4);
@@ -1509,6 +1547,13 @@ module zomba_srf_tb;
     return 1000;
   endfunction
 
+  function automatic int finished(int first, int last, int count);
+    int done;
+    done = 0;
+    for (int q = first; q <= last; q++) if (quad_instructions(q) >= count) done++;
+    return done;
+  endfunction
+
   task automatic wait_instructions(int first, int last, int count, int limit, string what);
     longint deadline;
     bit done;
@@ -1558,10 +1603,11 @@ module zomba_srf_tb;
     bit valid;
     int depth;
     int first;
-    pixel = '{pixel_alu_word(8'h15, 1, 15, 0, 0, 0, 0),
-              pixel_alu_word(8'h26, 2, 15, 1, 0, 0, 0),
-              pixel_alu_word(8'h37, 3, 15, 2, 1, 0, 0),
-              pixel_export_word(3)};
+    int empty;
+    pixel.delete();
+    pixel.push_back(pixel_alu_word(8'h15, 1, 15, 0, 0, 0, 0));
+    for (int i = 0; i < 23; i++) pixel.push_back(pixel_alu_word(8'h26 + i, 1 + i % 3, 15, i % 4, (i + 1) % 4, 0, 0));
+    pixel.push_back(pixel_export_word(3));
     configure_pixel(0, 0, 140, pixel);
     set_traffic(0, 0, 0, 0, 0, 0, 0);
     alu_latency_min = 1;
@@ -1570,7 +1616,7 @@ module zomba_srf_tb;
     // buffer depth, from the quads that leave the table
     rop_hold = 1;
     raster_quads = 12;
-    wait_cycles(300);
+    wait_cycles(1000);
     apb_read_word(PIXEL_STATUS, status, valid);
     depth = 12 - int'(status[15:8]);
     if (!valid || depth < 1 || depth > 10) begin
@@ -1580,12 +1626,28 @@ module zomba_srf_tb;
     rop_hold = 0;
     wait_idle();
 
-    // buffer full, next quad held, younger quads without export-next
+    // buffer full, next quad held, younger quads without export-next every 24 cycles. They
+    // reach their exports one at a time while the others keep issue busy.
     rop_hold = 1;
     first = model.quads_arrived;
     alu_hold_quad = first + depth;
-    raster_quads = depth + 11;
-    wait_instructions(first + depth + 1, first + depth + 10, 3, 1500, "ROP buffer full and a parked export");
+    raster_quads = depth + 1;
+    fork
+      for (int i = 0; i < 32; i++) begin
+        wait_cycles(24);
+        raster_quads++;
+      end
+    join_none
+    while (finished(first + depth + 1, first + depth + 32, 24) < 2) @(posedge clk);
+    collect_pa_cycles = 1;
+    pa_first_cycles.delete();
+    while (finished(first + depth + 1, first + depth + 32, 24) < 22) @(posedge clk);
+    collect_pa_cycles = 0;
+    wait_instructions(first + depth + 1, first + depth + 32, 24, 5000, "ROP buffer full and parked exports");
+    empty = int'(pa_first_cycles[$] - pa_first_cycles[0]) / 2 - (pa_first_cycles.size() - 1);
+    $display("issue turns without an ALU instruction while 20 exports parked: %0d", empty);
+    if (empty > 24)
+      fail($sformatf("%0d issue turns without an ALU instruction while 20 exports parked", empty));
     alu_hold_quad = -1;
     wait_cycles(50);
     rop_hold = 0;

@@ -23,7 +23,7 @@ Targets and results
 | full scan in 24 chains | 24 chains of 1,345 to 1,353 flops, pclk flops behind a lockup latch | place-2 |
 | pixel issue at least 95% of one quad instruction per two cycles | 99.16% | bench-3 |
 | vertex issue at least 95% of min(n,4)/4 | 97.83% | bench-3 |
-| testbench catches 26 of 30 mutants and 14 of 20 in control logic | 28 of 30 and 20 of 20 | bench-3 |
+| testbench catches 26 of 30 mutants and 14 of 20 in control logic | 30 of 30 and 20 of 20 | bench-4 |
 | routed with no overflow and no router DRC violation | global route demand is 130% of met1 to met4 capacity, over capacity on 79% of the die | grt-1, flow-2 |
 | static IR drop 3% per rail | not measured (the grid's own estimate on the placement: 0.47%) | none |
 | pre-route R and C within 10%, slack within 3% of the period | not measured | none |
