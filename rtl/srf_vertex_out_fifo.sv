@@ -108,12 +108,26 @@ module srf_vertex_out_fifo #(
     .gated_clock (output_clock)
   );
 
+  logic [WIDTH-1:0] output_next;
+  logic             output_last;
+
+  assign output_next = (stored != '0) ? head_word : write_word;
+
   always_ff @(posedge output_clock) begin
-    output_word <= (stored != '0) ? head_word : write_word;
+    output_word <= output_next;
+  end
+
+  // vo_last is a control output, so it is known from reset on
+  always_ff @(posedge output_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      output_last <= 1'b0;
+    end else begin
+      output_last <= output_next[132];
+    end
   end
 
   assign vo_data = output_word[127:0];
   assign vo_reg = output_word[131:128];
-  assign vo_last = output_word[132];
+  assign vo_last = output_last;
 
 endmodule
