@@ -25,10 +25,11 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram_cell]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$sram_cell]
 
-# the RAM view limits its address and mask pins to 0.04 ns, which no driver meets. the run-time
-# view drops that limit, and the pins are held instead to this design-wide 0.5 ns, the view's own
-# limit on its other inputs.
-set_max_transition 0.5 [current_design]
+# The design-wide slew limit is the cell library's own 1.5 ns. At 0.5 ns the repair added 25,540
+# buffers for slew alone and left the channels too full to route. The RAM view limits its address
+# and mask pins to 0.04 ns, which no driver meets, so the run-time view drops that limit and its
+# default of 0.5 ns holds every RAM pin instead.
+set_max_transition 1.5 [current_design]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -1,9 +1,13 @@
 include = "signoff/zomba_srf.limits.toml"
 design = "design.json"
 
+# the layout that sign-off reads; a run on an earlier stage passes -D layout=4_cts
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/zomba_srf/1_synth.v"
-def = "build/zomba_srf/6_final.def"
+def = "build/zomba_srf/$layout.def"
 gds = "build/zomba_srf/6_final.gds"
 
 # the run-time LEF carries the antenna gate area of every input pin
@@ -21,7 +25,7 @@ sdc = ["constraints/zomba_srf_shift.sdc"]
 
 [[timing.macro_pin]]
 name = ["*/addr0[*]", "*/addr1[*]", "*/wmask0[*]"]
-reason = "the RAM view limits these pins to 0.04 ns, beyond its own table range and below any driver's slew, so they are held to the SDC's 0.5 ns"
+reason = "the RAM view limits these pins to 0.04 ns, beyond its own table range and below any driver's slew; the flow holds them to the view's default of 0.5 ns and sign-off to the SDC's 1.5 ns"
 
 [[inserted]]
 hold = { scan_en = 0 }
