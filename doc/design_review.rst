@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers with no part in it, who were given only the requirements and the plan. Concrete cases were worked through it step by step, its budgets were recomputed, and only faults with a failing case were kept. The plan was then corrected, and the Specification and the Interface document hold the corrected design. Rows 1 to 19 and the two rows marked not taken come from that review, and rows a to c from a second reading of the corrected plan.
+The plan was reviewed before design work by reviewers with no part in it, who were given only the requirements and the plan. Concrete cases were worked through it step by step, its budgets were recomputed, and only faults with a failing case were kept. The plan was then corrected, and the Specification and the Interface document hold the corrected design. Rows 1 to 19 and the two rows marked not taken come from that review, rows a to c from a second reading of the corrected plan, and rows d to i from the same kind of review of the middle-channel floorplan (Specification, Regions), which came after the first global routes. Rows d to h are open, so the floorplan is not yet fixed.
 
 Bench runs are named by their test (``test=workload`` and so on). The models are run by ``make model``, and the layout runs are recorded in ``runs/``.
 
@@ -134,5 +134,35 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
      - serious
      - The request's address, data and direction registers have no reset and are held until the ``clk`` side has finished or dropped the request.
      - ``test=reset_pclk``
+   * - d
+     - The middle channel of about 280 um must hold the quad table, sequencer, write-back queue, operand staging and texture path, whose flops alone take 456,000 um2 of its 634,000 um2, so the placer spills logic into the 32 um channels.
+     - serious
+     - Open. Only the quad table, sequencer and write-back queue belong in the middle channel (about 255 um at 65%), with the operand and texture datapaths sliced by bank.
+     - grt-2 and its what-ifs, ``runs/``
+   * - e
+     - Each outer port 1 channel must carry the 192 read bits of two banks to the east edge and has about 93 tracks at 32 um, so the operand data must either overflow it or cross other banks' rows through the east strip (row 9 again).
+     - serious
+     - Open. Operand staging and transport registers stay with each bank in its port 1 channel, which then needs about 70 um.
+     - grt-2, ``runs/``
+   * - f
+     - Every texture wire (574) now runs from the south edge to the middle channel, so the strips and column gaps past row 1 must carry about 993 wires against about 595 adjusted tracks.
+     - serious
+     - Open. Each bank gets its own texture slice (coordinates and FP16 to FP24 conversion) beside its channels, and only tags and control reach the central resequencing queue. This needs a change of the texture path's structure.
+     - grt-2, ``runs/``
+   * - g
+     - The texture pins under RAM column 0 and the bank 0 slice must run along channel 0, whose 34 um give about 99 tracks, which the count of 80 long wires left out.
+     - serious
+     - Open. The texture pins go to the four openings first, and channel 0 is sized from the rest.
+     - grt-2, ``runs/``
+   * - h
+     - The outer channels are rounded up to the RAM grid after the spare height is worked out, so the north band comes out at about 399 um, under the 418 um that 66% density needs and the 457 um of row 10.
+     - serious
+     - Open. The rounding comes before the spare height, and a short band stops the floorplan.
+     - floorplan report, ``runs/``
+   * - i
+     - The pixel sequencer moves back into the middle channel, away from the program RAM (row 17), so fetch data crosses row 3's openings. Timing holds at an estimated 6.4 ns against 8.6 ns.
+     - minor
+     - Accepted while the channels are reworked, and counted in the wire table of row f.
+     - placed timing at the slow corner, ``runs/``
 
 The planned cell count of about 85,000 and the outline under 7 mm2 cannot both be met with the real macro size. The plan gives the outline precedence and corrects the count after the trial synthesis (Specification, Outline and vertex threads).

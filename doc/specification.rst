@@ -328,7 +328,7 @@ Signals use met1 to met4 and met5 carries the power grid. The RAMs block met1 to
 RAM array
 ~~~~~~~~~
 
-The 15 RAMs form an array of five rows of three, with columns 60 um apart, so the array is 2169 um wide. It is centered between a west strip and an east strip of about 95 um each.
+The 15 RAMs form an array of five rows of three, with columns 60 um apart, so the array is 2169 um wide. It is centered between a west strip and an east strip of about 70 um each at the present outline.
 
 .. list-table::
    :header-rows: 1
@@ -358,12 +358,14 @@ The 15 RAMs form an array of five rows of three, with columns 60 um apart, so th
      - R0
      - port 0
 
-The mirrored rows make rows face each other across the horizontal channels. The port 0 sides share the channels below row 0, between rows 1 and 2 and between rows 3 and 4, and the port 1 sides share the channels between rows 0 and 1 and between rows 2 and 3. Each bank's operand staging, write mux and address drivers sit in its two channels, and the pixel ALU beat registers sit in the east strip at the channel mouths.
+The mirrored rows make rows face each other across the horizontal channels. The port 0 sides share the channels below row 0, between rows 1 and 2 and between rows 3 and 4, and the port 1 sides share the channels between rows 0 and 1 and between rows 2 and 3. Each bank's address drivers and read registers sit in its two channels, and the pixel ALU beat registers sit in the east strip.
 
 Regions
 ~~~~~~~
 
-Each bank's texture slice (72 coordinate bits and 64 texel bits) runs along the south channel and up the strips. The rasterizer and ROP logic sits in the west strip beside the bank rows. The program RAM takes the west end of row 4, with the quad table and the pixel sequencer in the upper west strip and the west end of the channel below row 4. The constant RAMs face the north band with port 1, and their port 0 data rises through the column gaps. The north band holds the vertex flop file and sequencer, with the operand registers along the north edge.
+The channel between rows 1 and 2 is the middle channel. It takes all the height that the RAM rows, the north band and the minimum heights of the other four channels leave, about 280 um, and holds the pixel control: the quad table, the pixel sequencer, the write-back queue, the operand staging and the texture path. The port 0 sides of banks 1 and 2 face it directly, and banks 0 and 3 reach it through the column gaps and the strips. The other four channels are about 32 um high, enough for their RAM pins and each bank's own registers. Each bank's texture slice (72 coordinate bits and 64 texel bits) runs up from the south edge through the strips and the column gaps. The rasterizer and ROP logic sits in the west strip. The constant RAMs face the north band with port 1, and their port 0 data rises through the column gaps. The north band holds the vertex flop file and sequencer, with the operand registers along the north edge.
+
+The first plan spread the pixel control along five channels of about 73 um. The quad table alone (8,273 flops and its read multiplexers) then covered every channel, and the global route needed 126% of the met1 to met4 capacity. With the middle channel the same netlist needs 114% (run records, grt-2), which is still over capacity, so routing remains open.
 
 The keep-out is a 250 x 250 um square in the northeast corner for the chip's process monitor. It holds no cell and no shape on met1 to met4.
 
@@ -451,11 +453,11 @@ An external budget B on an edge leaves 9.615 - 0.29 - B ns inside the block for 
 Channels and north band
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each channel's height is set from its own count of long wires. After the bank slicing a channel carries about 200, and the clock trunk at double width and spacing takes about three tracks more. The channels have about 2.9 usable horizontal tracks per um of height on met1 and met3, so each needs about 70 um (estimate).
+The four outer channels are set from their own count of long wires. Each carries about 80 (its bank's addresses, selects and the read data that leaves it), and the clock trunk at double width and spacing takes about three tracks more. The channels have about 2.9 usable horizontal tracks per um of height on met1 and met3, so each needs about 29 um, rounded up to the 6.9 um grid of the RAM edges (about 32 um). The middle channel takes the rest of the height.
 
-The north band's height is set from its own cell area at no more than 60% starting density. At n = 4 the band holds about 0.73 mm2 of cells (69% of the 1.06 mm2 of a 480 um band). At 60% this needs 1.22 mm2 plus the keep-out across the 2360 um width, about 545 um, which is rounded up to about 600 um to leave room for the taps, clock tree and repair buffers added after placement.
+The north band's height is set from its own cell area at no more than 66% starting density. At n = 3 the band holds about 0.58 mm2 of cells and is about 400 um high (run records, grt-2).
 
-Five RAM rows take 2083 um, which leaves 867 um of the planned height for the five channels and the band. Five channels of 70 um leave about 517 um for the band, less than the 545 um that 60% density needs at n = 4. The trial placement therefore decides between a taller band, narrower strips and a smaller n, in the order of precedence below. The first global route's congestion map then confirms or corrects the channel heights. The measured band density and channel heights are given in the run records of the trial placement and the first global route.
+Five RAM rows take 2083 um of the core height. The measured band density and channel heights are given in the run records of the trial placement and of the global routes.
 
 Outline and vertex threads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -116,11 +116,12 @@ set channel_minimum [lmap wires $CHANNEL_LONG_WIRES {
   expr {($wires + $CHANNEL_TRUNK_TRACKS) / $CHANNEL_TRACKS_PER_UM}
 }]
 set spare [expr {$core_y1 - $core_y0 - $ARRAY_ROWS * $sram_height - $band_needed - [tcl::mathop::+ {*}$channel_minimum]}]
-set share [expr {max(0.0, $spare / [llength $channel_minimum])}]
+set shares [tcl::mathop::+ {*}$CHANNEL_SPARE_SHARES]
 set row_y {}
 set channel_heights {}
 set below $core_y0
-foreach minimum $channel_minimum {
+foreach minimum $channel_minimum weight $CHANNEL_SPARE_SHARES {
+  set share [expr {max(0.0, $spare * $weight / $shares)}]
   set top [sram_grid_up [expr {$below + $minimum + $sram_height}]]
   set top [expr {max($top, [sram_grid_down [expr {$below + $minimum + $share + $sram_height}]])}]
   set bottom [expr {round(($top - $sram_height) * 1000.0) / 1000.0}]

@@ -27,11 +27,15 @@ set ROW_ORIENTATIONS {R0 MX R0 MX R0}
 set SRAM_Y_GRID 6.9
 set SRAM_TOP_OFFSET 0.8
 
-# channels, south to north, and the north band
-set CHANNEL_LONG_WIRES {200 200 200 200 200}
+# Channels, south to north, and the north band. The middle channel, between
+# the port 0 sides of banks 1 and 2, takes all the height that is left and
+# holds the pixel control (quad table, sequencer, write-back queue and
+# texture path), which the placer spread over five equal channels before.
+set CHANNEL_LONG_WIRES {80 80 80 80 80}
+set CHANNEL_SPARE_SHARES {0 0 1 0 0}
 set CHANNEL_TRUNK_TRACKS 3
 set CHANNEL_TRACKS_PER_UM 2.9
-set BAND_MAX_DENSITY 0.60
+set BAND_MAX_DENSITY 0.66
 set BAND_UNITS {u_vertex}
 
 # keep-out for the process monitor
