@@ -21,7 +21,7 @@ export SETUP_DIR = $(SETUP)
 export RESULTS_DIR = $(RESULTS)
 
 .PHONY: all setup cells-check synth floorplan place cts grt route final picture early bench equiv \
-	check flow-check floorplan-check signoff model clean FORCE
+	check flow-check floorplan-check margins congestion-map signoff model clean FORCE
 .DELETE_ON_ERROR:
 
 all: check
@@ -95,6 +95,11 @@ picture: place
 	PICTURE_DEF=$(PICTURE_DEF) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
 	  2>&1 | tee $(LOGS)/picture.log
 
+# the global router's overflow, as a picture
+congestion-map: grt
+	python3 scripts/congestion_map.py --congestion $(RESULTS)/reports/grt_congestion.rpt \
+	  --floorplan $(RESULTS)/reports/floorplan.rpt --out $(RESULTS)/congestion.png
+
 # constraints and taps on the placed design
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
@@ -129,7 +134,15 @@ floorplan-check: place
 	  --chains $(RESULTS)/scan_chains.txt 2>&1 | tee $(LOGS)/check_floorplan.log
 	python3 scripts/check_floorplan.py --def tests/cases/check_floorplan/keepout.def --only keepout; test $$? -eq 1
 
-check: bench flow-check early floorplan-check equiv
+# setup slack after each stage that the flow reached, against the stage margins, and the check seen to fail
+MARGIN_STAGES := place cts grt $(if $(wildcard $(RESULTS)/6_final.odb),final)
+
+margins:
+	python3 scripts/stage_margins.py --reports $(RESULTS)/reports --stages $(MARGIN_STAGES)
+	@case " $(MARGIN_STAGES) " in *" final "*) ;; *) echo "stage margins: final not reached, the flow stops before it";; esac
+	python3 scripts/stage_margins.py --reports tests/cases/stage_margins --stages place cts; test $$? -eq 1
+
+check: bench flow-check early floorplan-check equiv scan-sim scan-sim-bad margins
 
 signoff:
 	$(MAKE) clean
@@ -145,7 +158,7 @@ model:
 endif
 
 # further fragments (testbench targets, hand-off views) are included here
--include tb/tb.mk
+-include $(wildcard tb/*.mk)
 
 clean:
 	rm -rf $(RESULTS) $(SETUP) $(BUILD)/signoff

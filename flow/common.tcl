@@ -309,3 +309,15 @@ proc remove_unused_tie {inst} {
   }
   odb::dbInst_destroy $inst
 }
+
+# setup and hold slack of a stage over both corners, for the stage margin check
+proc write_stage_slack {stage} {
+  set handle [open $::RESULTS_DIR/reports/${stage}_slack.txt w]
+  puts $handle "stage $stage"
+  puts $handle "period_ns [get_property [get_clocks clk] period]"
+  puts $handle "setup_wns_ns [format %.3f [worst_slack -max]]"
+  puts $handle "setup_tns_ns [format %.3f [total_negative_slack -max]]"
+  puts $handle "hold_wns_ns [format %.3f [worst_slack -min]]"
+  puts $handle "hold_tns_ns [format %.3f [total_negative_slack -min]]"
+  close $handle
+}

@@ -119,6 +119,7 @@ report_clock_skew -hold -digits 3
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_tns -min -digits 3
+write_stage_slack cts
 foreach corner {slow fast} {
   foreach delay {max min} {
     puts "worst $delay path at $corner"

@@ -195,6 +195,7 @@ puts "scan enable: $sinks SCE pins and $other_loads other loads behind $repeater
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3
+write_stage_slack place
 report_checks -path_delay max -group_path_count 5 -format end > $RESULTS_DIR/reports/place_timing.rpt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 \
   > $RESULTS_DIR/reports/place_paths.rpt

@@ -51,6 +51,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_tns -min -digits 3
+write_stage_slack grt
 foreach corner {slow fast} {
   foreach delay {max min} {
     puts "worst $delay path at $corner"
