@@ -53,6 +53,14 @@ from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "test_mode bypasses both reset synchronizers, and the tester holds both resets high while it shifts"
 
+# scan out of the chain that holds the pclk flops
+[[crossing]]
+scheme = "other"
+from = ["u_apb.*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "the chain that holds the pclk flops ends on one of them, behind its lockup latch; scan_out is read only in shift, where both clocks are the one 20 MHz test clock, and in the functional mode it carries no data"
+
 # APB handshake
 [[crossing]]
 scheme = "synchroniser"
@@ -63,3 +71,14 @@ reason = "the request flag enters clk through u_apb.u_request_sync, and the ackn
 scheme = "qualified"
 from = ["u_apb.request_write", "u_apb.request_address", "u_apb.request_data", "u_apb.response_error", "u_apb.response_data"]
 reason = "the request payload is held from the start of an access until the next one and is copied in clk by the gate that the synchronized request opens, and the response is held while the acknowledge is high and is taken in pclk by the gate that the synchronized acknowledge opens"
+
+# inserted and unused parts of the final netlist
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch (dlxtn) ahead of the pclk flops in their chain, inserted by the scan stitch, holds the clk flop's data for half a cycle in shift"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "APB addresses are byte addresses of 32-bit registers and words, and the interface takes every access as a whole word, so the two low address bits are not read"
