@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers with no part in it, who were given only the requirements and the plan. Concrete cases were worked through it step by step, its budgets were recomputed, and only faults with a failing case were kept. The plan was then corrected, and the Specification and the Interface document hold the corrected design. Rows 1 to 19 and the two rows marked not taken come from that review, rows a to c from a second reading of the corrected plan, and rows d to i from the same kind of review of the middle-channel floorplan (Specification, Regions), which came after the first global routes. Rows d to h are open, so the floorplan is not yet fixed.
+The plan was reviewed before design work by reviewers with no part in it, who were given only the requirements and the plan. Concrete cases were worked through it step by step, its budgets were recomputed, and only faults with a failing case were kept. The plan was then corrected, and the Specification and the Interface document hold the corrected design. Rows 1 to 19 and the two rows marked not taken come from that review, rows a to c from a second reading of the corrected plan, and rows d to i from the same kind of review of the middle-channel floorplan (Specification, Regions), which came after the first global routes. Rows d to g are open, so the floorplan is not yet fixed.
 
 Bench runs are named by their test (``test=workload`` and so on). The models are run by ``make model``, and the layout runs are recorded in ``runs/``.
 
@@ -157,8 +157,8 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
    * - h
      - The outer channels are rounded up to the RAM grid after the spare height is worked out, so the north band comes out at about 399 um, under the 418 um that 66% density needs and the 457 um of row 10.
      - serious
-     - Open. The rounding comes before the spare height, and a short band stops the floorplan.
-     - floorplan report, ``runs/``
+     - The rounding now comes before the spare height, and a short band stops the floorplan. The band is 419 um.
+     - floorplan report of grt-3, ``runs/``
    * - i
      - The pixel sequencer moves back into the middle channel, away from the program RAM (row 17), so fetch data crosses row 3's openings. Timing holds at an estimated 6.4 ns against 8.6 ns.
      - minor

@@ -363,9 +363,9 @@ The mirrored rows make rows face each other across the horizontal channels. The 
 Regions
 ~~~~~~~
 
-The channel between rows 1 and 2 is the middle channel. It takes all the height that the RAM rows, the north band and the minimum heights of the other four channels leave, about 280 um, and holds the pixel control: the quad table, the pixel sequencer, the write-back queue, the operand staging and the texture path. The port 0 sides of banks 1 and 2 face it directly, and banks 0 and 3 reach it through the column gaps and the strips. The other four channels are about 32 um high, enough for their RAM pins and each bank's own registers. Each bank's texture slice (72 coordinate bits and 64 texel bits) runs up from the south edge through the strips and the column gaps. The rasterizer and ROP logic sits in the west strip. The constant RAMs face the north band with port 1, and their port 0 data rises through the column gaps. The north band holds the vertex flop file and sequencer, with the operand registers along the north edge.
+The channel between rows 1 and 2 is the middle channel. It takes all the height that the RAM rows, the north band and the minimum heights of the other four channels leave, about 260 um, and holds the pixel control: the quad table, the pixel sequencer, the write-back queue, the operand staging and the texture path. The port 0 sides of banks 1 and 2 face it directly, and banks 0 and 3 reach it through the column gaps and the strips. The other four channels are about 32 um high, enough for their RAM pins and each bank's own registers. Each bank's texture slice (72 coordinate bits and 64 texel bits) runs up from the south edge through the strips and the column gaps. The rasterizer and ROP logic sits in the west strip. The constant RAMs face the north band with port 1, and their port 0 data rises through the column gaps. The north band holds the vertex flop file and sequencer, with the operand registers along the north edge.
 
-The first plan spread the pixel control along five channels of about 73 um. The quad table alone (8,273 flops and its read multiplexers) then covered every channel, and the global route needed 126% of the met1 to met4 capacity. With the middle channel the same netlist needs 114% (run records, grt-2), which is still over capacity, so routing remains open.
+The first plan spread the pixel control along five channels of about 73 um. The quad table alone (8,273 flops and its read multiplexers) then covered every channel, and the global route needed 126% of the met1 to met4 capacity. With the middle channel the same netlist needs 115% (run records, grt-2 and grt-3), which is still over capacity, so routing remains open.
 
 The keep-out is a 250 x 250 um square in the northeast corner for the chip's process monitor. It holds no cell and no shape on met1 to met4.
 
@@ -453,9 +453,9 @@ An external budget B on an edge leaves 9.615 - 0.29 - B ns inside the block for 
 Channels and north band
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The four outer channels are set from their own count of long wires. Each carries about 80 (its bank's addresses, selects and the read data that leaves it), and the clock trunk at double width and spacing takes about three tracks more. The channels have about 2.9 usable horizontal tracks per um of height on met1 and met3, so each needs about 29 um, rounded up to the 6.9 um grid of the RAM edges (about 32 um). The middle channel takes the rest of the height.
+The four outer channels are set from their own count of long wires, about 80 each (their bank's addresses and selects), and the clock trunk at double width and spacing takes about three tracks more. The channels have about 2.9 usable horizontal tracks per um of height on met1 and met3, so each needs about 29 um, rounded up to the 6.9 um grid of the RAM edges (about 32 um). The middle channel takes the rest of the height once the outer channels are rounded, so the north band keeps the height that its density needs. The design review (rows d to h) shows that 80 wires leave out the read data and texture wires, which need about 70 um; the rework of those channels is open.
 
-The north band's height is set from its own cell area at no more than 66% starting density. At n = 3 the band holds about 0.58 mm2 of cells and is about 400 um high (run records, grt-2).
+The north band's height is set from its own cell area at no more than 66% starting density. At n = 3 the band holds about 0.59 mm2 of cells and is about 419 um high (run records, grt-3).
 
 Five RAM rows take 2083 um of the core height. The measured band density and channel heights are given in the run records of the trial placement and of the global routes.
 

@@ -115,26 +115,35 @@ set band_needed [expr {max($KEEPOUT_SIZE, ($band_area / $BAND_MAX_DENSITY + $kee
 set channel_minimum [lmap wires $CHANNEL_LONG_WIRES {
   expr {($wires + $CHANNEL_TRUNK_TRACKS) / $CHANNEL_TRACKS_PER_UM}
 }]
-set spare [expr {$core_y1 - $core_y0 - $ARRAY_ROWS * $sram_height - $band_needed - [tcl::mathop::+ {*}$channel_minimum]}]
-set shares [tcl::mathop::+ {*}$CHANNEL_SPARE_SHARES]
-set row_y {}
-set channel_heights {}
-set below $core_y0
-foreach minimum $channel_minimum weight $CHANNEL_SPARE_SHARES {
-  set share [expr {max(0.0, $spare * $weight / $shares)}]
-  set top [sram_grid_up [expr {$below + $minimum + $sram_height}]]
-  set top [expr {max($top, [sram_grid_down [expr {$below + $minimum + $share + $sram_height}]])}]
-  set bottom [expr {round(($top - $sram_height) * 1000.0) / 1000.0}]
-  lappend channel_heights [expr {$bottom - $below}]
-  lappend row_y $bottom
-  set below $top
+
+# Rows go up from the core's south edge, each top edge on the RAM grid. The
+# spare height is worked out after the minimum channels are rounded to the
+# grid, so the band keeps the height that its density needs.
+proc stack_rows {channel_minimum shares spare} {
+  set total [tcl::mathop::+ {*}$shares]
+  set row_y {}
+  set heights {}
+  set below $::core_y0
+  foreach minimum $channel_minimum weight $shares {
+    set share [expr {$total > 0 ? max(0.0, $spare * $weight / $total) : 0.0}]
+    set top [sram_grid_up [expr {$below + $minimum + $::sram_height}]]
+    set top [expr {max($top, [sram_grid_down [expr {$below + $minimum + $share + $::sram_height}]])}]
+    set bottom [expr {round(($top - $::sram_height) * 1000.0) / 1000.0}]
+    lappend heights [expr {$bottom - $below}]
+    lappend row_y $bottom
+    set below $top
+  }
+  return [list $row_y $heights $below]
 }
+lassign [stack_rows $channel_minimum $CHANNEL_SPARE_SHARES 0.0] row_y channel_heights below
+set spare [expr {$core_y1 - $below - $band_needed}]
+lassign [stack_rows $channel_minimum $CHANNEL_SPARE_SHARES $spare] row_y channel_heights below
 set band_height [expr {$core_y1 - $below}]
 if {$band_height < $KEEPOUT_SIZE} {
   error "north band of $band_height um is lower than the keep-out"
 }
-if {$band_height < $band_needed - 1.0} {
-  puts "WARNING: north band of [format %.1f $band_height] um, [format %.1f $band_needed] um needed"
+if {$band_height < $band_needed} {
+  error "north band of [format %.1f $band_height] um, [format %.1f $band_needed] um needed"
 }
 
 # macros by unit: bank p in row p, the program RAM west in row 4 and the
