@@ -67,6 +67,42 @@ Runs
      - 130% of met1 to met4 capacity in demand
      - not routed
      - 78,687 cells
+   * - w1 to w16
+     - n = 3 (n = 2 in w11, w14, w15)
+     - global route
+     - see ``grt_2.rst``
+     -
+     -
+     - 83.5% to 128% of capacity in demand, none fits
+     - w7: 633,042 after three passes, stopped
+     - up to 6.98 mm2 die
+   * - grt-2
+     - n = 3, middle channel
+     - global route (stops before detailed routing)
+     - -2.108 (placement -0.888, clock tree -0.391)
+     - -145.9
+     - ss -0.656 (clock tree: met)
+     - 114.8% of met1 to met4 capacity in demand
+     - not routed
+     - 76,540 cells, 6.737 mm2 die, 54.9% start
+   * - grt-3
+     - n = 3, middle channel, band rounding fixed
+     - global route (stops before detailed routing)
+     - -1.811 (placement +0.453, clock tree +0.276)
+     - -181.4
+     - ss -0.509 (clock tree: met)
+     - 115.3% of met1 to met4 capacity in demand
+     - not routed
+     - 76,540 cells, 6.737 mm2 die, 54.9% start
+   * - sign-off-1, sign-off-2
+     - clock-tree DEF of grt-2
+     - whole sign-off
+     -
+     -
+     -
+     -
+     - no GDS
+     - SIGNOFF OPEN, 15 checks pass, see ``signoff_1.rst``
    * - bench-1
      - RTL, n = 3
      - sign-off lock, design, bench, coverage, mutants
@@ -99,7 +135,9 @@ Commits: synth-1 and place-1 ran on the first versions of the two halves, before
 
 Slacks are at ss_100C_1v60 with the functional constraints, ideal clocks before the clock tree. Every slack that ends at or starts from a RAM pin is an estimate, because the RAMs have a typical Liberty view only.
 
-Records: ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``.
+grt-2 ran on commit cc7b920 and grt-3 on commit db1332e; the what-ifs w1 to w16 on the RTL of commit c04eb17 (w1 to w10) and cc7b920 (w11 to w16) with the changes listed in their record. The slack columns of grt-2 and grt-3 take the worst of both corners.
+
+Records: ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w16 and grt-3), ``signoff_1.rst``.
 
 Sign-off excerpts
 -----------------

@@ -5,26 +5,27 @@ zomba-srf is the shader register file pair of a 130 nm graphics processor, built
 
 ![placed layout](runs/layout.png)
 
-The design is **not signed off**. It is placed on its designed floorplan, and the open items are listed under "Status" and in `signoff/pending`.
+The design is **not signed off** and not routed. It is placed and has its clock trees on its floorplan, the whole sign-off run on that layout ends SIGNOFF OPEN with 15 checks passed, and the open items are listed under "Status" and in `signoff/pending`.
 
 Targets and results
 -------------------
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 104 MHz (9.615 ns) at ss_100C_1v60, 290 ps setup and 50 ps hold uncertainty, 5% OCV | +0.153 ns after placement (ideal clocks), +0.216 ns after the clock tree, -1.136 ns on overflowing global routes | flow-2 |
-| setup margin 12% after placement (+1.15 ns) | +0.153 ns, not met | flow-2 |
-| setup margin 8% after the clock tree (+0.77 ns) | +0.216 ns, not met | flow-2 |
-| setup margin 5% after global route (+0.48 ns), zero at sign-off | -1.136 ns, not met; no routed layout | flow-2 |
-| hold | met after the clock tree at ss and ff | grt-1, flow-2 |
-| outline about 1.25:1, 55% starting utilization, under 7 mm2 | 2328.52 x 2913.12 um, 6.783 mm2, 1.251:1, 54.8% | place-2 |
-| about 85,000 cells, VERTEX_THREADS 1 to 5 | 78,524 cells at VERTEX_THREADS = 3 (87,791 at 4 needed 7.04 mm2) | synth-1, synth-2 |
-| 250 x 250 um northeast keep-out | clear of cells and met1 to met4 | place-2 (floorplan check) |
-| full scan in 24 chains | 24 chains of 1,345 to 1,353 flops, pclk flops behind a lockup latch | place-2 |
-| pixel issue at least 95% of one quad instruction per two cycles | 99.16% | bench-3 |
-| vertex issue at least 95% of min(n,4)/4 | 97.83% | bench-3 |
+| core clock 104 MHz (9.615 ns) at ss_100C_1v60, 290 ps setup and 50 ps hold uncertainty, 5% OCV | +0.453 ns after placement (ideal clocks), +0.276 ns after the clock tree, -1.811 ns on overflowing global routes | grt-3 |
+| setup margin 12% after placement (+1.15 ns) | +0.453 ns, not met | grt-3 |
+| setup margin 8% after the clock tree (+0.77 ns) | +0.276 ns, not met | grt-3 |
+| setup margin 5% after global route (+0.48 ns), zero at sign-off | -1.811 ns, not met; no routed layout | grt-3 |
+| hold | met after the clock tree at ss and ff | grt-3 |
+| outline about 1.25:1, 55% starting utilization, under 7 mm2 | 2321.16 x 2902.24 um, 6.737 mm2, 1.250:1, 54.9% | grt-3 (floorplan check) |
+| about 85,000 cells, VERTEX_THREADS 1 to 5 | 76,540 cells at VERTEX_THREADS = 3 (87,791 at 4 needed 7.04 mm2) | synth-1, grt-3 |
+| 250 x 250 um northeast keep-out | clear of cells and met1 to met4 | grt-3 (floorplan check) |
+| full scan in 24 chains | 24 chains of 1,348 to 1,353 flops, pclk flops behind a lockup latch; every chain shifts in simulation | grt-3 (`make scan-sim`) |
+| no control output unknown after reset | known from the fourth clk edge in the RTL and the synthesized netlist | `make four-state` |
+| pixel issue at least 95% of one quad instruction per two cycles | 99.16% | bench-3, sign-off-2 |
+| vertex issue at least 95% of min(n,4)/4 | 97.83% | bench-3, sign-off-2 |
 | testbench catches 26 of 30 mutants and 14 of 20 in control logic | 30 of 30 and 20 of 20 | bench-4 |
-| routed with no overflow and no router DRC violation | global route demand is 130% of met1 to met4 capacity, over capacity on 79% of the die | grt-1, flow-2 |
+| routed with no overflow and no router DRC violation | global route demand is 115% of met1 to met4 capacity; no what-if up to 6.98 mm2 fits | grt-2, grt-3, w1 to w16 |
 | static IR drop 3% per rail | not measured (the grid's own estimate on the placement: 0.47%) | none |
 | pre-route R and C within 10%, slack within 3% of the period | not measured | none |
 
@@ -37,9 +38,10 @@ The project needs the installed kit (`$PDK_ROOT/sky130A`), the sign-off command 
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: sign-off's lock, design, bench, coverage and mutant checks, synthesis, the layout flow as far as its scripts go, the early sign-off on the placed DEF, the floorplan and scan check (and its failing case), and the equivalence of the last netlist with the RTL |
+| `make check` | the test command: sign-off's lock, design, bench, coverage and mutant checks, synthesis, the layout flow as far as it goes, the early sign-off on the placed DEF, the floorplan and scan check, the equivalence of the last netlist with the RTL, the scan shift simulation, the four-state check, the stage margins and the congestion map, each own check with a case that it must fail on |
 | `make synth`, `make floorplan`, `make place`, ... | one stage and those before it; a stage is redone only when the content of its inputs changes |
-| `make picture` | the layout picture of the last placed DEF |
+| `make picture`, `make congestion-map` | the layout picture of the last DEF, and the global router's overflow by direction |
+| `make scan-sim`, `make four-state`, `make margins` | the scan shift simulation, the four-state check and the stage margins alone |
 | `make model` | the two Murphi models (needs the `rumur` package), outside CI |
 | `make signoff` | every level rebuilt from a clean checkout, then the whole sign-off run |
 
@@ -58,11 +60,13 @@ Documents
 Status
 ------
 
-Done: specification, protocol models, reference model, full RTL, testbench, constraints by mode, synthesis, floorplan, placement, clock trees and global routing. Open, and listed in `signoff/pending`:
+Done: specification, protocol models, reference model, full RTL, testbench, constraints by mode, synthesis, floorplan, placement, clock trees, global routing, the scan shift simulation, the four-state check and the stage margin script. Open, and listed in `signoff/pending`:
 
-- Routing. The global route overflows on 79% of the die: the RAMs block met1 to met4 over 63% of the die and the pixel wiring exceeds the channels (`runs/grt_1.rst`). The flow stops before detailed routing, so no sign-off check that needs a routed layout has run, and the block has no GDS, LEF, Liberty or SPEF views yet.
+- Routing. The global route needs 115% of the met1 to met4 capacity (`runs/grt_2.rst`). The RAMs block met1 to met4 over 63% of the die, and the pixel half's wiring exceeds the channels between them. Sixteen what-ifs, up to a 6.98 mm2 die with two vertex threads, still overflowed, and the review of the floorplan (`doc/design_review.rst`, rows d to g) calls for texture and operand datapaths sliced by bank, which changes the RTL. The flow stops before detailed routing, so the sign-off checks that need wires, the GDS and the hand-off views (LEF, Liberty, SPEF) are not there yet, and the ECO stage and the RC correlation record are not written.
 - Stage setup margins after placement, clock tree and global route.
-- Clock skew at the port registers (0.53 ns against 500 ps).
-- The scan shift simulation, the four-state simulation in make, and the RC correlation record.
+- Clock skew: 0.56 ns of hold skew at the registers against 500 ps.
+- RTL freeze is not declared, since routing may still change the texture and operand paths.
+
+The whole sign-off command was run on the clock-tree layout (`runs/signoff_1.rst`): lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid and goals pass; every check that needs extracted wires stays open.
 
 The block is flat, so no flat timing across levels is needed.
