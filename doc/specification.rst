@@ -369,19 +369,35 @@ The first plan spread the pixel control along five channels of about 73 um. The 
 
 The keep-out is a 250 x 250 um square in the northeast corner for the chip's process monitor. It holds no cell and no shape on met1 to met4.
 
-.. list-table:: First plan of the regions (estimates)
+.. list-table:: Regions of grt-3 (free area without the RAMs and keep-out, cells after placement)
    :header-rows: 1
 
    * - region
-     - area (mm2)
-   * - RAMs
-     - 4.27
-   * - keep-out
-     - 0.06
-   * - north band, at 480 um
-     - 1.06
-   * - channels, column gaps and strips
-     - 1.57
+     - free area (mm2)
+     - cells (mm2)
+     - density
+   * - north band, 419 um
+     - 0.908
+     - 0.610
+     - 0.67
+   * - middle channel, 260 um
+     - 0.563
+     - 0.362
+     - 0.64
+   * - four outer channels, 32 to 34 um
+     - 0.282
+     - 0.155
+     - 0.55
+   * - west and east strips
+     - 0.347
+     - 0.225
+     - 0.65
+   * - column gaps
+     - 0.251
+     - 0.041
+     - 0.17
+
+The RAMs take 4.27 mm2 and the keep-out 0.06 mm2 of the 6.737 mm2 die.
 
 Pins
 ~~~~
@@ -396,19 +412,19 @@ Pins
    * - west
      - rasterizer (418), ROP (290), APB (85), clocks, resets and scan (54)
      - 847
-     - 2950 um
+     - 2902 um
    * - east
      - pixel ALU
      - 802
-     - 2700 um, south of the keep-out
+     - 2642 um, south of the keep-out
    * - south
      - texture unit
      - 574
-     - 2360 um
+     - 2321 um
    * - north
      - vertex ALU (536), vertex fetch (135), vertex output (135)
      - 806
-     - 2110 um, west of the keep-out
+     - 2061 um, west of the keep-out
 
 On the east edge each bank's operand and result quarters sit at the mouths of its two channels. On the west edge each bank's quad input and export slices sit beside its row, and APB sits beside the north band. On the south edge the texture slices sit where their banks' wires come down the strips and the south channel. The north edge carries fetch, vertex ALU and vertex output from west to east.
 
