@@ -104,8 +104,12 @@ The middle channel (w4, committed) gives the channel between rows 1 and 2 all th
      - grt-2 with adjustments of 0.2 and a placement density of 0.45
      - 102.9%
      - not read
+   * - w17
+     - w14 with each bank's operand staging fenced into its port 1 channel, and the texture return, texel and write-back data of banks 0 and 3 with their bank registers fenced into their port 0 channels (about 26,000 um2 a channel)
+     - 91.4%
+     - not read
 
-Even w7, at the area limit and with less room kept for the detailed router, left 310,892 tracks of overflow, and w14, with two vertex threads, the area limit, outer channels of 73 um and the platform's own adjustments, left 247,408 at 83.5% of capacity. In w14 the overflow sits where the placer packs the quad table and its neighbours, in the middle 1000 um of the middle channel, in the west strip and in the northwest of the north band; spreading the cells (w15, w16) lengthened the wire more than it relieved those places. A detailed route of w7 was tried and stopped after its third pass with 633,042 violations. The horizontal edges of the middle channel, the four outer channels and the vertical edges of the west strip carry most of the overflow (``congestion_grt3.png``, of grt-3: red horizontal, green vertical, RAMs in blue).
+Even w7, at the area limit and with less room kept for the detailed router, left 310,892 tracks of overflow, and w14, with two vertex threads, the area limit, outer channels of 73 um and the platform's own adjustments, left 247,408 at 83.5% of capacity. In w14 the overflow sits where the placer packs the quad table and its neighbours, in the middle 1000 um of the middle channel, in the west strip and in the northwest of the north band; spreading the cells (w15, w16) lengthened the wire more than it relieved those places, and so did fencing the existing per-bank registers into the outer channels (w17), since their logic and controls stayed in the middle. Slicing by bank therefore has to change the texture and operand paths themselves, not only their places. A detailed route of w7 was tried and stopped after its third pass with 633,042 violations. The horizontal edges of the middle channel, the four outer channels and the vertical edges of the west strip carry most of the overflow (``congestion_grt3.png``, of grt-3: red horizontal, green vertical, RAMs in blue).
 
 A review of the middle-channel floorplan (design review rows d to i) shows why: the middle channel holds more cells than it has room for, each outer port 1 channel must carry 192 read bits on about 93 tracks, and all 574 texture wires climb from the south edge past rows 0 and 1, where the openings have about 595 tracks. The fixes it proposes (per-bank texture and operand slices, outer channels of about 70 um, quad table, sequencer and write-back queue alone in the middle) change the texture and operand paths and need the outline or the vertex band to give up height. They are the next work.
 

@@ -67,7 +67,7 @@ Runs
      - 130% of met1 to met4 capacity in demand
      - not routed
      - 78,687 cells
-   * - w1 to w16
+   * - w1 to w17
      - n = 3 (n = 2 in w11, w14, w15)
      - global route
      - see ``grt_2.rst``
@@ -135,9 +135,9 @@ Commits: synth-1 and place-1 ran on the first versions of the two halves, before
 
 Slacks are at ss_100C_1v60 with the functional constraints, ideal clocks before the clock tree. Every slack that ends at or starts from a RAM pin is an estimate, because the RAMs have a typical Liberty view only.
 
-grt-2 ran on commit cc7b920 and grt-3 on commit db1332e; the what-ifs w1 to w16 on the RTL of commit c04eb17 (w1 to w10) and cc7b920 (w11 to w16) with the changes listed in their record. The slack columns of grt-2 and grt-3 take the worst of both corners.
+grt-2 ran on commit cc7b920 and grt-3 on commit db1332e; the what-ifs w1 to w17 on the RTL of commit c04eb17 (w1 to w10) and cc7b920 (w11 to w16) with the changes listed in their record. The slack columns of grt-2 and grt-3 take the worst of both corners.
 
-Records: ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w16 and grt-3), ``signoff_1.rst``.
+Records: ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``.
 
 Sign-off excerpts
 -----------------

@@ -25,7 +25,7 @@ Targets and results
 | pixel issue at least 95% of one quad instruction per two cycles | 99.16% | bench-3, sign-off-2 |
 | vertex issue at least 95% of min(n,4)/4 | 97.83% | bench-3, sign-off-2 |
 | testbench catches 26 of 30 mutants and 14 of 20 in control logic | 30 of 30 and 20 of 20 | bench-4 |
-| routed with no overflow and no router DRC violation | global route demand is 115% of met1 to met4 capacity; no what-if up to 6.98 mm2 fits | grt-2, grt-3, w1 to w16 |
+| routed with no overflow and no router DRC violation | global route demand is 115% of met1 to met4 capacity; no what-if up to 6.98 mm2 fits | grt-2, grt-3, w1 to w17 |
 | static IR drop 3% per rail | not measured (the grid's own estimate on the placement: 0.47%) | none |
 | pre-route R and C within 10%, slack within 3% of the period | not measured | none |
 
@@ -62,7 +62,7 @@ Status
 
 Done: specification, protocol models, reference model, full RTL, testbench, constraints by mode, synthesis, floorplan, placement, clock trees, global routing, the scan shift simulation, the four-state check and the stage margin script. Open, and listed in `signoff/pending`:
 
-- Routing. The global route needs 115% of the met1 to met4 capacity (`runs/grt_2.rst`). The RAMs block met1 to met4 over 63% of the die, and the pixel half's wiring exceeds the channels between them. Sixteen what-ifs, up to a 6.98 mm2 die with two vertex threads, still overflowed, and the review of the floorplan (`doc/design_review.rst`, rows d to g) calls for texture and operand datapaths sliced by bank, which changes the RTL. The flow stops before detailed routing, so the sign-off checks that need wires, the GDS and the hand-off views (LEF, Liberty, SPEF) are not there yet, and the ECO stage and the RC correlation record are not written.
+- Routing. The global route needs 115% of the met1 to met4 capacity (`runs/grt_2.rst`). The RAMs block met1 to met4 over 63% of the die, and the pixel half's wiring exceeds the channels between them. Seventeen what-ifs, up to a 6.98 mm2 die with two vertex threads, still overflowed, and the review of the floorplan (`doc/design_review.rst`, rows d to g) calls for texture and operand datapaths sliced by bank, which changes the RTL. The flow stops before detailed routing, so the sign-off checks that need wires, the GDS and the hand-off views (LEF, Liberty, SPEF) are not there yet, and the ECO stage and the RC correlation record are not written.
 - Stage setup margins after placement, clock tree and global route.
 - Clock skew: 0.56 ns of hold skew at the registers against 500 ps.
 - RTL freeze is not declared, since routing may still change the texture and operand paths.
