@@ -135,7 +135,7 @@ Commits: synth-1 and place-1 ran on the first versions of the two halves, before
 
 Slacks are at ss_100C_1v60 with the functional constraints, ideal clocks before the clock tree. Every slack that ends at or starts from a RAM pin is an estimate, because the RAMs have a typical Liberty view only.
 
-grt-2 ran on commit cc7b920 and grt-3 on commit db1332e; the what-ifs w1 to w17 on the RTL of commit c04eb17 (w1 to w10) and cc7b920 (w11 to w16) with the changes listed in their record. The slack columns of grt-2 and grt-3 take the worst of both corners.
+grt-2 ran on commit cc7b920 and grt-3 on commit db1332e; the what-ifs w1 to w17 on the RTL of commit c04eb17 (w1 to w10) and cc7b920 (w11 to w17) with the changes listed in their record. The slack columns of grt-2 and grt-3 take the worst of both corners.
 
 Records: ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``.
 
