@@ -111,7 +111,7 @@ The middle channel (w4, committed) gives the channel between rows 1 and 2 all th
 
 Even w7, at the area limit and with less room kept for the detailed router, left 310,892 tracks of overflow, and w14, with two vertex threads, the area limit, outer channels of 73 um and the platform's own adjustments, left 247,408 at 83.5% of capacity. In w14 the overflow sits where the placer packs the quad table and its neighbours, in the middle 1000 um of the middle channel, in the west strip and in the northwest of the north band; spreading the cells (w15, w16) lengthened the wire more than it relieved those places, and so did fencing the existing per-bank registers into the outer channels (w17), since their logic and controls stayed in the middle. Slicing by bank therefore has to change the texture and operand paths themselves, not only their places.
 
-In the hot spot of w14 (middle channel, x 500 to 1700 um), 57,611 of the listed net crossings are nets of repair buffers. Tracing the 300 most frequent of them back through their buffers finds as drivers the rasterizer input registers of ``u_quad_in`` (63), the banks' write data registers (36), logic gates (about 70), RAM read data (27), the sequencer's one-hot header select (16) and pick (6). The long wires there are the bank datapaths on their way between the edges, the registers and the RAM columns, which all cross the middle of the die, more than the quad table's own wiring. A detailed route of w7 was tried and stopped after its third pass with 633,042 violations. The horizontal edges of the middle channel, the four outer channels and the vertical edges of the west strip carry most of the overflow (``congestion_grt3.png``, of grt-3: red horizontal, green vertical, RAMs in blue).
+In the hot spot of w14 (middle channel, x 500 to 1700 um), 57,611 of the listed net crossings are nets of repair buffers. Tracing the 300 most frequent of them back through their buffers finds as drivers the rasterizer input registers of ``u_quad_in`` (63), the banks' write data registers (36), logic gates (about 70), RAM read data (27), the sequencer's one-hot header select (16) and pick (6). The long wires there are the bank datapaths on their way between the edges, the registers and the RAM columns, which all cross the middle of the die, more than the quad table's own wiring. A detailed route of w7 was tried and stopped after its third pass with 633,042 violations, and one of w14 (10 threads) went from 385,444 violations after the first route to 322,661, 538,352 and 551,156 after its first three passes, and was stopped as not converging. The horizontal edges of the middle channel, the four outer channels and the vertical edges of the west strip carry most of the overflow (``congestion_grt3.png``, of grt-3: red horizontal, green vertical, RAMs in blue).
 
 A review of the middle-channel floorplan (design review rows d to i) shows why: the middle channel holds more cells than it has room for, each outer port 1 channel must carry 192 read bits on about 93 tracks, and all 574 texture wires climb from the south edge past rows 0 and 1, where the openings have about 595 tracks. The fixes it proposes (per-bank texture and operand slices, outer channels of about 70 um, quad table, sequencer and write-back queue alone in the middle) change the texture and operand paths and need the outline or the vertex band to give up height. They are the next work.
 
