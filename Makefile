@@ -80,7 +80,7 @@ $(eval $(call layout_stage,floorplan,synth,flow/pins.tcl flow/scan_swap.tcl flow
 $(eval $(call layout_stage,gplace,floorplan))
 $(eval $(call layout_stage,scan_stitch,gplace))
 $(eval $(call layout_stage,dplace,scan_stitch))
-$(eval $(call layout_stage,cts,dplace))
+$(eval $(call layout_stage,cts,dplace,flow/clock_report.tcl))
 $(eval $(call layout_stage,grt,cts))
 $(eval $(call layout_stage,route,grt))
 $(eval $(call layout_stage,final,route,scripts/def_to_gds.py))

@@ -120,6 +120,8 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_tns -min -digits 3
 write_stage_slack cts
+set clock_report_stage cts
+source flow/clock_report.tcl
 foreach corner {slow fast} {
   foreach delay {max min} {
     puts "worst $delay path at $corner"

@@ -179,6 +179,14 @@ grt-3 is the same flow after commit db1332e, which rounds the outer channels bef
   Total          1519216       1752245          115.34%
   [INFO GRT-0018] Total wirelength: 15844746 um
 
-The reset recovery path of grt-2 is gone here, so its -0.888 ns came from where the repair happened to chain the buffers. The clock skew report still pairs a register at 5.87 ns of insertion delay with a clock gate's clock pin at 2.64 ns (3.31 ns of setup skew), and the hold skew at the registers is 0.56 ns. Antenna repair leaves 27 nets over the ratio on the global routes.
+The reset recovery path of grt-2 is gone here, so its -0.888 ns came from where the repair happened to chain the buffers. The clock tree stage's own measurement (``reports/cts_clocks.txt``, from every register, latch and RAM clock pin) gives:
+
+::
+
+  clock sinks slow_min_ns slow_mean_ns slow_max_ns slow_skew_ns fast_min_ns fast_max_ns fast_skew_ns slew_max_ns
+  clk 32378 5.603 5.787 5.951 0.348 1.719 1.897 0.178 0.307
+  pclk 90 1.040 1.093 1.111 0.071 0.345 0.356 0.011 0.153
+
+The timer's own skew report pairs a register at 5.87 ns with a clock gate's clock pin at 2.64 ns (3.31 ns of setup skew), which is the gate's place in the tree and not register skew. Antenna repair leaves 27 nets over the ratio on the global routes.
 
 Not run: detailed routing (the route stage refuses an overflowing global route), fill, GDS, the ECO stage, RC correlation. The whole sign-off was run on the clock-tree DEF of grt-2 (sign-off-1 and sign-off-2, ``signoff_1.rst``).

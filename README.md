@@ -64,7 +64,7 @@ Done: specification, protocol models, reference model, full RTL, testbench, cons
 
 - Routing. The global route needs 115% of the met1 to met4 capacity (`runs/grt_2.rst`). The RAMs block met1 to met4 over 63% of the die, and the pixel half's wiring exceeds the channels between them. Seventeen what-ifs, up to a 6.98 mm2 die with two vertex threads, still overflowed, and the review of the floorplan (`doc/design_review.rst`, rows d to g) calls for texture and operand datapaths sliced by bank, which changes the RTL. The flow stops before detailed routing, so the sign-off checks that need wires, the GDS and the hand-off views (LEF, Liberty, SPEF) are not there yet, and the ECO stage and the RC correlation record are not written.
 - Stage setup margins after placement, clock tree and global route.
-- Clock skew: 0.56 ns of hold skew at the registers against 500 ps.
+- Clock tree: 5.6 to 6.0 ns of insertion delay at ss, 0.35 ns of skew over all clock pins, measured by the clock tree stage (`reports/cts_clocks.txt`); the 500 ps port-register rule of sign-off is not judged yet, because it needs extraction.
 - RTL freeze is not declared, since routing may still change the texture and operand paths.
 
 The whole sign-off command was run on the clock-tree layout (`runs/signoff_1.rst`): lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid and goals pass; every check that needs extracted wires stays open.
