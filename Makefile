@@ -20,7 +20,7 @@ include tools/tools.mk
 export SETUP_DIR = $(SETUP)
 export RESULTS_DIR = $(RESULTS)
 
-.PHONY: all setup cells-check synth floorplan place cts grt route final picture early bench equiv \
+.PHONY: all setup cells-check synth floorplan place cts grt route eco final views correlation picture early bench equiv \
 	check flow-check floorplan-check margins congestion-map signoff model clean FORCE
 .DELETE_ON_ERROR:
 
@@ -83,7 +83,8 @@ $(eval $(call layout_stage,dplace,scan_stitch))
 $(eval $(call layout_stage,cts,dplace,flow/clock_report.tcl))
 $(eval $(call layout_stage,grt,cts))
 $(eval $(call layout_stage,route,grt))
-$(eval $(call layout_stage,final,route,scripts/def_to_gds.py))
+$(eval $(call layout_stage,eco,route,tools/extract.tcl))
+$(eval $(call layout_stage,final,eco,scripts/def_to_gds.py))
 
 place: dplace
 
@@ -113,20 +114,57 @@ EQUIV_NETLIST ?= $(firstword $(wildcard $(RESULTS)/6_final.v $(RESULTS)/5_route.
 equiv: synth
 	$(EQUIV_CHECK) $(RESULTS) $(EQUIV_NETLIST) $(THREADS) 2>&1 | tee $(LOGS)/equiv.log
 
-# what CI runs: the flow as far as its scripts go, then the checks on it
-LAYOUT_STAGES := floorplan gplace scan_stitch dplace cts grt route final
+# A count above zero passes only with its key in signoff/pending, and a
+# missing or unreadable count fails.
+define listed_miss
+count=$$(cat $(1) 2>/dev/null); \
+if ! [[ "$$count" =~ ^[0-9]+$$ ]]; then echo "$(1): no count"; exit 1; fi; \
+echo "$$count $(3)"; \
+if [ "$$count" != 0 ] && ! grep -q '^$(2) ' signoff/pending; then echo "$(2) is not listed in signoff/pending"; exit 1; fi
+endef
+
+# what CI runs: the flow to the GDS, then the checks on it
+LAYOUT_STAGES := floorplan gplace scan_stitch dplace cts grt route eco final
 BUILT_STAGES := $(foreach stage,$(LAYOUT_STAGES),$(if $(wildcard flow/$(stage).tcl),$(stage)))
 
 flow-check: synth
 	@for stage in $(LAYOUT_STAGES); do \
-	  if [ ! -f flow/$$stage.tcl ]; then echo "flow ends before $$stage: flow/$$stage.tcl is not written yet"; break; fi; \
-	  if [ $$stage = route ] && [ "$$(cat $(RESULTS)/reports/grt_overflow.txt)" != 0 ]; then \
-	    echo "flow ends at global route: $$(cat $(RESULTS)/reports/grt_overflow.txt) gcell edges over capacity, listed in signoff/pending"; \
-	    grep -q '^zomba_srf:routing ' signoff/pending || exit 1; \
-	    break; \
-	  fi; \
+	  if [ ! -f flow/$$stage.tcl ]; then echo "flow ends before $$stage: flow/$$stage.tcl is not written yet"; exit 1; fi; \
 	  $(MAKE) --no-print-directory $$stage || exit 1; \
 	done
+	@$(call listed_miss,$(RESULTS)/reports/grt_overflow.txt,zomba_srf:routing,gcell edges over capacity after global route)
+	@$(call listed_miss,$(RESULTS)/reports/route_violations.txt,router_drc,router violations after detailed route)
+	@$(call listed_miss,$(RESULTS)/reports/eco_violations.txt,router_drc,router violations after the ECO)
+	@report=$(RESULTS)/reports/final_slack.txt; \
+	setup=$$(awk '$$1 == "setup_wns_ns" {print $$2}' $$report); hold=$$(awk '$$1 == "hold_wns_ns" {print $$2}' $$report); \
+	if ! [[ "$$setup" =~ ^-?[0-9.]+$$ && "$$hold" =~ ^-?[0-9.]+$$ ]]; then echo "$$report: no final slack"; exit 1; fi; \
+	echo "final slack on the extracted layout: setup $$setup ns, hold $$hold ns"; \
+	if [[ "$$setup" == -* || "$$hold" == -* ]] && ! grep -q '^zomba_srf:slack ' signoff/pending; then \
+	  echo "negative slack is not listed in signoff/pending"; exit 1; fi
+
+# hand-off views of the final layout: the abstract, netlist and constraints
+# in one session, and each corner's parasitics and timing model in a session
+# of its own
+views: $(RESULTS)/views.stamp
+
+$(RESULTS)/views.stamp: $(RESULTS)/final.stamp FORCE
+	$(call by_content,$(RESULTS)/final.stamp flow/views.tcl tools/extract.tcl $(LAYOUT_COMMON),\
+	  VIEW_CORNER=none $(RUN_LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/views.log && \
+	  VIEW_CORNER=slow $(RUN_LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/views_slow.log && \
+	  VIEW_CORNER=fast $(RUN_LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/views_fast.log)
+
+# RC table against extraction of the routed layout. A miss (exit 1) passes
+# only while signoff/pending lists it, and a report that cannot be judged
+# (exit 2) always fails.
+CORRELATION_DB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb) $(RESULTS)/5_route.odb)
+
+correlation: final
+	CORRELATION_DB=$(CORRELATION_DB) $(RUN_LAYOUT) flow/correlation.tcl 2>&1 | tee $(LOGS)/correlation.log
+	@python3 scripts/rc_correlation.py --report $(RESULTS)/reports/rc_correlation.txt; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^rc_correlation ' signoff/pending; then echo "rc correlation: listed in signoff/pending"; \
+	elif [ $$status -ne 0 ]; then exit 1; fi
+	python3 scripts/rc_correlation.py --report tests/cases/rc_correlation/layer_out_of_range.txt; test $$? -eq 1
+	python3 scripts/rc_correlation.py --report tests/cases/rc_correlation/truncated.txt; test $$? -eq 2
 
 # floorplan and scan targets held on the placed design, and the check seen to fail on a bad case
 floorplan-check: place
@@ -142,7 +180,7 @@ margins:
 	@case " $(MARGIN_STAGES) " in *" final "*) ;; *) echo "stage margins: final not reached, the flow stops before it";; esac
 	python3 scripts/stage_margins.py --reports tests/cases/stage_margins --stages place cts; test $$? -eq 1
 
-check: bench flow-check early floorplan-check equiv scan-sim scan-sim-bad margins
+check: bench flow-check early floorplan-check equiv scan-sim scan-sim-bad margins correlation views
 
 signoff:
 	$(MAKE) clean

@@ -236,7 +236,7 @@ proc split_by_location {items} {
 # and the detailed router for rule violations
 proc listed_violations {report} {
   if {![file exists $report]} {
-    return 0
+    error "$report is missing, so its violations cannot be counted"
   }
   set handle [open $report]
   set count [regexp -all -line {^violation type:} [read $handle]]

@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_db $RESULTS_DIR/5_route.odb
+read_db $RESULTS_DIR/5_eco.odb
 set ::clock_tree_built 1
 read_mode_constraints func
 
@@ -8,6 +8,17 @@ read_mode_constraints func
 filler_placement $FILL_CELLS
 global_connect
 check_placement -verbose
+
+# Fill changes no net, so the parasitics that the ECO extracted last hold
+# for the final layout.
+foreach corner {slow fast} {
+  read_spef -corner $corner $RESULTS_DIR/5_eco_$corner.spef
+}
+write_stage_slack final
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
+  -digits 3 > $RESULTS_DIR/reports/final_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 -digits 3 \
+  > $RESULTS_DIR/reports/final_hold.rpt
 
 write_db $RESULTS_DIR/6_final.odb
 write_def $RESULTS_DIR/6_final.def

@@ -15,6 +15,11 @@ foreach {layer adjustment} $GRT_LAYER_ADJUSTMENTS {
 set congestion_report $RESULTS_DIR/reports/grt_congestion.rpt
 file delete -force $congestion_report
 global_route -allow_congestion -congestion_report_file $congestion_report -verbose
+
+# the router writes no report when no edge overflows
+if {![file exists $congestion_report]} {
+  close [open $congestion_report w]
+}
 set overflow [listed_violations $congestion_report]
 puts "global route: $overflow gcell edges listed over capacity"
 

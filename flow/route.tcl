@@ -4,11 +4,11 @@ set ::clock_tree_built 1
 read_mode_constraints func
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
-# Detailed routing follows only a global route that fits the tracks.
+# An overflowing global route is still routed in detail, so that the later
+# stages and sign-off run on real wires. The overflow and the violations
+# that it leaves are judged against signoff/pending by make flow-check.
 set overflow [listed_violations $RESULTS_DIR/reports/grt_congestion.rpt]
-if {$overflow > 0} {
-  error "global route leaves $overflow gcell edges over capacity, so detailed routing is not run"
-}
+puts "global route: $overflow gcell edges over capacity"
 
 set drc_report $RESULTS_DIR/reports/route_drc.rpt
 file delete -force $drc_report
@@ -18,9 +18,8 @@ check_antennas
 write_db $RESULTS_DIR/5_route.odb
 write_def $RESULTS_DIR/5_route.def
 
-# A route that ends with violations has not converged, and the flow stops here.
 set violations [listed_violations $drc_report]
 puts "detailed route: $violations violations"
-if {$violations > 0} {
-  error "detailed routing ends with $violations violations, listed in $drc_report"
-}
+set count_file [open $RESULTS_DIR/reports/route_violations.txt w]
+puts $count_file $violations
+close $count_file

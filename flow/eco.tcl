@@ -1,0 +1,214 @@
+source flow/common.tcl
+read_db $RESULTS_DIR/5_route.odb
+set ::clock_tree_built 1
+read_mode_constraints func
+set_dont_use $DONT_USE_CELLS
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set_placement_padding -masters [lindex $TIE_LOW 0] -left $CELL_PAD_CONB -right $CELL_PAD_CONB
+set block [ord::get_db_block]
+
+# one extraction per corner, with the rules of that corner's wire RC
+source tools/extract.tcl
+
+proc extract_corners {stage} {
+  foreach {corner rules} {slow max fast min} {
+    define_process_corner -ext_model_index 0 $corner
+    extract_routed $::PDK_DIR/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+    write_spef $::RESULTS_DIR/${stage}_$corner.spef
+    read_spef -corner $corner $::RESULTS_DIR/${stage}_$corner.spef
+  }
+}
+
+proc timing_figures {} {
+  set figures {}
+  foreach corner {slow fast} {
+    dict set figures setup_wns_$corner [format %.3f [worst_slack -max -corner $corner]]
+    dict set figures hold_wns_$corner [format %.3f [worst_slack -min -corner $corner]]
+  }
+  dict set figures setup_tns [format %.3f [total_negative_slack -max]]
+  dict set figures hold_tns [format %.3f [total_negative_slack -min]]
+  dict set figures slew_violations [sta::max_slew_violation_count]
+  dict set figures cap_violations [sta::max_capacitance_violation_count]
+  dict set figures fanout_violations [sta::max_fanout_violation_count]
+  return $figures
+}
+
+proc report_figures {figures} {
+  dict for {name value} $figures {
+    puts [format "%-20s %s" $name $value]
+  }
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      puts "worst $delay path at $corner"
+      report_checks -path_delay $delay -corner $corner -group_path_count 1 -format end -digits 3
+    }
+  }
+}
+
+# master and place of every cell, and the pins of every signal net
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+  }
+  return $states
+}
+
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set names [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    lappend names {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# timing and router violations of the routed design
+extract_corners 5_route
+set before [timing_figures]
+report_figures $before
+set route_violations [listed_violations $RESULTS_DIR/reports/route_drc.rpt]
+puts "router violations left by routing: $route_violations"
+
+set cells_before [cell_states]
+set pins_before [net_pins]
+
+# repairs on the extracted parasitics
+foreach {layer adjustment} $GRT_LAYER_ADJUSTMENTS {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental -allow_congestion
+repair_design
+
+# Setup is repaired by cell sizing alone, and ahead of hold, because an
+# upsized driver can break hold on the paths that it shares.
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp
+
+# Delay cells are left to hold repair alone. The hold target is a
+# picosecond under zero, since any target of zero or more also pads the ends
+# that already meet hold narrowly. At 0.02 ns that took 6,557 buffers for 152
+# failing ends on an extracted route.
+set ECO_HOLD_MARGIN -0.001
+unset_dont_use $HOLD_CELLS
+repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+set_dont_use $HOLD_CELLS
+
+# Legalizing with the untouched cells locked moves only the new and resized
+# ones, so the routing of the rest stays as it is.
+set locked {}
+dict for {name state} [cell_states] {
+  set inst [$block findInst $name]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] \
+    && [dict get $cells_before $name] eq $state} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# cells added, resized, moved and removed
+set cells_after [cell_states]
+set added {}
+set resized {}
+set moved {}
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name]} {
+    lappend added $name
+    continue
+  }
+  set old [dict get $cells_before $name]
+  if {[lindex $old 0] ne [lindex $state 0]} {
+    lappend resized $name
+  }
+  if {$old ne $state} {
+    lappend moved $name
+  }
+}
+set removed {}
+foreach name [dict keys $cells_before] {
+  if {![dict exists $cells_after $name]} {
+    lappend removed $name
+  }
+}
+
+# Every net whose pins changed, or that reaches a cell that was added, moved
+# or resized, loses its wires and is routed again.
+set changed_cells {}
+foreach name [concat $added $moved] {
+  dict set changed_cells $name 1
+}
+set rerouted 0
+set wires_removed 0
+dict for {name pins} [net_pins] {
+  set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+  foreach pin $pins {
+    if {$touched} {
+      break
+    }
+    if {[llength $pin] == 2 && [dict exists $changed_cells [lindex $pin 0]]} {
+      set touched 1
+    }
+  }
+  if {!$touched} {
+    continue
+  }
+  incr rerouted
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr wires_removed
+  }
+}
+puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved,\
+  [llength $removed] removed, $rerouted nets to route again ($wires_removed with wires removed)"
+
+# routes of the changed nets
+set congestion_report $RESULTS_DIR/reports/eco_congestion.rpt
+file delete -force $congestion_report
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+set overflow [listed_violations $congestion_report]
+puts "global route after the eco: $overflow gcell edges listed over capacity"
+
+set drc_report $RESULTS_DIR/reports/eco_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -verbose 1
+check_antennas
+set eco_violations [listed_violations $drc_report]
+
+write_db $RESULTS_DIR/5_eco.odb
+write_def $RESULTS_DIR/5_eco.def
+
+# timing after the eco, on new extractions
+extract_corners 5_eco
+set after [timing_figures]
+report_figures $after
+write_stage_slack eco
+
+# summary
+set handle [open $RESULTS_DIR/reports/eco_summary.txt w]
+puts $handle [format "%-20s %s" cells_added [llength $added]]
+puts $handle [format "%-20s %s" cells_resized [llength $resized]]
+puts $handle [format "%-20s %s" cells_moved [llength $moved]]
+puts $handle [format "%-20s %s" cells_removed [llength $removed]]
+puts $handle [format "%-20s %s" nets_rerouted $rerouted]
+puts $handle [format "%-20s %s" eco_grt_overflow $overflow]
+puts $handle ""
+puts $handle [format "%-20s %10s %10s" figure before after]
+dict for {name value} $before {
+  puts $handle [format "%-20s %10s %10s" $name $value [dict get $after $name]]
+}
+puts $handle [format "%-20s %10s %10s" router_violations $route_violations $eco_violations]
+close $handle
+
+puts "detailed route after the eco: $eco_violations violations"
+set count_file [open $RESULTS_DIR/reports/eco_violations.txt w]
+puts $count_file $eco_violations
+close $count_file
