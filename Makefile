@@ -171,13 +171,15 @@ floorplan-check: place
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --floorplan $(RESULTS)/2_floorplan.def \
 	  --chains $(RESULTS)/scan_chains.txt 2>&1 | tee $(LOGS)/check_floorplan.log
 	python3 scripts/check_floorplan.py --def tests/cases/check_floorplan/keepout.def --only keepout; test $$? -eq 1
+	python3 scripts/check_floorplan.py --chains tests/cases/check_floorplan/chain_return.txt --only chain_clocks; test $$? -eq 1
 
 # setup slack after each stage that the flow reached, against the stage margins, and the check seen to fail
-MARGIN_STAGES := place cts grt $(if $(wildcard $(RESULTS)/6_final.odb),final)
-
+# The final stage is looked for when the recipe runs, since CI builds it in the same make call.
 margins:
-	python3 scripts/stage_margins.py --reports $(RESULTS)/reports --stages $(MARGIN_STAGES)
-	@case " $(MARGIN_STAGES) " in *" final "*) ;; *) echo "stage margins: final not reached, the flow stops before it";; esac
+	@stages="place cts grt"; if [ -f $(RESULTS)/reports/final_slack.txt ]; then stages="$$stages final"; \
+	else echo "stage margins: final not reached, the flow stops before it"; fi; \
+	echo "python3 scripts/stage_margins.py --reports $(RESULTS)/reports --stages $$stages"; \
+	python3 scripts/stage_margins.py --reports $(RESULTS)/reports --stages $$stages
 	python3 scripts/stage_margins.py --reports tests/cases/stage_margins --stages place cts; test $$? -eq 1
 
 check: bench flow-check early floorplan-check equiv scan-sim scan-sim-bad margins correlation views

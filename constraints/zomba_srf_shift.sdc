@@ -35,9 +35,24 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
 
+# The chain that holds the pclk flops ends on one of them, so its scan output is launched by
+# pclk and timed against pclk. the other scan outputs follow clk.
+set pclk_scan_outputs {}
+foreach pin [get_fanout -from [all_registers -clock pclk -output_pins] -endpoints_only -flat] {
+  if {[string match scan_out* [get_full_name $pin]]} {
+    lappend pclk_scan_outputs [get_full_name $pin]
+  }
+}
+set clk_scan_outputs {}
+foreach port [get_ports scan_out*] {
+  if {[get_full_name $port] ni $pclk_scan_outputs} {
+    lappend clk_scan_outputs [get_full_name $port]
+  }
+}
+
 # every port but APB against clk
 set clk_inputs [get_ports {rst_n scan_in* rq_valid rq_data* rop_ready pa_res_* tx_req_ready tx_ret_valid tx_ret_data* tx_ret_tag* va_res_* vf_valid vf_data* vf_reg* vf_last vo_ready}]
-set clk_outputs [get_ports {scan_out* rq_ready rop_valid rop_data* rop_quad* pa_op_* tx_req_valid tx_req_coord* tx_req_tag* tx_req_sampler* tx_ret_ready va_op_* vf_ready vo_valid vo_data* vo_reg* vo_last}]
+set clk_outputs [get_ports [concat $clk_scan_outputs {rq_ready rop_valid rop_data* rop_quad* pa_op_* tx_req_valid tx_req_coord* tx_req_tag* tx_req_sampler* tx_ret_ready va_op_* vf_ready vo_valid vo_data* vo_reg* vo_last}]]
 set_input_delay {*}$outside -max $budget $clk_inputs
 set_input_delay {*}$outside -min 0.0 $clk_inputs
 set_output_delay {*}$outside -max $budget $clk_outputs
@@ -45,8 +60,21 @@ set_output_delay {*}$outside -min 0.0 $clk_outputs
 
 # APB and its reset against pclk
 set pclk_inputs [get_ports {presetn apb_sel apb_enable apb_write apb_addr* apb_wdata*}]
-set pclk_outputs [get_ports {apb_rdata* apb_ready apb_slverr}]
+set pclk_outputs [get_ports [concat $pclk_scan_outputs {apb_rdata* apb_ready apb_slverr}]]
 set_input_delay {*}$apb_outside -max $budget $pclk_inputs
 set_input_delay {*}$apb_outside -min 0.0 $pclk_inputs
 set_output_delay {*}$apb_outside -max $budget $pclk_outputs
 set_output_delay {*}$apb_outside -min 0.0 $pclk_outputs
+
+# The tester holds both resets high while it shifts, and test_mode takes each straight to the
+# reset pins of its domain. one shift period bounds their wires, and no clock launches them, so
+# they get no hold or removal check.
+set_max_delay $period -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# With scan_en high every scan flop takes its scan input, and no chain passes from a pclk flop to
+# a clk flop (the floorplan check's chain_clocks rule holds the stitch to that), so the paths from
+# pclk to clk end only on functional inputs that shift does not capture. one shift period still
+# bounds them. clk to pclk keeps its hold check, as the chains cross there behind a lockup latch.
+set_max_delay $period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

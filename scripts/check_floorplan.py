@@ -6,7 +6,10 @@ import re
 import subprocess
 import sys
 
-RULES = ["outline", "keepout", "pins", "macros", "chains", "layers"]
+RULES = ["outline", "keepout", "pins", "macros", "chains", "chain_clocks", "layers"]
+
+# rules that read only the chain listing
+LISTING_RULES = {"chain_clocks"}
 
 PIN_SIDES = {
     "west": ["rq_", "rop_", "apb_", "clk", "rst_n", "pclk", "presetn", "scan_en", "test_mode", "scan_in", "scan_out"],
@@ -466,6 +469,50 @@ class Checker:
             detail = "no chains"
         self.report("chains", not problems, "; ".join(problems[:10]) if problems else detail)
 
+    def check_chain_clocks(self):
+        # The shift constraints time no path from a pclk flop to a clk flop, so
+        # a chain may change clock only behind a lockup latch and never return
+        # to a clock that it has left.
+        if not os.path.exists(self.args.chains):
+            self.report("chain_clocks", False, "no chain listing %s" % self.args.chains)
+            return
+        chains = {}
+        with open(self.args.chains) as handle:
+            header = next(handle).split()
+            if header[:5] != ["chain", "position", "instance", "cell", "clock"]:
+                self.report("chain_clocks", False, "unexpected header %s" % " ".join(header))
+                return
+            for number, line in enumerate(handle, 2):
+                words = line.split()
+                if len(words) != 5:
+                    self.report("chain_clocks", False, "line %d cannot be read: %r" % (number, line.strip()))
+                    return
+                chains.setdefault(words[0], []).append((words[1] == "-", words[2], words[4]))
+        if not chains:
+            self.report("chain_clocks", False, "the listing holds no chain")
+            return
+        problems = []
+        changes = 0
+        for chain, items in chains.items():
+            left = []
+            clock = None
+            behind_lockup = False
+            for is_lockup, name, item_clock in items:
+                if is_lockup:
+                    behind_lockup = True
+                    continue
+                if clock is not None and item_clock != clock:
+                    changes += 1
+                    if not behind_lockup:
+                        problems.append("chain %s changes from %s to %s at %s without a lockup latch" % (chain, clock, item_clock, name))
+                    if item_clock in left:
+                        problems.append("chain %s returns to %s at %s" % (chain, item_clock, name))
+                    left.append(clock)
+                clock = item_clock
+                behind_lockup = False
+        detail = "%d chains, %d clock change%s, each behind a lockup latch and none back" % (len(chains), changes, "" if changes == 1 else "s")
+        self.report("chain_clocks", not problems, "; ".join(problems[:10]) if problems else detail)
+
     def check_layers(self):
         layout = self.layout
         signal = self.words("SIGNAL_LAYERS")
@@ -490,7 +537,8 @@ class Checker:
     def run(self, rules):
         for rule in rules:
             try:
-                self.load()
+                if rule not in LISTING_RULES:
+                    self.load()
                 getattr(self, "check_" + rule)()
             except Exception as error:
                 self.report(rule, False, "could not run: %s" % error)
