@@ -94,6 +94,33 @@ Runs
      - 115.3% of met1 to met4 capacity in demand
      - not routed
      - 76,540 cells, 6.737 mm2 die, 54.9% start
+   * - wA to wC
+     - netlist of grt-3, taller dies
+     - global route
+     -
+     -
+     -
+     - 97.5% (7.27 mm2), 79.1% (7.75 mm2) and 85.0% of capacity in demand, none fits
+     - not routed
+     - 7.27 to 7.75 mm2 die, beyond the limit
+   * - route-1
+     - n = 3, commit ca472a2
+     - GDS, with the ECO, hand-off views and correlation
+     - -0.676 (global route -1.811)
+     - -19.4
+     - ss +0.047, ff -0.014
+     - 115.3% of met1 to met4 capacity in demand
+     - 590,757 router violations, 592,847 after the ECO
+     - 76,540 cells, 6.737 mm2 die, 54.9% start
+   * - sign-off-3
+     - route-1
+     - whole sign-off
+     - -0.525 (func, ss)
+     -
+     - -0.081 (func, tt)
+     -
+     - 33,993 m3.2 and 27,662 m1.2 faults in the GDS
+     - SIGNOFF FAIL, 15 checks pass, see ``signoff_3.rst``
    * - sign-off-1, sign-off-2
      - clock-tree DEF of grt-2
      - whole sign-off
@@ -137,7 +164,9 @@ Slacks are at ss_100C_1v60 with the functional constraints, ideal clocks before 
 
 grt-2 ran on commit cc7b920 and grt-3 on commit db1332e; the what-ifs w1 to w17 on the RTL of commit c04eb17 (w1 to w10) and cc7b920 (w11 to w17) with the changes listed in their record. The slack columns of grt-2 and grt-3 take the worst of both corners.
 
-Records: ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``.
+route-1 ran on commit ca472a2 on 8 threads, and was built again from an empty folder with the same figures. wA to wC took the netlist of grt-3 with the die heights listed in ``route_1.rst``. sign-off-3 read the final layout of route-1.
+
+Records: ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``, ``route_1.rst`` (with wA to wC), ``signoff_3.rst``.
 
 Sign-off excerpts
 -----------------
