@@ -87,32 +87,34 @@ The 250 x 250 um square in the northeast corner is kept out for the chip's proce
 Hand-off views
 --------------
 
+``make views`` builds the views below from the final layout into ``build/zomba_srf/views/``, and ``make final`` the GDS. The abstract, netlist and constraints come from one session, and each corner's parasitics and timing model from a session of its own, since with both corners loaded the fast model would take the slow clock-to-output delays.
+
 .. list-table::
    :header-rows: 1
 
    * - view
-     - make target
+     - file
      - contents
    * - GDS
-     - ``make gds``
+     - ``build/zomba_srf/6_final.gds``
      - the routed block, merged with the cell and RAM layouts
    * - LEF
-     - ``make lef``
-     - abstract with outline, pins, power pins and blockages
+     - ``zomba_srf.lef``
+     - abstract with outline, pins, power pins and obstructions on every layer
    * - Liberty
-     - ``make lib``
-     - timing model of the block at the sign-off corners
+     - ``zomba_srf_slow.lib``, ``zomba_srf_fast.lib``
+     - timing model of the block at ss_100C_1v60 and ff_n40C_1v95, from the functional constraints without the driving cell of the ports
    * - netlist
-     - ``make netlist``
-     - the final Verilog netlist
+     - ``zomba_srf.v``
+     - the final Verilog netlist, without tap, fill and decap cells
    * - SPEF
-     - ``make spef``
-     - extracted parasitics of the routed block
+     - ``zomba_srf_slow.spef``, ``zomba_srf_fast.spef``
+     - extracted parasitics of the routed block with the maximum and minimum RC rules
    * - SDC
-     - ``make sdc``
-     - the constraints of the two modes, ``func`` and ``shift``
+     - ``zomba_srf.sdc``, ``zomba_srf_func_model_slow.sdc``, ``zomba_srf_func_model_fast.sdc``
+     - the functional constraints as the flow holds them, and the constraints that each timing model was written from
 
-``make handoff`` builds all six. Only a typical Liberty view of the RAM exists, so every slack that ends at or starts from a RAM pin is an estimate, in the block's own sign-off and in any timing the chip derives from these views.
+The shift constraints are ``constraints/zomba_srf_shift.sdc`` in the repository. Only a typical Liberty view of the RAM exists, so every slack that ends at or starts from a RAM pin is an estimate, in the block's own sign-off and in any timing the chip derives from these views. While the block is not routed clean, the timing models and parasitics describe a layout with shorts and serve only to start the chip's own flow.
 
 Scan
 ----

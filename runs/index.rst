@@ -121,6 +121,33 @@ Runs
      -
      - 33,993 m3.2 and 27,662 m1.2 faults in the GDS
      - SIGNOFF FAIL, 15 checks pass, see ``signoff_3.rst``
+   * - route-2
+     - n = 3, commit 9cfc573, ports buffered
+     - GDS, with the ECO, hand-off views and correlation
+     - -0.458 (global route -1.833)
+     - -12.4
+     - ss +0.020, ff +0.015
+     - 114.8% of met1 to met4 capacity in demand
+     - 576,305 router violations, 577,813 after the ECO
+     - 76,525 cells, 6.737 mm2 die, 54.9% start
+   * - wD, wE
+     - route-2 with clock trees for 150 and 200 ps
+     - GDS
+     - wE -1.659 (global route: wD -2.308, wE -3.834)
+     - wE -31.1
+     - wE ss +0.029, ff +0.005
+     - not read
+     - wE 602,317 after the ECO
+     - see ``route_2.rst``
+   * - sign-off-4
+     - route-2
+     - whole sign-off
+     - -0.433 (func, ss)
+     -
+     - -0.073 (func, ff)
+     -
+     - 31,985 m3.2 and 27,322 m1.2 faults in the GDS
+     - SIGNOFF OPEN, 22 checks pass, see ``signoff_4.rst``
    * - sign-off-1, sign-off-2
      - clock-tree DEF of grt-2
      - whole sign-off
@@ -164,9 +191,9 @@ Slacks are at ss_100C_1v60 with the functional constraints, ideal clocks before 
 
 grt-2 ran on commit cc7b920 and grt-3 on commit db1332e; the what-ifs w1 to w17 on the RTL of commit c04eb17 (w1 to w10) and cc7b920 (w11 to w17) with the changes listed in their record. The slack columns of grt-2 and grt-3 take the worst of both corners.
 
-route-1 ran on commit ca472a2 on 8 threads, and was built again from an empty folder with the same figures. wA to wC took the netlist of grt-3 with the die heights listed in ``route_1.rst``. sign-off-3 read the final layout of route-1.
+route-1 ran on commit ca472a2 on 8 threads, and was built again from an empty folder with the same figures. wA to wC took the netlist of grt-3 with the die heights listed in ``route_1.rst``. sign-off-3 read the final layout of route-1. route-2 ran on commit 9cfc573 on 8 threads and sign-off-4 read its final layout; wD and wE changed only the clock tree settings of route-2, on 4 threads.
 
-Records: ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``, ``route_1.rst`` (with wA to wC), ``signoff_3.rst``.
+Records: ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``, ``route_1.rst`` (with wA to wC), ``signoff_3.rst``, ``route_2.rst`` (with wD and wE), ``signoff_4.rst``, ``rtl_freeze.rst``.
 
 Sign-off excerpts
 -----------------
