@@ -184,10 +184,15 @@ margins:
 
 check: bench flow-check early floorplan-check equiv scan-sim scan-sim-bad margins correlation views
 
+# Everything is rebuilt, then the sign-off command and the project's own
+# checks run, and either one's failure fails the target.
 signoff:
 	$(MAKE) clean
 	$(MAKE) final
-	signoff run $(SIGNOFF_CONFIG)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) flow-check floorplan-check equiv scan-sim four-state margins correlation views || status=1; \
+	exit $$status
 
 # model checks, outside CI
 ifneq ($(wildcard model/model.mk),)

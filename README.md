@@ -46,7 +46,7 @@ The project needs the installed kit (`$PDK_ROOT/sky130A`), the sign-off command 
 | `make picture`, `make congestion-map` | the layout picture of the last DEF, and the global router's overflow by direction |
 | `make scan-sim`, `make four-state`, `make margins` | the scan shift simulation, the four-state check and the stage margins alone |
 | `make model` | the two Murphi models (needs the `rumur` package), outside CI |
-| `make signoff` | every level rebuilt from a clean checkout to the GDS, then the whole sign-off run |
+| `make signoff` | every level rebuilt from a clean checkout to the GDS, then the whole sign-off run and the project's own checks (flow limits, floorplan and scan, equivalence, scan shift, four-state, stage margins, correlation, hand-off views); either failing fails it |
 
 CI runs `bash .ci/run`, which calls `make check`.
 
