@@ -137,8 +137,8 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
    * - d
      - The middle channel of about 280 um must hold the quad table, sequencer, write-back queue, operand staging and texture path, whose flops alone take 456,000 um2 of its 634,000 um2, so the placer spills logic into the 32 um channels.
      - serious
-     - Open. Only the quad table, sequencer and write-back queue belong in the middle channel (about 255 um at 65%), with the operand and texture datapaths sliced by bank.
-     - grt-2 and its what-ifs, ``runs/``
+     - Open. Only the quad table, sequencer and write-back queue belong in the middle channel (about 255 um at 65%), with the operand and texture datapaths sliced by bank. A trial of that slicing (w18 to w20) raised demand, because banks 1 and 2 have no channel of their own for their slices and the middle channel has no height to spare, so the outline or the north band must give height first.
+     - grt-2 and its what-ifs, w18 to w20, ``runs/``
    * - e
      - Each outer port 1 channel must carry the 192 read bits of two banks to the east edge and has about 93 tracks at 32 um, so the operand data must either overflow it or cross other banks' rows through the east strip (row 9 again).
      - serious

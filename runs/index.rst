@@ -148,6 +148,15 @@ Runs
      -
      - 31,985 m3.2 and 27,322 m1.2 faults in the GDS
      - SIGNOFF OPEN, 22 checks pass, see ``signoff_4.rst``
+   * - w18 to w20
+     - trial RTL with per-bank datapath slices (not kept), 76,816 cells
+     - global route
+     - -2.715 (w18), -4.975 (w19), -2.297 (w20)
+     -
+     -
+     - 117.1%, 125.1% and 137.9% of capacity in demand
+     - not routed
+     - route-1 floorplan, see ``route_2.rst``
    * - sign-off-1, sign-off-2
      - clock-tree DEF of grt-2
      - whole sign-off
@@ -191,7 +200,7 @@ Slacks are at ss_100C_1v60 with the functional constraints, ideal clocks before 
 
 grt-2 ran on commit cc7b920 and grt-3 on commit db1332e; the what-ifs w1 to w17 on the RTL of commit c04eb17 (w1 to w10) and cc7b920 (w11 to w17) with the changes listed in their record. The slack columns of grt-2 and grt-3 take the worst of both corners.
 
-route-1 ran on commit ca472a2 on 8 threads, and was built again from an empty folder with the same figures. wA to wC took the netlist of grt-3 with the die heights listed in ``route_1.rst``. sign-off-3 read the final layout of route-1. route-2 ran on commit 9cfc573 on 8 threads and sign-off-4 read its final layout; wD and wE changed only the clock tree settings of route-2, on 4 threads.
+route-1 ran on commit ca472a2 on 8 threads, and was built again from an empty folder with the same figures. wA to wC took the netlist of grt-3 with the die heights listed in ``route_1.rst``. sign-off-3 read the final layout of route-1. route-2 ran on commit 9cfc573 on 8 threads and sign-off-4 read its final layout; wD and wE changed only the clock tree settings of route-2, on 4 threads. w18 to w20 took a trial RTL, branched from commit ca472a2 and not kept, to global route on 4 threads.
 
 Records: ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``, ``route_1.rst`` (with wA to wC), ``signoff_3.rst``, ``route_2.rst`` (with wD and wE), ``signoff_4.rst``, ``rtl_freeze.rst``.
 

@@ -65,11 +65,11 @@ Status
 
 Done: specification, protocol models, reference model, full RTL, testbench, constraints by mode, synthesis, floorplan, placement, scan, clock trees, global and detailed routing, the post-route ECO, fill, GDS, the hand-off views, the correlation record, the scan shift simulation, the four-state check and the stage margin script. The block is flat, so no flat timing across levels is needed.
 
-RTL freeze: declared at commit 6364016 with VERTEX_THREADS = 3, 76,525 synthesized cells and a 2321.16 x 2902.24 um die (6.737 mm2, 54.9% starting utilization), recorded in `runs/rtl_freeze.rst`. A later RTL change needs a reason from a report, a review or a failing test; the per-bank slicing of design review rows d to g is the one expected.
+RTL freeze: declared at commit 6364016 with VERTEX_THREADS = 3, 76,525 synthesized cells and a 2321.16 x 2902.24 um die (6.737 mm2, 54.9% starting utilization), recorded in `runs/rtl_freeze.rst`. A later RTL change needs a reason from a report, a review or a failing test; a rework of the floorplan or the quad table after a new review of the plan is the one expected (`runs/route_2.rst`, w18 to w20).
 
 Open, and listed in `signoff/pending`:
 
-- Routing. The global route needs 114.8% of the met1 to met4 capacity, because the RAMs block met1 to met4 over 63% of the die and the long wires of the bank datapaths cross the middle channel (`runs/grt_2.rst`, `runs/route_1.rst`). Twenty what-ifs, up to a 7.75 mm2 die, still overflow there. The design review (`doc/design_review.rst`, rows d to g) calls for operand and texture datapaths sliced by bank, which changes the RTL. The router leaves 577,813 violations after the ECO, and DRC, LVS and antennas fail on its shorts.
+- Routing. The global route needs 114.8% of the met1 to met4 capacity, because the RAMs block met1 to met4 over 63% of the die and the quad table, the sequencer and the bank datapaths crowd the middle channel and the strips (`runs/grt_2.rst`, `runs/route_1.rst`). Twenty what-ifs, up to a 7.75 mm2 die, still overflow there. Slicing the operand and texture datapaths by bank, as the design review asks (`doc/design_review.rst`, rows d to g), raised the demand in a trial (w18 to w20, `runs/route_2.rst`), because the quad table and sequencer fill the middle channel and banks 1 and 2 have no channel of their own; routing needs the floorplan and the plan reviewed again. The router leaves 577,813 violations after the ECO, and DRC, LVS and antennas fail on its shorts.
 - Slack, clock-pin slew and electrical limits on the extracted layout, whose detoured and shorted nets set most of the misses (`runs/signoff_4.rst`).
 - Stage setup margins after placement, clock tree and global route, and the RC correlation, which is measured on the shorted route and has not changed the RC table.
 
