@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers with no part in it, who were given only the requirements and the plan. Concrete cases were worked through it step by step, its budgets were recomputed, and only faults with a failing case were kept. The plan was then corrected, and the Specification and the Interface document hold the corrected design. Rows 1 to 19 and the two rows marked not taken come from that review, rows a to c from a second reading of the corrected plan, and rows d to i from the same kind of review of the middle-channel floorplan (Specification, Regions), which came after the first global routes. Rows d to g are open, so the floorplan is not yet fixed.
+The plan was reviewed before design work by reviewers with no part in it, who were given only the requirements and the plan. Concrete cases were worked through it step by step, its budgets were recomputed, and only faults with a failing case were kept. The plan was then corrected, and the Specification and the Interface document hold the corrected design. Rows 1 to 19 and the two rows marked not taken come from that review, rows a to c from a second reading of the corrected plan, rows d to i from the same kind of review of the middle-channel floorplan (Specification, Regions), which came after the first global routes, and rows j to r from a review of that floorplan for routing after the first detailed routes. One reviewer counted the wires of every data flow across each line between RAM rows and columns, the other the wiring of the densest units against the tracks of their regions. Rows d to g and j to o are open, so the floorplan is not fixed.
 
 Bench runs are named by their test (``test=workload`` and so on). The models are run by ``make model``, and the layout runs are recorded in ``runs/``.
 
@@ -164,5 +164,52 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
      - minor
      - Accepted while the channels are reworked, and counted in the wire table of row f.
      - placed timing at the slow corner, ``runs/``
+   * - j
+     - A line across a RAM row meets only the strips and column gaps, 271 um and about 641 vertical tracks. Past row 0 run the texture slices of banks 1 to 3 (at least 438 wires in the best pin order) and about 120 control, clock and scan wires, 558 in all (87%) before the cells of the strips and gaps, and 776 (121%) with them. With the data of rows d to f still central, 1,271 wires cross row 1 (218%).
+     - serious
+     - None inside the targets. Slicing by bank (rows d to f) takes the row crossings down to the texture wires and control, which still fill row 0 to 84% in a die 2,321 um wide.
+     - review of the floorplan, w24, ``runs/``
+   * - k
+     - The outer channels of 32 to 34 um give 81 to 101 horizontal tracks. Even with the datapaths sliced, each must carry about 200 wires along its length, and the 802 pixel ALU wires enter 390 um of channels with about 1,146 tracks (70% before the channels' own cells, 118% with the cells of grt-3).
+     - serious
+     - None inside the targets. Each outer channel needs about 110 um, 300 um more height than the outline gives.
+     - review of the floorplan, w24, ``runs/``
+   * - l
+     - The middle channel must hold 14,929 flops of the quad table, sequencer, write-back queue, operand staging and texture path, 0.392 mm2 of its 0.552 mm2, and needs about 351 um against 260. With the datapaths sliced it still needs about 282 um, the outer channels 440 um and the band 414 um, 1,136 um against the 809 um that the outline leaves (864 um at 7 mm2).
+     - serious
+     - None inside the targets. The smallest change of a target that both reviews found is an area limit of about 7.6 mm2 at about 1.37:1 (about 40% starting utilization), or about 8.15 mm2 at 1.25:1.
+     - review of the floorplan, w22, w24, ``runs/``
+   * - m
+     - The quad table receives seven 128-bit one-hot selects from the sequencer, and every bit runs to its slot. With them the table's own wiring needs 107% of the tracks of its area at a density of 0.64, and the densest cut of the middle channel falls inside the table whatever the unit order.
+     - serious
+     - Open. The slot selects are sent as group and member lines and decoded at each slot, as the table already does for its written, loading and texel events, and the table is placed at about 0.5 density. This follows the change of targets (row l).
+     - w24, ``runs/``
+   * - n
+     - The write-back queue is one 384-bit block of 0.057 mm2, whose boundary must pass about 1,646 wires on 1,320 tracks.
+     - serious
+     - Open. The queue's entries and write multiplexer are sliced by bank beside each bank's write pins, and only the count, grant and threshold stay central. This follows the change of targets (row l).
+     - review of the floorplan, ``runs/``
+   * - o
+     - The channel heights are set from 80 long wires at 2.9 tracks per um, which fills 100% of the tracks and leaves out read data, operands, texture and local nets. With the met1 rails there are 2.54 tracks per um.
+     - serious
+     - Open. Each channel is sized from its worst line at 75% of 2.54 tracks per um, plus the share of its own cells. This follows the change of targets (row l).
+     - review of the floorplan, ``runs/``
+   * - p
+     - The west pins of each bank put quad input below export, but rows 1 and 3 are mirrored, so 144 wires of each cross their row in the west strip.
+     - minor
+     - Not taken. Placing each slice by its row's orientation (w23) saved 0.5 points of demand but added overflow and lost 0.18 ns of setup after the tree.
+     - w23, ``runs/``
+   * - q
+     - Two bits of each RAM's port 1 address sit on its bottom edge and five on its right edge beside port 0, so each bank's port 1 address must reach both of its channels.
+     - minor
+     - Counted in the wire counts of rows j and k.
+     - review of the floorplan
+   * - r
+     - The vertex flop file at n = 3 (12,312 flops and 32,256 multiplexer inputs) fits the band's tracks only when it is placed by bit under the vertex ALU pins. Placed by register it takes about 76% of the band's tracks, and the band starts at 0.67 against 0.66.
+     - minor
+     - Open. A placement guide by bit column, with the band held at 0.66 or less.
+     - review of the floorplan, grt-3, ``runs/``
 
 The planned cell count of about 85,000 and the outline under 7 mm2 cannot both be met with the real macro size. The plan gives the outline precedence and corrects the count after the trial synthesis (Specification, Outline and vertex threads).
+
+Rows j to l show that no floorplan inside the specification's targets (an outline under 7 mm2 set by 55% starting utilization, signals on met1 to met4, the interfaces on their edges) has the tracks that the data flow needs. Neither review found one, and the what-ifs w21 to w24 agree: met5 signals alone leave 104.6% of capacity in demand, and the reviewers' proposal at 7.58 mm2 with the bank slices still leaves 80.5% and an overflowing middle channel. Routing therefore stays open until a target is changed.

@@ -36,4 +36,4 @@ The outline follows from the cell area at 55% starting utilization of the area o
 Known reasons for a later change
 --------------------------------
 
-The block does not route at this outline (``route_1.rst``, ``route_2.rst``). Design review rows d to g asked for the operand and texture datapaths to be sliced by bank, and a trial of that RTL (w18 to w20) raised the global route demand from 115.3% to 117.1% and more, because the quad table and sequencer fill the middle channel and banks 1 and 2 have no channel of their own for their slices. The expected next RTL change therefore follows a new review of the plan: a floorplan that gives the slices their own channels, or a smaller quad table. It falls under the rule above, with the congestion of route-2 and the trial as its reason. The cell count may then move, and the outline is kept unless the 55% utilization gives another.
+The block does not route at this outline (``route_1.rst``, ``route_2.rst``), and a review of the floorplan found no floorplan inside the specification's outline and layer targets that has the tracks for the data flow (Design review, rows j to l, and ``routing_review.rst``). The expected next RTL change is the slicing of the operand, texture and write-back datapaths by bank and slot selects decoded at the quad table (rows d to g, m and n). A trial of the slices alone raised demand at this outline (w18 to w20) and lowered it to 80.5% at 7.58 mm2 (w24), so that change waits for a change of the targets. It falls under the rule above, with the congestion of route-2, the review and the trials as its reason. The cell count may then move, and the outline follows the changed targets.

@@ -1,0 +1,55 @@
+Routing review of the floorplan (w21 to w24)
+============================================
+
+After route-2 the floorplan was reviewed again for routing, as the Design review document asks for a change of the architecture. Two reviewers with no part in the plan were given the requirements, the Specification and the Interface document, and the kit's RAM and technology views, and no run record. One counted the wires that every data flow carries across each line between RAM columns and RAM rows, the other the wiring of the densest units against the tracks of the regions that hold them. Their findings are rows j to r of the Design review document. Four what-ifs on 4 threads then took the flow of commit ec88d1e to global route with the changes below, to check the findings and the smallest change of a target that they propose. None of them changes the repository's flow.
+
+Findings
+--------
+
+A line across a RAM row meets only the two strips and two column gaps, 271 um of width and about 641 vertical tracks at the router's usual derating. Even with the texture pins placed in the best order, the texture slices of the banks above row 0 and the control wires need 558 of them before any cell in the strips and gaps is counted, and 776 (121%) with those cells. The 802 pixel ALU wires enter 390 um of channels with about 1,146 horizontal tracks, 70% before the channels' own cells and 118% with the cells of grt-3. The four outer channels of 32 to 34 um have 81 to 101 tracks each and must carry about 200 data wires each even with the datapaths sliced by bank, so they need about 110 um each. The middle channel needs about 282 um for the quad table, sequencer and write-back queue control at the 0.5 density that the quad table's own wiring allows. The north band needs about 414 um. That is 1,136 um of height for the band and channels, against 809 um at 6.737 mm2 and 864 um at 7.0 mm2, and a fourth RAM column or rotated RAMs do not fit in a 1.25:1 rectangle under 7 mm2. Neither reviewer found a floorplan inside the specification's targets whose budgets close. Both proposed the same smallest change: an area limit of about 7.6 mm2 at about 1.37:1 (starting utilization about 40%), or about 8.15 mm2 at 1.25:1, together with the bank slices and a quad table that decodes its slot selects at each slot.
+
+What-ifs
+--------
+
+.. list-table:: Global route demand against capacity (met1 to met4, and met5 where it carries signals)
+   :header-rows: 1
+
+   * - run
+     - change from route-2
+     - demand (met1 / met2 / met3 / met4 / met5)
+     - overflow (tracks)
+     - setup WNS after the tree, at global route (ns)
+   * - route-2
+     - none (6.737 mm2, 54.9%, channels 34, 32, 260, 32, 32 um)
+     - 114.8% (152.4 / 117.3 / 116.5 / 78.1)
+     - 514,472
+     - +0.255, -1.833
+   * - w21
+     - met5 carries signals too, from the clock-tree database of route-2
+     - 104.6% (130.0 / 115.2 / 102.0 / 73.6 / 109.1)
+     - 395,855
+     - +0.255 (route-2), -1.797
+   * - w22
+     - die 2321.16 x 3340 um (7.75 mm2, 1.44:1), channels 138, 135, 246, 135, 135 um, band 454 um, and met5 signals
+     - 73.4% (90.3 / 80.5 / 82.3 / 47.9 / 53.0)
+     - 210,873
+     - -0.029, -1.837
+   * - w23
+     - west pins of the mirrored rows 1 and 3 in the order of their ports (row p below)
+     - 114.3% (152.9 / 116.4 / 116.9 / 76.3)
+     - 515,361
+     - +0.076, -2.793
+   * - w24
+     - the netlist of the bank-slice trial (w18), die 2352 x 3224 um (7.58 mm2, 1.37:1, 40.4%), channels 110, 108, 287, 108, 108 um, band 409 um
+     - 80.5% (101.7 / 82.9 / 87.0 / 52.2)
+     - 250,246
+     - +0.284, -0.812
+
+w21 shows that met5 alone does not route the block. met5 itself fills to 109%, and 72.9% of the die stays over capacity, because every wire still enters and leaves the channels through the lower layers. w22, with both a larger die and met5, still leaves 28% of the die over capacity, mostly in the middle channel, the port 1 channel above it and the west half of the north band. w23 checks row p of the review. Its pin order is right for the ports, but it saved 0.5 points of demand, added 889 tracks of overflow and lost 0.18 ns of setup after the tree, so it was not taken. w24 is the reviewers' proposal without the decoded slot selects. Its outer channels are nearly clean, but the middle channel, where the quad table, sequencer and write-back queue are packed at the placement density of 0.62, is over capacity along about 1,000 um (``congestion_w24.png``: red horizontal, green vertical, RAMs in blue), and so is most of the port 1 channel of banks 2 and 3.
+
+Conclusion
+----------
+
+Routing on met1 to met4 inside the outline that 55% starting utilization gives, under 7 mm2, is not reached, and three different attempts have missed it: the middle-channel floorplan (grt-2, grt-3, route-1, route-2), the bank slices of the pixel datapaths (w18 to w20), and the outline and layer what-ifs up to 7.75 mm2 with met5 (w1 to w17, wA to wC, w21 to w24). The review shows by count that no floorplan inside those targets has the tracks, so the miss stays listed in ``signoff/pending`` with the figures of route-2, and hand-off goes on from the database of route-2. Closing it needs a change of the targets (the area limit, the starting utilization or the signal layers), after which the RTL changes of rows d to g, m and n are the expected next work.
+
+Not run: a detailed route of any of these what-ifs, and any timing beyond the global route. w24's netlist is the slice trial's and has no coverage, mutant or equivalence run.
