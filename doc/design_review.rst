@@ -212,4 +212,4 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
 
 The planned cell count of about 85,000 and the outline under 7 mm2 cannot both be met with the real macro size. The plan gives the outline precedence and corrects the count after the trial synthesis (Specification, Outline and vertex threads).
 
-Rows j to l show that no floorplan inside the specification's targets (an outline under 7 mm2 set by 55% starting utilization, signals on met1 to met4, the interfaces on their edges) has the tracks that the data flow needs. Neither review found one, and the what-ifs w21 to w24 agree: met5 signals alone leave 104.6% of capacity in demand, and the reviewers' proposal at 7.58 mm2 with the bank slices still leaves 80.5% and an overflowing middle channel. Routing therefore stays open until a target is changed.
+Rows j to l show that no floorplan inside the specification's targets (an outline under 7 mm2 set by 55% starting utilization, signals on met1 to met4, the interfaces on their edges) has the tracks that the data flow needs. Neither review found one, and the what-ifs w21 to w29 agree: met5 signals alone leave 104.6% of capacity in demand, the reviewers' proposal at 7.58 mm2 with the bank slices still leaves 80.5% and an overflowing middle channel, and at 8.15 mm2 about a quarter of the die still overflows around the pixel control and the vertex file. Routing therefore stays open until a target is changed, and then needs the RTL changes of rows m and n and the placement of row r as well.

@@ -157,15 +157,15 @@ Runs
      - 117.1%, 125.1% and 137.9% of capacity in demand
      - not routed
      - route-1 floorplan, see ``route_2.rst``
-   * - w21 to w24
-     - route-2's flow and netlist (w24: the slice trial's), with met5 signals, taller dies or west pins by row orientation
+   * - w21 to w29
+     - route-2's flow and netlist (w24 to w26, w29: the slice trial's), with met5 signals, larger dies, padding or west pins by row orientation
      - global route
-     - -1.797 (w21), -1.837 (w22), -2.793 (w23), -0.812 (w24)
+     - -0.812 (w24) to -2.793 (w23)
      -
      -
-     - 104.6%, 73.4%, 114.3% and 80.5% of capacity in demand, none fits
+     - 70.1% (w26, 8.15 mm2) to 114.3% of capacity in demand, none fits
      - not routed
-     - 6.737 to 7.75 mm2 die, see ``routing_review.rst``
+     - 6.737 to 8.15 mm2 die, see ``routing_review.rst``
    * - sign-off-1, sign-off-2
      - clock-tree DEF of grt-2
      - whole sign-off

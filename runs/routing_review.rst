@@ -1,7 +1,7 @@
-Routing review of the floorplan (w21 to w24)
+Routing review of the floorplan (w21 to w29)
 ============================================
 
-After route-2 the floorplan was reviewed again for routing, as the Design review document asks for a change of the architecture. Two reviewers with no part in the plan were given the requirements, the Specification and the Interface document, and the kit's RAM and technology views, and no run record. One counted the wires that every data flow carries across each line between RAM columns and RAM rows, the other the wiring of the densest units against the tracks of the regions that hold them. Their findings are rows j to r of the Design review document. Four what-ifs on 4 threads then took the flow of commit ec88d1e to global route with the changes below, to check the findings and the smallest change of a target that they propose. None of them changes the repository's flow.
+After route-2 the floorplan was reviewed again for routing, as the Design review document asks for a change of the architecture. Two reviewers with no part in the plan were given the requirements, the Specification and the Interface document, and the kit's RAM and technology views, and no run record. One counted the wires that every data flow carries across each line between RAM columns and RAM rows, the other the wiring of the densest units against the tracks of the regions that hold them. Their findings are rows j to r of the Design review document. Nine what-ifs on 4 threads then took the flow of commit ec88d1e to global route with the changes below, to check the findings and the smallest change of a target that they propose. None of them changes the repository's flow.
 
 Findings
 --------
@@ -44,12 +44,34 @@ What-ifs
      - 80.5% (101.7 / 82.9 / 87.0 / 52.2)
      - 250,246
      - +0.284, -0.812
+   * - w25
+     - w24 with one site of placement padding on each side of the 24,211 cells of the quad table and pixel sequencer
+     - 84.2% (109.5 / 86.7 / 88.1 / 54.9)
+     - 293,371
+     - +0.295, -1.480
+   * - w26
+     - the slice trial's netlist, die 2554 x 3192 um (8.15 mm2, 1.25:1, 34.4%), channels 110, 115, 267, 115, 115 um, band 376 um
+     - 70.1% (88.8 / 70.7 / 75.9 / 46.1)
+     - 221,706
+     - +0.268, -1.666
+   * - w27
+     - w26 with the netlist of route-2
+     - 71.2% (90.8 / 71.5 / 77.5 / 45.9)
+     - 234,112
+     - +0.231, -2.113
+   * - w28, w29
+     - w27 and w26 with routability-driven global placement
+     - 73.6%, 72.4%
+     - 272,901, 242,271
+     - +0.235 and -0.190, -2.173 and -1.956
 
 w21 shows that met5 alone does not route the block. met5 itself fills to 109%, and 72.9% of the die stays over capacity, because every wire still enters and leaves the channels through the lower layers. w22, with both a larger die and met5, still leaves 28% of the die over capacity, mostly in the middle channel, the port 1 channel above it and the west half of the north band. w23 checks row p of the review. Its pin order is right for the ports, but it saved 0.5 points of demand, added 889 tracks of overflow and lost 0.18 ns of setup after the tree, so it was not taken. w24 is the reviewers' proposal without the decoded slot selects. Its outer channels are nearly clean, but the middle channel, where the quad table, sequencer and write-back queue are packed at the placement density of 0.62, is over capacity along about 1,000 um (``congestion_w24.png``: red horizontal, green vertical, RAMs in blue), and so is most of the port 1 channel of banks 2 and 3.
+
+w25 to w29 check whether area and placement alone clear those places. Padding the quad table and sequencer (w25) lengthened their wires more than it relieved them, as in wC. At 8.15 mm2, the reviewers' figure for a 1.25:1 rectangle, about a quarter of the die still asks for more than detailed routing can fill, with the slices (w26) or without them (w27). The overflow there sits in the middle channel around the sequencer's pick logic and the quad table, where 621 logic cells and 71 quad table and 87 sequencer registers stand within 60 um of the worst point of w27, in the west half of the north band at the vertex file's read multiplexers (row r), and in the first column gap (``congestion_w27.png``). Routability-driven placement did not inflate any cell and left more overflow (w28, w29). The densest logic of the pixel control and the vertex file, not the outline alone, therefore sets the limit, and a change of targets needs the RTL changes of rows m and n and the placement of row r as well. No run has yet shown that these together route.
 
 Conclusion
 ----------
 
-Routing on met1 to met4 inside the outline that 55% starting utilization gives, under 7 mm2, is not reached, and three different attempts have missed it: the middle-channel floorplan (grt-2, grt-3, route-1, route-2), the bank slices of the pixel datapaths (w18 to w20), and the outline and layer what-ifs up to 7.75 mm2 with met5 (w1 to w17, wA to wC, w21 to w24). The review shows by count that no floorplan inside those targets has the tracks, so the miss stays listed in ``signoff/pending`` with the figures of route-2, and hand-off goes on from the database of route-2. Closing it needs a change of the targets (the area limit, the starting utilization or the signal layers), after which the RTL changes of rows d to g, m and n are the expected next work.
+Routing on met1 to met4 inside the outline that 55% starting utilization gives, under 7 mm2, is not reached, and three different attempts have missed it: the middle-channel floorplan (grt-2, grt-3, route-1, route-2), the bank slices of the pixel datapaths (w18 to w20), and the outline and layer what-ifs up to 8.15 mm2, and 7.75 mm2 with met5 (w1 to w17, wA to wC, w21 to w29). The review shows by count that no floorplan inside those targets has the tracks, so the miss stays listed in ``signoff/pending`` with the figures of route-2, and hand-off goes on from the database of route-2. Closing it needs a change of the targets (the area limit, the starting utilization or the signal layers) together with the RTL changes of rows d to g, m and n and the placement of the vertex file by bit (row r), since no what-if up to 8.15 mm2 routed with the present RTL or with the slices alone.
 
-Not run: a detailed route of any of these what-ifs, and any timing beyond the global route. w24's netlist is the slice trial's and has no coverage, mutant or equivalence run.
+Not run: a detailed route of any of these what-ifs, timing beyond the global route, and the RTL changes of rows m and n. The netlist of w24 to w26 and w29 is the slice trial's, which has no coverage, mutant or equivalence run.
