@@ -182,8 +182,8 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
    * - m
      - The quad table receives seven 128-bit one-hot selects from the sequencer, and every bit runs to its slot. With them the table's own wiring needs 107% of the tracks of its area at a density of 0.64, and the densest cut of the middle channel falls inside the table whatever the unit order.
      - serious
-     - Open. The slot selects are sent as group and member lines and decoded at each slot, as the table already does for its written, loading and texel events, and the table is placed at about 0.5 density. This follows the change of targets (row l).
-     - w24, ``runs/``
+     - Open. Sending the slot selects as group and member lines decoded at each slot, with the slices, passed the testbench unchanged but moved global route demand by less than 1.3 points (w30, w31), because the table's own 128 x 54 flop array and its two 128-to-1 read multiplexers pack at 0.70 and set the limit. The quad headers, read only at export in arrival order, can leave the table for a queue without a random read. This follows the change of targets (row l).
+     - w24, w30, w31, ``runs/``
    * - n
      - The write-back queue is one 384-bit block of 0.057 mm2, whose boundary must pass about 1,646 wires on 1,320 tracks.
      - serious
@@ -212,4 +212,4 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
 
 The planned cell count of about 85,000 and the outline under 7 mm2 cannot both be met with the real macro size. The plan gives the outline precedence and corrects the count after the trial synthesis (Specification, Outline and vertex threads).
 
-Rows j to l show that no floorplan inside the specification's targets (an outline under 7 mm2 set by 55% starting utilization, signals on met1 to met4, the interfaces on their edges) has the tracks that the data flow needs. Neither review found one, and the what-ifs w21 to w29 agree: met5 signals alone leave 104.6% of capacity in demand, the reviewers' proposal at 7.58 mm2 with the bank slices still leaves 80.5% and an overflowing middle channel, and at 8.15 mm2 about a quarter of the die still overflows around the pixel control and the vertex file. Routing therefore stays open until a target is changed, and then needs the RTL changes of rows m and n and the placement of row r as well.
+Rows j to l show that no floorplan inside the specification's targets (an outline under 7 mm2 set by 55% starting utilization, signals on met1 to met4, the interfaces on their edges) has the tracks that the data flow needs. Neither review found one, and the what-ifs w21 to w29 agree: met5 signals alone leave 104.6% of capacity in demand, the reviewers' proposal at 7.58 mm2 with the bank slices still leaves 80.5% and an overflowing middle channel, and at 8.15 mm2 about a quarter of the die still overflows around the quad table and the vertex file, with or without decoded slot selects. Routing therefore stays open until a target is changed, and then needs a rework of the quad table's structure, the RTL change of row n and the placement of row r as well.

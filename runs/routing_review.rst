@@ -1,7 +1,7 @@
-Routing review of the floorplan (w21 to w29)
+Routing review of the floorplan (w21 to w31)
 ============================================
 
-After route-2 the floorplan was reviewed again for routing, as the Design review document asks for a change of the architecture. Two reviewers with no part in the plan were given the requirements, the Specification and the Interface document, and the kit's RAM and technology views, and no run record. One counted the wires that every data flow carries across each line between RAM columns and RAM rows, the other the wiring of the densest units against the tracks of the regions that hold them. Their findings are rows j to r of the Design review document. Nine what-ifs on 4 threads then took the flow of commit ec88d1e to global route with the changes below, to check the findings and the smallest change of a target that they propose. None of them changes the repository's flow.
+After route-2 the floorplan was reviewed again for routing, as the Design review document asks for a change of the architecture. Two reviewers with no part in the plan were given the requirements, the Specification and the Interface document, and the kit's RAM and technology views, and no run record. One counted the wires that every data flow carries across each line between RAM columns and RAM rows, the other the wiring of the densest units against the tracks of the regions that hold them. Their findings are rows j to r of the Design review document. Eleven what-ifs on 4 threads then took the flow of commit ec88d1e to global route with the changes below, to check the findings and the smallest change of a target that they propose. None of them changes the repository's flow.
 
 Findings
 --------
@@ -64,14 +64,26 @@ What-ifs
      - 73.6%, 72.4%
      - 272,901, 242,271
      - +0.235 and -0.190, -2.173 and -1.956
+   * - w30
+     - w26 with a trial RTL whose quad table decodes its six slot selects at each slot from group and member lines (row m), 76,852 cells
+     - 70.0% (89.7 / 70.7 / 76.7 / 43.8)
+     - 246,409
+     - +0.393, -1.931
+   * - w31
+     - w24 with the same trial RTL
+     - 79.2% (101.4 / 80.7 / 86.4 / 50.3)
+     - 238,767
+     - +0.328, -1.884
 
 w21 shows that met5 alone does not route the block. met5 itself fills to 109%, and 72.9% of the die stays over capacity, because every wire still enters and leaves the channels through the lower layers. w22, with both a larger die and met5, still leaves 28% of the die over capacity, mostly in the middle channel, the port 1 channel above it and the west half of the north band. w23 checks row p of the review. Its pin order is right for the ports, but it saved 0.5 points of demand, added 889 tracks of overflow and lost 0.18 ns of setup after the tree, so it was not taken. w24 is the reviewers' proposal without the decoded slot selects. Its outer channels are nearly clean, but the middle channel, where the quad table, sequencer and write-back queue are packed at the placement density of 0.62, is over capacity along about 1,000 um (``congestion_w24.png``: red horizontal, green vertical, RAMs in blue), and so is most of the port 1 channel of banks 2 and 3.
 
-w25 to w29 check whether area and placement alone clear those places. Padding the quad table and sequencer (w25) lengthened their wires more than it relieved them, as in wC. At 8.15 mm2, the reviewers' figure for a 1.25:1 rectangle, about a quarter of the die still asks for more than detailed routing can fill, with the slices (w26) or without them (w27). The overflow there sits in the middle channel around the sequencer's pick logic and the quad table, where 621 logic cells and 71 quad table and 87 sequencer registers stand within 60 um of the worst point of w27, in the west half of the north band at the vertex file's read multiplexers (row r), and in the first column gap (``congestion_w27.png``). Routability-driven placement did not inflate any cell and left more overflow (w28, w29). The densest logic of the pixel control and the vertex file, not the outline alone, therefore sets the limit, and a change of targets needs the RTL changes of rows m and n and the placement of row r as well. No run has yet shown that these together route.
+w25 to w29 check whether area and placement alone clear those places. Padding the quad table and sequencer (w25) lengthened their wires more than it relieved them, as in wC. At 8.15 mm2, the reviewers' figure for a 1.25:1 rectangle, about a quarter of the die still asks for more than detailed routing can fill, with the slices (w26) or without them (w27). The overflow there sits in the middle channel around the sequencer and the quad table, in the west half of the north band at the vertex file's read multiplexers (row r), and in the first column gap. Routability-driven placement did not inflate any cell and left more overflow (w28, w29). The densest logic of the pixel control and the vertex file, not the outline alone, therefore sets the limit, and a change of targets needs the RTL changes of rows m and n and the placement of row r as well. No run has yet shown that these together route.
+
+w30 and w31 add the decoded slot selects of row m to the slices. Its testbench run gave the same figures and identical test logs as the slice trial, and the sequencer lost 416 registers, but the demand moved by less than 1.3 points and the middle channel still overflows (``congestion_w30.png``: red horizontal, green vertical, RAMs in blue). In the 1,136 x 267 um of the middle channel that overflows in w30, the placer packs 0.211 mm2 of cells, a density of 0.70, and 0.156 mm2 of it is the quad table (12,879 cells), with 0.018 mm2 of the sequencer. The table is a 128 x 54 array of flops with per-slot state logic and two 128-to-1 read multiplexers (header and program counter), and its own wiring, not its select lines, sets the limit. Its 32-bit quad headers are 4,096 of its flops and are read only at export, which the specification makes strictly in arrival order, so a queue in arrival order that needs no random read is the next structural change to weigh. Neither this nor a lower density for the table alone has been run.
 
 Conclusion
 ----------
 
-Routing on met1 to met4 inside the outline that 55% starting utilization gives, under 7 mm2, is not reached, and three different attempts have missed it: the middle-channel floorplan (grt-2, grt-3, route-1, route-2), the bank slices of the pixel datapaths (w18 to w20), and the outline and layer what-ifs up to 8.15 mm2, and 7.75 mm2 with met5 (w1 to w17, wA to wC, w21 to w29). The review shows by count that no floorplan inside those targets has the tracks, so the miss stays listed in ``signoff/pending`` with the figures of route-2, and hand-off goes on from the database of route-2. Closing it needs a change of the targets (the area limit, the starting utilization or the signal layers) together with the RTL changes of rows d to g, m and n and the placement of the vertex file by bit (row r), since no what-if up to 8.15 mm2 routed with the present RTL or with the slices alone.
+Routing on met1 to met4 inside the outline that 55% starting utilization gives, under 7 mm2, is not reached, and three different attempts have missed it: the middle-channel floorplan (grt-2, grt-3, route-1, route-2), the bank slices of the pixel datapaths (w18 to w20), and the outline and layer what-ifs up to 8.15 mm2, and 7.75 mm2 with met5 (w1 to w17, wA to wC, w21 to w31). The review shows by count that no floorplan inside those targets has the tracks, so the miss stays listed in ``signoff/pending`` with the figures of route-2, and hand-off goes on from the database of route-2. Closing it needs a change of the targets (the area limit, the starting utilization or the signal layers) together with RTL changes, since no what-if up to 8.15 mm2 routed with the present RTL, with the slices, or with the slices and decoded selects. Beside the slices (rows d to g) and the write-back queue (row n), the quad table's structure must change so that its array of flops and read multiplexers no longer packs at 0.70 in one place, and the vertex file must be placed by bit (row r).
 
-Not run: a detailed route of any of these what-ifs, timing beyond the global route, and the RTL changes of rows m and n. The netlist of w24 to w26 and w29 is the slice trial's, which has no coverage, mutant or equivalence run.
+Not run: a detailed route of any of these what-ifs, timing beyond the global route, and the RTL change of row n. The netlists of w24 to w26, w29, w30 and w31 are trial RTL (slices, and slices with decoded selects), which passed the testbench but had no coverage, mutant or equivalence run, and are not kept in the repository.

@@ -36,4 +36,4 @@ The outline follows from the cell area at 55% starting utilization of the area o
 Known reasons for a later change
 --------------------------------
 
-The block does not route at this outline (``route_1.rst``, ``route_2.rst``), and a review of the floorplan found no floorplan inside the specification's outline and layer targets that has the tracks for the data flow (Design review, rows j to l, and ``routing_review.rst``). The expected next RTL change is the slicing of the operand, texture and write-back datapaths by bank and slot selects decoded at the quad table (rows d to g, m and n). A trial of the slices alone raised demand at this outline (w18 to w20) and lowered it to 80.5% at 7.58 mm2 (w24), still with overflow, so that change waits for a change of the targets. It falls under the rule above, with the congestion of route-2, the review and the trials as its reason. The cell count may then move, and the outline follows the changed targets.
+The block does not route at this outline (``route_1.rst``, ``route_2.rst``), and a review of the floorplan found no floorplan inside the specification's outline and layer targets that has the tracks for the data flow (Design review, rows j to l, and ``routing_review.rst``). The expected next RTL change is the slicing of the operand, texture and write-back datapaths by bank and a rework of the quad table's structure (rows d to g, m and n); decoding the slot selects at each slot alone did not relieve the table (w30, w31). A trial of the slices alone raised demand at this outline (w18 to w20) and lowered it to 80.5% at 7.58 mm2 (w24), still with overflow, so that change waits for a change of the targets. It falls under the rule above, with the congestion of route-2, the review and the trials as its reason. The cell count may then move, and the outline follows the changed targets.

@@ -25,7 +25,7 @@ Targets and results
 | pixel issue at least 95% of one quad instruction per two cycles | 99.16% | sign-off-4 |
 | vertex issue at least 95% of min(n,4)/4 | 97.83% | sign-off-4 |
 | coverage at least 90% of lines and branches | 100% of 1,162 lines and 357 branches | sign-off-4 |
-| routed with no overflow and no router DRC violation | 114.8% of capacity in demand; 577,813 router violations after the ECO; missed by three attempts, and no floorplan inside the outline and layer targets has the tracks (design review rows j to l) | route-2, w1 to w29 |
+| routed with no overflow and no router DRC violation | 114.8% of capacity in demand; 577,813 router violations after the ECO; missed by three attempts, and no floorplan inside the outline and layer targets has the tracks (design review rows j to l) | route-2, w1 to w31 |
 | static IR drop 3% per rail, each RAM taken as 5 mW | 0.295% on VDD, 0.292% on VSS at 302.5 mW | sign-off-4 |
 | pre-route layer R and C within 10% of extraction | R within 3%; C of met1 1.144 of the table (met2 1.072, met3 0.983, met4 0.975); not met, on a shorted route | route-2 (`make correlation`) |
 | estimated slack of the 1,000 worst endpoints within 3% of the period (0.288 ns) of extracted | 60.7% within, largest difference 2.020 ns; not met | route-2 (`make correlation`) |
@@ -69,7 +69,7 @@ RTL freeze: declared at commit 6364016 with VERTEX_THREADS = 3, 76,525 synthesiz
 
 Open, and listed in `signoff/pending`:
 
-- Routing, a target missed by three attempts. The global route needs 114.8% of the met1 to met4 capacity and the router leaves 577,813 violations after the ECO, so DRC, LVS and antennas fail on its shorts. The RAMs block met1 to met4 over 63% of the die, and a review of the floorplan counted the tracks that the data flow needs: the band and channels need about 1,136 um of height where the outline leaves 809 um, and the strips and gaps beside a RAM row are 87% full with the texture and control wires alone (`doc/design_review.rst`, rows j to l). The middle-channel floorplan, the bank slices of the pixel datapaths and the what-ifs up to 8.15 mm2, or 7.75 mm2 with met5 signals, all overflow (`runs/routing_review.rst`). Closing it needs a change of the area limit, the starting utilization or the signal layers, and with it the RTL changes that the review names for the pixel sequencer, quad table and write-back queue (rows m and n), since area alone leaves the densest logic over capacity. Until then the hand-off views come from the database of route-2.
+- Routing, a target missed by three attempts. The global route needs 114.8% of the met1 to met4 capacity and the router leaves 577,813 violations after the ECO, so DRC, LVS and antennas fail on its shorts. The RAMs block met1 to met4 over 63% of the die, and a review of the floorplan counted the tracks that the data flow needs: the band and channels need about 1,136 um of height where the outline leaves 809 um, and the strips and gaps beside a RAM row are 87% full with the texture and control wires alone (`doc/design_review.rst`, rows j to l). The middle-channel floorplan, the bank slices of the pixel datapaths and the what-ifs up to 8.15 mm2, or 7.75 mm2 with met5 signals, all overflow (`runs/routing_review.rst`). Closing it needs a change of the area limit, the starting utilization or the signal layers, and with it RTL changes to the quad table's structure and the write-back queue (rows m and n), since area alone, and the slices with decoded slot selects, leave the quad table's flop array over capacity. Until then the hand-off views come from the database of route-2.
 - Slack, clock-pin slew and electrical limits on the extracted layout, whose detoured and shorted nets set most of the misses (`runs/signoff_4.rst`).
 - Stage setup margins after placement, clock tree and global route, and the RC correlation, which is measured on the shorted route and has not changed the RC table.
 
