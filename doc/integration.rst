@@ -78,7 +78,7 @@ A ``PIXEL_RESUME`` write before the block is drained ends with ``apb_slverr`` an
 Physical integration
 --------------------
 
-The outline, pins and blockages are given in the LEF. The outline of 2321.16 x 2902.24 um (6.737 mm2) is not final, because the block does not route inside it (Specification, Regions). The change of targets that routing needs may enlarge it by roughly 10 to 20%, so the chip floorplan should leave room for that around both copies. The pins lie on all four edges, grouped by interface as given in Specification, Pins, and the signal pins are on met3 (east and west) and met2 (north and south). The block uses met1 to met4 for signals and met5 for its power grid over its whole area.
+The outline, pins and blockages are given in the LEF. The outline of 2321.16 x 2902.24 um (6.737 mm2) is not final, because the block does not route inside it (Specification, Regions). The change of targets that routing needs is expected to enlarge it, by 13% in the smallest change that the design review found (about 7.6 mm2) and by more if that does not route, so the chip floorplan should leave room around both copies. The pins lie on all four edges, grouped by interface as given in Specification, Pins, and the signal pins are on met3 (east and west) and met2 (north and south). The block uses met1 to met4 for signals and met5 for its power grid over its whole area.
 
 The power grid is fed only at the ends of its horizontal met5 straps, which are ``VDD`` and ``VSS`` pins on the east and west edges. The chip must connect every strap end on both edges. The static IR drop limit of 3% of 1.8 V is all the block's own and is judged from these pins, so the chip grid must deliver 1.8 V at them.
 
