@@ -182,8 +182,8 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
    * - m
      - The quad table receives seven 128-bit one-hot selects from the sequencer, and every bit runs to its slot. With them the table's own wiring needs 107% of the tracks of its area at a density of 0.64, and the densest cut of the middle channel falls inside the table whatever the unit order.
      - serious
-     - Open. Sending the slot selects as group and member lines decoded at each slot, with the slices, passed the testbench unchanged but moved global route demand by less than 1.3 points (w30, w31), because the table's own 128 x 54 flop array and its two 128-to-1 read multiplexers pack at 0.70 and set the limit. The quad headers, read only at export in arrival order, can leave the table for a queue without a random read. This follows the change of targets (row l).
-     - w24, w30, w31, ``runs/``
+     - Open. Sending the slot selects as group and member lines decoded at each slot, with the slices, passed the testbench unchanged but moved global route demand by less than 1.3 points (w30, w31), because the table's own 128 x 54 flop array and its two 128-to-1 read multiplexers pack at 0.70 and set the limit. Moving the quad headers out of the channel (w32) took 15% off the overflow, and the rest of the table, laid along a channel 267 um high, still overfills the horizontal layers while met4 stays under half full. The table and sequencer need a region close to square, which the five rows of three RAMs do not leave. This follows the change of targets (row l).
+     - w24, w30 to w33, ``runs/``
    * - n
      - The write-back queue is one 384-bit block of 0.057 mm2, whose boundary must pass about 1,646 wires on 1,320 tracks.
      - serious

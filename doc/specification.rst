@@ -367,7 +367,7 @@ The channel between rows 1 and 2 is the middle channel. It takes all the height 
 
 The first plan spread the pixel control along five channels of about 73 um. The quad table alone (8,273 flops and its read multiplexers) then covered every channel, and the global route needed 126% of the met1 to met4 capacity. With the middle channel the same netlist needs 115% (run records, grt-2 and grt-3), which is still over capacity, so routing remains open.
 
-The channels do not have the tracks that the data flow needs at this outline. A line across a RAM row meets only the strips and column gaps, about 641 vertical tracks, and the texture and control wires of the banks above row 0 take 87% of them before any cell. The outer channels need about 110 um each and the middle channel about 282 um even with the datapaths sliced by bank, so the band and channels need about 1,136 um of height against the 809 um that the RAM rows leave (Design review, rows j to l). No floorplan inside an outline under 7 mm2 at 55% starting utilization with signals on met1 to met4 closes this budget. The reviews' smallest change is an area limit of about 7.6 mm2 at about 1.37:1 with the bank slices and slot selects decoded at the quad table (rows d to g, m and n). Area alone does not route the present RTL even at 8.15 mm2, where about a quarter of the die still overflows around the quad table, whose flop array the placer packs at 0.70, and the vertex file's read multiplexers (run records, routing review).
+The channels do not have the tracks that the data flow needs at this outline. A line across a RAM row meets only the strips and column gaps, about 641 vertical tracks, and the texture and control wires of the banks above row 0 take 87% of them before any cell. The outer channels need about 110 um each and the middle channel about 282 um even with the datapaths sliced by bank, so the band and channels need about 1,136 um of height against the 809 um that the RAM rows leave (Design review, rows j to l). No floorplan inside an outline under 7 mm2 at 55% starting utilization with signals on met1 to met4 closes this budget. The reviews' smallest change is an area limit of about 7.6 mm2 at about 1.37:1 with the bank slices and slot selects decoded at the quad table (rows d to g, m and n). Area alone does not route the present RTL even at 8.15 mm2, where about a quarter of the die still overflows around the quad table, whose flop array the placer packs at 0.70, and the vertex file's read multiplexers (run records, routing review). Laid along a channel, the table fills the horizontal layers while met4 stays under half full, so the next floorplan must give the quad table and sequencer a region close to square.
 
 The keep-out is a 250 x 250 um square in the northeast corner for the chip's process monitor. It holds no cell and no shape on met1 to met4.
 

@@ -157,13 +157,13 @@ Runs
      - 117.1%, 125.1% and 137.9% of capacity in demand
      - not routed
      - route-1 floorplan, see ``route_2.rst``
-   * - w21 to w31
-     - route-2's flow and netlist (w24 to w26, w29: the slice trial's; w30, w31: slices with decoded slot selects), with met5 signals, larger dies, padding or west pins by row orientation
+   * - w21 to w33
+     - route-2's flow and netlist (w24 to w26, w29: the slice trial's; w30 to w33: slices with decoded slot selects), with met5 signals, larger dies, padding, fenced quad headers or west pins by row orientation
      - global route
      - -0.812 (w24) to -2.793 (w23)
      -
      -
-     - 70.0% (w30, 8.15 mm2) to 114.3% of capacity in demand, none fits
+     - 68.1% (w32, 8.15 mm2) to 114.3% of capacity in demand, none fits
      - not routed
      - 6.737 to 8.15 mm2 die, see ``routing_review.rst``
    * - sign-off-1, sign-off-2

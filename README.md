@@ -25,7 +25,7 @@ Targets and results
 | pixel issue at least 95% of one quad instruction per two cycles | 99.16% | sign-off-4 |
 | vertex issue at least 95% of min(n,4)/4 | 97.83% | sign-off-4 |
 | coverage at least 90% of lines and branches | 100% of 1,162 lines and 357 branches | sign-off-4 |
-| routed with no overflow and no router DRC violation | 114.8% of capacity in demand; 577,813 router violations after the ECO; missed by three attempts, and no floorplan inside the outline and layer targets has the tracks (design review rows j to l) | route-2, w1 to w31 |
+| routed with no overflow and no router DRC violation | 114.8% of capacity in demand; 577,813 router violations after the ECO; missed by three attempts, and no floorplan inside the outline and layer targets has the tracks (design review rows j to l) | route-2, w1 to w33 |
 | static IR drop 3% per rail, each RAM taken as 5 mW | 0.295% on VDD, 0.292% on VSS at 302.5 mW | sign-off-4 |
 | pre-route layer R and C within 10% of extraction | R within 3%; C of met1 1.144 of the table (met2 1.072, met3 0.983, met4 0.975); not met, on a shorted route | route-2 (`make correlation`) |
 | estimated slack of the 1,000 worst endpoints within 3% of the period (0.288 ns) of extracted | 60.7% within, largest difference 2.020 ns; not met | route-2 (`make correlation`) |
