@@ -65,11 +65,11 @@ Status
 
 Done: specification, protocol models, reference model, full RTL, testbench, constraints by mode, synthesis, floorplan, placement, scan, clock trees, global and detailed routing, the post-route ECO, fill, GDS, the hand-off views, the correlation record, the scan shift simulation, the four-state check and the stage margin script. The block is flat, so no flat timing across levels is needed.
 
-RTL freeze: declared at commit 6364016 with VERTEX_THREADS = 3, 76,525 synthesized cells and a 2321.16 x 2902.24 um die (6.737 mm2, 54.9% starting utilization), recorded in `runs/rtl_freeze.rst`. A later RTL change needs a reason from a report, a review or a failing test; the bank slices and the quad table's decoded slot selects (design review rows d to g, m and n) are the ones expected once a target is changed for routing (`runs/routing_review.rst`).
+RTL freeze: declared at commit 6364016 with VERTEX_THREADS = 3, 76,525 synthesized cells and a 2321.16 x 2902.24 um die (6.737 mm2, 54.9% starting utilization), recorded in `runs/rtl_freeze.rst`. A later RTL change needs a reason from a report, a review or a failing test; the bank slices, the sliced write-back queue and a quad table and sequencer with a region of their own close to square (design review rows d to g, m and n) are the ones expected once a target is changed for routing (`runs/routing_review.rst`).
 
 Open, and listed in `signoff/pending`:
 
-- Routing, a target missed by three attempts. The global route needs 114.8% of the met1 to met4 capacity and the router leaves 577,813 violations after the ECO, so DRC, LVS and antennas fail on its shorts. The RAMs block met1 to met4 over 63% of the die, and a review of the floorplan counted the tracks that the data flow needs: the band and channels need about 1,136 um of height where the outline leaves 809 um, and the strips and gaps beside a RAM row are 87% full with the texture and control wires alone (`doc/design_review.rst`, rows j to l). The middle-channel floorplan, the bank slices of the pixel datapaths and the what-ifs up to 8.15 mm2, or 7.75 mm2 with met5 signals, all overflow (`runs/routing_review.rst`). Closing it needs a change of the area limit, the starting utilization or the signal layers, and with it RTL changes to the quad table's structure and the write-back queue (rows m and n), since area alone, and the slices with decoded slot selects, leave the quad table's flop array over capacity. Until then the hand-off views come from the database of route-2.
+- Routing, a target missed by three attempts. The global route needs 114.8% of the met1 to met4 capacity and the router leaves 577,813 violations after the ECO, so DRC, LVS and antennas fail on its shorts. The RAMs block met1 to met4 over 63% of the die, and a review of the floorplan counted the tracks that the data flow needs: the band and channels need about 1,136 um of height where the outline leaves 809 um, and the strips and gaps beside a RAM row are 87% full with the texture and control wires alone (`doc/design_review.rst`, rows j to l). The middle-channel floorplan, the bank slices of the pixel datapaths and the what-ifs up to 8.15 mm2, or 7.75 mm2 with met5 signals, all overflow (`runs/routing_review.rst`). Closing it needs a change of the area limit, the starting utilization or the signal layers, and with it a new floorplan of the array that gives the quad table and sequencer a region close to square, beside the bank slices and a sliced write-back queue (rows d to g, m and n). Area alone, the slices, decoded slot selects and quad headers moved out of the middle channel all leave the quad table over capacity when it is laid along a channel. Until then the hand-off views come from the database of route-2.
 - Slack, clock-pin slew and electrical limits on the extracted layout, whose detoured and shorted nets set most of the misses (`runs/signoff_4.rst`).
 - Stage setup margins after placement, clock tree and global route, and the RC correlation, which is measured on the shorted route and has not changed the RC table.
 
