@@ -98,3 +98,8 @@ min = 95.0
 [[goal]]
 figure = "bench_vertex_issue_pct"
 min = 95.0
+
+# outline: under 7 mm2 with the RAMs, joined at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 7000000.0
