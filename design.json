@@ -12,7 +12,9 @@
     "rtl/srf_pixel_bank.sv",
     "rtl/srf_pixel_half.sv",
     "rtl/srf_pixel_out_buffer.sv",
+    "rtl/srf_pixel_out_lane.sv",
     "rtl/srf_pixel_seq.sv",
+    "rtl/srf_pixel_slice.sv",
     "rtl/srf_program_mem.sv",
     "rtl/srf_quad_in.sv",
     "rtl/srf_quad_table.sv",

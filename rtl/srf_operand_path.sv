@@ -9,20 +9,24 @@ module srf_operand_path (
   input  logic [7:0]   issue_opcode,
   input  logic [10:0]  issue_tag,
 
-  // bank read registers, pixel p in [96p+95:96p]
-  input  logic [383:0] read_data,
-  input  logic [383:0] port0_read_data,
-
-  // pixel ALU
+  // pixel ALU, with the operand and result data in the bank slices
   output logic         pa_op_valid,
   output logic         pa_op_first,
-  output logic [575:0] pa_op_data,
   output logic [7:0]   pa_op_code,
   output logic [10:0]  pa_op_tag,
   input  logic         pa_res_valid,
   input  logic         pa_res_first,
-  input  logic [191:0] pa_res_data,
   input  logic [10:0]  pa_res_tag,
+
+  // loads and selects of the slices' operand and result registers
+  output logic         operand_src0_load,
+  output logic         operand_upper_load,
+  output logic         operand_beat_load,
+  output logic         operand_beat_first,
+  output logic         operand_src2_valid,
+  output logic         operand_port_load,
+  output logic         result_beat_load,
+  output logic         result_hold_load,
 
   // quad table check of a result beat 0
   output logic [6:0]   result_check_slot,
@@ -38,7 +42,6 @@ module srf_operand_path (
   output logic [127:0] result_onehot,
   output logic [3:0]   result_dst,
   output logic [3:0]   result_mask_out,
-  output logic [383:0] result_data,
 
   output logic         drop_alu
 );
@@ -111,78 +114,16 @@ module srf_operand_path (
     pa_op_tag <= launch_info[10:0];
   end
 
-  // operand staging per bank
-  logic [575:0] transport;
-
-  for (genvar p = 0; p < 4; p++) begin : g_bank
-    logic [95:0]  src0;
-    logic [95:0]  upper;
-    logic [47:0]  src2_low;
-    logic [47:0]  src2_high;
-    logic         src0_clock;
-    logic         upper_clock;
-    logic         transport_clock;
-    logic [143:0] beat;
-
-    assign src2_low = stage_src2[3] ? port0_read_data[96*p +: 48] : 48'd0;
-    assign src2_high = stage_src2[3] ? port0_read_data[96*p + 48 +: 48] : 48'd0;
-
-    // src0 leaves the shared port 1 register before src1 arrives
-    srf_clock_gate u_src0_gate (
-      .clk         (clk),
-      .enable      (stage[2]),
-      .scan_en     (scan_en),
-      .gated_clock (src0_clock)
-    );
-
-    always_ff @(posedge src0_clock) begin
-      src0 <= read_data[96*p +: 96];
-    end
-
-    // z and w of src1 and src2 wait one edge for beat 1
-    srf_clock_gate u_upper_gate (
-      .clk         (clk),
-      .enable      (stage[3]),
-      .scan_en     (scan_en),
-      .gated_clock (upper_clock)
-    );
-
-    always_ff @(posedge upper_clock) begin
-      upper <= {src2_high, read_data[96*p + 48 +: 48]};
-    end
-
-    srf_clock_gate u_transport_gate (
-      .clk         (clk),
-      .enable      (stage[3] | stage[4]),
-      .scan_en     (scan_en),
-      .gated_clock (transport_clock)
-    );
-
-    always_ff @(posedge transport_clock) begin
-      if (stage[3]) begin
-        beat <= {src2_low, read_data[96*p +: 48], src0[47:0]};
-      end else begin
-        beat <= {upper, src0[95:48]};
-      end
-    end
-
-    assign transport[144*p +: 144] = beat;
-  end
+  // operand staging in the slices: src0 leaves the shared port 1 register
+  // before src1 arrives, and z and w of src1 and src2 wait one edge for beat 1
+  assign operand_src0_load = stage[2];
+  assign operand_upper_load = stage[3];
+  assign operand_beat_load = stage[3] | stage[4];
+  assign operand_beat_first = stage[3];
+  assign operand_src2_valid = stage_src2[3];
+  assign operand_port_load = stage[4] | stage[5];
 
   // east port
-  logic port_clock;
-
-  srf_clock_gate u_port_gate (
-    .clk         (clk),
-    .enable      (stage[4] | stage[5]),
-    .scan_en     (scan_en),
-    .gated_clock (port_clock)
-  );
-
-  always_ff @(posedge port_clock) begin
-    pa_op_data <= transport;
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pa_op_valid <= 1'b0;
@@ -198,7 +139,6 @@ module srf_operand_path (
   logic         beat_first;
   logic [10:0]  beat_tag;
   logic [6:0]   check_slot;
-  logic [191:0] beat_data;
   logic         beat_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -222,7 +162,6 @@ module srf_operand_path (
     beat_tag <= pa_res_tag;
     check_slot <= pa_res_tag[10:4];
     result_check_dst <= {8{pa_res_tag[3:0]}};
-    beat_data <= pa_res_data;
   end
 
   // the table lookups have their own copy of the tag
@@ -233,13 +172,14 @@ module srf_operand_path (
   logic         held_due;
   logic [10:0]  held_tag;
   logic [15:0][3:0] held_mask_part;
-  logic [191:0] held_data;
   logic         held_clock;
   logic         take_first;
   logic         complete;
   logic         drop;
 
   assign take_first = beat_valid & beat_first;
+  assign result_beat_load = pa_res_valid;
+  assign result_hold_load = take_first;
   assign complete = held_valid & beat_valid & ~beat_first & (beat_tag == held_tag);
   assign drop = (held_valid & ~complete) | (beat_valid & ~beat_first & ~held_valid) | (complete & ~held_due);
 
@@ -269,10 +209,8 @@ module srf_operand_path (
     held_mask_part <= result_mask_part;
     result_group <= 16'd1 << check_slot[6:3];
     result_member <= 8'd1 << check_slot[2:0];
-    held_data <= beat_data;
   end
 
-  // bank p: x and y from beat 0, z and w from beat 1
   assign result_valid = complete & held_due;
   assign result_slot = held_tag[10:4];
   assign result_dst = held_tag[3:0];
@@ -282,12 +220,6 @@ module srf_operand_path (
   always_comb begin
     for (int s = 0; s < 128; s++) begin
       result_onehot[s] = result_group[s / 8] & result_member[s % 8];
-    end
-  end
-
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      result_data[96*p +: 96] = {beat_data[48*p +: 48], held_data[48*p +: 48]};
     end
   end
 

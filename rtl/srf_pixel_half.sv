@@ -63,7 +63,6 @@ module srf_pixel_half (
   logic         input_valid;
   logic [6:0]   input_slot;
   logic [3:0]   input_register;
-  logic [383:0] input_data;
   logic         input_grant;
 
   // pick and issue
@@ -104,9 +103,29 @@ module srf_pixel_half (
   logic         port0_write;
   logic [3:0]   port0_mask;
   logic [8:0]   port0_address;
-  logic [383:0] write_data;
-  logic [383:0] read_data;
-  logic [383:0] port0_read_data;
+
+  // loads and selects of the bank slices
+  logic         operand_src0_load;
+  logic         operand_upper_load;
+  logic         operand_beat_load;
+  logic         operand_beat_first;
+  logic         operand_src2_valid;
+  logic         operand_port_load;
+  logic         result_beat_load;
+  logic         result_hold_load;
+  logic [3:0]   queue_load;
+  logic [1:0]   queue_read;
+  logic         write_queue;
+  logic         write_texel;
+  logic [1:0]   request_spare_load;
+  logic         request_spare_read;
+  logic         request_from_spare;
+  logic         request_out_load;
+  logic         return_load;
+  logic         texel_load;
+  logic         export_spare_load;
+  logic         export_from_spare;
+  logic         export_out_load;
 
   // results and texels
   logic [6:0]   result_check_slot;
@@ -118,7 +137,6 @@ module srf_pixel_half (
   logic [127:0] result_onehot;
   logic [3:0]   result_dst;
   logic [3:0]   result_queue_mask;
-  logic [383:0] result_data;
   logic         result_written;
   logic [15:0]  result_written_group;
   logic [7:0]   result_written_member;
@@ -139,7 +157,6 @@ module srf_pixel_half (
   logic [7:0]   held_member;
   logic [3:0]   held_dst;
   logic [3:0]   held_mask;
-  logic [383:0] held_data;
   logic         texel_grant;
 
   srf_quad_table u_quad_table (
@@ -207,7 +224,7 @@ module srf_pixel_half (
     .input_open       (input_open),
     .rq_valid         (rq_valid),
     .rq_ready         (rq_ready),
-    .rq_data          (rq_data),
+    .rq_header        (rq_data[415:384]),
     .quad_start       (quad_start),
     .free_any         (free_any),
     .alloc_slot       (alloc_slot),
@@ -217,7 +234,6 @@ module srf_pixel_half (
     .input_valid      (input_valid),
     .input_slot       (input_slot),
     .input_register   (input_register),
-    .input_data       (input_data),
     .input_grant      (input_grant),
     .quad_partial     (quad_partial)
   );
@@ -272,7 +288,6 @@ module srf_pixel_half (
     .result_member       (result_member),
     .result_dst          (result_dst),
     .result_mask         (result_queue_mask),
-    .result_data         (result_data),
     .result_written      (result_written),
     .result_written_group (result_written_group),
     .result_written_member (result_written_member),
@@ -281,12 +296,10 @@ module srf_pixel_half (
     .texel_slot          (held_slot),
     .texel_dst           (held_dst),
     .texel_mask          (held_mask),
-    .texel_data          (held_data),
     .texel_grant         (texel_grant),
     .input_valid         (input_valid),
     .input_slot          (input_slot),
     .input_register      (input_register),
-    .input_data          (input_data),
     .input_grant         (input_grant),
     .src2_read           (src2_read),
     .src2_address        (src2_address),
@@ -294,7 +307,10 @@ module srf_pixel_half (
     .port0_write         (port0_write),
     .port0_mask          (port0_mask),
     .port0_address       (port0_address),
-    .write_data          (write_data)
+    .queue_load          (queue_load),
+    .queue_read          (queue_read),
+    .write_queue         (write_queue),
+    .write_texel         (write_texel)
   );
 
   srf_operand_path u_operand_path (
@@ -305,17 +321,21 @@ module srf_pixel_half (
     .issue_src2        (issue_src2),
     .issue_opcode      (issue_opcode),
     .issue_tag         ({issue_slot, issue_dst}),
-    .read_data         (read_data),
-    .port0_read_data   (port0_read_data),
     .pa_op_valid       (pa_op_valid),
     .pa_op_first       (pa_op_first),
-    .pa_op_data        (pa_op_data),
     .pa_op_code        (pa_op_code),
     .pa_op_tag         (pa_op_tag),
     .pa_res_valid      (pa_res_valid),
     .pa_res_first      (pa_res_first),
-    .pa_res_data       (pa_res_data),
     .pa_res_tag        (pa_res_tag),
+    .operand_src0_load  (operand_src0_load),
+    .operand_upper_load (operand_upper_load),
+    .operand_beat_load  (operand_beat_load),
+    .operand_beat_first (operand_beat_first),
+    .operand_src2_valid (operand_src2_valid),
+    .operand_port_load  (operand_port_load),
+    .result_beat_load  (result_beat_load),
+    .result_hold_load  (result_hold_load),
     .result_check_slot (result_check_slot),
     .result_check_dst  (result_check_dst),
     .result_due        (result_due),
@@ -327,7 +347,6 @@ module srf_pixel_half (
     .result_onehot     (result_onehot),
     .result_dst        (result_dst),
     .result_mask_out   (result_queue_mask),
-    .result_data       (result_data),
     .drop_alu          (drop_alu)
   );
 
@@ -339,16 +358,19 @@ module srf_pixel_half (
     .issue_tag          ({issue_slot, issue_dst}),
     .issue_sampler      (issue_opcode[3:0]),
     .texture_space      (texture_space),
-    .read_data          (read_data),
     .tx_req_valid       (tx_req_valid),
     .tx_req_ready       (tx_req_ready),
-    .tx_req_coord       (tx_req_coord),
     .tx_req_tag         (tx_req_tag),
     .tx_req_sampler     (tx_req_sampler),
     .tx_ret_valid       (tx_ret_valid),
     .tx_ret_ready       (tx_ret_ready),
-    .tx_ret_data        (tx_ret_data),
     .tx_ret_tag         (tx_ret_tag),
+    .request_spare_load (request_spare_load),
+    .request_spare_read (request_spare_read),
+    .request_from_spare (request_from_spare),
+    .request_out_load   (request_out_load),
+    .return_load        (return_load),
+    .texel_load         (texel_load),
     .texel_slot         (texel_slot),
     .texel_member       (texel_member),
     .texel_dst          (texel_dst),
@@ -365,7 +387,6 @@ module srf_pixel_half (
     .held_member        (held_member),
     .held_dst           (held_dst),
     .held_mask          (held_mask),
-    .held_data          (held_data),
     .texel_grant        (texel_grant),
     .drop_tex           (drop_tex)
   );
@@ -376,15 +397,22 @@ module srf_pixel_half (
     .scan_en      (scan_en),
     .issue_export (issue_export),
     .slot_header  (slot_header),
-    .export_space (export_space),
-    .read_data    (read_data),
-    .rop_valid    (rop_valid),
-    .rop_ready    (rop_ready),
-    .rop_data     (rop_data),
-    .rop_quad     (rop_quad)
+    .export_space    (export_space),
+    .rop_valid       (rop_valid),
+    .rop_ready       (rop_ready),
+    .rop_quad        (rop_quad),
+    .lane_spare_load (export_spare_load),
+    .lane_from_spare (export_from_spare),
+    .lane_out_load   (export_out_load)
   );
 
-  // four banks in lockstep, bank p holds pixel p
+  // Four banks in lockstep, bank p holding pixel p. Every per-pixel register
+  // and multiplexer sits in the bank's own slice beside its RAM row, and the
+  // central units send it only loads and selects.
+  logic [3:0][95:0] read_data;
+  logic [3:0][95:0] port0_read_data;
+  logic [3:0][95:0] write_data;
+
   srf_pixel_bank u_bank_0 (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -392,13 +420,49 @@ module srf_pixel_half (
     .scan_en         (scan_en),
     .read_enable     (read_enable),
     .read_address    (read_address),
-    .read_data       (read_data[95:0]),
+    .read_data       (read_data[0]),
     .port0_enable    (port0_enable),
     .port0_write     (port0_write),
     .port0_mask      (port0_mask),
     .port0_address   (port0_address),
-    .write_data      (write_data[95:0]),
-    .port0_read_data (port0_read_data[95:0])
+    .write_data      (write_data[0]),
+    .port0_read_data (port0_read_data[0])
+  );
+
+  srf_pixel_slice u_slice_0 (
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .read_data          (read_data[0]),
+    .port0_read_data    (port0_read_data[0]),
+    .input_load         (rq_ready),
+    .rq_data            (rq_data[95:0]),
+    .operand_src0_load  (operand_src0_load),
+    .operand_upper_load (operand_upper_load),
+    .operand_beat_load  (operand_beat_load),
+    .operand_beat_first (operand_beat_first),
+    .operand_src2_valid (operand_src2_valid),
+    .operand_port_load  (operand_port_load),
+    .pa_op_data         (pa_op_data[143:0]),
+    .result_beat_load   (result_beat_load),
+    .result_hold_load   (result_hold_load),
+    .pa_res_data        (pa_res_data[47:0]),
+    .queue_load         (queue_load),
+    .queue_read         (queue_read),
+    .request_spare_load (request_spare_load),
+    .request_spare_read (request_spare_read),
+    .request_from_spare (request_from_spare),
+    .request_out_load   (request_out_load),
+    .tx_req_coord       (tx_req_coord[71:0]),
+    .return_load        (return_load),
+    .tx_ret_data        (tx_ret_data[63:0]),
+    .texel_load         (texel_load),
+    .export_spare_load  (export_spare_load),
+    .export_from_spare  (export_from_spare),
+    .export_out_load    (export_out_load),
+    .rop_data           (rop_data[63:0]),
+    .write_queue        (write_queue),
+    .write_texel        (write_texel),
+    .write_data         (write_data[0])
   );
 
   srf_pixel_bank u_bank_1 (
@@ -408,13 +472,49 @@ module srf_pixel_half (
     .scan_en         (scan_en),
     .read_enable     (read_enable),
     .read_address    (read_address),
-    .read_data       (read_data[191:96]),
+    .read_data       (read_data[1]),
     .port0_enable    (port0_enable),
     .port0_write     (port0_write),
     .port0_mask      (port0_mask),
     .port0_address   (port0_address),
-    .write_data      (write_data[191:96]),
-    .port0_read_data (port0_read_data[191:96])
+    .write_data      (write_data[1]),
+    .port0_read_data (port0_read_data[1])
+  );
+
+  srf_pixel_slice u_slice_1 (
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .read_data          (read_data[1]),
+    .port0_read_data    (port0_read_data[1]),
+    .input_load         (rq_ready),
+    .rq_data            (rq_data[191:96]),
+    .operand_src0_load  (operand_src0_load),
+    .operand_upper_load (operand_upper_load),
+    .operand_beat_load  (operand_beat_load),
+    .operand_beat_first (operand_beat_first),
+    .operand_src2_valid (operand_src2_valid),
+    .operand_port_load  (operand_port_load),
+    .pa_op_data         (pa_op_data[287:144]),
+    .result_beat_load   (result_beat_load),
+    .result_hold_load   (result_hold_load),
+    .pa_res_data        (pa_res_data[95:48]),
+    .queue_load         (queue_load),
+    .queue_read         (queue_read),
+    .request_spare_load (request_spare_load),
+    .request_spare_read (request_spare_read),
+    .request_from_spare (request_from_spare),
+    .request_out_load   (request_out_load),
+    .tx_req_coord       (tx_req_coord[143:72]),
+    .return_load        (return_load),
+    .tx_ret_data        (tx_ret_data[127:64]),
+    .texel_load         (texel_load),
+    .export_spare_load  (export_spare_load),
+    .export_from_spare  (export_from_spare),
+    .export_out_load    (export_out_load),
+    .rop_data           (rop_data[127:64]),
+    .write_queue        (write_queue),
+    .write_texel        (write_texel),
+    .write_data         (write_data[1])
   );
 
   srf_pixel_bank u_bank_2 (
@@ -424,13 +524,49 @@ module srf_pixel_half (
     .scan_en         (scan_en),
     .read_enable     (read_enable),
     .read_address    (read_address),
-    .read_data       (read_data[287:192]),
+    .read_data       (read_data[2]),
     .port0_enable    (port0_enable),
     .port0_write     (port0_write),
     .port0_mask      (port0_mask),
     .port0_address   (port0_address),
-    .write_data      (write_data[287:192]),
-    .port0_read_data (port0_read_data[287:192])
+    .write_data      (write_data[2]),
+    .port0_read_data (port0_read_data[2])
+  );
+
+  srf_pixel_slice u_slice_2 (
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .read_data          (read_data[2]),
+    .port0_read_data    (port0_read_data[2]),
+    .input_load         (rq_ready),
+    .rq_data            (rq_data[287:192]),
+    .operand_src0_load  (operand_src0_load),
+    .operand_upper_load (operand_upper_load),
+    .operand_beat_load  (operand_beat_load),
+    .operand_beat_first (operand_beat_first),
+    .operand_src2_valid (operand_src2_valid),
+    .operand_port_load  (operand_port_load),
+    .pa_op_data         (pa_op_data[431:288]),
+    .result_beat_load   (result_beat_load),
+    .result_hold_load   (result_hold_load),
+    .pa_res_data        (pa_res_data[143:96]),
+    .queue_load         (queue_load),
+    .queue_read         (queue_read),
+    .request_spare_load (request_spare_load),
+    .request_spare_read (request_spare_read),
+    .request_from_spare (request_from_spare),
+    .request_out_load   (request_out_load),
+    .tx_req_coord       (tx_req_coord[215:144]),
+    .return_load        (return_load),
+    .tx_ret_data        (tx_ret_data[191:128]),
+    .texel_load         (texel_load),
+    .export_spare_load  (export_spare_load),
+    .export_from_spare  (export_from_spare),
+    .export_out_load    (export_out_load),
+    .rop_data           (rop_data[191:128]),
+    .write_queue        (write_queue),
+    .write_texel        (write_texel),
+    .write_data         (write_data[2])
   );
 
   srf_pixel_bank u_bank_3 (
@@ -440,13 +576,49 @@ module srf_pixel_half (
     .scan_en         (scan_en),
     .read_enable     (read_enable),
     .read_address    (read_address),
-    .read_data       (read_data[383:288]),
+    .read_data       (read_data[3]),
     .port0_enable    (port0_enable),
     .port0_write     (port0_write),
     .port0_mask      (port0_mask),
     .port0_address   (port0_address),
-    .write_data      (write_data[383:288]),
-    .port0_read_data (port0_read_data[383:288])
+    .write_data      (write_data[3]),
+    .port0_read_data (port0_read_data[3])
+  );
+
+  srf_pixel_slice u_slice_3 (
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .read_data          (read_data[3]),
+    .port0_read_data    (port0_read_data[3]),
+    .input_load         (rq_ready),
+    .rq_data            (rq_data[383:288]),
+    .operand_src0_load  (operand_src0_load),
+    .operand_upper_load (operand_upper_load),
+    .operand_beat_load  (operand_beat_load),
+    .operand_beat_first (operand_beat_first),
+    .operand_src2_valid (operand_src2_valid),
+    .operand_port_load  (operand_port_load),
+    .pa_op_data         (pa_op_data[575:432]),
+    .result_beat_load   (result_beat_load),
+    .result_hold_load   (result_hold_load),
+    .pa_res_data        (pa_res_data[191:144]),
+    .queue_load         (queue_load),
+    .queue_read         (queue_read),
+    .request_spare_load (request_spare_load),
+    .request_spare_read (request_spare_read),
+    .request_from_spare (request_from_spare),
+    .request_out_load   (request_out_load),
+    .tx_req_coord       (tx_req_coord[287:216]),
+    .return_load        (return_load),
+    .tx_ret_data        (tx_ret_data[255:192]),
+    .texel_load         (texel_load),
+    .export_spare_load  (export_spare_load),
+    .export_from_spare  (export_from_spare),
+    .export_out_load    (export_out_load),
+    .rop_data           (rop_data[255:192]),
+    .write_queue        (write_queue),
+    .write_texel        (write_texel),
+    .write_data         (write_data[3])
   );
 
 endmodule

@@ -2,28 +2,31 @@ module srf_pixel_out_buffer #(
   parameter int WIDTH  = 32,
   parameter int SPARES = 1
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
-  input  logic             push,
-  input  logic [WIDTH-1:0] push_data,
-  output logic             out_valid,
-  input  logic             out_ready,
-  output logic [WIDTH-1:0] out_data
+  input  logic                                        clk,
+  input  logic                                        rst_n,
+  input  logic                                        scan_en,
+  input  logic                                        push,
+  input  logic [WIDTH-1:0]                            push_data,
+  output logic                                        out_valid,
+  input  logic                                        out_ready,
+  output logic [WIDTH-1:0]                            out_data,
+
+  // the same loads for the data lanes kept beside the banks
+  output logic [SPARES-1:0]                           lane_spare_load,
+  output logic [((SPARES > 1) ? $clog2(SPARES) : 1)-1:0] lane_spare_read,
+  output logic                                        lane_from_spare,
+  output logic                                        lane_out_load
 );
 
   localparam int INDEX = (SPARES > 1) ? $clog2(SPARES) : 1;
 
-  logic [SPARES-1:0][WIDTH-1:0] spare;
-  logic [INDEX-1:0]             spare_write;
-  logic [INDEX-1:0]             spare_read;
-  logic [INDEX:0]               spares;
-  logic                         out_free;
-  logic                         out_load;
-  logic                         from_spare;
-  logic                         to_spare;
-  logic                         out_clock;
-  logic [WIDTH-1:0]             spare_head;
+  logic [INDEX-1:0] spare_write;
+  logic [INDEX-1:0] spare_read;
+  logic [INDEX:0]   spares;
+  logic             out_free;
+  logic             out_load;
+  logic             from_spare;
+  logic             to_spare;
 
   // the output loads only when empty, so out_ready reaches no wide logic
   assign out_free = ~out_valid;
@@ -31,23 +34,13 @@ module srf_pixel_out_buffer #(
   assign out_load = out_free & ((spares != '0) | push);
   assign to_spare = push & ~(out_free & (spares == '0));
 
-  for (genvar e = 0; e < SPARES; e++) begin : g_spare
-    logic             spare_clock;
-    logic [WIDTH-1:0] entry;
-
-    srf_clock_gate u_spare_gate (
-      .clk         (clk),
-      .enable      (to_spare & (spare_write == INDEX'(e))),
-      .scan_en     (scan_en),
-      .gated_clock (spare_clock)
-    );
-
-    always_ff @(posedge spare_clock) begin
-      entry <= push_data;
-    end
-
-    assign spare[e] = entry;
+  for (genvar e = 0; e < SPARES; e++) begin : g_spare_load
+    assign lane_spare_load[e] = to_spare & (spare_write == INDEX'(e));
   end
+
+  assign lane_spare_read = spare_read;
+  assign lane_from_spare = from_spare;
+  assign lane_out_load = out_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -71,21 +64,18 @@ module srf_pixel_out_buffer #(
     end
   end
 
-  srf_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (out_load),
-    .scan_en     (scan_en),
-    .gated_clock (out_clock)
+  srf_pixel_out_lane #(
+    .WIDTH  (WIDTH),
+    .SPARES (SPARES)
+  ) u_lane (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .spare_load (lane_spare_load),
+    .spare_read (spare_read),
+    .from_spare (from_spare),
+    .out_load   (out_load),
+    .push_data  (push_data),
+    .out_data   (out_data)
   );
-
-  if (SPARES == 1) begin : g_single
-    assign spare_head = spare[0];
-  end else begin : g_several
-    assign spare_head = spare[spare_read];
-  end
-
-  always_ff @(posedge out_clock) begin
-    out_data <= from_spare ? spare_head : push_data;
-  end
 
 endmodule

@@ -5,10 +5,10 @@ module srf_quad_in (
   input  logic [3:0]   cfg_pixel_inputs,
   input  logic         input_open,
 
-  // rasterizer
+  // rasterizer, with the pixel data taken by the bank slices on rq_ready
   input  logic         rq_valid,
   output logic         rq_ready,
-  input  logic [415:0] rq_data,
+  input  logic [31:0]  rq_header,
 
   // quad table
   output logic         quad_start,
@@ -22,7 +22,6 @@ module srf_quad_in (
   output logic         input_valid,
   output logic [6:0]   input_slot,
   output logic [3:0]   input_register,
-  output logic [383:0] input_data,
   input  logic         input_grant,
 
   output logic         quad_partial
@@ -103,8 +102,7 @@ module srf_quad_in (
   );
 
   always_ff @(posedge beat_clock) begin
-    alloc_header <= rq_data[415:384];
-    input_data <= rq_data[383:0];
+    alloc_header <= rq_header;
   end
 
 endmodule

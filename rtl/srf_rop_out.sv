@@ -8,14 +8,15 @@ module srf_rop_out (
   input  logic [31:0]  slot_header,
   output logic         export_space,
 
-  // bank port 1 read registers, pixel p in [96p+95:96p]
-  input  logic [383:0] read_data,
-
-  // ROP
+  // ROP, with the data from the bank slices
   output logic         rop_valid,
   input  logic         rop_ready,
-  output logic [255:0] rop_data,
-  output logic [31:0]  rop_quad
+  output logic [31:0]  rop_quad,
+
+  // loads of the slices' export lanes
+  output logic         lane_spare_load,
+  output logic         lane_from_spare,
+  output logic         lane_out_load
 );
 
   localparam int EXPORTS = 2;
@@ -26,7 +27,6 @@ module srf_rop_out (
   logic [31:0]  header;
   logic         issued_clock;
   logic         header_clock;
-  logic [255:0] converted;
 
   logic [1:0]   credits_next;
 
@@ -69,27 +69,22 @@ module srf_rop_out (
     header <= header_issued;
   end
 
-  for (genvar p = 0; p < 4; p++) begin : g_pixel
-    for (genvar c = 0; c < 4; c++) begin : g_component
-      srf_fp24_to_fp16 u_convert (
-        .value (read_data[96*p + 24*c +: 24]),
-        .half  (converted[64*p + 16*c +: 16])
-      );
-    end
-  end
-
   srf_pixel_out_buffer #(
-    .WIDTH  (288),
+    .WIDTH  (32),
     .SPARES (EXPORTS - 1)
   ) u_export_buffer (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (export_stage[2]),
-    .push_data ({header, converted}),
-    .out_valid (rop_valid),
-    .out_ready (rop_ready),
-    .out_data  ({rop_quad, rop_data})
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .push            (export_stage[2]),
+    .push_data       (header),
+    .out_valid       (rop_valid),
+    .out_ready       (rop_ready),
+    .out_data        (rop_quad),
+    .lane_spare_load (lane_spare_load),
+    .lane_spare_read (),
+    .lane_from_spare (lane_from_spare),
+    .lane_out_load   (lane_out_load)
   );
 
 endmodule

@@ -9,19 +9,22 @@ module srf_tex_path (
   input  logic [3:0]   issue_sampler,
   output logic         texture_space,
 
-  // bank port 1 read registers, pixel p in [96p+95:96p]
-  input  logic [383:0] read_data,
-
-  // texture unit
+  // texture unit, with the coordinates and texels in the bank slices
   output logic         tx_req_valid,
   input  logic         tx_req_ready,
-  output logic [287:0] tx_req_coord,
   output logic [10:0]  tx_req_tag,
   output logic [3:0]   tx_req_sampler,
   input  logic         tx_ret_valid,
   output logic         tx_ret_ready,
-  input  logic [255:0] tx_ret_data,
   input  logic [10:0]  tx_ret_tag,
+
+  // loads of the slices' request lanes, return and held texel registers
+  output logic [1:0]   request_spare_load,
+  output logic         request_spare_read,
+  output logic         request_from_spare,
+  output logic         request_out_load,
+  output logic         return_load,
+  output logic         texel_load,
 
   // quad table
   output logic [6:0]   texel_slot,
@@ -34,7 +37,7 @@ module srf_tex_path (
   output logic [127:0] resume_onehot,
   input  logic         resume_valid,
 
-  // converted texels to the write arbiter
+  // held texel to the write arbiter
   input  logic         queue_at_threshold,
   output logic         held_valid,
   output logic [6:0]   held_slot,
@@ -42,7 +45,6 @@ module srf_tex_path (
   output logic [7:0]   held_member,
   output logic [3:0]   held_dst,
   output logic [3:0]   held_mask,
-  output logic [383:0] held_data,
   input  logic         texel_grant,
 
   output logic         drop_tex
@@ -50,12 +52,11 @@ module srf_tex_path (
 
   localparam int REQUESTS = 3;
 
-  // requests: tag at issue, coordinates two edges later from the port 1 registers
+  // requests: tag at issue, pushed two edges later with the slices' coordinates
   logic [2:0]  request_stage;
   logic [14:0] request_info;
   logic [14:0] request_info_late;
   logic [1:0]  credits;
-  logic [302:0] request;
 
   logic [1:0]  credits_next;
 
@@ -83,25 +84,22 @@ module srf_tex_path (
     end
   end
 
-  always_comb begin
-    request[302:288] = request_info_late;
-    for (int p = 0; p < 4; p++) begin
-      request[72*p +: 72] = read_data[96*p +: 72];
-    end
-  end
-
   srf_pixel_out_buffer #(
-    .WIDTH  (303),
+    .WIDTH  (15),
     .SPARES (REQUESTS - 1)
   ) u_request_buffer (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (request_stage[2]),
-    .push_data (request),
-    .out_valid (tx_req_valid),
-    .out_ready (tx_req_ready),
-    .out_data  ({tx_req_sampler, tx_req_tag, tx_req_coord})
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .push            (request_stage[2]),
+    .push_data       (request_info_late),
+    .out_valid       (tx_req_valid),
+    .out_ready       (tx_req_ready),
+    .out_data        ({tx_req_sampler, tx_req_tag}),
+    .lane_spare_load (request_spare_load),
+    .lane_spare_read (request_spare_read),
+    .lane_from_spare (request_from_spare),
+    .lane_out_load   (request_out_load)
   );
 
   // returns
@@ -109,11 +107,9 @@ module srf_tex_path (
   logic [10:0]  return_tag;
   logic [6:0]   lookup_slot;
   logic [2:0]   mask_member;
-  logic [255:0] return_data;
   logic         return_clock;
   logic         return_take;
   logic         return_next;
-  logic [383:0] converted;
   logic         held_clock;
   logic         texel_move;
   logic         texel_accept;
@@ -122,6 +118,7 @@ module srf_tex_path (
   logic [15:0][3:0] held_mask_part;
 
   assign return_take = tx_ret_valid & tx_ret_ready;
+  assign return_load = return_take;
 
   srf_clock_gate u_return_gate (
     .clk         (clk),
@@ -135,13 +132,13 @@ module srf_tex_path (
     lookup_slot <= tx_ret_tag[10:4];
     texel_dst <= {8{tx_ret_tag[3:0]}};
     mask_member <= tx_ret_tag[6:4];
-    return_data <= tx_ret_data;
   end
 
   // the table lookups have their own copy of the tag
   assign texel_slot = lookup_slot;
   assign texel_member = mask_member;
   assign texel_move = return_valid & (~held_busy | texel_grant);
+  assign texel_load = texel_move;
   assign return_next = (return_valid & ~texel_move) | return_take;
 
   // the table marks a slot's texel held one edge after the move, so a return
@@ -149,13 +146,6 @@ module srf_tex_path (
   assign texel_accept = texel_due & ~(texel_held & (held_slot == return_tag[10:4]));
   assign texel_held = held_new & held_busy;
   assign held_valid = held_busy;
-
-  for (genvar c = 0; c < 16; c++) begin : g_convert
-    srf_fp16_to_fp24 u_convert (
-      .half  (return_data[16*c +: 16]),
-      .value (converted[24*c +: 24])
-    );
-  end
 
   // two entries, so tx_ret_ready stays high while returns flow
   always_ff @(posedge clk or negedge rst_n) begin
@@ -189,7 +179,6 @@ module srf_tex_path (
     held_member <= 8'd1 << return_tag[6:4];
     held_dst <= return_tag[3:0];
     held_mask_part <= texel_mask_part;
-    held_data <= converted;
   end
 
   assign held_mask = held_mask_part[held_slot[6:3]];

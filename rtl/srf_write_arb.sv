@@ -11,7 +11,6 @@ module srf_write_arb (
   input  logic [7:0]   result_member,
   input  logic [3:0]   result_dst,
   input  logic [3:0]   result_mask,
-  input  logic [383:0] result_data,
   output logic         result_written,
   output logic [15:0]  result_written_group,
   output logic [7:0]   result_written_member,
@@ -22,14 +21,12 @@ module srf_write_arb (
   input  logic [6:0]   texel_slot,
   input  logic [3:0]   texel_dst,
   input  logic [3:0]   texel_mask,
-  input  logic [383:0] texel_data,
   output logic         texel_grant,
 
   // quad input
   input  logic         input_valid,
   input  logic [6:0]   input_slot,
   input  logic [3:0]   input_register,
-  input  logic [383:0] input_data,
   output logic         input_grant,
 
   // src2 read from the sequencer
@@ -41,7 +38,12 @@ module srf_write_arb (
   output logic         port0_write,
   output logic [3:0]   port0_mask,
   output logic [8:0]   port0_address,
-  output logic [383:0] write_data
+
+  // queue entry loads and write data selects of the bank slices
+  output logic [3:0]   queue_load,
+  output logic [1:0]   queue_read,
+  output logic         write_queue,
+  output logic         write_texel
 );
 
   localparam int DEPTH = 4;
@@ -55,15 +57,13 @@ module srf_write_arb (
     endcase
   endfunction
 
-  // write-back queue
-  logic [DEPTH-1:0][383:0] queue_data;
+  // write-back queue, with the result data in the bank slices
   logic [DEPTH-1:0][6:0]   queue_slot;
   logic [DEPTH-1:0][3:0]   queue_dst;
   logic [DEPTH-1:0][3:0]   queue_mask;
   logic [DEPTH-1:0][15:0]  queue_group;
   logic [DEPTH-1:0][7:0]   queue_member;
   logic [1:0]              queue_write;
-  logic [1:0]              queue_read;
   logic [2:0]              queued;
   logic [2:0]              queued_next;
   logic                    queue_grant;
@@ -72,7 +72,6 @@ module srf_write_arb (
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic         entry_clock;
-    logic [383:0] entry_data;
     logic [6:0]   entry_slot;
     logic [3:0]   entry_dst;
     logic [3:0]   entry_mask;
@@ -81,13 +80,14 @@ module srf_write_arb (
 
     srf_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (result_valid & (queue_write == 2'(e))),
+      .enable      (queue_load[e]),
       .scan_en     (scan_en),
       .gated_clock (entry_clock)
     );
 
+    assign queue_load[e] = result_valid & (queue_write == 2'(e));
+
     always_ff @(posedge entry_clock) begin
-      entry_data <= result_data;
       entry_slot <= result_slot;
       entry_dst <= result_dst;
       entry_mask <= result_mask;
@@ -95,7 +95,6 @@ module srf_write_arb (
       entry_member <= result_member;
     end
 
-    assign queue_data[e] = entry_data;
     assign queue_slot[e] = entry_slot;
     assign queue_dst[e] = entry_dst;
     assign queue_mask[e] = entry_mask;
@@ -169,22 +168,23 @@ module srf_write_arb (
   assign result_written_group = queue_group[queue_read];
   assign result_written_member = queue_member[queue_read];
 
+  // the slices choose the write data with the same selects as the address
+  assign write_queue = queue_selected;
+  assign write_texel = texel_selected;
+
   // port 0 command; without a grant the address, mask and data are not used, as the
   // port is idle, reads with src2_address or ignores the mask and the data
   always_comb begin
     port0_enable = src2_read | queue_grant | texel_grant | input_grant;
     port0_write = queue_grant | texel_grant | input_grant;
     port0_mask = 4'hf;
-    write_data = input_data;
     port0_address = bank_address(input_slot, input_register, cfg_regs_code);
     if (queue_selected) begin
       port0_address = bank_address(queue_slot[queue_read], queue_dst[queue_read], cfg_regs_code);
       port0_mask = queue_mask[queue_read];
-      write_data = queue_data[queue_read];
     end else if (texel_selected) begin
       port0_address = bank_address(texel_slot, texel_dst, cfg_regs_code);
       port0_mask = texel_mask;
-      write_data = texel_data;
     end
     if (src2_read) begin
       port0_address = src2_address;
