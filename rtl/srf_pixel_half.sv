@@ -83,8 +83,6 @@ module srf_pixel_half (
   logic         issue_export;
   logic         issue_park;
   logic [127:0] issue_onehot;
-  logic [127:0] issue_header_select;
-  logic [1:0]   issue_header_class;
   logic [6:0]   issue_slot;
   logic [3:0]   issue_dst;
   logic [3:0]   issue_mask;
@@ -92,7 +90,7 @@ module srf_pixel_half (
   logic         issue_src2;
   logic [7:0]   issue_opcode;
   logic [8:0]   issue_next_pc;
-  logic [31:0]  slot_header;
+  logic [31:0]  head_header;
 
   // bank ports
   logic         read_enable;
@@ -169,7 +167,6 @@ module srf_pixel_half (
     .free_any            (free_any),
     .alloc_slot          (alloc_slot),
     .alloc_valid         (alloc_valid),
-    .alloc_header        (alloc_header),
     .loaded_valid        (loaded_valid),
     .eligible            (eligible),
     .pick_valid          (pick_valid),
@@ -189,9 +186,6 @@ module srf_pixel_half (
     .issue_mask          (issue_mask),
     .issue_export_next   (issue_export_next),
     .issue_next_pc       (issue_next_pc),
-    .header_select       (issue_header_select),
-    .header_class        (issue_header_class),
-    .slot_header         (slot_header),
     .result_check_slot   (result_check_slot),
     .result_check_dst    (result_check_dst),
     .result_due          (result_due),
@@ -238,6 +232,16 @@ module srf_pixel_half (
     .quad_partial     (quad_partial)
   );
 
+  srf_quad_header_queue u_quad_header_queue (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .write        (alloc_valid),
+    .write_header (alloc_header),
+    .read         (issue_export),
+    .head_header  (head_header)
+  );
+
   srf_pixel_seq u_pixel_seq (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -262,8 +266,6 @@ module srf_pixel_half (
     .issue_export      (issue_export),
     .issue_park        (issue_park),
     .issue_onehot      (issue_onehot),
-    .issue_header_select (issue_header_select),
-    .issue_header_class  (issue_header_class),
     .issue_slot        (issue_slot),
     .issue_dst         (issue_dst),
     .issue_mask        (issue_mask),
@@ -396,7 +398,7 @@ module srf_pixel_half (
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .issue_export (issue_export),
-    .slot_header  (slot_header),
+    .head_header  (head_header),
     .export_space    (export_space),
     .rop_valid       (rop_valid),
     .rop_ready       (rop_ready),

@@ -30,8 +30,6 @@ module srf_pixel_seq (
   output logic         issue_export,
   output logic         issue_park,
   output logic [127:0] issue_onehot,
-  output logic [127:0] issue_header_select,
-  output logic [1:0]   issue_header_class,
   output logic [6:0]   issue_slot,
   output logic [3:0]   issue_dst,
   output logic [3:0]   issue_mask,
@@ -324,7 +322,7 @@ module srf_pixel_seq (
     ram_pc <= fetch_address;
   end
 
-  // issue register, with the slot also as one-hots, in two copies for the fan-out
+  // issue register, with the slot also as a one-hot
   srf_clock_gate u_instr_gate (
     .clk         (clk),
     .enable      (instr_load),
@@ -340,8 +338,6 @@ module srf_pixel_seq (
     instr_texture <= fetch_data[31:30] == 2'd1;
     instr_export <= fetch_data[31:30] == 2'd2;
     issue_onehot <= ram_onehot;
-    issue_header_select <= ram_onehot;
-    issue_header_class <= ram_slot[1:0];
   end
 
   // an instruction that reaches a held issue stage is given back to its quad;

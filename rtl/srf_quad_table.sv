@@ -10,7 +10,6 @@ module srf_quad_table (
   output logic         free_any,
   output logic [6:0]   alloc_slot,
   input  logic         alloc_valid,
-  input  logic [31:0]  alloc_header,
   input  logic         loaded_valid,
 
   // pick and fetch
@@ -34,9 +33,6 @@ module srf_quad_table (
   input  logic [3:0]   issue_mask,
   input  logic         issue_export_next,
   input  logic [8:0]   issue_next_pc,
-  input  logic [127:0] header_select,
-  input  logic [1:0]   header_class,
-  output logic [31:0]  slot_header,
 
   // ALU results
   input  logic [6:0]   result_check_slot,
@@ -95,7 +91,6 @@ module srf_quad_table (
   logic [SLOTS-1:0][8:0]  pc;
   logic [SLOTS-1:0][3:0]  pending_dst;
   logic [SLOTS-1:0][3:0]  pending_mask;
-  logic [SLOTS-1:0][31:0] header;
 
   logic [SLOTS-1:0] alloc_hit;
   logic [SLOTS-1:0] loaded_hit;
@@ -237,11 +232,9 @@ module srf_quad_table (
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic        field_load;
     logic        field_clock;
-    logic        header_clock;
     logic [8:0]  slot_pc;
     logic [3:0]  slot_dst;
     logic [3:0]  slot_mask;
-    logic [31:0] entry_header;
 
     // each eighth of the slots compares with its own copy of the destination
     assign texel_match[s] = (state[s] == TEX_DUE) & (pending_dst[s] == texel_dst[s / 16]);
@@ -307,27 +300,14 @@ module srf_quad_table (
     assign pending_dst[s] = slot_dst;
     assign pending_mask[s] = slot_mask;
 
-    srf_clock_gate u_header_gate (
-      .clk         (clk),
-      .enable      (alloc_hit[s]),
-      .scan_en     (scan_en),
-      .gated_clock (header_clock)
-    );
-
-    always_ff @(posedge header_clock) begin
-      entry_header <= alloc_header;
-    end
-
-    assign header[s] = entry_header;
-
     assign eligible[s] = ((state[s] == READY) | loaded_hit[s] | written_hit[s]) & (~export_next[s] | head_hit[s]);
     // a slot whose export issued at the last edge is free already
     assign free_state[s] = (state[s] == FREE) & below_limit[s];
     assign free_vector[s] = free_state[s] | (issued_export & issue_onehot[s]);
   end
 
-  // the fetch and header reads take one-hot selects, in four classes of 32 slots,
-  // and the class is chosen last
+  // the fetch read takes a one-hot select, in four classes of 32 slots, and the
+  // class is chosen last
   always_comb begin
     for (int b = 0; b < 9; b++) begin
       logic [3:0] class_pc;
@@ -339,17 +319,6 @@ module srf_quad_table (
         class_pc[c] = |terms;
       end
       fetch_pc[b] = class_pc[pick_class];
-    end
-    for (int b = 0; b < 32; b++) begin
-      logic [3:0] class_header;
-      for (int c = 0; c < 4; c++) begin
-        logic [SLOTS/4-1:0] terms;
-        for (int k = 0; k < SLOTS / 4; k++) begin
-          terms[k] = header_select[4*k + c] & header[4*k + c][b];
-        end
-        class_header[c] = |terms;
-      end
-      slot_header[b] = class_header[header_class];
     end
   end
 

@@ -5,7 +5,7 @@ module srf_rop_out (
 
   // export issue from the sequencer
   input  logic         issue_export,
-  input  logic [31:0]  slot_header,
+  input  logic [31:0]  head_header,
   output logic         export_space,
 
   // ROP, with the data from the bank slices
@@ -45,8 +45,7 @@ module srf_rop_out (
     end
   end
 
-  // header read in the issue cycle, before the freed slot can be given out again,
-  // and moved on before the next export can issue
+  // the export is the head of the header queue, which moves on at the issue edge
   srf_clock_gate u_issued_gate (
     .clk         (clk),
     .enable      (issue_export),
@@ -55,7 +54,7 @@ module srf_rop_out (
   );
 
   always_ff @(posedge issued_clock) begin
-    header_issued <= slot_header;
+    header_issued <= head_header;
   end
 
   srf_clock_gate u_header_gate (
