@@ -17,6 +17,7 @@
     "rtl/srf_pixel_slice.sv",
     "rtl/srf_program_mem.sv",
     "rtl/srf_quad_in.sv",
+    "rtl/srf_quad_group.sv",
     "rtl/srf_quad_header_queue.sv",
     "rtl/srf_quad_table.sv",
     "rtl/srf_regs.sv",

@@ -37,9 +37,6 @@ module srf_operand_path (
   // whole results to the write-back queue
   output logic         result_valid,
   output logic [6:0]   result_slot,
-  output logic [15:0]  result_group,
-  output logic [7:0]   result_member,
-  output logic [127:0] result_onehot,
   output logic [3:0]   result_dst,
   output logic [3:0]   result_mask_out,
 
@@ -207,20 +204,11 @@ module srf_operand_path (
   always_ff @(posedge held_clock) begin
     held_tag <= beat_tag;
     held_mask_part <= result_mask_part;
-    result_group <= 16'd1 << check_slot[6:3];
-    result_member <= 8'd1 << check_slot[2:0];
   end
 
   assign result_valid = complete & held_due;
   assign result_slot = held_tag[10:4];
   assign result_dst = held_tag[3:0];
   assign result_mask_out = held_mask_part[held_tag[10:7]];
-
-  // the slot also through its decoded group and member, for the table
-  always_comb begin
-    for (int s = 0; s < 128; s++) begin
-      result_onehot[s] = result_group[s / 8] & result_member[s % 8];
-    end
-  end
 
 endmodule

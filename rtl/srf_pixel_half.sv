@@ -66,23 +66,24 @@ module srf_pixel_half (
   logic         input_grant;
 
   // pick and issue
-  logic [127:0] eligible;
+  logic [15:0]  after_offer;
+  logic [15:0][2:0] after_member;
+  logic [15:0]  first_offer;
+  logic [15:0][2:0] first_member;
   logic         pick_valid;
-  logic [127:0] pick_onehot;
-  logic [1:0]   pick_class;
+  logic [6:0]   pick_slot;
   logic [8:0]   fetch_pc;
   logic         cancel_valid;
-  logic [127:0] cancel_onehot;
+  logic [6:0]   cancel_slot;
   logic         head_next_valid;
   logic [6:0]   head_next_slot;
-  logic [127:0] resume_onehot;
+  logic [6:0]   resume_slot;
   logic         texture_space;
   logic         export_space;
   logic         issue_alu;
   logic         issue_texture;
   logic         issue_export;
   logic         issue_park;
-  logic [127:0] issue_onehot;
   logic [6:0]   issue_slot;
   logic [3:0]   issue_dst;
   logic [3:0]   issue_mask;
@@ -132,14 +133,10 @@ module srf_pixel_half (
   logic [15:0][3:0] result_mask_part;
   logic         result_valid;
   logic [6:0]   result_slot;
-  logic [127:0] result_onehot;
   logic [3:0]   result_dst;
   logic [3:0]   result_queue_mask;
   logic         result_written;
-  logic [15:0]  result_written_group;
-  logic [7:0]   result_written_member;
-  logic [15:0]  result_group;
-  logic [7:0]   result_member;
+  logic [6:0]   result_written_slot;
   logic         queue_at_threshold;
   logic [6:0]   texel_slot;
   logic [2:0]   texel_member;
@@ -151,8 +148,6 @@ module srf_pixel_half (
   logic         resume_valid;
   logic         held_valid;
   logic [6:0]   held_slot;
-  logic [15:0]  held_group;
-  logic [7:0]   held_member;
   logic [3:0]   held_dst;
   logic [3:0]   held_mask;
   logic         texel_grant;
@@ -168,16 +163,18 @@ module srf_pixel_half (
     .alloc_slot          (alloc_slot),
     .alloc_valid         (alloc_valid),
     .loaded_valid        (loaded_valid),
-    .eligible            (eligible),
+    .after_offer         (after_offer),
+    .after_member        (after_member),
+    .first_offer         (first_offer),
+    .first_member        (first_member),
     .pick_valid          (pick_valid),
-    .pick_onehot         (pick_onehot),
-    .pick_class          (pick_class),
+    .pick_slot           (pick_slot),
     .fetch_pc            (fetch_pc),
     .cancel_valid        (cancel_valid),
-    .cancel_onehot       (cancel_onehot),
+    .cancel_slot         (cancel_slot),
     .head_next_valid     (head_next_valid),
     .head_next_slot      (head_next_slot),
-    .issue_onehot        (issue_onehot),
+    .issue_slot          (issue_slot),
     .issue_alu           (issue_alu),
     .issue_texture       (issue_texture),
     .issue_export        (issue_export),
@@ -191,10 +188,9 @@ module srf_pixel_half (
     .result_due          (result_due),
     .result_mask_part    (result_mask_part),
     .result_accept       (result_valid),
-    .result_onehot       (result_onehot),
+    .result_slot         (result_slot),
     .result_written      (result_written),
-    .result_written_group (result_written_group),
-    .result_written_member (result_written_member),
+    .result_written_slot (result_written_slot),
     .texel_slot          (texel_slot),
     .texel_member        (texel_member),
     .texel_dst           (texel_dst),
@@ -202,10 +198,9 @@ module srf_pixel_half (
     .texel_due           (texel_due),
     .texel_held          (texel_held),
     .texel_written       (texel_grant),
-    .texel_written_group (held_group),
-    .texel_written_member (held_member),
+    .texel_written_slot  (held_slot),
     .resume_head         (resume_head),
-    .resume_onehot       (resume_onehot),
+    .resume_slot         (resume_slot),
     .resume_valid        (resume_valid),
     .quad_count          (quad_count)
   );
@@ -247,12 +242,14 @@ module srf_pixel_half (
     .rst_n             (rst_n),
     .scan_en           (scan_en),
     .cfg_regs_code     (cfg_regs_code),
-    .eligible          (eligible),
+    .after_offer       (after_offer),
+    .after_member      (after_member),
+    .first_offer       (first_offer),
+    .first_member      (first_member),
     .pick_valid        (pick_valid),
-    .pick_onehot       (pick_onehot),
-    .pick_class        (pick_class),
+    .pick_slot         (pick_slot),
     .cancel_valid      (cancel_valid),
-    .cancel_onehot     (cancel_onehot),
+    .cancel_slot       (cancel_slot),
     .head_next_valid   (head_next_valid),
     .head_next_slot    (head_next_slot),
     .fetch_valid       (fetch_valid),
@@ -265,7 +262,6 @@ module srf_pixel_half (
     .issue_texture     (issue_texture),
     .issue_export      (issue_export),
     .issue_park        (issue_park),
-    .issue_onehot      (issue_onehot),
     .issue_slot        (issue_slot),
     .issue_dst         (issue_dst),
     .issue_mask        (issue_mask),
@@ -286,13 +282,10 @@ module srf_pixel_half (
     .cfg_regs_code       (cfg_regs_code),
     .result_valid        (result_valid),
     .result_slot         (result_slot),
-    .result_group        (result_group),
-    .result_member       (result_member),
     .result_dst          (result_dst),
     .result_mask         (result_queue_mask),
     .result_written      (result_written),
-    .result_written_group (result_written_group),
-    .result_written_member (result_written_member),
+    .result_written_slot (result_written_slot),
     .queue_at_threshold  (queue_at_threshold),
     .texel_valid         (held_valid),
     .texel_slot          (held_slot),
@@ -344,9 +337,6 @@ module srf_pixel_half (
     .result_mask_part  (result_mask_part),
     .result_valid      (result_valid),
     .result_slot       (result_slot),
-    .result_group      (result_group),
-    .result_member     (result_member),
-    .result_onehot     (result_onehot),
     .result_dst        (result_dst),
     .result_mask_out   (result_queue_mask),
     .drop_alu          (drop_alu)
@@ -380,13 +370,11 @@ module srf_pixel_half (
     .texel_due          (texel_due),
     .texel_held         (texel_held),
     .resume_head        (resume_head),
-    .resume_onehot      (resume_onehot),
+    .resume_slot        (resume_slot),
     .resume_valid       (resume_valid),
     .queue_at_threshold (queue_at_threshold),
     .held_valid         (held_valid),
     .held_slot          (held_slot),
-    .held_group         (held_group),
-    .held_member        (held_member),
     .held_dst           (held_dst),
     .held_mask          (held_mask),
     .texel_grant        (texel_grant),

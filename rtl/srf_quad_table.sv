@@ -13,18 +13,20 @@ module srf_quad_table (
   input  logic         loaded_valid,
 
   // pick and fetch
-  output logic [127:0] eligible,
+  output logic [15:0]  after_offer,
+  output logic [15:0][2:0] after_member,
+  output logic [15:0]  first_offer,
+  output logic [15:0][2:0] first_member,
   input  logic         pick_valid,
-  input  logic [127:0] pick_onehot,
-  input  logic [1:0]   pick_class,
+  input  logic [6:0]   pick_slot,
   output logic [8:0]   fetch_pc,
   input  logic         cancel_valid,
-  input  logic [127:0] cancel_onehot,
+  input  logic [6:0]   cancel_slot,
 
   // issue
   output logic         head_next_valid,
   output logic [6:0]   head_next_slot,
-  input  logic [127:0] issue_onehot,
+  input  logic [6:0]   issue_slot,
   input  logic         issue_alu,
   input  logic         issue_texture,
   input  logic         issue_export,
@@ -40,10 +42,9 @@ module srf_quad_table (
   output logic         result_due,
   output logic [15:0][3:0] result_mask_part,
   input  logic         result_accept,
-  input  logic [127:0] result_onehot,
+  input  logic [6:0]   result_slot,
   input  logic         result_written,
-  input  logic [15:0]  result_written_group,
-  input  logic [7:0]   result_written_member,
+  input  logic [6:0]   result_written_slot,
 
   // texture returns and resequencing
   input  logic [6:0]   texel_slot,
@@ -53,75 +54,25 @@ module srf_quad_table (
   output logic         texel_due,
   input  logic         texel_held,
   input  logic         texel_written,
-  input  logic [15:0]  texel_written_group,
-  input  logic [7:0]   texel_written_member,
+  input  logic [6:0]   texel_written_slot,
   input  logic         resume_head,
-  input  logic [127:0] resume_onehot,
+  input  logic [6:0]   resume_slot,
   output logic         resume_valid,
 
   output logic [7:0]   quad_count
 );
 
-  localparam int SLOTS = 128;
-
-  // slot decoded through its group and member
-  function automatic logic [SLOTS-1:0] slot_hit(logic [6:0] slot);
-    logic [15:0] group;
-    logic [7:0]  member;
-    group = 16'd1 << slot[6:3];
-    member = 8'd1 << slot[2:0];
-    for (int s = 0; s < SLOTS; s++) begin
-      slot_hit[s] = group[s / 8] & member[s % 8];
-    end
-  endfunction
-
-  localparam logic [3:0] FREE       = 4'd0;
-  localparam logic [3:0] LOADING    = 4'd1;
-  localparam logic [3:0] READY      = 4'd2;
-  localparam logic [3:0] PICKED     = 4'd3;
-  localparam logic [3:0] ALU_DUE    = 4'd4;
-  localparam logic [3:0] ALU_QUEUED = 4'd5;
-  localparam logic [3:0] TEX_DUE    = 4'd6;
-  localparam logic [3:0] TEX_HELD   = 4'd7;
-  localparam logic [3:0] TEX_DONE   = 4'd8;
-
-  logic [SLOTS-1:0][3:0]  state;
-  logic [SLOTS-1:0][3:0]  state_next;
-  logic [SLOTS-1:0]       export_next;
-  logic [SLOTS-1:0][8:0]  pc;
-  logic [SLOTS-1:0][3:0]  pending_dst;
-  logic [SLOTS-1:0][3:0]  pending_mask;
-
-  logic [SLOTS-1:0] alloc_hit;
-  logic [SLOTS-1:0] loaded_hit;
-  logic [SLOTS-1:0] pick_hit;
-  logic [SLOTS-1:0] cancel_hit;
-  logic [SLOTS-1:0] issue_hit;
-  logic [SLOTS-1:0] accept_hit;
-  logic [SLOTS-1:0] written_hit;
-  logic [SLOTS-1:0] held_slot_hit;
-  logic [SLOTS-1:0] texel_held_hit;
-  logic [SLOTS-1:0] texel_written_hit;
-  logic [SLOTS-1:0] head_hit;
-  logic [SLOTS-1:0] below_limit;
-  logic [SLOTS-1:0] free_vector;
-  logic [SLOTS-1:0] free_state;
-  logic             issued_any;
-  logic [15:0]      alloc_group;
-  logic [7:0]       alloc_member;
-  logic             head_valid;
-  logic [6:0]       head_slot;
-  logic             issued_waits;
+  localparam int GROUPS = 16;
 
   // the issue acts on its slot one edge late, from registered events, while the
-  // issue stage still holds the one-hot and the fields: an instruction arrives two
+  // issue stage still holds the slot and the fields: an instruction arrives two
   // edges after its pick, so only while turn is low, and an issue ends a cycle with
   // turn high, so the next load is at least one edge after it
-  logic       issued_alu;
-  logic       issued_texture;
-  logic       issued_export;
-  logic       issued_park;
-  logic [3:0] issue_state;
+  logic issued_alu;
+  logic issued_texture;
+  logic issued_export;
+  logic issued_park;
+  logic issued_waits;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -137,302 +88,183 @@ module srf_quad_table (
     end
   end
 
-  assign issued_any = issued_alu | issued_texture | issued_export | issued_park;
-
-  always_comb begin
-    if (issued_texture) begin
-      issue_state = TEX_DUE;
-    end else if (issued_export) begin
-      issue_state = FREE;
-    end else if (issued_park) begin
-      issue_state = READY;
-    end else begin
-      issue_state = ALU_DUE;
-    end
-  end
   assign issued_waits = issued_alu | issued_texture;
-
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      alloc_hit[s] = alloc_valid & alloc_group[s / 8] & alloc_member[s % 8];
-    end
-  end
-  assign pick_hit = pick_valid ? pick_onehot : '0;
-  assign cancel_hit = cancel_valid ? cancel_onehot : '0;
-  assign issue_hit = issued_any ? issue_onehot : '0;
 
   // an accepted result reaches the state one edge late, while the operand path still
   // holds its slot; in between, the due check takes it as queued already
   logic accept_late;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      accept_late <= 1'b0;
-    end else begin
-      accept_late <= result_accept;
-    end
-  end
-
-  assign accept_hit = accept_late ? result_onehot : '0;
-
   // written results, written texels and last input beats reach the state one edge
   // late, from registered copies; in between, eligibility and the resume check take
   // them as done already. The loaded quad is the one allocated last, since quad input
   // takes one quad at a time and allocates the next two edges after the last beat.
-  logic        loaded_late;
-  logic [15:0] loading_group;
-  logic [7:0]  loading_member;
-  logic        written_late;
-  logic [15:0] written_group;
-  logic [7:0]  written_member;
-  logic        texel_written_late;
-  logic [15:0] texel_late_group;
-  logic [7:0]  texel_late_member;
+  logic       loaded_late;
+  logic [6:0] loading_slot;
+  logic       written_late;
+  logic [6:0] written_slot;
+  logic       texel_written_late;
+  logic [6:0] texel_late_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      accept_late <= 1'b0;
       loaded_late <= 1'b0;
       written_late <= 1'b0;
       texel_written_late <= 1'b0;
+      loading_slot <= 7'd0;
     end else begin
+      accept_late <= result_accept;
       loaded_late <= loaded_valid;
       written_late <= result_written;
       texel_written_late <= texel_written;
+      if (alloc_valid) begin
+        loading_slot <= alloc_slot;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (alloc_valid) begin
-      loading_group <= alloc_group;
-      loading_member <= alloc_member;
-    end
-    written_group <= result_written_group;
-    written_member <= result_written_member;
-    texel_late_group <= texel_written_group;
-    texel_late_member <= texel_written_member;
+    written_slot <= result_written_slot;
+    texel_late_slot <= texel_written_slot;
   end
 
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      loaded_hit[s] = loaded_late & loading_group[s / 8] & loading_member[s % 8];
-      written_hit[s] = written_late & written_group[s / 8] & written_member[s % 8];
-      held_slot_hit[s] = texel_written_group[s / 8] & texel_written_member[s % 8];
-      texel_written_hit[s] = texel_written_late & texel_late_group[s / 8] & texel_late_member[s % 8];
-    end
-  end
-
-  assign texel_held_hit = texel_held ? held_slot_hit : '0;
-
-  logic [SLOTS-1:0] texel_match;
-  logic [SLOTS-1:0] result_match;
-  logic [SLOTS-1:0] resume_done;
-  logic [SLOTS-1:0] resume_take;
-
-  // slot state
-  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    logic        field_load;
-    logic        field_clock;
-    logic [8:0]  slot_pc;
-    logic [3:0]  slot_dst;
-    logic [3:0]  slot_mask;
-
-    // each eighth of the slots compares with its own copy of the destination
-    assign texel_match[s] = (state[s] == TEX_DUE) & (pending_dst[s] == texel_dst[s / 16]);
-    assign result_match[s] = (state[s] == ALU_DUE) & ~accept_hit[s] & (pending_dst[s] == result_check_dst[s / 16]);
-    assign resume_done[s] = resume_onehot[s] & ((state[s] == TEX_DONE) | texel_written_hit[s]);
-    assign resume_take[s] = resume_head & resume_done[s];
-
-    // each event belongs to one state of the slot, so at most one acts at a time and
-    // the new state is an OR of their codes; the one exception is a late texel write
-    // with the resume that it allows, and the resume wins
-    logic       ready_hit;
-    logic       done_hit;
-    logic       any_hit;
-    logic [3:0] hit_state;
-
-    always_comb begin
-      ready_hit = loaded_hit[s] | cancel_hit[s] | written_hit[s] | resume_take[s];
-      done_hit = texel_written_hit[s] & ~resume_take[s];
-      any_hit = alloc_hit[s] | ready_hit | pick_hit[s] | accept_hit[s] | texel_held_hit[s] | texel_written_hit[s] | issue_hit[s];
-      hit_state = (alloc_hit[s] ? LOADING : FREE)
-                | (ready_hit ? READY : FREE)
-                | (pick_hit[s] ? PICKED : FREE)
-                | (accept_hit[s] ? ALU_QUEUED : FREE)
-                | (texel_held_hit[s] ? TEX_HELD : FREE)
-                | (done_hit ? TEX_DONE : FREE)
-                | (issue_hit[s] ? issue_state : FREE);
-      state_next[s] = any_hit ? hit_state : state[s];
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        state[s] <= FREE;
-        export_next[s] <= 1'b0;
-      end else begin
-        state[s] <= state_next[s];
-        if (alloc_hit[s]) begin
-          export_next[s] <= 1'b0;
-        end else if (issue_hit[s] & issued_park) begin
-          export_next[s] <= 1'b1;
-        end else if (issue_hit[s] & issued_waits) begin
-          export_next[s] <= issue_export_next;
-        end
-      end
-    end
-
-    // pc, destination and mask of the instruction in flight
-    assign field_load = alloc_hit[s] | (issue_hit[s] & issued_waits);
-
-    srf_clock_gate u_field_gate (
-      .clk         (clk),
-      .enable      (field_load),
-      .scan_en     (scan_en),
-      .gated_clock (field_clock)
-    );
-
-    always_ff @(posedge field_clock) begin
-      slot_pc <= alloc_hit[s] ? cfg_pixel_start : issue_next_pc;
-      slot_dst <= issue_dst;
-      slot_mask <= issue_mask;
-    end
-
-    assign pc[s] = slot_pc;
-    assign pending_dst[s] = slot_dst;
-    assign pending_mask[s] = slot_mask;
-
-    assign eligible[s] = ((state[s] == READY) | loaded_hit[s] | written_hit[s]) & (~export_next[s] | head_hit[s]);
-    // a slot whose export issued at the last edge is free already
-    assign free_state[s] = (state[s] == FREE) & below_limit[s];
-    assign free_vector[s] = free_state[s] | (issued_export & issue_onehot[s]);
-  end
-
-  // the fetch read takes a one-hot select, in four classes of 32 slots, and the
-  // class is chosen last
-  always_comb begin
-    for (int b = 0; b < 9; b++) begin
-      logic [3:0] class_pc;
-      for (int c = 0; c < 4; c++) begin
-        logic [SLOTS/4-1:0] terms;
-        for (int k = 0; k < SLOTS / 4; k++) begin
-          terms[k] = pick_onehot[32*(k/8) + 8*c + k%8] & pc[32*(k/8) + 8*c + k%8][b];
-        end
-        class_pc[c] = |terms;
-      end
-      fetch_pc[b] = class_pc[pick_class];
-    end
-  end
-
-  // due checks, each member of the groups in each half apart, chosen last
-  function automatic logic member_read(logic [SLOTS-1:0] match, logic [6:0] slot);
-    logic [1:0][7:0] member_any;
-    logic [7:0]      group;
-    group = 8'd1 << slot[5:3];
-    for (int h = 0; h < 2; h++) begin
-      for (int i = 0; i < 8; i++) begin
-        logic [7:0] terms;
-        for (int g = 0; g < 8; g++) begin
-          terms[g] = group[g] & match[64*h + 8*g + i];
-        end
-        member_any[h][i] = |terms;
-      end
-    end
-    member_read = member_any[slot[6]][slot[2:0]];
-  endfunction
-
-  assign result_due = member_read(result_match, result_check_slot);
-  assign texel_due = member_read(texel_match, texel_slot);
-
-  // masks in two steps, the member here and the group a cycle later
-  always_comb begin
-    for (int g = 0; g < 16; g++) begin
-      result_mask_part[g] = pending_mask[{4'(g), result_check_slot[2:0]}];
-      texel_mask_part[g] = pending_mask[{4'(g), texel_member}];
-    end
-  end
-  assign resume_valid = resume_head & (|resume_done);
-
-  // allocation, lowest free slot below 512/R
+  // allocation below 512/R; R changes only while the table is empty, so a local
+  // copy a cycle late is exact
   logic upper_open;
   logic middle_open;
 
-  // R changes only while the table is empty, so a local copy a cycle late is exact
   always_ff @(posedge clk) begin
     upper_open <= cfg_regs_code == 2'd0;
     middle_open <= cfg_regs_code[1] == 1'b0;
   end
 
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (s < 32) begin
-        below_limit[s] = 1'b1;
-      end else if (s < 64) begin
-        below_limit[s] = middle_open;
-      end else begin
-        below_limit[s] = upper_open;
-      end
+  // the head for eligibility, a cycle behind head_slot; picks use eligibility only
+  // while turn is low, and after an export the mark is right by the second such
+  // cycle, as head_slot was
+  logic       head_valid;
+  logic [6:0] head_slot;
+  logic       head_mark_valid;
+  logic [6:0] head_mark_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_mark_valid <= 1'b0;
+    end else begin
+      head_mark_valid <= head_valid;
     end
   end
 
-  // two stages, since allocations are at least three cycles apart
-  logic [15:0]      group_any;
-  logic [15:0]      group_free;
-  logic [15:0][2:0] group_first;
-  logic [15:0]      lowest_group;
-  logic [3:0]       lowest_quarter;
-  logic [2:0]       lowest_member;
-
-  always_comb begin
-    for (int g = 0; g < 16; g++) begin
-      group_any[g] = |free_vector[8*g +: 8];
-    end
+  always_ff @(posedge clk) begin
+    head_mark_slot <= head_slot;
   end
+
+  // slot groups
+  logic [GROUPS-1:0]       free_now;
+  logic [GROUPS-1:0]       free_offer;
+  logic [GROUPS-1:0][2:0]  free_member;
+  logic [GROUPS-1:0][8:0]  group_pc;
+  logic [GROUPS-1:0]       group_result_due;
+  logic [GROUPS-1:0]       group_texel_due;
+  logic [GROUPS-1:0]       group_resume_done;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic below_limit;
+
+    if (g < 4) begin : g_low
+      assign below_limit = 1'b1;
+    end else if (g < 8) begin : g_middle
+      assign below_limit = middle_open;
+    end else begin : g_high
+      assign below_limit = upper_open;
+    end
+
+    // each pair of groups compares with its own copy of the destination
+    srf_quad_group #(
+      .GROUP (4'(g))
+    ) u_group (
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .scan_en            (scan_en),
+      .cfg_pixel_start    (cfg_pixel_start),
+      .below_limit        (below_limit),
+      .alloc_valid        (alloc_valid),
+      .alloc_slot         (alloc_slot),
+      .loaded_valid       (loaded_late),
+      .loaded_slot        (loading_slot),
+      .free_now           (free_now[g]),
+      .free_offer         (free_offer[g]),
+      .free_member        (free_member[g]),
+      .pick_valid         (pick_valid),
+      .pick_slot          (pick_slot),
+      .head_valid         (head_mark_valid),
+      .head_slot          (head_mark_slot),
+      .after_offer        (after_offer[g]),
+      .after_member       (after_member[g]),
+      .first_offer        (first_offer[g]),
+      .first_member       (first_member[g]),
+      .pick_pc            (group_pc[g]),
+      .cancel_valid       (cancel_valid),
+      .cancel_slot        (cancel_slot),
+      .issued_waits       (issued_waits),
+      .issued_texture     (issued_texture),
+      .issued_export      (issued_export),
+      .issued_park        (issued_park),
+      .issue_slot         (issue_slot),
+      .issue_dst          (issue_dst),
+      .issue_mask         (issue_mask),
+      .issue_export_next  (issue_export_next),
+      .issue_next_pc      (issue_next_pc),
+      .result_check_slot  (result_check_slot),
+      .result_check_dst   (result_check_dst[g / 2]),
+      .result_due         (group_result_due[g]),
+      .result_mask_part   (result_mask_part[g]),
+      .accept_valid       (accept_late),
+      .accept_slot        (result_slot),
+      .written_valid      (written_late),
+      .written_slot       (written_slot),
+      .texel_slot         (texel_slot),
+      .texel_member       (texel_member),
+      .texel_dst          (texel_dst[g / 2]),
+      .texel_due          (group_texel_due[g]),
+      .texel_mask_part    (texel_mask_part[g]),
+      .texel_held         (texel_held),
+      .held_slot          (texel_written_slot),
+      .texel_written      (texel_written_late),
+      .texel_written_slot (texel_late_slot),
+      .resume_head        (resume_head),
+      .resume_slot        (resume_slot),
+      .resume_done        (group_resume_done[g])
+    );
+  end
+
+  assign fetch_pc = group_pc[pick_slot[6:3]];
+  assign result_due = |group_result_due;
+  assign texel_due = |group_texel_due;
+  assign resume_valid = resume_head & (|group_resume_done);
 
   // the slot of a just issued export joins last; it is below the limit, as every
   // slot in use is, since R changes only while the table is empty
-  assign free_any = (|free_state) | issued_export;
+  assign free_any = (|free_now) | issued_export;
 
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < 16; g++) begin
-      group_free[g] <= group_any[g];
-      group_first[g] <= 3'd0;
-      for (int i = 7; i >= 0; i--) begin
-        if (free_vector[8*g + i]) begin
-          group_first[g] <= 3'(i);
-        end
-      end
-    end
-  end
+  // lowest free group, second stage of the allocation, since allocations are at
+  // least three cycles apart
+  logic [6:0] lowest_free;
 
-  // lowest free group, by quarters
   always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      lowest_quarter[q] = |group_free[4*q +: 4];
-      for (int k = 0; k < q; k++) begin
-        lowest_quarter[q] = lowest_quarter[q] & ~(|group_free[4*k +: 4]);
+    lowest_free = 7'd0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (free_offer[g]) begin
+        lowest_free = {4'(g), free_member[g]};
       end
-    end
-    lowest_member = 3'd0;
-    for (int g = 0; g < 16; g++) begin
-      lowest_group[g] = group_free[g] & lowest_quarter[g / 4];
-      for (int k = 4 * (g / 4); k < g; k++) begin
-        lowest_group[g] = lowest_group[g] & ~group_free[k];
-      end
-      lowest_member = lowest_member | (lowest_group[g] ? group_first[g] : 3'd0);
     end
   end
 
-  // slot also as group and member for the table
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      logic [15:0] terms;
-      for (int g = 0; g < 16; g++) begin
-        terms[g] = lowest_group[g] & g[b];
-      end
-      alloc_slot[3 + b] <= |terms;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_slot <= 7'd0;
+    end else begin
+      alloc_slot <= lowest_free;
     end
-    alloc_slot[2:0] <= lowest_member;
-    alloc_group <= lowest_group;
-    alloc_member <= 8'd1 << lowest_member;
   end
 
   // arrival order; positions alternate between an even and an odd bank with a
@@ -509,16 +341,5 @@ module srf_quad_table (
 
   assign head_next_valid = issued_export ? head_after_valid : head_valid;
   assign head_next_slot = issued_export ? head_after_slot : head_slot;
-
-  // the head as a one-hot for eligibility, a cycle behind head_slot; picks use
-  // eligibility only while turn is low, and after an export the one-hot is right
-  // by the second such cycle, as head_slot was
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      head_hit <= '0;
-    end else begin
-      head_hit <= head_valid ? slot_hit(head_slot) : '0;
-    end
-  end
 
 endmodule

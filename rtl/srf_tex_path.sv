@@ -34,15 +34,13 @@ module srf_tex_path (
   input  logic         texel_due,
   output logic         texel_held,
   output logic         resume_head,
-  output logic [127:0] resume_onehot,
+  output logic [6:0]   resume_slot,
   input  logic         resume_valid,
 
   // held texel to the write arbiter
   input  logic         queue_at_threshold,
   output logic         held_valid,
   output logic [6:0]   held_slot,
-  output logic [15:0]  held_group,
-  output logic [7:0]   held_member,
   output logic [3:0]   held_dst,
   output logic [3:0]   held_mask,
   input  logic         texel_grant,
@@ -175,8 +173,6 @@ module srf_tex_path (
 
   always_ff @(posedge held_clock) begin
     held_slot <= return_tag[10:4];
-    held_group <= 16'd1 << return_tag[10:7];
-    held_member <= 8'd1 << return_tag[6:4];
     held_dst <= return_tag[3:0];
     held_mask_part <= texel_mask_part;
   end
@@ -194,8 +190,6 @@ module srf_tex_path (
   logic                  waiting_lap;
   logic [3:0][6:0]       bank_head;
   logic [6:0]            waiting_head;
-  logic [15:0]           resume_group;
-  logic [7:0]            resume_member;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -272,15 +266,7 @@ module srf_tex_path (
     if (request_stage[0]) begin
       waiting[waiting_write[1:0]][waiting_write[6:2]] <= request_info[10:4];
     end
-    resume_group <= 16'd1 << waiting_head[6:3];
-    resume_member <= 8'd1 << waiting_head[2:0];
-  end
-
-  // the head decoded through its group and member registers
-  always_comb begin
-    for (int s = 0; s < 128; s++) begin
-      resume_onehot[s] = resume_group[s / 8] & resume_member[s % 8];
-    end
+    resume_slot <= waiting_head;
   end
 
 endmodule

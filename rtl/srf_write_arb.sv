@@ -7,13 +7,10 @@ module srf_write_arb (
   // ALU results from the operand path
   input  logic         result_valid,
   input  logic [6:0]   result_slot,
-  input  logic [15:0]  result_group,
-  input  logic [7:0]   result_member,
   input  logic [3:0]   result_dst,
   input  logic [3:0]   result_mask,
   output logic         result_written,
-  output logic [15:0]  result_written_group,
-  output logic [7:0]   result_written_member,
+  output logic [6:0]   result_written_slot,
   output logic         queue_at_threshold,
 
   // texture returns
@@ -61,8 +58,6 @@ module srf_write_arb (
   logic [DEPTH-1:0][6:0]   queue_slot;
   logic [DEPTH-1:0][3:0]   queue_dst;
   logic [DEPTH-1:0][3:0]   queue_mask;
-  logic [DEPTH-1:0][15:0]  queue_group;
-  logic [DEPTH-1:0][7:0]   queue_member;
   logic [1:0]              queue_write;
   logic [2:0]              queued;
   logic [2:0]              queued_next;
@@ -75,8 +70,6 @@ module srf_write_arb (
     logic [6:0]   entry_slot;
     logic [3:0]   entry_dst;
     logic [3:0]   entry_mask;
-    logic [15:0]  entry_group;
-    logic [7:0]   entry_member;
 
     srf_clock_gate u_entry_gate (
       .clk         (clk),
@@ -91,15 +84,11 @@ module srf_write_arb (
       entry_slot <= result_slot;
       entry_dst <= result_dst;
       entry_mask <= result_mask;
-      entry_group <= result_group;
-      entry_member <= result_member;
     end
 
     assign queue_slot[e] = entry_slot;
     assign queue_dst[e] = entry_dst;
     assign queue_mask[e] = entry_mask;
-    assign queue_group[e] = entry_group;
-    assign queue_member[e] = entry_member;
   end
 
   // the count after the grant first, so the late result only adds at the end
@@ -164,9 +153,7 @@ module srf_write_arb (
   end
 
   assign result_written = queue_grant;
-  // the table takes the written slot as its decoded group and member
-  assign result_written_group = queue_group[queue_read];
-  assign result_written_member = queue_member[queue_read];
+  assign result_written_slot = queue_slot[queue_read];
 
   // the slices choose the write data with the same selects as the address
   assign write_queue = queue_selected;
