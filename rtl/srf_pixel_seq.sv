@@ -90,29 +90,18 @@ module srf_pixel_seq (
 
   assign pick_now = turn & ~hold & (|first_offer);
 
+  // after reset the round robin starts after slot 0. The last pick is held by an
+  // enable on the free-running clock, not by a clock gate, because a gate is closed
+  // in reset and a reset that never falls would leave the pointer unknown.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pick_valid <= 1'b0;
-    end else begin
-      pick_valid <= pick_now;
-    end
-  end
-
-  // after reset the round robin starts after slot 0
-  logic pick_clock;
-
-  srf_clock_gate u_pick_gate (
-    .clk         (clk),
-    .enable      (pick_now),
-    .scan_en     (scan_en),
-    .gated_clock (pick_clock)
-  );
-
-  always_ff @(posedge pick_clock or negedge rst_n) begin
-    if (!rst_n) begin
       pick_slot <= 7'd0;
     end else begin
-      pick_slot <= picked_slot;
+      pick_valid <= pick_now;
+      if (pick_now) begin
+        pick_slot <= picked_slot;
+      end
     end
   end
 
@@ -133,11 +122,16 @@ module srf_pixel_seq (
   logic         instr_clock;
   logic         fetch_clock;
 
+  // the instruction class and the head compare sit beside the valid, on the
+  // free-running clock with a reset, so no control bit is left unknown in reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_valid <= 1'b0;
       ram_valid <= 1'b0;
       instr_valid <= 1'b0;
+      instr_texture <= 1'b0;
+      instr_export <= 1'b0;
+      at_head <= 1'b0;
     end else begin
       fetch_valid <= pick_valid;
       ram_valid <= fetch_valid;
@@ -145,6 +139,11 @@ module srf_pixel_seq (
         instr_valid <= 1'b1;
       end else if (issue_now) begin
         instr_valid <= 1'b0;
+      end
+      if (instr_load) begin
+        instr_texture <= fetch_data[31:30] == 2'd1;
+        instr_export <= fetch_data[31:30] == 2'd2;
+        at_head <= head_next_valid & (head_next_slot == ram_slot);
       end
     end
   end
@@ -177,10 +176,7 @@ module srf_pixel_seq (
   always_ff @(posedge instr_clock) begin
     instr_word <= fetch_data[29:0];
     instr_slot <= ram_slot;
-    at_head <= head_next_valid & (head_next_slot == ram_slot);
     instr_pc <= ram_pc;
-    instr_texture <= fetch_data[31:30] == 2'd1;
-    instr_export <= fetch_data[31:30] == 2'd2;
   end
 
   // an instruction that reaches a held issue stage is given back to its quad;
