@@ -36,13 +36,19 @@ The instance names below are used by the floorplan and the flow scripts to find 
      - wiring of the pixel half
    * - ``u_pixel/u_quad_table``
      - ``srf_quad_table``
-     - 128 entries of quad state, slot allocation and the arrival order for export
+     - 128 slots of quad state in 16 groups, the second stage of slot allocation and the arrival order for export
+   * - ``u_pixel/u_quad_table/g_group[0]/u_group`` to ``g_group[15]/u_group``
+     - ``srf_quad_group``
+     - state, pc, pending destination and mask and export-next bit of 8 slots, with the group's first stage of the pick and of the allocation
+   * - ``u_pixel/u_quad_header_queue``
+     - ``srf_quad_header_queue``
+     - headers of the quads in flight, in arrival order, written at allocation and read at export
    * - ``u_pixel/u_quad_in``
      - ``srf_quad_in``
      - rasterizer quad stream into the banks and the quad table
    * - ``u_pixel/u_pixel_seq``
      - ``srf_pixel_seq``
-     - round-robin quad pick, instruction fetch and decode, bank addresses, write-slot plan, issue
+     - second stage of the round-robin quad pick, instruction fetch and decode, bank addresses, write-slot plan, issue
    * - ``u_pixel/u_bank_0`` to ``u_bank_3``
      - ``srf_pixel_bank``
      - the registers of one pixel of every quad in three RAMs (``u_ram_0`` to ``u_ram_2``), with read and write slot control
@@ -165,6 +171,51 @@ Reads and writes never meet on a port, and each bank carries three reads and one
 
 A quad has at most one ALU result outstanding, and its next instruction is not picked until that result is written. A read therefore never meets a pending write of its own quad, and no bypass is needed.
 
+Quad table and pick
+~~~~~~~~~~~~~~~~~~~
+
+The 128 slots of the quad table form 16 groups of 8, and slot s lies in group s/8 as member s mod 8. Each group (``srf_quad_group``) keeps the state, pc, pending destination and write mask and export-next bit of its own slots. The units exchange slot numbers of 7 bits, each with a valid, and every group compares the upper 4 bits with its own number and decodes the member itself. No unit sends or receives a vector with one bit for each slot.
+
+.. list-table:: Slot numbers sent to the groups
+   :header-rows: 1
+
+   * - slot number
+     - from
+     - event
+   * - ``alloc_slot``
+     - quad table, second allocation stage
+     - allocation, with ``alloc_valid`` of ``u_quad_in``
+   * - ``pick_slot``
+     - ``u_pixel_seq``
+     - last pick, marked picked while ``pick_valid`` is high
+   * - ``cancel_slot``
+     - ``u_pixel_seq``
+     - instruction given back at a held issue stage
+   * - ``issue_slot``
+     - ``u_pixel_seq``
+     - issue, acted on one edge later
+   * - ``result_slot``
+     - ``u_operand_path``
+     - ALU result accepted into the write-back queue
+   * - ``result_written_slot``
+     - ``u_write_arb``
+     - ALU result written
+   * - ``held_slot``
+     - ``u_tex_path``
+     - texel held for its write slot, and written
+   * - ``resume_slot``
+     - ``u_tex_path``
+     - head of the resequencing queue
+   * - ``result_check_slot``, ``texel_slot``
+     - ``u_operand_path``, ``u_tex_path``
+     - due check and write mask of a result or texel
+
+Each group returns its own results: a due flag and a write mask for the result and texel checks, a resume flag, its lowest free slot, its two pick offers and the pc of the member that ``pick_slot`` names. The quad table selects the pc by the group number of ``pick_slot``. Groups of eight keep the pick and the allocation in two stages, a search of eight members in each group and a choice among sixteen offers, so the pipeline from pick to issue keeps its timing.
+
+The pick takes two stages. At every edge each group registers two offers, the lowest eligible member after the last pick (a later group, or a later member of the picked group) and the lowest eligible member at all, each with a valid. The slot picked at the last edge is left out of both while ``pick_valid`` is high, because the table marks it picked only at the next edge. The sequencer then takes the first group that offers a member after the last pick, or else the first group that offers one, so the pick is exactly the next eligible slot after the last one picked, wrapping at slot 127. The last pick is held on the free-running clock with a reset, and the round robin starts after slot 0.
+
+Allocation takes the lowest free slot below 512/R in the same two stages. Each group registers its lowest free member, and the table registers the member of the lowest group that has one.
+
 Write slots
 ~~~~~~~~~~~
 
@@ -181,6 +232,8 @@ Export order
 ~~~~~~~~~~~~
 
 An export reads one register, converts it to FP16 and sends it with the quad header. Quads leave in arrival order, and the table slot is freed when the export issues. Export buffer space is counted at issue like the texture requests.
+
+Because quads are allocated and exported in arrival order, their headers wait in a first-in first-out queue of 128 entries (``u_quad_header_queue``) beside quad input and export on the west edge. Quad input writes the header at the tail pointer as it allocates the slot, and the export reads the head through a multiplexer tree on the head pointer bits and moves the head at its issue edge. Each 32-bit entry has its own clock gate, because a gate shared by several entries would need a hold multiplexer on every bit. The table holds at most 128 quads, so the queue never overflows and needs no count. The table frees the slot one edge after the export's issue edge and offers it for allocation already in the cycle between. The header has left the queue at the issue edge, so a new quad in the same slot never meets the old header. A reset clears both pointers with the table, and a change of R waits until the table is empty, when the pointers are equal.
 
 The instruction before an export carries the export-next bit, which is recorded in the quad table when it issues. A quad with the bit set stays out of the round robin until it heads the arrival list, so a younger quad waiting to export never blocks the pick. An export fetched for a quad that is not the oldest is dropped for that slot, and the quad then waits in the same way. A missing bit costs one issue slot and cannot deadlock the pick.
 
@@ -287,7 +340,7 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. ``u_clk_reset`` synchronizes ``rst_n`` in both directions, and the domain reset it drives is launched from a ``clk`` flop. One cycle before the domain enters reset, ``ram_quiet`` drives every RAM chip select inactive, so no RAM sees its address or control pins change while it is selected. ``u_pclk_reset`` clears the ``pclk`` domain asynchronously and releases it through a synchronizer. When ``test_mode`` is high, both synchronizers are bypassed. The outcome of each reset alone, as seen at the ports, is given in Interface, Clocks and resets.
 
-Wide data registers have no reset, and no unreset value reaches a valid or control output. The neighbours on ``clk`` are reset with ``rst_n``, and a result or return whose tag names nothing that waits for it is dropped and counted, so nothing from before a reset enters the new state.
+Wide data registers have no reset, and no unreset value reaches a valid or control output. A control register behind a clock gate would not see a reset that starts low and never falls, because the gate is closed in reset. The pick pointer and the issue stage's control bits are therefore held by enables on the free-running clock, and the resequencing pointers load their start value through their gates at the first edge after reset. The neighbours on ``clk`` are reset with ``rst_n``, and a result or return whose tag names nothing that waits for it is dropped and counted, so nothing from before a reset enters the new state.
 
 The minimum lengths in Interface, Clocks and resets are derived as follows. The ``clk`` domain enters reset at the third or fourth rising edge after ``rst_n`` falls and leaves it at the third or fourth after ``rst_n`` rises. It is therefore held in reset for at least the low time of ``rst_n`` less one ``clk`` cycle. In that time the ``pclk`` side must see the reset through its synchronizer (three ``pclk`` cycles), end the access under way with an error (two ``pclk`` cycles), and the dropped request must reach the ``clk`` side through its synchronizer (three ``clk`` cycles). The low time must therefore be at least 4 ``clk`` cycles and 5 ``pclk`` cycles in sum.
 
@@ -316,7 +369,7 @@ Scan is full, in 24 chains from ``scan_in[23:0]`` to ``scan_out[23:0]``. The sca
 Clock gating
 ~~~~~~~~~~~~
 
-Every register group of 16 bits or more that shares one load enable is clocked through ``srf_clock_gate``, which holds a ``sky130_fd_sc_hd__sdlclkp`` cell with its test enable on ``scan_en``. Groups follow the natural granularity of the design, such as one vertex register of 128 bits, the wide fields of one quad table entry or one staging register group.
+Every register group of 16 bits or more that shares one load enable is clocked through ``srf_clock_gate``, which holds a ``sky130_fd_sc_hd__sdlclkp`` cell with its test enable on ``scan_en``. Groups follow the natural granularity of the design, such as one vertex register of 128 bits, the wide fields of one quad table entry, one quad header or one staging register group.
 
 Floorplan
 ---------
