@@ -81,7 +81,7 @@ Rasterizer quads (west)
      - in
      - bits [96p+95:96p] hold pixel p's FP24 vector, bits [415:384] the quad header
 
-A quad arrives as ``PIXEL_INPUTS.count + 1`` consecutive beats (consecutive as transfers, idle cycles may come between them). Beat k writes register k of the quad in all four banks. With R registers per quad, beat k writes register k mod R, so software keeps the count below R. The header of the first beat is kept in the quad table and returned with the export on ``rop_quad``. The headers of later beats are not used.
+A quad arrives as ``PIXEL_INPUTS.count + 1`` consecutive beats (consecutive as transfers, idle cycles may come between them). Beat k writes register k of the quad in all four banks. With R registers per quad, beat k writes register k mod R, so software keeps the count below R. The header of the first beat is kept until the quad is exported and is returned with the export on ``rop_quad``. The headers of later beats are not used.
 
 A quad takes the lowest free table slot below 512/R when its first beat is accepted, and it enters the arrival order at that point. The first pixel instruction address is taken from ``PIXEL_START`` at the same point. The quad becomes eligible for issue once its last beat has been written into the banks.
 
