@@ -20,6 +20,7 @@
     "rtl/srf_quad_table.sv",
     "rtl/srf_regs.sv",
     "rtl/srf_rop_out.sv",
+    "rtl/srf_tex_edge.sv",
     "rtl/srf_tex_path.sv",
     "rtl/srf_vertex_const.sv",
     "rtl/srf_vertex_half.sv",

@@ -117,11 +117,18 @@ module srf_pixel_half (
   logic [1:0]   queue_read;
   logic         write_queue;
   logic         write_texel;
+  logic         coord_first_load;
+  logic         coord_high;
+  logic [3:0][35:0] coord_beat;
   logic [1:0]   request_spare_load;
   logic         request_spare_read;
   logic         request_from_spare;
   logic         request_out_load;
   logic         return_load;
+  logic         texel_beat_load;
+  logic         texel_beat_high;
+  logic         texel_assemble_load;
+  logic [3:0][31:0] texel_beat;
   logic         texel_load;
   logic         export_spare_load;
   logic         export_from_spare;
@@ -365,11 +372,16 @@ module srf_pixel_half (
     .tx_ret_valid       (tx_ret_valid),
     .tx_ret_ready       (tx_ret_ready),
     .tx_ret_tag         (tx_ret_tag),
+    .coord_first_load   (coord_first_load),
+    .coord_high         (coord_high),
     .request_spare_load (request_spare_load),
     .request_spare_read (request_spare_read),
     .request_from_spare (request_from_spare),
     .request_out_load   (request_out_load),
     .return_load        (return_load),
+    .texel_beat_load    (texel_beat_load),
+    .texel_beat_high    (texel_beat_high),
+    .texel_assemble_load (texel_assemble_load),
     .texel_load         (texel_load),
     .texel_slot         (texel_slot),
     .texel_member       (texel_member),
@@ -389,6 +401,23 @@ module srf_pixel_half (
     .held_mask          (held_mask),
     .texel_grant        (texel_grant),
     .drop_tex           (drop_tex)
+  );
+
+  // coordinate assembly, request buffer data and return register beside the texture pins
+  srf_tex_edge u_tex_edge (
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .coord_first_load   (coord_first_load),
+    .coord_beat         (coord_beat),
+    .request_spare_load (request_spare_load),
+    .request_spare_read (request_spare_read),
+    .request_from_spare (request_from_spare),
+    .request_out_load   (request_out_load),
+    .tx_req_coord       (tx_req_coord),
+    .return_load        (return_load),
+    .tx_ret_data        (tx_ret_data),
+    .texel_beat_high    (texel_beat_high),
+    .texel_beat         (texel_beat)
   );
 
   srf_rop_out u_rop_out (
@@ -448,13 +477,11 @@ module srf_pixel_half (
     .pa_res_data        (pa_res_data[47:0]),
     .queue_load         (queue_load),
     .queue_read         (queue_read),
-    .request_spare_load (request_spare_load),
-    .request_spare_read (request_spare_read),
-    .request_from_spare (request_from_spare),
-    .request_out_load   (request_out_load),
-    .tx_req_coord       (tx_req_coord[71:0]),
-    .return_load        (return_load),
-    .tx_ret_data        (tx_ret_data[63:0]),
+    .coord_high         (coord_high),
+    .coord_beat         (coord_beat[0]),
+    .texel_beat_load    (texel_beat_load),
+    .texel_assemble_load (texel_assemble_load),
+    .texel_beat         (texel_beat[0]),
     .texel_load         (texel_load),
     .export_spare_load  (export_spare_load),
     .export_from_spare  (export_from_spare),
@@ -500,13 +527,11 @@ module srf_pixel_half (
     .pa_res_data        (pa_res_data[95:48]),
     .queue_load         (queue_load),
     .queue_read         (queue_read),
-    .request_spare_load (request_spare_load),
-    .request_spare_read (request_spare_read),
-    .request_from_spare (request_from_spare),
-    .request_out_load   (request_out_load),
-    .tx_req_coord       (tx_req_coord[143:72]),
-    .return_load        (return_load),
-    .tx_ret_data        (tx_ret_data[127:64]),
+    .coord_high         (coord_high),
+    .coord_beat         (coord_beat[1]),
+    .texel_beat_load    (texel_beat_load),
+    .texel_assemble_load (texel_assemble_load),
+    .texel_beat         (texel_beat[1]),
     .texel_load         (texel_load),
     .export_spare_load  (export_spare_load),
     .export_from_spare  (export_from_spare),
@@ -552,13 +577,11 @@ module srf_pixel_half (
     .pa_res_data        (pa_res_data[143:96]),
     .queue_load         (queue_load),
     .queue_read         (queue_read),
-    .request_spare_load (request_spare_load),
-    .request_spare_read (request_spare_read),
-    .request_from_spare (request_from_spare),
-    .request_out_load   (request_out_load),
-    .tx_req_coord       (tx_req_coord[215:144]),
-    .return_load        (return_load),
-    .tx_ret_data        (tx_ret_data[191:128]),
+    .coord_high         (coord_high),
+    .coord_beat         (coord_beat[2]),
+    .texel_beat_load    (texel_beat_load),
+    .texel_assemble_load (texel_assemble_load),
+    .texel_beat         (texel_beat[2]),
     .texel_load         (texel_load),
     .export_spare_load  (export_spare_load),
     .export_from_spare  (export_from_spare),
@@ -604,13 +627,11 @@ module srf_pixel_half (
     .pa_res_data        (pa_res_data[191:144]),
     .queue_load         (queue_load),
     .queue_read         (queue_read),
-    .request_spare_load (request_spare_load),
-    .request_spare_read (request_spare_read),
-    .request_from_spare (request_from_spare),
-    .request_out_load   (request_out_load),
-    .tx_req_coord       (tx_req_coord[287:216]),
-    .return_load        (return_load),
-    .tx_ret_data        (tx_ret_data[255:192]),
+    .coord_high         (coord_high),
+    .coord_beat         (coord_beat[3]),
+    .texel_beat_load    (texel_beat_load),
+    .texel_assemble_load (texel_assemble_load),
+    .texel_beat         (texel_beat[3]),
     .texel_load         (texel_load),
     .export_spare_load  (export_spare_load),
     .export_from_spare  (export_from_spare),

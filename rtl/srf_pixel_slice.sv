@@ -26,14 +26,12 @@ module srf_pixel_slice (
   input  logic [3:0]   queue_load,
   input  logic [1:0]   queue_read,
 
-  // texture requests and returns
-  input  logic [1:0]   request_spare_load,
-  input  logic         request_spare_read,
-  input  logic         request_from_spare,
-  input  logic         request_out_load,
-  output logic [71:0]  tx_req_coord,
-  input  logic         return_load,
-  input  logic [63:0]  tx_ret_data,
+  // texture coordinate and texel beats
+  input  logic         coord_high,
+  output logic [35:0]  coord_beat,
+  input  logic         texel_beat_load,
+  input  logic         texel_assemble_load,
+  input  logic [31:0]  texel_beat,
   input  logic         texel_load,
 
   // export
@@ -177,37 +175,38 @@ module srf_pixel_slice (
     assign queue_data[e] = entry_data;
   end
 
-  // texture coordinates x, y and z
-  srf_pixel_out_lane #(
-    .WIDTH  (72),
-    .SPARES (2)
-  ) u_request_lane (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .spare_load (request_spare_load),
-    .spare_read (request_spare_read),
-    .from_spare (request_from_spare),
-    .out_load   (request_out_load),
-    .push_data  (read_data[71:0]),
-    .out_data   (tx_req_coord)
-  );
+  // texture coordinates x, y and z, sent south in two beats
+  assign coord_beat = coord_high ? read_data[71:36] : read_data[35:0];
 
-  // texel return, converted to FP24 and held for its write slot
+  // texel return, x and y held until z and w arrive, then converted to FP24
+  logic [31:0] texel_first;
   logic [63:0] return_data;
   logic [95:0] converted;
   logic [95:0] texel_data;
+  logic        texel_first_clock;
   logic        return_clock;
   logic        texel_clock;
 
+  srf_clock_gate u_texel_first_gate (
+    .clk         (clk),
+    .enable      (texel_beat_load),
+    .scan_en     (scan_en),
+    .gated_clock (texel_first_clock)
+  );
+
+  always_ff @(posedge texel_first_clock) begin
+    texel_first <= texel_beat;
+  end
+
   srf_clock_gate u_return_gate (
     .clk         (clk),
-    .enable      (return_load),
+    .enable      (texel_assemble_load),
     .scan_en     (scan_en),
     .gated_clock (return_clock)
   );
 
   always_ff @(posedge return_clock) begin
-    return_data <= tx_ret_data;
+    return_data <= {texel_beat, texel_first};
   end
 
   for (genvar c = 0; c < 4; c++) begin : g_texel

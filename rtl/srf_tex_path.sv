@@ -9,7 +9,7 @@ module srf_tex_path (
   input  logic [3:0]   issue_sampler,
   output logic         texture_space,
 
-  // texture unit, with the coordinates and texels in the bank slices
+  // texture unit, with the coordinates and texels in the slices and at the south edge
   output logic         tx_req_valid,
   input  logic         tx_req_ready,
   output logic [10:0]  tx_req_tag,
@@ -18,12 +18,17 @@ module srf_tex_path (
   output logic         tx_ret_ready,
   input  logic [10:0]  tx_ret_tag,
 
-  // loads of the slices' request lanes, return and held texel registers
+  // coordinate beats, request buffer loads, texel beats and the held texel load
+  output logic         coord_first_load,
+  output logic         coord_high,
   output logic [1:0]   request_spare_load,
   output logic         request_spare_read,
   output logic         request_from_spare,
   output logic         request_out_load,
   output logic         return_load,
+  output logic         texel_beat_load,
+  output logic         texel_beat_high,
+  output logic         texel_assemble_load,
   output logic         texel_load,
 
   // quad table
@@ -52,8 +57,9 @@ module srf_tex_path (
 
   localparam int REQUESTS = 3;
 
-  // requests: tag at issue, pushed two edges later with the slices' coordinates
-  logic [2:0]  request_stage;
+  // requests: tag at issue, coordinates in two beats from the port 1 registers,
+  // pushed with the second beat
+  logic [3:0]  request_stage;
   logic [14:0] request_info;
   logic [14:0] request_info_late;
   logic [1:0]  credits;
@@ -69,12 +75,13 @@ module srf_tex_path (
       credits <= 2'(REQUESTS);
       texture_space <= 1'b1;
     end else begin
-      request_stage <= {request_stage[1:0], issue_texture};
+      request_stage <= {request_stage[2:0], issue_texture};
       credits <= credits_next;
       texture_space <= credits_next != 2'd0;
     end
   end
 
+  // a request issued two cycles later reloads request_info_late at this push edge
   always_ff @(posedge clk) begin
     if (issue_texture) begin
       request_info <= {issue_sampler, issue_tag};
@@ -84,6 +91,9 @@ module srf_tex_path (
     end
   end
 
+  assign coord_first_load = request_stage[2];
+  assign coord_high = request_stage[3];
+
   srf_pixel_out_buffer #(
     .WIDTH  (15),
     .SPARES (REQUESTS - 1)
@@ -91,7 +101,7 @@ module srf_tex_path (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .push            (request_stage[2]),
+    .push            (request_stage[3]),
     .push_data       (request_info_late),
     .out_valid       (tx_req_valid),
     .out_ready       (tx_req_ready),
@@ -102,23 +112,36 @@ module srf_tex_path (
     .lane_out_load   (request_out_load)
   );
 
-  // returns
+  // returns: the port register sends x and y of every pixel to the slices, then z and w
+  // as the return moves into the assembled stage, whose FP16 data the slices convert
   logic         return_valid;
+  logic         return_first_sent;
   logic [10:0]  return_tag;
-  logic [6:0]   lookup_slot;
-  logic [2:0]   mask_member;
   logic         return_clock;
   logic         return_take;
   logic         return_next;
+  logic         return_move;
+  logic         assembled_valid;
+  logic         assembled_next;
+  logic [10:0]  assembled_tag;
+  logic [6:0]   lookup_slot;
+  logic [2:0]   mask_member;
+  logic         assembled_clock;
   logic         held_clock;
   logic         texel_move;
   logic         texel_accept;
   logic         held_new;
   logic         held_busy;
+  logic         held_free_next;
   logic [15:0][3:0] held_mask_part;
 
   assign return_take = tx_ret_valid & tx_ret_ready;
   assign return_load = return_take;
+  assign texel_beat_load = return_valid & ~return_first_sent;
+  assign texel_beat_high = return_first_sent;
+  assign return_move = return_valid & return_first_sent & (~assembled_valid | texel_move);
+  assign texel_assemble_load = return_move;
+  assign return_next = (return_valid & ~return_move) | return_take;
 
   srf_clock_gate u_return_gate (
     .clk         (clk),
@@ -129,40 +152,65 @@ module srf_tex_path (
 
   always_ff @(posedge return_clock) begin
     return_tag <= tx_ret_tag;
-    lookup_slot <= tx_ret_tag[10:4];
-    texel_dst <= {8{tx_ret_tag[3:0]}};
-    mask_member <= tx_ret_tag[6:4];
+  end
+
+  srf_clock_gate u_assembled_gate (
+    .clk         (clk),
+    .enable      (return_move),
+    .scan_en     (scan_en),
+    .gated_clock (assembled_clock)
+  );
+
+  always_ff @(posedge assembled_clock) begin
+    assembled_tag <= return_tag;
+    lookup_slot <= return_tag[10:4];
+    texel_dst <= {8{return_tag[3:0]}};
+    mask_member <= return_tag[6:4];
   end
 
   // the table lookups have their own copy of the tag
   assign texel_slot = lookup_slot;
   assign texel_member = mask_member;
-  assign texel_move = return_valid & (~held_busy | texel_grant);
+  assign texel_move = assembled_valid & (~held_busy | texel_grant);
   assign texel_load = texel_move;
-  assign return_next = (return_valid & ~texel_move) | return_take;
+  assign assembled_next = (assembled_valid & ~texel_move) | return_move;
 
   // the table marks a slot's texel held one edge after the move, so a return
   // right behind it for the same slot is not waiting
-  assign texel_accept = texel_due & ~(texel_held & (held_slot == return_tag[10:4]));
+  assign texel_accept = texel_due & ~(texel_held & (held_slot == assembled_tag[10:4]));
   assign texel_held = held_new & held_busy;
   assign held_valid = held_busy;
 
-  // two entries, so tx_ret_ready stays high while returns flow
+  // counts a dropped return as kept, which keeps the texel check off the ready path
+  assign held_free_next = ~((held_busy & ~texel_grant) | texel_move);
+
+  // ready only where the port register is sure to empty in the next cycle, so a return
+  // is taken at most every other cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       return_valid <= 1'b0;
+      return_first_sent <= 1'b0;
+      assembled_valid <= 1'b0;
       held_busy <= 1'b0;
       held_new <= 1'b0;
       tx_ret_ready <= 1'b0;
       drop_tex <= 1'b0;
     end else begin
       return_valid <= return_next;
+      return_first_sent <= return_valid & ~return_move;
+      assembled_valid <= assembled_next;
       // every return moves, and the check taken with it decides whether it is kept
       held_busy <= texel_move ? texel_accept : (held_busy & ~texel_grant);
       held_new <= texel_move;
-      // counts a dropped return as kept, which keeps the texel check off this path
-      tx_ret_ready <= ~(return_next & ((held_busy & ~texel_grant) | texel_move)) & ~queue_at_threshold;
+      tx_ret_ready <= (~return_next | (return_valid & ~return_move & (~assembled_next | held_free_next))) & ~queue_at_threshold;
       drop_tex <= texel_move & ~texel_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(return_take && return_valid && !return_move))
+        else $error("texture return taken while the return register is full");
     end
   end
 
@@ -174,10 +222,10 @@ module srf_tex_path (
   );
 
   always_ff @(posedge held_clock) begin
-    held_slot <= return_tag[10:4];
-    held_group <= 16'd1 << return_tag[10:7];
-    held_member <= 8'd1 << return_tag[6:4];
-    held_dst <= return_tag[3:0];
+    held_slot <= assembled_tag[10:4];
+    held_group <= 16'd1 << assembled_tag[10:7];
+    held_member <= 8'd1 << assembled_tag[6:4];
+    held_dst <= assembled_tag[3:0];
     held_mask_part <= texel_mask_part;
   end
 
