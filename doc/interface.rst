@@ -216,7 +216,7 @@ Texture unit (south)
      - in
      - the tag of the request
 
-Requests leave in issue order. Returns may come in any order and at any latency. Each return is converted to FP24 (see `Number formats`_) and written into register dst of the slot named in the tag, with the write mask recorded at issue, in a write slot shared round robin with ALU write-back. A return whose slot does not wait for a texture return is taken and dropped, and counted. ``tx_ret_ready`` is low while the return holding register is full and while the ``clk`` domain is in reset. It also stays low while the ALU write-back queue holds its threshold of results, because write-back then takes every write slot.
+Requests leave in issue order. Returns may come in any order and at any latency. Each return is converted to FP24 (see `Number formats`_) and written into register dst of the slot named in the tag, with the write mask recorded at issue, in a write slot shared round robin with ALU write-back. A return whose slot does not wait for a texture return is taken and dropped, and counted. ``tx_ret_ready`` is low while the return registers are full and while the ``clk`` domain is in reset. It also stays low while the ALU write-back queue holds its threshold of results, because write-back then takes every write slot. It is low in the cycle after each return is taken, so the block takes at most one return in any two cycles.
 
 Quads resume after the texture pass strictly in the order in which they issued their texture requests, whatever the order of the returns. Request buffer space is counted at issue, so a low ``tx_req_ready`` holds pixel issue and loses nothing.
 

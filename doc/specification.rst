@@ -46,15 +46,21 @@ The instance names below are used by the floorplan and the flow scripts to find 
    * - ``u_pixel/u_bank_0`` to ``u_bank_3``
      - ``srf_pixel_bank``
      - the registers of one pixel of every quad in three RAMs (``u_ram_0`` to ``u_ram_2``), with read and write slot control
+   * - ``u_pixel/u_slice_0`` to ``u_slice_3``
+     - ``srf_pixel_slice``
+     - the datapath of one pixel beside its bank: quad input, operand staging and beats, result beats, the write-back queue data, texture coordinate beats, texel assembly and FP16 to FP24 conversion, FP24 to FP16 export, and the port 0 write multiplexer
    * - ``u_pixel/u_write_arb``
      - ``srf_write_arb``
-     - write-slot arbitration and the ALU write-back queue
+     - write-slot arbitration, and the count, pointers and tags of the ALU write-back queue
    * - ``u_pixel/u_operand_path``
      - ``srf_operand_path``
      - operand staging and the two operand beats to the pixel ALU
    * - ``u_pixel/u_tex_path``
      - ``srf_tex_path``
-     - texture requests and tags, FP16 to FP24 conversion, resequencing queue
+     - texture request and return control, tags, resequencing queue
+   * - ``u_pixel/u_tex_edge``
+     - ``srf_tex_edge``
+     - request assembly and buffer data, and the return register, beside the texture pins
    * - ``u_pixel/u_rop_out``
      - ``srf_rop_out``
      - export, FP24 to FP16 conversion, ROP stream
@@ -170,12 +176,36 @@ Write slots
 
 Port 0 of every bank gives a write slot at E1 of each instruction, and a second one at E0 when the instruction reads no src2 or nothing issues. ALU write-back, texture returns and quad input compete for the slots as described in Interface, Write slots. Write-back and texture returns alternate round robin, the next grant going to the writer not served last. Quad input takes a slot that both leave free.
 
+The write-back queue is sliced by bank. Each slice holds its 48-bit quarter of both beats of every entry (96 bits an entry) beside its bank's write pins, and chooses the port 0 write data among the quad input beat, the queue head and the held texel with the same selects that choose the address. ``u_write_arb`` keeps the count, the read and write pointers, each entry's slot, destination and write mask, the grant and the threshold, and sends the slices only the entry loads, the read pointer and the two selects.
+
 The pixel ALU cannot be stalled, so ALU results collect in a write-back queue. When the queue holds its threshold of 2 results, write-back takes every slot and ``tx_ret_ready`` falls. The queue is 4 entries deep. The bound follows from two rates. A result is complete only after two beats and the ALU sends at most one result in any two cycles, while every two-cycle issue period has at least one write slot. Once the threshold is reached, every period therefore removes at least one result and adds at most one, and the queue can pass the threshold only by the result that completes before its first override slot. It never holds more than 3, and the fourth entry is spare. The bound does not depend on the ALU latency, so no credit is taken at issue and issue is never held for write-back.
 
 Texture pass
 ~~~~~~~~~~~~
 
-A texture instruction reads its coordinate register, sends x, y and z of the four pixels with a tag of slot and destination, and records its write mask. The quad then enters the resequencing queue, in issue order. Returns arrive in any order, are converted to FP24, are written in free write slots and mark their queue entry done. Quads leave the queue and become eligible again strictly in the order in which they entered it, whatever the order of the returns. Request buffer space is counted at issue, so a low ``tx_req_ready`` holds issue and loses nothing.
+A texture instruction reads its coordinate register, sends x, y and z of the four pixels with a tag of slot and destination, and records its write mask. The quad then enters the resequencing queue, in issue order. Returns arrive in any order, are converted to FP24, are written in free write slots and mark their queue entry done. Quads leave the queue and become eligible again strictly in the order in which they entered it, whatever the order of the returns. The queue holds slot numbers only, and the data stays in the bank slices and at the south edge.
+
+Coordinates and texels cross the RAM rows in two beats, so each bank slice has 36 coordinate wires and 32 texel wires to the south edge. A texture instruction reads no src1, so the port 1 register holds the coordinates from E2 until the next instruction's src0 arrives at E4. Each slice sends bits [35:0] of its pixel's coordinates in the cycle after E2 and bits [71:36] in the cycle after E3. ``u_tex_edge`` registers the first beat and pushes the whole 288-bit request into the request buffer with the second, so the request reaches the output register at E4 at the earliest. Request buffer space is counted at issue, so a low ``tx_req_ready`` holds issue and loses nothing. The buffer has three entries and a credit returns in the cycle after its request is taken, which carries one request every two cycles without a stall.
+
+A return passes three stages, and each holds one return.
+
+.. list-table:: Texture return stages
+   :header-rows: 1
+
+   * - stage
+     - data
+     - moves on
+   * - port register
+     - 256 FP16 bits in ``u_tex_edge``, the tag in ``u_tex_path``
+     - after it has sent x and y of every pixel, with z and w, when the assembled stage is empty or moves in the same cycle
+   * - assembled
+     - 64 FP16 bits in each slice, the tag and its quad table lookup
+     - when the held stage is empty or is granted a write slot
+   * - held
+     - 96 FP24 bits in each slice, slot, destination and write mask
+     - when it is granted a write slot
+
+The conversion lies between the assembled and held registers of the slice, so no long wire leads into it. A return taken at edge T is held at T+3 at the earliest. It spends at least two cycles in the port register, so a return is taken at most every other cycle, and ``tx_ret_ready`` is raised only when the port register will be free at the next edge. A return whose slot does not wait for it moves through the stages like any other and is dropped as it would enter the held stage.
 
 Export order
 ~~~~~~~~~~~~
@@ -363,7 +393,7 @@ The mirrored rows make rows face each other across the horizontal channels. The 
 Regions
 ~~~~~~~
 
-The channel between rows 1 and 2 is the middle channel. It takes all the height that the RAM rows, the north band and the minimum heights of the other four channels leave, about 260 um, and holds the pixel control: the quad table, the pixel sequencer, the write-back queue, the operand staging and the texture path. The port 0 sides of banks 1 and 2 face it directly, and banks 0 and 3 reach it through the column gaps and the strips. The other four channels are about 32 um high, enough for their RAM pins and each bank's own registers. Each bank's texture slice (72 coordinate bits and 64 texel bits) runs up from the south edge through the strips and the column gaps. The rasterizer and ROP logic sits in the west strip. The constant RAMs face the north band with port 1, and their port 0 data rises through the column gaps. The north band holds the vertex flop file and sequencer, with the operand registers along the north edge.
+The channel between rows 1 and 2 is the middle channel. It takes all the height that the RAM rows, the north band and the minimum heights of the other four channels leave, about 260 um, and holds the pixel control: the quad table, the pixel sequencer, the write-back queue, the operand staging and the texture path. The port 0 sides of banks 1 and 2 face it directly, and banks 0 and 3 reach it through the column gaps and the strips. The other four channels are about 32 um high, enough for their RAM pins and each bank's own registers. Each bank's texture beats (36 coordinate bits and 32 texel bits) run up from the south edge through the strips and the column gaps, and ``u_tex_edge`` sits at the south edge beside the texture pins. The rasterizer and ROP logic sits in the west strip. The constant RAMs face the north band with port 1, and their port 0 data rises through the column gaps. The north band holds the vertex flop file and sequencer, with the operand registers along the north edge.
 
 The first plan spread the pixel control along five channels of about 73 um. The quad table alone (8,273 flops and its read multiplexers) then covered every channel, and the global route needed 126% of the met1 to met4 capacity. With the middle channel the same netlist needs 115% (run records, grt-2 and grt-3), which is still over capacity, so routing remains open.
 
