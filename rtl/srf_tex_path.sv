@@ -81,7 +81,8 @@ module srf_tex_path (
     end
   end
 
-  // a request issued two cycles later reloads request_info_late at this push edge
+  // the next request can reload request_info_late at the edge that pushes this one,
+  // and the push still takes the old value
   always_ff @(posedge clk) begin
     if (issue_texture) begin
       request_info <= {issue_sampler, issue_tag};
