@@ -135,11 +135,7 @@ module srf_pixel_seq (
     end else begin
       fetch_valid <= pick_valid;
       ram_valid <= fetch_valid;
-      if (instr_load) begin
-        instr_valid <= 1'b1;
-      end else if (issue_now) begin
-        instr_valid <= 1'b0;
-      end
+      instr_valid <= instr_load | (instr_valid & ~issue_now);
       if (instr_load) begin
         instr_texture <= fetch_data[31:30] == 2'd1;
         instr_export <= fetch_data[31:30] == 2'd2;

@@ -145,10 +145,8 @@ module srf_write_arb (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_served_last <= 1'b0;
-    end else if (queue_grant) begin
-      queue_served_last <= 1'b1;
-    end else if (texel_grant) begin
-      queue_served_last <= 1'b0;
+    end else if (queue_grant | texel_grant) begin
+      queue_served_last <= queue_grant;
     end
   end
 
