@@ -178,6 +178,8 @@ module zomba_srf_tb;
   longint      tex_requests = 0;
   int          tex_out_of_order = 0;
   int          tex_stale_taken = 0;
+  bit          tx_ret_taken_last = 0;
+  int          tex_refused_after_take = 0;
 
   // stale results and returns
   int          stale_slot_low = 0;
@@ -314,6 +316,7 @@ module zomba_srf_tb;
     alu_lone_second_left = 0;
     tx_req_ready <= 0;
     tx_ret_valid <= 0;
+    tx_ret_taken_last = 0;
     tex_pending.delete();
     tex_stale_left = 0;
     tex_stale_queued = 0;
@@ -636,6 +639,12 @@ module zomba_srf_tb;
     texture_return_t entry;
     int due[$];
     bit bus_free;
+
+    // at most one return in any two cycles
+    if (tx_ret_taken_last && tx_ret_ready === 1)
+      fail("tx_ret_ready high in the cycle after a texture return was taken");
+    if (tx_ret_taken_last && tx_ret_valid) tex_refused_after_take++;
+    tx_ret_taken_last = tx_ret_valid && tx_ret_ready;
 
     bus_free = !tx_ret_valid;
     if (tx_ret_valid && tx_ret_ready) begin
@@ -1440,6 +1449,9 @@ module zomba_srf_tb;
     if (tex_out_of_order < 50)
       fail($sformatf("only %0d texture returns came out of order", tex_out_of_order));
     $display("texture returns out of order: %0d of %0d", tex_out_of_order, tex_requests);
+    $display("texture returns offered in the cycle after a take: %0d", tex_refused_after_take);
+    if (tex_refused_after_take < 50)
+      fail($sformatf("only %0d texture returns were offered in the cycle after a take", tex_refused_after_take));
     texels_in_stream(1);
     texels_in_stream(6);
     final_checks();
