@@ -2309,14 +2309,21 @@ module zomba_srf_tb;
     model.check_drops(pixel, vertex);
   endtask
 
-  // rst_n a given number of clk cycles into a write
-  task automatic rst_in_transfer(int step, logic [15:0] address);
+  // rst_n, alone or with presetn, a given number of clk cycles into a write
+  task automatic rst_in_transfer(int step, logic [15:0] address, bit with_presetn = 0);
     fork
       apb_write_word(address, rng.next());
       begin
         wait (apb_phase == 1);
         #((real'(step) + real'(rng.range(100, 900)) / 1000.0) * clk_period);
-        reset_pulse(rst_minimum);
+        fork
+          reset_pulse(rst_minimum);
+          if (with_presetn) begin
+            presetn = 0;
+            #(presetn_minimum);
+            presetn = 1;
+          end
+        join
       end
     join
     repeat (8) @(posedge pclk);
@@ -2344,6 +2351,12 @@ module zomba_srf_tb;
     scan_constants();
     for (int k = 0; k < 48; k++) begin
       rst_in_transfer(k / 2, (k % 2 == 0) ? 16'(4 * (TRIAL_WORD + k)) : 16'h1000 + 16'(4 * (512 + 7 * k)));
+      wait_cycles(rng.range(5, 40));
+    end
+
+    // both resets together in each clk cycle of a RAM write
+    for (int k = 0; k < 48; k++) begin
+      rst_in_transfer(k / 2, (k % 2 == 0) ? 16'(4 * (TRIAL_WORD + 48 + k)) : 16'h1000 + 16'(4 * (515 + 7 * k)), 1);
       wait_cycles(rng.range(5, 40));
     end
     read_everything();
