@@ -258,6 +258,8 @@ A return passes three stages, and each holds one return.
 
 The conversion lies between the assembled and held registers of the slice, so no long wire leads into it. A return taken at edge T is held at T+3 at the earliest. It spends at least two cycles in the port register, so a return is taken at most every other cycle, and ``tx_ret_ready`` is raised only when the port register will be free at the next edge. A return whose slot does not wait for it moves through the stages like any other and is dropped as it would enter the held stage.
 
+The return of the quad at the head of the resequencing queue ends its texture pass. When no other quad is eligible and the write-back queue is empty, that quad's next instruction sends beat 0 on ``pa_op`` at most 18 cycles after the edge at which the return is taken, whatever its slot.
+
 Export order
 ~~~~~~~~~~~~
 
