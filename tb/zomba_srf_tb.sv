@@ -180,6 +180,11 @@ module zomba_srf_tb;
   int          tex_stale_taken = 0;
   bit          tx_ret_taken_last = 0;
   int          tex_refused_after_take = 0;
+  bit          tex_hold_all = 0;
+  longint      tex_release_order = -1;
+  int          tex_release_parity = 0;
+  longint      tex_release_taken = 0;
+  longint      tex_bus_order = -1;
 
   // stale results and returns
   int          stale_slot_low = 0;
@@ -226,6 +231,7 @@ module zomba_srf_tb;
   int          progress_mark = 0;
   longint      va_op_cycles[$];
   bit          collect_va_cycles = 0;
+  longint      pixel_active_last = 0;
   // clk cycles from a call to apb_access to its RAM cycle, about
   int          chain_lead = 6;
 
@@ -377,6 +383,7 @@ module zomba_srf_tb;
         step_fetch();
         step_output();
         step_figures();
+        if (pa_op_valid || pa_res_valid || tx_req_valid || tx_ret_valid || rop_valid) pixel_active_last = cycle;
       end
       if (cycle > cycle_limit) begin
         fail($sformatf("watchdog: run passed %0d cycles", cycle_limit));
@@ -650,6 +657,7 @@ module zomba_srf_tb;
     if (tx_ret_valid && tx_ret_ready) begin
       bus_free = 1;
       if (tex_bus_quad >= 0 && tex_bus_quad == tex_watch_quad) tex_watch_taken = cycle;
+      if (!tx_ret_stale && tex_bus_order == tex_release_order) tex_release_taken = cycle;
       if (tx_ret_stale) begin
         model.count_drop(1);
         tex_stale_taken++;
@@ -688,9 +696,7 @@ module zomba_srf_tb;
     end
 
     if (bus_free) begin
-      foreach (tex_pending[i])
-        if (tex_pending[i].due <= cycle && (tex_hold_from < 0 || int'(tex_pending[i].quad) < tex_hold_from))
-          due.push_back(i);
+      foreach (tex_pending[i]) if (tex_pending[i].due <= cycle && !texture_held(tex_pending[i])) due.push_back(i);
       if (due.size() > 0 && !rng.chance(tx_ret_gap_pct)) begin
         int pick;
         pick = due[rng.range(0, due.size() - 1)];
@@ -706,11 +712,20 @@ module zomba_srf_tb;
         tx_ret_data <= entry.data;
         tx_ret_stale = entry.stale;
         tex_bus_quad = entry.stale ? -1 : int'(entry.quad);
+        tex_bus_order = longint'(entry.order);
         if (entry.stale) tex_stale_queued--;
       end else
         tx_ret_valid <= 0;
     end
   endtask
+
+  // with every return held, only the chosen one is offered, and only where its take edge has the
+  // chosen parity
+  function automatic bit texture_held(texture_return_t entry);
+    if (tex_hold_from >= 0 && int'(entry.quad) >= tex_hold_from) return 1;
+    if (!tex_hold_all || entry.stale) return 0;
+    return !(longint'(entry.order) == tex_release_order && (cycle + 1) % 2 == tex_release_parity);
+  endfunction
 
   // vertex ALU
   task automatic step_vertex_alu();
@@ -1454,6 +1469,7 @@ module zomba_srf_tb;
       fail($sformatf("only %0d texture returns were offered in the cycle after a take", tex_refused_after_take));
     texels_in_stream(1);
     texels_in_stream(6);
+    resume_after_texture();
     final_checks();
   endtask
 
@@ -1499,6 +1515,101 @@ module zomba_srf_tb;
                        cycle));
       tex_watch_quad = -1;
     end
+    wait_idle();
+  endtask
+
+  // every slot at R = 4 resumes from the head of the resequencing queue, once on an even and
+  // once on an odd take edge
+  task automatic resume_after_texture();
+    logic [31:0] pixel[$];
+    int first;
+    int slot;
+    int delay;
+    int parity;
+    longint head;
+    longint beats;
+    longint deadline;
+    bit [1:0] parities_seen[128];
+    int shortest[2];
+    int longest[2];
+    pixel = '{pixel_alu_word(8'hB0, 1, 15, 0, 0, 0, 0),
+              pixel_texture_word(8'h0B, 2, 15, 1),
+              pixel_alu_word(8'hB1, 3, 15, 2, 1, 0, 0),
+              pixel_texture_word(8'h0C, 1, 15, 3),
+              pixel_alu_word(8'hB2, 2, 15, 1, 3, 0, 0, 1),
+              pixel_export_word(2)};
+    configure_pixel(0, 0, 480, pixel);
+    set_traffic(0, 0, 0, 0, 0, 0, 0);
+    alu_latency_min = 1;
+    alu_latency_max = 4;
+    tex_latency_min = 1;
+    tex_latency_max = 4;
+    tex_hold_all = 1;
+    foreach (parities_seen[s]) parities_seen[s] = 0;
+    shortest = '{1000, 1000};
+    longest = '{0, 0};
+    first = model.quads_arrived;
+    raster_quads = 128;
+    wait_instructions(first, first + 127, 2, 5000, "texture requests of 128 quads");
+
+    for (int turn = 0; turn < 256; turn++) begin
+      // nothing eligible and the write-back queue empty
+      deadline = cycle + 2000;
+      while (cycle - pixel_active_last < 20 || alu_pending.size() > 0 || alu_second_beat) begin
+        @(posedge clk);
+        if (cycle > deadline) begin
+          fail("the pixel half did not settle before a texture return");
+          break;
+        end
+      end
+
+      head = -1;
+      foreach (tex_pending[i])
+        if (!tex_pending[i].stale && (head < 0 || longint'(tex_pending[i].order) < head)) begin
+          head = longint'(tex_pending[i].order);
+          slot = int'(tex_pending[i].tag[10:4]);
+        end
+      if (head < 0) begin
+        fail($sformatf("no texture request waits for turn %0d", turn));
+        break;
+      end
+      tex_release_parity = turn / 128;
+      tex_release_taken = 0;
+      tex_release_order = head;
+      beats = pa_first_beats;
+      deadline = cycle + 200;
+      while (pa_first_beats == beats && cycle < deadline) @(posedge clk);
+      tex_release_order = -1;
+      if (pa_first_beats == beats || tex_release_taken == 0) begin
+        fail($sformatf("slot %0d sent no beat 0 within 200 cycles of its texture return (taken in cycle %0d)",
+                       slot, tex_release_taken));
+        break;
+      end
+      if (int'(alu_first_tag[10:4]) != slot) begin
+        fail($sformatf("beat 0 of slot %0d came first after the texture return of slot %0d", alu_first_tag[10:4],
+                       slot));
+        break;
+      end
+
+      delay = int'(alu_last_first - tex_release_taken);
+      parity = int'(tex_release_taken % 2);
+      parities_seen[slot][parity] = 1;
+      if (delay < shortest[parity]) shortest[parity] = delay;
+      if (delay > longest[parity]) longest[parity] = delay;
+      if (delay > 18)
+        fail($sformatf("slot %0d sent beat 0 %0d cycles after its texture return was taken in cycle %0d, more than 18",
+                       slot, delay, tex_release_taken));
+    end
+    tex_hold_all = 0;
+    tex_release_order = -1;
+
+    foreach (parities_seen[s])
+      if (parities_seen[s] != 2'b11) begin
+        fail($sformatf("slot %0d had texture returns taken only on edges of parity %b", s, parities_seen[s]));
+        break;
+      end
+    $display("resume after the head texture return: %0d to %0d cycles from even takes, %0d to %0d from odd takes",
+             shortest[0], longest[0], shortest[1], longest[1]);
     wait_idle();
   endtask
 
