@@ -21,7 +21,7 @@ export SETUP_DIR = $(SETUP)
 export RESULTS_DIR = $(RESULTS)
 
 .PHONY: all setup cells-check synth floorplan place cts grt route eco final views correlation picture early bench equiv \
-	check flow-check floorplan-check margins congestion-map signoff model clean FORCE
+	check flow-check floorplan-check margins congestion-map channel-demand signoff model clean FORCE
 .DELETE_ON_ERROR:
 
 all: check
@@ -96,6 +96,13 @@ picture: place
 	PICTURE_DEF=$(PICTURE_DEF) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
 	  2>&1 | tee $(LOGS)/picture.log
 
+# wires across each channel and RAM row on the global routes, and the
+# smallest outline at the aspect ratio that they ask for
+channel-demand: grt
+	$(RUN_LAYOUT) flow/channel_demand.tcl 2>&1 | tee $(LOGS)/channel_demand.log
+	python3 scripts/outline_from_demand.py --demand $(RESULTS)/reports/channel_demand.txt \
+	  --floorplan $(RESULTS)/reports/floorplan.rpt --use 0.9
+
 # the global router's overflow, as a picture
 congestion-map: grt
 	python3 scripts/congestion_map.py --congestion $(RESULTS)/reports/grt_congestion.rpt \
@@ -169,8 +176,10 @@ correlation: final
 # floorplan and scan targets held on the placed design, and the check seen to fail on a bad case
 floorplan-check: place
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --floorplan $(RESULTS)/2_floorplan.def \
-	  --chains $(RESULTS)/scan_chains.txt 2>&1 | tee $(LOGS)/check_floorplan.log
+	  --chains $(RESULTS)/scan_chains.txt --pending signoff/pending 2>&1 | tee $(LOGS)/check_floorplan.log
 	python3 scripts/check_floorplan.py --def tests/cases/check_floorplan/keepout.def --only keepout; test $$? -eq 1
+	python3 scripts/check_floorplan.py --def tests/cases/check_floorplan/keepout.def --only keepout \
+	  --pending tests/cases/check_floorplan/pending_outline.txt; test $$? -eq 1
 	python3 scripts/check_floorplan.py --chains tests/cases/check_floorplan/chain_return.txt --only chain_clocks; test $$? -eq 1
 
 # setup slack after each stage that the flow reached, against the stage margins, and the check seen to fail

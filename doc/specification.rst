@@ -406,14 +406,14 @@ Every register group of 16 bits or more that shares one load enable is clocked t
 Floorplan
 ---------
 
-The outline is a rectangle of 1.25:1, taller than it is wide, planned at about 2360 um wide and 2950 um high (6.96 mm2, an estimate). It is set at RTL freeze from 55% standard-cell utilization of the area outside the macros and the keep-out, and never exceeds 7 mm2. The measured outline and utilization are given in the run record of the trial placement.
+The outline is a rectangle of 1.25:1, taller than it is wide, 2926.63 um wide and 3658.29 um high (10.706 mm2). The specification's target is an outline under 7 mm2 set by 55% starting utilization. No arrangement of the 15 RAMs inside that outline has the tracks that the data flow needs (see `Track budget`_), so the outline is set instead from the wire demand that the global route of the 7 mm2 attempt measured, as the smallest 1.25:1 rectangle whose channels stay under 90% of their usable tracks. The miss of the area target is listed as open, and the derivation and its runs are given in the run record of the outline.
 
 Signals use met1 to met4 and met5 carries the power grid. The RAMs block met1 to met4 over their whole outline, so every signal between regions runs in the channels, the column gaps and the strips.
 
 RAM array
 ~~~~~~~~~
 
-The 15 RAMs form an array of five rows of three, with columns 60 um apart, so the array is 2169 um wide. It is centered between a west strip and an east strip of about 70 um each at the present outline.
+The twelve bank RAMs form four rows of three, one row a bank, in three columns. The width left beside the RAMs is shared evenly by the west strip, the two column gaps and the east strip (about 216 um each). Above the bank rows, the constant row holds the two constant RAMs at its east end, 60 um apart. The west end of the constant row is the pixel control region, and the program RAM stands above it at the west end of the north band.
 
 .. list-table::
    :header-rows: 1
@@ -438,53 +438,109 @@ The 15 RAMs form an array of five rows of three, with columns 60 um apart, so th
      - bank 3
      - MX
      - port 1
-   * - 4 (top)
-     - program RAM (west), constant RAM 0, constant RAM 1
+   * - constant row
+     - constant RAM 0, constant RAM 1
+     - R0
+     - port 0
+   * - program RAM, above the pixel control region
+     - program RAM
      - R0
      - port 0
 
-The mirrored rows make rows face each other across the horizontal channels. The port 0 sides share the channels below row 0, between rows 1 and 2 and between rows 3 and 4, and the port 1 sides share the channels between rows 0 and 1 and between rows 2 and 3. Each bank's address drivers and read registers sit in its two channels, and the pixel ALU beat registers sit in the east strip.
+The port 0 sides of banks 1 and 2 share the middle channel, and the port 1 sides of banks 0 and 1, and of banks 2 and 3, share the channels between them. The program RAM's port 0 (pixel fetch and host access) faces the sequencer below it, and its port 1 (vertex prefetch) faces the north band.
 
 Regions
 ~~~~~~~
 
-The channel between rows 1 and 2 is the middle channel. It takes all the height that the RAM rows, the north band and the minimum heights of the other four channels leave, about 260 um, and holds the pixel control: the quad table, the pixel sequencer, the write-back queue, the operand staging and the texture path. The port 0 sides of banks 1 and 2 face it directly, and banks 0 and 3 reach it through the column gaps and the strips. The other four channels are about 32 um high, enough for their RAM pins and each bank's own registers. Each bank's texture beats (36 coordinate bits and 32 texel bits) run up from the south edge through the strips and the column gaps, and ``u_tex_edge`` sits at the south edge beside the texture pins. The rasterizer and ROP logic sits in the west strip. The constant RAMs face the north band with port 1, and their port 0 data rises through the column gaps. The north band holds the vertex flop file and sequencer, with the operand registers along the north edge.
+Each region holds the units that its data flows need, and global placement keeps each unit inside its region by a fence.
 
-The first plan spread the pixel control along five channels of about 73 um. The quad table alone (8,273 flops and its read multiplexers) then covered every channel, and the global route needed 126% of the met1 to met4 capacity. With the middle channel the same netlist needs 115% (run records, grt-2 and grt-3), which is still over capacity, so routing remains open.
-
-The channels do not have the tracks that the data flow needs at this outline. A line across a RAM row meets only the strips and column gaps, about 641 vertical tracks, and the texture and control wires of the banks above row 0 take 87% of them before any cell. The outer channels need about 110 um each and the middle channel about 282 um even with the datapaths sliced by bank, so the band and channels need about 1,136 um of height against the 809 um that the RAM rows leave (Design review, rows j to l). No floorplan inside an outline under 7 mm2 at 55% starting utilization with signals on met1 to met4 closes this budget. The reviews' smallest change is an area limit of about 7.6 mm2 at about 1.37:1 with the bank slices and slot selects decoded at the quad table (rows d to g, m and n). Area alone does not route the present RTL even at 8.15 mm2, where about a quarter of the die still overflows around the quad table, whose flop array the placer packs at 0.70, and the vertex file's read multiplexers (run records, routing review). Laid along a channel, the table fills the horizontal layers while met4 stays under half full, so the next floorplan must give the quad table and sequencer a region close to square.
-
-The keep-out is a 250 x 250 um square in the northeast corner for the chip's process monitor. It holds no cell and no shape on met1 to met4.
-
-.. list-table:: Regions of grt-3 (free area without the RAMs and keep-out, cells after placement)
+.. list-table:: Regions of the floorplan
    :header-rows: 1
 
    * - region
-     - free area (mm2)
-     - cells (mm2)
-     - density
-   * - north band, 419 um
-     - 0.908
-     - 0.610
-     - 0.67
-   * - middle channel, 260 um
-     - 0.563
-     - 0.362
-     - 0.64
-   * - four outer channels, 32 to 34 um
-     - 0.282
-     - 0.155
-     - 0.55
-   * - west and east strips
-     - 0.347
-     - 0.225
-     - 0.65
-   * - column gaps
-     - 0.251
-     - 0.041
-     - 0.17
+     - units
+     - size
+   * - pixel control, west end of the constant row
+     - quad table, pixel sequencer, write arbiter, operand path, texture path, quad header queue, quad input and export control, registers and APB bridge
+     - 1242 x 715 um, cells at 0.50 of the region
+   * - north band, above the constant row and east of the program RAM
+     - the vertex half
+     - 572 um high, cells at 0.50
+   * - bank p, the half of each channel next to row p, with the east strip and the column gaps along it
+     - bank p's registers and slice (``u_bank_p``, ``u_slice_p``), and for bank 0 also the west strip along its row
+     - channels of 135 to 287 um
+   * - south half of the lowest channel
+     - texture edge unit (``u_tex_edge``)
+     - 
+   * - keep-out, northeast corner
+     - none
+     - 250 x 250 um
 
-The RAMs take 4.27 mm2 and the keep-out 0.06 mm2 of the 6.737 mm2 die.
+The pixel control region is close to square, so the quad table's slot groups, the sequencer and the units that exchange slot numbers with them lie within about 1.4 mm of each other, and only registered selects, addresses and slot numbers leave it for the banks. The sequencer's fetch reaches program RAM port 0 across the region's top edge. The vertex file is placed by bit under the vertex ALU pins, so each bit's read multiplexer stays beside its pins, and the gated clock nets of the register files have the weight of any other net so that the placer does not pull the bits of one register together. The keep-out holds no cell and no shape on met1 to met4.
+
+Track budget
+~~~~~~~~~~~~
+
+Every signal between regions crosses a channel along its length or a RAM row through the strips and gaps. The counts below are the long wires of each data flow, taken from the port widths of the units after the changes of design review rows d to g, m and n and the two-beat texture path. Usable tracks are those that the global route leaves after its layer adjustments: 2.94 horizontal tracks per um of channel height on met1 and met3, and 2.39 vertical tracks per um of strip and gap width on met2 and met4.
+
+.. list-table:: Long wires along each channel (worst cut)
+   :header-rows: 1
+
+   * - channel
+     - sides that face it
+     - wires
+     - height at 90% of the tracks
+   * - 0
+     - bank 0 port 0, texture edge
+     - about 265 (quad input 64, results 48, src2 48, export 64, address 15, selects 25) and the texture edge's own wiring
+     - 100 um
+   * - 1
+     - banks 0 and 1 port 1
+     - about 240 (src0 and src1 64, coordinates 36, address 11, selects 10, twice)
+     - 91 um
+   * - 2
+     - banks 1 and 2 port 0
+     - about 530
+     - 200 um
+   * - 3
+     - banks 2 and 3 port 1
+     - about 240
+     - 91 um
+   * - 4
+     - bank 3 port 0, constant RAMs port 0
+     - about 345 (bank 3 as channel 0, constant data and address 80)
+     - 130 um
+
+.. list-table:: Vertical wires across the middle of each bank row
+   :header-rows: 1
+
+   * - row
+     - texture beats
+     - selects and addresses from the pixel control
+     - other (quad input and export beside the row, own address, clock and scan)
+     - total
+   * - 0
+     - 240 (banks 1 to 3, and bank 0's coordinates)
+     - 55
+     - 130
+     - about 425
+   * - 1
+     - 168
+     - 110
+     - 130
+     - about 410
+   * - 2
+     - 104
+     - 165
+     - 130
+     - about 400
+   * - 3
+     - 32
+     - 220
+     - 130
+     - about 380
+
+A line across a bank row at 7 mm2 meets only about 258 um of strips and gaps, 617 usable tracks, so the rows alone take two thirds of them before the cells of the strips and the detours of the global route. The channels need about 610 um of height in all from these counts, and the band and the pixel control region need about 1,290 um together, against the 811 um that five RAM rows leave in a 7 mm2 outline. The global route of the attempt at 7 mm2 measured more than these counts, because every channel cell adds its own local wiring, and the outline is set from the measured demand (run record of the outline). At the chosen outline the strips and gaps give 866 um, and the channels 990 um.
 
 Pins
 ~~~~
@@ -495,25 +551,20 @@ Pins
    * - edge
      - interfaces
      - pins
-     - edge length available
    * - west
      - rasterizer (418), ROP (290), APB (85), clocks, resets and scan (54)
      - 847
-     - 2902 um
    * - east
      - pixel ALU
      - 802
-     - 2642 um, south of the keep-out
    * - south
      - texture unit
      - 574
-     - 2321 um
    * - north
      - vertex ALU (536), vertex fetch (135), vertex output (135)
      - 806
-     - 2061 um, west of the keep-out
 
-On the east edge each bank's operand and result quarters sit at the mouths of its two channels. On the west edge each bank's quad input and export slices sit beside its row, and APB sits beside the north band. On the south edge the texture slices sit where their banks' wires come down the strips and the south channel. The north edge carries fetch, vertex ALU and vertex output from west to east.
+On the east edge each bank's operand and result quarters sit at the mouths of its two channels. On the west edge each bank's quad input and export slices sit beside its row, the quad header, valid and ready pins beside the pixel control region, APB beside the program RAM, and the scan, clock, reset and test pins at the mouths of the four bank channels. On the south edge the texture slices sit where their banks' wires come down the strips. On the north edge, between the program RAM and the keep-out, each bit's fetch input, three operands, result and output pins stand side by side, with the control pins of the three interfaces in the middle.
 
 Power grid
 ~~~~~~~~~~
@@ -556,11 +607,9 @@ An external budget B on an edge leaves 9.615 - 0.29 - B ns inside the block for 
 Channels and north band
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The four outer channels are set from their own count of long wires, about 80 each (their bank's addresses and selects), and the clock trunk at double width and spacing takes about three tracks more. The channels have about 2.9 usable horizontal tracks per um of height on met1 and met3, so each needs about 29 um, rounded up to the 6.9 um grid of the RAM edges (about 32 um). The middle channel takes the rest of the height once the outer channels are rounded, so the north band keeps the height that its density needs. The design review (rows d to h) shows that 80 wires leave out the read data and texture wires, which need about 70 um; the rework of those channels is open.
+Each channel's height is its own worst count of horizontal wires over 2.65 tracks per um, which is 90% of the usable tracks and leaves the rest to detailed routing. The counts are those that the global route measured at 9.69 mm2 (542, 410, 725, 330 and 436 wires from south to north), where the channels were already wide enough for the router not to detour through them. Heights are rounded up to the 6.9 um grid of the RAM edges, and the height that is left is shared evenly.
 
-The north band's height is set from its own cell area at no more than 66% starting density. At n = 3 the band holds about 0.59 mm2 of cells and is about 419 um high (run records, grt-3).
-
-Five RAM rows take 2083 um of the core height. The measured band density and channel heights are given in the run records of the trial placement and of the global routes.
+The pixel control region's height is set from its cell area at no more than 50% density, and the program RAM stands on its top edge. The north band's height is set from its own cell area at no more than 55% density, together with the keep-out and the program RAM, and is at least the height that the program RAM needs above the constant row. At n = 3 the band holds about 0.58 mm2 of cells.
 
 Outline and vertex threads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -588,7 +637,7 @@ Each macro takes 0.2845 mm2 against the 0.25 mm2 allowed for it in the block tar
 
 The planned cell count is then corrected to the measured one, and no logic is added to reach a size.
 
-The first synthesis at n = 4 (run synth-1) gave 87,791 cells, and its placement (run place-1) needed 7.04 mm2 at 55% once every flop was a scan flop, over the limit, so rule 1 set n = 3. At n = 3 the synthesized netlist has 78,524 cells (run synth-2, after the timing fixes of the pixel issue stage), which is the corrected planned count, and the outline is 2328.52 x 2913.12 um (6.783 mm2) at 54.8% starting utilization (run place-2). Each thread costs about 10,600 cells, against the plan's 7,500. Three threads give the vertex ALU three instructions in every four cycles.
+The first synthesis at n = 4 (run synth-1) gave 87,791 cells, and its placement (run place-1) needed 7.04 mm2 at 55% once every flop was a scan flop, over the limit, so rule 1 set n = 3. At n = 3 the synthesized netlist has 78,524 cells (run synth-2, after the timing fixes of the pixel issue stage), which is the corrected planned count, and the outline is 2328.52 x 2913.12 um (6.783 mm2) at 54.8% starting utilization (run place-2). That outline did not route with any arrangement of the RAMs (see `Track budget`_), and the outline of the block is now set from the measured wire demand (see `Floorplan`_), where the cells start at about 20% of the free area. Each thread costs about 10,600 cells, against the plan's 7,500. Three threads give the vertex ALU three instructions in every four cycles.
 
 .. list-table:: Flop estimate at n = 4
    :header-rows: 1

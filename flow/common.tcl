@@ -46,38 +46,23 @@ proc sram_instances {} {
   return $found
 }
 
-# RAM rows and the regions between them, from the placed macros
+# RAM rows and the regions between them, from the placed macros: the bank
+# rows and the constant row, a channel below each, the pixel control region
+# under the program RAM, the north band, the strips and the column gaps
 proc floorplan_regions {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set rows {}
+  set program {}
   foreach inst [sram_instances] {
     set box [$inst getBBox]
+    if {[regexp {(^|[./])u_program(_mem)?[./]} [$inst getName]]} {
+      set program $box
+      continue
+    }
     dict lappend rows [$box yMin] $box
   }
   set row_boxes {}
-  foreach y [lsort -integer [dict keys $rows]] {
-    set xs {}
-    set top 0
-    foreach box [dict get $rows $y] {
-      lappend xs [$box xMin] [$box xMax]
-      set top [$box yMax]
-    }
-    lappend row_boxes [list [tcl::mathfunc::min {*}$xs] $y [tcl::mathfunc::max {*}$xs] $top]
-  }
-  set x0 [lindex $row_boxes 0 0]
-  set x1 [lindex $row_boxes 0 2]
-  set regions {}
-  set below [$core yMin]
-  set index 0
-  foreach row $row_boxes {
-    lappend regions [list channel_$index [list $x0 $below $x1 [lindex $row 1]]]
-    set below [lindex $row 3]
-    incr index
-  }
-  lappend regions [list north_band [list [$core xMin] $below [$core xMax] [$core yMax]]]
-  lappend regions [list west_strip [list [$core xMin] [$core yMin] $x0 $below]]
-  lappend regions [list east_strip [list $x1 [$core yMin] [$core xMax] $below]]
   set gaps {}
   foreach y [lsort -integer [dict keys $rows]] {
     set edges {}
@@ -85,12 +70,36 @@ proc floorplan_regions {} {
       lappend edges [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
     }
     set edges [lsort -integer -index 0 $edges]
+    lappend row_boxes [list [lindex $edges 0 0] $y [lindex $edges end 1] [lindex $edges 0 3]]
     for {set i 1} {$i < [llength $edges]} {incr i} {
       set left [lindex $edges [expr {$i - 1}]]
       set right [lindex $edges $i]
       lappend gaps [list [lindex $left 1] [lindex $left 2] [lindex $right 0] [lindex $left 3]]
     }
   }
+  lassign [lindex $row_boxes 0] x0 - x1 -
+  lassign [lindex $row_boxes end] constant_x0 constant_y0 - constant_y1
+  set constant_edges [lsort -integer -index 0 [lmap box [dict get $rows $constant_y0] {list [$box xMin] [$box xMax]}]]
+  set constant_gap [expr {[lindex $constant_edges 1 0] - [lindex $constant_edges 0 1]}]
+  set control_x1 [expr {$constant_x0 - $constant_gap / 2}]
+  set regions {}
+  set below [$core yMin]
+  set index 0
+  foreach row $row_boxes {
+    set west [expr {$index == [llength $row_boxes] - 1 ? $control_x1 : $x0}]
+    lappend regions [list channel_$index [list $west $below $x1 [lindex $row 1]]]
+    set below [lindex $row 3]
+    incr index
+  }
+  set control_y0 [lindex $row_boxes end-1 3]
+  lappend regions [list pixel_control [list [$core xMin] $control_y0 $control_x1 [$program yMin]]]
+  set band [list north_band [list $control_x1 $constant_y1 [$core xMax] [$core yMax]]]
+  if {[$core yMax] - [$program yMax] >= [dbu $::BAND_MIN_HEIGHT]} {
+    lappend band [list [$core xMin] [$program yMax] $control_x1 [$core yMax]]
+  }
+  lappend regions $band
+  lappend regions [list west_strip [list [$core xMin] [$core yMin] $x0 $control_y0]]
+  lappend regions [list east_strip [list $x1 [$core yMin] [$core xMax] $constant_y1]]
   lappend regions [list column_gaps {*}$gaps]
   return [list $row_boxes $regions]
 }

@@ -22,6 +22,8 @@ set scan_twin [dict create {*}$SCAN_FLOPS]
 set cell_area 0.0
 set band_area 0.0
 set band_cells [cell_units $BAND_UNITS]
+set control_area 0.0
+set control_cells [cell_units $PIXEL_CONTROL_UNITS]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -34,6 +36,9 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
   if {[dict exists $band_cells $inst]} {
     set band_area [expr {$band_area + $area}]
+  }
+  if {[dict exists $control_cells $inst]} {
+    set control_area [expr {$control_area + $area}]
   }
 }
 
@@ -86,8 +91,12 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $SITE
 make_tracks
 
-# ram array columns
-set gap [expr {ceil($COLUMN_GAP / $site_width) * $site_width}]
+# RAM columns: the width beyond the RAMs is shared evenly by the west strip,
+# the two column gaps and the east strip, which carry every vertical wire
+# past the RAM rows.
+set spare_width [expr {$core_x1 - $core_x0 - $ARRAY_COLUMNS * $sram_width}]
+set corridor [expr {floor($spare_width / ($ARRAY_COLUMNS + 1) / $site_width) * $site_width}]
+set gap [expr {max(ceil($COLUMN_GAP / $site_width) * $site_width, $corridor)}]
 set array_width [expr {$ARRAY_COLUMNS * $sram_width + ($ARRAY_COLUMNS - 1) * $gap}]
 set strip [expr {floor(($core_x1 - $core_x0 - $array_width) / 2.0 / $site_width) * $site_width}]
 if {$strip < $STRIP_MIN_WIDTH} {
@@ -108,10 +117,17 @@ proc sram_grid_down {y} {
   return [expr {$step * $::SRAM_Y_GRID + $::SRAM_TOP_OFFSET}]
 }
 
-# Each channel gets the height of its long wires, the north band the height
-# of its own cells at the band density, and the channels share what is left.
+# The pixel control region spans the west end of the constant row from the
+# top of the last bank row to the program RAM.
 set core_width [expr {$core_x1 - $core_x0}]
-set band_needed [expr {max($KEEPOUT_SIZE, ($band_area / $BAND_MAX_DENSITY + $keepout_area) / $core_width)}]
+# The constant RAMs stand at the east end of their row, the least gap apart,
+# so the pixel control region takes the width that the row leaves.
+set constant_gap [expr {ceil($COLUMN_GAP / $site_width) * $site_width}]
+set constant_x [list [expr {[lindex $column_x 2] - $sram_width - $constant_gap}] [lindex $column_x 2]]
+set control_x1 [expr {[lindex $constant_x 0] - $constant_gap / 2.0}]
+set control_width [expr {$control_x1 - $core_x0}]
+set control_needed [expr {$control_area / $PIXEL_CONTROL_MAX_DENSITY / $control_width}]
+set sram_area [expr {$sram_width * $sram_height}]
 set channel_minimum [lmap wires $CHANNEL_LONG_WIRES {
   expr {($wires + $CHANNEL_TRUNK_TRACKS) / $CHANNEL_TRACKS_PER_UM}
 }]
@@ -135,9 +151,27 @@ proc stack_rows {channel_minimum shares spare} {
   }
   return [list $row_y $heights $below]
 }
-lassign [stack_rows $channel_minimum $CHANNEL_SPARE_SHARES 0.0] row_y channel_heights below
-set spare [expr {$core_y1 - $below - $band_needed}]
-lassign [stack_rows $channel_minimum $CHANNEL_SPARE_SHARES $spare] row_y channel_heights below
+
+# The program RAM stands on the constant row's top edge, or higher where the
+# pixel control region needs the height. The north band holds the vertex
+# half beside and above it at the band density.
+proc program_and_band {row_y below} {
+  set control_y0 [expr {[lindex $row_y [expr {$::BANK_ROWS - 1}]] + $::sram_height}]
+  set top [sram_grid_up [expr {max($below, $control_y0 + $::control_needed) + $::sram_height}]]
+  set program_y [expr {round(($top - $::sram_height) * 1000.0) / 1000.0}]
+  set lifted [expr {($program_y - $below) * $::control_width}]
+  set band_needed [expr {max($::KEEPOUT_SIZE, $program_y - $below + $::sram_height,
+    ($::band_area / $::BAND_MAX_DENSITY + $::keepout_area + $::sram_area + $lifted) / $::core_width)}]
+  return [list $program_y $band_needed]
+}
+lassign [stack_rows $channel_minimum $CHANNEL_SPARE_SHARES 0.0] row_y channel_heights below_minimum
+set below $below_minimum
+for {set pass 0} {$pass < 3} {incr pass} {
+  lassign [program_and_band $row_y $below] program_y band_needed
+  set spare [expr {$core_y1 - $below_minimum - $band_needed}]
+  lassign [stack_rows $channel_minimum $CHANNEL_SPARE_SHARES $spare] row_y channel_heights below
+}
+lassign [program_and_band $row_y $below] program_y band_needed
 set band_height [expr {$core_y1 - $below}]
 if {$band_height < $KEEPOUT_SIZE} {
   error "north band of $band_height um is lower than the keep-out"
@@ -145,9 +179,13 @@ if {$band_height < $KEEPOUT_SIZE} {
 if {$band_height < $band_needed} {
   error "north band of [format %.1f $band_height] um, [format %.1f $band_needed] um needed"
 }
+if {$program_y + $sram_height > $core_y1} {
+  error "program RAM top [format %.1f [expr {$program_y + $sram_height}]] um is above the core"
+}
+set control_height [expr {$program_y - [lindex $row_y [expr {$BANK_ROWS - 1}]] - $sram_height}]
 
-# macros by unit: bank p in row p, the program RAM west in row 4 and the
-# constant RAMs beside it
+# macros by unit: bank p in row p, the constant RAMs in columns 1 and 2 of
+# the constant row, the program RAM above column 0
 set placement {
   {(^|[./])u_(pixel_)?bank_([0-3])[./]u_ram_([0-2])[./]u_macro$ bank}
   {(^|[./])u_program(_mem)?[./]u_ram[./]u_macro$ program}
@@ -156,7 +194,7 @@ set placement {
 set placed 0
 foreach inst [sram_instances] {
   set name [$inst getName]
-  set row {}
+  set location {}
   foreach entry $placement {
     lassign $entry pattern role
     if {![regexp $pattern $name -> first second third fourth]} {
@@ -164,29 +202,28 @@ foreach inst [sram_instances] {
     }
     switch $role {
       bank {
-        set row $third
-        set column $fourth
+        set location [list [lindex $column_x $fourth] [lindex $row_y $third]]
+        set orientation [lindex $ROW_ORIENTATIONS $third]
       }
       program {
-        set row 4
-        set column 0
+        set location [list [lindex $column_x 0] $program_y]
+        set orientation $PROGRAM_ORIENTATION
       }
       constant {
-        set row 4
-        set column [expr {$second + 1}]
+        set location [list [lindex $constant_x $second] [lindex $row_y $BANK_ROWS]]
+        set orientation [lindex $ROW_ORIENTATIONS $BANK_ROWS]
       }
     }
   }
-  if {$row eq {}} {
+  if {$location eq {}} {
     error "no array position for RAM $name"
   }
-  place_macro -macro_name $name -location [list [lindex $column_x $column] [lindex $row_y $row]] \
-    -orientation [lindex $ROW_ORIENTATIONS $row] -exact
+  place_macro -macro_name $name -location $location -orientation $orientation -exact
   $inst setPlacementStatus LOCKED
   incr placed
 }
-if {$placed != $ARRAY_ROWS * $ARRAY_COLUMNS} {
-  error "placed $placed RAMs, expected [expr {$ARRAY_ROWS * $ARRAY_COLUMNS}]"
+if {$placed != $BANK_ROWS * $ARRAY_COLUMNS + 3} {
+  error "placed $placed RAMs, expected [expr {$BANK_ROWS * $ARRAY_COLUMNS + 3}]"
 }
 
 # keep-out
@@ -225,7 +262,8 @@ source flow/pdn.tcl
 
 # figures
 set report [open $RESULTS_DIR/reports/floorplan.rpt w]
-set band_free [expr {($core_x1 - $core_x0) * $band_height - $keepout_area}]
+set band_free [expr {($core_x1 - $core_x0) * $band_height - $keepout_area - $sram_area \
+  - ($program_y - $core_y1 + $band_height) * $control_width}]
 puts $report "cell_area_um2 [format %.0f $cell_area]"
 puts $report "band_cell_area_um2 [format %.0f $band_area]"
 puts $report "die_um [format %.2f $die_width] x [format %.2f $die_height]"
@@ -238,6 +276,9 @@ puts $report "channel_um [lmap h $channel_heights {format %.2f $h}]"
 puts $report "band_um [format %.2f $band_height]"
 puts $report "band_density [format %.3f [expr {$band_area / $band_free}]]"
 puts $report "band_needed_um [format %.1f $band_needed]"
+puts $report "control_um [format %.2f $control_width] x [format %.2f $control_height]"
+puts $report "control_cell_area_um2 [format %.0f $control_area]"
+puts $report "control_density [format %.3f [expr {$control_area / ($control_width * $control_height)}]]"
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [sram_instances]] {
   lassign [$inst getLocation] x y
   puts $report "macro [$inst getName] [format %.2f [um $x]] [format %.2f [um $y]] [$inst getOrient]"

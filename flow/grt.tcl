@@ -23,20 +23,18 @@ if {![file exists $congestion_report]} {
 set overflow [listed_violations $congestion_report]
 puts "global route: $overflow gcell edges listed over capacity"
 
-# timing on the global routes, and its repair where they hold
+# timing on the global routes, and its repair
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-if {$overflow == 0} {
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $GRT_SETUP_MARGIN -skip_last_gasp
-  unset_dont_use $HOLD_CELLS
-  repair_timing -hold -hold_margin $CTS_HOLD_MARGIN
-  set_dont_use $HOLD_CELLS
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-}
+global_route -start_incremental
+repair_timing -setup -setup_margin $GRT_SETUP_MARGIN -skip_last_gasp
+unset_dont_use $HOLD_CELLS
+repair_timing -hold -hold_margin $CTS_HOLD_MARGIN
+set_dont_use $HOLD_CELLS
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 # The RAM pins carry an antenna gate area in the run-time LEF, so their nets
 # are repaired too.

@@ -104,17 +104,18 @@ for {set bank 0} {$bank < 4} {incr bank} {
     [bus rop_data [expr {64 * $bank + 63}] [expr {64 * $bank}]]]
   place_edge_pins west $pins [um $y0] [um $y1]
 }
-lassign [lindex $array_rows 4] x0 y0 x1 y1
+lassign [region_box pixel_control] x0 y0 x1 y1
 place_edge_pins west [concat rq_valid rq_ready [bus rq_data 415 384] rop_valid rop_ready [bus rop_quad 31]] \
-  [um $y0] [um $y1]
+  $y0 $y1
 
-# west: scan ports in the channel mouths, clocks and test in the middle one
+# west: scan ports in the mouths of the four bank channels, clocks and test
+# in the middle one
 set scan_pins {}
 for {set chain 0} {$chain < $SCAN_CHAIN_COUNT} {incr chain} {
   lappend scan_pins "$SCAN_IN_PORT\[$chain\]" "$SCAN_OUT_PORT\[$chain\]"
 }
-set per_mouth [expr {int(ceil([llength $scan_pins] / 10.0)) * 2}]
-for {set channel 0} {$channel < 5} {incr channel} {
+set per_mouth [expr {int(ceil([llength $scan_pins] / 8.0)) * 2}]
+for {set channel 0} {$channel < 4} {incr channel} {
   lassign [region_box channel_$channel] x0 y0 x1 y1
   set pins [lrange $scan_pins [expr {$channel * $per_mouth}] [expr {($channel + 1) * $per_mouth - 1}]]
   if {$channel == 2} {
@@ -124,36 +125,27 @@ for {set channel 0} {$channel < 5} {incr channel} {
   place_edge_pins west $pins $y0 $y1
 }
 
-# west: APB beside the program RAM corner of the north band
-lassign [region_box north_band] x0 y0 x1 y1
+# west: APB beside the program RAM at the west end of the north band
+lassign [region_box pixel_control] x0 y0 x1 y1
 place_edge_pins west [concat pclk presetn apb_sel apb_enable apb_write apb_ready apb_slverr \
-  [bus apb_addr 15] [bus apb_wdata 31] [bus apb_rdata 31]] $y0 [expr {$die_y1 - $low_limit}]
+  [bus apb_addr 15] [bus apb_wdata 31] [bus apb_rdata 31]] $y1 [expr {$die_y1 - $low_limit}]
 
-# north: fetch, vertex ALU and vertex output, west to east. The three
-# operands and the result of one bit read and write the same registers, so
-# they stand side by side, with the ALU control in the middle.
-set va_bits {}
+# north: fetch, vertex ALU and vertex output, between the program RAM and
+# the keep-out. The vertex file is placed by bit, so each bit's fetch input,
+# three operands, result and output stand side by side over its column,
+# with the control pins of the three interfaces in the middle.
+set north_pins {}
 for {set bit 0} {$bit < 128} {incr bit} {
   if {$bit == 64} {
-    lappend va_bits va_op_valid {*}[bus va_op_code 7] {*}[bus va_op_tag 6] va_res_valid {*}[bus va_res_tag 6]
+    lappend north_pins vf_valid vf_ready vf_last {*}[bus vf_reg 3] \
+      va_op_valid {*}[bus va_op_code 7] {*}[bus va_op_tag 6] va_res_valid {*}[bus va_res_tag 6] \
+      vo_valid vo_ready vo_last {*}[bus vo_reg 3]
   }
-  lappend va_bits "va_op_data\[$bit\]" "va_op_data\[[expr {128 + $bit}]\]" \
-    "va_op_data\[[expr {256 + $bit}]\]" "va_res_data\[$bit\]"
+  lappend north_pins "vf_data\[$bit\]" "va_op_data\[$bit\]" "va_op_data\[[expr {128 + $bit}]\]" \
+    "va_op_data\[[expr {256 + $bit}]\]" "va_res_data\[$bit\]" "vo_data\[$bit\]"
 }
-set north_groups [list \
-  [concat vf_valid vf_ready vf_last [bus vf_reg 3] [bus vf_data 127]] \
-  $va_bits \
-  [concat vo_valid vo_ready vo_last [bus vo_reg 3] [bus vo_data 127]]]
-set north_count 0
-foreach group $north_groups {
-  incr north_count [llength $group]
-}
-set from $low_limit
-foreach group $north_groups {
-  set to [expr {$from + ($north_limit - $low_limit) * [llength $group] / double($north_count)}]
-  place_edge_pins north $group $from $to
-  set from $to
-}
+set north_low [expr {[lindex [region_box north_band] 0] + $PIN_CORNER_CLEARANCE}]
+place_edge_pins north $north_pins $north_low $north_limit
 
 # south: texture slices, banks 1 and 3 at the west end, bank 0 and the
 # control under the middle, bank 2 at the east end

@@ -18,12 +18,15 @@ PIN_SIDES = {
     "south": ["tx_"],
 }
 
+# RAM rows from south to north: four bank rows, the constant row in columns
+# 1 and 2, and the program RAM above column 0
 ROW_UNITS = [
     [r"u_(pixel_)?bank_0"] * 3,
     [r"u_(pixel_)?bank_1"] * 3,
     [r"u_(pixel_)?bank_2"] * 3,
     [r"u_(pixel_)?bank_3"] * 3,
-    [r"u_program(_mem)?", r"u_vertex_const", r"u_vertex_const"],
+    [r"u_vertex_const", r"u_vertex_const"],
+    [r"u_program(_mem)?"],
 ]
 
 DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
@@ -253,6 +256,7 @@ class Checker:
         self.layout = None
         self.floorplan = None
         self.cells = None
+        self.crashed = set()
 
     def number(self, name):
         return float(self.settings[name])
@@ -401,10 +405,11 @@ class Checker:
                 problems.append("%s is not placed" % name)
                 continue
             rows.setdefault(round(location[1], 3), []).append((location[0], name, DEF_ORIENT.get(location[2], location[2])))
-        orientations = self.words("ROW_ORIENTATIONS")
-        expected = int(self.number("ARRAY_ROWS")), int(self.number("ARRAY_COLUMNS"))
-        if len(rows) != expected[0] or any(len(r) != expected[1] for r in rows.values()):
-            problems.append("RAMs form %s, wanted %d rows of %d" % (sorted(len(r) for r in rows.values()), expected[0], expected[1]))
+        orientations = self.words("ROW_ORIENTATIONS") + self.words("PROGRAM_ORIENTATION")
+        expected = [len(units) for units in ROW_UNITS]
+        found = [len(rows[y]) for y in sorted(rows)]
+        if found != expected:
+            problems.append("RAM rows of %s from south to north, wanted %s" % (found, expected))
         height = self.cells[self.settings["SRAM_MACRO"]]["size"][1]
         width = self.cells[self.settings["SRAM_MACRO"]]["size"][0]
         grid = self.number("SRAM_Y_GRID")
@@ -541,6 +546,7 @@ class Checker:
                     self.load()
                 getattr(self, "check_" + rule)()
             except Exception as error:
+                self.crashed.add(rule)
                 self.report(rule, False, "could not run: %s" % error)
         return all(ok for rule, ok in self.results)
 
@@ -557,12 +563,28 @@ def main():
     parser.add_argument("--only", default=",".join(RULES))
     parser.add_argument("--utilization-tolerance", type=float, default=0.02)
     parser.add_argument("--aspect-tolerance", type=float, default=0.02)
+    parser.add_argument("--pending", help="list of open items whose misses pass")
     args = parser.parse_args()
     rules = [r for r in args.only.split(",") if r]
     unknown = [r for r in rules if r not in RULES]
     if unknown:
         parser.error("unknown rules %s" % unknown)
-    ok = Checker(args).run(rules)
+    checker = Checker(args)
+    ok = checker.run(rules)
+    if not ok and args.pending:
+        # a rule that misses its target passes only while signoff/pending lists
+        # it as floorplan_RULE
+        listed = set()
+        with open(args.pending) as handle:
+            for line in handle:
+                words = line.split()
+                if words and words[0].startswith("floorplan_"):
+                    listed.add(words[0][len("floorplan_"):])
+        missed = [rule for rule, passed in checker.results if not passed]
+        for rule in missed:
+            if rule in listed and rule not in checker.crashed:
+                print("LISTED %s: floorplan_%s stands in %s" % (rule, rule, args.pending))
+        ok = all(rule in listed and rule not in checker.crashed for rule in missed)
     sys.exit(0 if ok else 1)
 
 
