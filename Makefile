@@ -139,7 +139,7 @@ flow-check: synth
 	  if [ ! -f flow/$$stage.tcl ]; then echo "flow ends before $$stage: flow/$$stage.tcl is not written yet"; exit 1; fi; \
 	  $(MAKE) --no-print-directory $$stage || exit 1; \
 	done
-	@$(call listed_miss,$(RESULTS)/reports/grt_overflow.txt,zomba_srf:routing,gcell edges over capacity after global route)
+	@$(call listed_miss,$(RESULTS)/reports/grt_overflow.txt,grt_overflow,gcell edges over capacity after global route)
 	@$(call listed_miss,$(RESULTS)/reports/route_violations.txt,router_drc,router violations after detailed route)
 	@$(call listed_miss,$(RESULTS)/reports/eco_violations.txt,router_drc,router violations after the ECO)
 	@report=$(RESULTS)/reports/final_slack.txt; \
