@@ -13,6 +13,13 @@ puts "global route: $overflow gcell edges over capacity"
 set drc_report $RESULTS_DIR/reports/route_drc.rpt
 file delete -force $drc_report
 detailed_route -output_drc $drc_report -verbose 1
+
+# The detailed wires are longer than the global routes that the antenna
+# repair saw, and sign-off found nets on met4 up to 3% over the ratio that
+# the router's own check passed, so the nets are repaired again on the real
+# wires with the same margin and the diodes routed.
+repair_antennas $DIODE_CELL -ratio_margin $ANTENNA_RATIO_MARGIN
+detailed_route -output_drc $drc_report -verbose 1
 check_antennas
 
 write_db $RESULTS_DIR/5_route.odb
