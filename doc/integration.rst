@@ -41,7 +41,7 @@ The block cannot stall the two ALU result streams, so both ALUs must keep the ru
    * - pixel ALU, texture unit, vertex ALU
      - every result carries the tag of its request unchanged (``pa_res_tag``, ``tx_ret_tag``, ``va_res_tag``)
    * - texture unit
-     - returns in any order and at any latency, and waits while ``tx_ret_ready`` is low
+     - returns in any order and at any latency, and waits while ``tx_ret_ready`` is low, which the block holds low in the cycle after every taken return, so at most one return is taken in any two cycles
    * - rasterizer, ROP, vertex fetch, vertex output
      - the usual valid and ready rules, with ready on the block's outputs free to stay low for any time
 
@@ -78,7 +78,7 @@ A ``PIXEL_RESUME`` write before the block is drained ends with ``apb_slverr`` an
 Physical integration
 --------------------
 
-The outline, pins and blockages are given in the LEF. The outline of 2321.16 x 2902.24 um (6.737 mm2) is not final, because the block does not route inside it (Specification, Regions). The change of targets that routing needs is expected to enlarge it, by 13% in the smallest change that the design review found (about 7.6 mm2) and by more if that does not route, so the chip floorplan should leave room around both copies. The pins lie on all four edges, grouped by interface as given in Specification, Pins, and the signal pins are on met3 (east and west) and met2 (north and south). The block uses met1 to met4 for signals and met5 for its power grid over its whole area.
+The outline, pins and blockages are given in the LEF. The outline is 2926.63 x 3658.29 um (10.706 mm2), over the 7 mm2 of the block targets, because no arrangement of the RAMs inside 7 mm2 has the routing tracks that the data flow needs (Specification, Floorplan and Track budget). It is set from the wire demand that the global route measured and is the outline of this version, so the chip floorplan must reserve it for both copies. The pins lie on all four edges, grouped by interface as given in Specification, Pins, and the signal pins are on met3 (east and west) and met2 (north and south). On the north edge each bit's fetch, operand, result and output pins stand side by side between about x = 1267 um and the keep-out, so the vertex ALU, fetch and output buses of the chip arrive interleaved. The block uses met1 to met4 for signals and met5 for its power grid over its whole area.
 
 The power grid is fed only at the ends of its horizontal met5 straps, which are ``VDD`` and ``VSS`` pins on the east and west edges. The chip must connect every strap end on both edges. The static IR drop limit of 3% of 1.8 V is all the block's own and is judged from these pins, so the chip grid must deliver 1.8 V at them.
 
@@ -114,7 +114,7 @@ Hand-off views
      - ``zomba_srf.sdc``, ``zomba_srf_func_model_slow.sdc``, ``zomba_srf_func_model_fast.sdc``
      - the functional constraints as the flow holds them, and the constraints that each timing model was written from
 
-The shift constraints are ``constraints/zomba_srf_shift.sdc`` in the repository. Only a typical Liberty view of the RAM exists, so every slack that ends at or starts from a RAM pin is an estimate, in the block's own sign-off and in any timing the chip derives from these views. While the block is not routed clean, the timing models and parasitics describe a layout with shorts and serve only to start the chip's own flow.
+The shift constraints are ``constraints/zomba_srf_shift.sdc`` in the repository. Only a typical Liberty view of the RAM exists, so every slack that ends at or starts from a RAM pin is an estimate, in the block's own sign-off and in any timing the chip derives from these views. The views of this version come from route-3, whose detailed route has no router violation but whose setup slack is not yet met (see the README's open items), so the timing models carry those misses.
 
 Scan
 ----
