@@ -135,7 +135,13 @@ module srf_tex_path (
   logic [15:0][3:0] held_mask_part;
 
   assign return_take = tx_ret_valid & tx_ret_ready;
-  assign return_load = return_take;
+
+  // The port registers load whenever ready is high, not on the transfer, so
+  // no input reaches a clock gate enable: a gate's clock arrives well before
+  // the mean latency that the input delay follows. Ready is high only when the
+  // register is empty or moves on at the same edge, and return_valid follows
+  // the transfer.
+  assign return_load = tx_ret_ready;
   assign texel_beat_load = return_valid & ~return_first_sent;
   assign texel_beat_high = return_first_sent;
   assign return_move = return_valid & return_first_sent & (~assembled_valid | texel_move);
@@ -144,7 +150,7 @@ module srf_tex_path (
 
   srf_clock_gate u_return_gate (
     .clk         (clk),
-    .enable      (return_take),
+    .enable      (tx_ret_ready),
     .scan_en     (scan_en),
     .gated_clock (return_clock)
   );
