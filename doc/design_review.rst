@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers with no part in it, who were given only the requirements and the plan. Concrete cases were worked through it step by step, its budgets were recomputed, and only faults with a failing case were kept. The plan was then corrected, and the Specification and the Interface document hold the corrected design. Rows 1 to 19 and the two rows marked not taken come from that review, rows a to c from a second reading of the corrected plan, rows d to i from the same kind of review of the middle-channel floorplan (Specification, Regions), which came after the first global routes, and rows j to r from a review of that floorplan for routing after the first detailed routes. One reviewer counted the wires of every data flow across each line between RAM rows and columns, the other the wiring of the densest units against the tracks of their regions. Rows d to g and j to o are open, so the floorplan is not fixed.
+The plan was reviewed before design work by reviewers with no part in it, who were given only the requirements and the plan. Concrete cases were worked through it step by step, its budgets were recomputed, and only faults with a failing case were kept. The plan was then corrected, and the Specification and the Interface document hold the corrected design. Rows 1 to 19 and the two rows marked not taken come from that review, rows a to c from a second reading of the corrected plan, rows d to i from the same kind of review of the middle-channel floorplan (Specification, Regions), which came after the first global routes, rows j to r from a review of that floorplan for routing after the first detailed routes, and rows s to aa from a review of the fourth arrangement after its first clean route. One reviewer counted the wires of every data flow across each line between RAM rows and columns, the other the wiring of the densest units against the tracks of their regions. Rows j to l stand as the reason for the outline miss, and rows s to y are open.
 
 Bench runs are named by their test (``test=workload`` and so on). The models are run by ``make model``, and the layout runs are recorded in ``runs/``.
 
@@ -137,22 +137,22 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
    * - d
      - The middle channel of about 280 um must hold the quad table, sequencer, write-back queue, operand staging and texture path, whose flops alone take 456,000 um2 of its 634,000 um2, so the placer spills logic into the 32 um channels.
      - serious
-     - Open. Only the quad table, sequencer and write-back queue belong in the middle channel (about 255 um at 65%), with the operand and texture datapaths sliced by bank. A trial of that slicing (w18 to w20) raised demand, because banks 1 and 2 have no channel of their own for their slices and the middle channel has no height to spare, so the outline or the north band must give height first.
+     - Done in route-3. The pixel datapaths are sliced by bank and each slice is fenced beside its own row, and the pixel control has its own region at the west end of the constant row. The first plan of this fix: only the quad table, sequencer and write-back queue belong in the middle channel (about 255 um at 65%), with the operand and texture datapaths sliced by bank. A trial of that slicing (w18 to w20) raised demand, because banks 1 and 2 have no channel of their own for their slices and the middle channel has no height to spare, so the outline or the north band must give height first.
      - grt-2 and its what-ifs, w18 to w20, ``runs/``
    * - e
      - Each outer port 1 channel must carry the 192 read bits of two banks to the east edge and has about 93 tracks at 32 um, so the operand data must either overflow it or cross other banks' rows through the east strip (row 9 again).
      - serious
-     - Open. Operand staging and transport registers stay with each bank in its port 1 channel, which then needs about 70 um.
+     - Done in route-3. Operand staging and transport registers stay with each bank's slice, and the channels are sized from measured demand (163 to 287 um).
      - grt-2, ``runs/``
    * - f
      - Every texture wire (574) now runs from the south edge to the middle channel, so the strips and column gaps past row 1 must carry about 993 wires against about 595 adjusted tracks.
      - serious
-     - Open. Each bank gets its own texture slice (coordinates and FP16 to FP24 conversion) beside its channels, and only tags and control reach the central resequencing queue. This needs a change of the texture path's structure.
+     - Done in route-3, where the texture wires also travel in two beats. Each bank gets its own texture slice (coordinates and FP16 to FP24 conversion) beside its channels, and only tags and control reach the central resequencing queue. This needs a change of the texture path's structure.
      - grt-2, ``runs/``
    * - g
      - The texture pins under RAM column 0 and the bank 0 slice must run along channel 0, whose 34 um give about 99 tracks, which the count of 80 long wires left out.
      - serious
-     - Open. The texture pins go to the four openings first, and channel 0 is sized from the rest.
+     - Done in route-3. The texture edge unit sits in the south channel, which is sized from its measured demand (221 um).
      - grt-2, ``runs/``
    * - h
      - The outer channels are rounded up to the RAM grid after the spare height is worked out, so the north band comes out at about 399 um, under the 418 um that 66% density needs and the 457 um of row 10.
@@ -182,17 +182,17 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
    * - m
      - The quad table receives seven 128-bit one-hot selects from the sequencer, and every bit runs to its slot. With them the table's own wiring needs 107% of the tracks of its area at a density of 0.64, and the densest cut of the middle channel falls inside the table whatever the unit order.
      - serious
-     - Open. Sending the slot selects as group and member lines decoded at each slot, with the slices, passed the testbench unchanged but moved global route demand by less than 1.3 points (w30, w31), because the table's own 128 x 54 flop array and its two 128-to-1 read multiplexers pack at 0.70 and set the limit. Moving the quad headers out of the channel (w32) took 15% off the overflow, and the rest of the table, laid along a channel 267 um high, still overfills the horizontal layers while met4 stays under half full. The table and sequencer need a region close to square, which the five rows of three RAMs do not leave. This follows the change of targets (row l).
+     - Done in route-3: 16 slot groups exchange 7-bit slot numbers with the other units, the headers live in a queue in arrival order, and the table and sequencer have a region of 1242 x 715 um. Before: sending the slot selects as group and member lines decoded at each slot, with the slices, passed the testbench unchanged but moved global route demand by less than 1.3 points (w30, w31), because the table's own 128 x 54 flop array and its two 128-to-1 read multiplexers pack at 0.70 and set the limit. Moving the quad headers out of the channel (w32) took 15% off the overflow, and the rest of the table, laid along a channel 267 um high, still overfills the horizontal layers while met4 stays under half full. The table and sequencer need a region close to square, which the five rows of three RAMs do not leave. This follows the change of targets (row l).
      - w24, w30 to w33, ``runs/``
    * - n
      - The write-back queue is one 384-bit block of 0.057 mm2, whose boundary must pass about 1,646 wires on 1,320 tracks.
      - serious
-     - Open. The queue's entries and write multiplexer are sliced by bank beside each bank's write pins, and only the count, grant and threshold stay central. This follows the change of targets (row l).
+     - Done in route-3. The queue's entries and write multiplexer are sliced by bank beside each bank's write pins, and only the count, grant and threshold stay central. This follows the change of targets (row l).
      - review of the floorplan, ``runs/``
    * - o
      - The channel heights are set from 80 long wires at 2.9 tracks per um, which fills 100% of the tracks and leaves out read data, operands, texture and local nets. With the met1 rails there are 2.54 tracks per um.
      - serious
-     - Open. Each channel is sized from its worst line at 75% of 2.54 tracks per um, plus the share of its own cells. This follows the change of targets (row l).
+     - Done in route-3. Each channel is sized from its worst measured count of wires at 90% of the usable tracks (Specification, Channels and north band).
      - review of the floorplan, ``runs/``
    * - p
      - The west pins of each bank put quad input below export, but rows 1 and 3 are mirrored, so 144 wires of each cross their row in the west strip.
@@ -207,9 +207,54 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
    * - r
      - The vertex flop file at n = 3 (12,312 flops and 32,256 multiplexer inputs) fits the band's tracks only when it is placed by bit under the vertex ALU pins. Placed by register it takes about 76% of the band's tracks, and the band starts at 0.67 against 0.66.
      - minor
-     - Open. A placement guide by bit column, with the band held at 0.66 or less.
+     - Partly done in route-3. The pins are ordered by bit and gated clock nets keep weight 1, so the file lies by bit without a guide (row y); the band is placed at 0.67 (row v).
      - review of the floorplan, grt-3, ``runs/``
+   * - s
+     - The port 0 address, mask and write selects of the write arbiter and the port 1 address of the sequencer are combinational outputs of the pixel control region and run 2.6 to 3.6 mm to the bank registers, whose clock arrives 0.68 ns before the launch clock. With the hold cells that the skew brings, bank 0's and bank 1's byte masks miss setup by 0.134 and 0.370 ns in route-3.
+     - serious
+     - Open. Register the commands at the region's edge (the write slot planned a cycle earlier, with the write-back queue bound checked again in the pipeline model), or compute the bank address beside each bank from registered slot, destination and mask.
+     - route-3, sign-off-5
+   * - t
+     - ``tx_ret_valid & tx_ret_ready`` enables the clock gate of the texture edge's 256-bit return register directly. The gate's clock arrives at 2.57 ns against the 5.11 ns that the port's input delay follows, so 1.5 ns of the 4.3 ns south budget is left, the block's worst path (-0.628 ns in route-3).
+     - serious
+     - Open. Enable the return register from the registered ``tx_ret_ready`` alone, since ``return_valid`` already follows the transfer, or place the gate low in the tree.
+     - route-3, sign-off-5
+   * - u
+     - The clock tree at the new outline reaches 4.3 ns of slew and 3.1 ns of skew at ss against its aim of 0.25 ns, because each RAM clock pin joins the nearest register leaf, up to 1.1 mm away, and one clkbuf_1 drives three RAM clock pins over a 1,579 um net. Rows s and t follow from the skew, and sign-off's clock-pin slew limit is 150 ps.
+     - serious
+     - Open. A leaf buffer beside each RAM clock pin, a skew bound on the tree, and a flow failure on a clock-pin slew over the limit.
+     - route-3, sign-off-5
+   * - v
+     - The floorplan sizes the north band as if the strips beside and above the program RAM belonged to it (274,700 um2), but its fence leaves them out, so the band is planned at 0.50 and placed at 0.67, over the 0.66 of row r, with 589 overflowing gcell edges.
+     - serious
+     - Open. Size the band from the boxes of its fence, or add the strip east of the program RAM to the fence.
+     - route-3
+   * - w
+     - The outline of 10.706 mm2 could not be traced to one input: the Specification named the 7 mm2 attempt as the source of the demand, the settings another run, and the overflow count of route-3 differed between the stage's two global routes.
+     - serious
+     - Done. The Specification names outline-1 as the source and 90% as the share, the run records of attempt-4, outline-1 and route-3 give the counts and the command, and signoff/pending gives both overflow counts. At route-3's own demand the script gives 10.0 mm2 at 90%, so the outline is not the smallest that its rule allows, and one channel is at 94%.
+     - route-3
+   * - x
+     - The repair margins of placement, clock tree and global route are 0, so repair aims at zero slack where the stage margins ask 1.15, 0.77 and 0.48 ns, and signoff/pending gave route-2's figures.
+     - serious
+     - Open for the margins, which follow rows s to u. signoff/pending gives route-3's figures.
+     - route-3, ``make margins``
+   * - y
+     - The vertex file has no placement guide by bit. It lies by bit because of the pin order and the clock net weight, but each bit column spreads by about 54 um and bits 96 to 127 sit about 250 um east of their pins, which cover only 1,412 to 2,516 um of the usable 1,267 to 2,667 um.
+     - minor
+     - Open. Spread the north pins with a fractional step, or add a guide by bit column. The Specification states the measured placement.
+     - route-3
+   * - z
+     - The aspect ratio, not the wire demand, sets the width. The strips and gaps give 866 um where the row crossings need 363 to 435 um, and about 1.57 mm2 holds almost nothing. A width from the row demand gives about 9.1 mm2 at about 1.47:1.
+     - minor
+     - Not taken. The aspect ratio is a target of its own, and only the area target is missed. The trade is given here.
+     - route-3
+   * - aa
+     - The Regions table gave only bank 0 the west strip along its row, while the placement gives every bank its own stretch, where its quad input and export pins are.
+     - minor
+     - Done. The table is corrected.
+     - Specification, Regions
 
 The planned cell count of about 85,000 and the outline under 7 mm2 cannot both be met with the real macro size. The plan gives the outline precedence and corrects the count after the trial synthesis (Specification, Outline and vertex threads).
 
-Rows j to l show that no floorplan inside the specification's targets (an outline under 7 mm2 set by 55% starting utilization, signals on met1 to met4, the interfaces on their edges) has the tracks that the data flow needs. Neither review found one, and the what-ifs w21 to w29 agree: met5 signals alone leave 104.6% of capacity in demand, the reviewers' proposal at 7.58 mm2 with the bank slices still leaves 80.5% and an overflowing middle channel, and at 8.15 mm2 about a quarter of the die still overflows around the quad table and the vertex file, with or without decoded slot selects. Routing therefore stays open until a target is changed, and then needs a rework of the quad table's structure, the RTL change of row n and the placement of row r as well.
+Rows j to l show that no floorplan inside the specification's targets (an outline under 7 mm2 set by 55% starting utilization, signals on met1 to met4, the interfaces on their edges) has the tracks that the data flow needs. Neither review found one, and the what-ifs w21 to w33 agree. The fourth attempt made the changes of rows d to g, m and n together with a new arrangement of the RAMs, and still needed 103.7% of the capacity at 6.722 mm2 (attempt-4), so the outline is now set from measured wire demand at 10.706 mm2, where the route is clean (route-3). Rows s to aa come from a review of that arrangement by a reviewer with no part in it, given the requirements, the plan and the Specification. Rows s to u and x are the next timing work, and row v the next floorplan change.

@@ -406,7 +406,7 @@ Every register group of 16 bits or more that shares one load enable is clocked t
 Floorplan
 ---------
 
-The outline is a rectangle of 1.25:1, taller than it is wide, 2926.63 um wide and 3658.29 um high (10.706 mm2). The specification's target is an outline under 7 mm2 set by 55% starting utilization. No arrangement of the 15 RAMs inside that outline has the tracks that the data flow needs (see `Track budget`_), so the outline is set instead from the wire demand that the global route of the 7 mm2 attempt measured, as the smallest 1.25:1 rectangle whose channels stay under 90% of their usable tracks. The miss of the area target is listed as open, and the derivation and its runs are given in the run record of the outline.
+The outline is a rectangle of 1.25:1, taller than it is wide, 2926.63 um wide and 3658.29 um high (10.706 mm2). The specification's target is an outline under 7 mm2 set by 55% starting utilization. No arrangement of the 15 RAMs inside that outline has the tracks that the data flow needs (see `Track budget`_), so the outline is set instead from measured wire demand, as the smallest 1.25:1 rectangle whose channels stay under 90% of their usable tracks. The demand was counted on the global route at 9.69 mm2 (outline-1), where the channels were already wide enough that the router did not detour through them, and the height follows from it while the width follows from the aspect ratio. The miss of the area target is listed as open, and the derivation and its runs are given in the run record of the outline.
 
 Signals use met1 to met4 and met5 carries the power grid. The RAMs block met1 to met4 over their whole outline, so every signal between regions runs in the channels, the column gaps and the strips.
 
@@ -466,8 +466,8 @@ Each region holds the units that its data flows need, and global placement keeps
    * - north band, above the constant row and east of the program RAM
      - the vertex half
      - 572 um high, cells at 0.50
-   * - bank p, the half of each channel next to row p, with the east strip and the column gaps along it
-     - bank p's registers and slice (``u_bank_p``, ``u_slice_p``), and for bank 0 also the west strip along its row
+   * - bank p, the half of each channel next to row p, with the strips and the column gaps along it
+     - bank p's registers and slice (``u_bank_p``, ``u_slice_p``), including the west strip along its row, where its quad input and export pins are
      - channels of 135 to 287 um
    * - south half of the lowest channel
      - texture edge unit (``u_tex_edge``)
@@ -476,7 +476,7 @@ Each region holds the units that its data flows need, and global placement keeps
      - none
      - 250 x 250 um
 
-The pixel control region is close to square, so the quad table's slot groups, the sequencer and the units that exchange slot numbers with them lie within about 1.4 mm of each other, and only registered selects, addresses and slot numbers leave it for the banks. The sequencer's fetch reaches program RAM port 0 across the region's top edge. The vertex file is placed by bit under the vertex ALU pins, so each bit's read multiplexer stays beside its pins, and the gated clock nets of the register files have the weight of any other net so that the placer does not pull the bits of one register together. The keep-out holds no cell and no shape on met1 to met4.
+The pixel control region is close to square, so the quad table's slot groups, the sequencer and the units that exchange slot numbers with them lie within about 1.4 mm of each other, and only registered selects, addresses and slot numbers leave it for the banks. The sequencer's fetch reaches program RAM port 0 across the region's top edge. The vertex file lies by bit under the vertex ALU pins, so each bit's read multiplexer stays beside its pins. No placement guide sets this. The pins are ordered by bit, and the gated clock nets of the register files have the weight of any other net, so that the placer does not pull the bits of one register together (route-3 measured each bit column within about 54 um, and the last 32 bits about 250 um east of their pins). The keep-out holds no cell and no shape on met1 to met4.
 
 Track budget
 ~~~~~~~~~~~~
