@@ -217,7 +217,7 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
    * - t
      - ``tx_ret_valid & tx_ret_ready`` enables the clock gate of the texture edge's 256-bit return register directly. The gate's clock arrives at 2.57 ns against the 5.11 ns that the port's input delay follows, so 1.5 ns of the 4.3 ns south budget is left, the block's worst path (-0.628 ns in route-3).
      - serious
-     - Open. Enable the return register from the registered ``tx_ret_ready`` alone, since ``return_valid`` already follows the transfer, or place the gate low in the tree.
+     - Done at commit 42dbc0f. The return registers load whenever the registered ``tx_ret_ready`` is high, since ``return_valid`` already follows the transfer.
      - route-3, sign-off-5
    * - u
      - The clock tree at the new outline reaches 4.3 ns of slew and 3.1 ns of skew at ss against its aim of 0.25 ns, because each RAM clock pin joins the nearest register leaf, up to 1.1 mm away, and one clkbuf_1 drives three RAM clock pins over a 1,579 um net. Rows s and t follow from the skew, and sign-off's clock-pin slew limit is 150 ps.

@@ -33,7 +33,20 @@ The RTL is frozen again at commit 846f677, after the changes of the fourth routi
 
 The outline no longer follows from the cell area. It is the smallest 1.25:1 rectangle whose channels stay under 90% of the wire demand that the global route measured, because at 55% starting utilization under 7 mm2 the global route needs 103.7% of the routing capacity (attempt-4) and no arrangement of the RAMs has the tracks there (Specification, Floorplan and Track budget). Four vertex threads gave 87,791 cells in the first synthesis, and three were kept, since the outline is now set by wires rather than cells.
 
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - 42dbc0f
+     - the texture return port registers load whenever ``tx_ret_ready`` is high, not on the transfer
+     - route-3's worst setup path (-0.628 ns) ran from the ``tx_ret_valid`` port to the clock gate of the texture edge's return register, whose clock arrives 2.5 ns before the mean latency that the port's input delay follows (design review row t). The testbench logs are unchanged.
+
 Known reasons for a later change
 --------------------------------
 
-The setup slack of route-3 is not met (``route_3.rst``): the worst path runs from the ``tx_ret_valid`` port to the clock gate of the texture edge's return register, whose clock arrives 2.5 ns before the mean latency that the port's input delay follows. A fix in the clock tree is expected first. If the path stays, registering the enable of that gate would change the RTL, with the timing report as its reason.
+The pixel control's port 0 and port 1 commands reach the bank registers through logic and 2.6 to 3.6 mm of wire (design review row s). If a clock tree built for the new floorplan does not close those paths, registering the commands at the edge of the pixel control region changes the RTL, with the timing report as its reason.

@@ -5,32 +5,32 @@ zomba-srf is the shader register file pair of a 130 nm graphics processor, built
 
 ![routed layout](runs/layout.png)
 
-The design is **not signed off** and not routed clean. The flow takes it from synthesis through detailed routing, a post-route ECO, fill and GDS, and writes the hand-off views, but the global route needs 115% of the met1 to met4 capacity and the router leaves about 578,000 violations. The whole sign-off run on the routed layout (sign-off-4, `runs/signoff_4.rst`, SIGNOFF OPEN with 22 checks passed) passes the checks of the RTL, testbench, netlist, placement, grid, power and IR drop, and leaves routing, DRC, LVS, antennas, slack, clocks and electrical open. Every open item is listed in `signoff/pending` and under "Status".
+The design is **not signed off**. The flow takes it from synthesis through a detailed route with no router violation, a post-route ECO, fill and GDS, and writes the hand-off views, but the block is laid out at 10.706 mm2, over the 7 mm2 target, and setup, clock slew and electrical limits are not met on the extracted layout. The whole sign-off run on the routed layout (sign-off-5, `runs/signoff_5.rst`) passes the checks of the RTL, testbench, netlist, placement, grid, power, IR drop, parasitics and LVS, and leaves slack, clocks, electrical, antennas and DRC open. Every open item is listed in `signoff/pending` and under "Status".
 
 Targets and results
 -------------------
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 104 MHz (9.615 ns) at ss_100C_1v60, 290 ps setup and 50 ps hold uncertainty, 5% OCV | -0.433 ns at ss in sign-off-4 (57 endpoints), -0.458 ns in the flow; not met | route-2, sign-off-4 |
-| setup margin 12% after placement (+1.15 ns) | +0.432 ns, not met | route-2 |
-| setup margin 8% after the clock tree (+0.77 ns) | +0.255 ns, not met | route-2 |
-| setup margin 5% after global route (+0.48 ns), zero at sign-off | -1.833 ns on overflowing global routes, -0.458 ns on the extracted final layout; not met | route-2 |
-| hold | -0.073 ns at ff on 146 scan paths and -0.047 ns at ss on one input in sign-off-4 (the flow's own extraction: +0.015 ns); not met | route-2, sign-off-4 |
-| outline about 1.25:1, 55% starting utilization, under 7 mm2 | 2321.16 x 2902.24 um, 6.737 mm2, 1.250:1, 54.9% | route-2 (floorplan check) |
-| about 85,000 cells, VERTEX_THREADS 1 to 5 | 76,525 synthesized cells at VERTEX_THREADS = 3 (87,791 at 4 needed 7.04 mm2) | synth-1, sign-off-4 |
-| 250 x 250 um northeast keep-out | clear of cells and met1 to met4 | route-2 (floorplan check) |
-| full scan in 24 chains | 24 chains of 1,348 to 1,353 flops, pclk flops behind a lockup latch; every chain shifts in simulation | route-2 (`make scan-sim`) |
+| core clock 104 MHz (9.615 ns) at ss_100C_1v60, 290 ps setup and 50 ps hold uncertainty, 5% OCV | setup -0.642 ns at ss in sign-off-5 (5 endpoints, from `tx_ret_valid` to a clock gate), -0.628 ns in the flow; minimum pulse width -3.465 ns on leaves with 4 ns of clock slew; not met | route-3, sign-off-5 |
+| setup margin 12% after placement (+1.15 ns) | -0.128 ns, not met | route-3 |
+| setup margin 8% after the clock tree (+0.77 ns) | -0.891 ns, not met | route-3 |
+| setup margin 5% after global route (+0.48 ns), zero at sign-off | -1.219 ns after global route, -0.628 ns on the extracted final layout; not met | route-3 |
+| hold | met in sign-off-5 at ss and ff; +0.057 ns in the flow | route-3, sign-off-5 |
+| outline about 1.25:1, 55% starting utilization, under 7 mm2 | 2926.63 x 3658.29 um, 10.706 mm2, 1.250:1, 20.4%; missed by four attempts (at 6.722 mm2 the global route needs 103.7% of the capacity), and the outline is set from measured wire demand | attempt-4, route-3 |
+| about 85,000 cells, VERTEX_THREADS 1 to 5 | 76,770 synthesized cells at VERTEX_THREADS = 3 | route-3 |
+| 250 x 250 um northeast keep-out | clear of cells and met1 to met4 | route-3 (floorplan check) |
+| full scan in 24 chains | 24 chains of 1,319 to 1,339 flops, pclk flops behind a lockup latch; every chain shifts in simulation | route-3 (`make scan-sim`) |
 | no control output unknown after reset | known from the fourth clk edge in the RTL and the synthesized netlist | `make four-state` |
-| pixel issue at least 95% of one quad instruction per two cycles | 99.16% | sign-off-4 |
-| vertex issue at least 95% of min(n,4)/4 | 97.83% | sign-off-4 |
-| coverage at least 90% of lines and branches | 100% of 1,162 lines and 357 branches | sign-off-4 |
-| routed with no overflow and no router DRC violation | 114.8% of capacity in demand; 577,813 router violations after the ECO; missed by three attempts, and no floorplan inside the outline and layer targets has the tracks (design review rows j to l) | route-2, w1 to w33 |
-| static IR drop 3% per rail, each RAM taken as 5 mW | 0.295% on VDD, 0.292% on VSS at 302.5 mW | sign-off-4 |
-| pre-route layer R and C within 10% of extraction | R within 3%; C of met1 1.144 of the table (met2 1.072, met3 0.983, met4 0.975); not met, on a shorted route | route-2 (`make correlation`) |
-| estimated slack of the 1,000 worst endpoints within 3% of the period (0.288 ns) of extracted | 60.7% within, largest difference 2.020 ns; not met | route-2 (`make correlation`) |
+| pixel issue at least 95% of one quad instruction per two cycles | 99.27% | sign-off-5 |
+| vertex issue at least 95% of min(n,4)/4 | 97.83% | sign-off-5 |
+| coverage at least 90% of lines and branches, mutants caught | 100% of 1,045 lines and 362 branches; 30 of 30 mutants, 20 of 20 in control logic | bench-5, sign-off-5 |
+| routed with no router DRC violation | 0 router violations after detailed routing and after the ECO; the global route leaves 2,916 gcell edges over capacity on 0.6% of the die, which detailed routing closes | route-3 |
+| static IR drop 3% per rail, each RAM taken as 5 mW | see `runs/signoff_5.rst` | sign-off-5 |
+| pre-route layer R and C within 10% of extraction | R within 0.6%; C of met3 0.638 and met4 0.728 of the table (met1 0.941, met2 1.031); not met | route-3 (`make correlation`) |
+| estimated slack of the 1,000 worst endpoints within 3% of the period (0.288 ns) of extracted | largest difference 1.397 ns; not met | route-3 (`make correlation`) |
 
-Figures come from the runs in `runs/index.rst`, which names the commit of each. Slacks that end at or start from a RAM pin are estimates, because the RAMs have a typical Liberty view only, and every figure of the routed layout rests on a route with shorts.
+Figures come from the runs in `runs/index.rst`, which names the commit of each. Slacks that end at or start from a RAM pin are estimates, because the RAMs have a typical Liberty view only.
 
 Building
 --------
@@ -44,6 +44,7 @@ The project needs the installed kit (`$PDK_ROOT/sky130A`), the sign-off command 
 | `make views` | the hand-off views of the final layout (LEF, netlist, SDC, and each corner's SPEF and Liberty model), listed in `doc/integration.rst` |
 | `make correlation` | the RC table against extraction per layer, and estimated against extracted slack of the 1,000 worst endpoints |
 | `make picture`, `make congestion-map` | the layout picture of the last DEF, and the global router's overflow by direction |
+| `make channel-demand` | the wires across each channel and RAM row on the global routes, and the smallest outline at the aspect ratio that they ask for (`scripts/outline_from_demand.py`) |
 | `make scan-sim`, `make four-state`, `make margins` | the scan shift simulation, the four-state check and the stage margins alone |
 | `make model` | the two Murphi models (needs the `rumur` package), outside CI |
 | `make signoff` | every level rebuilt from a clean checkout to the GDS, then the whole sign-off run and the project's own checks (flow limits, floorplan and scan, equivalence, scan shift, four-state, stage margins, correlation, hand-off views); either failing fails it |
@@ -63,14 +64,15 @@ Documents
 Status
 ------
 
-Done: specification, protocol models, reference model, full RTL, testbench, constraints by mode, synthesis, floorplan, placement, scan, clock trees, global and detailed routing, the post-route ECO, fill, GDS, the hand-off views, the correlation record, the scan shift simulation, the four-state check and the stage margin script. The block is flat, so no flat timing across levels is needed.
+Done: specification, protocol models, reference model, full RTL, testbench, constraints by mode, synthesis, floorplan, placement, scan, clock trees, global and detailed routing with no router violation, the post-route ECO, fill, GDS, the hand-off views, the correlation record, the scan shift simulation, the four-state check and the stage margin script. The block is flat, so no flat timing across levels is needed.
 
-RTL freeze: declared at commit 6364016 with VERTEX_THREADS = 3, 76,525 synthesized cells and a 2321.16 x 2902.24 um die (6.737 mm2, 54.9% starting utilization), recorded in `runs/rtl_freeze.rst`. A later RTL change needs a reason from a report, a review or a failing test; the bank slices, the sliced write-back queue and a quad table and sequencer with a region of their own close to square (design review rows d to g, m and n) are the ones expected once a target is changed for routing (`runs/routing_review.rst`).
+RTL freeze: declared again at commit 846f677 with VERTEX_THREADS = 3, 76,770 synthesized cells and a 2926.63 x 3658.29 um die (10.706 mm2), recorded in `runs/rtl_freeze.rst` with the one later change and its reason. The fourth routing attempt changed the pixel half (bank slices, a sliced write-back queue, quad headers in an arrival-order queue, a quad table of 16 slot groups with slot numbers between units, texture data in two beats) and the arrangement of the RAMs, and was reviewed again (`doc/design_review.rst`, rows s to aa; `runs/route_3.rst`).
 
 Open, and listed in `signoff/pending`:
 
-- Routing, a target missed by three attempts. The global route needs 114.8% of the met1 to met4 capacity and the router leaves 577,813 violations after the ECO, so DRC, LVS and antennas fail on its shorts. The RAMs block met1 to met4 over 63% of the die, and a review of the floorplan counted the tracks that the data flow needs: the band and channels need about 1,136 um of height where the outline leaves 809 um, and the strips and gaps beside a RAM row are 87% full with the texture and control wires alone (`doc/design_review.rst`, rows j to l). The middle-channel floorplan, the bank slices of the pixel datapaths and the what-ifs up to 8.15 mm2, or 7.75 mm2 with met5 signals, all overflow (`runs/routing_review.rst`). Closing it needs a change of the area limit, the starting utilization or the signal layers, and with it a new floorplan of the array that gives the quad table and sequencer a region close to square, beside the bank slices and a sliced write-back queue (rows d to g, m and n). Area alone, the slices, decoded slot selects and quad headers moved out of the middle channel all leave the quad table over capacity when it is laid along a channel. Until then the hand-off views come from the database of route-2.
-- Slack, clock-pin slew and electrical limits on the extracted layout, whose detoured and shorted nets set most of the misses (`runs/signoff_4.rst`).
-- Stage setup margins after placement, clock tree and global route, and the RC correlation, which is measured on the shorted route and has not changed the RC table.
+- The outline, a target missed by four attempts: no arrangement of the RAMs under 7 mm2 at 55% starting utilization has the routing tracks that the data flow needs (Specification, Track budget), so the block is laid out at the smallest 1.25:1 outline whose channels stay under 90% of their measured demand. The floorplan check's outline rule fails with it.
+- Setup, minimum pulse width, clock-pin slew and electrical limits on the extracted layout. The stock clock tree joins each RAM clock pin to the nearest register leaf, up to 1.1 mm away, which gives 4.3 ns of slew and 3.1 ns of skew at ss, and the pixel control's combinational commands to the banks lose to that skew (design review rows s to u). A clock tree designed for the new floorplan is the next work.
+- Stage setup margins after placement, clock tree and global route, and the RC correlation, whose table overestimates met3 and met4 capacitance by a third on the clean route and has not been derived again.
+- Antennas and DRC as sign-off-5 lists them.
 
-The ECO stage (`flow/eco.tcl`) repairs slew, setup by sizing and hold on the extracted routed database and routes the changed nets again, but cannot close a route that already holds the shorts.
+The ECO stage (`flow/eco.tcl`) repairs slew, setup by sizing and hold on the extracted routed database and routes the changed nets again with no violation, but cannot close the setup misses that the clock tree sets.
