@@ -247,6 +247,15 @@ Runs
      - 36.8%, 2,678 tracks over on 0.6% of the die at global route
      - 0 router violations
      - 10.706 mm2 die, 20.4% start
+   * - sign-off-5
+     - final layout of route-3
+     - whole sign-off
+     - -0.642
+     -
+     - +0.051
+     - routing passes
+     - one npc.2 fault, LVS clean
+     - SIGNOFF FAIL: 21 passed, crossings and lvs failed, six open, see ``signoff_5.rst``
 
 Commits: synth-1 and place-1 ran on the first versions of the two halves, before commit 41a4d5b; synth-2 on commit b7bd2ec and place-2 on commit 61eb6cd; grt-1 on the netlist of b7bd2ec with the stage scripts of commit 88320c8; bench-1 on commit 0b1f5d8.
 
@@ -258,7 +267,7 @@ route-1 ran on commit ca472a2 on 8 threads, and was built again from an empty fo
 
 route-3, bench-5, attempt-4, outline-1 and v1 to v8 ran on the RTL of commit 846f677 with its testbench of commit 2fc6659, on 8 threads for route-3 and 4 for the trials; route-3 was run again by ``make check`` from the flow of commit 23b0a29 with the same figures.
 
-Records: ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``, ``route_1.rst`` (with wA to wC), ``signoff_3.rst``, ``route_2.rst`` (with wD and wE), ``signoff_4.rst``, ``rtl_freeze.rst``, ``route_3.rst`` (with bench-5, attempt-4, outline-1 and v1 to v8).
+Records: ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``, ``route_1.rst`` (with wA to wC), ``signoff_3.rst``, ``route_2.rst`` (with wD and wE), ``signoff_4.rst``, ``rtl_freeze.rst``, ``route_3.rst`` (with bench-5, attempt-4, outline-1 and v1 to v8), ``signoff_5.rst``.
 
 Sign-off excerpts
 -----------------

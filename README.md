@@ -26,7 +26,7 @@ Targets and results
 | vertex issue at least 95% of min(n,4)/4 | 97.83% | sign-off-5 |
 | coverage at least 90% of lines and branches, mutants caught | 100% of 1,045 lines and 362 branches; 30 of 30 mutants, 20 of 20 in control logic | bench-5, sign-off-5 |
 | routed with no router DRC violation | 0 router violations after detailed routing and after the ECO; the global route leaves 2,916 gcell edges over capacity on 0.6% of the die, which detailed routing closes | route-3 |
-| static IR drop 3% per rail, each RAM taken as 5 mW | see `runs/signoff_5.rst` | sign-off-5 |
+| static IR drop 3% per rail, each RAM taken as 5 mW | 0.28% on VDD and on VSS at 287.6 mW (estimates, typical RAM model) | sign-off-5 |
 | pre-route layer R and C within 10% of extraction | R within 0.6%; C of met3 0.638 and met4 0.728 of the table (met1 0.941, met2 1.031); not met | route-3 (`make correlation`) |
 | estimated slack of the 1,000 worst endpoints within 3% of the period (0.288 ns) of extracted | largest difference 1.397 ns; not met | route-3 (`make correlation`) |
 
@@ -73,6 +73,6 @@ Open, and listed in `signoff/pending`:
 - The outline, a target missed by four attempts: no arrangement of the RAMs under 7 mm2 at 55% starting utilization has the routing tracks that the data flow needs (Specification, Track budget), so the block is laid out at the smallest 1.25:1 outline whose channels stay under 90% of their measured demand. The floorplan check's outline rule fails with it.
 - Setup, minimum pulse width, clock-pin slew and electrical limits on the extracted layout. The stock clock tree joins each RAM clock pin to the nearest register leaf, up to 1.1 mm away, which gives 4.3 ns of slew and 3.1 ns of skew at ss, and the pixel control's combinational commands to the banks lose to that skew (design review rows s to u). A clock tree designed for the new floorplan is the next work.
 - Stage setup margins after placement, clock tree and global route, and the RC correlation, whose table overestimates met3 and met4 capacitance by a third on the clean route and has not been derived again.
-- Antennas and DRC as sign-off-5 lists them.
+- Antennas (38 nets on met4 up to 3% over in sign-off-5, repaired again on the detailed wires since) and one npc.2 DRC fault where a clock buffer abuts an and2_0.
 
 The ECO stage (`flow/eco.tcl`) repairs slew, setup by sizing and hold on the extracted routed database and routes the changed nets again with no violation, but cannot close the setup misses that the clock tree sets.
