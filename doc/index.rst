@@ -7,4 +7,5 @@ zomba-srf
    specification
    interface
    integration
+   flow_release
    design_review

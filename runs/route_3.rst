@@ -140,3 +140,42 @@ v5 taken through detailed routing, the ECO and the final stage on 8 threads. The
      - 0 violations, slew misses 49 to 12
 
 The worst setup path runs from the ``tx_ret_valid`` port to the clock gate of the texture edge's return register. The port's input delay follows the clock tree's mean latency of 5.11 ns, while the gate's clock arrives at 2.57 ns because the gate sits high in its branch. The next paths run from the held texel's slot in the texture path to the byte masks of banks 0 and 1 (-0.370 ns), where hold repair put ten buffers on a path whose clock at the bank arrives 0.68 ns earlier than at the texture path. Both follow from the stock clock tree's insertion delay of 4.3 to 5.1 ns and its spread between the regions. The clock tree design of the closure work is not done yet.
+
+route-4
+-------
+
+route-4 is route-3's flow on the RTL of commit 42dbc0f, whose texture return registers load on the registered ready, with the antenna repair on the detailed wires (commit 3c9e75f), built by ``make check`` from an empty folder on 8 threads at commit 1a4601c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ns)
+     - hold WNS (ns)
+     - other
+   * - synthesis
+     -
+     -
+     - 76,752 cells, 32,116 registers
+   * - placement
+     - -1.310
+     - +0.040
+     -
+   * - clock tree
+     - +0.442
+     - +0.100
+     - clock slew up to 4.362 ns and skew 3.147 ns at ss
+   * - global route
+     - -0.968 (after repair)
+     - +0.101
+     - 13,884 tracks over on 3.3% of the die (8,315 gcell edges listed)
+   * - detailed route
+     -
+     -
+     - 0 violations; 401 diodes and 1,847 jumpers on the detailed wires
+   * - ECO and final
+     - -0.500 to +0.018
+     - -0.233 to +0.175 at ss, +0.013 at ff
+     - 0 violations
+
+The port-to-gate path is gone, and the ECO closes setup in the flow's own extraction. The overflow at global route moved with the netlist from 2,678 to 13,884 tracks, again in the pixel control region and the band, and detailed routing still ends clean. The clock tree's slew and skew are unchanged, so the clock checks of sign-off stay open.

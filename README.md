@@ -57,6 +57,7 @@ Documents
 - `doc/specification.rst`: the specification, with floorplan, clocking, pipelines and the derivation of sizes and margins
 - `doc/interface.rst`: ports, registers, instruction formats and the outcome wherever requests meet
 - `doc/integration.rst`: notes for the chip team
+- `doc/flow_release.rst`: the technology set-up, cell lists, stage settings, margins and correlation that later blocks start from
 - `doc/design_review.rst`: the review of the plan and the run or test that covers each finding
 - `tb/README.rst`: the testbench runs; `model/README.rst`: the protocol models
 - `runs/`: the table of runs and a record of each run that decided something
