@@ -256,6 +256,15 @@ Runs
      - routing passes
      - one npc.2 fault, LVS clean
      - SIGNOFF FAIL: 21 passed, crossings and lvs failed, six open, see ``signoff_5.rst``
+   * - route-4
+     - RTL of 42dbc0f
+     - final (GDS)
+     - +0.018
+     - 0
+     - +0.013
+     - 37.5%, 13,884 tracks over on 3.3% of the die at global route
+     - 0 router violations
+     - 10.706 mm2 die, 76,752 cells
 
 Commits: synth-1 and place-1 ran on the first versions of the two halves, before commit 41a4d5b; synth-2 on commit b7bd2ec and place-2 on commit 61eb6cd; grt-1 on the netlist of b7bd2ec with the stage scripts of commit 88320c8; bench-1 on commit 0b1f5d8.
 
@@ -265,7 +274,7 @@ grt-2 ran on commit cc7b920 and grt-3 on commit db1332e; the what-ifs w1 to w17 
 
 route-1 ran on commit ca472a2 on 8 threads, and was built again from an empty folder with the same figures. wA to wC took the netlist of grt-3 with the die heights listed in ``route_1.rst``. sign-off-3 read the final layout of route-1. route-2 ran on commit 9cfc573 on 8 threads and sign-off-4 read its final layout; wD and wE changed only the clock tree settings of route-2, on 4 threads. w18 to w20 took a trial RTL, branched from commit ca472a2 and not kept, to global route on 4 threads.
 
-route-3, bench-5, attempt-4, outline-1 and v1 to v8 ran on the RTL of commit 846f677 with its testbench of commit 2fc6659, on 8 threads for route-3 and 4 for the trials; route-3 was run again by ``make check`` from the flow of commit 23b0a29 with the same figures.
+route-3, bench-5, attempt-4, outline-1 and v1 to v8 ran on the RTL of commit 846f677 with its testbench of commit 2fc6659, on 8 threads for route-3 and 4 for the trials; route-3 was run again by ``make check`` from the flow of commit 23b0a29 with the same figures. route-4 is ``make check`` from an empty folder at commit 1a4601c on 8 threads.
 
 Records: ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``, ``route_1.rst`` (with wA to wC), ``signoff_3.rst``, ``route_2.rst`` (with wD and wE), ``signoff_4.rst``, ``rtl_freeze.rst``, ``route_3.rst`` (with bench-5, attempt-4, outline-1 and v1 to v8), ``signoff_5.rst``.
 
