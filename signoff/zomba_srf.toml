@@ -56,10 +56,10 @@ reason = "test_mode bypasses both reset synchronizers, and the tester holds both
 # scan out of the chain that holds the pclk flops
 [[crossing]]
 scheme = "other"
-from = ["u_apb.*", "u_pclk_reset.*"]
+from = ["u_apb.*"]
 to = ["scan_out*"]
 modes = ["func"]
-reason = "the chain that holds the pclk flops (the APB bridge and the pclk reset synchronizer's later stages) ends on one of them, behind its lockup latch; scan_out is read only in shift, where both clocks are the one 20 MHz test clock, and in the functional mode it carries no data"
+reason = "the chain that holds the pclk flops ends on one of them, behind its lockup latch; scan_out is read only in shift, where both clocks are the one 20 MHz test clock, and in the functional mode it carries no data"
 
 # APB handshake
 [[crossing]]
