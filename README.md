@@ -5,30 +5,30 @@ zomba-srf is the shader register file pair of a 130 nm graphics processor, built
 
 ![routed layout](runs/layout.png)
 
-The design is **not signed off**. The flow takes it from synthesis through a detailed route with no router violation, a post-route ECO, fill and GDS, and writes the hand-off views, but the block is laid out at 10.706 mm2, over the 7 mm2 target, and setup, clock slew and electrical limits are not met on the extracted layout. The whole sign-off run on the routed layout (sign-off-5, `runs/signoff_5.rst`) passes the checks of the RTL, testbench, netlist, placement, grid, power, IR drop, parasitics and LVS, and leaves slack, clocks, electrical, antennas and DRC open. Every open item is listed in `signoff/pending` and under "Status".
+The design is **not signed off**. The flow takes it from synthesis through a detailed route with no router violation, a post-route ECO, fill and GDS, and writes the hand-off views, but the block is laid out at 10.706 mm2, over the 7 mm2 target, and clock slew, minimum pulse width, electrical limits and antennas are not met on the extracted layout. The last whole sign-off run (sign-off-6, `runs/signoff_6.rst`, on the layout of route-4 built at commit 1a4601c) meets setup and hold in both modes and passes the checks of the RTL, testbench, netlist, placement, grid, power, IR drop, parasitics and LVS, and leaves clocks, electrical, pulse width, antennas and the outline open. Every open item is listed in `signoff/pending` and under "Status".
 
 Targets and results
 -------------------
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 104 MHz (9.615 ns) at ss_100C_1v60, 290 ps setup and 50 ps hold uncertainty, 5% OCV | setup -0.642 ns at ss in sign-off-5 (5 endpoints, from `tx_ret_valid` to a clock gate), -0.628 ns in the flow; minimum pulse width -3.465 ns on leaves with 4 ns of clock slew; not met | route-3, sign-off-5 |
-| setup margin 12% after placement (+1.15 ns) | -0.128 ns, not met | route-3 |
-| setup margin 8% after the clock tree (+0.77 ns) | -0.891 ns, not met | route-3 |
-| setup margin 5% after global route (+0.48 ns), zero at sign-off | -1.219 ns after global route, -0.628 ns on the extracted final layout; not met | route-3 |
-| hold | met in sign-off-5 at ss and ff; +0.057 ns in the flow | route-3, sign-off-5 |
+| core clock 104 MHz (9.615 ns) at ss_100C_1v60, 290 ps setup and 50 ps hold uncertainty, 5% OCV | setup met in both modes in sign-off-6 (+0.018 ns in the flow); minimum pulse width -2.175 ns at ss on 4 registers whose leaf clock net has about 4 ns of slew; not met | route-4, sign-off-6 |
+| setup margin 12% after placement (+1.15 ns) | -1.310 ns, not met | route-4 |
+| setup margin 8% after the clock tree (+0.77 ns) | +0.442 ns, not met | route-4 |
+| setup margin 5% after global route (+0.48 ns), zero at sign-off | -0.968 ns after global route, not met; +0.018 ns on the extracted final layout and met at sign-off | route-4, sign-off-6 |
+| hold | met in sign-off-6 at ss and ff; +0.013 ns in the flow | route-4, sign-off-6 |
 | outline about 1.25:1, 55% starting utilization, under 7 mm2 | 2926.63 x 3658.29 um, 10.706 mm2, 1.250:1, 20.4%; missed by four attempts (at 6.722 mm2 the global route needs 103.7% of the capacity), and the outline is set from measured wire demand | attempt-4, route-3 |
-| about 85,000 cells, VERTEX_THREADS 1 to 5 | 76,770 synthesized cells at VERTEX_THREADS = 3 | route-3 |
+| about 85,000 cells, VERTEX_THREADS 1 to 5 | 76,752 synthesized cells at VERTEX_THREADS = 3 | route-4 |
 | 250 x 250 um northeast keep-out | clear of cells and met1 to met4 | route-3 (floorplan check) |
-| full scan in 24 chains | 24 chains of 1,319 to 1,339 flops, pclk flops behind a lockup latch; every chain shifts in simulation | route-3 (`make scan-sim`) |
+| full scan in 24 chains | 24 chains, pclk flops behind a lockup latch; every chain shifts in simulation | route-4 (`make scan-sim`) |
 | no control output unknown after reset | known from the fourth clk edge in the RTL and the synthesized netlist | `make four-state` |
-| pixel issue at least 95% of one quad instruction per two cycles | 99.27% | sign-off-5 |
-| vertex issue at least 95% of min(n,4)/4 | 97.83% | sign-off-5 |
-| coverage at least 90% of lines and branches, mutants caught | 100% of 1,045 lines and 362 branches; 30 of 30 mutants, 20 of 20 in control logic | bench-5, sign-off-5 |
-| routed with no router DRC violation | 0 router violations after detailed routing and after the ECO; the global route leaves 2,916 gcell edges over capacity on 0.6% of the die, which detailed routing closes | route-3 |
-| static IR drop 3% per rail, each RAM taken as 5 mW | 0.28% on VDD and on VSS at 287.6 mW (estimates, typical RAM model) | sign-off-5 |
-| pre-route layer R and C within 10% of extraction | R within 0.6%; C of met3 0.638 and met4 0.728 of the table (met1 0.941, met2 1.031); not met | route-3 (`make correlation`) |
-| estimated slack of the 1,000 worst endpoints within 3% of the period (0.288 ns) of extracted | largest difference 1.397 ns; not met | route-3 (`make correlation`) |
+| pixel issue at least 95% of one quad instruction per two cycles | 99.27% | sign-off-6 |
+| vertex issue at least 95% of min(n,4)/4 | 97.83% | sign-off-6 |
+| coverage at least 90% of lines and branches, mutants caught | 100% of 1,045 lines and 362 branches; 30 of 30 mutants, 20 of 20 in control logic | bench-5, sign-off-6 |
+| routed with no router DRC violation | 0 router violations after detailed routing and after the ECO; the global route leaves 13,884 tracks over on 3.3% of the die, which detailed routing closes | route-4 |
+| static IR drop 3% per rail, each RAM taken as 5 mW | 0.28% on VDD and on VSS (estimates, typical RAM model) | sign-off-5, sign-off-6 |
+| pre-route layer R and C within 10% of extraction | R within 0.5%; C of met3 0.633 and met4 0.710 of the table (met1 0.901, met2 1.022); not met | route-4 (`make correlation`) |
+| estimated slack of the 1,000 worst endpoints within 3% of the period (0.288 ns) of extracted | 76.5% within, largest difference 1.918 ns; not met | route-4 (`make correlation`) |
 
 Figures come from the runs in `runs/index.rst`, which names the commit of each. Slacks that end at or start from a RAM pin are estimates, because the RAMs have a typical Liberty view only.
 
@@ -72,8 +72,8 @@ RTL freeze: declared again at commit 846f677 with VERTEX_THREADS = 3, 76,770 syn
 Open, and listed in `signoff/pending`:
 
 - The outline, a target missed by four attempts: no arrangement of the RAMs under 7 mm2 at 55% starting utilization has the routing tracks that the data flow needs (Specification, Track budget), so the block is laid out at the smallest 1.25:1 outline whose channels stay under 90% of their measured demand. The floorplan check's outline rule fails with it.
-- Setup, minimum pulse width, clock-pin slew and electrical limits on the extracted layout. The stock clock tree joins each RAM clock pin to the nearest register leaf, up to 1.1 mm away, which gives 4.3 ns of slew and 3.1 ns of skew at ss, and the pixel control's combinational commands to the banks lose to that skew (design review rows s to u). A clock tree designed for the new floorplan is the next work.
+- Minimum pulse width, clock-pin slew, port-register clock spread and electrical limits on the extracted layout. The stock clock tree joins each RAM clock pin to the nearest register leaf, up to 1.1 mm away, which gives 4.3 ns of slew and 3.1 ns of skew at ss, and the pixel control's combinational commands to the banks lose to that skew (design review rows s to u). Setup is met after the ECO, but a clock tree designed for the new floorplan is the next work.
 - Stage setup margins after placement, clock tree and global route, and the RC correlation, whose table overestimates met3 and met4 capacitance by a third on the clean route and has not been derived again.
-- Antennas (38 nets on met4 up to 3% over in sign-off-5, repaired again on the detailed wires since) and one npc.2 DRC fault where a clock buffer abuts an and2_0.
+- Antennas: 41 nets on met4 over the ratio in sign-off-6, which the router's own check passes even with a 30% margin on the detailed wires.
 
 The ECO stage (`flow/eco.tcl`) repairs slew, setup by sizing and hold on the extracted routed database and routes the changed nets again with no violation, but cannot close the setup misses that the clock tree sets.
