@@ -265,6 +265,15 @@ Runs
      - 37.5%, 13,884 tracks over on 3.3% of the die at global route
      - 0 router violations
      - 10.706 mm2 die, 76,752 cells
+   * - sign-off-6
+     - final layout of route-4
+     - whole sign-off
+     - met
+     -
+     - met
+     - routing, see ``signoff_6.rst``
+     - see ``signoff_6.rst``
+     - setup and hold met, LVS clean; clocks, electrical, pulse width, antennas and the outline open
 
 Commits: synth-1 and place-1 ran on the first versions of the two halves, before commit 41a4d5b; synth-2 on commit b7bd2ec and place-2 on commit 61eb6cd; grt-1 on the netlist of b7bd2ec with the stage scripts of commit 88320c8; bench-1 on commit 0b1f5d8.
 
@@ -276,7 +285,7 @@ route-1 ran on commit ca472a2 on 8 threads, and was built again from an empty fo
 
 route-3, bench-5, attempt-4, outline-1 and v1 to v8 ran on the RTL of commit 846f677 with its testbench of commit 2fc6659, on 8 threads for route-3 and 4 for the trials; route-3 was run again by ``make check`` from the flow of commit 23b0a29 with the same figures. route-4 is ``make check`` from an empty folder at commit 1a4601c on 8 threads.
 
-Records: ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``, ``route_1.rst`` (with wA to wC), ``signoff_3.rst``, ``route_2.rst`` (with wD and wE), ``signoff_4.rst``, ``rtl_freeze.rst``, ``route_3.rst`` (with bench-5, attempt-4, outline-1 and v1 to v8), ``signoff_5.rst``.
+Records: ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``, ``route_1.rst`` (with wA to wC), ``signoff_3.rst``, ``route_2.rst`` (with wD and wE), ``signoff_4.rst``, ``rtl_freeze.rst``, ``route_3.rst`` (with bench-5, attempt-4, outline-1 and v1 to v8), ``signoff_5.rst``, ``signoff_6.rst``.
 
 Sign-off excerpts
 -----------------
