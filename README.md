@@ -5,14 +5,14 @@ zomba-srf is the shader register file pair of a 130 nm graphics processor, built
 
 ![routed layout](runs/layout.png)
 
-The design is **not signed off**. The flow takes it from synthesis through a detailed route with no router violation, a post-route ECO, fill and GDS, and writes the hand-off views, but the block is laid out at 10.706 mm2, over the 7 mm2 target, and clock slew, minimum pulse width, electrical limits and antennas are not met on the extracted layout. The last whole sign-off run (sign-off-6, `runs/signoff_6.rst`, on the layout of route-4 built at commit 1a4601c) meets setup and hold in both modes and passes the checks of the RTL, testbench, netlist, placement, grid, power, IR drop, parasitics and LVS, and leaves clocks, electrical, pulse width, antennas and the outline open. Every open item is listed in `signoff/pending` and under "Status".
+The design is **not signed off**. The flow takes it from synthesis through a detailed route with no router violation, a post-route ECO, fill and GDS, and writes the hand-off views, but the block is laid out at 10.706 mm2, over the 7 mm2 target, and clock slew, minimum pulse width, electrical limits and antennas are not met on the extracted layout. The last whole sign-off run (sign-off-6, `runs/signoff_6.rst`, on the layout of route-4 built at commit 1a4601c) meets setup and hold in both modes and passes the checks of the RTL, testbench, netlist, placement, routing, grid, power, IR drop, parasitics, DRC and LVS, and leaves clocks, electrical, pulse width, antennas and the outline open. Every open item is listed in `signoff/pending` and under "Status".
 
 Targets and results
 -------------------
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 104 MHz (9.615 ns) at ss_100C_1v60, 290 ps setup and 50 ps hold uncertainty, 5% OCV | setup met in both modes in sign-off-6 (+0.018 ns in the flow); minimum pulse width -2.175 ns at ss on 4 registers whose leaf clock net has about 4 ns of slew; not met | route-4, sign-off-6 |
+| core clock 104 MHz (9.615 ns) at ss_100C_1v60, 290 ps setup and 50 ps hold uncertainty, 5% OCV | setup met in both modes in sign-off-6 (+0.248 ns at ss; +0.018 ns in the flow); minimum pulse width -2.175 ns at ss on 4 registers whose leaf clock net has about 4 ns of slew; not met | route-4, sign-off-6 |
 | setup margin 12% after placement (+1.15 ns) | -1.310 ns, not met | route-4 |
 | setup margin 8% after the clock tree (+0.77 ns) | +0.442 ns, not met | route-4 |
 | setup margin 5% after global route (+0.48 ns), zero at sign-off | -0.968 ns after global route, not met; +0.018 ns on the extracted final layout and met at sign-off | route-4, sign-off-6 |
