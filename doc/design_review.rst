@@ -1,7 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers with no part in it, who were given only the requirements and the plan. Concrete cases were worked through it step by step, its budgets were recomputed, and only faults with a failing case were kept. The plan was then corrected, and the Specification and the Interface document hold the corrected design. Rows 1 to 19 and the two rows marked not taken come from that review, rows a to c from a second reading of the corrected plan, rows d to i from the same kind of review of the middle-channel floorplan (Specification, Regions), which came after the first global routes, rows j to r from a review of that floorplan for routing after the first detailed routes, and rows s to aa from a review of the fourth arrangement after its first clean route. One reviewer counted the wires of every data flow across each line between RAM rows and columns, the other the wiring of the densest units against the tracks of their regions. Rows j to l stand as the reason for the outline miss, and rows s to y are open.
+The plan was reviewed before design work by reviewers with no part in it, who were given only the requirements and the plan. Concrete cases were worked through it step by step, its budgets were recomputed, and only faults with a failing case were kept. The plan was then corrected, and the Specification and the Interface document hold the corrected design.
+
+Rows 1 to 19 and the two rows marked not taken come from that review, and rows a to c from a second reading of the corrected plan. Rows d to i come from the same kind of review of the middle-channel floorplan (Specification, Regions) after the first global routes, rows j to r from a review of that floorplan for routing after the first detailed routes, and rows s to aa from a review of the fourth arrangement after its first clean route. The review for routing (rows j to r) counted the wires of every data flow across each line between RAM rows and columns, and the wiring of the densest units against the tracks of their regions. Rows j to l stand as the reason for the outline miss, and rows s to y are open.
 
 Bench runs are named by their test (``test=workload`` and so on). The models are run by ``make model``, and the layout runs are recorded in ``runs/``.
 
@@ -137,7 +139,7 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
    * - d
      - The middle channel of about 280 um must hold the quad table, sequencer, write-back queue, operand staging and texture path, whose flops alone take 456,000 um2 of its 634,000 um2, so the placer spills logic into the 32 um channels.
      - serious
-     - Done in route-3. The pixel datapaths are sliced by bank and each slice is fenced beside its own row, and the pixel control has its own region at the west end of the constant row. The first plan of this fix: only the quad table, sequencer and write-back queue belong in the middle channel (about 255 um at 65%), with the operand and texture datapaths sliced by bank. A trial of that slicing (w18 to w20) raised demand, because banks 1 and 2 have no channel of their own for their slices and the middle channel has no height to spare, so the outline or the north band must give height first.
+     - Done in route-3. The pixel datapaths are sliced by bank and each slice is fenced beside its own row, and the pixel control has its own region at the west end of the constant row. The first plan of this fix kept only the quad table, sequencer and write-back queue in the middle channel (about 255 um at 65%) and sliced the operand and texture datapaths by bank. A trial of that slicing (w18 to w20) raised demand, because banks 1 and 2 have no channel of their own for their slices and the middle channel has no height to spare, so the outline or the north band must give height first.
      - grt-2 and its what-ifs, w18 to w20, ``runs/``
    * - e
      - Each outer port 1 channel must carry the 192 read bits of two banks to the east edge and has about 93 tracks at 32 um, so the operand data must either overflow it or cross other banks' rows through the east strip (row 9 again).
@@ -182,7 +184,7 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
    * - m
      - The quad table receives seven 128-bit one-hot selects from the sequencer, and every bit runs to its slot. With them the table's own wiring needs 107% of the tracks of its area at a density of 0.64, and the densest cut of the middle channel falls inside the table whatever the unit order.
      - serious
-     - Done in route-3: 16 slot groups exchange 7-bit slot numbers with the other units, the headers live in a queue in arrival order, and the table and sequencer have a region of 1242 x 715 um. Before: sending the slot selects as group and member lines decoded at each slot, with the slices, passed the testbench unchanged but moved global route demand by less than 1.3 points (w30, w31), because the table's own 128 x 54 flop array and its two 128-to-1 read multiplexers pack at 0.70 and set the limit. Moving the quad headers out of the channel (w32) took 15% off the overflow, and the rest of the table, laid along a channel 267 um high, still overfills the horizontal layers while met4 stays under half full. The table and sequencer need a region close to square, which the five rows of three RAMs do not leave. This follows the change of targets (row l).
+     - Done in route-3. Sixteen slot groups exchange 7-bit slot numbers with the other units, the headers live in a queue in arrival order, and the table and sequencer have a region of 1242 x 715 um. Earlier, sending the slot selects as group and member lines decoded at each slot, with the slices, passed the testbench unchanged but moved global route demand by less than 1.3 points (w30, w31), because the table's own 128 x 54 flop array and its two 128-to-1 read multiplexers pack at 0.70 and set the limit. Moving the quad headers out of the channel (w32) took 15% off the overflow, and the rest of the table, laid along a channel 267 um high, still overfills the horizontal layers while met4 stays under half full. The table and sequencer need a region close to square, which the five rows of three RAMs do not leave. This follows the change of targets (row l).
      - w24, w30 to w33, ``runs/``
    * - n
      - The write-back queue is one 384-bit block of 0.057 mm2, whose boundary must pass about 1,646 wires on 1,320 tracks.
@@ -207,7 +209,7 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
    * - r
      - The vertex flop file at n = 3 (12,312 flops and 32,256 multiplexer inputs) fits the band's tracks only when it is placed by bit under the vertex ALU pins. Placed by register it takes about 76% of the band's tracks, and the band starts at 0.67 against 0.66.
      - minor
-     - Partly done in route-3. The pins are ordered by bit and gated clock nets keep weight 1, so the file lies by bit without a guide (row y); the band is placed at 0.67 (row v).
+     - Partly done in route-3. The pins are ordered by bit and gated clock nets keep weight 1, so the file lies by bit without a guide (row y). The band is placed at 0.67 (row v).
      - review of the floorplan, grt-3, ``runs/``
    * - s
      - The port 0 address, mask and write selects of the write arbiter and the port 1 address of the sequencer are combinational outputs of the pixel control region and run 2.6 to 3.6 mm to the bank registers, whose clock arrives 0.68 ns before the launch clock. With the hold cells that the skew brings, bank 0's and bank 1's byte masks miss setup by 0.134 and 0.370 ns in route-3.
@@ -230,7 +232,7 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
      - Open. Size the band from the boxes of its fence, or add the strip east of the program RAM to the fence.
      - route-3
    * - w
-     - The outline of 10.706 mm2 could not be traced to one input: the Specification named the 7 mm2 attempt as the source of the demand, the settings another run, and the overflow count of route-3 differed between the stage's two global routes.
+     - The outline of 10.706 mm2 could not be traced to one input, because the Specification named the 7 mm2 attempt as the source of the demand and the settings another run, and the overflow count of route-3 differed between the stage's two global routes.
      - serious
      - Done. The Specification names outline-1 as the source and 90% as the share, the run records of attempt-4, outline-1 and route-3 give the counts and the command, and signoff/pending gives both overflow counts. At route-3's own demand the script gives 10.0 mm2 at 90%, so the outline is not the smallest that its rule allows, and one channel is at 94%.
      - route-3
@@ -257,4 +259,4 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
 
 The planned cell count of about 85,000 and the outline under 7 mm2 cannot both be met with the real macro size. The plan gives the outline precedence and corrects the count after the trial synthesis (Specification, Outline and vertex threads).
 
-Rows j to l show that no floorplan inside the specification's targets (an outline under 7 mm2 set by 55% starting utilization, signals on met1 to met4, the interfaces on their edges) has the tracks that the data flow needs. Neither review found one, and the what-ifs w21 to w33 agree. The fourth attempt made the changes of rows d to g, m and n together with a new arrangement of the RAMs, and still needed 103.7% of the capacity at 6.722 mm2 (attempt-4), so the outline is now set from measured wire demand at 10.706 mm2, where the route is clean (route-3). Rows s to aa come from a review of that arrangement by a reviewer with no part in it, given the requirements, the plan and the Specification. Rows s to u and x are the next timing work, and row v the next floorplan change.
+Rows j to l show that no floorplan inside the block targets (an outline under 7 mm2 set by 55% starting utilization, signals on met1 to met4, the interfaces on their edges) has the tracks that the data flow needs. Neither review found one, and the what-ifs w21 to w33 agree. The fourth attempt made the changes of rows d to g, m and n together with a new arrangement of the RAMs, and still needed 103.7% of the capacity at 6.722 mm2 (attempt-4), so the outline is now set from measured wire demand at 10.706 mm2, where the route is clean (route-3). Rows s to aa come from an independent review of that arrangement, which was given the requirements, the plan and the Specification. Rows s to u and x are the next timing work, and row v the next floorplan change.

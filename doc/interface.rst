@@ -3,7 +3,7 @@ Interface
 
 zomba-srf is seen from outside through eight interfaces, two clocks and the scan ports. Every output is driven from a register. Every input is registered before it meets any logic wider than a valid/ready pair, except the two ALU result inputs, which carry no ready. A transfer on a valid/ready pair takes place at a rising edge of ``clk`` where both are high. Data outputs are undefined while their valid is low.
 
-Throughout this document a FP24 vector holds four components x, y, z, w, and component c (x = 0) occupies bits [24c+23:24c]. A FP32 vector holds component c in bits [32c+31:32c], and a FP16 vector in bits [16c+15:16c]. Pixel p of a quad (0 to 3) is the pixel whose registers live in bank p.
+An FP24 vector holds four components x, y, z, w, and component c (x = 0) occupies bits [24c+23:24c]. An FP32 vector holds component c in bits [32c+31:32c], and an FP16 vector in bits [16c+15:16c]. Pixel p of a quad (0 to 3) is the pixel whose registers live in bank p.
 
 Clocks and resets
 -----------------
@@ -251,7 +251,7 @@ Vertex ALU (north)
      - in
      - the tag of the instruction
 
-The vertex ALU has exactly two register stages. A result must be on ``va_res_*`` in the second cycle after its operand beat: for a beat in cycle k the result is presented in cycle k+2 and written into the temporary at the edge that ends cycle k+2. The block relies on this to send the thread's next operand beat, which may read the new value, in cycle k+4, so the rule is an interface requirement, and the testbench asserts it. A result is written into temporary dst of the thread named in the tag, with the instruction's write mask, if that thread has an ALU instruction outstanding with that destination. Any other result is dropped and counted. A result with dst 12 to 15 is accepted and written nowhere.
+The vertex ALU has exactly two register stages. A result must be on ``va_res_*`` in the second cycle after its operand beat. For a beat in cycle k, the result is presented in cycle k+2 and written into the temporary at the edge that ends cycle k+2. The block relies on this to send the thread's next operand beat, which may read the new value, in cycle k+4, so the rule is an interface requirement, and the testbench asserts it. A result is written into temporary dst of the thread named in the tag, with the instruction's write mask, if that thread has an ALU instruction outstanding with that destination. Any other result is dropped and counted. A result with dst 12 to 15 is accepted and written nowhere.
 
 Vertex fetch and output (north)
 -------------------------------
@@ -295,7 +295,7 @@ Vertex fetch and output (north)
 
 A vertex is loaded into the lowest-numbered free thread, one input register a beat, in any register order and any count. Input registers that the vertex does not write keep their previous values. The beat with ``vf_last`` completes the load. The thread starts at the address that ``VERTEX_START`` held when the load's first beat was taken, because its first instruction is prefetched from then on. Beats pass through a two-entry input buffer before a thread is chosen, so ``vf_ready`` depends only on the buffer's fill and can be high while no thread is free. A beat then waits in the buffer until a thread is freed. ``vf_ready`` is low while the buffer is full and while the ``clk`` domain is in reset.
 
-Vertices leave whole and in load order. All exports of one vertex are sent before any export of the next, and the export with ``vo_last`` ends the vertex and frees its thread. ``vo_ready`` may stay low for any time: output buffer space is counted when an export is picked.
+Vertices leave whole and in load order. All exports of one vertex are sent before any export of the next, and the export with ``vo_last`` ends the vertex and frees its thread. ``vo_ready`` may stay low for any time, because output buffer space is counted when an export is picked.
 
 APB (west)
 ----------
@@ -343,7 +343,7 @@ Address map
    * - 0x2010
      - ``PIXEL_RESUME``
      - W
-     - bit 0 set: apply the pending registers per quad and open quad input, reads 0
+     - a write with bit 0 set applies the pending registers per quad and opens quad input, reads 0
    * - 0x2014
      - ``PIXEL_STATUS``
      - R
@@ -428,7 +428,7 @@ Write slots
 
 Each bank has one write port (RAM port 0). Every two-cycle issue period has at least one write slot, and two when the instruction issued has no src2 or is not an ALU instruction, or when nothing issues. Three writers share the slots: the ALU write-back queue, texture returns and quad input. Write-back and texture returns alternate round robin, the next grant going to the other writer after each one served. When the write-back queue holds two results (its threshold), write-back takes every slot until it holds fewer. Quad input takes a slot that neither uses.
 
-Writers never meet on one address, because a quad has at most one instruction outstanding and quad input writes only quads that have not yet started. The order between writes of different writers is therefore free. No write is ever lost: ALU results always find a place in the write-back queue, texture returns wait on ``tx_ret_ready`` and quad beats on ``rq_ready``.
+Writers never meet on one address, because a quad has at most one instruction outstanding and quad input writes only quads that have not yet started. The order between writes of different writers is therefore free. No write is ever lost, because ALU results always find a place in the write-back queue, texture returns wait on ``tx_ret_ready`` and quad beats wait on ``rq_ready``.
 
 Vertex instructions
 -------------------
@@ -443,22 +443,22 @@ A vertex instruction is one 32-bit word.
      - meaning
    * - [31:27]
      - opcode
-     - 0 to 30 ALU operations, sent on ``va_op_code``; 31 export
+     - 0 to 30 are ALU operations, sent on ``va_op_code``, and 31 is an export
    * - [26:23]
      - dst
-     - ALU: temporary t0 to t11 (12 to 15 write nothing); export: ``vo_reg``
+     - temporary t0 to t11 of an ALU operation (12 to 15 write nothing), or ``vo_reg`` of an export
    * - [22:19]
      - write mask
-     - ALU: bit 19+c enables component c; export: bit 19 is ``vo_last``
+     - bit 19+c enables component c of an ALU operation, and bit 19 of an export is ``vo_last``
    * - [18:14]
      - src0
-     - register, see below; the exported register
+     - register (see below), or the exported register
    * - [13:9]
      - src1
      - register
    * - [8:0]
      - third
-     - bit 8 set: vertex constant [7:0]; bit 8 clear: register [4:0]
+     - vertex constant [7:0] when bit 8 is set, register [4:0] when it is clear
 
 A register number selects i0 to i15 for 0 to 15, t0 to t11 for 16 to 27, and reads zero for 28 to 31.
 
@@ -469,9 +469,9 @@ Number formats
 
 FP24 has a sign bit [23], a 7-bit exponent [22:16] with bias 63, and a 16-bit mantissa [15:0]. Exponent 0 with mantissa 0 is zero, and exponent 127 is infinity (mantissa 0) or NaN.
 
-A FP16 texel (sign, 5-bit exponent with bias 15, 10-bit mantissa) converts to FP24 exactly. A normal number gets exponent e+48 and mantissa m followed by six zeros. A subnormal is normalized. Zero keeps its sign, infinity becomes FP24 infinity, and NaN becomes FP24 NaN with mantissa m followed by six zeros.
+An FP16 texel (sign, 5-bit exponent with bias 15, 10-bit mantissa) converts to FP24 exactly. A normal number gets exponent e+48 and mantissa m followed by six zeros. A subnormal is normalized. Zero keeps its sign, infinity becomes FP24 infinity, and NaN becomes FP24 NaN with mantissa m followed by six zeros.
 
-A FP24 export converts to FP16 by truncation towards zero. With FP24 exponent E, E from 49 to 78 gives FP16 exponent E-48 and the top ten mantissa bits. E of 79 to 126 gives infinity, E of 48 or less gives zero (subnormals are flushed), both with the sign kept. Infinity stays infinity, and a NaN gives sign, exponent 31 and mantissa 0x200.
+An FP24 export converts to FP16 by truncation towards zero. With FP24 exponent E, E from 49 to 78 gives FP16 exponent E-48 and the top ten mantissa bits. E of 79 to 126 gives infinity, E of 48 or less gives zero (subnormals are flushed), both with the sign kept. Infinity stays infinity, and a NaN gives sign, exponent 31 and mantissa 0x200.
 
 Drop counters
 -------------

@@ -1,7 +1,7 @@
 Specification
 =============
 
-zomba-srf is the shader register file pair of the graphics processor, and the chip carries two copies. The pixel half holds the registers of up to 128 quads in four banks of RAM, issues one quad instruction every two cycles to the pixel ALU on the east edge, sends texture requests south and takes their returns in any order, and hands finished quads to the ROP on the west edge. The vertex half holds the registers of its vertex threads in flops and sends three operands a cycle to the vertex ALU on the north edge. Programs and vertex constants are loaded over APB. The behaviour at the ports is specified in the Interface document, and this document describes how the block is built to give it.
+zomba-srf is the shader register file pair of the graphics processor, and the chip carries two copies. The pixel half holds the registers of up to 128 quads in four banks of RAM, issues one quad instruction every two cycles to the pixel ALU on the east edge, sends texture requests south and takes their returns in any order, and hands finished quads to the ROP on the west edge. The vertex half holds the registers of its vertex threads in flops and sends three operands a cycle to the vertex ALU on the north edge. Programs and vertex constants are loaded over APB. The behaviour at the ports is specified in the Interface document.
 
 The block is one flat level, ``zomba_srf``, on sky130hd with 15 RAM macros. The number of vertex threads is the parameter ``VERTEX_THREADS`` (n), 1 to 5, planned at 4 and fixed at the trial synthesis (see `Outline and vertex threads`_). Every unit is built at full size.
 
@@ -406,7 +406,7 @@ Every register group of 16 bits or more that shares one load enable is clocked t
 Floorplan
 ---------
 
-The outline is a rectangle of 1.25:1, taller than it is wide, 2926.63 um wide and 3658.29 um high (10.706 mm2). The specification's target is an outline under 7 mm2 set by 55% starting utilization. No arrangement of the 15 RAMs inside that outline has the tracks that the data flow needs (see `Track budget`_), so the outline is set instead from measured wire demand, as the smallest 1.25:1 rectangle whose channels stay under 90% of their usable tracks. The demand was counted on the global route at 9.69 mm2 (outline-1), where the channels were already wide enough that the router did not detour through them, and the height follows from it while the width follows from the aspect ratio. The miss of the area target is listed as open, and the derivation and its runs are given in the run record of the outline.
+The outline is a rectangle of 1.25:1, taller than it is wide, 2926.63 um wide and 3658.29 um high (10.706 mm2). The block target is an outline under 7 mm2, set by 55% starting utilization. No arrangement of the 15 RAMs inside that outline has the tracks that the data flow needs (see `Track budget`_), so the outline is set instead from measured wire demand, as the smallest 1.25:1 rectangle whose channels stay under 90% of their usable tracks. The demand was counted on the global route at 9.69 mm2 (outline-1), where the channels were already wide enough that the router did not detour through them, and the height follows from it while the width follows from the aspect ratio. The miss of the area target is listed as open, and the derivation and its runs are given in the run record of the outline.
 
 Signals use met1 to met4 and met5 carries the power grid. The RAMs block met1 to met4 over their whole outline, so every signal between regions runs in the channels, the column gaps and the strips.
 
@@ -481,7 +481,7 @@ The pixel control region is close to square, so the quad table's slot groups, th
 Track budget
 ~~~~~~~~~~~~
 
-Every signal between regions crosses a channel along its length or a RAM row through the strips and gaps. The counts below are the long wires of each data flow, taken from the port widths of the units after the changes of design review rows d to g, m and n and the two-beat texture path. Usable tracks are those that the global route leaves after its layer adjustments: 2.94 horizontal tracks per um of channel height on met1 and met3, and 2.39 vertical tracks per um of strip and gap width on met2 and met4.
+Every signal between regions crosses a channel along its length or a RAM row through the strips and gaps. The counts below are the long wires of each data flow, taken from the port widths of the units after the changes of rows d to g, m and n of the Design review and the two-beat texture path. Usable tracks are those that the global route leaves after its layer adjustments: 2.94 horizontal tracks per um of channel height on met1 and met3, and 2.39 vertical tracks per um of strip and gap width on met2 and met4.
 
 .. list-table:: Long wires along each channel (worst cut)
    :header-rows: 1
@@ -694,4 +694,4 @@ The RC table of the flow release must keep the pre-route resistance and capacita
 Protocol models
 ---------------
 
-Two Murphi models (``make model``) check the pixel half before its RTL. The lifecycle model follows the messages of a quad's life (issue, write-back, texture request, return in any order, resequenced resume, export and slot reuse) at the smallest size at which quads collide. The pipeline model follows the pixel issue pipeline cycle by cycle with its tables and checks the write-back queue bound. Both check ownership, data, order and deadlock. Their results and what each leaves out are given in the run record of the models.
+Two Murphi models (``make model``) check the pixel half before its RTL. The lifecycle model follows the messages of a quad's life (issue, write-back, texture request, return in any order, resequenced resume, export and slot reuse) at the smallest size at which quads collide. The pipeline model follows the pixel issue pipeline cycle by cycle with its tables and checks the write-back queue bound. Both check ownership, data, order and deadlock. Their results and what each leaves out are given in the Protocol models document.
