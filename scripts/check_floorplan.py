@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import math
 import os
 import re
 import subprocess
@@ -78,8 +77,8 @@ class Layout:
         self.wires = []
         self.nets = {}
         with open(path) as handle:
-            text_iter = iter(handle)
-            for line in text_iter:
+            lines = iter(handle)
+            for line in lines:
                 words = line.split()
                 if not words:
                     continue
@@ -92,7 +91,7 @@ class Layout:
                 elif key == "ROW":
                     self.rows.append(self._row(words))
                 elif key in ("COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS"):
-                    self._section(key, text_iter)
+                    self._section(key, lines)
 
     def _row(self, words):
         x, y = float(words[3]) / self.units, float(words[4]) / self.units
@@ -100,9 +99,9 @@ class Layout:
         step_x = float(words[11]) / self.units
         return (x, y, x + count_x * step_x)
 
-    def _statements(self, text_iter, key):
+    def _statements(self, lines, key):
         statement = []
-        for line in text_iter:
+        for line in lines:
             stripped = line.strip()
             if stripped.startswith("END " + key):
                 return
@@ -111,8 +110,8 @@ class Layout:
                 yield " ".join(statement)
                 statement = []
 
-    def _section(self, key, text_iter):
-        for statement in self._statements(text_iter, key):
+    def _section(self, key, lines):
+        for statement in self._statements(lines, key):
             if key == "COMPONENTS":
                 self._component(statement)
             elif key == "PINS":
@@ -475,9 +474,9 @@ class Checker:
         self.report("chains", not problems, "; ".join(problems[:10]) if problems else detail)
 
     def check_chain_clocks(self):
-        # The shift constraints time no path from a pclk flop to a clk flop, so
+        # the shift constraints time no path from a pclk flop to a clk flop, so
         # a chain may change clock only behind a lockup latch and never return
-        # to a clock that it has left.
+        # to a clock that it has left
         if not os.path.exists(self.args.chains):
             self.report("chain_clocks", False, "no chain listing %s" % self.args.chains)
             return

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-# PNG map of the global router's overflow: red for horizontal edges, green
-# for vertical ones, the RAMs in blue, north up
 import argparse
 import re
 import struct
@@ -28,7 +26,9 @@ def write_png(image, path):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(
+        description="PNG map of the global router's overflow, red for horizontal edges and green for vertical ones, "
+        "with the RAMs in blue and north up")
     parser.add_argument("--congestion", required=True, help="the global router's congestion report")
     parser.add_argument("--floorplan", required=True, help="the floorplan stage's report")
     parser.add_argument("--out", required=True)

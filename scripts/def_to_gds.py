@@ -16,8 +16,8 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    # The reader takes LEF paths from the DEF's folder unless they are absolute,
-    # and drops the vias of a LEF it cannot find with a warning only.
+    # the reader takes LEF paths from the DEF's folder unless they are absolute,
+    # and drops the vias of a LEF it cannot find with a warning only
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
     config.map_file = os.path.abspath(args.layer_map)
@@ -33,8 +33,8 @@ def main():
     if top is None:
         sys.exit("the DEF gives no single top cell")
 
-    # The cells of the DEF hold only LEF geometry: each is overwritten by the
-    # cell of the same name in the kit's layouts.
+    # the cells of the DEF hold only LEF geometry, so each is overwritten by the
+    # cell of the same name in the kit's layouts
     used = {layout.cell(index).name for index in top.called_cells()}
     merge = db.LoadLayoutOptions()
     merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-# Reads the channel and RAM-row crossing counts of a global route and the
-# floorplan report of the same run, and prints the smallest outline at the
-# aspect ratio whose channels and rows stay under the target use of their
-# usable tracks.
 import argparse
-import math
-import re
 import sys
 
 
@@ -19,7 +13,9 @@ def read_floorplan(path):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(
+        description="smallest outline at the aspect ratio whose channels and RAM rows stay under the target use "
+        "of their usable tracks, from the crossing counts of a global route and the floorplan report of the same run")
     parser.add_argument("--demand", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--use", type=float, default=0.75)
