@@ -50,8 +50,8 @@ module srf_apb_bridge (
   logic        response_clock;
 
   // clk side state seen from pclk
-  // These synchronizers have no reset, so they keep tracking the clk side while
-  // presetn is low and are correct in the first cycle after its release.
+  // these synchronizers have no reset, so they keep tracking the clk side while
+  // presetn is low and are correct in the first cycle after its release
   srf_sync #(.WIDTH(3)) u_status_sync (
     .clk   (pclk),
     .rst_n (1'b1),
@@ -60,8 +60,8 @@ module srf_apb_bridge (
   );
 
   // pclk side control
-  // A new request waits until the clk side has closed the last handshake, which
-  // also covers a request abandoned by presetn.
+  // a new request waits until the clk side has closed the last handshake, which
+  // also covers a request abandoned by presetn
   assign start = apb_sel & apb_enable & ~apb_ready & ~request & ~busy_seen & ~ack_seen;
   assign start_access = start & alive_seen;
   assign start_error = start & ~alive_seen;

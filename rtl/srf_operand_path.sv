@@ -111,7 +111,7 @@ module srf_operand_path (
     pa_op_tag <= launch_info[10:0];
   end
 
-  // operand staging in the slices: src0 leaves the shared port 1 register
+  // operand staging in the slices, where src0 leaves the shared port 1 register
   // before src1 arrives, and z and w of src1 and src2 wait one edge for beat 1
   assign operand_src0_load = stage[2];
   assign operand_upper_load = stage[3];

@@ -425,9 +425,9 @@ module srf_pixel_half (
     .lane_out_load   (export_out_load)
   );
 
-  // Four banks in lockstep, bank p holding pixel p. Every per-pixel register
-  // and multiplexer sits in the bank's own slice beside its RAM row, and the
-  // central units send it only loads and selects.
+  // four banks in lockstep, bank p holding pixel p. Each per-pixel register and
+  // multiplexer sits in the slice beside its RAM row, and the central units send
+  // the slice only loads and selects
   logic [3:0][95:0] read_data;
   logic [3:0][95:0] port0_read_data;
   logic [3:0][95:0] write_data;

@@ -67,7 +67,7 @@ module srf_pixel_seq (
     end
   end
 
-  // second pick stage: the first group after the last pick that offers a slot after
+  // second pick stage, the first group after the last pick that offers a slot after
   // it, else the first group that offers one, so the pick is the next eligible slot
   // after the last one picked
   logic [6:0] after_slot;
@@ -92,7 +92,7 @@ module srf_pixel_seq (
 
   // after reset the round robin starts after slot 0. The last pick is held by an
   // enable on the free-running clock, not by a clock gate, because a gate is closed
-  // in reset and a reset that never falls would leave the pointer unknown.
+  // in reset and a reset that never falls would leave the pointer unknown
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pick_valid <= 1'b0;
@@ -175,14 +175,14 @@ module srf_pixel_seq (
     instr_pc <= ram_pc;
   end
 
-  // an instruction that reaches a held issue stage is given back to its quad;
+  // an instruction that reaches a held issue stage is given back to its quad, and
   // instructions arrive only while turn is low, when nothing issues
   assign instr_load = ram_valid & ~instr_valid;
   assign cancel_valid = ram_valid & instr_valid;
   assign cancel_slot = ram_slot;
 
   // the head compare is made as the instruction loads, against the head of the next
-  // cycle; the head moves only with an export, which only this stage issues, so the
+  // cycle. The head moves only with an export, which only this stage issues, so the
   // compare holds for as long as the instruction waits here
   // only textures and exports hold, so an ALU issue does not wait for them
   assign hold = instr_valid & ((instr_texture & ~texture_space) | (instr_export & at_head & ~export_space));

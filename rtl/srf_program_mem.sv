@@ -45,13 +45,13 @@ module srf_program_mem (
     end
   end
 
-  // port 0: pixel fetch first
+  // port 0, pixel fetch first
   assign port_0_enable = fetch_valid || host_issue;
   assign port_0_write = !fetch_valid && prog_write;
   assign port_0_address = fetch_valid ? fetch_address : prog_address;
 
-  // A prefetch of the word that a host write presents in this cycle is refused,
-  // so the macro never reads and writes one address together.
+  // a prefetch of the word that a host write presents in this cycle is refused,
+  // so the macro never reads and writes one address together
   assign vfetch_taken = !(host_issue && prog_write && prog_address == vfetch_address);
 
   srf_sram_512x32 u_ram (

@@ -82,8 +82,8 @@ module srf_quad_group #(
     member_hit = (valid && slot[6:3] == GROUP) ? 8'd1 << slot[2:0] : 8'd0;
   endfunction
 
-  // index of the lowest set bit of eight, as a tree of halves; the last bit is not
-  // needed, as with none of the others set the index is 7 either way
+  // index of the lowest set bit of eight, as a tree of halves. The last bit is not
+  // needed, because with none of the others set the index is 7 either way
   function automatic logic [2:0] lowest_of_8(logic [6:0] bits);
     logic [2:0] half;
     lowest_of_8[2] = ~|bits[3:0];
@@ -161,7 +161,7 @@ module srf_quad_group #(
     assign resume_take = resume_head & resume_ready[i];
 
     // each event belongs to one state of the slot, so at most one acts at a time and
-    // the new state is an OR of their codes; the one exception is a late texel write
+    // the new state is an OR of their codes. The one exception is a late texel write
     // with the resume that it allows, and the resume wins
     logic       ready_hit;
     logic       done_hit;
@@ -225,7 +225,7 @@ module srf_quad_group #(
     assign free_vector[i] = free_state[i] | export_hit[i];
   end
 
-  // pick stage 1: the slot picked at the last edge is still ready until the next one
+  // pick stage 1, where the slot picked at the last edge is still ready until the next one
   logic [MEMBERS-1:0] candidates;
   logic [MEMBERS-1:0] later;
   logic               group_after;

@@ -40,7 +40,7 @@ module srf_quad_in (
   logic       full_next;
   logic       beat_clock;
 
-  // the port meets only the valid/ready pair; the beat is counted from the registered copy
+  // the port meets only the valid/ready pair, and the beat is counted from the registered copy
   assign take = rq_valid & rq_ready;
   assign full_next = take | (beat_full & ~input_grant);
 
@@ -51,7 +51,7 @@ module srf_quad_in (
   assign partial_after = beat_new ? ~last_now : quad_partial;
 
   // the slot is taken in the cycle after the first beat, from the table's registered
-  // lowest free slot; whether a new beat is a first beat is registered with it, in a
+  // lowest free slot. Whether a new beat is a first beat is registered with it, in a
   // second copy for the table's fan-out
   assign input_valid = beat_full & slot_known;
   assign input_register = beat;

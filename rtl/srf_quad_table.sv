@@ -65,7 +65,7 @@ module srf_quad_table (
   localparam int GROUPS = 16;
 
   // the issue acts on its slot one edge late, from registered events, while the
-  // issue stage still holds the slot and the fields: an instruction arrives two
+  // issue stage still holds the slot and the fields. An instruction arrives two
   // edges after its pick, so only while turn is low, and an issue ends a cycle with
   // turn high, so the next load is at least one edge after it
   logic issued_alu;
@@ -91,13 +91,13 @@ module srf_quad_table (
   assign issued_waits = issued_alu | issued_texture;
 
   // an accepted result reaches the state one edge late, while the operand path still
-  // holds its slot; in between, the due check takes it as queued already
+  // holds its slot, and in between the due check takes it as queued already
   logic accept_late;
 
   // written results, written texels and last input beats reach the state one edge
-  // late, from registered copies; in between, eligibility and the resume check take
+  // late, from registered copies, and in between eligibility and the resume check take
   // them as done already. The loaded quad is the one allocated last, since quad input
-  // takes one quad at a time and allocates the next two edges after the last beat.
+  // takes one quad at a time and allocates the next two edges after the last beat
   logic       loaded_late;
   logic [6:0] loading_slot;
   logic       written_late;
@@ -128,8 +128,8 @@ module srf_quad_table (
     texel_late_slot <= texel_written_slot;
   end
 
-  // allocation below 512/R; R changes only while the table is empty, so a local
-  // copy a cycle late is exact
+  // allocation below 512/R, from a local copy of R a cycle late, which is exact
+  // because R changes only while the table is empty
   logic upper_open;
   logic middle_open;
 
@@ -138,7 +138,7 @@ module srf_quad_table (
     middle_open <= cfg_regs_code[1] == 1'b0;
   end
 
-  // the head for eligibility, a cycle behind head_slot; picks use eligibility only
+  // the head for eligibility, a cycle behind head_slot. Picks use eligibility only
   // while turn is low, and after an export the mark is right by the second such
   // cycle, as head_slot was
   logic       head_valid;
@@ -242,7 +242,7 @@ module srf_quad_table (
   assign texel_due = |group_texel_due;
   assign resume_valid = resume_head & (|group_resume_done);
 
-  // the slot of a just issued export joins last; it is below the limit, as every
+  // the slot of a just issued export joins last. It is below the limit, as every
   // slot in use is, since R changes only while the table is empty
   assign free_any = (|free_now) | issued_export;
 
@@ -267,8 +267,8 @@ module srf_quad_table (
     end
   end
 
-  // arrival order; positions alternate between an even and an odd bank with a
-  // one-hot pointer each, at the next position of the bank from the head on, so
+  // arrival order, with positions alternating between an even and an odd bank with
+  // a one-hot pointer each, at the next position of the bank from the head on, so
   // the head and the entry behind it are the two bank heads
   logic [1:0][63:0][6:0] arrival;
   logic [6:0]            arrival_write;
@@ -322,8 +322,8 @@ module srf_quad_table (
     head_slot <= bank_head[arrival_odd];
   end
 
-  // the head as it is after this edge, for the sequencer's registered head compare;
-  // after an export it is the entry behind the old head, read a cycle ahead
+  // the head as it is after this edge, for the sequencer's registered head compare.
+  // After an export it is the entry behind the old head, read a cycle ahead
   logic       head_after_valid;
   logic [6:0] head_after_slot;
 

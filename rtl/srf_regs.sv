@@ -92,8 +92,8 @@ module srf_regs #(
   assign register_write = host_request && host_write && !register_error;
 
   // program RAM and constant requests
-  // The bridge holds address and data from the request until done, so they are
-  // passed through without a copy.
+  // the bridge holds address and data from the request until done, so they are
+  // passed through without a copy
   assign prog_request = host_request && is_program;
   assign prog_write = host_write;
   assign prog_address = host_address[10:2];
@@ -134,7 +134,7 @@ module srf_regs #(
     end
   end
 
-  // registers per quad: pending, close, drain, resume
+  // registers per quad, pending, close, drain and resume
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       regs_pending <= '0;
@@ -152,8 +152,8 @@ module srf_regs #(
     end
   end
 
-  // A quad whose first beat was taken just as input closed takes a few cycles to
-  // show in quad_count, so drained waits three cycles after the close.
+  // a quad whose first beat was taken just as input closed takes a few cycles to
+  // show in quad_count, so drained waits three cycles after the close
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close_age <= '0;
@@ -177,8 +177,8 @@ module srf_regs #(
   assign tex_count_enable = counter_restart || clear_pixel || (drop_tex && drop_tex_count != 16'hffff);
   assign vertex_count_enable = counter_restart || clear_vertex || (drop_vertex && drop_vertex_count != 16'hffff);
 
-  // the counters' gates are closed in reset, so the first edge after it clears them once more.
-  // a simulation whose reset never falls would otherwise leave them unknown.
+  // the counters' gates are closed in reset, so the first edge after it clears them once
+  // more. A simulation whose reset never falls would otherwise leave them unknown
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       counter_restart <= 1'b1;

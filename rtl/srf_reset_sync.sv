@@ -38,7 +38,7 @@ module srf_reset_sync #(
       reset_flop_n <= sample_1;
     end
 
-    // quiet leads the domain reset by one edge; only the last stage may fan out
+    // quiet leads the domain reset by one edge, and only the last stage may fan out
     assign reset_out_n = test_mode ? reset_in_n : reset_flop_n;
     assign ram_quiet = test_mode ? ~reset_in_n : ~sample_1;
 

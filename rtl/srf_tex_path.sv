@@ -55,8 +55,8 @@ module srf_tex_path (
 
   localparam int REQUESTS = 3;
 
-  // requests: tag at issue, coordinates in two beats from the port 1 registers,
-  // pushed with the second beat
+  // requests, with the tag at issue and the coordinates in two beats from the port 1
+  // registers, pushed with the second beat
   logic [3:0]  request_stage;
   logic [14:0] request_info;
   logic [14:0] request_info_late;
@@ -111,8 +111,8 @@ module srf_tex_path (
     .lane_out_load   (request_out_load)
   );
 
-  // returns: the port register sends x and y of every pixel to the slices, then z and w
-  // as the return moves into the assembled stage, whose FP16 data the slices convert
+  // returns, where the port register sends x and y of every pixel to the slices, then
+  // z and w as the return moves into the assembled stage, whose FP16 data the slices convert
   logic         return_valid;
   logic         return_first_sent;
   logic [10:0]  return_tag;
@@ -136,11 +136,10 @@ module srf_tex_path (
 
   assign return_take = tx_ret_valid & tx_ret_ready;
 
-  // The port registers load whenever ready is high, not on the transfer, so
-  // no input reaches a clock gate enable: a gate's clock arrives well before
-  // the mean latency that the input delay follows. Ready is high only when the
-  // register is empty or moves on at the same edge, and return_valid follows
-  // the transfer.
+  // the port registers load whenever ready is high, not on the transfer, so that
+  // no input reaches a clock gate enable, whose clock arrives well before the mean
+  // latency that the input delay follows. Ready is high only when the register is
+  // empty or moves on at the same edge, and return_valid follows the transfer
   assign return_load = tx_ret_ready;
   assign texel_beat_load = return_valid & ~return_first_sent;
   assign texel_beat_high = return_first_sent;
@@ -234,10 +233,10 @@ module srf_tex_path (
 
   assign held_mask = held_mask_part[held_slot[6:3]];
 
-  // resequencing queue, quads resume in the order they entered; a quad enters
+  // resequencing queue, quads resume in the order they entered. A quad enters
   // one edge after its issue, from the request tag, long before its return.
   // Positions go round four banks with a one-hot pointer each, so the head is
-  // read from 32 entries and the bank is chosen last.
+  // read from 32 entries and the bank is chosen last
   logic [3:0][31:0][6:0] waiting;
   logic [7:0]            waiting_write;
   logic [3:0][31:0]      waiting_pointer;

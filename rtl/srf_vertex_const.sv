@@ -68,7 +68,7 @@ module srf_vertex_const (
     end
   end
 
-  // constant k: x, y in words 2k, 2k+1 of RAM 0, z, w in RAM 1
+  // constant k, x and y in words 2k and 2k+1 of RAM 0, z and w in RAM 1
   logic       host_ram_0;
   logic       host_ram_1;
   logic [8:0] port0_address;

@@ -119,8 +119,9 @@ module srf_write_arb (
     end
   end
 
-  // results arrive at most once per write slot, so the threshold override keeps the queue within its depth.
-  // the check waits for a known reset, because the synchronized reset is unknown at power-up.
+  // results arrive at most once per write slot, so the threshold override keeps the queue
+  // within its depth. The check waits for a known reset, because the synchronized reset is
+  // unknown at power-up
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(result_valid && !queue_grant && queued == 3'(DEPTH)))
@@ -128,7 +129,7 @@ module srf_write_arb (
     end
   end
 
-  // slot grant: write-back and texture returns alternate, write-back alone at the threshold
+  // slot grant, write-back and texture returns in turn, write-back alone at the threshold
   logic write_slot;
   logic queue_served_last;
   logic queue_selected;
@@ -157,7 +158,7 @@ module srf_write_arb (
   assign write_queue = queue_selected;
   assign write_texel = texel_selected;
 
-  // port 0 command; without a grant the address, mask and data are not used, as the
+  // port 0 command. Without a grant the address, mask and data are not used, as the
   // port is idle, reads with src2_address or ignores the mask and the data
   always_comb begin
     port0_enable = src2_read | queue_grant | texel_grant | input_grant;
