@@ -23,10 +23,10 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram_cell]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$sram_cell]
 
-# The design-wide slew limit is the cell library's own 1.5 ns. At 0.5 ns the repair added 25,540
+# the design-wide slew limit is the cell library's own 1.5 ns. At 0.5 ns the repair added 25,540
 # buffers for slew alone and left the channels too full to route. The RAM view limits its address
 # and mask pins to 0.04 ns, which no driver meets, so the run-time view drops that limit and its
-# default of 0.5 ns holds every RAM pin instead.
+# default of 0.5 ns holds every RAM pin instead
 set_max_transition 1.5 [current_design]
 
 source /opt/signoff/sdc.tcl
@@ -74,14 +74,14 @@ set_input_delay {*}$outside 0.0 [get_ports rst_n]
 set_input_delay {*}$apb_outside 0.0 [get_ports presetn]
 
 # rst_n and presetn are asynchronous, and each enters only the reset synchronizer of its own
-# domain. one clk period bounds their wires, and no clock launches them, so they get no hold check.
+# domain. One clk period bounds their wires, and no clock launches them, so they get no hold check
 set_max_delay 9.615 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # the APB bridge passes its request and acknowledge flags through two-flop synchronizers, and holds
 # address, data, direction and read data still from before the request until after the acknowledge.
-# one clk period bounds every path between the clocks in both directions, so each held bit settles
-# before the synchronized flag selects it. the clocks are unrelated, so no hold check applies.
+# One clk period bounds every path between the clocks in both directions, so each held bit settles
+# before the synchronized flag selects it. The clocks are unrelated, so no hold check applies
 set_max_delay 9.615 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 9.615 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -25,18 +25,18 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram_cell]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$sram_cell]
 
-# The design-wide slew limit is the cell library's own 1.5 ns. At 0.5 ns the repair added 25,540
+# the design-wide slew limit is the cell library's own 1.5 ns. At 0.5 ns the repair added 25,540
 # buffers for slew alone and left the channels too full to route. The RAM view limits its address
 # and mask pins to 0.04 ns, which no driver meets, so the run-time view drops that limit and its
-# default of 0.5 ns holds every RAM pin instead.
+# default of 0.5 ns holds every RAM pin instead
 set_max_transition 1.5 [current_design]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
 
-# The chain that holds the pclk flops ends on one of them, so its scan output is launched by
-# pclk and timed against pclk. the other scan outputs follow clk.
+# the chain that holds the pclk flops ends on one of them, so its scan output is launched by
+# pclk and timed against pclk. The other scan outputs follow clk
 set pclk_scan_outputs {}
 foreach pin [get_fanout -from [all_registers -clock pclk -output_pins] -endpoints_only -flat] {
   if {[string match scan_out* [get_full_name $pin]]} {
@@ -66,15 +66,16 @@ set_input_delay {*}$apb_outside -min 0.0 $pclk_inputs
 set_output_delay {*}$apb_outside -max $budget $pclk_outputs
 set_output_delay {*}$apb_outside -min 0.0 $pclk_outputs
 
-# The tester holds both resets high while it shifts, and test_mode takes each straight to the
-# reset pins of its domain. one shift period bounds their wires, and no clock launches them, so
-# they get no hold or removal check.
+# the tester holds both resets high while it shifts, and test_mode takes each straight to the
+# reset pins of its domain. One shift period bounds their wires, and no clock launches them, so
+# they get no hold or removal check
 set_max_delay $period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
-# With scan_en high every scan flop takes its scan input, and no chain passes from a pclk flop to
+# with scan_en high every scan flop takes its scan input, and no chain passes from a pclk flop to
 # a clk flop (the floorplan check's chain_clocks rule holds the stitch to that), so the paths from
-# pclk to clk end only on functional inputs that shift does not capture. one shift period still
-# bounds them. clk to pclk keeps its hold check, as the chains cross there behind a lockup latch.
+# pclk to clk end only on functional inputs that shift does not capture. One shift period still
+# bounds them. Paths from clk to pclk keep their hold check, as the chains cross there behind a
+# lockup latch
 set_max_delay $period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
