@@ -24,8 +24,8 @@ $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.verifier
 	grep -q 'No error found' $(MODEL_BUILD)/$*.log
 	grep 'rules fired in' $(MODEL_BUILD)/$*.log | tee $@
 
-# Each broken variant changes one constant of a model and must fail with the
-# given message, which shows that the check behind it can fail.
+# each broken variant changes one constant of a model and must fail with the
+# given message, which shows that the check behind it can fail
 # arguments: variant name, model, sed edit, expected message
 define model_fault
 	@mkdir -p $(MODEL_BUILD)/fault

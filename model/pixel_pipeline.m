@@ -1,7 +1,3 @@
--- A cycle of clk takes two rules. The first chooses what the pixel ALU and
--- the texture unit offer, the second the remaining inputs, and only the
--- second clocks the registers.
-
 const
   SLOTS : 2;
 
@@ -28,6 +24,9 @@ type
   kind_t : enum { ALU3, ALU2, TEXTURE, EXPORT };
   state_t : enum { FREE, LOADING, READY, PICKED, ALU_WAIT, TEX_WAIT, TEX_DONE };
   phase_t : enum { E0, E1 };
+  -- each clk cycle takes two rules, NEIGHBOURS for what the pixel ALU and the
+  -- texture unit offer and EDGE for the other inputs, and only EDGE clocks the
+  -- registers
   step_t : enum { NEIGHBOURS, EDGE };
   writer_t : enum { NO_WRITE, WRITE_ALU, WRITE_TEXEL, WRITE_INPUT };
 
@@ -74,8 +73,8 @@ var
   tx_buffer : array [0..TX_BUFFER-1] of tag_t;
   tx_count : 0..TX_BUFFER;
   texel : held_t;
-  reseq : array [slot_t] of slot_t;
-  reseqs : 0..SLOTS;
+  resequence_queue : array [slot_t] of slot_t;
+  resequence_count : 0..SLOTS;
 
   -- srf_rop_out
   rop_count : 0..ROP_BUFFER;
@@ -86,7 +85,6 @@ var
   -- inputs of this cycle
   alu_choice : choice_t;
   texel_choice : choice_t;
-
 
 function alu_copies(s : slot_t) : 0..DEPTH+2;
 var n : 0..DEPTH+2;
@@ -237,9 +235,9 @@ begin
   endif;
   assert !(phase = E0 & src1_read.valid) "src1 read left over at E0";
 
-  resume := reseqs > 0;
+  resume := resequence_count > 0;
   if resume then
-    resume := table[reseq[0]].state = TEX_DONE;
+    resume := table[resequence_queue[0]].state = TEX_DONE;
   endif;
 
   -- write port 0
@@ -275,14 +273,14 @@ begin
 
   -- resequencing queue
   if resume then
-    table[reseq[0]].state := READY;
+    table[resequence_queue[0]].state := READY;
     for i : slot_t do
-      if i + 1 < reseqs then
-        reseq[i] := reseq[i + 1];
+      if i + 1 < resequence_count then
+        resequence_queue[i] := resequence_queue[i + 1];
       endif;
     endfor;
-    reseqs := reseqs - 1;
-    undefine reseq[reseqs];
+    resequence_count := resequence_count - 1;
+    undefine resequence_queue[resequence_count];
   endif;
 
   -- pixel ALU result beats, the second always in the cycle after the first
@@ -354,8 +352,8 @@ begin
       if t < OTHER then
         table[t].state := TEX_WAIT;
         table[t].export_next := decode.export_next;
-        reseq[reseqs] := t;
-        reseqs := reseqs + 1;
+        resequence_queue[resequence_count] := t;
+        resequence_count := resequence_count + 1;
       endif;
     case EXPORT:
       rop_count := rop_count + 1;
@@ -416,7 +414,6 @@ begin
     endif;
     phase := E0;
   endif;
-
 end;
 
 -- a new pick only when the issue stage empties at this edge
@@ -487,8 +484,8 @@ begin
   tx_count := 0;
   undefine texel;
   texel.valid := false;
-  undefine reseq;
-  reseqs := 0;
+  undefine resequence_queue;
+  resequence_count := 0;
   rop_count := 0;
   undefine input;
   input.valid := false;
@@ -512,7 +509,7 @@ invariant "a quad in the texture pass has exactly one request or texel in flight
 invariant "a quad waits in the resequencing queue while in the texture pass"
   forall s : slot_t do
     (table[s].state = TEX_WAIT | table[s].state = TEX_DONE) =
-      (exists i : slot_t do i < reseqs & reseq[i] = s endexists)
+      (exists i : slot_t do i < resequence_count & resequence_queue[i] = s endexists)
   endforall;
 
 invariant "arrival list holds the owned slots"

@@ -59,8 +59,8 @@ var
   table : array [slot_t] of entry_t;
   arrival : array [position_t] of slot_t;
   arrivals : count_t;
-  reseq : array [position_t] of slot_t;
-  reseqs : count_t;
+  resequence_queue : array [position_t] of slot_t;
+  resequence_count : count_t;
   issue_held : boolean;
   held_slot : slot_t;
   dropped : 0..1;
@@ -189,8 +189,8 @@ begin
     texture[s].dest := 2;
     texture[s].value.owner := table[s].quad;
     texture[s].value.writer := TEX + 1;
-    reseq[reseqs] := s;
-    reseqs := reseqs + 1;
+    resequence_queue[resequence_count] := s;
+    resequence_count := resequence_count + 1;
     table[s].tex_entry := next_entry;
     next_entry := (next_entry + 1) % 4;
     table[s].state := TEX_WAIT;
@@ -310,19 +310,19 @@ ruleset s : slot_t do
 endruleset;
 
 rule "quad resumes"
-  reseqs > 0 & table[reseq[0]].state = TEX_DONE
+  resequence_count > 0 & table[resequence_queue[0]].state = TEX_DONE
 ==>
 begin
-  assert table[reseq[0]].tex_entry = next_resume "quad resumes out of texture entry order";
+  assert table[resequence_queue[0]].tex_entry = next_resume "quad resumes out of texture entry order";
   next_resume := (next_resume + 1) % 4;
-  table[reseq[0]].state := READY;
+  table[resequence_queue[0]].state := READY;
   for i : position_t do
-    if i + 1 < reseqs then
-      reseq[i] := reseq[i + 1];
+    if i + 1 < resequence_count then
+      resequence_queue[i] := resequence_queue[i + 1];
     endif;
   endfor;
-  reseqs := reseqs - 1;
-  undefine reseq[reseqs];
+  resequence_count := resequence_count - 1;
+  undefine resequence_queue[resequence_count];
 endrule;
 
 -- stray result or texel, as from before a reset
@@ -353,9 +353,9 @@ ruleset bit0 : boolean; bit1 : boolean; bit2 : boolean do
       texture[s].valid := false;
     endfor;
     undefine arrival;
-    undefine reseq;
+    undefine resequence_queue;
     arrivals := 0;
-    reseqs := 0;
+    resequence_count := 0;
     export_bit[ALU0] := bit0;
     export_bit[TEX] := bit1;
     export_bit[ALU1] := bit2;
@@ -382,7 +382,7 @@ invariant "arrival list holds the owned slots"
 invariant "texture pass matches the resequencing queue"
   forall s : slot_t do
     (table[s].state = TEX_WAIT | table[s].state = TEX_DONE) =
-      (exists i : position_t do i < reseqs & reseq[i] = s endexists)
+      (exists i : position_t do i < resequence_count & resequence_queue[i] = s endexists)
   endforall;
 
 invariant "no result is dropped under a correct neighbour"
