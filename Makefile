@@ -149,16 +149,21 @@ flow-check: synth
 	if [[ "$$setup" == -* || "$$hold" == -* ]] && ! grep -q '^zomba_srf:slack ' signoff/pending; then \
 	  echo "negative slack is not listed in signoff/pending"; exit 1; fi
 
-# hand-off views of the final layout: the abstract, netlist and constraints
-# in one session, and each corner's parasitics and timing model in a session
-# of its own
+# hand-off views of the final layout, one session each: the abstract and
+# netlist, each mode's constraints, and each corner's parasitics and timing
+# model alone
+VIEWS := $(RESULTS)/views
+VIEW_CORNERS := ss tt ff
+VIEW_SESSIONS := abstract func shift $(VIEW_CORNERS)
+
 views: $(RESULTS)/views.stamp
 
 $(RESULTS)/views.stamp: $(RESULTS)/final.stamp FORCE
 	$(call by_content,$(RESULTS)/final.stamp flow/views.tcl tools/extract.tcl $(LAYOUT_COMMON),\
-	  VIEW_CORNER=none $(RUN_LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/views.log && \
-	  VIEW_CORNER=slow $(RUN_LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/views_slow.log && \
-	  VIEW_CORNER=fast $(RUN_LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/views_fast.log)
+	  rm -rf $(VIEWS) && mkdir -p $(VIEWS) && \
+	  for session in $(VIEW_SESSIONS); do \
+	    VIEW_SESSION=$$session $(RUN_LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$session.log || exit 1; \
+	  done)
 
 # RC table against extraction of the routed layout. A miss (exit 1) passes
 # only while signoff/pending lists it, and a report that cannot be judged
