@@ -151,19 +151,25 @@ flow-check: synth
 
 # hand-off views of the final layout, one session each: the abstract and
 # netlist, each mode's constraints, and each corner's parasitics and timing
-# model alone
+# model alone. The GDS joins them once the views agree with each other, and
+# the check is seen to fail when the fast model stands in for the slow one.
 VIEWS := $(RESULTS)/views
 VIEW_CORNERS := ss tt ff
 VIEW_SESSIONS := abstract func shift $(VIEW_CORNERS)
+VIEW_CHECK = $${PYTHON_EXE:-python3} scripts/check_views.py --views $(VIEWS) --design $(DESIGN) \
+	--platform $(SETUP)/platform.tcl --settings flow/settings.tcl --port pa_op_valid
 
 views: $(RESULTS)/views.stamp
 
 $(RESULTS)/views.stamp: $(RESULTS)/final.stamp FORCE
-	$(call by_content,$(RESULTS)/final.stamp flow/views.tcl tools/extract.tcl $(LAYOUT_COMMON),\
+	$(call by_content,$(RESULTS)/final.stamp flow/views.tcl tools/extract.tcl scripts/check_views.py $(LAYOUT_COMMON),\
 	  rm -rf $(VIEWS) && mkdir -p $(VIEWS) && \
 	  for session in $(VIEW_SESSIONS); do \
 	    VIEW_SESSION=$$session $(RUN_LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$session.log || exit 1; \
-	  done)
+	  done && \
+	  cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds && \
+	  $(VIEW_CHECK) --corners $(VIEW_CORNERS) 2>&1 | tee $(LOGS)/views_check.log && \
+	  { $(VIEW_CHECK) --corners ff ss --models-only > $(LOGS)/views_check_reversed.log 2>&1; test $$? -eq 1; })
 
 # RC table against extraction of the routed layout. A miss (exit 1) passes
 # only while signoff/pending lists it, and a report that cannot be judged
