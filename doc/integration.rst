@@ -1,7 +1,124 @@
 Integration
 ===========
 
-zomba-srf is delivered as a routed hard block, ``zomba_srf``, placed twice on the chip. It connects to the rasterizer and ROP on its west edge, the pixel ALU on its east edge, the texture unit on its south edge, and the vertex ALU, vertex fetch and vertex output on its north edge, and it is programmed over APB. The port behaviour is given in the Interface document and the block's construction in the Specification. These notes list what the chip must provide and keep.
+zomba-srf is delivered as a routed hard block, ``zomba_srf``, placed twice on the chip. It connects to the rasterizer and ROP on its west edge, the pixel ALU on its east edge, the texture unit on its south edge, and the vertex ALU, vertex fetch and vertex output on its north edge, and it is programmed over APB. The port behaviour is given in the Interface document and the block's construction in the Specification. These notes give the views that the chip takes and what the chip must provide and keep.
+
+The views of this version are built from the final database of route-4, recorded in ``runs/``, and every figure in these notes is of that layout. The block is not signed off, and its open items are listed at the end.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/zomba_srf/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - contents
+     - corner and mode
+   * - GDS
+     - ``zomba_srf.gds``
+     - the routed block merged with the kit's cell and RAM layouts, with every pin drawn in metal and labelled
+     - none
+   * - abstract
+     - ``zomba_srf.lef``
+     - outline, 3,029 signal pins, the ``VDD`` and ``VSS`` pins at the met5 strap ends, and obstructions
+     - none
+   * - netlist
+     - ``zomba_srf.v``
+     - the final Verilog netlist without tap, fill and decap cells and without supply pins
+     - none
+   * - parasitics
+     - ``zomba_srf_ss.spef``, ``zomba_srf_tt.spef``, ``zomba_srf_ff.spef``
+     - extracted from the routed layout with the kit's openrcx rules, the same rules as the block's sign-off
+     - maximum, nominal and minimum RC
+   * - timing models
+     - ``zomba_srf_ss.lib``, ``zomba_srf_tt.lib``, ``zomba_srf_ff.lib``
+     - one cell, ``zomba_srf``, with the arcs of every port, the clock tree paths and the pulse width and period checks of both clocks
+     - ss_100C_1v60 with maximum RC, tt_025C_1v80 with nominal RC and ff_n40C_1v95 with minimum RC, functional mode
+   * - constraints
+     - ``zomba_srf_func.sdc``, ``zomba_srf_shift.sdc``
+     - the block's constraints of each mode as the flow reads them, with the port delays written out against a reference register, so they need no helper script
+     - functional and scan shift
+
+Each corner is extracted and modelled in a session that loads only that corner's libraries. With several corners loaded, the fast model takes the clock-to-output delays of the slow corner, which would hide hold misses at the top. The models are written from the functional constraints without the driving cell of the inputs. On the clock port its delay would go into every arc, and on every port the chip's own driver would then be counted twice. Their arcs carry no on-chip variation derate, so the chip applies its own. The model writer leaves out path exceptions that name an end point, which in these constraints are only the bounds on paths from one clock to the other. A model arc runs between a port and a register and is measured against that register's own clock, so no arc depends on them.
+
+``make views`` ends with ``scripts/check_views.py``, which fails the target when the views disagree. It checks that the GDS places the 15 RAMs with the kit's layout, that every cut layer has routed vias, that every pin shape of the abstract is drawn in metal and labelled in the GDS, and that the keep-out holds nothing but the met5 grid. It also checks that the netlist, the abstract and the three models have the same ports, and that every clock-to-output and clock tree arc is shorter at tt than at ss and at ff than at tt. The same check is also run with the ff and ss models in reverse order, where it must fail.
+
+.. list-table:: Model figures at 20 fF and an ideal edge at the clock port
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` tree path, earliest to latest clock pin
+     - ``pclk`` tree path
+     - clock-to-output of the outputs
+     - ``pa_op_valid``
+   * - ss
+     - 4.364 to 6.756 ns (estimate)
+     - 1.575 to 1.605 ns
+     - 3.107 to 8.707 ns
+     - 8.332 ns
+   * - tt
+     - 2.391 to 3.740 ns (estimate)
+     - 0.870 to 0.888 ns
+     - 1.680 to 4.601 ns
+     - 4.406 ns
+   * - ff
+     - 1.595 to 2.483 ns (estimate)
+     - 0.575 to 0.591 ns
+     - 1.108 to 2.966 ns
+     - 2.841 ns
+
+The RAMs have a typical Liberty view only, which every corner uses. Every slack of a path that starts or ends at a RAM is therefore an estimate, and so are the models' minimum period and pulse width of ``clk`` and the latest ``clk`` tree path, which ends at a RAM clock pin. No port arc passes through a RAM.
+
+Outline and pins
+----------------
+
+The outline is 2926.63 x 3658.29 um (10.706 mm2), over the 7 mm2 of the block targets, because no arrangement of the RAMs inside 7 mm2 has the routing tracks that the data flow needs (Specification, Floorplan and Track budget). The chip floorplan must reserve it for both copies.
+
+Every pin is a 1 um deep shape on the edge, 0.30 um wide on met3 and 0.14 um wide on met2, on a routing track of its layer. The abstract leaves a notch of one track pitch round each pin in the obstruction of its layer, so the top router can reach it from outside. Positions below are along the edge, from the south on the east and west edges and from the west on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - span
+     - order
+   * - west
+     - met3
+     - 847
+     - 14.6 to 3623.4 um
+     - for each bank row from bank 0 upwards, six scan chains (``scan_in[k]`` then ``scan_out[k]``) at the mouth of the channel below it, then ``rq_data`` and ``rop_data`` of that bank beside its row. ``clk``, ``rst_n``, ``test_mode`` and ``scan_en`` stand in the middle of the scan pins below bank 2 (1346.1 to 1399.1 um). Above the banks come the quad header, valid and ready pins (2500.7 to 3184.1 um) and then ``pclk``, ``presetn`` and APB (3214.0 to 3623.4 um)
+   * - east
+     - met3
+     - 802
+     - 51.3 to 2638.1 um
+     - each bank's operand and result quarters at the mouths of its two channels, with the pixel ALU control pins in the middle channel (1350.1 to 1395.0 um)
+   * - south
+     - met2
+     - 574
+     - 21.4 to 2905.1 um
+     - the texture slices of banks 1 and 3 at the west end, the control pins and bank 0 under the middle (1366.4 to 1525.1 um) and bank 2 at the east end
+   * - north
+     - met2
+     - 806
+     - 1411.5 to 2522.4 um
+     - interleaved by bit at a pitch of 1.38 um: ``vf_data[i]``, ``va_op_data[i]``, ``va_op_data[128+i]``, ``va_op_data[256+i]``, ``va_res_data[i]``, ``vo_data[i]`` for i from 0 upwards, with the control pins of the three interfaces between bits 63 and 64 (1941.4 to 1992.5 um)
+
+Within a group the bits rise with the position. The exact position of every pin is in the abstract, and the groups follow Specification, Pins. On the north edge the chip's vertex ALU, fetch and output buses arrive interleaved, one bit of each side by side.
+
+Keep-out
+--------
+
+The 250 x 250 um square in the northeast corner (x from 2676.63 um, y from 3408.29 um) is kept for the chip's process monitor. The block places no cell and no met1 to met4 shape there, and only its met5 straps cross it. The abstract obstructs only met5 over the square, so the chip can place the monitor there and reach it from the north and east edges. The nearest pins end at 2522.4 um on the north edge and 2638.1 um on the east edge.
+
+Power grid
+----------
+
+The grid has met1 rails, vertical met4 straps and horizontal met5 straps across the whole width. There are 134 ``VDD`` straps and 134 ``VSS`` straps, 3.2 um wide, alternating every 13.6 um, the lowest ``VSS`` at y = 17.44 um and the lowest ``VDD`` at y = 31.04 um. Because met5 is the top metal, the chip cannot feed the grid over the block's area. Each strap end is a pin 4 um long on the east and west edges, 268 for each net, and the chip must connect every one of them on both edges. The static IR drop limit of 3% of 1.8 V is all the block's own and is judged from these pins, so the chip grid must deliver 1.8 V at them. The block measured 0.28% on each rail (estimate, typical RAM model with 5 mW for each RAM).
 
 Clocks and resets
 -----------------
@@ -10,19 +127,97 @@ Clocks and resets
    :header-rows: 1
 
    * - port
+     - functional mode
+     - scan shift
      - the chip provides
    * - ``clk``
-     - 9.615 ns in functional mode and 50 ns in scan shift, shared with the neighbours on ``clk``
+     - 9.615 ns
+     - 50 ns
+     - the core clock, shared with the neighbours on ``clk``
    * - ``pclk``
-     - the APB clock, 20 ns in functional mode and 50 ns in scan shift, asynchronous to ``clk``
+     - 20 ns, asynchronous to ``clk``
+     - 50 ns
+     - the APB clock
    * - ``rst_n``
+     - low for at least 160 ns
+     - low for at least 800 ns
      - the reset of the ``clk`` domain, shared with the rasterizer, ROP, pixel ALU, texture unit, vertex ALU and vertex fetch
    * - ``presetn``
+     - low for at least 80 ns
+     - low for at least 200 ns
      - the APB reset
    * - ``scan_en``, ``test_mode``
-     - both low in functional mode
+     - low
+     - high
+     - the test controls
 
-``rst_n`` must reset the neighbours on ``clk`` together with the block, because the block relies on it to keep any transfer from before a reset from arriving after it. ``rst_n`` is synchronized in both directions inside the block, so ``clk`` must keep running while ``rst_n`` is low, and ``pclk`` must run as well for the APB side to close an access that the reset cuts short. Each reset must stay low for at least its minimum length, 16 cycles of ``clk`` or 8 of ``pclk`` (whichever is longer) for ``rst_n`` and 4 cycles of ``pclk`` for ``presetn``, as given in Interface, Clocks and resets and derived in Specification, Resets. Either reset can be asserted alone.
+The minimum lengths are the longer of 16 ``clk`` and 8 ``pclk`` cycles for ``rst_n`` and 4 ``pclk`` cycles for ``presetn``, as given in Interface, Clocks and resets and derived in Specification, Resets. ``rst_n`` is synchronized inside the block in both directions, so ``clk`` must keep running while it is low, and ``pclk`` must run as well for the APB side to close an access that the reset cuts short. Either reset can be asserted alone. ``rst_n`` must reset the neighbours on ``clk`` together with the block, because the block relies on it to keep any transfer from before a reset from arriving after it. Both resets are asynchronous at the ports, and the constraints bound the wire of each by one ``clk`` period (one shift period in shift) with no hold check.
+
+The block's clock trees are inside the models. The mean clock arrival at the block's registers, midway between early and late, is given below, and the port budgets are measured from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk``, mean and range over 32,026 registers
+     - ``pclk``, mean over 90 registers
+   * - ss
+     - 4.891 ns, 4.363 to 6.708 ns
+     - 1.599 ns
+   * - tt
+     - 2.677 ns, 2.391 to 3.707 ns
+     - 0.875 ns
+   * - ff
+     - 1.780 ns, 1.595 to 2.459 ns
+     - 0.579 ns
+
+The latest registers sit on the leaf nets that also drive RAM clock pins (design review row u), so the upper ends of the ``clk`` ranges are estimates.
+
+Port budgets
+------------
+
+Every output of the block is driven from a register and every input is registered at the port. The block is signed off with the external delays below on each side of every port, measured from the mean clock arrival at its registers. A chip path to or from the block must stay within its budget, and must take at least the minimum for hold. The share left inside the block is derived in Specification, Port budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - external delay, functional mode
+     - external delay, scan shift
+   * - east, pixel ALU (``pa_*``)
+     - ``clk``
+     - 0 to 3.4 ns
+     - 0 to 20 ns
+   * - north, vertex ALU, fetch and output (``va_*``, ``vf_*``, ``vo_*``)
+     - ``clk``
+     - 0 to 3.9 ns
+     - 0 to 20 ns
+   * - south, texture unit (``tx_*``)
+     - ``clk``
+     - 0 to 5.0 ns
+     - 0 to 20 ns
+   * - west, rasterizer and ROP (``rq_*``, ``rop_*``)
+     - ``clk``
+     - 0 to 4.3 ns
+     - 0 to 20 ns
+   * - west, APB (``apb_*``)
+     - ``pclk``
+     - 0 to 10 ns
+     - 0 to 20 ns
+   * - west, ``scan_in``, ``scan_out``
+     - ``clk``, and in shift ``pclk`` for the one chain that ends on a ``pclk`` flop
+     - 0 to 3.846 ns
+     - 0 to 20 ns
+
+The constraints take a ``sky130_fd_sc_hd__buf_4`` driving every input and 20 fF on every output. The models take the chip's real drivers and loads instead.
+
+Scan
+----
+
+The block has full scan in 24 chains, from ``scan_in[23:0]`` to ``scan_out[23:0]``. For shift the chip sets ``scan_en`` and ``test_mode`` high and runs ``clk`` and ``pclk`` at 50 ns (20 MHz). ``test_mode`` bypasses both reset synchronizers, so ``rst_n`` and ``presetn`` reset their domains directly during test, and the tester holds both high while it shifts. The RAM chip selects are held inactive while ``scan_en`` is high, so the RAMs are neither written nor covered by the chains.
+
+The timing models cover the functional mode. Scan shift is handed to the chip as its own constraints, ``zomba_srf_shift.sdc``, which set the shift clocks, hold ``scan_en`` and ``test_mode`` high and give every port 40% of the shift period outside the block. Shift changes only these two inputs, which select each scan flop's data input and bypass the reset synchronizers, so the arcs of the scan ports and of every other data port are the same in shift as in the models. The chip therefore times shift with the same models and the shift clocks. Only the arcs of ``rst_n`` and ``presetn`` differ in shift, where both resets are held high. A flat timing of shift can use the netlist, the SPEF of each corner and the shift constraints.
 
 Neighbour rules
 ---------------
@@ -44,8 +239,6 @@ The block cannot stall the two ALU result streams, so both ALUs must keep the ru
      - returns in any order and at any latency, and waits while ``tx_ret_ready`` is low, which the block holds low in the cycle after every taken return, so at most one return is taken in any two cycles
    * - rasterizer, ROP, vertex fetch, vertex output
      - the usual valid and ready rules, with ready on the block's outputs free to stay low for any time
-
-Every output of the block is driven from a register and every input is registered at the port, so the chip's paths to the block end at a port register. The external budgets per edge and what they leave inside the block are given in Specification, Port budgets.
 
 Software rules
 --------------
@@ -75,48 +268,37 @@ A change of the registers per quad (R) follows this sequence, which ties the new
 
 A ``PIXEL_RESUME`` write before the block is drained ends with ``apb_slverr`` and changes nothing.
 
-Physical integration
---------------------
+Open items
+----------
 
-The outline, pins and blockages are given in the LEF. The outline is 2926.63 x 3658.29 um (10.706 mm2), over the 7 mm2 of the block targets, because no arrangement of the RAMs inside 7 mm2 has the routing tracks that the data flow needs (Specification, Floorplan and Track budget). It is set from the wire demand that the global route measured and is the outline of this version, so the chip floorplan must reserve it for both copies. The pins lie on all four edges, grouped by interface as given in Specification, Pins, and the signal pins are on met3 (east and west) and met2 (north and south). On the north edge each bit's fetch, operand, result and output pins stand side by side between about x = 1267 um and the keep-out, so the vertex ALU, fetch and output buses of the chip arrive interleaved. The block uses met1 to met4 for signals and met5 for its power grid over its whole area.
-
-The power grid is fed only at the ends of its horizontal met5 straps, which are ``VDD`` and ``VSS`` pins on the east and west edges. The chip must connect every strap end on both edges. The static IR drop limit of 3% of 1.8 V is all the block's own and is judged from these pins, so the chip grid must deliver 1.8 V at them.
-
-The 250 x 250 um square in the northeast corner is kept out for the chip's process monitor. The block places no cell and no met1 to met4 shape there, and only its met5 straps cross it.
-
-Hand-off views
---------------
-
-``make views`` builds the views below from the final layout into ``build/zomba_srf/views/``, and ``make final`` the GDS. The abstract, netlist and constraints come from one session, and each corner's parasitics and timing model from a session of its own, since with both corners loaded the fast model would take the slow clock-to-output delays.
+The block is not signed off. The items below are open in ``signoff/pending`` and the README, and each one is in the views as delivered.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - file
-     - contents
-   * - GDS
-     - ``build/zomba_srf/6_final.gds``
-     - the routed block, merged with the cell and RAM layouts
-   * - LEF
-     - ``zomba_srf.lef``
-     - abstract with outline, pins, power pins and obstructions on every layer
-   * - Liberty
-     - ``zomba_srf_slow.lib``, ``zomba_srf_fast.lib``
-     - timing model of the block at ss_100C_1v60 and ff_n40C_1v95, from the functional constraints without the driving cell of the ports
-   * - netlist
-     - ``zomba_srf.v``
-     - the final Verilog netlist, without tap, fill and decap cells
-   * - SPEF
-     - ``zomba_srf_slow.spef``, ``zomba_srf_fast.spef``
-     - extracted parasitics of the routed block with the maximum and minimum RC rules
-   * - SDC
-     - ``zomba_srf.sdc``, ``zomba_srf_func_model_slow.sdc``, ``zomba_srf_func_model_fast.sdc``
-     - the functional constraints as the flow holds them, and the constraints that each timing model was written from
+   * - item
+     - figure
+     - what it means at the chip
+   * - outline, and the floorplan check's outline rule
+     - 10.706 mm2 against at most 7 mm2
+     - the chip floorplan reserves the larger outline for both copies
+   * - minimum pulse width of ``clk``
+     - -2.175 ns at ss on 4 registers in the block's sign-off
+     - the ss model asks for a high pulse of 7.182 ns on ``clk`` (estimate), which a 9.615 ns clock with an even duty cycle cannot give, so the chip's timing shows the same miss
+   * - clock-pin slew and port register spread
+     - up to 2,156.3 ps at tt against 150 ps at 492 clock pins, and port registers clocked up to 0.512 ns from the mean against 0.5 ns
+     - the models carry the real clock arrival of every port register, so the chip's timing sees these two 12 ps beyond the spread that the port budgets allow
+   * - electrical limits
+     - slew over 1.5 ns at 980 pins and capacitance over its limit at 6 pins, at ss
+     - internal to the block, from the same leaf clock nets and the RAM address nets
+   * - antennas
+     - 41 nets on met4 over the ratio
+     - the GDS carries them, so an antenna check of the chip GDS reports them inside the block
+   * - stage margins after placement, clock tree and global route, RC correlation, and the ECO stage
+     - see ``signoff/pending``
+     - flow figures with no effect on the views beyond the clock items above
+   * - global route overflow
+     - 8,315 gcell edges over capacity after repair
+     - none, since detailed routing closes it with no violation
 
-The shift constraints are ``constraints/zomba_srf_shift.sdc`` in the repository. Only a typical Liberty view of the RAM exists, so every slack that ends at or starts from a RAM pin is an estimate, in the block's own sign-off and in any timing the chip derives from these views. The views of this version come from route-3, whose detailed route has no router violation but whose setup slack is not yet met (see the README's open items), so the timing models carry those misses.
-
-Scan
-----
-
-The block has full scan in 24 chains, from ``scan_in[23:0]`` to ``scan_out[23:0]``. For shift the chip sets ``scan_en`` and ``test_mode`` high and runs ``clk`` and ``pclk`` at 50 ns (20 MHz). The scan ports have 40% of the shift period outside the block. ``test_mode`` bypasses both reset synchronizers, so ``rst_n`` and ``presetn`` reset their domains directly during test. The RAM chip selects are held inactive while ``scan_en`` is high, so the RAMs are neither written nor covered by the chains.
+The clock tree is the cause of the pulse width, slew, spread and electrical items (design review row u), and a new tree will change the clock tree paths and every clock-to-output of the models.
