@@ -33,13 +33,14 @@ rest = re.sub(r'\boutput\s+(\[23:0\]\s*)?scan_out\s*;', r'wire \1scan_out;', res
 open(path, 'w').write(head + ');' + rest)
 EDIT
 
-# where the rtl leaves a value open (a read past the end of an array, an x), the reference
-# holds an x and the findings list it; the netlist may then hold any value there.
-golden_x=free
+# A value that the RTL leaves open (a read past the end of an array, an x) is an RTL fault
+# to mend at its cause, so the proof stops rather than take it as don't-care.
 if grep -q -E '^(x|undriven|full_case|parallel_case) ' "$results/1_ref.findings"; then
-  golden_x=dont_care
   grep -E '^(x|undriven|full_case|parallel_case) ' "$results/1_ref.findings" | sed 's/^/open value in the reference: /'
+  echo "equivalence not run: the reference holds open values" >&2
+  exit 1
 fi
+golden_x=free
 
 # no reset is named: every power-up of the netlist has to act as one of the rtl, which
 # covers the states after any reset too.
