@@ -403,6 +403,15 @@ Clock gating
 
 Every register group of 16 bits or more that shares one load enable is clocked through ``srf_clock_gate``, which holds a ``sky130_fd_sc_hd__sdlclkp`` cell with its test enable on ``scan_en``. Groups follow the natural granularity of the design, such as one vertex register of 128 bits, the wide fields of one quad table entry, one quad header or one staging register group.
 
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree is built from the ``clk`` pin by the tree builder, with the clock gates as branch points that it balances against the ungated branches. Its limits at the slow corner follow sign-off: 0.24 ns of slew at a register clock pin, which is sign-off's 150 ps at the typical corner scaled by the 1.60 that sign-off-6 measured between the two corners, a leaf aim of 0.19 ns, and 0.45 ns of skew, which keeps every port register inside sign-off's 0.5 ns about the mean. The ``pclk`` tree serves the APB front end alone.
+
+The RAM clock pins are not sinks of the tree. Each of the 30 gets a chain of ``clkbuf_8`` buffers of its own. The chain is fed from the nearest ungated tree net that arrives early enough for its first buffers, and its last buffer stands beside the pin. A tap more than 100 um away gets a first buffer at the tap, so the long wire never loads the tree. Buffers are added beside the pin until it arrives within 0.1 ns of the registers' mean arrival. Hung on the nearest register leaf instead, as before, the pins of route-4 lay up to 1.1 mm from it, which gave those leaves 4 ns of slew and failed the minimum pulse width of the registers beside them.
+
+After the tree is built, and again on the extracted route in the ECO, every clock pin over its slew target is mended by the next larger size of the clock buffer, inverter or clock gate that drives it, and of its own driver in turn where it is already the largest. The targets are 0.20 ns at the tree stage and 0.22 ns in the ECO, under the 0.24 ns above.
+
 Floorplan
 ---------
 

@@ -28,6 +28,19 @@ proc read_mode_constraints {mode} {
   }
 }
 
+# The scan enable and test mode are held constant by case analysis in both
+# modes, so the timer gives their nets no slew. Sign-off judges slew and
+# capacitance on them all the same, so electrical repair and its counts run
+# with the two ports free, and the mode's values are set again after.
+proc free_test_controls {} {
+  unset_case_analysis [get_ports [list $::SCAN_ENABLE $::TEST_MODE_PORT]]
+}
+
+proc hold_test_controls {mode} {
+  set value [expr {$mode eq "shift" ? 1 : 0}]
+  set_case_analysis $value [get_ports [list $::SCAN_ENABLE $::TEST_MODE_PORT]]
+}
+
 proc um {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }

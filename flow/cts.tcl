@@ -19,78 +19,23 @@ foreach inst [sram_instances] {
 }
 
 # trees of clock buffers and inverters, the clock gates kept
-clock_tree_synthesis -buf_list [concat $CLOCK_BUFFERS $CLOCK_INVERTERS] -root_buf $CTS_ROOT_BUFFER \
-  -max_slew $CTS_MAX_SLEW
+source tools/cts_tree.tcl
 
-# Leaf nets of the tree, which drive registers alone and reach a clock port
-# through clock buffers and an even number of clock inverters, with their
-# drivers' places.
-proc register_leaves {port} {
-  set block [ord::get_db_block]
-  set port_net [[$block findBTerm $port] getNet]
-  set leaves {}
-  foreach net [$block getNets] {
-    set driver [driver_of $net]
-    if {$driver eq {} || [[[$driver getInst] getMaster] getName] ni [concat $::CLOCK_BUFFERS $::CLOCK_INVERTERS]} {
-      continue
-    }
-    set registers 0
-    set others 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[$master isSequential] && [$master getName] ni $::CLOCK_GATE} {
-        incr registers
-      } else {
-        incr others
-      }
-    }
-    if {$registers == 0 || $others > 0} {
-      continue
-    }
-    set inverted 0
-    set source $driver
-    while {$source ne {} && [[[$source getInst] getMaster] getName] in [concat $::CLOCK_BUFFERS $::CLOCK_INVERTERS]} {
-      if {[[[$source getInst] getMaster] getName] in $::CLOCK_INVERTERS} {
-        set inverted [expr {!$inverted}]
-      }
-      set input [[[$source getInst] findITerm A] getNet]
-      set source [driver_of $input]
-    }
-    if {$source eq {} && $input eq $port_net && !$inverted} {
-      lappend leaves [list $net {*}[centre [$driver getInst]]]
-    }
-  }
-  return $leaves
-}
-
-set leaves [dict create]
+# Each RAM clock pin then gets a buffer of its own beside it, fed from the
+# ungated tree where its arrival matches the registers' (flow/clock.tcl).
+# Hung on the nearest register leaf instead, the pins of route-4 were up to
+# 1.1 mm from it, which gave those leaves 4 ns of slew at the slow corner.
+source flow/clock.tcl
+set ::clock_tree_built 1
+read_mode_constraints func
+estimate_parasitics -placement
+set ram_pins {}
 foreach {iterm net_name} $ram_clock_pins {
-  set port [[lindex [[$block findNet $net_name] getBTerms] 0] getName]
-  if {![dict exists $leaves $port]} {
-    dict set leaves $port [register_leaves $port]
-  }
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest {}
-  set distance {}
-  foreach leaf [dict get $leaves $port] {
-    lassign $leaf net leaf_x leaf_y
-    set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance eq {} || $d < $distance} {
-      set nearest $net
-      set distance $d
-    }
-  }
-  if {$nearest eq {}} {
-    error "no register leaf of $port for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  $iterm connect $nearest
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$nearest getName], [format %.0f [um $distance]] um away"
+  lappend ram_pins $iterm [[lindex [[$block findNet $net_name] getBTerms] 0] getName]
 }
+ram_clock_buffers $ram_pins
+estimate_parasitics -placement
+repair_clock_pin_slew $CTS_CLOCK_PIN_SLEW $CLOCK_PIN_SLEW_ROUNDS {estimate_parasitics -placement}
 
 # Port budgets count from the mean clock arrival of the built tree, so the
 # constraints are read again.

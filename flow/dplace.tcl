@@ -82,9 +82,12 @@ global_connect
 buffer_ports -inputs -outputs
 global_connect
 
-# electrical repair, legalization, then setup at the slow corner
+# electrical repair, with the test controls free so that the scan enable
+# tree is repaired too, then legalization and setup at the slow corner
 estimate_parasitics -placement
+free_test_controls
 repair_design
+hold_test_controls func
 
 # Later steps leave the scan enable tree, with the repeaters that
 # repair_design gave its long nets, as it is. The net is constant in every

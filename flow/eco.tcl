@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/clock.tcl
 read_db $RESULTS_DIR/5_route.odb
 set ::clock_tree_built 1
 read_mode_constraints func
@@ -27,9 +28,12 @@ proc timing_figures {} {
   }
   dict set figures setup_tns [format %.3f [total_negative_slack -max]]
   dict set figures hold_tns [format %.3f [total_negative_slack -min]]
+  free_test_controls
   dict set figures slew_violations [sta::max_slew_violation_count]
   dict set figures cap_violations [sta::max_capacitance_violation_count]
   dict set figures fanout_violations [sta::max_fanout_violation_count]
+  hold_test_controls func
+  dict set figures clock_pins_over_slew [llength [slow_clock_pins $::ECO_CLOCK_PIN_SLEW]]
   return $figures
 }
 
@@ -74,131 +78,171 @@ report_figures $before
 set route_violations [listed_violations $RESULTS_DIR/reports/route_drc.rpt]
 puts "router violations left by routing: $route_violations"
 
-set cells_before [cell_states]
-set pins_before [net_pins]
+# Each round repairs on the extraction of the last. Wires that the
+# detailed router detours can leave a repaired net over its limit again, so
+# a further round takes what the last left.
+set totals [dict create cells_added 0 cells_resized 0 cells_moved 0 cells_removed 0 nets_rerouted 0]
+for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
+  set cells_before [cell_states]
+  set pins_before [net_pins]
 
-# repairs on the extracted parasitics
-foreach {layer adjustment} $GRT_LAYER_ADJUSTMENTS {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental -allow_congestion
-repair_design
-
-# Setup is repaired by cell sizing alone, and ahead of hold, because an
-# upsized driver can break hold on the paths that it shares.
-repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp
-
-# Delay cells are left to hold repair alone. The hold target is a
-# picosecond under zero, since any target of zero or more also pads the ends
-# that already meet hold narrowly. At 0.02 ns that took 6,557 buffers for 152
-# failing ends on an extracted route.
-set ECO_HOLD_MARGIN -0.001
-unset_dont_use $HOLD_CELLS
-repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
-set_dont_use $HOLD_CELLS
-
-# Legalizing with the untouched cells locked moves only the new and resized
-# ones, so the routing of the rest stays as it is.
-set locked {}
-dict for {name state} [cell_states] {
-  set inst [$block findInst $name]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] \
-    && [dict get $cells_before $name] eq $state} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  # repairs on the extracted parasitics
+  foreach {layer adjustment} $GRT_LAYER_ADJUSTMENTS {
+    set_global_routing_layer_adjustment $layer $adjustment
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+  global_route -start_incremental -allow_congestion
 
-# cells added, resized, moved and removed
-set cells_after [cell_states]
-set added {}
-set resized {}
-set moved {}
-dict for {name state} $cells_after {
-  if {![dict exists $cells_before $name]} {
-    lappend added $name
-    continue
+  # Electrical repair sees the scan enable tree too, which placement left
+  # untouchable for the timing repairs, and the clock drivers take a larger
+  # size where a clock pin is over its slew target on the extraction.
+  set untouchable_insts [lsearch -all -inline -not -exact [lmap inst [$block getInsts] \
+    {expr {[$inst isDoNotTouch] ? $inst : {}}}] {}]
+  set untouchable_nets [lsearch -all -inline -not -exact [lmap net [$block getNets] \
+    {expr {[$net isDoNotTouch] ? $net : {}}}] {}]
+  foreach object [concat $untouchable_insts $untouchable_nets] {
+    $object setDoNotTouch 0
   }
-  set old [dict get $cells_before $name]
-  if {[lindex $old 0] ne [lindex $state 0]} {
-    lappend resized $name
+  free_test_controls
+  repair_design -slew_margin $ECO_SLEW_MARGIN -cap_margin $ECO_CAP_MARGIN
+  hold_test_controls func
+  foreach object [concat $untouchable_insts $untouchable_nets] {
+    $object setDoNotTouch 1
   }
-  if {$old ne $state} {
-    lappend moved $name
-  }
-}
-set removed {}
-foreach name [dict keys $cells_before] {
-  if {![dict exists $cells_after $name]} {
-    lappend removed $name
-  }
-}
+  set clock_pins_over [repair_clock_pin_slew $ECO_CLOCK_PIN_SLEW $CLOCK_PIN_SLEW_ROUNDS {}]
 
-# Every net whose pins changed, or that reaches a cell that was added, moved
-# or resized, loses its wires and is routed again.
-set changed_cells {}
-foreach name [concat $added $moved] {
-  dict set changed_cells $name 1
-}
-set rerouted 0
-set wires_removed 0
-dict for {name pins} [net_pins] {
-  set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
-  foreach pin $pins {
-    if {$touched} {
-      break
-    }
-    if {[llength $pin] == 2 && [dict exists $changed_cells [lindex $pin 0]]} {
-      set touched 1
+  # Setup is repaired by cell sizing alone, and ahead of hold, because an
+  # upsized driver can break hold on the paths that it shares.
+  repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal -skip_last_gasp
+
+  unset_dont_use $HOLD_CELLS
+  repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+  set_dont_use $HOLD_CELLS
+
+  # Legalizing with the untouched cells locked moves only the new and resized
+  # ones, so the routing of the rest stays as it is.
+  set locked {}
+  dict for {name state} [cell_states] {
+    set inst [$block findInst $name]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] \
+      && [dict get $cells_before $name] eq $state} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  if {!$touched} {
-    continue
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-  incr rerouted
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr wires_removed
+  check_placement -verbose
+
+  # cells added, resized, moved and removed
+  set cells_after [cell_states]
+  set added {}
+  set resized {}
+  set moved {}
+  dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name]} {
+      lappend added $name
+      continue
+    }
+    set old [dict get $cells_before $name]
+    if {[lindex $old 0] ne [lindex $state 0]} {
+      lappend resized $name
+    }
+    if {$old ne $state} {
+      lappend moved $name
+    }
+  }
+  set removed {}
+  foreach name [dict keys $cells_before] {
+    if {![dict exists $cells_after $name]} {
+      lappend removed $name
+    }
+  }
+
+  # Every net whose pins changed, or that reaches a cell that was added, moved
+  # or resized, loses its wires and is routed again.
+  set changed_cells {}
+  foreach name [concat $added $moved] {
+    dict set changed_cells $name 1
+  }
+  set rerouted 0
+  set wires_removed 0
+  dict for {name pins} [net_pins] {
+    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+    foreach pin $pins {
+      if {$touched} {
+        break
+      }
+      if {[llength $pin] == 2 && [dict exists $changed_cells [lindex $pin 0]]} {
+        set touched 1
+      }
+    }
+    if {!$touched} {
+      continue
+    }
+    incr rerouted
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr wires_removed
+    }
+  }
+  foreach {tally list} {cells_added added cells_resized resized cells_moved moved cells_removed removed} {
+    dict incr totals $tally [llength [set $list]]
+  }
+  dict incr totals nets_rerouted $rerouted
+  puts "eco round $round: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved,\
+    [llength $removed] removed, $rerouted nets to route again ($wires_removed with wires removed)"
+
+  # routes of the changed nets
+  set congestion_report $RESULTS_DIR/reports/eco_congestion.rpt
+  file delete -force $congestion_report
+  global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+  set overflow [listed_violations $congestion_report]
+  puts "global route after the eco: $overflow gcell edges listed over capacity"
+
+  set drc_report $RESULTS_DIR/reports/eco_drc.rpt
+  file delete -force $drc_report
+  detailed_route -output_drc $drc_report -verbose 1
+
+  # the new wires get the antenna repair of the routing stage
+  repair_antennas $DIODE_CELL -ratio_margin $ANTENNA_RATIO_MARGIN
+  detailed_route -output_drc $drc_report -verbose 1
+  check_antennas
+  set eco_violations [listed_violations $drc_report]
+
+  write_db $RESULTS_DIR/5_eco.odb
+  write_def $RESULTS_DIR/5_eco.def
+
+  # timing after the eco, on new extractions
+  extract_corners 5_eco
+  set after [timing_figures]
+  report_figures $after
+  set clean 1
+  foreach {name bound} [list setup_wns_slow $ECO_SETUP_MARGIN hold_wns_slow 0 hold_wns_fast 0] {
+    if {[dict get $after $name] < $bound} {
+      set clean 0
+    }
+  }
+  foreach name {slew_violations cap_violations fanout_violations clock_pins_over_slew} {
+    if {[dict get $after $name] > 0} {
+      set clean 0
+    }
+  }
+  if {$clean} {
+    break
   }
 }
-puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved,\
-  [llength $removed] removed, $rerouted nets to route again ($wires_removed with wires removed)"
-
-# routes of the changed nets
-set congestion_report $RESULTS_DIR/reports/eco_congestion.rpt
-file delete -force $congestion_report
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
-set overflow [listed_violations $congestion_report]
-puts "global route after the eco: $overflow gcell edges listed over capacity"
-
-set drc_report $RESULTS_DIR/reports/eco_drc.rpt
-file delete -force $drc_report
-detailed_route -output_drc $drc_report -verbose 1
-check_antennas
-set eco_violations [listed_violations $drc_report]
-
-write_db $RESULTS_DIR/5_eco.odb
-write_def $RESULTS_DIR/5_eco.def
-
-# timing after the eco, on new extractions
-extract_corners 5_eco
-set after [timing_figures]
-report_figures $after
 write_stage_slack eco
 
 # summary
 set handle [open $RESULTS_DIR/reports/eco_summary.txt w]
-puts $handle [format "%-20s %s" cells_added [llength $added]]
-puts $handle [format "%-20s %s" cells_resized [llength $resized]]
-puts $handle [format "%-20s %s" cells_moved [llength $moved]]
-puts $handle [format "%-20s %s" cells_removed [llength $removed]]
-puts $handle [format "%-20s %s" nets_rerouted $rerouted]
+puts $handle [format "%-20s %s" eco_rounds [expr {min($round, $ECO_ROUNDS)}]]
+dict for {name value} $totals {
+  puts $handle [format "%-20s %s" $name $value]
+}
 puts $handle [format "%-20s %s" eco_grt_overflow $overflow]
 puts $handle ""
 puts $handle [format "%-20s %10s %10s" figure before after]

@@ -82,6 +82,7 @@ set TAP_DISTANCE 14
 # scan
 set SCAN_CHAIN_COUNT 24
 set SCAN_ENABLE scan_en
+set TEST_MODE_PORT test_mode
 set SCAN_IN_PORT scan_in
 set SCAN_OUT_PORT scan_out
 set SCAN_LOCKUP_CELL sky130_fd_sc_hd__dlxtn_1
@@ -102,20 +103,61 @@ set GAP_MAX_DENSITY 25
 set CELL_PAD_CONB 1
 set FANOUT_TREE_MIN_LOADS 500
 set FANOUT_TREE_LEAF_LOADS 32
-set FANOUT_TREE_LEAF_BUFFER sky130_fd_sc_hd__buf_4
+set FANOUT_TREE_LEAF_BUFFER sky130_fd_sc_hd__buf_8
 set FANOUT_TREE_BRANCH_BUFFER sky130_fd_sc_hd__buf_8
-set PLACE_SETUP_MARGIN 0.0
+# Repair aims at the stage margins of the Specification (12%, 8% and 5% of
+# the period after placement, clock tree and global route).
+set PLACE_SETUP_MARGIN 1.154
 
 # clock tree
 set CTS_ROOT_BUFFER sky130_fd_sc_hd__clkbuf_16
-set CTS_MAX_SLEW 0.25
-set CTS_SETUP_MARGIN 0.0
+# The tree's limits at the slow corner: clock-pin slew from sign-off's
+# 150 ps at the typical corner (see below), and skew under sign-off's
+# 0.5 ns spread of port registers about the mean, less 0.05 ns for routing.
+set CTS_MAX_SINK_SLEW 0.24
+set CTS_MAX_SLEW 0.19
+set CTS_MAX_SKEW 0.45
+set CTS_SETUP_MARGIN 0.769
 set CTS_HOLD_MARGIN 0.1
+# Sign-off bounds clock-pin slew at 150 ps at the typical corner. On
+# sign-off-6 the slow corner's clock-pin slew was 1.60 times the typical
+# one, which makes 0.24 ns at the slow corner; the tree stage aims 0.04 ns
+# under that on placement estimates, the ECO 0.02 ns under on extraction.
+set CTS_CLOCK_PIN_SLEW 0.20
+set ECO_CLOCK_PIN_SLEW 0.22
+set CLOCK_PIN_SLEW_ROUNDS 4
+# RAM clock buffer chains (flow/clock.tcl)
+set RAM_CLOCK_BUFFER sky130_fd_sc_hd__clkbuf_8
+set RAM_CLOCK_MAX_TAP_UM 600.0
+set RAM_CLOCK_NEAR_UM 100.0
+set RAM_CLOCK_MAX_EARLY 2.0
+set RAM_CLOCK_TOLERANCE 0.1
+# one clkbuf_8 at the slow corner, as the chains of the tree stage measured
+set RAM_CLOCK_STAGE_DELAY 0.4
+set RAM_CLOCK_ROUNDS 8
+
+# ECO on the routed database
+set ECO_ROUNDS 3
+# Sign-off times each corner alone, so its port budgets count from the
+# register nearest the slow corner's mean clock arrival, where the flow, with
+# both corners loaded, takes the register nearest both means. On the first
+# run of the present clock tree that moved a port path by 0.105 ns, and
+# sign-off's extraction of the final layout took another 0.030 ns from it,
+# so setup is repaired to 0.15 ns. Slew and capacitance are repaired 10%
+# under their limits, since the scan enable tree's longest nets came out up
+# to 5% over at sign-off where the flow saw them under.
+set ECO_SETUP_MARGIN 0.15
+set ECO_SLEW_MARGIN 10
+set ECO_CAP_MARGIN 10
+# The hold target is a picosecond under zero, since any target of zero or
+# more also pads the ends that already meet hold narrowly. At 0.02 ns that
+# took 6,557 buffers for 152 failing ends on an extracted route.
+set ECO_HOLD_MARGIN -0.001
 
 # routing
 set SIGNAL_LAYERS {met1 met2 met3 met4}
 set GRID_LAYERS {met1 met4 met5}
 # met1 and met2 also reach the cell pins, so they keep more tracks back
 set GRT_LAYER_ADJUSTMENTS {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
-set GRT_SETUP_MARGIN 0.0
+set GRT_SETUP_MARGIN 0.481
 set ANTENNA_RATIO_MARGIN 30
