@@ -49,11 +49,23 @@ if {$count == 0} {
 }
 write_file $out_dir/$sram.lef $text
 
+# The kit's LEF gives the antenna diode's pin a gate area as well as its diffusion, so the
+# router's antenna check counts each repair diode as gate and passes nets that sign-off, which
+# reads the diode as diffusion alone, finds over the ratio. The copy drops that gate area.
+set cells_lef_orig $cells_ref/lef/sky130_fd_sc_hd.lef
+set text [read_file $cells_lef_orig]
+set count [regsub {(MACRO sky130_fd_sc_hd__diode_2\n.*?PIN DIODE\n.*?)\s*ANTENNAGATEAREA [0-9.]+ ;\n} $text "\\1\n" text]
+if {$count != 1} {
+    error "expected the diode pin's gate area in $cells_lef_orig, found $count"
+}
+write_file $out_dir/sky130_fd_sc_hd.lef $text
+
 # platform
 set lines {}
 lappend lines "set PDK_DIR $kit"
 lappend lines "set TECH_LEF $tech_lef"
-lappend lines "set SC_LEF $cells_ref/lef/sky130_fd_sc_hd.lef"
+lappend lines "set SC_LEF $out_dir/sky130_fd_sc_hd.lef"
+lappend lines "set SC_LEF_ORIG $cells_lef_orig"
 lappend lines "set SRAM_LEF $out_dir/$sram.lef"
 lappend lines "set SRAM_LEF_ORIG $sram_lef_orig"
 lappend lines "set SC_GDS $cells_ref/gds/sky130_fd_sc_hd.gds"
