@@ -1,12 +1,12 @@
 Routing review of the floorplan (w21 to w33)
 ============================================
 
-After route-2 the floorplan was reviewed again for routing, as the Design review document asks for a change of the architecture. Two reviewers with no part in the plan were given the requirements, the Specification and the Interface document, and the kit's RAM and technology views, and no run record. One counted the wires that every data flow carries across each line between RAM columns and RAM rows, the other the wiring of the densest units against the tracks of the regions that hold them. Their findings are rows j to r of the Design review document. Thirteen what-ifs on 4 threads then took the flow of commit ec88d1e to global route with the changes below, to check the findings and the smallest change of a target that they propose. None of them changes the repository's flow.
+After route-2 the floorplan was reviewed again for routing, as the Design review document asks for a change of the architecture. The review worked from the requirements, the Specification, the Interface document and the kit's RAM and technology views, with no run record. It counted the wires that every data flow carries across each line between RAM columns and RAM rows, and the wiring of the densest units against the tracks of the regions that hold them. The findings are rows j to r of the Design review document. Thirteen what-ifs on 4 threads then took the flow of commit ec88d1e to global route with the changes below, to check the findings and the smallest change of a target that the review proposes. None of them changes the repository's flow.
 
 Findings
 --------
 
-A line across a RAM row meets only the two strips and two column gaps, 271 um of width and about 641 vertical tracks at the router's usual derating. Even with the texture pins placed in the best order, the texture slices of the banks above row 0 and the control wires need 558 of them before any cell in the strips and gaps is counted, and 776 (121%) with those cells. The 802 pixel ALU wires enter 390 um of channels with about 1,146 horizontal tracks, 70% before the channels' own cells and 118% with the cells of grt-3. The four outer channels of 32 to 34 um have 81 to 101 tracks each and must carry about 200 data wires each even with the datapaths sliced by bank, so they need about 110 um each. The middle channel needs about 282 um for the quad table, sequencer and write-back queue control at the 0.5 density that the quad table's own wiring allows. The north band needs about 414 um. That is 1,136 um of height for the band and channels, against 809 um at 6.737 mm2 and 864 um at 7.0 mm2, and a fourth RAM column or rotated RAMs do not fit in a 1.25:1 rectangle under 7 mm2. Neither reviewer found a floorplan inside the specification's targets whose budgets close. Both proposed the same smallest change: an area limit of about 7.6 mm2 at about 1.37:1 (starting utilization about 40%), or about 8.15 mm2 at 1.25:1, together with the bank slices and a quad table that decodes its slot selects at each slot.
+A line across a RAM row meets only the two strips and two column gaps, 271 um of width and about 641 vertical tracks at the router's usual derating. Even with the texture pins placed in the best order, the texture slices of the banks above row 0 and the control wires need 558 of them before any cell in the strips and gaps is counted, and 776 (121%) with those cells. The 802 pixel ALU wires enter 390 um of channels with about 1,146 horizontal tracks, 70% before the channels' own cells and 118% with the cells of grt-3. The four outer channels of 32 to 34 um have 81 to 101 tracks each and must carry about 200 data wires each even with the datapaths sliced by bank, so they need about 110 um each. The middle channel needs about 282 um for the quad table, sequencer and write-back queue control at the 0.5 density that the quad table's own wiring allows. The north band needs about 414 um. That is 1,136 um of height for the band and channels, against 809 um at 6.737 mm2 and 864 um at 7.0 mm2, and a fourth RAM column or rotated RAMs do not fit in a 1.25:1 rectangle under 7 mm2. No floorplan inside the specification's targets was found whose budgets close. The smallest change proposed is an area limit of about 7.6 mm2 at about 1.37:1 (starting utilization about 40%), or about 8.15 mm2 at 1.25:1, together with the bank slices and a quad table that decodes its slot selects at each slot.
 
 What-ifs
 --------
@@ -85,9 +85,9 @@ What-ifs
      - 241,459
      - +0.268, -1.671
 
-w21 shows that met5 alone does not route the block. met5 itself fills to 109%, and 72.9% of the die stays over capacity, because every wire still enters and leaves the channels through the lower layers. w22, with both a larger die and met5, still leaves 28% of the die over capacity, mostly in the middle channel, the port 1 channel above it and the west half of the north band. w23 checks row p of the review. Its pin order is right for the ports, but it saved 0.5 points of demand, added 889 tracks of overflow and lost 0.18 ns of setup after the tree, so it was not taken. w24 is the reviewers' proposal without the decoded slot selects. Its outer channels are nearly clean, but the middle channel, where the quad table, sequencer and write-back queue are packed at the placement density of 0.62, is over capacity along about 1,000 um (``congestion_w24.png``: red horizontal, green vertical, RAMs in blue), and so is most of the port 1 channel of banks 2 and 3.
+w21 shows that met5 alone does not route the block. met5 itself fills to 109%, and 72.9% of the die stays over capacity, because every wire still enters and leaves the channels through the lower layers. w22, with both a larger die and met5, still leaves 28% of the die over capacity, mostly in the middle channel, the port 1 channel above it and the west half of the north band. w23 checks row p of the review. Its pin order is right for the ports, but it saved 0.5 points of demand, added 889 tracks of overflow and lost 0.18 ns of setup after the tree, so it was not taken. w24 is the review's proposal without the decoded slot selects. Its outer channels are nearly clean, but the middle channel, where the quad table, sequencer and write-back queue are packed at the placement density of 0.62, is over capacity along about 1,000 um (``congestion_w24.png``: red horizontal, green vertical, RAMs in blue), and so is most of the port 1 channel of banks 2 and 3.
 
-w25 to w29 check whether area and placement alone clear those places. Padding the quad table and sequencer (w25) lengthened their wires more than it relieved them, as in wC. At 8.15 mm2, the reviewers' figure for a 1.25:1 rectangle, about a quarter of the die still asks for more than detailed routing can fill, with the slices (w26) or without them (w27). The overflow there sits in the middle channel around the sequencer and the quad table, in the west half of the north band at the vertex file's read multiplexers (row r), and in the first column gap. Routability-driven placement did not inflate any cell and left more overflow (w28, w29). The densest logic of the pixel control and the vertex file, not the outline alone, therefore sets the limit, and a change of targets needs the RTL changes of rows m and n and the placement of row r as well. No run has yet shown that these together route.
+w25 to w29 check whether area and placement alone clear those places. Padding the quad table and sequencer (w25) lengthened their wires more than it relieved them, as in wC. At 8.15 mm2, the review's figure for a 1.25:1 rectangle, about a quarter of the die still asks for more than detailed routing can fill, with the slices (w26) or without them (w27). The overflow there sits in the middle channel around the sequencer and the quad table, in the west half of the north band at the vertex file's read multiplexers (row r), and in the first column gap. Routability-driven placement did not inflate any cell and left more overflow (w28, w29). The densest logic of the pixel control and the vertex file, not the outline alone, therefore sets the limit, and a change of targets needs the RTL changes of rows m and n and the placement of row r as well. No run has yet shown that these together route.
 
 w30 and w31 add the decoded slot selects of row m to the slices. Its testbench run gave the same figures and identical test logs as the slice trial, and the sequencer lost 416 registers, but the demand moved by less than 1.3 points and the middle channel still overflows (``congestion_w30.png``: red horizontal, green vertical, RAMs in blue). In the 1,136 x 267 um of the middle channel that overflows in w30, the placer packs 0.211 mm2 of cells, a density of 0.70, and 0.156 mm2 of it is the quad table (12,879 cells), with 0.018 mm2 of the sequencer. The table is a 128 x 54 array of flops with per-slot state logic and two 128-to-1 read multiplexers (header and program counter), and its own wiring, not its select lines, sets the limit. Its 32-bit quad headers are 4,096 of its flops and are read only at export, which the specification makes strictly in arrival order, so a queue in arrival order that needs no random read is the next structural change to weigh. w32 and w33 try that by placement alone. With the headers and their read multiplexer fenced into the west strip, the overflow fell by 15%, but the rest of the table still took 0.146 mm2 of a 0.303 mm2 box of the middle channel (0.69 with the other units), and padding it (w33) again lengthened more wire than it relieved. In every run the horizontal layers carry the load (met1 85 to 90% and met3 75 to 77% at 8.15 mm2) while met4 carries 44 to 46%: a unit of 0.2 to 0.35 mm2 laid along a channel 267 um high runs its broadcast and read wires along the channel. The quad table and sequencer therefore need a region of their own that is closer to square, not a longer channel, which the five rows of three RAMs do not leave at any outline tried.
 
