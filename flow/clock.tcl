@@ -255,3 +255,66 @@ proc repair_clock_pin_slew {target rounds parasitics} {
   puts "clock-pin slew: [llength $over] pins over [format %.3f $target] ns at the slow corner"
   return $over
 }
+
+# Branches whose registers arrive more than the spread before the registers'
+# mean, each as {head deficit}. A branch is headed by the clock gate above its
+# registers, or by the leaf driver where no gate is.
+proc early_clock_branches {clock spread} {
+  set mean [mean_register_arrival $clock]
+  set earliest [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master getName] in $::CLOCK_GATE} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins -quiet "[string map {\\ {}} [$inst getName]]/CLK"]
+    if {$pin eq {} || $clock ni [lmap found [get_property $pin clocks] {get_name $found}]} {
+      continue
+    }
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq {}} {
+      continue
+    }
+    set head [$driver getInst]
+    set above $driver
+    while {$above ne {} && [[[$above getInst] getMaster] getName] ni $::CLOCK_GATE} {
+      set input [[$above getInst] findITerm A]
+      set above [expr {$input eq "NULL" || [$input getNet] eq "NULL" ? {} : [driver_of [$input getNet]]}]
+    }
+    if {$above ne {}} {
+      set head [$above getInst]
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![dict exists $earliest $head] || $arrival < [dict get $earliest $head]} {
+      dict set earliest $head $arrival
+    }
+  }
+  set early {}
+  dict for {head arrival} $earliest {
+    if {$arrival < $mean - $spread} {
+      lappend early [list $head [expr {$mean - $spread - $arrival}]]
+    }
+  }
+  return $early
+}
+
+# a clock buffer ahead of the branch's head, beside it, to delay the branch
+proc delay_clock_branch {head} {
+  set block [ord::get_db_block]
+  set input [$head findITerm [expr {[[$head getMaster] getName] in $::CLOCK_GATE ? "CLK" : "A"}]]
+  set source [$input getNet]
+  set name "clock_delay_[incr ::clock_delays]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::CLOCK_DELAY_BUFFER] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  $input disconnect
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm X] connect $net
+  $input connect $net
+  lassign [centre $head] x y
+  place_beside $buffer $x $y
+}

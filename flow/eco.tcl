@@ -34,6 +34,7 @@ proc timing_figures {} {
   dict set figures fanout_violations [sta::max_fanout_violation_count]
   hold_test_controls func
   dict set figures clock_pins_over_slew [llength [slow_clock_pins $::ECO_CLOCK_PIN_SLEW]]
+  dict set figures early_clock_branches [llength [early_clock_branches clk $::ECO_CLOCK_SPREAD]]
   return $figures
 }
 
@@ -47,6 +48,63 @@ proc report_figures {figures} {
       report_checks -path_delay $delay -corner $corner -group_path_count 1 -format end -digits 3
     }
   }
+}
+
+# Pins over their slew or capacitance limit. A net that the detailed router
+# detours can stay over after repair_design, which judges it as repaired.
+proc electrical_violators {} {
+  set pins {}
+  foreach check {-max_slew -max_capacitance} {
+    with_output_to_variable text {report_check_types $check -violators}
+    foreach line [split $text \n] {
+      if {[string match "*(VIOLATED)*" $line]} {
+        lappend pins [lindex $line 0]
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# the next larger cell of the same kind that is not on the dont-use list
+proc larger_master {master} {
+  if {![regexp {^(.*_)(\d+)$} [$master getName] -> stem size]} {
+    return {}
+  }
+  set best {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {[regexp "^[string map {. \\.} $stem](\\d+)\$" [$other getName] -> other_size] && $other_size > $size \
+        && [$other getName] ni $::DONT_USE_CELLS && ($best eq {} || $other_size < [lindex $best 1])} {
+        set best [list $other $other_size]
+      }
+    }
+  }
+  return [lindex $best 0]
+}
+
+proc upsize_violating_drivers {} {
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach name [electrical_violators] {
+    set pin [get_pins -quiet [string map {[ {\[} ] {\]}} $name]]
+    if {$pin eq {}} {
+      continue
+    }
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    set driver [expr {$net eq "NULL" ? {} : [driver_of $net]}]
+    if {$driver ne {} && ![[$driver getInst] isDoNotTouch]} {
+      dict set drivers [$driver getInst] 1
+    }
+  }
+  set resized 0
+  foreach inst [dict keys $drivers] {
+    set larger [larger_master [$inst getMaster]]
+    if {$larger ne {}} {
+      $inst swapMaster $larger
+      incr resized
+    }
+  }
+  puts "electrical: [dict size $drivers] drivers of pins over their limits, $resized upsized"
 }
 
 # master and place of every cell, and the pins of every signal net
@@ -104,11 +162,21 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
   }
   free_test_controls
   repair_design -slew_margin $ECO_SLEW_MARGIN -cap_margin $ECO_CAP_MARGIN
+  upsize_violating_drivers
   hold_test_controls func
   foreach object [concat $untouchable_insts $untouchable_nets] {
     $object setDoNotTouch 1
   }
   set clock_pins_over [repair_clock_pin_slew $ECO_CLOCK_PIN_SLEW $CLOCK_PIN_SLEW_ROUNDS {}]
+
+  # Branches that the extraction shows early get a clock buffer ahead of
+  # their gate or leaf driver, one a round, since the tree was balanced on
+  # estimates and sign-off bounds the port registers' spread about the mean.
+  set early [early_clock_branches clk $ECO_CLOCK_SPREAD]
+  foreach branch $early {
+    delay_clock_branch [lindex $branch 0]
+  }
+  puts "clock spread: [llength $early] branches more than $ECO_CLOCK_SPREAD ns early, each delayed by a buffer"
 
   # Setup is repaired by cell sizing alone, and ahead of hold, because an
   # upsized driver can break hold on the paths that it shares.
@@ -226,7 +294,7 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
       set clean 0
     }
   }
-  foreach name {slew_violations cap_violations fanout_violations clock_pins_over_slew} {
+  foreach name {slew_violations cap_violations fanout_violations clock_pins_over_slew early_clock_branches} {
     if {[dict get $after $name] > 0} {
       set clean 0
     }

@@ -125,6 +125,13 @@ set CTS_HOLD_MARGIN 0.1
 # under that on placement estimates, the ECO 0.02 ns under on extraction.
 set CTS_CLOCK_PIN_SLEW 0.20
 set ECO_CLOCK_PIN_SLEW 0.22
+# The tree is balanced on estimates, and on the extracted routes of clock-4
+# the pixel control's gated branches came out up to 0.58 ns early. The ECO
+# delays a branch whose registers arrive more than 0.35 ns before the mean,
+# which leaves 0.15 ns of sign-off's 0.5 ns spread for the difference between
+# the flow's extraction and sign-off's.
+set ECO_CLOCK_SPREAD 0.35
+set CLOCK_DELAY_BUFFER sky130_fd_sc_hd__clkbuf_2
 set CLOCK_PIN_SLEW_ROUNDS 4
 # RAM clock buffer chains (flow/clock.tcl)
 set RAM_CLOCK_BUFFER sky130_fd_sc_hd__clkbuf_8
@@ -137,22 +144,24 @@ set RAM_CLOCK_STAGE_DELAY 0.4
 set RAM_CLOCK_ROUNDS 8
 
 # ECO on the routed database
-set ECO_ROUNDS 3
+set ECO_ROUNDS 5
 # Sign-off times each corner alone, so its port budgets count from the
 # register nearest the slow corner's mean clock arrival, where the flow, with
 # both corners loaded, takes the register nearest both means. On the first
 # run of the present clock tree that moved a port path by 0.105 ns, and
 # sign-off's extraction of the final layout took another 0.030 ns from it,
-# so setup is repaired to 0.15 ns. Slew and capacitance are repaired 10%
+# so setup is repaired to 0.15 ns. Slew and capacitance are repaired 20%
 # under their limits, since the scan enable tree's longest nets came out up
-# to 5% over at sign-off where the flow saw them under.
+# to 5% over at sign-off where the flow saw them under, and a net repaired in
+# a round came out up to 10% over after its detailed route (clock-5).
 set ECO_SETUP_MARGIN 0.15
-set ECO_SLEW_MARGIN 10
-set ECO_CAP_MARGIN 10
-# The hold target is a picosecond under zero, since any target of zero or
-# more also pads the ends that already meet hold narrowly. At 0.02 ns that
-# took 6,557 buffers for 152 failing ends on an extracted route.
-set ECO_HOLD_MARGIN -0.001
+set ECO_SLEW_MARGIN 20
+set ECO_CAP_MARGIN 20
+# Hold is repaired to 0.01 ns. At a picosecond under zero the flow left three
+# scan paths at +0.001 ns that sign-off found 0.006 ns short at the fast
+# corner (clock-4), and at 0.02 ns an earlier route took 6,557 buffers for
+# 152 failing ends.
+set ECO_HOLD_MARGIN 0.01
 
 # routing
 set SIGNAL_LAYERS {met1 met2 met3 met4}
