@@ -136,6 +136,13 @@ proc interpolate {rows spacing column} {
     lindex $previous $column
 }
 
+# The routes of the block are sparser than that on met3 and met4 and a little denser on met2,
+# so each layer's capacitance is scaled by the ratio of extracted to table capacitance that the
+# correlation measured on the final layout of route-5 (make correlation, over 575 to 3,381 nets a
+# layer). With the plain table the tree was balanced on clock trunks 0.87 ns slower than
+# extracted, and the pixel control's gated branches came out up to 0.58 ns early at sign-off.
+set capacitance_scale {met1 0.915 met2 1.034 met3 0.622 met4 0.702 met5 1.0}
+
 foreach corner {max nom min} {
     set rules [read_file $kit/libs.tech/openlane/rules.openrcx.sky130A.$corner.calibre]
     set lines {}
@@ -152,7 +159,7 @@ foreach corner {max nom min} {
         set spacing [expr {2 * $pitch - $width}]
         set coupling [interpolate $rows $spacing 1]
         set fringe [interpolate $rows $spacing 2]
-        set capacitance [expr {2 * ($coupling + $fringe)}]
+        set capacitance [expr {2 * ($coupling + $fringe) * [dict get $capacitance_scale $layer]}]
         regexp "Metal $index RESOVER 0\nDIST\[^\n\]*\n\\S+ \\S+ \\S+ (\\S+)" $rules -> resistance
         dict set rc $layer [list $resistance $capacitance]
         lappend lines [format "set_layer_rc -layer %s -resistance %.4e -capacitance %.4e" $layer $resistance $capacitance]
