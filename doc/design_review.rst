@@ -224,8 +224,8 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
    * - u
      - The clock tree at the new outline reaches 4.3 ns of slew and 3.1 ns of skew at ss against its aim of 0.25 ns, because each RAM clock pin joins the nearest register leaf, up to 1.1 mm away, and one clkbuf_1 drives three RAM clock pins over a 1,579 um net. Rows s and t follow from the skew, and sign-off's clock-pin slew limit is 150 ps.
      - serious
-     - Open. A leaf buffer beside each RAM clock pin, a skew bound on the tree, and a flow failure on a clock-pin slew over the limit.
-     - route-3, sign-off-5
+     - Done at commit 7f1730d. Each RAM clock pin has a buffer chain of its own from the ungated tree, balanced to within 0.1 ns of the registers' mean, the tree builder has sign-off's clock-pin slew and a skew limit, and clock drivers are upsized where a pin is over its slew target (Specification, Clock tree). Sign-off on clock-4 and clock-5 meets the minimum pulse width and the clock-pin slew at tt.
+     - route-3, sign-off-5, clock-1 to clock-5
    * - v
      - The floorplan sizes the north band as if the strips beside and above the program RAM belonged to it (274,700 um2), but its fence leaves them out, so the band is planned at 0.50 and placed at 0.67, over the 0.66 of row r, with 589 overflowing gcell edges.
      - serious
@@ -239,8 +239,8 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
    * - x
      - The repair margins of placement, clock tree and global route are 0, so repair aims at zero slack where the stage margins ask 1.15, 0.77 and 0.48 ns, and signoff/pending gave route-2's figures.
      - serious
-     - Open for the margins, which follow rows s to u. signoff/pending gives route-3's figures.
-     - route-3, ``make margins``
+     - Done at commit 7f1730d. Repair aims at the stage margins, and route-5 meets them after placement (+1.345 ns) and the tree (+0.948 ns). The global route misses its margin (row ad).
+     - route-3, route-5, ``make margins``
    * - y
      - The vertex file has no placement guide by bit. It lies by bit because of the pin order and the clock net weight, but each bit column spreads by about 54 um and bits 96 to 127 sit about 250 um east of their pins, which cover only 1,412 to 2,516 um of the usable 1,267 to 2,667 um.
      - minor
@@ -256,6 +256,26 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
      - minor
      - Done. The table is corrected.
      - Specification, Regions
+   * - ab
+     - The flow loads both corners at once, so the port budgets count from the register nearest both corners' mean clock arrival, while sign-off times each corner alone and counts from the register nearest its own mean. On clock-3 that put sign-off's reference 0.134 ns later at ss, and the worst port path, met in the flow, missed by 0.124 ns.
+     - serious
+     - Done at commit 7f1730d. The ECO repairs setup to 0.15 ns and hold to 0.01 ns, which cover the differences measured on clock-3 and clock-4.
+     - clock-3, clock-4
+   * - ac
+     - The kit's cell LEF gives the antenna diode's pin a gate area, which sign-off's view of the cells does not, so the router's antenna check counted every repair diode as gate and passed 30 to 41 nets that sign-off found over the ratio.
+     - serious
+     - Done at commit 8df23f5. The run-time copy of the cell LEF drops that gate area, and clock-5 has no antenna fault at sign-off.
+     - sign-off-6, clock-3, clock-5
+   * - ad
+     - The clock gates of the vertex temporaries take their enables from ``va_res_valid`` and ``va_res_tag`` through a decoder whose outputs fan out across the width of the vertex file, and the gates' clock arrives about 1.6 ns before the registers' mean because the branches below them are deep. On the global routes these nets detour, and the stage misses its 5% margin (-1.534 ns on route-5), while the detailed route meets setup.
+     - serious
+     - Open. Decode the enables beside each register's gate from a registered tag, or give the gates a clock of their own nearer the mean.
+     - route-5
+   * - ae
+     - The RC table takes every layer at minimum width with a neighbour on every other track, which overstates the capacitance of met3 and met4 by about a third on this block's routes. The tree was balanced on trunks whose estimated latency was 0.87 ns over the extracted one, so on the extracted layout the pixel control's gated branches came out up to 0.58 ns early and 21 port registers missed sign-off's 0.5 ns spread (clock-4).
+     - serious
+     - Open until the next run. The table's capacitance is scaled per layer by the ratios that route-5's correlation measured.
+     - route-5, clock-4
 
 The planned cell count of about 85,000 and the outline under 7 mm2 cannot both be met with the real macro size. The plan gives the outline precedence and corrects the count after the trial synthesis (Specification, Outline and vertex threads).
 
