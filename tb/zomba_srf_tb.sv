@@ -240,8 +240,12 @@ module zomba_srf_tb;
   bit          apb_background = 0;
   bit          apb_lock = 0;
   bit          inject_after_reset = 0;
+  bit          first_access_watch = 0;
+  bit          first_quad_taken = 0;
+  bit          first_vertex_taken = 0;
   bit          print_figures = 0;
   realtime     presetn_fell = 0;
+  realtime     presetn_rose = 0;
 
   // APB master
   bit          apb_go = 0;
@@ -303,6 +307,8 @@ module zomba_srf_tb;
   always @(posedge rst_n) if (running) rst_rises.push_back($realtime);
 
   always @(negedge presetn) presetn_fell = $realtime;
+
+  always @(posedge presetn) presetn_rose = $realtime;
 
   // the neighbours on clk are reset with the block
   task automatic clear_neighbours();
@@ -375,6 +381,7 @@ module zomba_srf_tb;
         else if ($isunknown({rq_ready, vf_ready, tx_ret_ready, rop_valid, pa_op_valid, tx_req_valid,
                              va_op_valid, vo_valid}))
           fail("unknown valid or ready output");
+        if (first_access_watch) check_first_access();
         step_raster();
         step_rop();
         step_pixel_alu();
@@ -391,6 +398,21 @@ module zomba_srf_tb;
       end
     end
   end
+
+  // beats offered from the first edge after rst_n rises are taken as soon as the domain is out of
+  // reset, at the fifth edge (the sixth if the synchronizer loses a sample)
+  task automatic check_first_access();
+    if (edges_high >= 5) begin
+      if (rq_valid && rq_ready) first_quad_taken = 1;
+      if (vf_valid && vf_ready) first_vertex_taken = 1;
+    end
+    if (edges_high == 6) begin
+      if (!first_quad_taken || !first_vertex_taken)
+        fail($sformatf("first beat after reset not taken by the sixth clk edge after rst_n rises (quad %b, vertex %b)",
+                       first_quad_taken, first_vertex_taken));
+      first_access_watch = 0;
+    end
+  endtask
 
   task automatic check_quiet(string when);
     if (rq_ready !== 0 || vf_ready !== 0 || tx_ret_ready !== 0)
@@ -416,7 +438,7 @@ module zomba_srf_tb;
       end
     end
     if (!rq_valid || taken) begin
-      if ((raster_left > 0 || raster_quads > 0) && !rng.chance(raster_gap_pct)) begin
+      if ((raster_left > 0 || raster_quads > 0) && !(rng.chance(raster_gap_pct) && !first_access_watch)) begin
         logic [415:0] beat;
         for (int i = 0; i < 13; i++) beat[32*i +: 32] = rng.next();
         if (raster_left == 0) beat[415:384] = {16'(raster_sent++), beat[399:384]};
@@ -811,7 +833,7 @@ module zomba_srf_tb;
         make_vertex();
         vf_vertices--;
       end
-      if (vf_regs.size() > 0 && !rng.chance(vf_gap_pct)) begin
+      if (vf_regs.size() > 0 && !(rng.chance(vf_gap_pct) && !first_access_watch)) begin
         vf_valid <= 1;
         vf_reg <= vf_regs[0];
         vf_data <= vf_values[0];
@@ -2184,6 +2206,7 @@ module zomba_srf_tb;
     logic [31:0] pixel_drops;
     logic [31:0] vertex_drops;
     bit valid;
+    realtime out_of_reset;
     off_edge();
     fork
       reset_pulse(length);
@@ -2196,12 +2219,19 @@ module zomba_srf_tb;
     #(1.0);
     apb_pause = 1;
 
-    // stale results and a stale return in the first cycle out of reset
+    // stale results and a stale return in the first cycle out of reset, quad and vertex beats
+    // from the first edge, and an APB access set up at the first pclk edge
     inject_after_reset = 1;
     wait (rst_n);
+    first_access_watch = 1;
+    first_quad_taken = 0;
+    first_vertex_taken = 0;
     while (edges_high < 3) @(posedge clk);
-    @(posedge pclk);
+    out_of_reset = $realtime;
     apb_read_word(PIXEL_STATUS, data, valid);
+    if (apb_started > out_of_reset + pclk_period)
+      fail($sformatf("APB access after reset set up at %0t, not in the first pclk cycle after %0t", apb_started,
+                     out_of_reset));
     if (valid && (data[0] !== 1 || data[1] !== 0 || data[5:4] !== 0))
       fail($sformatf("PIXEL_STATUS 0x%08h after reset, expected input open with four registers", data));
 
@@ -2288,6 +2318,9 @@ module zomba_srf_tb;
     join
     if (!presetn) wait (presetn);
     apb_read_checked(address);
+    if (apb_started > presetn_rose + pclk_period)
+      fail($sformatf("APB access after presetn set up at %0t, not in the first pclk cycle after %0t", apb_started,
+                     presetn_rose));
     apb_read_checked(address);
   endtask
 
