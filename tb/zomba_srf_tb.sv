@@ -2301,21 +2301,29 @@ module zomba_srf_tb;
     final_checks();
   endtask
 
-  // presetn alone in each cycle of an APB transfer, with an access in the first pclk cycle after
-  task automatic presetn_in_transfer(int offset, logic [15:0] address);
-    logic [31:0] data;
-    bit valid;
+  // presetn alone in each cycle of an APB transfer, with an access in the first pclk cycle after.
+  // past_close is set when presetn fell only after the write and its handshake had ended.
+  task automatic presetn_in_transfer(int offset, logic [15:0] address, output bit past_close);
+    realtime fall;
+    realtime ready;
+    bit abandoned;
     fork
-      apb_write_word(address, rng.next());
+      begin
+        apb_write_word(address, rng.next());
+        ready = apb_ended;
+        abandoned = apb_abandoned;
+      end
       begin
         wait (apb_phase == 1);
         repeat (offset) @(posedge pclk);
         #(real'(rng.range(100, 900)) / 1000.0 * pclk_period);
+        fall = $realtime;
         presetn = 0;
         #(presetn_minimum);
         presetn = 1;
       end
     join
+    past_close = !abandoned && fall >= ready + HANDSHAKE_CLOSE * pclk_period;
     if (!presetn) wait (presetn);
     apb_read_checked(address);
     if (apb_started > presetn_rose + pclk_period)
@@ -2328,6 +2336,22 @@ module zomba_srf_tb;
   // that reads each one once.
   localparam int SCAN_START = 16;
   localparam int TRIAL_WORD = 300;
+
+  // Resets are placed in each cycle from the setup phase of a write until well after the
+  // handshake behind it has closed, which takes up to three pclk cycles after apb_ready. Each
+  // loop must end with resets that come after that point, or its offsets miss part of the transfer.
+  localparam int    PCLK_OFFSETS = 18;
+  localparam int    CLK_OFFSETS = 32;
+  localparam real   HANDSHAKE_CLOSE = 4.0;
+
+  // at least one offset of each kind of word came after the handshake
+  function automatic void check_offsets(int past_close[2], string what);
+    $display("%s: %0d program and %0d constant offsets after the handshake closed", what, past_close[0],
+             past_close[1]);
+    if (past_close[0] == 0 || past_close[1] == 0)
+      fail($sformatf("%s: no offset after the handshake of a program write (%0d) or a constant write (%0d) closed",
+                     what, past_close[0], past_close[1]));
+  endfunction
 
   task automatic fill_program();
     logic [31:0] scan[$];
@@ -2362,6 +2386,8 @@ module zomba_srf_tb;
 
   task automatic test_reset_pclk();
     logic [15:0] address;
+    bit past;
+    int past_close[2] = '{0, 0};
     reset_traffic_setup();
     raster_quads = 0;
     vf_vertices = 0;
@@ -2372,18 +2398,20 @@ module zomba_srf_tb;
     // program words and constants under traffic
     raster_quads = 100000;
     vf_vertices = 100000;
-    for (int k = 0; k < 28; k++) begin
+    for (int k = 0; k < 2 * PCLK_OFFSETS; k++) begin
       address = (k % 2 == 0) ? 16'(4 * (TRIAL_WORD + k)) : 16'h1000 + 16'(4 * (512 + 7 * k));
-      presetn_in_transfer(k / 2, address);
+      presetn_in_transfer(k / 2, address, past);
+      past_close[k % 2] += int'(past);
       wait_cycles(rng.range(5, 40));
     end
+    check_offsets(past_close, "presetn in a RAM write");
 
     // registers, with the sources paused
     raster_quads = 0;
     vf_vertices = 0;
     wait_idle();
-    for (int k = 0; k < 14; k++) begin
-      presetn_in_transfer(k, (k % 3 == 0) ? PIXEL_START : (k % 3 == 1) ? PIXEL_INPUTS : VERTEX_START);
+    for (int k = 0; k < PCLK_OFFSETS; k++) begin
+      presetn_in_transfer(k, (k % 3 == 0) ? PIXEL_START : (k % 3 == 1) ? PIXEL_INPUTS : VERTEX_START, past);
       wait_cycles(rng.range(5, 40));
     end
     apb_write_word(PIXEL_INPUTS, 1);
@@ -2454,12 +2482,20 @@ module zomba_srf_tb;
   endtask
 
   // rst_n, alone or with presetn, a given number of clk cycles into a write
-  task automatic rst_in_transfer(int step, logic [15:0] address, bit with_presetn = 0);
+  task automatic rst_in_transfer(int step, logic [15:0] address, bit with_presetn, output bit past_close);
+    realtime fall;
+    realtime ready;
+    bit abandoned;
     fork
-      apb_write_word(address, rng.next());
+      begin
+        apb_write_word(address, rng.next());
+        ready = apb_ended;
+        abandoned = apb_abandoned;
+      end
       begin
         wait (apb_phase == 1);
         #((real'(step) + real'(rng.range(100, 900)) / 1000.0) * clk_period);
+        fall = $realtime;
         fork
           reset_pulse(rst_minimum);
           if (with_presetn) begin
@@ -2470,11 +2506,15 @@ module zomba_srf_tb;
         join
       end
     join
+    past_close = !abandoned && fall >= ready + HANDSHAKE_CLOSE * pclk_period;
     repeat (8) @(posedge pclk);
     apb_read_checked(address);
   endtask
 
   task automatic test_reset_both();
+    bit past;
+    int past_alone[2] = '{0, 0};
+    int past_both[2] = '{0, 0};
     reset_traffic_setup();
     apb_background = 1;
     fork
@@ -2493,16 +2533,22 @@ module zomba_srf_tb;
     // rst_n in each clk cycle of a RAM write
     fill_program();
     scan_constants();
-    for (int k = 0; k < 48; k++) begin
-      rst_in_transfer(k / 2, (k % 2 == 0) ? 16'(4 * (TRIAL_WORD + k)) : 16'h1000 + 16'(4 * (512 + 7 * k)));
+    for (int k = 0; k < 2 * CLK_OFFSETS; k++) begin
+      rst_in_transfer(k / 2, (k % 2 == 0) ? 16'(4 * (TRIAL_WORD + k)) : 16'h1000 + 16'(4 * (512 + 6 * k)), 0,
+                      past);
+      past_alone[k % 2] += int'(past);
       wait_cycles(rng.range(5, 40));
     end
+    check_offsets(past_alone, "rst_n in a RAM write");
 
     // both resets together in each clk cycle of a RAM write
-    for (int k = 0; k < 48; k++) begin
-      rst_in_transfer(k / 2, (k % 2 == 0) ? 16'(4 * (TRIAL_WORD + 48 + k)) : 16'h1000 + 16'(4 * (515 + 7 * k)), 1);
+    for (int k = 0; k < 2 * CLK_OFFSETS; k++) begin
+      rst_in_transfer(k / 2, (k % 2 == 0) ? 16'(4 * (TRIAL_WORD + 2 * CLK_OFFSETS + k))
+                                          : 16'h1000 + 16'(4 * (515 + 6 * k)), 1, past);
+      past_both[k % 2] += int'(past);
       wait_cycles(rng.range(5, 40));
     end
+    check_offsets(past_both, "both resets in a RAM write");
     read_everything();
     raster_quads = 100;
     vf_vertices = 40;
