@@ -2474,6 +2474,22 @@ module zomba_srf_tb;
     test_mode = 0;
   endtask
 
+  // every register after the power-up reset
+  task automatic check_reset_values();
+    logic [31:0] data;
+    bit valid;
+    apb_read_checked(PIXEL_START);
+    apb_read_checked(PIXEL_INPUTS);
+    apb_read_checked(PIXEL_REGS);
+    apb_read_checked(VERTEX_START);
+    apb_read_word(PIXEL_STATUS, data, valid);
+    if (valid && (data[0] !== 1 || data[1] !== 0 || data[5:4] !== 0))
+      fail($sformatf("PIXEL_STATUS 0x%08h after power-up, expected input open with four registers", data));
+    apb_read_word(VERTEX_STATUS, data, valid);
+    if (valid) model.check_vertex_status_idle(data);
+    read_drops_checked();
+  endtask
+
   task automatic read_drops_checked();
     logic [31:0] pixel;
     logic [31:0] vertex;
@@ -2601,8 +2617,21 @@ module zomba_srf_tb;
   endtask
 
   task automatic run_test();
+    // the reset runs release the reset under test at its minimum length, the other one later or
+    // at the same time
     case (test_name)
-      "reset_both": start_up(rst_minimum, presetn_minimum);
+      "reset_clk": begin
+        start_up(rst_minimum, rst_minimum + real'(rng.range(400, 2000)) / 10.0);
+        check_reset_values();
+      end
+      "reset_pclk": begin
+        start_up(rst_minimum + real'(rng.range(0, 2000)) / 10.0, presetn_minimum);
+        check_reset_values();
+      end
+      "reset_both": begin
+        start_up(rst_minimum, presetn_minimum);
+        check_reset_values();
+      end
       default: start_up(rst_minimum + real'(rng.range(0, 2000)) / 10.0, presetn_minimum + 30.0);
     endcase
     case (test_name)
