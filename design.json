@@ -76,8 +76,8 @@
       "+test=vertex +seed=6",
       "+test=apb +seed=7",
       "+test=drops +seed=8",
-      "+test=reset_clk +seed=9",
-      "+test=reset_pclk +seed=10",
+      "+test=reset_clk +seed=9 +verilator+rand+reset+2",
+      "+test=reset_pclk +seed=10 +verilator+rand+reset+2",
       "+test=reset_both +seed=11 +verilator+rand+reset+2",
       "+test=random +seed=12"
     ]
