@@ -18,6 +18,11 @@ proc extract_corners {stage} {
     write_spef $::RESULTS_DIR/${stage}_$corner.spef
     read_spef -corner $corner $::RESULTS_DIR/${stage}_$corner.spef
   }
+
+  # The port budgets count from the register nearest the mean clock
+  # arrival, so they are read again on the extracted wires, as sign-off
+  # reads them.
+  read_mode_constraints func
 }
 
 proc timing_figures {} {
@@ -161,7 +166,7 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
     $object setDoNotTouch 0
   }
   free_test_controls
-  repair_design -slew_margin $ECO_SLEW_MARGIN -cap_margin $ECO_CAP_MARGIN
+  repair_design -slew_margin $ECO_SLEW_MARGIN -cap_margin $ECO_CAP_MARGIN -max_wire_length $ECO_MAX_WIRE_LENGTH
   upsize_violating_drivers
   hold_test_controls func
   foreach object [concat $untouchable_insts $untouchable_nets] {
@@ -178,10 +183,11 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
   }
   puts "clock spread: [llength $early] branches more than $ECO_CLOCK_SPREAD ns early, each delayed by a buffer"
 
-  # Setup is repaired by cell sizing alone, and ahead of hold, because an
-  # upsized driver can break hold on the paths that it shares.
-  repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_pin_swap -skip_gate_cloning -skip_buffering \
-    -skip_buffer_removal -skip_last_gasp
+  # Setup is repaired ahead of hold, because an upsized driver can break hold
+  # on the paths that it shares. Buffering is allowed, since the enables of
+  # the vertex file's clock gates fan out across the file (design review
+  # row ad), and sizing alone left one 0.355 ns short on route-6.
+  repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_pin_swap -skip_buffer_removal
 
   unset_dont_use $HOLD_CELLS
   repair_timing -hold -hold_margin $ECO_HOLD_MARGIN

@@ -1,7 +1,6 @@
 source flow/common.tcl
 read_db $RESULTS_DIR/5_eco.odb
 set ::clock_tree_built 1
-read_mode_constraints func
 
 # Filler cells close the rows. Decap cells would go in before routing, as
 # they can break spacing to the wires.
@@ -14,6 +13,7 @@ check_placement -verbose
 foreach corner {slow fast} {
   read_spef -corner $corner $RESULTS_DIR/5_eco_$corner.spef
 }
+read_mode_constraints func
 write_stage_slack final
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
   -digits 3 > $RESULTS_DIR/reports/final_setup.rpt

@@ -156,6 +156,10 @@ set ECO_ROUNDS 5
 # a round came out up to 10% over after its detailed route (clock-5).
 set ECO_SETUP_MARGIN 0.15
 set ECO_SLEW_MARGIN 20
+# Wires over 1 mm get repeaters. The enables of the vertex file's clock gates
+# ran 2.5 mm on route-6 and reached the gates with 1.46 ns of slew, which
+# buffering by the setup repair alone did not mend (clock-7 and clock-8).
+set ECO_MAX_WIRE_LENGTH 1000
 set ECO_CAP_MARGIN 20
 # Hold is repaired to 0.01 ns. At a picosecond under zero the flow left three
 # scan paths at +0.001 ns that sign-off found 0.006 ns short at the fast
