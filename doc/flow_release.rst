@@ -1,7 +1,7 @@
 Flow release
 ============
 
-zomba-srf is the first block through the team's sky130hd flow, so its technology set-up, cell lists, RC table and stage margins are the defaults of later blocks. This document gives each of them, where it comes from, and the run that supports it. The tools and their versions are in ``tools/README.rst``.
+zomba-srf is the first block through the team's sky130hd flow, so its technology set-up, cell lists, RC table and stage margins are the defaults of later blocks. The tools and their versions are given in the Tools document (tools/). The figures below are those of route-7, the final layout, unless a row names another run.
 
 Technology set-up
 -----------------
@@ -16,13 +16,13 @@ Technology set-up
      - change from the kit
    * - standard cells
      - ``sky130_fd_sc_hd``: Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, technology and cell LEF
-     - none; the cell lists below restrict their use
+     - a run-time copy of the cell LEF without the gate area of the antenna diode's pin. With it the router's antenna check counted each repair diode as gate and passed nets that sign-off, which reads the diode as diffusion alone, found over the ratio (design review row ac). The cell lists below restrict the use of the cells
    * - RAM views
      - ``sky130_sram_macros``, typical Liberty and LEF of ``sky130_sram_2kbyte_1rw1r_32x512_8``
-     - run-time copies: the three 0.04 ns slew limits of the address and mask pins are removed, since no cell meets them and repair stops on them, and the constraints set 1.5 ns there; every input pin gets ``ANTENNAGATEAREA 0.06``, since the LEF states none and the antenna repair would not see the RAM inputs
+     - run-time copies. The three 0.04 ns slew limits of the address and mask pins are removed, since no cell meets them and repair stops on them, and the constraints set 1.5 ns there. Every input pin gets ``ANTENNAGATEAREA 0.06``, since the LEF states none and the antenna repair would not see the RAM inputs
    * - RC table
      - the kit's extraction rules (``rules.openrcx.sky130A.{min,nom,max}.calibre``)
-     - per-layer R and C of a minimum-width wire with a neighbour on every other track on both sides, between the layers below and above, and the via resistances; the slow corner takes the maximum rules and the fast corner the minimum
+     - per-layer R and C of a minimum-width wire with a neighbour on every other track on both sides, between the layers below and above, and the via resistances. Each layer's C is then scaled by the ratio of extracted to table C that route-5's correlation measured (met1 0.915, met2 1.034, met3 0.622, met4 0.702). The slow corner takes the maximum rules and the fast corner the minimum
    * - layers
      - technology LEF
      - signals on met1 to met4, met5 for the power grid only
@@ -61,9 +61,12 @@ The settings of every stage are in ``flow/settings.tcl``, ordered by stage, with
    * - setting
      - value
      - reason and run
+   * - repair margins
+     - 1.154, 0.769 and 0.481 ns after placement, the tree and global route
+     - the stage margins of the Specification. With repair aiming at zero, route-4 missed them after placement and the tree (-1.310 and +0.442 ns); route-5 met both
    * - global route layer adjustments
      - met1 0.45, met2 0.35, met3 0.1, met4 0.1
-     - met1 and met2 also reach the cell pins; route-3 and route-4 route in detail with no violation
+     - met1 and met2 also reach the cell pins; every route since route-3 is detailed with no violation
    * - placement density
      - 0.50
      - lower than 0.62 halved the global route overflow at the same outline (route-3, v4)
@@ -76,44 +79,56 @@ The settings of every stage are in ``flow/settings.tcl``, ordered by stage, with
    * - channel height
      - worst count of horizontal wires over 90% of 2.94 usable tracks per um
      - ``make channel-demand`` on a global route; route-3
-   * - antenna repair
-     - ratio margin 30%, at global route and again on the detailed wires
-     - sign-off found nets up to 3% over that the router's check passed when the repair ran on the global routes alone (sign-off-5)
+   * - scan enable and reset trees
+     - balanced trees by location, leaves of 32 loads on ``buf_8``, repaired with the test controls free
+     - the timer gives a net held by case analysis no slew, and sign-off found 920 scan enable pins over 1.5 ns in sign-off-6
    * - clock tree
-     - clkbuf_16 root, 0.25 ns slew aim, hold repair margin 0.1 ns
-     - not yet a default: the stock tree misses the clock-pin slew limit on this floorplan (design review row u)
+     - ``clkbuf_16`` root; clock-pin slew limit 0.24 ns, leaf aim 0.19 ns and skew limit 0.45 ns at ss; hold repair margin 0.1 ns
+     - sign-off's 150 ps at tt scaled by the measured 1.60 between tt and ss; the skew limit keeps port registers inside sign-off's 0.5 ns spread (clock-2)
+   * - RAM clock pins
+     - a ``clkbuf_8`` chain each, fed from the ungated tree, within 0.1 ns of the registers' mean arrival
+     - hung on the nearest register leaf the pins gave 4 ns of slew and failed the pulse width (sign-off-6, clock-3)
+   * - ECO
+     - up to five rounds on fresh extractions; setup to 0.15 ns, hold to 0.01 ns, slew and capacitance 20% under their limits, repeaters on wires over 1 mm, a clock buffer ahead of any branch 0.35 ns early, clock pins to 0.22 ns at ss
+     - each margin covers a difference from sign-off measured on clock-3 to clock-8 (runs/, Clock tree and ECO)
+   * - antenna repair
+     - ratio margin 30%, at global route, again on the detailed wires, and on the ECO's wires
+     - sign-off found nets up to 3% over that the router's check passed when the repair ran on the global routes alone (sign-off-5)
 
 Stage margins and correlation
 -----------------------------
 
-The specification asks for 12% of the period as setup slack after placement, 8% after the clock tree, 5% after global route and zero at sign-off, and for the RC table to keep each layer's R and C within 10% of extraction and the estimated slack of the 1,000 worst endpoints within 3% of the period. ``make margins`` and ``make correlation`` measure them on every run. Neither holds yet, so the release carries the table as generated and no measured margin.
+The Specification asks for 12% of the period as setup slack after placement, 8% after the clock tree, 5% after global route and zero at sign-off, and for the RC table to keep each layer's R and C within 10% of extraction and the estimated slack of the 1,000 worst endpoints within 3% of the period. ``make margins`` and ``make correlation`` measure them on every run.
 
-.. list-table:: Measured on route-4
+.. list-table:: Measured on route-7
    :header-rows: 1
 
    * - figure
      - target
      - measured
    * - setup after placement
-     - +1.15 ns
-     - -1.310 ns
+     - +1.154 ns
+     - +1.259 ns, met
    * - setup after the clock tree
-     - +0.77 ns
-     - +0.442 ns
+     - +0.769 ns
+     - +0.907 ns, met
    * - setup after global route
-     - +0.48 ns
-     - -0.968 ns
+     - +0.481 ns
+     - -2.453 ns, not met (design review row ad)
    * - setup on the extracted final layout
      - 0
-     - +0.018 ns
+     - +0.165 ns (hold +0.091 ns)
    * - extracted over table C, met1 to met4
      - 0.90 to 1.10
-     - 0.901, 1.022, 0.633, 0.710
+     - 1.005, 0.983, 0.998, 1.011, met
    * - extracted over table R, met1 to met4
      - 0.90 to 1.10
-     - 0.995 to 1.000
+     - 0.997, 0.996, 0.998, 0.999, met
+   * - estimated slack of the 1,000 worst endpoints within 0.288 ns of extracted
+     - every endpoint
+     - 38.0% within, largest difference 1.528 ns, mean 0.269 ns pessimistic; not met
    * - clock arrival, estimated against extracted
-     - 
-     - 6.124 against 5.250 ns
+     -
+     - 5.774 against 5.564 ns (route-4, before the scaling: 6.124 against 5.250 ns)
 
-The table overestimates met3 and met4 capacitance by about a third, because a wire on those layers seldom has a neighbour on every other track in this block. Deriving the table from the extraction of a clean route is the next step of the release.
+The scaled table meets the layer correlation, but the estimate of the worst endpoints does not. The global route still overflows 8,034 gcell edges, and its detours make the estimated paths slower than the detailed ones, which the later stages and the ECO then repair on extraction. The global-route margin is missed for the same reason, on the vertex file's gate enables. Later blocks should start from the scaled table and check both figures again on their own first clean route (``make correlation``).
