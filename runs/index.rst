@@ -274,12 +274,50 @@ Runs
      - routing, see ``signoff_6.rst``
      - see ``signoff_6.rst``
      - setup and hold met, LVS clean; clocks, electrical, pulse width, antennas and the outline open
+   * - route-5
+     - RTL of 42dbc0f, designed clock tree
+     - final (GDS), ``make check``
+     - +0.152
+     - 0
+     - +0.021
+     - 9,170 gcell edges over at global route
+     - 0 router violations
+     - place +1.345, tree +0.948, global route -1.534 ns
+   * - clock-1 to clock-8
+     - route-4's placement or route-6's route
+     - clock tree and ECO trials, see ``clock_tree.rst``
+     - -0.355 to +0.165
+     -
+     - +0.001 to +0.096
+     - 
+     - 0 router violations
+     - sign-off's clocks, slack and electrical groups met on clock-6
+   * - route-6
+     - RTL of 42dbc0f, set-up of 63c2ed3
+     - final (GDS), ``make check``
+     - -0.355
+     - -0.497
+     - +0.090
+     - 8,034 gcell edges over at global route
+     - 0 router violations
+     - the vertex file's gate enables 0.355 ns short after the ECO
+   * - route-7
+     - RTL of 42dbc0f, flow of 011b739
+     - final (GDS), ``make final``, ``make correlation``, ``make margins``, ``make views``
+     - +0.165
+     - 0
+     - +0.091
+     - 8,034 gcell edges over at global route, 17,577 tracks before repair
+     - 0 router violations
+     - place +1.259, tree +0.907, global route -2.453 ns; RC table within 2% on every layer
 
 Commits: synth-1 and place-1 ran on the first versions of the two halves, before commit 41a4d5b; synth-2 on commit b7bd2ec and place-2 on commit 61eb6cd; grt-1 on the netlist of b7bd2ec with the stage scripts of commit 88320c8; bench-1 on commit 0b1f5d8.
 
 Slacks are at ss_100C_1v60 with the functional constraints, ideal clocks before the clock tree. Every slack that ends at or starts from a RAM pin is an estimate, because the RAMs have a typical Liberty view only.
 
 grt-2 ran on commit cc7b920 and grt-3 on commit db1332e; the what-ifs w1 to w17 on the RTL of commit c04eb17 (w1 to w10) and cc7b920 (w11 to w17) with the changes listed in their record. The slack columns of grt-2 and grt-3 take the worst of both corners.
+
+route-5 is ``make check`` on commit 7e8fa00, route-6 on commit 488ae41, and route-7 ``make final`` and the later targets on commit fd196b5, whose flow is that of 011b739; all on 8 threads from an empty build folder. The clock trials are described in ``clock_tree.rst``.
 
 route-1 ran on commit ca472a2 on 8 threads, and was built again from an empty folder with the same figures. wA to wC took the netlist of grt-3 with the die heights listed in ``route_1.rst``. sign-off-3 read the final layout of route-1. route-2 ran on commit 9cfc573 on 8 threads and sign-off-4 read its final layout; wD and wE changed only the clock tree settings of route-2, on 4 threads. w18 to w20 took a trial RTL, branched from commit ca472a2 and not kept, to global route on 4 threads.
 
