@@ -3,7 +3,7 @@ Integration
 
 zomba-srf is delivered as a routed hard block, ``zomba_srf``, placed twice on the chip. It connects to the rasterizer and ROP on its west edge, the pixel ALU on its east edge, the texture unit on its south edge, and the vertex ALU, vertex fetch and vertex output on its north edge, and it is programmed over APB. The port behaviour is given in the Interface document and the block's construction in the Specification. These notes give the views that the chip takes and what the chip must provide and keep.
 
-The views of this version are built from the final database of route-4, recorded in ``runs/``, and every figure in these notes is of that layout. The block is not signed off, and its open items are listed at the end.
+The views of this version are built from the final database of route-7 (commit fd196b5), and every figure in these notes is of that layout. The block is not signed off, and its open items are listed at the end.
 
 Hand-off views
 --------------
@@ -55,22 +55,22 @@ Each corner is extracted and modelled in a session that loads only that corner's
      - clock-to-output of the outputs
      - ``pa_op_valid``
    * - ss
-     - 4.364 to 6.756 ns (estimate)
-     - 1.575 to 1.605 ns
-     - 3.107 to 8.707 ns
-     - 8.332 ns
+     - 4.852 to 5.720 ns
+     - 1.241 to 1.275 ns
+     - 2.444 to 9.945 ns
+     - 9.601 ns
    * - tt
-     - 2.391 to 3.740 ns (estimate)
-     - 0.870 to 0.888 ns
-     - 1.680 to 4.601 ns
-     - 4.406 ns
+     - 2.688 to 3.162 ns
+     - 0.684 to 0.694 ns
+     - 1.269 to 5.296 ns
+     - 5.156 ns
    * - ff
-     - 1.595 to 2.483 ns (estimate)
-     - 0.575 to 0.591 ns
-     - 1.108 to 2.966 ns
-     - 2.841 ns
+     - 1.783 to 2.098 ns
+     - 0.457 to 0.464 ns
+     - 0.825 to 3.402 ns
+     - 3.326 ns
 
-The RAMs have a typical Liberty view only, which every corner uses. Every slack of a path that starts or ends at a RAM is therefore an estimate, and so are the models' minimum period and pulse width of ``clk`` and the latest ``clk`` tree path, which ends at a RAM clock pin. No port arc passes through a RAM.
+The RAMs have a typical Liberty view only, which every corner uses. Every slack of a path that starts or ends at a RAM is therefore an estimate, and so are the models' minimum period and pulse width of ``clk``. The ss model asks for a period of at least 9.442 ns and a high pulse of at least 2.068 ns on ``clk`` (estimates), which the 9.615 ns clock meets. No port arc passes through a RAM. The RAM clock pins arrive inside the range of the register clock pins, so both ends of the ``clk`` tree paths are registers and do not rest on the RAM model.
 
 Outline and pins
 ----------------
@@ -91,11 +91,11 @@ Every pin is a 1 um deep shape on the edge, 0.30 um wide on met3 and 0.14 um wid
      - met3
      - 847
      - 14.6 to 3623.4 um
-     - for each bank row from bank 0 upwards, six scan chains (``scan_in[k]`` then ``scan_out[k]``) at the mouth of the channel below it, then ``rq_data`` and ``rop_data`` of that bank beside its row. ``clk``, ``rst_n``, ``test_mode`` and ``scan_en`` stand in the middle of the scan pins below bank 2 (1346.1 to 1399.1 um). Above the banks come the quad header, valid and ready pins (2500.7 to 3184.1 um) and then ``pclk``, ``presetn`` and APB (3214.0 to 3623.4 um)
+     - for each bank row from bank 0 upwards, six scan chains (``scan_in[k]`` then ``scan_out[k]``) at the mouth of the channel below it, then ``rq_data`` and ``rop_data`` of that bank beside its row. ``clk``, ``rst_n``, ``test_mode`` and ``scan_en`` stand in the middle of the scan pins below bank 2 (1346.1 to 1399.1 um). Above the banks come the quad header, valid and ready pins (2504.1 to 3187.5 um) and then ``pclk``, ``presetn`` and APB (3214.0 to 3623.4 um)
    * - east
      - met3
      - 802
-     - 51.3 to 2638.1 um
+     - 51.3 to 2644.9 um
      - each bank's operand and result quarters at the mouths of its two channels, with the pixel ALU control pins in the middle channel (1350.1 to 1395.0 um)
    * - south
      - met2
@@ -113,7 +113,7 @@ Within a group the bits rise with the position. The exact position of every pin 
 Keep-out
 --------
 
-The 250 x 250 um square in the northeast corner (x from 2676.63 um, y from 3408.29 um) is kept for the chip's process monitor. The block places no cell and no met1 to met4 shape there, and only its met5 straps cross it. The abstract obstructs only met5 over the square, so the chip can place the monitor there and reach it from the north and east edges. The nearest pins end at 2522.4 um on the north edge and 2638.1 um on the east edge.
+The 250 x 250 um square in the northeast corner (x from 2676.63 um, y from 3408.29 um) is kept for the chip's process monitor. The block places no cell and no met1 to met4 shape there, and only its met5 straps cross it. The abstract obstructs only met5 over the square, so the chip can place the monitor there and reach it from the north and east edges. The nearest pins end at 2522.4 um on the north edge and 2644.9 um on the east edge.
 
 Power grid
 ----------
@@ -162,16 +162,14 @@ The block's clock trees are inside the models. The mean clock arrival at the blo
      - ``clk``, mean and range over 32,026 registers
      - ``pclk``, mean over 90 registers
    * - ss
-     - 4.891 ns, 4.363 to 6.708 ns
-     - 1.599 ns
+     - 5.185 ns, 4.852 to 5.720 ns
+     - 1.257 ns
    * - tt
-     - 2.677 ns, 2.391 to 3.707 ns
-     - 0.875 ns
+     - 2.872 ns, 2.688 to 3.162 ns
+     - 0.688 ns
    * - ff
-     - 1.780 ns, 1.595 to 2.459 ns
-     - 0.579 ns
-
-The latest registers sit on the leaf nets that also drive RAM clock pins (design review row u), so the upper ends of the ``clk`` ranges are estimates.
+     - 1.908 ns, 1.783 to 2.098 ns
+     - 0.461 ns
 
 Port budgets
 ------------
@@ -271,7 +269,7 @@ A ``PIXEL_RESUME`` write before the block is drained ends with ``apb_slverr`` an
 Open items
 ----------
 
-The block is not signed off. The items below are open in ``signoff/pending`` and the README, and each one is in the views as delivered.
+The block is not signed off. The items below are those open in ``signoff/pending``, with the figures of this layout where the flow measures them.
 
 .. list-table::
    :header-rows: 1
@@ -282,23 +280,17 @@ The block is not signed off. The items below are open in ``signoff/pending`` and
    * - outline, and the floorplan check's outline rule
      - 10.706 mm2 against at most 7 mm2
      - the chip floorplan reserves the larger outline for both copies
-   * - minimum pulse width of ``clk``
-     - -2.175 ns at ss on 4 registers in the block's sign-off
-     - the ss model asks for a high pulse of 7.182 ns on ``clk`` (estimate), which a 9.615 ns clock with an even duty cycle cannot give, so the chip's timing shows the same miss
-   * - clock-pin slew and port register spread
-     - up to 2,156.3 ps at tt against 150 ps at 492 clock pins, and port registers clocked up to 0.512 ns from the mean against 0.5 ns
-     - the models carry the real clock arrival of every port register, so the chip's timing sees these two 12 ps beyond the spread that the port budgets allow
-   * - electrical limits
-     - slew over 1.5 ns at 980 pins and capacitance over its limit at 6 pins, at ss
-     - internal to the block, from the same leaf clock nets and the RAM address nets
    * - antennas
-     - 41 nets on met4 over the ratio
-     - the GDS carries them, so an antenna check of the chip GDS reports them inside the block
-   * - stage margins after placement, clock tree and global route, RC correlation, and the ECO stage
-     - see ``signoff/pending``
-     - flow figures with no effect on the views beyond the clock items above
+     - one net on met4 over the side-area ratio at a RAM address pin on the trial layouts (870.8 against 400 on clock-6), which the router's own check passes
+     - the GDS can carry such a net, so an antenna check of the chip GDS may report it inside the block
+   * - stage margin after global route
+     - -2.453 ns against +0.481 ns, at the clock gate enables of the vertex temporaries (design review row ad)
+     - none, since the detailed route meets setup and the ECO ends at +0.165 ns
+   * - RC correlation
+     - layer R and C within 2% of extraction, but the estimated slack of the 1,000 worst endpoints up to 1.528 ns from the extracted slack against 0.288 ns (38.0% within)
+     - none, since the parasitics and models are taken from extraction
    * - global route overflow
-     - 8,315 gcell edges over capacity after repair
+     - 8,034 gcell edges over capacity after repair
      - none, since detailed routing closes it with no violation
 
-The clock tree is the cause of the pulse width, slew, spread and electrical items (design review row u), and a new tree will change the clock tree paths and every clock-to-output of the models.
+The minimum pulse width, the clock-pin slew, the spread of the port registers and the electrical limits are not listed. Each RAM clock pin now has a buffer chain of its own (design review row u), and clock-6, the last trial layout of the same flow, met all four at sign-off (run record of the clock tree). The sign-off of this layout judges them again. The placement and clock tree stages meet their margins (+1.259 ns against +1.154 ns, and +0.907 ns against +0.769 ns).
