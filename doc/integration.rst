@@ -118,7 +118,7 @@ The 250 x 250 um square in the northeast corner (x from 2676.63 um, y from 3408.
 Power grid
 ----------
 
-The grid has met1 rails, vertical met4 straps and horizontal met5 straps across the whole width. There are 134 ``VDD`` straps and 134 ``VSS`` straps, 3.2 um wide, alternating every 13.6 um, the lowest ``VSS`` at y = 17.44 um and the lowest ``VDD`` at y = 31.04 um. Because met5 is the top metal, the chip cannot feed the grid over the block's area. Each strap end is a pin 4 um long on the east and west edges, 268 for each net, and the chip must connect every one of them on both edges. The static IR drop limit of 3% of 1.8 V is all the block's own and is judged from these pins, so the chip grid must deliver 1.8 V at them. The block measured 0.28% on each rail (estimate, typical RAM model with 5 mW for each RAM).
+The grid has met1 rails, vertical met4 straps and horizontal met5 straps across the whole width. There are 134 ``VDD`` straps and 134 ``VSS`` straps, 3.2 um wide, alternating every 13.6 um, the lowest ``VSS`` at y = 17.44 um and the lowest ``VDD`` at y = 31.04 um. Because met5 is the top metal, the chip cannot feed the grid over the block's area. Each strap end is a pin 4 um long on the east and west edges, 268 for each net, and the chip must connect every one of them on both edges. The static IR drop limit of 3% of 1.8 V is all the block's own and is judged from these pins, so the chip grid must deliver 1.8 V at them. The block's sign-off measured 0.29% on ``VDD`` and 0.27% on ``VSS`` (estimates, typical RAM model with 5 mW for each RAM).
 
 Clocks and resets
 -----------------
@@ -281,8 +281,8 @@ The block is not signed off. The items below are those open in ``signoff/pending
      - 10.706 mm2 against at most 7 mm2
      - the chip floorplan reserves the larger outline for both copies
    * - antennas
-     - one net on met4 over the side-area ratio at a RAM address pin on the trial layouts (870.8 against 400 on clock-6), which the router's own check passes
-     - the GDS can carry such a net, so an antenna check of the chip GDS may report it inside the block
+     - one net on met4 over the side-area ratio at a RAM address pin on clock-6 (870.8 against 400), which the router's own check passes. Sign-off's antenna check finds none on this layout.
+     - none on this layout
    * - stage margin after global route
      - -2.453 ns against +0.481 ns, at the clock gate enables of the vertex temporaries (design review row ad)
      - none, since the detailed route meets setup and the ECO ends at +0.165 ns
