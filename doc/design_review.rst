@@ -274,8 +274,8 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
    * - ae
      - The RC table takes every layer at minimum width with a neighbour on every other track, which overstates the capacitance of met3 and met4 by about a third on this block's routes. The tree was balanced on trunks whose estimated latency was 0.87 ns over the extracted one, so on the extracted layout the pixel control's gated branches came out up to 0.58 ns early and 21 port registers missed sign-off's 0.5 ns spread (clock-4).
      - serious
-     - Open until the next run. The table's capacitance is scaled per layer by the ratios that route-5's correlation measured.
-     - route-5, clock-4
+     - Done at commit 63c2ed3 for the layers. The table's capacitance is scaled per layer by the ratios that route-5's correlation measured, and on route-7 every layer is within 2% of extraction, with the estimated clock arrival 0.21 ns over the extracted one. The skew that the extraction shows did not go with it, and the ECO balances the early branches (clock-6). The estimated slack of the worst endpoints stays open (38.0% within 3% of the period), because the global route detours (Flow release).
+     - route-5, clock-4, clock-6, route-7
 
 The planned cell count of about 85,000 and the outline under 7 mm2 cannot both be met with the real macro size. The plan gives the outline precedence and corrects the count after the trial synthesis (Specification, Outline and vertex threads).
 

@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 read_mode_constraints func
 set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
-set_placement_padding -masters [lindex $TIE_LOW 0] -left $CELL_PAD_CONB -right $CELL_PAD_CONB
+set_placement_padding -masters [concat [lindex $TIE_LOW 0] $NPC_PAD_MASTERS] -left $CELL_PAD_CONB -right $CELL_PAD_CONB
 set block [ord::get_db_block]
 
 # one extraction per corner, with the rules of that corner's wire RC
@@ -112,6 +112,29 @@ proc upsize_violating_drivers {} {
   puts "electrical: [dict size $drivers] drivers of pins over their limits, $resized upsized"
 }
 
+# Cells of the padded masters that abut a neighbour in their row. Left
+# unlocked, the legalizer moves them a site apart.
+proc abutting_padded_cells {} {
+  set edges [dict create]
+  set padded {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    dict incr edges [list [$box yMin] [$box xMin]]
+    dict incr edges [list [$box yMin] [$box xMax]]
+    if {[[$inst getMaster] getName] in $::NPC_PAD_MASTERS} {
+      lappend padded $inst
+    }
+  }
+  set abutting [dict create]
+  foreach inst $padded {
+    set box [$inst getBBox]
+    if {[dict get $edges [list [$box yMin] [$box xMin]]] > 1 || [dict get $edges [list [$box yMin] [$box xMax]]] > 1} {
+      dict set abutting [$inst getName] 1
+    }
+  }
+  return $abutting
+}
+
 # master and place of every cell, and the pins of every signal net
 proc cell_states {} {
   set states {}
@@ -195,11 +218,13 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
 
   # Legalizing with the untouched cells locked moves only the new and resized
   # ones, so the routing of the rest stays as it is.
+  set abutting [abutting_padded_cells]
+  puts "npc spacing: [dict size $abutting] padded cells abut a neighbour and are placed again"
   set locked {}
   dict for {name state} [cell_states] {
     set inst [$block findInst $name]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] \
-      && [dict get $cells_before $name] eq $state} {
+      && [dict get $cells_before $name] eq $state && ![dict exists $abutting $name]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

@@ -166,6 +166,10 @@ set ECO_CAP_MARGIN 20
 # corner (clock-4), and at 0.02 ns an earlier route took 6,557 buffers for
 # 152 failing ends.
 set ECO_HOLD_MARGIN 0.01
+# Beside some cells these break npc.2 (a conb_1 in route-3, an and2_0 after
+# a clkbuf_1 and after an and3b_1 in sign-off-7), so the ECO keeps them a
+# site from their neighbours.
+set NPC_PAD_MASTERS {sky130_fd_sc_hd__and2_0}
 
 # routing
 set SIGNAL_LAYERS {met1 met2 met3 met4}
