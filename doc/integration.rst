@@ -3,7 +3,7 @@ Integration
 
 zomba-srf is delivered as a routed hard block, ``zomba_srf``, placed twice on the chip. It connects to the rasterizer and ROP on its west edge, the pixel ALU on its east edge, the texture unit on its south edge, and the vertex ALU, vertex fetch and vertex output on its north edge, and it is programmed over APB. The port behaviour is given in the Interface document and the block's construction in the Specification. These notes give the views that the chip takes and what the chip must provide and keep.
 
-The views of this version are built from the final database of route-7 (commit fd196b5), and every figure in these notes is of that layout. The block is not signed off, and its open items are listed at the end.
+The views of this version are built from the final database of route-8 (release 1.0, commit 4999f5f), and the figures in these notes are of that layout unless another run is named. The block is not signed off, and its open items are listed at the end.
 
 Hand-off views
 --------------
@@ -55,22 +55,22 @@ Each corner is extracted and modelled in a session that loads only that corner's
      - clock-to-output of the outputs
      - ``pa_op_valid``
    * - ss
-     - 4.852 to 5.720 ns
+     - 4.881 to 5.721 ns
      - 1.241 to 1.275 ns
-     - 2.444 to 9.945 ns
-     - 9.601 ns
+     - 2.444 to 9.996 ns
+     - 9.480 ns
    * - tt
-     - 2.688 to 3.162 ns
+     - 2.708 to 3.164 ns
      - 0.684 to 0.694 ns
-     - 1.269 to 5.296 ns
-     - 5.156 ns
+     - 1.269 to 5.406 ns
+     - 5.093 ns
    * - ff
-     - 1.783 to 2.098 ns
+     - 1.795 to 2.101 ns
      - 0.457 to 0.464 ns
-     - 0.825 to 3.402 ns
-     - 3.326 ns
+     - 0.825 to 3.588 ns
+     - 3.282 ns
 
-The RAMs have a typical Liberty view only, which every corner uses. Every slack of a path that starts or ends at a RAM is therefore an estimate, and so are the models' minimum period and pulse width of ``clk``. The ss model asks for a period of at least 9.442 ns and a high pulse of at least 2.068 ns on ``clk`` (estimates), which the 9.615 ns clock meets. No port arc passes through a RAM. The RAM clock pins arrive inside the range of the register clock pins, so both ends of the ``clk`` tree paths are registers and do not rest on the RAM model.
+The RAMs have a typical Liberty view only, which every corner uses. Every slack of a path that starts or ends at a RAM is therefore an estimate, and so are the models' minimum period and pulse width of ``clk``. The ss model asks for a period of at least 9.465 ns and a high pulse of at least 2.052 ns on ``clk`` (estimates), which the 9.615 ns clock meets. No port arc passes through a RAM. The RAM clock pins arrive inside the range of the register clock pins, so both ends of the ``clk`` tree paths are registers and do not rest on the RAM model.
 
 Outline and pins
 ----------------
@@ -118,7 +118,7 @@ The 250 x 250 um square in the northeast corner (x from 2676.63 um, y from 3408.
 Power grid
 ----------
 
-The grid has met1 rails, vertical met4 straps and horizontal met5 straps across the whole width. There are 134 ``VDD`` straps and 134 ``VSS`` straps, 3.2 um wide, alternating every 13.6 um, the lowest ``VSS`` at y = 17.44 um and the lowest ``VDD`` at y = 31.04 um. Because met5 is the top metal, the chip cannot feed the grid over the block's area. Each strap end is a pin 4 um long on the east and west edges, 268 for each net, and the chip must connect every one of them on both edges. The static IR drop limit of 3% of 1.8 V is all the block's own and is judged from these pins, so the chip grid must deliver 1.8 V at them. The block's sign-off measured 0.29% on ``VDD`` and 0.27% on ``VSS`` (estimates, typical RAM model with 5 mW for each RAM).
+The grid has met1 rails, vertical met4 straps and horizontal met5 straps across the whole width. There are 134 ``VDD`` straps and 134 ``VSS`` straps, 3.2 um wide, alternating every 13.6 um, the lowest ``VSS`` at y = 17.44 um and the lowest ``VDD`` at y = 31.04 um. Because met5 is the top metal, the chip cannot feed the grid over the block's area. Each strap end is a pin 4 um long on the east and west edges, 268 for each net, and the chip must connect every one of them on both edges. The static IR drop limit of 3% of 1.8 V is all the block's own and is judged from these pins, so the chip grid must deliver 1.8 V at them. Sign-off of route-7, which has the same grid and RAM placement, measured 0.29% on ``VDD`` and 0.27% on ``VSS`` (estimates, typical RAM model with 5 mW for each RAM).
 
 Clocks and resets
 -----------------
@@ -162,13 +162,13 @@ The block's clock trees are inside the models. The mean clock arrival at the blo
      - ``clk``, mean and range over 32,026 registers
      - ``pclk``, mean over 90 registers
    * - ss
-     - 5.185 ns, 4.852 to 5.720 ns
+     - 5.206 ns, 4.881 to 5.721 ns
      - 1.257 ns
    * - tt
-     - 2.872 ns, 2.688 to 3.162 ns
+     - 2.884 ns, 2.708 to 3.164 ns
      - 0.688 ns
    * - ff
-     - 1.908 ns, 1.783 to 2.098 ns
+     - 1.915 ns, 1.795 to 2.101 ns
      - 0.461 ns
 
 Port budgets
@@ -269,7 +269,7 @@ A ``PIXEL_RESUME`` write before the block is drained ends with ``apb_slverr`` an
 Open items
 ----------
 
-The block is not signed off. The items below are those open in ``signoff/pending``, with the figures of this layout where the flow measures them.
+The block is not signed off, and its release sign-off is still running. The items below are those open in ``signoff/pending``, with the figures of this layout where the flow measures them.
 
 .. list-table::
    :header-rows: 1
@@ -282,12 +282,15 @@ The block is not signed off. The items below are those open in ``signoff/pending
      - the chip floorplan reserves the larger outline for both copies
    * - stage margin after global route
      - -2.453 ns against +0.481 ns, at the clock gate enables of the vertex temporaries (design review row ad)
-     - none, since the detailed route meets setup and the ECO ends at +0.165 ns
+     - none, since the detailed route meets setup and the ECO ends at +0.156 ns
    * - RC correlation
-     - layer R and C within 2% of extraction, but the estimated slack of the 1,000 worst endpoints up to 1.528 ns from the extracted slack against 0.288 ns (38.0% within)
+     - layer R and C within 2% of extraction, but the estimated slack of the 1,000 worst endpoints up to 1.528 ns from the extracted slack against 0.288 ns (38.0% within), measured on route-7 because the correlation of this layout has not yet run
      - none, since the parasitics and models are taken from extraction
    * - global route overflow
      - 8,034 gcell edges over capacity after repair
      - none, since detailed routing closes it with no violation
+   * - electrical limits
+     - slew over the 1.5 ns limit at 3 pins at ss, worst 2.557 ns (1.785 ns at tt), on nets in the north band whose drivers are at their largest size
+     - none, since the nets are inside the block and its timing and models include their slew
 
-The minimum pulse width, the clock-pin slew, the spread of the port registers, the electrical limits and the antennas are met on this layout at sign-off. Each RAM clock pin has a buffer chain of its own (design review row u). A trial layout of the same flow (clock-6) left one net over the antenna ratio at a RAM address pin (870.8 against 400), which the router's own check passes, so the chip's own antenna check should include the block's RAM input nets. The placement and clock tree stages meet their margins (+1.259 ns against +1.154 ns, and +0.907 ns against +0.769 ns).
+The minimum pulse width, the clock-pin slew and the spread of the port registers are met on the trial layouts of the same flow, and route-7 had no antenna fault at sign-off. Each RAM clock pin has a buffer chain of its own (design review row u). A trial layout of the same flow (clock-6) left one net over the antenna ratio at a RAM address pin (870.8 against 400), which the router's own check passes, so the chip's own antenna check should include the block's RAM input nets. The placement and clock tree stages meet their margins (+1.259 ns against +1.154 ns, and +0.907 ns against +0.769 ns).
