@@ -214,8 +214,8 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
    * - s
      - The port 0 address, mask and write selects of the write arbiter and the port 1 address of the sequencer are combinational outputs of the pixel control region and run 2.6 to 3.6 mm to the bank registers, whose clock arrives 0.68 ns before the launch clock. With the hold cells that the skew brings, bank 0's and bank 1's byte masks miss setup by 0.134 and 0.370 ns in route-3.
      - serious
-     - Open. Register the commands at the region's edge (the write slot planned a cycle earlier, with the write-back queue bound checked again in the pipeline model), or compute the bank address beside each bank from registered slot, destination and mask.
-     - route-3, sign-off-5
+     - Closed without the change. With the clock tree of row u, sign-off-7 meets setup at +0.143 ns at ss over every path, these among them. The skew between the region and the bank registers was not measured apart. Registering the commands remains the remedy if a later change brings the skew back.
+     - route-3, sign-off-5, sign-off-7
    * - t
      - ``tx_ret_valid & tx_ret_ready`` enables the clock gate of the texture edge's 256-bit return register directly. The gate's clock arrives at 2.57 ns against the 5.11 ns that the port's input delay follows, so 1.5 ns of the 4.3 ns south budget is left, the block's worst path (-0.628 ns in route-3).
      - serious

@@ -1,7 +1,7 @@
 Flow release
 ============
 
-zomba-srf is the first block through the team's sky130hd flow, so its technology set-up, cell lists, RC table and stage margins are the defaults of later blocks. The tools and their versions are given in the Tools document (tools/). The figures below are those of route-7, the final layout, unless a row names another run.
+zomba-srf is the first block through the team's sky130hd flow, so its technology set-up, cell lists, RC table and stage margins are the defaults of later blocks. The tools and their versions are given in the Tools document (tools/). The figures below are those of route-8, the layout of release 1.0, unless a row names another run.
 
 Technology set-up
 -----------------
@@ -100,7 +100,7 @@ Stage margins and correlation
 
 The Specification asks for 12% of the period as setup slack after placement, 8% after the clock tree, 5% after global route and zero at sign-off, and for the RC table to keep each layer's R and C within 10% of extraction and the estimated slack of the 1,000 worst endpoints within 3% of the period. ``make margins`` and ``make correlation`` measure them on every run.
 
-.. list-table:: Measured on route-7
+.. list-table:: Measured on route-8
    :header-rows: 1
 
    * - figure
@@ -117,18 +117,18 @@ The Specification asks for 12% of the period as setup slack after placement, 8% 
      - -2.453 ns, not met (design review row ad)
    * - setup on the extracted final layout
      - 0
-     - +0.165 ns (hold +0.091 ns)
+     - +0.156 ns (hold +0.091 ns)
    * - extracted over table C, met1 to met4
      - 0.90 to 1.10
-     - 1.005, 0.983, 0.998, 1.011, met
+     - 1.005, 0.983, 0.997, 1.005, met
    * - extracted over table R, met1 to met4
      - 0.90 to 1.10
      - 0.997, 0.996, 0.998, 0.999, met
    * - estimated slack of the 1,000 worst endpoints within 0.288 ns of extracted
      - every endpoint
-     - 38.0% within, largest difference 1.528 ns, mean 0.269 ns pessimistic; not met
+     - 39.6% within, largest difference 2.767 ns, mean 0.266 ns pessimistic; not met
    * - clock arrival, estimated against extracted
      -
-     - 5.774 against 5.564 ns (route-4, before the scaling: 6.124 against 5.250 ns)
+     - 5.801 against 5.586 ns (route-4, before the scaling: 6.124 against 5.250 ns)
 
 The scaled table meets the layer correlation, but the estimate of the worst endpoints does not. The global route still overflows 8,034 gcell edges, and its detours make the estimated paths slower than the detailed ones, which the later stages and the ECO then repair on extraction. The global-route margin is missed for the same reason, on the vertex file's gate enables. Later blocks should start from the scaled table and check both figures again on their own first clean route (``make correlation``).

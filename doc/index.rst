@@ -8,4 +8,5 @@ zomba-srf
    interface
    integration
    flow_release
+   release
    design_review

@@ -269,7 +269,7 @@ A ``PIXEL_RESUME`` write before the block is drained ends with ``apb_slverr`` an
 Open items
 ----------
 
-The block is not signed off, and its release sign-off is still running. The items below are those open in ``signoff/pending``, with the figures of this layout where the flow measures them.
+The block is not signed off. The release sign-off of this layout (sign-off-8) ends SIGNOFF OPEN with the electrical limits and the outline open, and every other check passes. The items below are those open in ``signoff/pending``, with the figures of this layout where the flow measures them.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +284,7 @@ The block is not signed off, and its release sign-off is still running. The item
      - -2.453 ns against +0.481 ns, at the clock gate enables of the vertex temporaries (design review row ad)
      - none, since the detailed route meets setup and the ECO ends at +0.156 ns
    * - RC correlation
-     - layer R and C within 2% of extraction, but the estimated slack of the 1,000 worst endpoints up to 1.528 ns from the extracted slack against 0.288 ns (38.0% within), measured on route-7 because the correlation of this layout has not yet run
+     - layer R and C within 2% of extraction, but the estimated slack of the 1,000 worst endpoints up to 2.767 ns from the extracted slack against 0.288 ns (39.6% within)
      - none, since the parasitics and models are taken from extraction
    * - global route overflow
      - 8,034 gcell edges over capacity after repair
@@ -293,4 +293,4 @@ The block is not signed off, and its release sign-off is still running. The item
      - slew over the 1.5 ns limit at 3 pins at ss, worst 2.557 ns (1.785 ns at tt), on nets in the north band whose drivers are at their largest size
      - none, since the nets are inside the block and its timing and models include their slew
 
-The minimum pulse width, the clock-pin slew and the spread of the port registers are met on the trial layouts of the same flow, and route-7 had no antenna fault at sign-off. Each RAM clock pin has a buffer chain of its own (design review row u). A trial layout of the same flow (clock-6) left one net over the antenna ratio at a RAM address pin (870.8 against 400), which the router's own check passes, so the chip's own antenna check should include the block's RAM input nets. The placement and clock tree stages meet their margins (+1.259 ns against +1.154 ns, and +0.907 ns against +0.769 ns).
+The minimum pulse width, the clock-pin slew, the spread of the port registers, DRC, LVS and the antennas are met on this layout at sign-off. Each RAM clock pin has a buffer chain of its own (design review row u). A trial layout of the same flow (clock-6) left one net over the antenna ratio at a RAM address pin (870.8 against 400), which the router's own check passes, so the chip's own antenna check should include the block's RAM input nets. The placement and clock tree stages meet their margins (+1.259 ns against +1.154 ns, and +0.907 ns against +0.769 ns).

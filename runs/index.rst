@@ -310,6 +310,24 @@ Runs
      - 8,034 gcell edges over at global route, 17,577 tracks before repair
      - 0 router violations
      - place +1.259, tree +0.907, global route -2.453 ns; RC table within 2% on every layer
+   * - sign-off-7
+     - final layout of route-7
+     - whole sign-off, ``--record``
+     - +0.143
+     -
+     - +0.064
+     - routing passes
+     - two npc.2 faults, LVS clean
+     - SIGNOFF FAIL: 26 passed, antenna (a stale pending row) and drc failed, goals open, see ``signoff_7.rst``
+   * - route-8, sign-off-8
+     - release 1.0, commit 4999f5f
+     - ``make signoff`` from an empty build folder
+     - +0.145 (flow +0.156)
+     - 0
+     - +0.064 (flow +0.091)
+     - 8,034 gcell edges over at global route, routing passes
+     - DRC and LVS clean, 0 router violations
+     - SIGNOFF OPEN: 28 passed; electrical (3 slew pins) and the outline open, see ``signoff_8.rst``
 
 Commits: synth-1 and place-1 ran on the first versions of the two halves, before commit 41a4d5b; synth-2 on commit b7bd2ec and place-2 on commit 61eb6cd; grt-1 on the netlist of b7bd2ec with the stage scripts of commit 88320c8; bench-1 on commit 0b1f5d8.
 

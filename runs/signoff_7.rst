@@ -23,6 +23,6 @@ sign-off-7: the whole sign-off on route-7
 
 Setup (+0.143 ns at ss), hold (+0.064 ns), the minimum pulse width, clock-pin slew, the port registers' spread, slew and capacitance, LVS, routing and IR drop pass on route-7. The clock tree and ECO of commits 7f1730d to 011b739 closed every item of sign-off-6 but the outline. The antenna check found no net over the ratio, so its pending row was removed. The outline stays open (goals).
 
-The two npc.2 faults lie between an ``and2_0`` and the cell that abuts it on its left (a ``clkbuf_1`` of the tree at (927.90, 2601.81) and an ``and3b_1`` at (879.60, 2832.62)). The ECO now keeps every ``and2_0`` a site from its neighbours and places again those that abut one (commit of this record); its effect is judged by the release run.
+The two npc.2 faults lie between an ``and2_0`` and the cell that abuts it on its left (a ``clkbuf_1`` of the tree at (927.90, 2601.81) and an ``and3b_1`` at (879.60, 2832.62)). The ECO now keeps every ``and2_0`` a site from its neighbours and places again those that abut one (commit 9fe7202), and the release layout has none that abuts a neighbour after the ECO.
 
 An earlier start of this run ended in errors when the disk filled and was run again from the start. runs/signoff.csv holds the figures of this run.
