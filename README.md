@@ -24,7 +24,7 @@ Targets and results
 | setup margin 12% after placement (+1.154 ns) | +1.259 ns, met | route-8 |
 | setup margin 8% after the clock tree (+0.769 ns) | +0.907 ns, met | route-8 |
 | setup margin 5% after global route (+0.481 ns), zero at sign-off | -2.453 ns after global route, not met (design review row ad); +0.156 ns on the extracted final layout | route-8 |
-| outline about 1.25:1, 55% starting utilization, under 7 mm2 | 2926.63 x 3658.29 um, 10.706 mm2, 1.250:1, 20.4%; missed by four attempts (at 6.722 mm2 the global route needs 103.7% of the capacity), and the outline is set from measured wire demand | attempt-4, route-3 |
+| outline about 1.25:1, 55% starting utilization, under 7 mm2 | 2926.63 x 3658.29 um, 10.706 mm2, 1.250:1, 20.3% starting utilization; missed by four attempts (at 6.722 mm2 the global route needs 103.7% of the capacity), and the outline is set from measured wire demand | attempt-4, route-3 |
 | about 85,000 cells, VERTEX_THREADS 1 to 5 | 76,573 synthesized cells at VERTEX_THREADS = 3 | sign-off-8 |
 | 250 x 250 um northeast keep-out | clear of cells and of met1 to met4 | route-8 (floorplan check) |
 | full scan in 24 chains | 24 chains of 1,319 to 1,339 flops, the pclk flops behind a lockup latch; every chain shifts in simulation | route-8 (`make scan-sim`) |
@@ -37,7 +37,7 @@ Targets and results
 | pre-route layer R and C within 10% of extraction | C 1.005, 0.983, 0.997 and 1.005 of the table on met1 to met4, R 0.996 to 0.999; met | route-8 (`make correlation`) |
 | estimated slack of the 1,000 worst endpoints within 3% of the period (0.288 ns) of extracted | 39.6% within, largest difference 2.767 ns; not met | route-8 (`make correlation`) |
 
-Figures come from the runs in the run table of `runs/`, which names the commit of each: route-7 and route-8 are the layouts of the flow of release 1.0 (route-8 is the release build, and differs from route-7 only in the ECO's placement of ``and2_0`` cells), and sign-off-8 is the release's whole sign-off. Slacks that end at or start from a RAM pin are estimates, because the RAMs have a typical Liberty view only.
+Figures come from the runs in the run table of `runs/`, which names the commit of each: route-8 is the layout that the release run built, route-7 the same flow one ECO setting earlier (it differs only in the ECO's placement of `and2_0` cells), and sign-off-8 is the release's whole sign-off. Slacks that end at or start from a RAM pin are estimates, because the RAMs have a typical Liberty view only.
 
 Building
 --------
