@@ -29,9 +29,15 @@ module srf_vertex_regs #(
 
   localparam int THREADS = VERTEX_THREADS;
   localparam int REGISTERS = 28;
+  // The file lies by bit, so the bits of one register spread across it. Each
+  // clock gate of the fetch, input and temporary registers clocks one group
+  // of neighbouring bits, which keeps the gate among its registers and the
+  // gated branch short: with one gate for a whole register, the branch under
+  // it took two levels of buffers, its clock pin arrived about 1.6 ns before
+  // the registers, and the enable decoded from va_res_tag lost that time.
+  localparam int GATE_BITS = 8;
 
-  logic [127:0] fetch_data;
-  logic         fetch_clock;
+  wire  [127:0] fetch_data;
 
   logic [127:0] input_value [THREADS][16];
   logic [31:0]  temp_value [THREADS][12][4];
@@ -44,56 +50,76 @@ module srf_vertex_regs #(
   logic [31:0] operand [3][4];
 
   // fetch holding register
-  srf_clock_gate u_fetch_gate (
-    .clk         (clk),
-    .enable      (fetch_load),
-    .scan_en     (scan_en),
-    .gated_clock (fetch_clock)
-  );
+  for (genvar g = 0; g < 128 / GATE_BITS; g++) begin : g_fetch_group
+    logic gated_clock;
 
-  always_ff @(posedge fetch_clock) begin
-    fetch_data <= vf_data;
+    srf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fetch_load),
+      .scan_en     (scan_en),
+      .gated_clock (gated_clock)
+    );
+
+    logic [GATE_BITS-1:0] bits;
+
+    always_ff @(posedge gated_clock) begin
+      bits <= vf_data[g*GATE_BITS+:GATE_BITS];
+    end
+
+    assign fetch_data[g*GATE_BITS+:GATE_BITS] = bits;
   end
 
   // input registers
   for (genvar t = 0; t < THREADS; t++) begin : g_input_thread
     for (genvar r = 0; r < 16; r++) begin : g_input
-      logic gated_clock;
+      wire [127:0] value;
 
-      srf_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (input_write[t*16+r]),
-        .scan_en     (scan_en),
-        .gated_clock (gated_clock)
-      );
+      for (genvar g = 0; g < 128 / GATE_BITS; g++) begin : g_group
+        logic gated_clock;
 
-      logic [127:0] value;
+        srf_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (input_write[t*16+r]),
+          .scan_en     (scan_en),
+          .gated_clock (gated_clock)
+        );
 
-      always_ff @(posedge gated_clock) begin
-        value <= fetch_data;
+        logic [GATE_BITS-1:0] bits;
+
+        always_ff @(posedge gated_clock) begin
+          bits <= fetch_data[g*GATE_BITS+:GATE_BITS];
+        end
+
+        assign value[g*GATE_BITS+:GATE_BITS] = bits;
       end
 
       assign input_value[t][r] = value;
     end
   end
 
-  // temporaries, one gate per component
+  // temporaries, one gate for each group of bits of each component
   for (genvar t = 0; t < THREADS; t++) begin : g_temp_thread
     for (genvar j = 0; j < 12; j++) begin : g_temp
       for (genvar c = 0; c < 4; c++) begin : g_component
-        logic gated_clock;
+        wire [31:0] value;
 
-        srf_clock_gate u_gate (
-          .clk         (clk),
-          .enable      (temp_write[(t*12+j)*4+c]),
-          .scan_en     (scan_en),
-          .gated_clock (gated_clock)
-        );
+        for (genvar g = 0; g < 32 / GATE_BITS; g++) begin : g_group
+          logic gated_clock;
 
-        logic [31:0] value;
+          srf_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (temp_write[(t*12+j)*4+c]),
+            .scan_en     (scan_en),
+            .gated_clock (gated_clock)
+          );
 
-        always_ff @(posedge gated_clock) begin
-          value <= va_res_data[32*c+:32];
+          logic [GATE_BITS-1:0] bits;
+
+          always_ff @(posedge gated_clock) begin
+            bits <= va_res_data[32*c+g*GATE_BITS+:GATE_BITS];
+          end
+
+          assign value[g*GATE_BITS+:GATE_BITS] = bits;
         end
 
         assign temp_value[t][j][c] = value;
