@@ -107,8 +107,15 @@ proc floorplan_regions {} {
   set control_y0 [lindex $row_boxes end-1 3]
   lappend regions [list pixel_control [list [$core xMin] $control_y0 $control_x1 [$program yMin]]]
   set band [list north_band [list $control_x1 $constant_y1 [$core xMax] [$core yMax]]]
+  set strip_y1 [$core yMax]
   if {[$core yMax] - [$program yMax] >= [dbu $::BAND_MIN_HEIGHT]} {
     lappend band [list [$core xMin] [$program yMax] $control_x1 [$core yMax]]
+    set strip_y1 [$program yMax]
+  }
+  # The floorplan sizes the band with the strip east of the program RAM, so
+  # the fence takes it too (design review row v).
+  if {$control_x1 - [$program xMax] >= [dbu $::BAND_MIN_HEIGHT]} {
+    lappend band [list [$program xMax] [$program yMin] $control_x1 $strip_y1]
   }
   lappend regions $band
   lappend regions [list west_strip [list [$core xMin] [$core yMin] $x0 $control_y0]]

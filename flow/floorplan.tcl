@@ -99,8 +99,16 @@ set corridor [expr {floor($spare_width / ($ARRAY_COLUMNS + 1) / $site_width) * $
 set gap [expr {max(ceil($COLUMN_GAP / $site_width) * $site_width, $corridor)}]
 set array_width [expr {$ARRAY_COLUMNS * $sram_width + ($ARRAY_COLUMNS - 1) * $gap}]
 set strip [expr {floor(($core_x1 - $core_x0 - $array_width) / 2.0 / $site_width) * $site_width}]
-if {$strip < $STRIP_MIN_WIDTH} {
-  error "strips of $strip um are under $STRIP_MIN_WIDTH um"
+# The east strip can give width to the west one, which moves the array and
+# the constant RAMs east and widens the pixel control region.
+if {$EAST_STRIP_WIDTH ne {}} {
+  set east_strip [expr {ceil($EAST_STRIP_WIDTH / $site_width) * $site_width}]
+  set strip [expr {floor(($core_x1 - $core_x0 - $array_width - $east_strip) / $site_width) * $site_width}]
+} else {
+  set east_strip $strip
+}
+if {min($strip, $east_strip) < $STRIP_MIN_WIDTH} {
+  error "strips of $strip and $east_strip um, under $STRIP_MIN_WIDTH um"
 }
 set column_x {}
 for {set column 0} {$column < $ARRAY_COLUMNS} {incr column} {
@@ -179,8 +187,10 @@ if {$band_height < $KEEPOUT_SIZE} {
 if {$band_height < $band_needed} {
   error "north band of [format %.1f $band_height] um, [format %.1f $band_needed] um needed"
 }
-if {$program_y + $sram_height > $core_y1} {
-  error "program RAM top [format %.1f [expr {$program_y + $sram_height}]] um is above the core"
+# The program RAM's port 1 pins face the core's north edge, and their
+# buffers need rows above it.
+if {$program_y + $sram_height + $PROGRAM_PIN_ROWS > $core_y1} {
+  error "program RAM top [format %.1f [expr {$program_y + $sram_height}]] um leaves less than $PROGRAM_PIN_ROWS um under the core's top"
 }
 set control_height [expr {$program_y - [lindex $row_y [expr {$BANK_ROWS - 1}]] - $sram_height}]
 
@@ -270,7 +280,7 @@ puts $report "die_um [format %.2f $die_width] x [format %.2f $die_height]"
 puts $report "die_area_mm2 [format %.3f [expr {$die_width * $die_height / 1e6}]]"
 puts $report "core_um [format %.2f $core_x0] [format %.2f $core_y0] [format %.2f $core_x1] [format %.2f $core_y1]"
 puts $report "utilization [format %.3f $utilization]"
-puts $report "strip_um [format %.2f $strip]"
+puts $report "strip_um [format %.2f $strip] [format %.2f $east_strip]"
 puts $report "column_gap_um [format %.2f $gap]"
 puts $report "channel_um [lmap h $channel_heights {format %.2f $h}]"
 puts $report "band_um [format %.2f $band_height]"

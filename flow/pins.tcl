@@ -22,8 +22,9 @@ proc region_box {name} {
 }
 
 # Spreads the pins evenly over the stretch from..to of an edge, on free
-# tracks of the edge's layer, at least pitch tracks apart.
-proc place_edge_pins {edge pins from to {pitch 1}} {
+# tracks of the edge's layer, at least pitch tracks apart. With a fractional
+# step the pins fill the whole stretch, each on the track nearest its share.
+proc place_edge_pins {edge pins from to {pitch 1} {fractional 0}} {
   if {[llength $pins] == 0} {
     return
   }
@@ -41,13 +42,18 @@ proc place_edge_pins {edge pins from to {pitch 1}} {
   if {$count * $pitch > $tracks} {
     error "[llength $pins] pins need [expr {$count * $pitch}] tracks on the $edge edge from $from to $to, which has $tracks"
   }
-  set step [expr {max($pitch, $tracks / $count)}]
-  set start [expr {$first + ($tracks - $step * ($count - 1) - 1) / 2}]
+  if {$fractional} {
+    set step [expr {max($pitch, double($tracks - 1) / max(1, $count - 1))}]
+    set start $first
+  } else {
+    set step [expr {max($pitch, $tracks / $count)}]
+    set start [expr {$first + ($tracks - $step * ($count - 1) - 1) / 2}]
+  }
   set width [um [$layer getWidth]]
   set length 1.0
   set index 0
   foreach pin $pins {
-    set position [expr {$offset + ($start + $index * $step) * $track_pitch}]
+    set position [expr {$offset + ($start + round($index * $step)) * $track_pitch}]
     switch $edge {
       west  { set location [list [expr {$length / 2}] $position]; set size [list $length $width] }
       east  { set location [list [expr {$::die_x1 - $length / 2}] $position]; set size [list $length $width] }
@@ -133,7 +139,9 @@ place_edge_pins west [concat pclk presetn apb_sel apb_enable apb_write apb_ready
 # north: fetch, vertex ALU and vertex output, between the program RAM and
 # the keep-out. The vertex file is placed by bit, so each bit's fetch input,
 # three operands, result and output stand side by side over its column,
-# with the control pins of the three interfaces in the middle.
+# with the control pins of the three interfaces in the middle. They spread
+# over the band's whole width, where the integer step had left the first
+# 145 um and the last 145 um without pins (design review row y).
 set north_pins {}
 for {set bit 0} {$bit < 128} {incr bit} {
   if {$bit == 64} {
@@ -144,8 +152,9 @@ for {set bit 0} {$bit < 128} {incr bit} {
   lappend north_pins "vf_data\[$bit\]" "va_op_data\[$bit\]" "va_op_data\[[expr {128 + $bit}]\]" \
     "va_op_data\[[expr {256 + $bit}]\]" "va_res_data\[$bit\]" "vo_data\[$bit\]"
 }
-set north_low [expr {[lindex [region_box north_band] 0] + $PIN_CORNER_CLEARANCE}]
-place_edge_pins north $north_pins $north_low $north_limit
+set band_boxes [lrange [lsearch -index 0 -inline $array_regions north_band] 1 end]
+set north_low [expr {[um [tcl::mathfunc::min {*}[lmap box $band_boxes {lindex $box 0}]]] + $PIN_CORNER_CLEARANCE}]
+place_edge_pins north $north_pins $north_low $north_limit 1 1
 
 # south: texture slices, banks 1 and 3 at the west end, bank 0 and the
 # control under the middle, bank 2 at the east end

@@ -25,16 +25,30 @@ set ARRAY_COLUMNS 3
 set BANK_ROWS 4
 set COLUMN_GAP 60.0
 set STRIP_MIN_WIDTH 60.0
+# The strips and column gaps give 866 um across the bank rows, and the
+# vertical wires past them needed 479 um at 90% (route-12). The east strip is
+# cut to its least width, so the pixel control region, which spans the
+# constant row up to the constant RAMs, gains that width.
+set EAST_STRIP_WIDTH $STRIP_MIN_WIDTH
 set MACRO_ROWS_HALO_X 2.76
 set MACRO_ROWS_HALO_Y 2.72
 set ROW_ORIENTATIONS {R0 MX R0 MX R0}
 set PROGRAM_ORIENTATION R0
 
 # regions of the pixel control and the texture edge unit, sized from their
-# own cells
+# own cells. Repair, clock buffers and scan grow a region's cells by about a
+# quarter after the floorplan, and route-8's pixel control region, planned
+# at 0.50, was placed at 0.55 to 0.70 and overflowed on its global route.
+# At 0.447 its quad table still overflowed (route-12), so it takes the width
+# that the east strip gives up and the height that the program RAM above it
+# leaves under the core's top edge and the rows for the RAM's pins there.
 set PIXEL_CONTROL_UNITS {u_pixel.u_quad_table u_pixel.u_pixel_seq u_pixel.u_write_arb u_pixel.u_operand_path
   u_pixel.u_tex_path u_pixel.u_quad_header_queue u_pixel.u_quad_in u_pixel.u_rop_out u_regs u_apb}
-set PIXEL_CONTROL_MAX_DENSITY 0.5
+set PIXEL_CONTROL_MAX_DENSITY 0.41
+# Rows above the program RAM hold the buffers of its port 1 outputs, whose
+# pins face the core's north edge and allow 0.028 pF. With 6 um left there
+# (route-11), 30 of them stayed over that limit at the ECO's end.
+set PROGRAM_PIN_ROWS 30.0
 set TEXTURE_EDGE_UNITS {u_pixel.u_tex_edge}
 set TEXTURE_EDGE_MAX_DENSITY 0.6
 
@@ -44,14 +58,18 @@ set SRAM_Y_GRID 6.9
 set SRAM_TOP_OFFSET 0.8
 
 # Channels, south to north, below each bank row and below the constant row,
-# each from its worst count of horizontal wires in the global route at 9.69
-# mm2 over 90% of the 2.94 usable tracks per um. The spare height is shared
-# evenly.
-set CHANNEL_LONG_WIRES {542 410 725 330 436}
+# each from its worst count of horizontal wires in the global route of
+# band-1 at 10.706 mm2 (make channel-demand) over 90% of the 2.94 usable
+# tracks per um. On that route they ran at 59% to 79% of their tracks, and
+# the height that they give up goes to the north band and the pixel control
+# region. The spare height is shared evenly.
+set CHANNEL_LONG_WIRES {494 394 663 322 309}
 set CHANNEL_SPARE_SHARES {1 1 1 1 1}
 set CHANNEL_TRUNK_TRACKS 3
 set CHANNEL_TRACKS_PER_UM 2.65
-set BAND_MAX_DENSITY 0.55
+# The band was planned at 0.50 and placed at 0.65 to 0.70 on route-8 and
+# band-1, where its global route overflowed.
+set BAND_MAX_DENSITY 0.46
 set BAND_MIN_HEIGHT 100.0
 set BAND_UNITS {u_vertex}
 
@@ -90,8 +108,11 @@ set SCAN_SYNC_MODULES {srf_sync srf_reset_sync}
 set SCAN_COLUMN_WIDTH 20.0
 set SCAN_MAIN_CLOCK clk
 
-# placement
-set PLACE_DENSITY 0.5
+# placement. At a target density of 0.5 the placer packed the pixel control
+# region's busiest logic at 0.55 to 0.65 and left its edges light; at 0.45
+# and 0.40 the global route's overflow fell from 2,982 gcell edges to 2,490
+# and 2,428 (band-4 to band-6).
+set PLACE_DENSITY 0.40
 
 # Timing-driven global placement sized and buffered the netlist while the
 # cells still overlapped, and kept a third more cell area. Repair works on
