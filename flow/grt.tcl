@@ -28,10 +28,18 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 global_route -start_incremental
-repair_timing -setup -setup_margin $GRT_SETUP_MARGIN -skip_last_gasp
-unset_dont_use $HOLD_CELLS
-repair_timing -hold -hold_margin $CTS_HOLD_MARGIN
-set_dont_use $HOLD_CELLS
+# Nets that the global routes make long get repeaters before setup repair,
+# with the margins of the ECO. The enables of the vertex file's clock gates
+# reached them with 3.2 ns of slew on route-8's global routes, where this
+# step repaired timing alone.
+repair_design -slew_margin $ECO_SLEW_MARGIN -cap_margin $ECO_CAP_MARGIN -max_wire_length $ECO_MAX_WIRE_LENGTH
+
+# Setup only. Hold waits for the ECO's extraction: on the global routes,
+# after the setup repair's sizing, the hold repair added 4,522 buffers and
+# took 0.19 ns of setup (route-15 against route-16), and without them the
+# extraction of route-17's detailed route found hold 0.012 ns short at the
+# fast corner, which the ECO mends.
+source tools/grt_repair.tcl
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
