@@ -112,6 +112,93 @@ proc upsize_violating_drivers {} {
   puts "electrical: [dict size $drivers] drivers of pins over their limits, $resized upsized"
 }
 
+# A net whose pins stay over a limit when its driver is at its largest size
+# gets a repeater that drives all its loads: a few um from the driver
+# towards the loads where the driver's pin is over its capacitance limit
+# (the RAM outputs allow 0.028 pF), halfway to them where a load's slew is
+# over. On route-8 three
+# such nets, detoured in the full north band, ended the last round over
+# the slew limit.
+proc add_repeaters {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach {check share} {-max_capacitance 0.0 -max_slew 0.5} {
+    with_output_to_variable text {report_check_types $check -violators}
+    foreach line [split $text \n] {
+      if {![string match "*(VIOLATED)*" $line]} {
+        continue
+      }
+      set pin [get_pins -quiet [string map {[ {\[} ] {\]}} [lindex $line 0]]]
+      if {$pin eq {}} {
+        continue
+      }
+      set sta_net [get_nets -of_objects $pin]
+      set name [get_full_name $sta_net]
+      if {![dict exists $nets $name] || [lindex [dict get $nets $name] 1] > $share} {
+        dict set nets $name [list $sta_net $share]
+      }
+    }
+  }
+  set added 0
+  dict for {name entry} $nets {
+    lassign $entry sta_net share
+    set net [sta::sta_to_db_net $sta_net]
+    if {$net eq "NULL" || $net eq {} || [dict exists $::repeated_nets $name]} {
+      continue
+    }
+    dict set ::repeated_nets $name 1
+    set driver [driver_of $net]
+    if {$driver eq {} || [larger_master [[$driver getInst] getMaster]] ne {}} {
+      continue
+    }
+    # clock nets keep clock cells, which repair_clock_pin_slew sizes
+    if {[$net getSigType] eq "CLOCK" || [[[$driver getInst] getMaster] getName] in \
+      [concat $::CLOCK_BUFFERS $::CLOCK_INVERTERS $::CLOCK_GATE]} {
+      continue
+    }
+    set loads [get_pins -of_objects $sta_net -filter "direction == input"]
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [centre [$iterm getInst]] load_x load_y
+        incr x $load_x
+        incr y $load_y
+        incr count
+      }
+    }
+    if {$count == 0} {
+      continue
+    }
+    lassign [driver_location $driver] driver_x driver_y
+    set dx [expr {$x / $count - $driver_x}]
+    set dy [expr {$y / $count - $driver_y}]
+    set distance [expr {max(1.0, hypot($dx, $dy))}]
+    set step [expr {$share > 0 ? $share : min(1.0, [dbu $::ECO_REPEATER_REACH] / $distance)}]
+    set x [um [expr {$driver_x + $step * $dx}]]
+    set y [um [expr {$driver_y + $step * $dy}]]
+    insert_buffer -buffer_cell $::ECO_REPEATER -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_repeater -net_name eco_repeater_net
+    incr added
+  }
+  puts "electrical: $added repeaters on nets whose drivers are at their largest size"
+}
+
+# each net gets one repeater at most, so a fault that it leaves stops the
+# flow rather than grow a chain
+set repeated_nets {}
+
+# a driver pin's place: its own shape for a macro, else its cell's centre
+proc driver_location {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [centre $inst]
+}
+
 # Cells of the padded masters that abut a neighbour in their row. Left
 # unlocked, the legalizer moves them a site apart.
 proc abutting_padded_cells {} {
@@ -191,6 +278,7 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
   free_test_controls
   repair_design -slew_margin $ECO_SLEW_MARGIN -cap_margin $ECO_CAP_MARGIN -max_wire_length $ECO_MAX_WIRE_LENGTH
   upsize_violating_drivers
+  add_repeaters
   hold_test_controls func
   foreach object [concat $untouchable_insts $untouchable_nets] {
     $object setDoNotTouch 1
@@ -336,6 +424,16 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
 }
 write_stage_slack eco
 
+# No stage ends on a fault that it can see: electrical faults left by the
+# last round stop the flow here, with the database written for a look,
+# unless signoff/pending lists the electrical limits as open.
+set faults {}
+foreach name {slew_violations cap_violations fanout_violations} {
+  if {[dict get $after $name] > 0} {
+    lappend faults "$name [dict get $after $name]"
+  }
+}
+
 # summary
 set handle [open $RESULTS_DIR/reports/eco_summary.txt w]
 puts $handle [format "%-20s %s" eco_rounds [expr {min($round, $ECO_ROUNDS)}]]
@@ -355,3 +453,15 @@ puts "detailed route after the eco: $eco_violations violations"
 set count_file [open $RESULTS_DIR/reports/eco_violations.txt w]
 puts $count_file $eco_violations
 close $count_file
+if {[llength $faults] > 0} {
+  free_test_controls
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  hold_test_controls func
+  set handle [open signoff/pending]
+  set listed [regexp -line {^zomba_srf:electrical\s} [read $handle]]
+  close $handle
+  if {!$listed} {
+    error "the eco ends with electrical faults after $ECO_ROUNDS rounds: [join $faults {, }]"
+  }
+  puts "the eco ends with electrical faults after $ECO_ROUNDS rounds, listed in signoff/pending: [join $faults {, }]"
+}

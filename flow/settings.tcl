@@ -165,7 +165,10 @@ set RAM_CLOCK_STAGE_DELAY 0.4
 set RAM_CLOCK_ROUNDS 8
 
 # ECO on the routed database
-set ECO_ROUNDS 5
+set ECO_ROUNDS 8
+# repeater for nets over a limit whose drivers are at their largest size
+set ECO_REPEATER sky130_fd_sc_hd__buf_8
+set ECO_REPEATER_REACH 20.0
 # Sign-off times each corner alone, so its port budgets count from the
 # register nearest the slow corner's mean clock arrival, where the flow, with
 # both corners loaded, takes the register nearest both means. On the first
