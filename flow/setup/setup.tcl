@@ -136,12 +136,13 @@ proc interpolate {rows spacing column} {
     lindex $previous $column
 }
 
-# The routes of the block are sparser than that on met3 and met4 and a little denser on met2,
-# so each layer's capacitance is scaled by the ratio of extracted to table capacitance that the
-# correlation measured on the final layout of route-5 (make correlation, over 575 to 3,381 nets a
-# layer). With the plain table the tree was balanced on clock trunks 0.87 ns slower than
-# extracted, and the pixel control's gated branches came out up to 0.58 ns early at sign-off.
-set capacitance_scale {met1 0.915 met2 1.034 met3 0.622 met4 0.702 met5 1.0}
+# The routes of the block are sparser than that on met3 and met4, so each layer's capacitance is
+# scaled by the ratio of extracted to table capacitance that the correlation measured (make
+# correlation): first on the final layout of route-5, then again on route-14, whose layers came out
+# at 0.961, 0.920, 1.172 and 1.045 of the first scaling on 544 to 5,333 nets a layer. With the plain
+# table the tree was balanced on clock trunks 0.87 ns slower than extracted, and the pixel
+# control's gated branches came out up to 0.58 ns early at sign-off.
+set capacitance_scale {met1 0.879 met2 0.951 met3 0.729 met4 0.734 met5 1.0}
 
 foreach corner {max nom min} {
     set rules [read_file $kit/libs.tech/openlane/rules.openrcx.sky130A.$corner.calibre]
