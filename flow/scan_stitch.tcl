@@ -126,6 +126,7 @@ puts "synchronizer instances: $sync_names"
 # The first stage of each synchronizer is the flop whose output feeds
 # another flop of the same instance and whose input comes from outside it.
 set first_stages {}
+set sync_flops {}
 if {[llength $sync_names] > 0} {
   set pattern "^(.*(?:^|\[./\])(?:[join $sync_names |]))\[./\]"
   set groups {}
@@ -137,6 +138,9 @@ if {[llength $sync_names] > 0} {
     }
   }
   dict for {prefix members} $groups {
+    foreach inst $members {
+      dict set sync_flops $inst 1
+    }
     set feeds {}
     set fed {}
     foreach inst $members {
@@ -246,13 +250,15 @@ if {$start < [llength $main]} {
   error "[expr {[llength $main] - $start}] flops left over after the chains"
 }
 
-# no chain ends on a synchronizer's first stage
+# No chain ends on a synchronizer's flop. A first stage there fails the
+# crossing rules, and a later one made the chain of the pclk flops end in
+# the reset synchronizer on some placements and in the APB bridge on others.
 set chains [lmap order $chains {
   set last [expr {[llength $order] - 1}]
-  if {[dict exists $first_stages [lindex $order $last]]} {
+  if {[dict exists $sync_flops [lindex $order $last]]} {
     for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
       set candidate [lindex $order $i]
-      if {$candidate ne "lockup" && ![dict exists $first_stages $candidate]} {
+      if {$candidate ne "lockup" && ![dict exists $sync_flops $candidate]} {
         break
       }
     }
