@@ -80,7 +80,7 @@ $(eval $(call layout_stage,floorplan,synth,flow/pins.tcl flow/scan_swap.tcl flow
 $(eval $(call layout_stage,gplace,floorplan))
 $(eval $(call layout_stage,scan_stitch,gplace))
 $(eval $(call layout_stage,dplace,scan_stitch))
-$(eval $(call layout_stage,cts,dplace,flow/clock_report.tcl))
+$(eval $(call layout_stage,cts,dplace,flow/clock_report.tcl flow/clock.tcl tools/cts_tree.tcl))
 $(eval $(call layout_stage,grt,cts,tools/grt_repair.tcl))
 $(eval $(call layout_stage,route,grt))
 $(eval $(call layout_stage,eco,route,tools/extract.tcl flow/clock.tcl signoff/pending))

@@ -168,8 +168,17 @@ proc program_and_band {row_y below} {
   set top [sram_grid_up [expr {max($below, $control_y0 + $::control_needed) + $::sram_height}]]
   set program_y [expr {round(($top - $::sram_height) * 1000.0) / 1000.0}]
   set lifted [expr {($program_y - $below) * $::control_width}]
+  # the band's fence leaves out the core west of the program RAM and, where
+  # it is too low for a box of its own, the strip above it
+  set west [expr {[lindex $::column_x 0] - $::core_x0}]
+  set above [expr {$::core_y1 - $program_y - $::sram_height}]
+  if {$above >= $::BAND_MIN_HEIGHT} {
+    set outside [expr {$west * $::sram_height}]
+  } else {
+    set outside [expr {$west * ($::core_y1 - $program_y) + $::sram_width * max(0.0, $above)}]
+  }
   set band_needed [expr {max($::KEEPOUT_SIZE, $program_y - $below + $::sram_height,
-    ($::band_area / $::BAND_MAX_DENSITY + $::keepout_area + $::sram_area + $lifted) / $::core_width)}]
+    ($::band_area / $::BAND_MAX_DENSITY + $::keepout_area + $::sram_area + $lifted + $outside) / $::core_width)}]
   return [list $program_y $band_needed]
 }
 lassign [stack_rows $channel_minimum $CHANNEL_SPARE_SHARES 0.0] row_y channel_heights below_minimum
@@ -272,8 +281,15 @@ source flow/pdn.tcl
 
 # figures
 set report [open $RESULTS_DIR/reports/floorplan.rpt w]
-set band_free [expr {($core_x1 - $core_x0) * $band_height - $keepout_area - $sram_area \
-  - ($program_y - $core_y1 + $band_height) * $control_width}]
+# the band's density inside its fence, as the placer sees it
+lassign [floorplan_regions] - planned_regions
+lassign [keepout_box] kx0 ky0 kx1 ky1
+set band_free 0.0
+foreach box [lrange [lsearch -index 0 -inline $planned_regions north_band] 1 end] {
+  lassign $box bx0 by0 bx1 by1
+  set overlap [expr {max(0, min($bx1, $kx1) - max($bx0, $kx0)) * max(0, min($by1, $ky1) - max($by0, $ky0))}]
+  set band_free [expr {$band_free + [um [expr {$bx1 - $bx0}]] * [um [expr {$by1 - $by0}]] - [um [um $overlap]]}]
+}
 puts $report "cell_area_um2 [format %.0f $cell_area]"
 puts $report "band_cell_area_um2 [format %.0f $band_area]"
 puts $report "die_um [format %.2f $die_width] x [format %.2f $die_height]"

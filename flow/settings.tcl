@@ -67,9 +67,11 @@ set CHANNEL_LONG_WIRES {494 394 663 322 309}
 set CHANNEL_SPARE_SHARES {1 1 1 1 1}
 set CHANNEL_TRUNK_TRACKS 3
 set CHANNEL_TRACKS_PER_UM 2.65
-# The band was planned at 0.50 and placed at 0.65 to 0.70 on route-8 and
-# band-1, where its global route overflowed.
-set BAND_MAX_DENSITY 0.46
+# The band was planned at 0.50 over the core's width, which held 0.63 in its
+# fence, and placed at 0.65 to 0.70 on route-8 and band-1, where its global
+# route overflowed. It is now planned inside its fence, and route-17 routed
+# it with no overflow at 0.51 there.
+set BAND_MAX_DENSITY 0.52
 set BAND_MIN_HEIGHT 100.0
 set BAND_UNITS {u_vertex}
 
