@@ -29,15 +29,10 @@ module srf_vertex_regs #(
 
   localparam int THREADS = VERTEX_THREADS;
   localparam int REGISTERS = 28;
-  // The file lies by bit, so the bits of one register spread across it. Each
-  // clock gate of the fetch, input and temporary registers clocks one group
-  // of neighbouring bits, which keeps the gate among its registers and the
-  // gated branch short: with one gate for a whole register, the branch under
-  // it took two levels of buffers, its clock pin arrived about 1.6 ns before
-  // the registers, and the enable decoded from va_res_tag lost that time.
+  // bits behind one clock gate, so each gate sits among its registers
   localparam int GATE_BITS = 8;
 
-  wire  [127:0] fetch_data;
+  logic [127:0] fetch_data;
 
   logic [127:0] input_value [THREADS][16];
   logic [31:0]  temp_value [THREADS][12][4];
@@ -72,7 +67,7 @@ module srf_vertex_regs #(
   // input registers
   for (genvar t = 0; t < THREADS; t++) begin : g_input_thread
     for (genvar r = 0; r < 16; r++) begin : g_input
-      wire [127:0] value;
+      logic [127:0] value;
 
       for (genvar g = 0; g < 128 / GATE_BITS; g++) begin : g_group
         logic gated_clock;
@@ -101,7 +96,7 @@ module srf_vertex_regs #(
   for (genvar t = 0; t < THREADS; t++) begin : g_temp_thread
     for (genvar j = 0; j < 12; j++) begin : g_temp
       for (genvar c = 0; c < 4; c++) begin : g_component
-        wire [31:0] value;
+        logic [31:0] value;
 
         for (genvar g = 0; g < 32 / GATE_BITS; g++) begin : g_group
           logic gated_clock;
