@@ -83,7 +83,7 @@ $(eval $(call layout_stage,dplace,scan_stitch))
 $(eval $(call layout_stage,cts,dplace,flow/clock_report.tcl flow/clock.tcl tools/cts_tree.tcl))
 $(eval $(call layout_stage,grt,cts,tools/grt_repair.tcl))
 $(eval $(call layout_stage,route,grt))
-$(eval $(call layout_stage,eco,route,tools/extract.tcl flow/clock.tcl signoff/pending))
+$(eval $(call layout_stage,eco,route,tools/extract.tcl flow/clock.tcl))
 $(eval $(call layout_stage,final,eco,scripts/def_to_gds.py))
 
 place: dplace

@@ -426,7 +426,8 @@ write_stage_slack eco
 
 # No stage ends on a fault that it can see: electrical faults left by the
 # last round stop the flow here, with the database written for a look,
-# unless signoff/pending lists the electrical limits as open.
+# unless signoff/pending lists the electrical limits as open. The list only
+# decides whether the stage stops, so it is no input of the stage.
 set faults {}
 foreach name {slew_violations cap_violations fanout_violations} {
   if {[dict get $after $name] > 0} {
