@@ -104,8 +104,13 @@ proc floorplan_regions {} {
     set below [lindex $row 3]
     incr index
   }
+  # The top bank row's port 0 pins face the pixel control region, so a strip
+  # at the region's foot belongs to the channel below the constant row.
   set control_y0 [lindex $row_boxes end-1 3]
-  lappend regions [list pixel_control [list [$core xMin] $control_y0 $control_x1 [$program yMin]]]
+  set foot [expr {$control_y0 + [dbu $::TOP_BANK_STRIP]}]
+  set last [lsearch -index 0 $regions channel_[expr {[llength $row_boxes] - 1}]]
+  lset regions $last [concat [lindex $regions $last] [list [list [$core xMin] $control_y0 $control_x1 $foot]]]
+  lappend regions [list pixel_control [list [$core xMin] $foot $control_x1 [$program yMin]]]
   set band [list north_band [list $control_x1 $constant_y1 [$core xMax] [$core yMax]]]
   set strip_y1 [$core yMax]
   if {[$core yMax] - [$program yMax] >= [dbu $::BAND_MIN_HEIGHT]} {

@@ -165,7 +165,7 @@ proc stack_rows {channel_minimum shares spare} {
 # half beside and above it at the band density.
 proc program_and_band {row_y below} {
   set control_y0 [expr {[lindex $row_y [expr {$::BANK_ROWS - 1}]] + $::sram_height}]
-  set top [sram_grid_up [expr {max($below, $control_y0 + $::control_needed) + $::sram_height}]]
+  set top [sram_grid_up [expr {max($below, $control_y0 + $::TOP_BANK_STRIP + $::control_needed) + $::sram_height}]]
   set program_y [expr {round(($top - $::sram_height) * 1000.0) / 1000.0}]
   set lifted [expr {($program_y - $below) * $::control_width}]
   # the band's fence leaves out the core west of the program RAM and, where
@@ -201,7 +201,7 @@ if {$band_height < $band_needed} {
 if {$program_y + $sram_height + $PROGRAM_PIN_ROWS > $core_y1} {
   error "program RAM top [format %.1f [expr {$program_y + $sram_height}]] um leaves less than $PROGRAM_PIN_ROWS um under the core's top"
 }
-set control_height [expr {$program_y - [lindex $row_y [expr {$BANK_ROWS - 1}]] - $sram_height}]
+set control_height [expr {$program_y - [lindex $row_y [expr {$BANK_ROWS - 1}]] - $sram_height - $TOP_BANK_STRIP}]
 
 # macros by unit: bank p in row p, the constant RAMs in columns 1 and 2 of
 # the constant row, the program RAM above column 0

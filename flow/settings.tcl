@@ -45,6 +45,11 @@ set PROGRAM_ORIENTATION R0
 set PIXEL_CONTROL_UNITS {u_pixel.u_quad_table u_pixel.u_pixel_seq u_pixel.u_write_arb u_pixel.u_operand_path
   u_pixel.u_tex_path u_pixel.u_quad_header_queue u_pixel.u_quad_in u_pixel.u_rop_out u_regs u_apb}
 set PIXEL_CONTROL_MAX_DENSITY 0.41
+# The top bank row's port 0 pins face the pixel control region, where its
+# registers had no room: 53 of the 120 nets through the worst gcells at the
+# region's foot were bank 3's on route-17. A strip at the region's foot
+# belongs to bank 3.
+set TOP_BANK_STRIP 27.6
 # Rows above the program RAM hold the buffers of its port 1 outputs, whose
 # pins face the core's north edge and allow 0.028 pF. With 6 um left there
 # (route-11), 30 of them stayed over that limit at the ECO's end.
