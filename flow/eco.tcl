@@ -383,6 +383,12 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
   puts "eco round $round: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved,\
     [llength $removed] removed, $rerouted nets to route again ($wires_removed with wires removed)"
 
+  # a round that changes nothing leaves the last extraction as it was
+  if {$round > 1 && [llength $added] + [llength $resized] + [llength $moved] + [llength $removed] + $rerouted == 0} {
+    puts "eco round $round changed nothing, so the rounds end"
+    break
+  }
+
   # routes of the changed nets
   set congestion_report $RESULTS_DIR/reports/eco_congestion.rpt
   file delete -force $congestion_report
