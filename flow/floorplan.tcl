@@ -91,9 +91,9 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $SITE
 make_tracks
 
-# RAM columns: the width beyond the RAMs is shared evenly by the west strip,
-# the two column gaps and the east strip, which carry every vertical wire
-# past the RAM rows.
+# RAM columns: the width beyond the RAMs goes to the west strip, the two
+# column gaps and the east strip, which carry every vertical wire past the
+# RAM rows. The gaps take an even share, and the strips split the rest.
 set spare_width [expr {$core_x1 - $core_x0 - $ARRAY_COLUMNS * $sram_width}]
 set corridor [expr {floor($spare_width / ($ARRAY_COLUMNS + 1) / $site_width) * $site_width}]
 set gap [expr {max(ceil($COLUMN_GAP / $site_width) * $site_width, $corridor)}]
@@ -114,6 +114,7 @@ set column_x {}
 for {set column 0} {$column < $ARRAY_COLUMNS} {incr column} {
   lappend column_x [expr {$core_x0 + $strip + $column * ($sram_width + $gap)}]
 }
+set east_strip [expr {$core_x1 - [lindex $column_x end] - $sram_width}]
 
 # ram array rows, each top edge on the sram grid
 proc sram_grid_up {y} {

@@ -74,8 +74,8 @@ set CHANNEL_TRUNK_TRACKS 3
 set CHANNEL_TRACKS_PER_UM 2.65
 # The band was planned at 0.50 over the core's width, which held 0.63 in its
 # fence, and placed at 0.65 to 0.70 on route-8 and band-1, where its global
-# route overflowed. It is now planned inside its fence, and route-17 routed
-# it with no overflow at 0.51 there.
+# route overflowed. It is now planned inside its fence. Planned at 0.513 and
+# placed at 0.554, it overflows at 24 gcell edges on route-18.
 set BAND_MAX_DENSITY 0.52
 set BAND_MIN_HEIGHT 100.0
 set BAND_UNITS {u_vertex}
@@ -118,7 +118,8 @@ set SCAN_MAIN_CLOCK clk
 # placement. At a target density of 0.5 the placer packed the pixel control
 # region's busiest logic at 0.55 to 0.65 and left its edges light; at 0.45
 # and 0.40 the global route's overflow fell from 2,982 gcell edges to 2,490
-# and 2,428 (band-4 to band-6).
+# and 2,428 (band-4 to band-6). Inside the pixel control and band fences,
+# which are fuller, the placer spreads the cells at their own density.
 set PLACE_DENSITY 0.40
 
 # Timing-driven global placement sized and buffered the netlist while the
