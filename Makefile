@@ -205,12 +205,14 @@ margins:
 check: bench flow-check early floorplan-check equiv scan-sim scan-sim-bad margins correlation views
 
 # Everything is rebuilt, then the sign-off command and the project's own
-# checks run, and either one's failure fails the target.
+# checks run, and either one's failure fails the target. SIGNOFF_ARGS
+# passes options to the command, such as --record for a release run.
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) clean
 	$(MAKE) final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) flow-check floorplan-check equiv scan-sim four-state margins correlation views || status=1; \
 	exit $$status
 

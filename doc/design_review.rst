@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers with no part in it, who were given only the requirements and the plan. Concrete cases were worked through it step by step, its budgets were recomputed, and only faults with a failing case were kept. The plan was then corrected, and the Specification and the Interface document hold the corrected design.
 
-Rows 1 to 19 and the two rows marked not taken come from that review, and rows a to c from a second reading of the corrected plan. Rows d to i come from the same kind of review of the middle-channel floorplan (Specification, Regions) after the first global routes, rows j to r from a review of that floorplan for routing after the first detailed routes, and rows s to aa from a review of the fourth arrangement after its first clean route. The review for routing (rows j to r) counted the wires of every data flow across each line between RAM rows and columns, and the wiring of the densest units against the tracks of their regions. Rows j to l stand as the reason for the outline miss, and rows s to y are open.
+Rows 1 to 19 and the two rows marked not taken come from that review, and rows a to c from a second reading of the corrected plan. Rows d to i come from the same kind of review of the middle-channel floorplan (Specification, Regions) after the first global routes, rows j to r from a review of that floorplan for routing after the first detailed routes, and rows s to aa from a review of the fourth arrangement after its first clean route. The review for routing (rows j to r) counted the wires of every data flow across each line between RAM rows and columns, and the wiring of the densest units against the tracks of their regions. Rows j to l stand as the reason for the outline miss.
 
 Bench runs are named by their test (``test=workload`` and so on). The models are run by ``make model``, and the layout runs are recorded in ``runs/``.
 
@@ -229,8 +229,8 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
    * - v
      - The floorplan sizes the north band as if the strips beside and above the program RAM belonged to it (274,700 um2), but its fence leaves them out, so the band is planned at 0.50 and placed at 0.67, over the 0.66 of row r, with 589 overflowing gcell edges.
      - serious
-     - Open. Size the band from the boxes of its fence, or add the strip east of the program RAM to the fence.
-     - route-3
+     - Done at commits 1d8965d and 97c993b. The fence takes the strip east of the program RAM, and the band is sized and reported over its fence's boxes, where route-17's floorplan plans it at 0.513 (0.63 on route-8's). The band's global route overflows at 883 edges on route-17, against most of route-8's 8,034.
+     - route-3, band-1, route-17, sign-off-9
    * - w
      - The outline of 10.706 mm2 could not be traced to one input, because the Specification named the 7 mm2 attempt as the source of the demand and the settings another run, and the overflow count of route-3 differed between the stage's two global routes.
      - serious
@@ -244,13 +244,13 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
    * - y
      - The vertex file has no placement guide by bit. It lies by bit because of the pin order and the clock net weight, but each bit column spreads by about 54 um and bits 96 to 127 sit about 250 um east of their pins, which cover only 1,412 to 2,516 um of the usable 1,267 to 2,667 um.
      - minor
-     - Open. Spread the north pins with a fractional step, or add a guide by bit column. The Specification states the measured placement.
-     - route-3
+     - Done at commit 1d8965d by the pins. The north pins spread over the band's whole width with a fractional step, from 20 um past the program RAM's strip to 10 um short of the keep-out. A fence for each 32-bit component (band-3) raised the overflow from 2,982 to 4,023 edges and was not taken.
+     - route-3, band-3, band-4
    * - z
      - The aspect ratio, not the wire demand, sets the width. The strips and gaps give 866 um where the row crossings need 363 to 435 um, and about 1.57 mm2 holds almost nothing. A width from the row demand gives about 9.1 mm2 at about 1.47:1.
      - minor
-     - Not taken. The aspect ratio is a target of its own, and only the area target is missed. The trade is given here.
-     - route-3
+     - Done in part at commit 1d8965d. The east strip is cut to 60 um, and the width that it gives moves the array east and widens the pixel control region from 1,242 to 1,398 um. The west strip (373 um) and the column gaps carry the rest. The outline itself is unchanged (row ai).
+     - route-3, route-14, route-17
    * - aa
      - The Regions table gave only bank 0 the west strip along its row, while the placement gives every bank its own stretch, where its quad input and export pins are.
      - minor
@@ -269,14 +269,84 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
    * - ad
      - The clock gates of the vertex temporaries take their enables from ``va_res_valid`` and ``va_res_tag`` through a decoder whose outputs fan out across the width of the vertex file, and the gates' clock arrives about 1.6 ns before the registers' mean because the branches below them are deep. On the global routes these nets detour, and the stage misses its 5% margin (-1.534 ns on route-5), while the detailed route meets setup.
      - serious
-     - Open. Decode the enables beside each register's gate from a registered tag, or give the gates a clock of their own nearer the mean.
-     - route-5
+     - Done at commit f7998c2. The fetch, input and temporary registers of the vertex file have one gate for each group of eight bits, so each gate sits among its registers and its branch is short. The stage margin after global routing is +0.679 ns on route-17 against -2.453 ns on route-8, and the global route's own repair no longer undoes it (``runs/band.rst``).
+     - route-5, route-11, route-17, sign-off-9
    * - ae
      - The RC table takes every layer at minimum width with a neighbour on every other track, which overstates the capacitance of met3 and met4 by about a third on this block's routes. The tree was balanced on trunks whose estimated latency was 0.87 ns over the extracted one, so on the extracted layout the pixel control's gated branches came out up to 0.58 ns early and 21 port registers missed sign-off's 0.5 ns spread (clock-4).
      - serious
      - Done at commit 63c2ed3 for the layers. The table's capacitance is scaled per layer by the ratios that route-5's correlation measured, and on route-7 every layer is within 2% of extraction, with the estimated clock arrival 0.21 ns over the extracted one. The skew that the extraction shows did not go with it, and the ECO balances the early branches (clock-6). The estimated slack of the worst endpoints stays open (38.0% within 3% of the period), because the global route detours (Flow release).
      - route-5, clock-4, clock-6, route-7
+   * - af
+     - The release 1.0 layout ended its ECO with three slew faults on nets that its last round routed with detours through the full north band, whose drivers were at their largest size, so the stage ended on faults that its own extraction showed.
+     - serious
+     - Done at commits b367d30 and 372ab86. The ECO runs up to eight rounds while its extraction shows a fault, gives a repeater to a net whose driver is at its largest size, and stops the flow on a slew, capacitance or fanout fault that its last round leaves, unless ``signoff/pending`` lists the electrical limits. Route-17's ECO ended with none.
+     - route-8, route-13, route-17, sign-off-9
+   * - ag
+     - The design-wide slew limit was the library's 1.5 ns, justified by the buffers that 0.5 ns took on a congested layout. A block at 9.615 ns usually holds data slew near a tenth of the period.
+     - minor
+     - Done at commit 40580d8. Both modes hold 1.0 ns. On one layout it took 3,483 more buffers at placement (0.8% of the design area), and the ECO then closed every limit in two rounds (route-13 against route-12).
+     - route-12, route-13, sign-off-9
+   * - ah
+     - The RAM clock pins are delayed by chains of up to about eight ``clkbuf_8`` each, about 150 buffers in all, where a tap deeper in the tree or smaller buffers give the same arrival with less power and area.
+     - minor
+     - Not taken. The tree was not rebuilt in this change, and the chains meet the clock limits.
+     - route-8
+   * - ai
+     - The outline was set from channel demand measured with the hot spots in place, so it may be larger than the demand without them needs.
+     - minor
+     - Derived again, not changed. On route-12's global route, with the band's hot spot gone, the channels run at 83% to 102% of their tracks, and ``make channel-demand`` gives 2909.30 x 3636.62 um (10.580 mm2) as the smallest 1.25:1 outline that keeps them at 90%. The pixel control region still overflows at 10.706 mm2, so the outline stays, and the area target stays listed with its figure.
+     - route-12, route-17
+   * - aj
+     - The RTL's new clock gates add 1,167 cells to the vertex half, so the first floorplan of the change failed its own band check (710.7 um needed, 710.04 um there) and put the program RAM's top 6.24 um under the core's top, where no row can take the buffers of its port 1 outputs.
+     - serious
+     - Done at commit 1d8965d. The program RAM keeps at least 30 um of rows above it, and the pixel control region takes its width from the east strip. Route-11's ECO had left 30 port 1 outputs over their 0.028 pF limit.
+     - route-11, route-17
+   * - ak
+     - The band's density was planned over the core's width, which counts the core west of the program RAM and the strip above it, so the fence held the band at 0.457 where the plan said 0.425.
+     - serious
+     - Done at commit 97c993b (row v).
+     - route-17
+   * - al
+     - The ECO's stop on electrical faults ignored ``signoff/pending``, so a listed miss would have stopped the flow before the final stage and the hand-off views.
+     - serious
+     - Done at commit 372ab86. A listed miss lets the flow go on, and the list is not an input of the stage.
+     - route-17
+   * - am
+     - The ECO's repeater stood halfway between the driving cell's centre and its loads, which for a RAM output lies inside the RAM, and a net could get a further repeater in each round, clock nets included.
+     - serious
+     - Done at commit b367d30. The repeater for a capacitance fault stands 20 um from the driving pin, a net gets one at most, and clock nets are left to the clock-pin repair.
+     - route-11, route-17
+   * - an
+     - The east pins of four channels no longer fit their mouths at the new channel heights (channel 3 needs 263 um against 129 um).
+     - minor
+     - Stated. The pins of a mouth stretch past it onto the edge of the RAM row beside it (Specification, Pins), and their wires reach the channel through the east strip. Route-17 routes them with no violation.
+     - route-17
+   * - ao
+     - The Specification, the review rows and the settings' run citations did not match the change when it was reviewed, and the runs that the settings cite had no record.
+     - serious
+     - Done. The Specification gives the new floorplan, and ``runs/band.rst`` records the runs.
+     - ``runs/band.rst``
+   * - ap
+     - The program RAM stands over the first RAM column and moves east with the array, so the core west of it (373 x 478 um) and the rows above it (683 x 61 um), about 220,000 um2, lie in no fence, and the band's fence is 8% smaller than at equal strips.
+     - serious
+     - Not taken in this release. Route-18's band, placed at 0.554 in its fence, overflows at 24 gcell edges, so the loss does not show on its route. A later change can place the RAM 60 um from the west edge and give the corner to the band or the pixel control region.
+     - route-17, route-18
+   * - aq
+     - Two settings comments did not match the runs: the band's overflow on route-17 (975 edges, not none) and the placer's target density, which the two large fences override with their own.
+     - minor
+     - Done. The comments give route-18's figures and the fences' own density.
+     - route-17, route-18
+   * - ar
+     - The floorplan report gave the east strip as 60.26 um where the array leaves 60.72 um, and a comment still shared the width evenly.
+     - minor
+     - Done. The report measures the strip from the last RAM column.
+     - floorplan report
+   * - as
+     - Bank 3's port 0 pins face the foot of the pixel control region, whose fence kept bank 3's registers out, so its port 0 wires crossed the region's foot: 53 of the 120 nets through its worst gcells on route-17 were bank 3's.
+     - serious
+     - Done at commit 4797e6e. A strip of 27.6 um at the region's foot belongs to bank 3, and the global route's overflow fell from 3,536 to 1,172 edges (route-18).
+     - route-17, route-18
 
 The planned cell count of about 85,000 and the outline under 7 mm2 cannot both be met with the real macro size. The plan gives the outline precedence and corrects the count after the trial synthesis (Specification, Outline and vertex threads).
 
-Rows j to l show that no floorplan inside the block targets (an outline under 7 mm2 set by 55% starting utilization, signals on met1 to met4, the interfaces on their edges) has the tracks that the data flow needs. Neither review found one, and the what-ifs w21 to w33 agree. The fourth attempt made the changes of rows d to g, m and n together with a new arrangement of the RAMs, and still needed 103.7% of the capacity at 6.722 mm2 (attempt-4), so the outline is now set from measured wire demand at 10.706 mm2, where the route is clean (route-3). Rows s to aa come from an independent review of that arrangement, which was given the requirements, the plan and the Specification. Rows s to u and x are the next timing work, and row v the next floorplan change.
+Rows j to l show that no floorplan inside the block targets (an outline under 7 mm2 set by 55% starting utilization, signals on met1 to met4, the interfaces on their edges) has the tracks that the data flow needs. Neither review found one, and the what-ifs w21 to w33 agree. The fourth attempt made the changes of rows d to g, m and n together with a new arrangement of the RAMs, and still needed 103.7% of the capacity at 6.722 mm2 (attempt-4), so the outline is now set from measured wire demand at 10.706 mm2, where the route is clean (route-3). Rows s to aa come from an independent review of that arrangement, which was given the requirements, the plan and the Specification. Rows af to ai come from the review of release 1.0, rows aj to ao from an independent review of the change that answered it (the grouped clock gates of the vertex file and the new region sizes), which found the RTL change equal to the old RTL over 200,000 random cycles in two simulators, rows ap to ar from an independent review of the east strip's arrangement, and row as from route-17's congestion report.

@@ -1,7 +1,7 @@
 Flow release
 ============
 
-zomba-srf is the first block through the team's sky130hd flow, so its technology set-up, cell lists, RC table and stage margins are the defaults of later blocks. The tools and their versions are given in the Tools document (tools/). The figures below are those of route-8, the layout of release 1.0, unless a row names another run.
+zomba-srf is the first block through the team's sky130hd flow, so its technology set-up, cell lists, RC table and stage margins are the defaults of later blocks. The tools and their versions are given in the Tools document (tools/). The figures below are those of sign-off-9's layout, release 1.1, unless a row names another run.
 
 Technology set-up
 -----------------
@@ -19,10 +19,10 @@ Technology set-up
      - a run-time copy of the cell LEF without the gate area of the antenna diode's pin. With it the router's antenna check counted each repair diode as gate and passed nets that sign-off, which reads the diode as diffusion alone, found over the ratio (design review row ac). The cell lists below restrict the use of the cells
    * - RAM views
      - ``sky130_sram_macros``, typical Liberty and LEF of ``sky130_sram_2kbyte_1rw1r_32x512_8``
-     - run-time copies. The three 0.04 ns slew limits of the address and mask pins are removed, since no cell meets them and repair stops on them, and the constraints set 1.5 ns there. Every input pin gets ``ANTENNAGATEAREA 0.06``, since the LEF states none and the antenna repair would not see the RAM inputs
+     - run-time copies. The three 0.04 ns slew limits of the address and mask pins are removed, since no cell meets them and repair stops on them, and the constraints' 1.0 ns holds there. Every input pin gets ``ANTENNAGATEAREA 0.06``, since the LEF states none and the antenna repair would not see the RAM inputs
    * - RC table
      - the kit's extraction rules (``rules.openrcx.sky130A.{min,nom,max}.calibre``)
-     - per-layer R and C of a minimum-width wire with a neighbour on every other track on both sides, between the layers below and above, and the via resistances. Each layer's C is then scaled by the ratio of extracted to table C that route-5's correlation measured (met1 0.915, met2 1.034, met3 0.622, met4 0.702). The slow corner takes the maximum rules and the fast corner the minimum
+     - per-layer R and C of a minimum-width wire with a neighbour on every other track on both sides, between the layers below and above, and the via resistances. Each layer's C is then scaled by the ratios of extracted to table C that the correlation measured, on route-5 and again on route-14 (met1 0.879, met2 0.951, met3 0.729, met4 0.734). The slow corner takes the maximum rules and the fast corner the minimum
    * - layers
      - technology LEF
      - signals on met1 to met4, met5 for the power grid only
@@ -68,29 +68,38 @@ The settings of every stage are in ``flow/settings.tcl``, ordered by stage, with
      - met1 0.45, met2 0.35, met3 0.1, met4 0.1
      - met1 and met2 also reach the cell pins; every route since route-3 is detailed with no violation
    * - placement density
-     - 0.50
-     - lower than 0.62 halved the global route overflow at the same outline (route-3, v4)
+     - 0.40
+     - lower than 0.62 halved the global route overflow at the same outline (route-3, v4); 0.5, 0.45 and 0.40 gave 2,982, 2,490 and 2,428 overflowing edges (band-4 to band-6)
+   * - data slew limit
+     - 1.0 ns in both modes, about a tenth of the period
+     - 3,483 more buffers at placement than the library's 1.5 ns, and the ECO closed every limit in two rounds (route-13 against route-12)
    * - gated clock net weight
      - 1
      - weight 3 pulled the bits of each register of a register file together and spread its read multiplexers (route-3)
    * - fenced regions
-     - unit regions sized at 0.50 (pixel control) and 0.55 (north band) density
-     - without fences the placer spread units over every channel and their paths crossed the die (route-3)
+     - unit regions sized at 0.41 (pixel control) and 0.52 (north band, inside its fence) density
+     - without fences the placer spread units over every channel and their paths crossed the die (route-3); at 0.50 both regions overflowed (route-8, ``runs/band.rst``)
+   * - strips
+     - east strip 60 um, west strip the rest
+     - the rows' vertical wires needed 479 um of the 866 um of strips and gaps (route-12); the width widens the pixel control region (route-14)
    * - channel height
      - worst count of horizontal wires over 90% of 2.94 usable tracks per um
-     - ``make channel-demand`` on a global route; route-3
+     - ``make channel-demand`` on a global route; route-3, counts of band-1
    * - scan enable and reset trees
      - balanced trees by location, leaves of 32 loads on ``buf_8``, repaired with the test controls free
      - the timer gives a net held by case analysis no slew, and sign-off found 920 scan enable pins over 1.5 ns in sign-off-6
    * - clock tree
-     - ``clkbuf_16`` root; clock-pin slew limit 0.24 ns, leaf aim 0.19 ns and skew limit 0.45 ns at ss; hold repair margin 0.1 ns
+     - ``clkbuf_16`` root; clock-pin slew limit 0.24 ns, leaf aim 0.19 ns and skew limit 0.45 ns at ss; hold repair margin 0.1 ns after the tree
      - sign-off's 150 ps at tt scaled by the measured 1.60 between tt and ss; the skew limit keeps port registers inside sign-off's 0.5 ns spread (clock-2)
    * - RAM clock pins
      - a ``clkbuf_8`` chain each, fed from the ungated tree, within 0.1 ns of the registers' mean arrival
      - hung on the nearest register leaf the pins gave 4 ns of slew and failed the pulse width (sign-off-6, clock-3)
+   * - global route repair
+     - electrical repair with the ECO's margins, then setup alone, with the repair's closing sizing kept to failing paths; hold is left to the ECO
+     - the closing sizing took 0.35 ns and the hold repair 4,522 buffers and 0.19 ns (route-15, route-16); route-17 met the stage margin at +0.679 ns
    * - ECO
-     - up to five rounds on fresh extractions; setup to 0.15 ns, hold to 0.01 ns, slew and capacitance 20% under their limits, repeaters on wires over 1 mm, a clock buffer ahead of any branch 0.35 ns early, clock pins to 0.22 ns at ss
-     - each margin covers a difference from sign-off measured on clock-3 to clock-8 (runs/, Clock tree and ECO)
+     - up to eight rounds on fresh extractions; setup to 0.15 ns, hold to 0.01 ns, slew and capacitance 20% under their limits, repeaters on wires over 1 mm and on nets whose drivers are at their largest size, a clock buffer ahead of any branch 0.35 ns early, clock pins to 0.22 ns at ss; the flow stops on an electrical fault that the last round leaves unless it is listed
+     - each margin covers a difference from sign-off measured on clock-3 to clock-8 (runs/, Clock tree and ECO); release 1.0 ended with three slew faults that its last round could see
    * - antenna repair
      - ratio margin 30%, at global route, again on the detailed wires, and on the ECO's wires
      - sign-off found nets up to 3% over that the router's check passed when the repair ran on the global routes alone (sign-off-5)

@@ -396,12 +396,12 @@ The specified length covers the need for any ratio of the two periods. 8 ``pclk`
 Scan
 ~~~~
 
-Scan is full, in 24 chains from ``scan_in[23:0]`` to ``scan_out[23:0]``. The scan flops are swapped in at the floorplan and the chains are stitched by location after global placement. The ``pclk`` flops form their own part of one chain, behind a lockup latch. No chain ends on the first stage of a synchronizer. RAM chip selects are held inactive while ``scan_en`` is high, so shifting never writes a RAM. With the estimate of about 30,300 flops at n = 4 (see `Outline and vertex threads`_), a chain holds about 1,260 flops and one load takes about 63 us at 20 MHz.
+Scan is full, in 24 chains from ``scan_in[23:0]`` to ``scan_out[23:0]``. The scan flops are swapped in at the floorplan and the chains are stitched by location after global placement. The ``pclk`` flops form their own part of one chain, behind a lockup latch. No chain ends on a synchronizer's flop, so the chain that holds the ``pclk`` flops always ends in the APB bridge. RAM chip selects are held inactive while ``scan_en`` is high, so shifting never writes a RAM. With the estimate of about 30,300 flops at n = 4 (see `Outline and vertex threads`_), a chain holds about 1,260 flops and one load takes about 63 us at 20 MHz.
 
 Clock gating
 ~~~~~~~~~~~~
 
-Every register group of 16 bits or more that shares one load enable is clocked through ``srf_clock_gate``, which holds a ``sky130_fd_sc_hd__sdlclkp`` cell with its test enable on ``scan_en``. Groups follow the natural granularity of the design, such as one vertex register of 128 bits, the wide fields of one quad table entry, one quad header or one staging register group.
+Every register group of 16 bits or more that shares one load enable is clocked through ``srf_clock_gate``, which holds a ``sky130_fd_sc_hd__sdlclkp`` cell with its test enable on ``scan_en``. Groups follow the natural granularity of the design, such as the wide fields of one quad table entry, one quad header or one staging register group. The vertex file lies by bit, so the bits of one of its registers spread across the band, and its fetch, input and temporary registers have one gate for each group of eight bits, which keeps each gate among its registers and the branch under it short. With one gate for a whole register the branch took two buffer levels, the gate's clock arrived about 1.6 ns before the registers' mean, and the enables decoded from ``va_res_tag`` missed the stage margin after global routing by 2.9 ns (route-8).
 
 Clock tree
 ~~~~~~~~~~
@@ -415,14 +415,14 @@ After the tree is built, and again on the extracted route in the ECO, every cloc
 Floorplan
 ---------
 
-The outline is a rectangle of 1.25:1, taller than it is wide, 2926.63 um wide and 3658.29 um high (10.706 mm2). The block target is an outline under 7 mm2, set by 55% starting utilization. No arrangement of the 15 RAMs inside that outline has the tracks that the data flow needs (see `Track budget`_), so the outline is set instead from measured wire demand, as the smallest 1.25:1 rectangle whose channels stay under 90% of their usable tracks. The demand was counted on the global route at 9.69 mm2 (outline-1), where the channels were already wide enough that the router did not detour through them, and the height follows from it while the width follows from the aspect ratio. The miss of the area target is listed as open, and the derivation and its runs are given in the run record of the outline.
+The outline is a rectangle of 1.25:1, taller than it is wide, 2926.63 um wide and 3658.29 um high (10.706 mm2). The block target is an outline under 7 mm2, set by 55% starting utilization. No arrangement of the 15 RAMs inside that outline has the tracks that the data flow needs (see `Track budget`_), so the outline is set instead from measured wire demand, as the smallest 1.25:1 rectangle whose channels stay under 90% of their usable tracks. The demand was counted on the global route at 9.69 mm2 (outline-1), where the channels were already wide enough that the router did not detour through them, and the height follows from it while the width follows from the aspect ratio. The miss of the area target is listed as open, and the derivation and its runs are given in the run record of the outline. The derivation was made again once the north band's hot spot was gone: on route-12's global route the channels ran at 83% to 102% of their tracks, and the same rule gives 2909.30 x 3636.62 um (10.580 mm2). The pixel control region still overflows at the present outline (``runs/band.rst``), so the outline was not reduced by that 1.2%.
 
 Signals use met1 to met4 and met5 carries the power grid. The RAMs block met1 to met4 over their whole outline, so every signal between regions runs in the channels, the column gaps and the strips.
 
 RAM array
 ~~~~~~~~~
 
-The twelve bank RAMs form four rows of three, one row a bank, in three columns. The width left beside the RAMs is shared evenly by the west strip, the two column gaps and the east strip (about 216 um each). Above the bank rows, the constant row holds the two constant RAMs at its east end, 60 um apart. The west end of the constant row is the pixel control region, and the program RAM stands above it at the west end of the north band.
+The twelve bank RAMs form four rows of three, one row a bank, in three columns. The two column gaps are 216 um wide, the east strip 60 um and the west strip takes the rest (373 um), so the array and the constant RAMs stand east and the pixel control region above the west of the array is wider. Above the bank rows, the constant row holds the two constant RAMs at its east end, 60 um apart. The west end of the constant row is the pixel control region, and the program RAM stands above it over the first column, with at least 30 um of rows above it for the buffers of its port 1 outputs, whose pins face the core's top edge. Bank 3's port 0 pins face the foot of the pixel control region, so a strip of 27.6 um there belongs to bank 3 and its slice.
 
 .. list-table::
    :header-rows: 1
@@ -471,13 +471,13 @@ Each region holds the units that its data flows need, and global placement keeps
      - size
    * - pixel control, west end of the constant row
      - quad table, pixel sequencer, write arbiter, operand path, texture path, quad header queue, quad input and export control, registers and APB bridge
-     - 1242 x 715 um, cells at 0.50 of the region
-   * - north band, above the constant row and east of the program RAM
+     - 1398 x 770 um, cells at 0.41 of the region
+   * - north band, above the constant row and in the strip east of the program RAM
      - the vertex half
-     - 572 um high, cells at 0.50
-   * - bank p, the half of each channel next to row p, with the strips and the column gaps along it
+     - 710 um high, cells at 0.51 of its fence
+   * - bank p, the half of each channel next to row p, with the strips and the column gaps along it, and for bank 3 the strip at the foot of the pixel control region
      - bank p's registers and slice (``u_bank_p``, ``u_slice_p``), including the west strip along its row, where its quad input and export pins are
-     - channels of 135 to 287 um
+     - channels of 122 to 253 um
    * - south half of the lowest channel
      - texture edge unit (``u_tex_edge``)
      - 
@@ -485,7 +485,7 @@ Each region holds the units that its data flows need, and global placement keeps
      - none
      - 250 x 250 um
 
-The pixel control region is close to square, so the quad table's slot groups, the sequencer and the units that exchange slot numbers with them lie within about 1.4 mm of each other, and only registered selects, addresses and slot numbers leave it for the banks. The sequencer's fetch reaches program RAM port 0 across the region's top edge. The vertex file lies by bit under the vertex ALU pins, so each bit's read multiplexer stays beside its pins. No placement guide sets this. The pins are ordered by bit, and the gated clock nets of the register files have the weight of any other net, so that the placer does not pull the bits of one register together (route-3 measured each bit column within about 54 um, and the last 32 bits about 250 um east of their pins). The keep-out holds no cell and no shape on met1 to met4.
+The pixel control region is close to square, so the quad table's slot groups, the sequencer and the units that exchange slot numbers with them lie within about 1.4 mm of each other, and only registered selects, addresses and slot numbers leave it for the banks. The sequencer's fetch reaches program RAM port 0 across the region's top edge. The vertex file lies by bit under the vertex ALU pins, so each bit's read multiplexer stays beside its pins. No placement guide sets this. The pins are ordered by bit and spread over the band's whole width, and the gated clock nets of the register files have the weight of any other net, so that the placer does not pull the bits of one register together. A fence for each 32-bit component was tried and raised the overflow (``runs/band.rst``). The area west of the program RAM and the rows above it belong to no region. The keep-out holds no cell and no shape on met1 to met4.
 
 Track budget
 ~~~~~~~~~~~~
@@ -549,7 +549,7 @@ Every signal between regions crosses a channel along its length or a RAM row thr
      - 130
      - about 380
 
-A line across a bank row at 7 mm2 meets only about 258 um of strips and gaps, 617 usable tracks, so the rows alone take two thirds of them before the cells of the strips and the detours of the global route. The channels need about 610 um of height in all from these counts, and the band and the pixel control region need about 1,290 um together, against the 811 um that five RAM rows leave in a 7 mm2 outline. The global route of the attempt at 7 mm2 measured more than these counts, because every channel cell adds its own local wiring, and the outline is set from the measured demand (run record of the outline). At the chosen outline the strips and gaps give 866 um, and the channels 990 um.
+A line across a bank row at 7 mm2 meets only about 258 um of strips and gaps, 617 usable tracks, so the rows alone take two thirds of them before the cells of the strips and the detours of the global route. The channels need about 610 um of height in all from these counts, and the band and the pixel control region need about 1,290 um together, against the 811 um that five RAM rows leave in a 7 mm2 outline. The global route of the attempt at 7 mm2 measured more than these counts, because every channel cell adds its own local wiring, and the outline is set from the measured demand (run record of the outline). At the chosen outline the strips and gaps give 866 um, and the channels 852 um.
 
 Pins
 ~~~~
@@ -573,7 +573,7 @@ Pins
      - vertex ALU (536), vertex fetch (135), vertex output (135)
      - 806
 
-On the east edge each bank's operand and result quarters sit at the mouths of its two channels. On the west edge each bank's quad input and export slices sit beside its row, the quad header, valid and ready pins beside the pixel control region, APB beside the program RAM, and the scan, clock, reset and test pins at the mouths of the four bank channels. On the south edge the texture slices sit where their banks' wires come down the strips. On the north edge, between the program RAM and the keep-out, each bit's fetch input, three operands, result and output pins stand side by side, with the control pins of the three interfaces in the middle.
+On the east edge each bank's operand and result quarters sit at the mouths of its two channels. At the present channel heights the pins of four mouths stretch past them onto the east edge of the RAM row beside, and their wires reach the channel through the east strip. On the west edge each bank's quad input and export slices sit beside its row, the quad header, valid and ready pins beside the pixel control region, APB beside the program RAM, and the scan, clock, reset and test pins at the mouths of the four bank channels. On the south edge the texture slices sit where their banks' wires come down the strips. On the north edge, from the band's strip east of the program RAM to the keep-out, each bit's fetch input, three operands, result and output pins stand side by side, with the control pins of the three interfaces in the middle.
 
 Power grid
 ~~~~~~~~~~
@@ -616,9 +616,9 @@ An external budget B on an edge leaves 9.615 - 0.29 - B ns inside the block for 
 Channels and north band
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each channel's height is its own worst count of horizontal wires over 2.65 tracks per um, which is 90% of the usable tracks and leaves the rest to detailed routing. The counts are those that the global route measured at 9.69 mm2 (542, 410, 725, 330 and 436 wires from south to north), where the channels were already wide enough for the router not to detour through them. Heights are rounded up to the 6.9 um grid of the RAM edges, and the height that is left is shared evenly.
+Each channel's height is its own worst count of horizontal wires over 2.65 tracks per um, which is 90% of the usable tracks and leaves the rest to detailed routing. The counts are those that the global route of band-1 measured at 10.706 mm2 (494, 394, 663, 322 and 309 wires from south to north, ``make channel-demand``), where the channels ran at 59% to 79% of their tracks. Heights are rounded up to the 6.9 um grid of the RAM edges, and the height that is left is shared evenly.
 
-The pixel control region's height is set from its cell area at no more than 50% density, and the program RAM stands on its top edge. The north band's height is set from its own cell area at no more than 55% density, together with the keep-out and the program RAM, and is at least the height that the program RAM needs above the constant row. At n = 3 the band holds about 0.58 mm2 of cells.
+The pixel control region's height is set from its cell area at no more than 41% density, and the program RAM stands on its top edge with at least 30 um of rows above it. The north band's height is set from its own cell area at no more than 52% density inside its fence, together with the keep-out, the program RAM and the core that no fence holds beside and above the RAM, and is at least the height that the program RAM needs above the constant row. Repair, clock buffers and scan add about a quarter to a region's cells after the floorplan, and the band placed at 0.65 to 0.70 when it was planned at 0.50 over the core's width (route-8). At n = 3 the band holds about 0.61 mm2 of cells.
 
 Outline and vertex threads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -328,6 +328,69 @@ Runs
      - 8,034 gcell edges over at global route, routing passes
      - DRC and LVS clean, 0 router violations
      - SIGNOFF OPEN: 28 passed; electrical (3 slew pins) and the outline open, see ``signoff_8.rst``
+   * - band-1 to band-17
+     - RTL of 04cdc17 (band-1 to band-8) or f7998c2, flows between them
+     - global route, see ``band.rst``
+     - -2.740 to +0.679 after global route
+     -
+     -
+     - 830 to 9,706 gcell edges over at global route
+     - not routed
+     - hot spot, gate and global-route repair trials
+   * - bench-6
+     - RTL of f7998c2
+     - ``--only lock,design,bench,coverage,mutants``
+     -
+     -
+     -
+     -
+     -
+     - bench, coverage (100% of 1,045 lines and 362 branches) and mutants (30 of 30, 20 of 20) pass; issue 99.27% and 97.83%
+   * - route-11
+     - RTL of f7998c2, band-6's flow
+     - ECO, stopped
+     - +0.718 after global route
+     -
+     -
+     - 830 gcell edges over at global route
+     - 0 router violations
+     - 30 program RAM outputs over 0.028 pF with no row above the RAM
+   * - route-13
+     - route-12's flow at 1.0 ns of slew
+     - final (GDS)
+     - +0.254
+     - 0
+     - +0.064
+     - 3,155 gcell edges over at global route
+     - 0 router violations
+     - place +1.287, tree +0.988, global route +0.057 ns; ECO clean in two rounds
+   * - route-14
+     - RTL of f7998c2, east strip of 60 um
+     - final (GDS), ``make correlation``
+     - +0.343
+     - 0
+     - +0.087
+     - 1,288 gcell edges over at global route
+     - 0 router violations
+     - place +1.045, tree +0.969, global route +0.617 ns; met3 C 1.172 of the table, 86.1% of endpoints within 0.288 ns
+   * - route-17
+     - commit 372ab86's flow
+     - final (GDS), ``make correlation``
+     - +0.766
+     - 0
+     - +0.096
+     - 3,536 gcell edges over at global route
+     - 0 router violations
+     - place +1.272, tree +1.022, global route +0.679 ns; layers within 3.1%, 93.9% of endpoints within 0.288 ns
+   * - route-18
+     - commit 4797e6e's flow (the flow of release 1.1)
+     - final (GDS), ``make correlation``
+     - +0.468
+     - 0
+     - +0.093
+     - 1,172 gcell edges over at global route
+     - 0 router violations
+     - place +1.340, tree +1.031, global route +0.626 ns; layers within 4.1%, 91.6% of endpoints within 0.288 ns
 
 Commits: synth-1 and place-1 ran on the first versions of the two halves, before commit 41a4d5b; synth-2 on commit b7bd2ec and place-2 on commit 61eb6cd; grt-1 on the netlist of b7bd2ec with the stage scripts of commit 88320c8; bench-1 on commit 0b1f5d8.
 
@@ -341,7 +404,9 @@ route-1 ran on commit ca472a2 on 8 threads, and was built again from an empty fo
 
 route-3, bench-5, attempt-4, outline-1 and v1 to v8 ran on the RTL of commit 846f677 with its testbench of commit 2fc6659, on 8 threads for route-3 and 4 for the trials; route-3 was run again by ``make check`` from the flow of commit 23b0a29 with the same figures. route-4 is ``make check`` from an empty folder at commit 1a4601c on 8 threads.
 
-Records: ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``, ``route_1.rst`` (with wA to wC), ``signoff_3.rst``, ``route_2.rst`` (with wD and wE), ``signoff_4.rst``, ``rtl_freeze.rst``, ``route_3.rst`` (with bench-5, attempt-4, outline-1 and v1 to v8), ``signoff_5.rst``, ``signoff_6.rst``.
+band-1 to band-17 and route-9 to route-18 ran on 4 to 8 threads from the commits named in ``band.rst``; bench-6 is ``signoff run signoff/zomba_srf.toml --only lock,design,bench,coverage,mutants -j 2`` on the RTL of f7998c2.
+
+Records: ``band.rst`` (band-1 to band-17, route-9 to route-18), ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``, ``route_1.rst`` (with wA to wC), ``signoff_3.rst``, ``route_2.rst`` (with wD and wE), ``signoff_4.rst``, ``rtl_freeze.rst``, ``route_3.rst`` (with bench-5, attempt-4, outline-1 and v1 to v8), ``signoff_5.rst``, ``signoff_6.rst``.
 
 Sign-off excerpts
 -----------------
