@@ -474,7 +474,7 @@ Each region holds the units that its data flows need, and global placement keeps
      - 1398 x 770 um, cells at 0.41 of the region
    * - north band, above the constant row and in the strip east of the program RAM
      - the vertex half
-     - 710 um high, cells at 0.51 of its fence
+     - 710 um high, cells at 0.52 of its fence
    * - bank p, the half of each channel next to row p, with the strips and the column gaps along it, and for bank 3 the strip at the foot of the pixel control region
      - bank p's registers and slice (``u_bank_p``, ``u_slice_p``), including the west strip along its row, where its quad input and export pins are
      - channels of 122 to 253 um
