@@ -109,7 +109,7 @@ Stage margins and correlation
 
 The Specification asks for 12% of the period as setup slack after placement, 8% after the clock tree, 5% after global route and zero at sign-off, and for the RC table to keep each layer's R and C within 10% of extraction and the estimated slack of the 1,000 worst endpoints within 3% of the period. ``make margins`` and ``make correlation`` measure them on every run.
 
-.. list-table:: Measured on route-8
+.. list-table:: Measured on route-18, the layout of release 1.1
    :header-rows: 1
 
    * - figure
@@ -117,27 +117,27 @@ The Specification asks for 12% of the period as setup slack after placement, 8% 
      - measured
    * - setup after placement
      - +1.154 ns
-     - +1.259 ns, met
+     - +1.340 ns, met
    * - setup after the clock tree
      - +0.769 ns
-     - +0.907 ns, met
+     - +1.031 ns, met
    * - setup after global route
      - +0.481 ns
-     - -2.453 ns, not met (design review row ad)
+     - +0.626 ns, met (hold there -0.178 ns, left to the ECO)
    * - setup on the extracted final layout
      - 0
-     - +0.156 ns (hold +0.091 ns)
+     - +0.468 ns in the flow (hold +0.093 ns), +0.442 ns at sign-off (hold +0.058 ns)
    * - extracted over table C, met1 to met4
      - 0.90 to 1.10
-     - 1.005, 0.983, 0.997, 1.005, met
+     - 1.041, 1.022, 0.963, 1.001, met
    * - extracted over table R, met1 to met4
      - 0.90 to 1.10
-     - 0.997, 0.996, 0.998, 0.999, met
+     - 0.998, 0.995, 0.999, 1.000, met
    * - estimated slack of the 1,000 worst endpoints within 0.288 ns of extracted
      - every endpoint
-     - 39.6% within, largest difference 2.767 ns, mean 0.266 ns pessimistic; not met
+     - 91.6% within, largest difference 0.894 ns, mean 0.004 ns; not met (route-14: 86.1%, route-17: 93.9%)
    * - clock arrival, estimated against extracted
      -
-     - 5.801 against 5.586 ns (route-4, before the scaling: 6.124 against 5.250 ns)
+     - 5.892 against 5.319 ns
 
-The scaled table meets the layer correlation, but the estimate of the worst endpoints does not. The global route still overflows 8,034 gcell edges, and its detours make the estimated paths slower than the detailed ones, which the later stages and the ECO then repair on extraction. The global-route margin is missed for the same reason, on the vertex file's gate enables. Later blocks should start from the scaled table and check both figures again on their own first clean route (``make correlation``).
+The scaled table meets the layer correlation, and the stage margins are met, but the estimate of the worst endpoints is not. Most of the endpoints outside 0.288 ns are in the quad table, whose estimates are optimistic where the global route still overflows at the foot of the pixel control region (1,172 gcell edges), and the rest are spread over the banks and ports with no common cause that these runs found. Later blocks should start from the scaled table and check both figures again on their own first clean route (``make correlation``).

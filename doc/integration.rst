@@ -3,7 +3,7 @@ Integration
 
 zomba-srf is delivered as a routed hard block, ``zomba_srf``, placed twice on the chip. It connects to the rasterizer and ROP on its west edge, the pixel ALU on its east edge, the texture unit on its south edge, and the vertex ALU, vertex fetch and vertex output on its north edge, and it is programmed over APB. The port behaviour is given in the Interface document and the block's construction in the Specification. These notes give the views that the chip takes and what the chip must provide and keep.
 
-The views of this version are built from the final database of route-8 (release 1.0, commit 4999f5f), and the figures in these notes are of that layout unless another run is named. The block is not signed off, and its open items are listed at the end.
+The views of this version are built from the final database of route-18 (release 1.1, commit fbd2192), and the figures in these notes are of that layout unless another run is named. The block is not signed off, and its open items are listed at the end.
 
 Hand-off views
 --------------
@@ -55,22 +55,22 @@ Each corner is extracted and modelled in a session that loads only that corner's
      - clock-to-output of the outputs
      - ``pa_op_valid``
    * - ss
-     - 4.881 to 5.721 ns
-     - 1.241 to 1.275 ns
-     - 2.444 to 9.996 ns
-     - 9.480 ns
+     - 4.595 to 5.166 ns
+     - 1.122 to 1.145 ns
+     - 2.284 to 8.943 ns
+     - 8.592 ns
    * - tt
-     - 2.708 to 3.164 ns
-     - 0.684 to 0.694 ns
-     - 1.269 to 5.406 ns
-     - 5.093 ns
+     - 2.496 to 2.820 ns
+     - 0.618 to 0.626 ns
+     - 1.192 to 4.842 ns
+     - 4.629 ns
    * - ff
-     - 1.795 to 2.101 ns
-     - 0.457 to 0.464 ns
-     - 0.825 to 3.588 ns
-     - 3.282 ns
+     - 1.637 to 1.865 ns
+     - 0.413 to 0.423 ns
+     - 0.783 to 3.154 ns
+     - 2.997 ns
 
-The RAMs have a typical Liberty view only, which every corner uses. Every slack of a path that starts or ends at a RAM is therefore an estimate, and so are the models' minimum period and pulse width of ``clk``. The ss model asks for a period of at least 9.465 ns and a high pulse of at least 2.052 ns on ``clk`` (estimates), which the 9.615 ns clock meets. No port arc passes through a RAM. The RAM clock pins arrive inside the range of the register clock pins, so both ends of the ``clk`` tree paths are registers and do not rest on the RAM model.
+The RAMs have a typical Liberty view only, which every corner uses. Every slack of a path that starts or ends at a RAM is therefore an estimate, and so are the models' minimum period and pulse width of ``clk``. The ss model asks for a period of at least 9.148 ns and a high pulse of at least 2.298 ns on ``clk`` (estimates), which the 9.615 ns clock meets. No port arc passes through a RAM. The RAM clock pins arrive inside the range of the register clock pins, so both ends of the ``clk`` tree paths are registers and do not rest on the RAM model.
 
 Outline and pins
 ----------------
@@ -90,13 +90,13 @@ Every pin is a 1 um deep shape on the edge, 0.30 um wide on met3 and 0.14 um wid
    * - west
      - met3
      - 847
-     - 14.6 to 3623.4 um
-     - for each bank row from bank 0 upwards, six scan chains (``scan_in[k]`` then ``scan_out[k]``) at the mouth of the channel below it, then ``rq_data`` and ``rop_data`` of that bank beside its row. ``clk``, ``rst_n``, ``test_mode`` and ``scan_en`` stand in the middle of the scan pins below bank 2 (1346.1 to 1399.1 um). Above the banks come the quad header, valid and ready pins (2504.1 to 3187.5 um) and then ``pclk``, ``presetn`` and APB (3214.0 to 3623.4 um)
+     - 16.0 to 3623.4 um
+     - for each bank row from bank 0 upwards, six scan chains (``scan_in[k]`` then ``scan_out[k]``) at the mouth of the channel below it, then ``rq_data`` and ``rop_data`` of that bank beside its row. ``clk``, ``rst_n``, ``test_mode`` and ``scan_en`` stand in the middle of the scan pins below bank 2 (1290.3 to 1337.2 um). Above the banks come the quad header, valid and ready pins (2450.4 to 3179.3 um) and then ``pclk``, ``presetn`` and APB (3214.0 to 3623.4 um)
    * - east
      - met3
      - 802
-     - 51.3 to 2644.9 um
-     - each bank's operand and result quarters at the mouths of its two channels, with the pixel ALU control pins in the middle channel (1350.1 to 1395.0 um)
+     - 37.1 to 2527.2 um
+     - each bank's operand and result quarters at the mouths of its two channels, where four mouths' pins stretch past the channel onto the edge of the RAM row beside it, with the pixel ALU control pins in the middle channel (1291.7 to 1336.5 um)
    * - south
      - met2
      - 574
@@ -105,20 +105,20 @@ Every pin is a 1 um deep shape on the edge, 0.30 um wide on met3 and 0.14 um wid
    * - north
      - met2
      - 806
-     - 1411.5 to 2522.4 um
-     - interleaved by bit at a pitch of 1.38 um: ``vf_data[i]``, ``va_op_data[i]``, ``va_op_data[128+i]``, ``va_op_data[256+i]``, ``va_res_data[i]``, ``vo_data[i]`` for i from 0 upwards, with the control pins of the three interfaces between bits 63 and 64 (1941.4 to 1992.5 um)
+     - 1081.7 to 2666.4 um
+     - interleaved by bit at a pitch of 1.84 um: ``vf_data[i]``, ``va_op_data[i]``, ``va_op_data[128+i]``, ``va_op_data[256+i]``, ``va_res_data[i]``, ``vo_data[i]`` for i from 0 upwards, with the control pins of the three interfaces between bits 63 and 64 (1837.5 to 1910.6 um)
 
 Within a group the bits rise with the position. The exact position of every pin is in the abstract, and the groups follow Specification, Pins. On the north edge the chip's vertex ALU, fetch and output buses arrive interleaved, one bit of each side by side.
 
 Keep-out
 --------
 
-The 250 x 250 um square in the northeast corner (x from 2676.63 um, y from 3408.29 um) is kept for the chip's process monitor. The block places no cell and no met1 to met4 shape there, and only its met5 straps cross it. The abstract obstructs only met5 over the square, so the chip can place the monitor there and reach it from the north and east edges. The nearest pins end at 2522.4 um on the north edge and 2644.9 um on the east edge.
+The 250 x 250 um square in the northeast corner (x from 2676.63 um, y from 3408.29 um) is kept for the chip's process monitor. The block places no cell and no met1 to met4 shape there, and only its met5 straps cross it. The abstract obstructs only met5 over the square, so the chip can place the monitor there and reach it from the north and east edges. The nearest pins end at 2666.4 um on the north edge and 2527.2 um on the east edge.
 
 Power grid
 ----------
 
-The grid has met1 rails, vertical met4 straps and horizontal met5 straps across the whole width. There are 134 ``VDD`` straps and 134 ``VSS`` straps, 3.2 um wide, alternating every 13.6 um, the lowest ``VSS`` at y = 17.44 um and the lowest ``VDD`` at y = 31.04 um. Because met5 is the top metal, the chip cannot feed the grid over the block's area. Each strap end is a pin 4 um long on the east and west edges, 268 for each net, and the chip must connect every one of them on both edges. The static IR drop limit of 3% of 1.8 V is all the block's own and is judged from these pins, so the chip grid must deliver 1.8 V at them. Sign-off of route-7, which has the same grid and RAM placement, measured 0.29% on ``VDD`` and 0.27% on ``VSS`` (estimates, typical RAM model with 5 mW for each RAM).
+The grid has met1 rails, vertical met4 straps and horizontal met5 straps across the whole width. There are 134 ``VDD`` straps and 134 ``VSS`` straps, 3.2 um wide, alternating every 13.6 um, the lowest ``VSS`` at y = 17.44 um and the lowest ``VDD`` at y = 31.04 um. Because met5 is the top metal, the chip cannot feed the grid over the block's area. Each strap end is a pin 4 um long on the east and west edges, 268 for each net, and the chip must connect every one of them on both edges. The static IR drop limit of 3% of 1.8 V is all the block's own and is judged from these pins, so the chip grid must deliver 1.8 V at them. Sign-off of this layout measured 0.26% on ``VDD`` and 0.26% on ``VSS``, worst at constant RAM 0 (estimates, typical RAM model with 5 mW for each RAM).
 
 Clocks and resets
 -----------------
@@ -162,14 +162,14 @@ The block's clock trees are inside the models. The mean clock arrival at the blo
      - ``clk``, mean and range over 32,026 registers
      - ``pclk``, mean over 90 registers
    * - ss
-     - 5.206 ns, 4.881 to 5.721 ns
-     - 1.257 ns
+     - 4.875 ns, 4.595 to 5.166 ns
+     - 1.132 ns
    * - tt
-     - 2.884 ns, 2.708 to 3.164 ns
-     - 0.688 ns
+     - 2.661 ns, 2.496 to 2.820 ns
+     - 0.623 ns
    * - ff
-     - 1.915 ns, 1.795 to 2.101 ns
-     - 0.461 ns
+     - 1.761 ns, 1.637 to 1.865 ns
+     - 0.419 ns
 
 Port budgets
 ------------
@@ -269,7 +269,7 @@ A ``PIXEL_RESUME`` write before the block is drained ends with ``apb_slverr`` an
 Open items
 ----------
 
-The block is not signed off. The release sign-off of this layout (sign-off-8) ends SIGNOFF OPEN with the electrical limits and the outline open, and every other check passes. The items below are those open in ``signoff/pending``, with the figures of this layout where the flow measures them.
+The block is not signed off. The release sign-off of this layout (sign-off-9) ends SIGNOFF OPEN with the outline goal alone open, and every other check passes. The items below are those open in ``signoff/pending``, with the figures of this layout.
 
 .. list-table::
    :header-rows: 1
@@ -280,17 +280,11 @@ The block is not signed off. The release sign-off of this layout (sign-off-8) en
    * - outline, and the floorplan check's outline rule
      - 10.706 mm2 against at most 7 mm2
      - the chip floorplan reserves the larger outline for both copies
-   * - stage margin after global route
-     - -2.453 ns against +0.481 ns, at the clock gate enables of the vertex temporaries (design review row ad)
-     - none, since the detailed route meets setup and the ECO ends at +0.156 ns
-   * - RC correlation
-     - layer R and C within 2% of extraction, but the estimated slack of the 1,000 worst endpoints up to 2.767 ns from the extracted slack against 0.288 ns (39.6% within)
-     - none, since the parasitics and models are taken from extraction
    * - global route overflow
-     - 8,034 gcell edges over capacity after repair
+     - 1,172 gcell edges over capacity after repair, 105% at worst on 0.1% of the die
      - none, since detailed routing closes it with no violation
-   * - electrical limits
-     - slew over the 1.5 ns limit at 3 pins at ss, worst 2.557 ns (1.785 ns at tt), on nets in the north band whose drivers are at their largest size
-     - none, since the nets are inside the block and its timing and models include their slew
+   * - RC correlation
+     - layer R and C within 4.1% of extraction, but the estimated slack of the 1,000 worst endpoints up to 0.894 ns from the extracted slack against 0.288 ns (91.6% within)
+     - none, since the parasitics and models are taken from extraction
 
-The minimum pulse width, the clock-pin slew, the spread of the port registers, DRC, LVS and the antennas are met on this layout at sign-off. Each RAM clock pin has a buffer chain of its own (design review row u). A trial layout of the same flow (clock-6) left one net over the antenna ratio at a RAM address pin (870.8 against 400), which the router's own check passes, so the chip's own antenna check should include the block's RAM input nets. The placement and clock tree stages meet their margins (+1.259 ns against +1.154 ns, and +0.907 ns against +0.769 ns).
+The stage margins, the minimum pulse width, the clock-pin slew, the spread of the port registers, the electrical limits at 1.0 ns of slew, DRC, LVS and the antennas are met on this layout at sign-off. Each RAM clock pin has a buffer chain of its own (design review row u). A trial layout of release 1.0's flow (clock-6) left one net over the antenna ratio at a RAM address pin (870.8 against 400), which the router's own check passes, so the chip's own antenna check should include the block's RAM input nets.

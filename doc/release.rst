@@ -1,6 +1,29 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is commit fbd2192. Its whole sign-off, ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder (sign-off-9, recorded in runs/), ends ``SIGNOFF OPEN zomba_srf (not signed off): 28 passed; open: goals``, and it recorded ``runs/signoff.csv``. The block is therefore not signed off, with the outline goal its only open sign-off item. Setup (+0.442 ns at ss) and hold (+0.058 ns) are met in both modes with extracted parasitics and 5% OCV, as are the electrical limits at 1.0 ns of slew, the clock checks, DRC, LVS, antennas, routing, IR drop (0.26% on each rail, estimates), equivalence, the testbench on RTL and netlists, coverage and mutants. The project's own checks pass too, the stage margins among them, with the endpoint correlation listed.
+
+Changes from 1.0:
+
+- the clock gates of the vertex file's fetch, input and temporary registers clock eight bits each, so each gate sits among its registers and the branch under it is short (an RTL change, design review row ad); the stage margin after global routing went from -2.453 to +0.626 ns;
+- the floorplan: the channels take their heights from a new measurement, the north band is planned and fenced over the strip east of the program RAM, the east strip is cut to 60 um so the pixel control region widens to 1,398 um, bank 3 has a strip at the region's foot, the program RAM keeps rows above it, the north pins spread over the band and the placer aims lower (rows v, y, z, aj, as); the global route's overflow fell from 8,034 to 1,172 gcell edges;
+- the global route's repair buffers long nets, keeps its closing sizing to failing paths and leaves hold to the ECO;
+- the ECO runs until the electrical limits hold, with a repeater for a net whose driver is at its largest size, and stops the flow on an electrical fault that it still sees (row af);
+- data slew is held to 1.0 ns in both modes in place of the library's 1.5 ns (row ag);
+- the RC table is scaled again by route-14's correlation, so every layer is within 4.1% of extraction;
+- no scan chain ends on a synchronizer's flop.
+
+Still open, each with its figure and cause, as ``signoff/pending`` lists them:
+
+- the outline: 10.706 mm2 against under 7 mm2, missed by four attempts; derived again without the north band's hot spot, the rule gives 10.580 mm2, and the pixel control region still overflows at the present outline;
+- the global route's 1,172 overflowing gcell edges, over the quad table at the foot of the pixel control region, which detailed routing closes with no violation;
+- the estimated slack of the 1,000 worst endpoints, 91.6% within 0.288 ns of the extracted slack and up to 0.894 ns apart, missed by three attempts in this release.
+
+The figures of every RAM path rest on the RAMs' typical-only timing view and are estimates.
+
 Release 1.0
 -----------
 

@@ -391,6 +391,15 @@ Runs
      - 1,172 gcell edges over at global route
      - 0 router violations
      - place +1.340, tree +1.031, global route +0.626 ns; layers within 4.1%, 91.6% of endpoints within 0.288 ns
+   * - sign-off-9
+     - release 1.1, commit fbd2192, route-18's layout
+     - ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder
+     - +0.442 (flow +0.468)
+     - 0
+     - +0.058 (flow +0.093)
+     - 1,172 gcell edges over at global route, routing passes
+     - DRC and LVS clean, 0 router violations
+     - SIGNOFF OPEN: 28 passed; the outline open; stage margins met; see ``signoff_9.rst``
 
 Commits: synth-1 and place-1 ran on the first versions of the two halves, before commit 41a4d5b; synth-2 on commit b7bd2ec and place-2 on commit 61eb6cd; grt-1 on the netlist of b7bd2ec with the stage scripts of commit 88320c8; bench-1 on commit 0b1f5d8.
 
@@ -406,7 +415,7 @@ route-3, bench-5, attempt-4, outline-1 and v1 to v8 ran on the RTL of commit 846
 
 band-1 to band-17 and route-9 to route-18 ran on 4 to 8 threads from the commits named in ``band.rst``; bench-6 is ``signoff run signoff/zomba_srf.toml --only lock,design,bench,coverage,mutants -j 2`` on the RTL of f7998c2.
 
-Records: ``band.rst`` (band-1 to band-17, route-9 to route-18), ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``, ``route_1.rst`` (with wA to wC), ``signoff_3.rst``, ``route_2.rst`` (with wD and wE), ``signoff_4.rst``, ``rtl_freeze.rst``, ``route_3.rst`` (with bench-5, attempt-4, outline-1 and v1 to v8), ``signoff_5.rst``, ``signoff_6.rst``.
+Records: ``band.rst`` (band-1 to band-17, route-9 to route-18), ``signoff_9.rst``, ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``, ``route_1.rst`` (with wA to wC), ``signoff_3.rst``, ``route_2.rst`` (with wD and wE), ``signoff_4.rst``, ``rtl_freeze.rst``, ``route_3.rst`` (with bench-5, attempt-4, outline-1 and v1 to v8), ``signoff_5.rst``, ``signoff_6.rst``.
 
 Sign-off excerpts
 -----------------

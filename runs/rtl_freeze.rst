@@ -47,7 +47,7 @@ Changes after the freeze
      - route-3's worst setup path (-0.628 ns) ran from the ``tx_ret_valid`` port to the clock gate of the texture edge's return register, whose clock arrives 2.5 ns before the mean latency that the port's input delay follows (design review row t). The testbench logs are unchanged.
    * - f7998c2, 3431e15
      - the fetch, input and temporary registers of the vertex file have one clock gate for each group of eight bits instead of one for each register (1,768 clock gates in place of 601)
-     - route-8's stage margin report after global routing: -2.453 ns against +0.481 ns on the paths from ``va_res_tag`` to the temporaries' gates, whose clock arrived about 1.6 ns before the registers' mean under two buffer levels (design review row ad). Route-11 met the margin at +0.718 ns. The testbench, coverage and mutant checks pass (bench-6), an independent review found the old and new module equal over 200,000 random cycles in two simulators, and the equivalence check proves route-18's netlist equal to the RTL. Synthesis gives 81,374 cells, of them 32,116 registers.
+     - route-8's stage margin report after global routing: -2.453 ns against +0.481 ns on the paths from ``va_res_tag`` to the temporaries' gates, whose clock arrived about 1.6 ns before the registers' mean under two buffer levels (design review row ad). Route-11 met the margin at +0.718 ns. The testbench, coverage and mutant checks pass (bench-6), an independent review found the old and new module equal over 200,000 random cycles in two simulators, and the equivalence check proves route-18's netlist equal to the RTL. Synthesis gives 77,899 cells, of them 32,116 registers (sign-off-9).
 
 Known reasons for a later change
 --------------------------------
