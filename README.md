@@ -19,7 +19,7 @@ Targets and results
 | core clock 104 MHz (9.615 ns) at ss_100C_1v60, 290 ps setup and 50 ps hold uncertainty, 5% OCV | setup met in both modes at every corner: +0.442 ns at ss on the extracted layout (+0.468 ns in the flow); minimum pulse width met | sign-off-9 |
 | hold at ss and ff | met at ss and ff: +0.058 ns (+0.093 ns in the flow) | sign-off-9 |
 | clock-pin slew 150 ps at tt, port registers within 0.5 ns of the mean clock arrival | met at every corner in both modes: clock-pin slew 137.6 ps at tt, port registers within 0.278 ns of the mean at ss; the 30 RAM clock pins have buffer chains of their own | sign-off-9 |
-| slew 1.0 ns (Specification: a tenth of the period, against the library's 1.5 ns), capacitance and fanout within the library's limits | met: worst slew 0.697 ns at ss, worst capacitance 18.3 of 27.6 fF at a RAM output, fanout met | sign-off-9 |
+| slew 1.0 ns, about a tenth of the period (Specification, Timing margins; the library allows 1.5 ns), capacitance and fanout within the library's limits | met: worst slew 0.697 ns at ss, worst capacitance 18.3 of 27.6 fF at a RAM output, fanout met | sign-off-9 |
 | setup margin 12% after placement (+1.154 ns) | +1.340 ns, met | route-18 |
 | setup margin 8% after the clock tree (+0.769 ns) | +1.031 ns, met | route-18 |
 | setup margin 5% after global route (+0.481 ns), zero at sign-off | +0.626 ns after global route, met; +0.468 ns on the flow's extraction of the final layout | route-18 |
