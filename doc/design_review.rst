@@ -229,7 +229,7 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
    * - v
      - The floorplan sizes the north band as if the strips beside and above the program RAM belonged to it (274,700 um2), but its fence leaves them out, so the band is planned at 0.50 and placed at 0.67, over the 0.66 of row r, with 589 overflowing gcell edges.
      - serious
-     - Done at commits 1d8965d and 97c993b. The fence takes the strip east of the program RAM, and the band is sized and reported over its fence's boxes, where route-17's floorplan plans it at 0.513 (0.63 on route-8's). The band's global route overflows at 883 edges on route-17, against most of route-8's 8,034.
+     - Done at commits 1d8965d and 97c993b. The fence takes the strip east of the program RAM, and the band is sized and reported over its fence's boxes, where route-17's floorplan plans it at 0.513 (0.63 on route-8's). The band's global route overflows at 24 gcell edges on route-18 (883 on route-17), where most of route-8's 8,034 lay.
      - route-3, band-1, route-17, sign-off-9
    * - w
      - The outline of 10.706 mm2 could not be traced to one input, because the Specification named the 7 mm2 attempt as the source of the demand and the settings another run, and the overflow count of route-3 differed between the stage's two global routes.
