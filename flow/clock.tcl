@@ -60,24 +60,23 @@ proc mean_register_arrival {clock} {
 }
 
 # Each RAM clock pin gets a chain of clock buffers of its own, fed from the
-# nearest ungated tree net that arrives early enough for the chain's first
-# stages (RAM_CLOCK_STAGE_DELAY each) and no more than RAM_CLOCK_MAX_EARLY
-# before the registers' mean. The last buffer stands
-# beside the pin. A tap over RAM_CLOCK_NEAR_UM away gets a first buffer at
-# the tap, so that the long wire hangs on a buffer of its own and not on
-# the tree. Buffers are then added beside the pin, a round at a time, until
-# the pin arrives within RAM_CLOCK_TOLERANCE of the mean. The pins come as
-# {iterm port ...}, disconnected.
+# ungated tree net within RAM_CLOCK_MAX_TAP_UM that needs the fewest buffers
+# to bring the pin to the registers' mean, and of those the nearest. A tap
+# over RAM_CLOCK_NEAR_UM away gets a head buffer there, so that the long
+# wire hangs on a buffer of its own and not on the tree. The last buffer
+# stands beside the pin, and delay buffers are added ahead of it, a round
+# at a time, until the pin arrives within RAM_CLOCK_TOLERANCE of the mean.
+# The pins come as {iterm port ...}, disconnected.
 proc place_beside {inst x y} {
   set master [$inst getMaster]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
 }
 
-proc new_ram_clock_buffer {} {
+proc new_ram_clock_buffer {master} {
   set block [ord::get_db_block]
   set name "ram_clock_buffer_[incr ::ram_clock_buffers]"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::RAM_CLOCK_BUFFER] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
@@ -89,6 +88,7 @@ proc ram_clock_buffers {pins} {
   set trees [dict create]
   set means [dict create]
   set chains {}
+  set taken {}
   foreach {iterm port} $pins {
     if {![dict exists $trees $port]} {
       dict set trees $port [ungated_tree_nets $port]
@@ -101,37 +101,51 @@ proc ram_clock_buffers {pins} {
     set best {}
     foreach candidate [dict get $trees $port] {
       lassign $candidate net arrival places
-      if {$arrival < $target - $::RAM_CLOCK_MAX_EARLY} {
+      if {$arrival < $target - $::RAM_CLOCK_MAX_EARLY || [$net getName] in $taken} {
+        continue
+      }
+      set drive [regexp -inline {\d+$} [[[[driver_of $net] getInst] getMaster] getName]]
+      if {$drive < $::RAM_CLOCK_MIN_TAP_DRIVE} {
         continue
       }
       foreach place $places {
         lassign $place px py
         set distance [expr {abs($px - $x) + abs($py - $y)}]
-        set stages [expr {[um $distance] > $::RAM_CLOCK_NEAR_UM ? 2 : 1}]
-        if {$arrival + $stages * $::RAM_CLOCK_STAGE_DELAY > $target + $::RAM_CLOCK_TOLERANCE} {
+        if {[um $distance] > $::RAM_CLOCK_MAX_TAP_UM} {
           continue
         }
-        if {$best eq {} || $distance < [lindex $best 2]} {
-          set best [list $net $arrival $distance $px $py]
+        set earliest [expr {$arrival + $::RAM_CLOCK_TAP_DELAY}]
+        set far [expr {[um $distance] > $::RAM_CLOCK_NEAR_UM}]
+        if {$far} {
+          set earliest [expr {$earliest + $::RAM_CLOCK_STAGE_DELAY + [um $distance] * $::RAM_CLOCK_WIRE_DELAY / 1000.0}]
+        }
+        if {$earliest > $target + $::RAM_CLOCK_TOLERANCE} {
+          continue
+        }
+        set short [expr {$target - $::RAM_CLOCK_TOLERANCE - $earliest}]
+        set buffers [expr {1 + $far + max(0, int(ceil($short / $::RAM_CLOCK_STAGE_DELAY)))}]
+        if {$best eq {} || $buffers < [lindex $best 5] || ($buffers == [lindex $best 5] && $distance < [lindex $best 2])} {
+          set best [list $net $arrival $distance $px $py $buffers]
         }
       }
     }
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    if {$best eq {} || [um [lindex $best 2]] > $::RAM_CLOCK_MAX_TAP_UM} {
+    if {$best eq {}} {
       error "no ungated tree net of $port within $::RAM_CLOCK_MAX_TAP_UM um of $name"
     }
     lassign $best net arrival distance px py
+    lappend taken [$net getName]
 
     # the last buffer stands just outside the RAM's halo, level with the pin
     set macro [[$iterm getInst] getBBox]
     set gap [dbu [expr {$::MACRO_ROWS_HALO_X + 5.0}]]
     set bx [expr {$x - [$macro xMin] < [$macro xMax] - $x ? [$macro xMin] - $gap : [$macro xMax] + $gap}]
-    set last [new_ram_clock_buffer]
+    set last [new_ram_clock_buffer $::RAM_CLOCK_BUFFER]
     place_beside $last $bx $y
     $iterm connect [[$last findITerm X] getNet]
     set head $last
     if {[um $distance] > $::RAM_CLOCK_NEAR_UM} {
-      set head [new_ram_clock_buffer]
+      set head [new_ram_clock_buffer $::RAM_CLOCK_HEAD_BUFFER]
       place_beside $head $px $py
       [$last findITerm A] connect [[$head findITerm X] getNet]
     }
@@ -152,7 +166,7 @@ proc ram_clock_buffers {pins} {
         continue
       }
       set input [[$last findITerm A] getNet]
-      set delay [new_ram_clock_buffer]
+      set delay [new_ram_clock_buffer $::CLOCK_DELAY_BUFFER]
       place_beside $delay $bx $by
       [$last findITerm A] disconnect
       [$delay findITerm A] connect $input

@@ -162,14 +162,28 @@ set ECO_CLOCK_PIN_SLEW 0.22
 set ECO_CLOCK_SPREAD 0.35
 set CLOCK_DELAY_BUFFER sky130_fd_sc_hd__clkbuf_2
 set CLOCK_PIN_SLEW_ROUNDS 4
-# RAM clock buffer chains (flow/clock.tcl)
-set RAM_CLOCK_BUFFER sky130_fd_sc_hd__clkbuf_8
+# RAM clock buffer chains (flow/clock.tcl). The head buffer at a far tap
+# drives up to 600 um of wire, the last buffer drives the RAM clock pin
+# (0.007 pF), and the delay buffers between them (CLOCK_DELAY_BUFFER) drive
+# only the next buffer beside them.
+set RAM_CLOCK_HEAD_BUFFER sky130_fd_sc_hd__clkbuf_8
+set RAM_CLOCK_BUFFER sky130_fd_sc_hd__clkbuf_4
 set RAM_CLOCK_MAX_TAP_UM 600.0
 set RAM_CLOCK_NEAR_UM 100.0
 set RAM_CLOCK_MAX_EARLY 2.0
 set RAM_CLOCK_TOLERANCE 0.1
-# one clkbuf_8 at the slow corner, as the chains of the tree stage measured
-set RAM_CLOCK_STAGE_DELAY 0.4
+# Delays at the slow corner, as the tree stage measured them: 0.23 to
+# 0.47 ns for the buffer on the tap, which sees the tree's slew, 0.16 to
+# 0.22 ns for each further buffer, and about 0.5 ns per mm for the head's
+# wire.
+set RAM_CLOCK_TAP_DELAY 0.4
+set RAM_CLOCK_STAGE_DELAY 0.2
+set RAM_CLOCK_WIRE_DELAY 0.5
+# A chain loads its tap with its first input and wire. On route-18, chains
+# on two nets that a clkbuf_1 and a clkbuf_2 drive made every register below
+# them up to 0.29 ns later. Taps are therefore driven by a clock cell of
+# size 4 or more, and each feeds one chain.
+set RAM_CLOCK_MIN_TAP_DRIVE 4
 set RAM_CLOCK_ROUNDS 8
 
 # ECO on the routed database
