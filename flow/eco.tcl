@@ -4,7 +4,7 @@ read_db $RESULTS_DIR/5_route.odb
 set ::clock_tree_built 1
 read_mode_constraints func
 set_dont_use $DONT_USE_CELLS
-set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_placement_padding -masters [concat [lindex $TIE_LOW 0] $NPC_PAD_MASTERS] -left $CELL_PAD_CONB -right $CELL_PAD_CONB
 set block [ord::get_db_block]
 

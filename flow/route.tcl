@@ -2,7 +2,7 @@ source flow/common.tcl
 read_db $RESULTS_DIR/5_1_grt.odb
 set ::clock_tree_built 1
 read_mode_constraints func
-set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
 # An overflowing global route is still routed in detail, so that the later
 # stages and sign-off run on real wires. The overflow and the violations

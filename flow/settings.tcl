@@ -219,6 +219,12 @@ set NPC_PAD_MASTERS {sky130_fd_sc_hd__and2_0}
 
 # routing
 set SIGNAL_LAYERS {met1 met2 met3 met4}
+# The detailed router lays clock trunks on met3 and met4 wherever their
+# guides lie. Given the whole signal range, the global router put long
+# trunks on met1 and met2, and the estimates on its routes, which price each
+# layer by its own resistance, had registers clocked 0.57 ns later than
+# extracted (route-18). The global router is held to the trunks' layers.
+set CLOCK_MIN_ROUTING_LAYER met3
 set GRID_LAYERS {met1 met4 met5}
 # met1 and met2 also reach the cell pins, so they keep more tracks back
 set GRT_LAYER_ADJUSTMENTS {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
