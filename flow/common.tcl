@@ -6,6 +6,7 @@ file mkdir $RESULTS_DIR/reports
 source $SETUP_DIR/platform.tcl
 source $SETUP_DIR/cells.tcl
 source flow/settings.tcl
+source tools/estimate.tcl
 
 # slow corner with the highest wire RC for setup, fast with the lowest for
 # hold; the RAMs have a typical view only

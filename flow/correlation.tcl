@@ -11,6 +11,8 @@ file delete -force $RESULTS_DIR/reports/rc_correlation.txt
 read_db $routed_db
 set ::clock_tree_built 1
 read_mode_constraints func
+# the global-route stage's own estimate set-up
+estimate_from_rules
 set block [ord::get_db_block]
 set layers {met1 met2 met3 met4}
 

@@ -2,6 +2,8 @@ source flow/common.tcl
 read_db $RESULTS_DIR/4_cts.odb
 set ::clock_tree_built 1
 read_mode_constraints func
+# estimates on the global routes foretell the extraction (tools/estimate.tcl)
+estimate_from_rules
 set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_placement_padding -masters [lindex $TIE_LOW 0] -left $CELL_PAD_CONB -right $CELL_PAD_CONB
