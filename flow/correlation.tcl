@@ -79,6 +79,10 @@ if {[catch {estimate_parasitics -global_routing} message]} {
   set estimate placement
   estimate_parasitics -placement
 }
+# port budgets on the estimated wires, as the stage before routing has them
+read_mode_constraints func
+estimate_from_rules
+estimate_parasitics -$estimate
 set estimated_slack {}
 foreach pin [sta::endpoints] {
   dict set estimated_slack [get_full_name $pin] [get_property $pin slack_max]
@@ -166,6 +170,8 @@ write_spef -nets [dict keys $candidates] $layer_spef
 
 # extracted timing
 read_spef $spef
+# and on the extracted wires, as the ECO and sign-off have them
+read_mode_constraints func
 set extracted_slack {}
 foreach pin [sta::endpoints] {
   set slack [get_property $pin slack_max]

@@ -25,7 +25,12 @@ if {![file exists $congestion_report]} {
 set overflow [listed_violations $congestion_report]
 puts "global route: $overflow gcell edges listed over capacity"
 
-# timing on the global routes, and its repair
+# timing on the global routes, and its repair. Port budgets count from the
+# register nearest the mean clock arrival, which the wires move, so the
+# constraints are read again on the routes.
+estimate_parasitics -global_routing
+read_mode_constraints func
+estimate_from_rules
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
