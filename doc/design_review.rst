@@ -289,8 +289,8 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
    * - ah
      - The RAM clock pins are delayed by chains of up to about eight ``clkbuf_8`` each, about 150 buffers in all, where a tap deeper in the tree or smaller buffers give the same arrival with less power and area.
      - minor
-     - Not taken. The tree was not rebuilt in this change, and the chains meet the clock limits.
-     - route-8
+     - Done at commit a3445fb. Each RAM clock pin taps the ungated tree where the fewest buffers bring it to the registers' mean, on a net that a clock cell of size 4 or more drives and with one chain to a net, and the chain is a ``clkbuf_8`` head at a far tap, ``clkbuf_2`` delay buffers and a ``clkbuf_4`` beside the pin. The chains fall from 155 ``clkbuf_8`` (2,133 um2, 1.86 mW) to 136 buffers (974 um2, 1.36 mW), and the tree stage's skew from 0.484 to 0.284 ns, since chains no longer load weak tree nets. The ECO then adds 752 more hold buffers, so sign-off's power falls only from 304.8 to 304.5 mW (route-19 against route-18).
+     - route-18, route-19
    * - ai
      - The outline was set from channel demand measured with the hot spots in place, so it may be larger than the demand without them needs.
      - minor
@@ -329,8 +329,8 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
    * - ap
      - The program RAM stands over the first RAM column and moves east with the array, so the core west of it (373 x 478 um) and the rows above it (683 x 61 um), about 220,000 um2, lie in no fence, and the band's fence is 8% smaller than at equal strips.
      - serious
-     - Not taken in this release. Route-18's band, placed at 0.554 in its fence, overflows at 24 gcell edges, so the loss does not show on its route. A later change can place the RAM 60 um from the west edge and give the corner to the band or the pixel control region.
-     - route-17, route-18
+     - Tried, not taken. Given to the pixel control region (quad-5), the corner left the global route at 2,715 gcell edges over capacity against 1,172 and setup after placement at +0.417 ns against +1.340 ns, and in the fenced arrangements quad-1 to quad-4 it served the column of the quad input and header queue without removing the hot spot. Route-18's arrangement stays, so the corner stays outside the fences. Moving the RAM 60 um from the west edge was not tried, since it would move the RAM's port 0 pins away from the sequencer.
+     - route-17, route-18, quad-1 to quad-5
    * - aq
      - Two settings comments did not match the runs: the band's overflow on route-17 (975 edges, not none) and the placer's target density, which the two large fences override with their own.
      - minor
@@ -346,7 +346,22 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
      - serious
      - Done at commit 4797e6e. A strip of 27.6 um at the region's foot belongs to bank 3, and the global route's overflow fell from 3,536 to 1,172 edges (route-18).
      - route-17, route-18
+   * - at
+     - The bank wires that run up the first column gap turn into the pixel control region at its foot, where the quad table stands, a unit that talks to the rest in 7-bit slot numbers. The region is not ordered by data flow, with the bank-facing units at the foot and the gap's mouth and the quad table and sequencer above them.
+     - serious
+     - Tried, not taken. Eight arrangements were judged at global route (quad-1 to quad-8): fenced columns and rows by data flow, the bank-facing units in a row at the foot, the sequencer in a row of its own, the corner west of the program RAM, routability-driven placement and density caps over the hot spot. The nets through the worst gcells are the quad table's own and its links to the sequencer and the texture and operand paths, not bank buses, and each arrangement moved the hot spot with the table's read and decode logic. Fences raised the overflow four to six times, and none reached fewer edges at a lower peak with the stage margins met. Route-18's arrangement stays, and the overflow stays listed with its cause.
+     - quad-1 to quad-8, route-19
+   * - au
+     - The misses of the endpoint correlation were put down to the quad table and to causes spread over banks and ports, without a class for each and a fix at its cause before the target was called missed.
+     - serious
+     - Done, and the target stays listed. Route-18's 84 misses were split net by net into clock and data parts and classed: clock trunks that the global router laid on met1 and met2 (26), a layer other than the guide's (25), the overflow at the quad table (18), capacitance from local wire density (8), short nets priced at whole gcells (5) and one detour; ECO nets and vias explained none. The global router now lays clock trunks on met3 and met4 only, the global-route stage and the correlation estimate from the kit's extraction rules, and both read the constraints again on the estimated wires, so port budgets count from a register chosen with wires. On route-20 95.0% of the endpoints lie within 0.288 ns (largest 0.604 ns), against 90.8% on route-19, and all 50 misses are pessimistic: the rules-based estimate puts about 9% more capacitance than extracted on long single-layer nets (56% of the difference) and the detailed router lays nets on other layers than their guides (57%, partly offset by the clock). Holding long nets to met3 and met4 and a larger met2 adjustment were tried and cost setup or overflow.
+     - route-18, P1, P2, corr-1, corr-2, route-20
+   * - av
+     - Sign-off's power on the workload rose from 290.2 mW (sign-off-8) to 304.8 mW (sign-off-9) without a stated cause, while the RAM clock chains of row ah were left.
+     - minor
+     - Explained, and row ah taken. Sign-off's per-instance power of the two runs puts the rise in the clock network: 1,532 more clock buffers and inverters (+14.0 mW) and 1,167 more clock gates (+3.4 mW), which come from the vertex file's gates by eight bits (row ad), while the RAM chains drew 1.9 mW. With row ah, sign-off's power on route-19 is 304.5 mW.
+     - sign-off-8, sign-off-9, route-19
 
 The planned cell count of about 85,000 and the outline under 7 mm2 cannot both be met with the real macro size. The plan gives the outline precedence and corrects the count after the trial synthesis (Specification, Outline and vertex threads).
 
-Rows j to l show that no floorplan inside the block targets (an outline under 7 mm2 set by 55% starting utilization, signals on met1 to met4, the interfaces on their edges) has the tracks that the data flow needs. Neither review found one, and the what-ifs w21 to w33 agree. The fourth attempt made the changes of rows d to g, m and n together with a new arrangement of the RAMs, and still needed 103.7% of the capacity at 6.722 mm2 (attempt-4), so the outline is now set from measured wire demand at 10.706 mm2, where the route is clean (route-3). Rows s to aa come from an independent review of that arrangement, which was given the requirements, the plan and the Specification. Rows af to ai come from the review of release 1.0, rows aj to ao from an independent review of the change that answered it (the grouped clock gates of the vertex file and the new region sizes), which found the RTL change equal to the old RTL over 200,000 random cycles in two simulators, rows ap to ar from an independent review of the east strip's arrangement, and row as from route-17's congestion report.
+Rows j to l show that no floorplan inside the block targets (an outline under 7 mm2 set by 55% starting utilization, signals on met1 to met4, the interfaces on their edges) has the tracks that the data flow needs. Neither review found one, and the what-ifs w21 to w33 agree. The fourth attempt made the changes of rows d to g, m and n together with a new arrangement of the RAMs, and still needed 103.7% of the capacity at 6.722 mm2 (attempt-4), so the outline is now set from measured wire demand at 10.706 mm2, where the route is clean (route-3). Rows s to aa come from an independent review of that arrangement, which was given the requirements, the plan and the Specification. Rows af to ai come from the review of release 1.0, rows aj to ao from an independent review of the change that answered it (the grouped clock gates of the vertex file and the new region sizes), which found the RTL change equal to the old RTL over 200,000 random cycles in two simulators, rows ap to ar from an independent review of the east strip's arrangement, row as from route-17's congestion report, and rows at to av from the review of release 1.1.

@@ -408,7 +408,7 @@ Clock tree
 
 The ``clk`` tree is built from the ``clk`` pin by the tree builder, with the clock gates as branch points that it balances against the ungated branches. Its limits at the slow corner follow sign-off: 0.24 ns of slew at a register clock pin, which is sign-off's 150 ps at the typical corner scaled by the 1.60 that sign-off-6 measured between the two corners, a leaf aim of 0.19 ns, and 0.45 ns of skew, which keeps every port register inside sign-off's 0.5 ns about the mean. The ``pclk`` tree serves the APB front end alone.
 
-The RAM clock pins are not sinks of the tree. Each of the 30 gets a chain of ``clkbuf_8`` buffers of its own. The chain is fed from the nearest ungated tree net that arrives early enough for its first buffers, and its last buffer stands beside the pin. A tap more than 100 um away gets a first buffer at the tap, so the long wire never loads the tree. Buffers are added beside the pin until it arrives within 0.1 ns of the registers' mean arrival. Hung on the nearest register leaf instead, as before, the pins of route-4 lay up to 1.1 mm from it, which gave those leaves 4 ns of slew and failed the minimum pulse width of the registers beside them.
+The RAM clock pins are not sinks of the tree. Each of the 30 gets a chain of clock buffers of its own, fed from the ungated tree net within 600 um that needs the fewest buffers to bring the pin to the registers' mean arrival, and of those the nearest. A tap must be driven by a clock buffer or inverter of size 4 or more and feeds one chain, because chains on weak tree nets made the registers below them up to 0.29 ns late. A tap more than 100 um away gets a ``clkbuf_8`` at the tap, so the long wire never loads the tree, and a ``clkbuf_4`` stands beside the pin. ``clkbuf_2`` delay buffers are added ahead of it until the pin arrives within 0.1 ns of the registers' mean arrival. The chain's arrival is planned with 0.4 ns for the buffer on the tap, 0.2 ns for each further buffer and 0.5 ns per mm of head wire, as the tree stage measured them at the slow corner. Hung on the nearest register leaf instead, as before, the pins of route-4 lay up to 1.1 mm from it, which gave those leaves 4 ns of slew and failed the minimum pulse width of the registers beside them.
 
 After the tree is built, and again on the extracted route in the ECO, every clock pin over its slew target is mended by the next larger size of the clock buffer, inverter or clock gate that drives it, and of its own driver in turn where it is already the largest. The targets are 0.20 ns at the tree stage and 0.22 ns in the ECO, under the 0.24 ns above.
 
@@ -699,6 +699,8 @@ Correlation
 ~~~~~~~~~~~
 
 The RC table of the flow release must keep the pre-route resistance and capacitance of each layer within 10% of extraction, and the estimated slack of the 1,000 worst endpoints within 3% of the period (0.29 ns) of the extracted slack. The measured correlation is given in the run record that sets the RC table.
+
+Placement and the clock tree estimate wires from the RC table. The global-route stage estimates them from the kit's slow-corner extraction rules, since the table priced nets inside one or two gcells at whole gcells (up to 1.6 times their extracted capacitance) and clock trunks by their guides' layers. The global router lays clock trunks on met3 and met4 only, where the detailed router puts them, and the constraints are read again on the estimated wires, so that port budgets count from the register nearest the mean clock arrival with wires. The correlation reads the estimate the same way. The rules give one set of wires for both corners, so the fast corner is estimated at slow-corner wires until extraction, and the global-route stage repairs setup only.
 
 Protocol models
 ---------------
