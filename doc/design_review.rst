@@ -359,9 +359,14 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
    * - av
      - Sign-off's power on the workload rose from 290.2 mW (sign-off-8) to 304.8 mW (sign-off-9) without a stated cause, while the RAM clock chains of row ah were left.
      - minor
-     - Explained, and row ah taken. Sign-off's per-instance power of the two runs puts the rise in the clock network: 1,532 more clock buffers and inverters (+14.0 mW) and 1,167 more clock gates (+3.4 mW), which come from the vertex file's gates by eight bits (row ad), while the RAM chains drew 1.9 mW. With row ah, sign-off's power on route-19 is 304.5 mW.
-     - sign-off-8, sign-off-9, route-19
+     - Explained, and row ah taken. Sign-off's per-instance power of the two runs puts the rise in the clock network: 1,532 more clock buffers and inverters (+14.0 mW) and 1,167 more clock gates (+3.4 mW), which come from the vertex file's gates by eight bits (row ad), while the RAM chains drew 1.9 mW. With row ah, sign-off's power is 304.5 mW on route-19 and 304.7 mW on route-20, the release layout (sign-off-10).
+     - sign-off-8, sign-off-9, route-19, sign-off-10
+   * - aw
+     - Sign-off's extraction puts 6 to 18% more capacitance than the flow's on the clock trunks and 6 to 8% more on some long data nets, so the release layout's worst setup path, a clock-gating check of the texture edge unit, reads +0.138 ns at sign-off against +0.449 ns in the flow, more than the ECO's setup margin of 0.15 ns covers.
+     - minor
+     - Not taken in this release. Sign-off passes, and over all nets sign-off's figure is at or under the flow's (median 0.86). The trunks came out the same way on release 1.1's layout (sign-off-9). A later release can measure the ratio per class of net and either raise the ECO's margin for paths with long trunk branches or extract the trunks in the flow as sign-off does.
+     - sign-off-9, sign-off-10
 
 The planned cell count of about 85,000 and the outline under 7 mm2 cannot both be met with the real macro size. The plan gives the outline precedence and corrects the count after the trial synthesis (Specification, Outline and vertex threads).
 
-Rows j to l show that no floorplan inside the block targets (an outline under 7 mm2 set by 55% starting utilization, signals on met1 to met4, the interfaces on their edges) has the tracks that the data flow needs. Neither review found one, and the what-ifs w21 to w33 agree. The fourth attempt made the changes of rows d to g, m and n together with a new arrangement of the RAMs, and still needed 103.7% of the capacity at 6.722 mm2 (attempt-4), so the outline is now set from measured wire demand at 10.706 mm2, where the route is clean (route-3). Rows s to aa come from an independent review of that arrangement, which was given the requirements, the plan and the Specification. Rows af to ai come from the review of release 1.0, rows aj to ao from an independent review of the change that answered it (the grouped clock gates of the vertex file and the new region sizes), which found the RTL change equal to the old RTL over 200,000 random cycles in two simulators, rows ap to ar from an independent review of the east strip's arrangement, row as from route-17's congestion report, and rows at to av from the review of release 1.1.
+Rows j to l show that no floorplan inside the block targets (an outline under 7 mm2 set by 55% starting utilization, signals on met1 to met4, the interfaces on their edges) has the tracks that the data flow needs. Neither review found one, and the what-ifs w21 to w33 agree. The fourth attempt made the changes of rows d to g, m and n together with a new arrangement of the RAMs, and still needed 103.7% of the capacity at 6.722 mm2 (attempt-4), so the outline is now set from measured wire demand at 10.706 mm2, where the route is clean (route-3). Rows s to aa come from an independent review of that arrangement, which was given the requirements, the plan and the Specification. Rows af to ai come from the review of release 1.0, rows aj to ao from an independent review of the change that answered it (the grouped clock gates of the vertex file and the new region sizes), which found the RTL change equal to the old RTL over 200,000 random cycles in two simulators, rows ap to ar from an independent review of the east strip's arrangement, row as from route-17's congestion report, rows at to av from the review of release 1.1, and row aw from sign-off-10.

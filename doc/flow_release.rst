@@ -1,7 +1,7 @@
 Flow release
 ============
 
-zomba-srf is the first block through the team's sky130hd flow, so its technology set-up, cell lists, RC table and stage margins are the defaults of later blocks. The tools and their versions are given in the Tools document (tools/). The figures below are those of sign-off-9's layout, release 1.1, unless a row names another run.
+zomba-srf is the first block through the team's sky130hd flow, so its technology set-up, cell lists, RC table and stage margins are the defaults of later blocks. The tools and their versions are given in the Tools document (tools/). The figures below are those of route-20, the layout of release 1.2 (sign-off-10), unless a row names another run.
 
 Technology set-up
 -----------------
@@ -25,7 +25,10 @@ Technology set-up
      - per-layer R and C of a minimum-width wire with a neighbour on every other track on both sides, between the layers below and above, and the via resistances. Each layer's C is then scaled by the ratios of extracted to table C that the correlation measured, on route-5 and again on route-14 (met1 0.879, met2 0.951, met3 0.729, met4 0.734). The slow corner takes the maximum rules and the fast corner the minimum
    * - layers
      - technology LEF
-     - signals on met1 to met4, met5 for the power grid only
+     - signals on met1 to met4, met5 for the power grid only; the global router lays clock trunks on met3 and met4 only
+   * - estimates on the global routes
+     - the kit's slow-corner extraction rules (``rules.openrcx.sky130A.max.calibre``)
+     - read by the router's estimator in the global-route stage and in the correlation (tools/), since the table priced nets inside one or two gcells at whole gcells, up to 1.6 times their extracted capacitance. The rules hold one set of wires for both corners, so placement and the clock tree keep the table, and the global-route stage repairs setup alone
 
 Cell lists
 ----------
@@ -92,10 +95,10 @@ The settings of every stage are in ``flow/settings.tcl``, ordered by stage, with
      - ``clkbuf_16`` root; clock-pin slew limit 0.24 ns, leaf aim 0.19 ns and skew limit 0.45 ns at ss; hold repair margin 0.1 ns after the tree
      - sign-off's 150 ps at tt scaled by the measured 1.60 between tt and ss; the skew limit keeps port registers inside sign-off's 0.5 ns spread (clock-2)
    * - RAM clock pins
-     - a ``clkbuf_8`` chain each, fed from the ungated tree, within 0.1 ns of the registers' mean arrival
-     - hung on the nearest register leaf the pins gave 4 ns of slew and failed the pulse width (sign-off-6, clock-3)
+     - a chain each, from the ungated tree net that needs the fewest buffers (driven by a clock cell of size 4 or more, one chain to a net): a ``clkbuf_8`` at a far tap, ``clkbuf_2`` delay buffers and a ``clkbuf_4`` beside the pin, within 0.1 ns of the registers' mean arrival
+     - hung on the nearest register leaf the pins gave 4 ns of slew and failed the pulse width (sign-off-6, clock-3); chains of ``clkbuf_8`` from the nearest tap took 155 buffers and made registers on weak taps up to 0.29 ns late, where these take 136 (route-18 against route-19)
    * - global route repair
-     - electrical repair with the ECO's margins, then setup alone, with the repair's closing sizing kept to failing paths; hold is left to the ECO
+     - the constraints read again on the estimated wires, electrical repair with the ECO's margins, then setup alone, with the repair's closing sizing kept to failing paths; hold is left to the ECO
      - the closing sizing took 0.35 ns and the hold repair 4,522 buffers and 0.19 ns (route-15, route-16); route-17 met the stage margin at +0.679 ns
    * - ECO
      - up to eight rounds on fresh extractions; setup to 0.15 ns, hold to 0.01 ns, slew and capacitance 20% under their limits, repeaters on wires over 1 mm and on nets whose drivers are at their largest size, a clock buffer ahead of any branch 0.35 ns early, clock pins to 0.22 ns at ss; the flow stops on an electrical fault that the last round leaves unless it is listed
@@ -109,7 +112,7 @@ Stage margins and correlation
 
 The Specification asks for 12% of the period as setup slack after placement, 8% after the clock tree, 5% after global route and zero at sign-off, and for the RC table to keep each layer's R and C within 10% of extraction and the estimated slack of the 1,000 worst endpoints within 3% of the period. ``make margins`` and ``make correlation`` measure them on every run.
 
-.. list-table:: Measured on route-18, the layout of release 1.1
+.. list-table:: Measured on route-20, the layout of release 1.2
    :header-rows: 1
 
    * - figure
@@ -120,24 +123,24 @@ The Specification asks for 12% of the period as setup slack after placement, 8% 
      - +1.340 ns, met
    * - setup after the clock tree
      - +0.769 ns
-     - +1.031 ns, met
+     - +0.981 ns, met
    * - setup after global route
      - +0.481 ns
-     - +0.626 ns, met (hold there -0.178 ns, left to the ECO)
+     - +0.486 ns, met (hold there -0.075 ns, left to the ECO)
    * - setup on the extracted final layout
      - 0
-     - +0.468 ns in the flow (hold +0.093 ns), +0.442 ns at sign-off (hold +0.058 ns)
+     - +0.449 ns in the flow (hold +0.069 ns), +0.138 ns at sign-off (hold +0.042 ns), where sign-off's extraction puts 6 to 18% more capacitance on the clock trunks (design review row aw)
    * - extracted over table C, met1 to met4
      - 0.90 to 1.10
-     - 1.041, 1.022, 0.963, 1.001, met
+     - 1.036, 1.033, 0.962, 0.979, met
    * - extracted over table R, met1 to met4
      - 0.90 to 1.10
-     - 0.998, 0.995, 0.999, 1.000, met
+     - 0.998, 0.996, 0.999, 1.000, met
    * - estimated slack of the 1,000 worst endpoints within 0.288 ns of extracted
      - every endpoint
-     - 91.6% within, largest difference 0.894 ns, mean 0.004 ns; not met (route-14: 86.1%, route-17: 93.9%)
+     - 95.0% within, largest difference 0.604 ns, mean -0.038 ns; not met (route-18: 91.6%, 0.894 ns)
    * - clock arrival, estimated against extracted
      -
-     - 5.892 against 5.319 ns
+     - 5.377 against 5.340 ns (route-18: 5.892 against 5.319 ns)
 
-The scaled table meets the layer correlation, and the stage margins are met, but the estimate of the worst endpoints is not. Most of the endpoints outside 0.288 ns are in the quad table, whose estimates are optimistic where the global route still overflows at the foot of the pixel control region (1,172 gcell edges), and the rest are spread over the banks and ports with no common cause that these runs found. Later blocks should start from the scaled table and check both figures again on their own first clean route (``make correlation``).
+The scaled table meets the layer correlation, and the stage margins are met, but the estimate of the worst endpoints is not. Route-18's misses were classed net by net (``runs/correlation.rst``): clock trunks that the global router laid on met1 and met2, nets that the detailed router laid on other layers than their guides, the overflow at the quad table, and short nets priced at whole gcells. The clock trunk layers, the estimate from the extraction rules and the constraints read on the wires took the figure from 90.8% to 95.0%. Every miss left is pessimistic: the rules put about 9% more capacitance than extracted on long single-layer nets, and some nets guided on met1 and met2 are laid on met3 and met4. Later blocks should start from this set-up and check both figures again on their own first clean route (``make correlation``).

@@ -3,7 +3,7 @@ Integration
 
 zomba-srf is delivered as a routed hard block, ``zomba_srf``, placed twice on the chip. It connects to the rasterizer and ROP on its west edge, the pixel ALU on its east edge, the texture unit on its south edge, and the vertex ALU, vertex fetch and vertex output on its north edge, and it is programmed over APB. The port behaviour is given in the Interface document and the block's construction in the Specification. These notes give the views that the chip takes and what the chip must provide and keep.
 
-The views of this version are built from the final database of route-18 (release 1.1, commit fbd2192), and the figures in these notes are of that layout unless another run is named. The block is not signed off, and its open items are listed at the end.
+The views of this version are built from the final database of route-20 (release 1.2, commit 1ff6c09), and the figures in these notes are of that layout unless another run is named. The block is not signed off, and its open items are listed at the end.
 
 Hand-off views
 --------------
@@ -55,22 +55,22 @@ Each corner is extracted and modelled in a session that loads only that corner's
      - clock-to-output of the outputs
      - ``pa_op_valid``
    * - ss
-     - 4.595 to 5.166 ns
-     - 1.122 to 1.145 ns
-     - 2.284 to 8.943 ns
-     - 8.592 ns
+     - 4.583 to 5.143 ns
+     - 1.120 to 1.151 ns
+     - 2.251 to 9.244 ns
+     - 8.588 ns
    * - tt
-     - 2.496 to 2.820 ns
-     - 0.618 to 0.626 ns
-     - 1.192 to 4.842 ns
-     - 4.629 ns
+     - 2.516 to 2.816 ns
+     - 0.622 to 0.631 ns
+     - 1.178 to 4.931 ns
+     - 4.624 ns
    * - ff
-     - 1.637 to 1.865 ns
-     - 0.413 to 0.423 ns
-     - 0.783 to 3.154 ns
-     - 2.997 ns
+     - 1.657 to 1.864 ns
+     - 0.416 to 0.424 ns
+     - 0.777 to 3.185 ns
+     - 2.993 ns
 
-The RAMs have a typical Liberty view only, which every corner uses. Every slack of a path that starts or ends at a RAM is therefore an estimate, and so are the models' minimum period and pulse width of ``clk``. The ss model asks for a period of at least 9.148 ns and a high pulse of at least 2.298 ns on ``clk`` (estimates), which the 9.615 ns clock meets. No port arc passes through a RAM. The RAM clock pins arrive inside the range of the register clock pins, so both ends of the ``clk`` tree paths are registers and do not rest on the RAM model.
+The RAMs have a typical Liberty view only, which every corner uses. Every slack of a path that starts or ends at a RAM is therefore an estimate, and so are the models' minimum period and pulse width of ``clk``. The ss model asks for a period of at least 9.172 ns and a high pulse of at least 2.283 ns on ``clk`` (estimates), which the 9.615 ns clock meets. No port arc passes through a RAM. The RAM clock pins arrive inside the range of the register clock pins, so both ends of the ``clk`` tree paths are registers and do not rest on the RAM model.
 
 Outline and pins
 ----------------
@@ -118,7 +118,7 @@ The 250 x 250 um square in the northeast corner (x from 2676.63 um, y from 3408.
 Power grid
 ----------
 
-The grid has met1 rails, vertical met4 straps and horizontal met5 straps across the whole width. There are 134 ``VDD`` straps and 134 ``VSS`` straps, 3.2 um wide, alternating every 13.6 um, the lowest ``VSS`` at y = 17.44 um and the lowest ``VDD`` at y = 31.04 um. Because met5 is the top metal, the chip cannot feed the grid over the block's area. Each strap end is a pin 4 um long on the east and west edges, 268 for each net, and the chip must connect every one of them on both edges. The static IR drop limit of 3% of 1.8 V is all the block's own and is judged from these pins, so the chip grid must deliver 1.8 V at them. Sign-off of this layout measured 0.26% on ``VDD`` and 0.26% on ``VSS``, worst at constant RAM 0 (estimates, typical RAM model with 5 mW for each RAM).
+The grid has met1 rails, vertical met4 straps and horizontal met5 straps across the whole width. There are 134 ``VDD`` straps and 134 ``VSS`` straps, 3.2 um wide, alternating every 13.6 um, the lowest ``VSS`` at y = 17.44 um and the lowest ``VDD`` at y = 31.04 um. Because met5 is the top metal, the chip cannot feed the grid over the block's area. Each strap end is a pin 4 um long on the east and west edges, 268 for each net, and the chip must connect every one of them on both edges. The static IR drop limit of 3% of 1.8 V is all the block's own and is judged from these pins, so the chip grid must deliver 1.8 V at them. Sign-off of this layout measured 0.263% on ``VDD`` and 0.261% on ``VSS``, worst at constant RAM 0 (estimates, typical RAM model with 5 mW for each RAM).
 
 Clocks and resets
 -----------------
@@ -162,14 +162,14 @@ The block's clock trees are inside the models. The mean clock arrival at the blo
      - ``clk``, mean and range over 32,026 registers
      - ``pclk``, mean over 90 registers
    * - ss
-     - 4.875 ns, 4.595 to 5.166 ns
-     - 1.132 ns
+     - 4.884 ns, 4.583 to 5.143 ns
+     - 1.134 ns
    * - tt
-     - 2.661 ns, 2.496 to 2.820 ns
-     - 0.623 ns
+     - 2.666 ns, 2.516 to 2.816 ns
+     - 0.625 ns
    * - ff
-     - 1.761 ns, 1.637 to 1.865 ns
-     - 0.419 ns
+     - 1.765 ns, 1.657 to 1.864 ns
+     - 0.420 ns
 
 Port budgets
 ------------
@@ -269,7 +269,7 @@ A ``PIXEL_RESUME`` write before the block is drained ends with ``apb_slverr`` an
 Open items
 ----------
 
-The block is not signed off. The release sign-off of this layout (sign-off-9) ends SIGNOFF OPEN with the outline goal alone open, and every other check passes. The items below are those open in ``signoff/pending``, with the figures of this layout.
+The block is not signed off. The release sign-off of this layout (sign-off-10) ends SIGNOFF OPEN with the outline goal alone open, and every other check passes. The items below are those open in ``signoff/pending``, with the figures of this layout.
 
 .. list-table::
    :header-rows: 1
@@ -281,10 +281,10 @@ The block is not signed off. The release sign-off of this layout (sign-off-9) en
      - 10.706 mm2 against at most 7 mm2
      - the chip floorplan reserves the larger outline for both copies
    * - global route overflow
-     - 1,172 gcell edges over capacity after repair, 105% at worst on 0.1% of the die
+     - 1,062 gcell edges over capacity after repair, 105% at worst on 0.1% of the die
      - none, since detailed routing closes it with no violation
    * - RC correlation
-     - layer R and C within 4.1% of extraction, but the estimated slack of the 1,000 worst endpoints up to 0.894 ns from the extracted slack against 0.288 ns (91.6% within)
+     - layer R and C within 3.8% of extraction, but the estimated slack of the 1,000 worst endpoints up to 0.604 ns from the extracted slack against 0.288 ns (95.0% within, every miss pessimistic)
      - none, since the parasitics and models are taken from extraction
 
 The stage margins, the minimum pulse width, the clock-pin slew, the spread of the port registers, the electrical limits at 1.0 ns of slew, DRC, LVS and the antennas are met on this layout at sign-off. Each RAM clock pin has a buffer chain of its own (design review row u). A trial layout of release 1.0's flow (clock-6) left one net over the antenna ratio at a RAM address pin (870.8 against 400), which the router's own check passes, so the chip's own antenna check should include the block's RAM input nets.

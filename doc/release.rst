@@ -1,6 +1,26 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 1ff6c09. Its whole sign-off, ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder (sign-off-10, recorded in runs/), ends ``SIGNOFF OPEN zomba_srf (not signed off): 28 passed; open: goals``, and it recorded ``runs/signoff.csv``. The block is therefore not signed off, with the outline goal its only open sign-off item. Setup (+0.138 ns at ss) and hold (+0.042 ns) are met in both modes with extracted parasitics and 5% OCV, as are the electrical limits at 1.0 ns of slew, the clock checks, DRC, LVS, antennas, routing, IR drop (0.26% on each rail, estimates), equivalence, the testbench on RTL and netlists, coverage and mutants. The project's own checks pass too, the stage margins among them, with the endpoint correlation listed. The RTL is that of release 1.1.
+
+Changes from 1.1:
+
+- the RAM clock pins tap the clock tree where the fewest buffers bring them to the registers' mean, on strong tree nets only, with smaller delay buffers: 136 buffers in place of 155 ``clkbuf_8``, and the tree stage's skew falls from 0.484 to 0.284 ns (design review row ah); the ECO adds about 750 more hold buffers, and sign-off's power is 304.7 mW against 304.8 mW;
+- the global router lays clock trunks on met3 and met4, where the detailed router puts them, so the estimated clock arrival is within 0.04 ns of the extraction (0.57 ns before);
+- the global-route stage and the correlation estimate wires from the kit's extraction rules, and read the constraints again on the estimated wires, so port budgets count from a register chosen with wires; the endpoint correlation rises from 91.6% to 95.0% within 0.288 ns (design review row au);
+- eight arrangements of the pixel control region were judged at global route and none was taken (row at, ``runs/quad.rst``); the region keeps release 1.1's arrangement, and the overflow is 1,062 gcell edges against 1,172.
+
+Still open, each with its figure and cause, as ``signoff/pending`` lists them:
+
+- the outline: 10.706 mm2 against under 7 mm2, missed by four attempts; derived again without the north band's hot spot, the rule gives 10.580 mm2, and the pixel control region still overflows at the present outline;
+- the global route's 1,062 overflowing gcell edges, over the quad table's read and decode logic, which detailed routing closes with no violation;
+- the estimated slack of the 1,000 worst endpoints, 95.0% within 0.288 ns of the extracted slack and up to 0.604 ns apart, every miss pessimistic.
+
+Sign-off's setup slack fell from +0.442 to +0.138 ns, while the flow's own extraction gives +0.449 ns: sign-off's extraction puts 6 to 18% more capacitance on the clock trunks and some long nets of the new worst path, a clock-gating check of the texture edge unit (row aw). The figures of every RAM path rest on the RAMs' typical-only timing view and are estimates.
+
 Release 1.1
 -----------
 

@@ -103,6 +103,32 @@ Port budgets count from the register nearest the mean clock arrival, which the s
 
 Two further fixes for the layer class were tried on route-18 and not taken: holding the 751 nets over 800 um to met3 and met4 before global routing kept 99.8% of their wire there and gave 98.3% within, but the final setup fell from +0.676 to +0.326 ns; a met2 adjustment of 0.5 gave 97.5% and 3,081 edges over capacity.
 
-All of corr-2's 50 misses are pessimistic: 24 reset and set recovery checks of the vertex sequencer, 14 registers of pixel slice 2 on the texture return, 6 of bank 0, two ``pa_op_tag`` outputs and four single ones.
+Route-20, the whole flow of commit 1ff6c09 from synthesis at eight threads, gives the same layout as corr-2 to the last figure (95.0% within, largest 0.604 ns, every layer within 3.8% of the table), and is the layout of release 1.2.
+
+All of corr-2's 50 misses are pessimistic: 24 reset and set recovery checks of the vertex sequencer, 14 registers of pixel slice 2 on the texture return, 6 of bank 0, two ``pa_op_tag`` outputs and four single ones. They were split again by swapping one class of nets at a time from the extraction into the estimate and timing again (the split adds up to the estimate and the extraction exactly):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - share of the summed difference (-17.03 ns)
+     - main cause of
+   * - same layers as the guide, capacitance estimated high
+     - 55.6%
+     - 38 endpoints (all 24 recovery checks, 8 of slice 2)
+   * - guide on met1 or met2, detailed route on met3 or met4
+     - 40.0%
+     - 7
+   * - guide on met3 or met4, detailed route lower
+     - 16.8%
+     - 5
+   * - clock nets
+     - -8.6%
+     - none
+   * - short nets, detours and the interaction of classes
+     - -3.9%
+     - none
+
+On these paths the estimate from the rules puts 12% more capacitance than the extraction on wires of the same layers and length (one slice 2 net: 283 um of met3 guide, 278 um of met3 wire, 101 against 100 ohm and 47.8 against 37.8 fF). Over the design the median is 1.05 on met1, 1.08 on met2, 1.09 on met3 and 1.02 on met4, and repeater chains of 280 to 550 um hops add it up stage by stage. A per-layer correction of the rules' estimate would mend the first class, but the estimator takes no scale with its rules: a layer table marked as fitted and the table's crowding factors left this net at 47.8 fF on route-20, and a plain layer table set after the rules ends them. The layer changes come from the detailed router, which swapped layers between long nets both ways (3,651 up, 4,917 down) while met1 and met2 kept the same share of wire. Holding long nets to their layers was the fix tried above.
 
 Not run: sign-off on P1, P2, corr-1 and corr-2, and fast-corner hold on estimates from the rules before routing.

@@ -400,6 +400,51 @@ Runs
      - 1,172 gcell edges over at global route, routing passes
      - DRC and LVS clean, 0 router violations
      - SIGNOFF OPEN: 28 passed; the outline open; stage margins met; see ``signoff_9.rst``
+   * - quad-1 to quad-8
+     - route-18's netlist and floorplan with the pixel control region arranged eight ways (``quad.rst``)
+     - global route
+     - +0.583 at best (quad-8)
+     - 0
+     - not repaired
+     - 1,079 to 7,158 gcell edges over at global route, 104% to 152% at worst
+     - not routed
+     - none better than route-18 with the stage margins met
+   * - route-19
+     - commit a3445fb (RAM clock chains, design review row ah)
+     - final (GDS), ``make correlation``
+     - +0.441
+     - 0
+     - +0.098
+     - 1,049 gcell edges over at global route
+     - 0 router violations
+     - place +1.340, tree +0.981, global route +0.617 ns; 90.8% of endpoints within 0.288 ns; sign-off's slack, electrical, clocks and crossings checks pass (+0.452 / +0.085 ns)
+   * - corr-1, corr-2
+     - route-19's tree with the clock trunk layers and the estimate from the extraction rules (corr-1), and with the constraints read on the wires (corr-2, ``correlation.rst``)
+     - final (GDS), ``make correlation``
+     - +0.225, +0.449
+     - 0
+     - +0.099, +0.069
+     - 1,056 and 1,062 gcell edges over at global route
+     - 0 router violations
+     - global route +0.490 and +0.486 ns; 96.5% and 95.0% of endpoints within 0.288 ns
+   * - route-20
+     - commit 1ff6c09 (the flow of release 1.2)
+     - final (GDS), ``make correlation``, ``make views``
+     - +0.449
+     - 0
+     - +0.069
+     - 1,062 gcell edges over at global route
+     - 0 router violations
+     - place +1.340, tree +0.981, global route +0.486 ns; layers within 3.8%, 95.0% of endpoints within 0.288 ns; views agree
+   * - sign-off-10
+     - release 1.2, commit 1ff6c09, route-20's layout
+     - ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder
+     - +0.138 (flow +0.449)
+     - 0
+     - +0.042 (flow +0.069)
+     - 1,062 gcell edges over at global route, routing passes
+     - DRC and LVS clean, 0 router violations
+     - SIGNOFF OPEN: 28 passed; the outline open; stage margins met; see ``signoff_10.rst``
 
 Commits: synth-1 and place-1 ran on the first versions of the two halves, before commit 41a4d5b; synth-2 on commit b7bd2ec and place-2 on commit 61eb6cd; grt-1 on the netlist of b7bd2ec with the stage scripts of commit 88320c8; bench-1 on commit 0b1f5d8.
 
@@ -415,7 +460,7 @@ route-3, bench-5, attempt-4, outline-1 and v1 to v8 ran on the RTL of commit 846
 
 band-1 to band-17 and route-9 to route-18 ran on 4 to 8 threads from the commits named in ``band.rst``; bench-6 is ``signoff run signoff/zomba_srf.toml --only lock,design,bench,coverage,mutants -j 2`` on the RTL of f7998c2.
 
-Records: ``band.rst`` (band-1 to band-17, route-9 to route-18), ``signoff_9.rst``, ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``, ``route_1.rst`` (with wA to wC), ``signoff_3.rst``, ``route_2.rst`` (with wD and wE), ``signoff_4.rst``, ``rtl_freeze.rst``, ``route_3.rst`` (with bench-5, attempt-4, outline-1 and v1 to v8), ``signoff_5.rst``, ``signoff_6.rst``.
+Records: ``signoff_10.rst``, ``quad.rst`` (quad-1 to quad-8), ``correlation.rst`` (corr-1, corr-2, route-19, route-20), ``band.rst`` (band-1 to band-17, route-9 to route-18), ``signoff_9.rst``, ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``, ``route_1.rst`` (with wA to wC), ``signoff_3.rst``, ``route_2.rst`` (with wD and wE), ``signoff_4.rst``, ``rtl_freeze.rst``, ``route_3.rst`` (with bench-5, attempt-4, outline-1 and v1 to v8), ``signoff_5.rst``, ``signoff_6.rst``.
 
 Sign-off excerpts
 -----------------

@@ -5,38 +5,38 @@ zomba-srf is the shader register file pair of a 130 nm graphics processor, built
 
 ![routed layout](runs/layout.png)
 
-**The block is not signed off.** Release 1.1 is commit fbd2192. Its whole sign-off, `make signoff SIGNOFF_ARGS=--record` from an empty build folder (sign-off-9), ends SIGNOFF OPEN: 28 checks pass, and only the outline goal is open. It recorded `runs/signoff.csv`. Release 1.0 (commit 4999f5f, sign-off-8) stays buildable from its own commit. Open, with figure and cause (the same rows stand in `signoff/pending`):
+**The block is not signed off.** Release 1.2 is commit 1ff6c09. Its whole sign-off, `make signoff SIGNOFF_ARGS=--record` from an empty build folder (sign-off-10), ends SIGNOFF OPEN: 28 checks pass, and only the outline goal is open. It recorded `runs/signoff.csv`. Releases 1.1 (commit fbd2192, sign-off-9) and 1.0 (commit 4999f5f, sign-off-8) stay buildable from their own commits. Open, with figure and cause (the same rows stand in `signoff/pending`):
 
 - **Outline**, a target missed by four attempts: 10.706 mm2 (2926.63 x 3658.29 um) against under 7 mm2. No arrangement of the RAMs under 7 mm2 at 55% starting utilization has the routing tracks that the data flow needs (at 6.722 mm2 the global route needs 103.7% of met1 to met4; Specification, Track budget), so the block is laid out at the smallest 1.25:1 outline whose channels stay under 90% of their measured demand. Derived again from the global route without the north band's hot spot, that rule gives 10.580 mm2, and the pixel control region still overflows at 10.706 mm2, so the outline stays. The floorplan check's outline rule fails with it.
-- **Global route overflow**: 1,172 gcell edges over capacity after the global route's repair (105% at worst, 0.1% of the die; 8,034 in release 1.0), over the quad table at the foot of the pixel control region, where the wires of the first column gap turn into it. Detailed routing closes them with no violation. Three arrangements in this release missed zero (`runs/band.rst`).
-- **Estimated against extracted slack** of the 1,000 worst endpoints: 91.6% within 0.288 ns, up to 0.894 ns apart (39.6% and 2.767 ns in release 1.0), mostly quad table endpoints whose estimate is optimistic where the global route overflows. Every layer's R and C is within 4.1% of the RC table.
+- **Global route overflow**: 1,062 gcell edges over capacity after the global route's repair (105% at worst, 0.1% of the die; 1,172 in release 1.1), over the quad table's read and decode logic where it faces the sequencer and the texture and operand paths. Eight arrangements of the pixel control region in this release moved the hot spot with that logic and none removed it (`runs/quad.rst`). Detailed routing closes the overflow with no violation.
+- **Estimated against extracted slack** of the 1,000 worst endpoints: 95.0% within 0.288 ns, up to 0.604 ns apart (91.6% and 0.894 ns in release 1.1), every miss pessimistic: the estimate from the kit's extraction rules puts about 9% more capacitance than extracted on long single-layer nets, and the detailed router lays some nets on other layers than their guides (`runs/correlation.rst`). Every layer's R and C is within 3.8% of the RC table.
 
 Targets and results
 -------------------
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 104 MHz (9.615 ns) at ss_100C_1v60, 290 ps setup and 50 ps hold uncertainty, 5% OCV | setup met in both modes at every corner: +0.442 ns at ss on the extracted layout (+0.468 ns in the flow); minimum pulse width met | sign-off-9 |
-| hold at ss and ff | met at ss and ff: +0.058 ns (+0.093 ns in the flow) | sign-off-9 |
-| clock-pin slew 150 ps at tt, port registers within 0.5 ns of the mean clock arrival | met at every corner in both modes: clock-pin slew 137.6 ps at tt, port registers within 0.278 ns of the mean at ss; the 30 RAM clock pins have buffer chains of their own | sign-off-9 |
-| slew 1.0 ns, about a tenth of the period (Specification, Timing margins; the library allows 1.5 ns), capacitance and fanout within the library's limits | met: worst slew 0.697 ns at ss, worst capacitance 18.3 of 27.6 fF at a RAM output, fanout met | sign-off-9 |
-| setup margin 12% after placement (+1.154 ns) | +1.340 ns, met | route-18 |
-| setup margin 8% after the clock tree (+0.769 ns) | +1.031 ns, met | route-18 |
-| setup margin 5% after global route (+0.481 ns), zero at sign-off | +0.626 ns after global route, met; +0.468 ns on the flow's extraction of the final layout | route-18 |
+| core clock 104 MHz (9.615 ns) at ss_100C_1v60, 290 ps setup and 50 ps hold uncertainty, 5% OCV | setup met in both modes at every corner: +0.138 ns at ss on the extracted layout (+0.449 ns in the flow, whose extraction puts less capacitance on the clock trunks; design review row aw); minimum pulse width met | sign-off-10 |
+| hold at ss and ff | met at ss and ff: +0.042 ns (+0.069 ns in the flow) | sign-off-10 |
+| clock-pin slew 150 ps at tt, port registers within 0.5 ns of the mean clock arrival | met at every corner in both modes: clock-pin slew 136.4 ps at tt, port registers within 0.315 ns of the mean at ss; the 30 RAM clock pins have buffer chains of their own, 136 buffers in all (155 in release 1.1) | sign-off-10 |
+| slew 1.0 ns, about a tenth of the period (Specification, Timing margins; the library allows 1.5 ns), capacitance and fanout within the library's limits | met: worst slew 0.714 ns at ss, worst capacitance 19.1 of 27.6 fF at a RAM output, fanout met | sign-off-10 |
+| setup margin 12% after placement (+1.154 ns) | +1.340 ns, met | route-20 |
+| setup margin 8% after the clock tree (+0.769 ns) | +0.981 ns, met | route-20 |
+| setup margin 5% after global route (+0.481 ns), zero at sign-off | +0.486 ns after global route, met; +0.449 ns on the flow's extraction of the final layout, +0.138 ns at sign-off | route-20, sign-off-10 |
 | outline about 1.25:1, 55% starting utilization, under 7 mm2 | 2926.63 x 3658.29 um, 10.706 mm2, 1.250:1, 20.7% starting utilization; missed by four attempts (at 6.722 mm2 the global route needs 103.7% of the capacity), and the outline is set from measured wire demand | attempt-4, route-3, route-12 |
-| about 85,000 cells, VERTEX_THREADS 1 to 5 | 77,899 synthesized cells at VERTEX_THREADS = 3 | sign-off-9 |
-| 250 x 250 um northeast keep-out | clear of cells and of met1 to met4 | route-18 (floorplan check) |
-| full scan in 24 chains | 24 chains of 1,319 to 1,339 flops, the pclk flops behind a lockup latch; every chain shifts in simulation | route-18 (`make scan-sim`) |
+| about 85,000 cells, VERTEX_THREADS 1 to 5 | 77,899 synthesized cells at VERTEX_THREADS = 3 | sign-off-10 |
+| 250 x 250 um northeast keep-out | clear of cells and of met1 to met4 | route-20 (floorplan check) |
+| full scan in 24 chains | 24 chains of 1,319 to 1,339 flops, the pclk flops behind a lockup latch; every chain shifts in simulation | route-20 (`make scan-sim`) |
 | no control output unknown after reset | known from the fourth clk edge in the RTL and the synthesized netlist | `make four-state` |
-| pixel issue at least 95% of one quad instruction per two cycles | 99.27% | sign-off-9 |
-| vertex issue at least 95% of min(n,4)/4 | 97.83% | sign-off-9 |
-| coverage at least 90% of lines and branches, mutants caught | 100% of 1,045 lines and 362 branches; 30 of 30 mutants, 20 of 20 in control logic | sign-off-9 |
-| DRC, LVS and antennas clean, routed with no router violation | DRC, LVS and antennas clean; 0 router violations after detailed routing and after the ECO; the global route leaves 1,172 gcell edges over capacity, which detailed routing closes | sign-off-9 |
-| static IR drop 3% per rail, each RAM taken as 5 mW | 0.26% on VDD and 0.26% on VSS (estimates, typical RAM model) | sign-off-9 |
-| pre-route layer R and C within 10% of extraction | C 1.041, 1.022, 0.963 and 1.001 of the table on met1 to met4, R 0.995 to 1.000; met | route-18 (`make correlation`) |
-| estimated slack of the 1,000 worst endpoints within 3% of the period (0.288 ns) of extracted | 91.6% within, largest difference 0.894 ns; not met after three attempts (route-14, route-17, route-18) | route-18 (`make correlation`) |
+| pixel issue at least 95% of one quad instruction per two cycles | 99.27% | sign-off-10 |
+| vertex issue at least 95% of min(n,4)/4 | 97.83% | sign-off-10 |
+| coverage at least 90% of lines and branches, mutants caught | 100% of 1,045 lines and 362 branches; 30 of 30 mutants, 20 of 20 in control logic | sign-off-10 |
+| DRC, LVS and antennas clean, routed with no router violation | DRC, LVS and antennas clean; 0 router violations after detailed routing and after the ECO; the global route leaves 1,062 gcell edges over capacity, which detailed routing closes | sign-off-10 |
+| static IR drop 3% per rail, each RAM taken as 5 mW | 0.263% on VDD and 0.261% on VSS (estimates, typical RAM model) | sign-off-10 |
+| pre-route layer R and C within 10% of extraction | C 1.036, 1.033, 0.962 and 0.979 of the table on met1 to met4, R 0.996 to 1.000; met | route-20 (`make correlation`) |
+| estimated slack of the 1,000 worst endpoints within 3% of the period (0.288 ns) of extracted | 95.0% within, largest difference 0.604 ns, every miss pessimistic; not met after three fixes in this release (clock trunk layers, estimates from the extraction rules, port budgets read on the wires) and two tried (`runs/correlation.rst`) | route-20 (`make correlation`) |
 
-Figures come from the runs in the run table of `runs/`, which names the commit of each: route-18 is the layout that the release run built, and sign-off-9 is the release's whole sign-off. Slacks that end at or start from a RAM pin are estimates, because the RAMs have a typical Liberty view only.
+Figures come from the runs in the run table of `runs/`, which names the commit of each: route-20 is the layout that the release run built, and sign-off-10 is the release's whole sign-off. Sign-off's power on the workload is 304.7 mW at tt (304.8 mW in release 1.1). Slacks that end at or start from a RAM pin are estimates, because the RAMs have a typical Liberty view only.
 
 Building
 --------
@@ -74,6 +74,6 @@ Status
 
 Done: specification, protocol models, reference model, full RTL, testbench, constraints by mode, synthesis, floorplan, placement, scan, a clock tree designed for the floorplan (Specification, Clock tree), global and detailed routing with no router violation, the post-route ECO on extracted parasitics, fill, GDS, the hand-off views and their check, the flow release, the correlation record, the scan shift simulation, the four-state check and the stage margin script. The block is flat, so no flat timing across levels is needed.
 
-RTL freeze: declared at commit 846f677 with VERTEX_THREADS = 3 and a 2926.63 x 3658.29 um die (10.706 mm2), with two later changes and their reasons in the run record of the freeze: the texture return registers (42dbc0f), and the clock gates of the vertex file grouped by eight bits (f7998c2, 3431e15), whose reason is route-8's stage margin report after global routing (-2.453 ns). The freeze stands again at commit fbd2192 with 77,899 synthesized cells.
+RTL freeze: declared at commit 846f677 with VERTEX_THREADS = 3 and a 2926.63 x 3658.29 um die (10.706 mm2), with two later changes and their reasons in the run record of the freeze: the texture return registers (42dbc0f), and the clock gates of the vertex file grouped by eight bits (f7998c2, 3431e15), whose reason is route-8's stage margin report after global routing (-2.453 ns). The freeze stands again at commit fbd2192 with 77,899 synthesized cells, and release 1.2 (commit 1ff6c09) changes no RTL.
 
-Releases 1.0 and 1.1 are recorded in the Release notes (`doc/release.rst`). The open items are listed at the top of this file and in `signoff/pending`; the Design review gives every finding with its fix and run, and the ones not taken (rows ah and ap).
+Releases 1.0, 1.1 and 1.2 are recorded in the Release notes (`doc/release.rst`). The open items are listed at the top of this file and in `signoff/pending`; the Design review gives every finding with its fix and run, and the ones not taken (rows ap, at and aw).
