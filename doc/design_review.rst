@@ -289,7 +289,7 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
    * - ah
      - The RAM clock pins are delayed by chains of up to about eight ``clkbuf_8`` each, about 150 buffers in all, where a tap deeper in the tree or smaller buffers give the same arrival with less power and area.
      - minor
-     - Done at commit a3445fb. Each RAM clock pin taps the ungated tree where the fewest buffers bring it to the registers' mean, on a net that a clock cell of size 4 or more drives and with one chain to a net, and the chain is a ``clkbuf_8`` head at a far tap, ``clkbuf_2`` delay buffers and a ``clkbuf_4`` beside the pin. The chains fall from 155 ``clkbuf_8`` (2,133 um2, 1.86 mW) to 136 buffers (974 um2, 1.36 mW), and the tree stage's skew from 0.484 to 0.284 ns, since chains no longer load weak tree nets. The ECO then adds 752 more hold buffers, so sign-off's power falls only from 304.8 to 304.5 mW (route-19 against route-18).
+     - Done at commit a3445fb. Each RAM clock pin taps the ungated tree where the fewest buffers bring it to the registers' mean, on a net that a clock cell of size 4 or more drives and with one chain to a net, and the chain is a ``clkbuf_8`` head at a far tap, ``clkbuf_2`` delay buffers and a ``clkbuf_4`` beside the pin. The chains fall from 155 ``clkbuf_8`` (2,133 um2, 1.86 mW) to 136 buffers (974 um2, 1.36 mW), and the tree stage's skew from 0.484 to 0.284 ns, since chains no longer load weak tree nets. The ECO then adds 752 more hold buffers, so sign-off's power falls only from 304.8 to 304.5 mW (route-19 against route-18, ``runs/ram_clock.rst``).
      - route-18, route-19
    * - ai
      - The outline was set from channel demand measured with the hot spots in place, so it may be larger than the demand without them needs.

@@ -460,7 +460,7 @@ route-3, bench-5, attempt-4, outline-1 and v1 to v8 ran on the RTL of commit 846
 
 band-1 to band-17 and route-9 to route-18 ran on 4 to 8 threads from the commits named in ``band.rst``; bench-6 is ``signoff run signoff/zomba_srf.toml --only lock,design,bench,coverage,mutants -j 2`` on the RTL of f7998c2.
 
-Records: ``signoff_10.rst``, ``quad.rst`` (quad-1 to quad-8), ``correlation.rst`` (corr-1, corr-2, route-19, route-20), ``band.rst`` (band-1 to band-17, route-9 to route-18), ``signoff_9.rst``, ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``, ``route_1.rst`` (with wA to wC), ``signoff_3.rst``, ``route_2.rst`` (with wD and wE), ``signoff_4.rst``, ``rtl_freeze.rst``, ``route_3.rst`` (with bench-5, attempt-4, outline-1 and v1 to v8), ``signoff_5.rst``, ``signoff_6.rst``.
+Records: ``signoff_10.rst``, ``ram_clock.rst`` (route-19), ``quad.rst`` (quad-1 to quad-8), ``correlation.rst`` (corr-1, corr-2, route-19, route-20), ``band.rst`` (band-1 to band-17, route-9 to route-18), ``signoff_9.rst``, ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``, ``route_1.rst`` (with wA to wC), ``signoff_3.rst``, ``route_2.rst`` (with wD and wE), ``signoff_4.rst``, ``rtl_freeze.rst``, ``route_3.rst`` (with bench-5, attempt-4, outline-1 and v1 to v8), ``signoff_5.rst``, ``signoff_6.rst``.
 
 Sign-off excerpts
 -----------------
