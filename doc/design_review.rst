@@ -366,7 +366,62 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
      - minor
      - Not taken in this release. Sign-off passes, and over all nets sign-off's figure is at or under the flow's (median 0.86). The trunks came out the same way on release 1.1's layout (sign-off-9). A later release can measure the ratio per class of net and either raise the ECO's margin for paths with long trunk branches or extract the trunks in the flow as sign-off does.
      - sign-off-9, sign-off-10
+   * - ax
+     - A ``presetn`` that falls before a ``clk`` edge has sampled the request of a w write clears the request, so no commit happens and the held components stay held, while the first text said that the ``clk`` side always completes the commit.
+     - serious
+     - Done. The Interface's table gives both outcomes: the whole commit once the ``clk`` side has taken the request, and otherwise no effect with the components still held.
+     - ``test=reset_pclk`` (patched bench)
+   * - ay
+     - The commit is atomic only for an update written as x, y and z and then w with no other constant write between them. Interleaved updates of two constants, w written first, or writes in column order commit constants without their w, one after the other.
+     - serious
+     - Done. The Interface states the software rule for an update and the outcome of every other order, and the integration notes replace release 1.2's rule.
+     - ``test=apb`` and ``test=vertex`` (patched bench), mutants of the patched RTL
+   * - az
+     - The plan did not say what the testbench patch adds. The frozen runs write single components, so under the commit no reset meets a commit, and the model judges each word alone, so a torn constant would pass.
+     - serious
+     - Done. The Specification (ECO: constant commit) lists the patch's contents: the model's hold buffer and commit, the four components judged together, each outcome of the table, resets in each cycle of a two-cycle and a four-cycle commit, and a sustained run that updates constants under vertex programs.
+     - patched bench, coverage and mutants (``signoff run`` of the ECO's configuration)
+   * - ba
+     - The text said that x, y and z writes delay no pick and named the w write alone as ending after the commit, which is false where the write first commits another constant.
+     - minor
+     - Done. The Interface names the write that caused a commit and limits the claim to writes to the held constant.
+     - ``test=vertex`` (patched bench)
+   * - bb
+     - Read literally, the hold registers of constant k load at the request of a write that first commits constant j, so j's commit would write k's word.
+     - minor
+     - Done. The Specification states that they load after j's second commit cycle.
+     - ``test=apb`` (patched bench)
+   * - bc
+     - The text named the unit ``u_vertex.u_const``, which does not exist.
+     - minor
+     - Done. ``u_vertex/u_vertex_const``.
+     - the Specification
+   * - bd
+     - ``bench_vertex_issue_pct`` is measured in a window without APB traffic or constant reads, so it cannot show the commit's cost, and the Interface did not give the pick-to-operand latency needed to judge before and after at the ports.
+     - minor
+     - Done in part. The Interface gives the latency of two cycles. The workload figure is kept and the sustained constant run of the patched bench prints the issue rate under updates.
+     - ``test=workload``, patched ``test=vertex``
+   * - be
+     - Frozen placement counts every removed start cell, and the ECO removes the gates of the replaced logic.
+     - minor
+     - Done. The ECO's frozen table keeps ports, pins, pin order and outline, and a goal keeps the moved cells at zero.
+     - ``signoff run`` of the ECO's configuration (frozen, goals)
+   * - bf
+     - Joining the nearest chain does not say where: a ``clk`` flop placed after the lockup latch of a chain's ``pclk`` part breaks shift with ``pclk`` late and fails the chain-clock rule.
+     - minor
+     - Done. New flops go into the ``clk`` part of a chain, ahead of any lockup latch and never at its end, and the ECO writes its own chain listing.
+     - ``make eco-scan-sim`` (both ``pclk`` lags), ``make eco-floorplan-check``
+   * - bg
+     - The ECO's own checks were not named in the plan.
+     - minor
+     - Done. The Specification names them, and make signoff and CI run them.
+     - ``make eco-checks``, CI
+   * - bh
+     - After a reset of one domain, software cannot see held components: ``rst_n`` loses acknowledged writes and ``presetn`` leaves stale ones for the next commit.
+     - minor
+     - Done. The Interface and the integration notes tell software to write a constant whose update a reset may have cut again whole, w last, before any other.
+     - ``test=reset_clk``, ``test=reset_pclk`` (patched bench)
 
 The planned cell count of about 85,000 and the outline under 7 mm2 cannot both be met with the real macro size. The plan gives the outline precedence and corrects the count after the trial synthesis (Specification, Outline and vertex threads).
 
-Rows j to l show that no floorplan inside the block targets (an outline under 7 mm2 set by 55% starting utilization, signals on met1 to met4, the interfaces on their edges) has the tracks that the data flow needs. Neither review found one, and the what-ifs w21 to w33 agree. The fourth attempt made the changes of rows d to g, m and n together with a new arrangement of the RAMs, and still needed 103.7% of the capacity at 6.722 mm2 (attempt-4), so the outline is now set from measured wire demand at 10.706 mm2, where the route is clean (route-3). Rows s to aa come from an independent review of that arrangement, which was given the requirements, the plan and the Specification. Rows af to ai come from the review of release 1.0, rows aj to ao from an independent review of the change that answered it (the grouped clock gates of the vertex file and the new region sizes), which found the RTL change equal to the old RTL over 200,000 random cycles in two simulators, rows ap to ar from an independent review of the east strip's arrangement, row as from route-17's congestion report, rows at to av from the review of release 1.1, and row aw from sign-off-10.
+Rows j to l show that no floorplan inside the block targets (an outline under 7 mm2 set by 55% starting utilization, signals on met1 to met4, the interfaces on their edges) has the tracks that the data flow needs. Neither review found one, and the what-ifs w21 to w33 agree. The fourth attempt made the changes of rows d to g, m and n together with a new arrangement of the RAMs, and still needed 103.7% of the capacity at 6.722 mm2 (attempt-4), so the outline is now set from measured wire demand at 10.706 mm2, where the route is clean (route-3). Rows s to aa come from an independent review of that arrangement, which was given the requirements, the plan and the Specification. Rows af to ai come from the review of release 1.0, rows aj to ao from an independent review of the change that answered it (the grouped clock gates of the vertex file and the new region sizes), which found the RTL change equal to the old RTL over 200,000 random cycles in two simulators, rows ap to ar from an independent review of the east strip's arrangement, row as from route-17's congestion report, rows at to av from the review of release 1.1, row aw from sign-off-10, and rows ax to bh from an independent review of release 1.3's constant commit (the Interface and Specification text of the change), which was given the requirements, the plan and the change and worked each case of the Interface's table, a reset of each domain in each commit cycle, scan shift through the new flops and the commit against a vertex pick and a prefetch.

@@ -241,7 +241,7 @@ The block cannot stall the two ALU result streams, so both ALUs must keep the ru
 Software rules
 --------------
 
-Program words and vertex constants must be written only while no quad or vertex thread runs them, because a fetch or constant read that meets a write can see either word, and a constant written as four words can be read half old and half new. ``PIXEL_INPUTS`` must stay below the registers per quad in use. Quad input is open with four registers per quad after every reset of the ``clk`` domain, so the rasterizer must not send quads before the pixel program is loaded.
+Program words must be written only while no quad or vertex thread runs them, because a fetch that meets a write can see either word. In release 1.2 the same holds for vertex constants, since a constant written as four words can be read half old and half new. From release 1.3 a constant can be updated while vertex programs read it, by writing x, y and z in any order and w last with no other constant write in between (Interface, Constant commit), and a constant whose update a reset may have cut is written again whole before any other. ``PIXEL_INPUTS`` must stay below the registers per quad in use. Quad input is open with four registers per quad after every reset of the ``clk`` domain, so the rasterizer must not send quads before the pixel program is loaded.
 
 A change of the registers per quad (R) follows this sequence, which ties the new R to its program:
 

@@ -308,7 +308,16 @@ Host access to the RAMs
 
 Host requests reach ``u_regs`` one at a time through the APB handshake. A program access uses program RAM port 0 in a cycle without pixel fetch, so it never waits for the pixel half. When a program write names the word that the vertex prefetch reads in the same cycle, the prefetch is retried in the next cycle (``vfetch_taken`` low), so every fetch after the write sees the new word.
 
-A constant access takes port 0 of RAM c/2 at word 2k + (c mod 2) for one cycle, and the vertex pick skips one cycle so that no constant read meets it. A constant is written as four words and an instruction picked between them can read a mix of old and new components, so software writes programs and constants only while nothing runs them (Interface, Address map).
+In release 1.2 a constant access takes port 0 of RAM c/2 at word 2k + (c mod 2) for one cycle, and the vertex pick skips one cycle so that no constant read meets it. A constant is written as four words and an instruction picked between them can read a mix of old and new components, so software writes programs and constants only while nothing runs them (Interface, Address map).
+
+Constant commit (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 holds writes of x, y and z in ``u_vertex/u_vertex_const`` and writes a constant's RAM words only at the write of w (Interface, Constant commit). The hold buffer has an 8-bit index and three 32-bit components, each with a held flag. Each component and the index have a clock gate whose enable is the write that loads them. Where the write first commits another constant, they load only after that commit's second cycle. The flags and the commit state are the only new registers with a reset. The new flops join the scan chains nearest to them.
+
+A commit writes RAM 0 and RAM 1 through port 0 in two consecutive cycles, x and z at word 2k first and y and w at word 2k+1 second, with each word's write enable taken from its held flag. The pick is qualified one cycle ahead, so ``u_vertex_const`` tells the sequencer one cycle early which cycles its host accesses take. No pick falls in a commit cycle or in the cycle of a read, and x, y and z writes take no pick. A vertex instruction reads all four components of its constant at one pick edge, so it sees a constant whole from one side of a commit. A write to another constant while components are held commits those first, so no write is lost or applied to another constant. The commit sits behind the APB handshake in ``clk``, so it adds no port, clock or crossing.
+
+The change is an engineering change order on the routed database of release 1.2 (see `ECO: constant commit`_).
 
 Throughput
 ----------
@@ -701,6 +710,21 @@ Correlation
 The RC table of the flow release must keep the pre-route resistance and capacitance of each layer within 10% of extraction, and the estimated slack of the 1,000 worst endpoints within 3% of the period (0.29 ns) of the extracted slack. The measured correlation is given in the run record that sets the RC table.
 
 Placement and the clock tree estimate wires from the RC table. The global-route stage estimates them from the kit's slow-corner extraction rules, since the table priced nets inside one or two gcells at whole gcells (up to 1.6 times their extracted capacitance) and clock trunks by their guides' layers. The global router lays clock trunks on met3 and met4 only, where the detailed router puts them, and the constraints are read again on the estimated wires, so that port budgets count from the register nearest the mean clock arrival with wires. The correlation reads the estimate the same way. The rules give one set of wires for both corners, so the fast corner is estimated at slow-corner wires until extraction, and the global-route stage repairs setup only.
+
+ECO: constant commit
+--------------------
+
+Release 1.3 is release 1.2's routed database with the constant commit added by an engineering change order. The RTL, testbench and flow scripts of release 1.2 stay unchanged, so make rebuilds its database. The change is held in ``eco/const_commit``: a patch of the RTL, a patch of the testbench, and the layout script. Make applies the patches to a copy under the build folder and runs the ECO on the rebuilt database:
+
+#. The patched RTL is synthesized with the same script and settings as release 1.2, and every register input, clock-gate enable, RAM input and output port of the new netlist is compared with release 1.2's netlist by the structure of its fan-in cone. The points whose cone is new or different, with their cone sizes, give the size of the change and the ECO's own targets.
+#. The layout script reads release 1.2's final database, removes the fillers, copies the fan-in cone of each changed point from the new netlist (register, port and RAM names match, gate and net names do not) and removes the gates that then drive nothing.
+#. New flops become scan flops and join the scan chain nearest to them, in its ``clk`` part ahead of any lockup latch and never at its end, and flops that the patch drops leave their chains. A chain listing of the ECO's layout is written for the scan shift simulation and the checks. Each new clock gate takes its clock from the tree net that clocks the nearest gate of the same unit.
+#. New cells are placed on free sites beside their connections while every start cell is locked, only the nets whose pins changed are routed again, and setup, hold, slew and capacitance are repaired on the extracted layout.
+#. The layout is filled, extracted and written with its hand-off views, as in the base flow.
+
+The testbench patch teaches the reference model the hold buffer and the commit, judges the four components of every constant read together, and adds its cases inside the existing runs: each outcome of the Interface's table, resets of either domain in each cycle of a two-cycle and a four-cycle commit, and a sustained run that updates constants while vertex programs read them.
+
+The ECO has its own sign-off configuration with the same limits. Its frozen table starts at release 1.2's final layout and keeps the ports, pin shapes, pin order and outline. Its goals keep every start cell in place (no cell moved) and bound the cells added and removed and the nets routed again from the synthesized size of the change. The project's own checks run on the ECO's layout as on the base: the equivalence of its final netlist with the patched RTL, the scan shift simulation through all 24 chains, the four-state simulation of the patched RTL and its netlist, the floorplan and scan check, the final slack, and the views, whose abstract and pins must equal release 1.2's. make signoff runs them with both sign-off configurations, and CI runs the ECO's bench, coverage and mutants, the ECO stage and its equivalence.
 
 Protocol models
 ---------------
