@@ -216,6 +216,23 @@ signoff:
 	$(MAKE) flow-check floorplan-check equiv scan-sim four-state margins correlation views || status=1; \
 	exit $$status
 
+# Release 1.3's constant commit, as patches that make applies to a copy of
+# the frozen sources. The copy has its own design description.
+ECO := const_commit
+ECO_DIR := eco/$(ECO)
+ECO_COPY := $(BUILD)/eco/$(ECO)
+ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
+
+.PHONY: eco-copy
+eco-copy: $(ECO_COPY)/copy.stamp
+
+$(ECO_COPY)/copy.stamp: FORCE
+	$(call by_content,design.json $(RTL_FILES) $(sort $(wildcard tb/*)) $(ECO_PATCHES) scripts/eco_design.py,\
+	  rm -rf $(ECO_COPY)/rtl $(ECO_COPY)/tb $(ECO_COPY)/design.json && \
+	  cp -r rtl tb design.json $(ECO_COPY)/ && \
+	  for patch in $(ECO_PATCHES); do patch -d $(ECO_COPY) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done && \
+	  python3 scripts/eco_design.py --design $(ECO_COPY)/design.json --copy $(ECO_COPY) --out $(ECO_COPY)/design.json)
+
 # model checks, outside CI
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
