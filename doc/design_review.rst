@@ -399,8 +399,8 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
    * - bd
      - ``bench_vertex_issue_pct`` is measured in a window without APB traffic or constant reads, so it cannot show the commit's cost, and the Interface did not give the pick-to-operand latency needed to judge before and after at the ports.
      - minor
-     - Done in part. The Interface gives the latency of two cycles. The workload figure is kept and the sustained constant run of the patched bench prints the issue rate under updates.
-     - ``test=workload``, patched ``test=vertex``
+     - Done. The Interface gives the latency of two cycles. In the patched bench the workload run updates eight constants all the time while every vertex ALU instruction reads one of them, so ``bench_vertex_issue_pct`` includes the cost of the commits (96.64% against 97.83% without updates), and the vertex run bounds the gap that each commit leaves.
+     - patched ``test=workload`` and ``test=vertex``
    * - be
      - Frozen placement counts every removed start cell, and the ECO removes the gates of the replaced logic.
      - minor

@@ -716,10 +716,10 @@ ECO: constant commit
 
 Release 1.3 is release 1.2's routed database with the constant commit added by an engineering change order. The RTL, testbench and flow scripts of release 1.2 stay unchanged, so make rebuilds its database. The change is held in ``eco/const_commit``: a patch of the RTL, a patch of the testbench, and the layout script. Make applies the patches to a copy under the build folder and runs the ECO on the rebuilt database:
 
-#. The patched RTL is synthesized with the same script and settings as release 1.2, and every register input, clock-gate enable, RAM input and output port of the new netlist is compared with release 1.2's netlist by the structure of its fan-in cone. The points whose cone is new or different, with their cone sizes, give the size of the change and the ECO's own targets.
+#. The patched RTL is synthesized with the same script and settings as release 1.2, and every register input, clock-gate pin, RAM input and output port of the new netlist is compared with release 1.2's netlist by function: both netlists are simulated on the same 4,096 random patterns from matching register states. A point whose values differ is rebuilt from the new netlist, and a net whose values already exist in release 1.2's netlist and whose driver still stands in the layout is reused. Cone structure cannot serve, because any RTL change lets synthesis restructure and size the whole netlist anew (about 10,000 points differ in structure). The rebuilt points and their gates give the size of the change and the ECO's own targets. The random patterns only select what to rebuild, and the equivalence check of the final netlist proves the result.
 #. The layout script reads release 1.2's final database, removes the fillers, copies the fan-in cone of each changed point from the new netlist (register, port and RAM names match, gate and net names do not) and removes the gates that then drive nothing.
-#. New flops become scan flops and join the scan chain nearest to them, in its ``clk`` part ahead of any lockup latch and never at its end, and flops that the patch drops leave their chains. A chain listing of the ECO's layout is written for the scan shift simulation and the checks. Each new clock gate takes its clock from the tree net that clocks the nearest gate of the same unit.
-#. New cells are placed on free sites beside their connections while every start cell is locked, only the nets whose pins changed are routed again, and setup, hold, slew and capacitance are repaired on the extracted layout.
+#. New flops become scan flops and join the scan chain nearest to them, in its ``clk`` part ahead of any lockup latch and never at its end, and flops that the patch drops leave their chains. A chain listing of the ECO's layout is written for the scan shift simulation and the checks. Each new clock gate takes its clock from the nearest ungated leaf net of the tree that a clock buffer of size 4 or more drives, and drives its flops through clkbuf_4 leaves of up to 12 flops within 100 um, as the tree's own leaves do. The nearest gate of the constant unit hangs behind a clkbuf_1 delay buffer, and gates tapped there clocked the new flops 5.5 ns late.
+#. New cells are placed on free sites beside their connections while every start cell is locked, only the nets whose pins changed or that reach a new cell are routed again, and setup, hold, slew and capacitance are repaired on the extracted layout with every start cell held at its size, so that no start cell moves.
 #. The layout is filled, extracted and written with its hand-off views, as in the base flow.
 
 The testbench patch teaches the reference model the hold buffer and the commit, judges the four components of every constant read together, and adds its cases inside the existing runs: each outcome of the Interface's table, resets of either domain in each cycle of a two-cycle and a four-cycle commit, and a sustained run that updates constants while vertex programs read them.
