@@ -236,6 +236,11 @@ foreach change $changes {
 # new flops, as scan flops, new clock gates and new gates
 foreach change $changes {
   lassign $change kind name master clock
+
+  # Bus brackets in a cell name are escaped, as the netlist reader stores
+  # them. Unescaped, the DEF gave sign-off's timing other names for the new
+  # flops, and 204 nets on them went without parasitics.
+  set name [string map {[ \\[ ] \\]} $name]
   switch $kind {
     register {
       if {![dict exists $scan_twin $master]} {
