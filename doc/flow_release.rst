@@ -144,3 +144,8 @@ The Specification asks for 12% of the period as setup slack after placement, 8% 
      - 5.377 against 5.340 ns (route-18: 5.892 against 5.319 ns)
 
 The scaled table meets the layer correlation, and the stage margins are met, but the estimate of the worst endpoints is not. Route-18's misses were classed net by net (``runs/correlation.rst``): clock trunks that the global router laid on met1 and met2, nets that the detailed router laid on other layers than their guides, the overflow at the quad table, and short nets priced at whole gcells. The clock trunk layers, the estimate from the extraction rules and the constraints read on the wires took the figure from 90.8% to 95.0%. Every miss left is pessimistic: the rules put about 9% more capacitance than extracted on long single-layer nets, and some nets guided on met1 and met2 are laid on met3 and met4. Later blocks should start from this set-up and check both figures again on their own first clean route (``make correlation``).
+
+Functional ECO
+--------------
+
+Release 1.3 added the constant commit to release 1.2's routed database (``eco/const_commit``), and later blocks can take the same procedure for a change of function after routing. The patched RTL is synthesized with the block's own script, and the points whose function changed are found by simulating both netlists on the same random patterns, since synthesis restructures the whole netlist after any change. Their cones are copied into the database, cells that then drive nothing are removed, new flops become scan flops in the ``clk`` part of the nearest chains, and new cells are placed with every start cell locked. The repairs run on the extraction with every start cell held at its size, so that none moves. New clock loads hang only on leaf nets driven by clkbuf_16 whose clock pins have slew to spare, through a buffer beside the tap and leaf buffers among the new flops, because loads wired straight to a leaf put its pins over the slew target and the slew repair then reached start cells. New cells are named with escaped bus brackets, as the netlist reader stores release 1.2's cells, or sign-off's timing reads other names for them and leaves their nets without parasitics. The detailed router lays about seven nets again for every net that the ECO touches (4,105 for 594), because it re-lays neighbours in each routing window that it opens, so a bound on the nets routed again must allow for them, and port nets among them change the abstract's antenna figures. Each step and figure is in ``runs/eco_const_commit.rst``.
