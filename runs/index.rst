@@ -445,6 +445,78 @@ Runs
      - 1,062 gcell edges over at global route, routing passes
      - DRC and LVS clean, 0 router violations
      - SIGNOFF OPEN: 28 passed; the outline open; stage margins met; see ``signoff_10.rst``
+   * - const-bench-12
+     - release 1.2's RTL with release 1.3's testbench patch
+     - testbench (Verilator)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - workload 1,391 errors, vertex 349, apb 5: BENCH FAIL, as it must; see ``eco_const_commit.rst``
+   * - eco-1
+     - commit 1ff6c09's layout, the constant commit's netlist (78,045 cells)
+     - ECO to final, repairs free
+     - +0.306
+     - 0
+     - +0.069
+     - 
+     - 0 router violations
+     - 942 cells added, 231 removed, 64 resized, 16 moved; not taken
+   * - eco-2
+     - as eco-1
+     - ECO, start cells held at their size
+     - 
+     - 
+     - 
+     - 
+     - 
+     - six runs stopped at the clock-pin slew repair on start clock buffers (ODB-0368); new clocks moved to clkbuf_16 leaves through tap buffers
+   * - eco-3
+     - commit 25ee952 (release 1.3's ECO)
+     - ECO to final, ``make eco-checks``
+     - +0.365
+     - 0
+     - +0.071
+     - 
+     - 0 router violations
+     - 941 cells added, 231 removed, 0 resized, 0 moved, 4,105 nets routed again (sign-off's figures); EQUIVALENT; scan shift, four-state, views pass; abstract's antenna figures differ on 5 pins
+   * - eco-4
+     - as eco-3, port nets held from the repairs
+     - ECO to final
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 71 slew violations left; not taken
+   * - so-eco-1
+     - eco-3's layout
+     - ``signoff run signoff/zomba_srf_const_commit.toml --only frozen,goals,slack,electrical,clocks``
+     - +0.123 (flow +0.365)
+     - 0
+     - +0.046 (flow +0.071)
+     - 
+     - 
+     - frozen, slack, electrical and clocks pass; see ``eco_const_commit.rst``
+   * - sign-off-11
+     - commit 25ee952, release 1.2's database rebuilt, then the ECO
+     - ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder
+     - +0.138 (release 1.2)
+     - 0
+     - +0.042 (release 1.2)
+     - 1,062 gcell edges over at global route
+     - DRC and LVS clean (release 1.2)
+     - release 1.2: SIGNOFF OPEN, 28 passed, sign-off-10's figures; the ECO: parasitics FAIL on 204 nets of the new flops, run stopped
+   * - sign-off-12
+     - commit 46b94a3, the ECO on sign-off-11's database
+     - ``make eco-layout``, ``signoff run signoff/zomba_srf_const_commit.toml --record``, ``make eco-checks``
+     - +0.123 (flow +0.365)
+     - 0
+     - +0.046 (flow +0.071)
+     - 
+     - DRC and LVS clean, 0 router violations
+     - SIGNOFF OPEN: 29 passed; the outline open; frozen and the ECO's goals pass; own checks pass
 
 Commits: synth-1 and place-1 ran on the first versions of the two halves, before commit 41a4d5b; synth-2 on commit b7bd2ec and place-2 on commit 61eb6cd; grt-1 on the netlist of b7bd2ec with the stage scripts of commit 88320c8; bench-1 on commit 0b1f5d8.
 
@@ -460,7 +532,9 @@ route-3, bench-5, attempt-4, outline-1 and v1 to v8 ran on the RTL of commit 846
 
 band-1 to band-17 and route-9 to route-18 ran on 4 to 8 threads from the commits named in ``band.rst``; bench-6 is ``signoff run signoff/zomba_srf.toml --only lock,design,bench,coverage,mutants -j 2`` on the RTL of f7998c2.
 
-Records: ``signoff_10.rst``, ``ram_clock.rst`` (route-19), ``quad.rst`` (quad-1 to quad-8), ``correlation.rst`` (corr-1, corr-2, route-19, route-20), ``band.rst`` (band-1 to band-17, route-9 to route-18), ``signoff_9.rst``, ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``, ``route_1.rst`` (with wA to wC), ``signoff_3.rst``, ``route_2.rst`` (with wD and wE), ``signoff_4.rst``, ``rtl_freeze.rst``, ``route_3.rst`` (with bench-5, attempt-4, outline-1 and v1 to v8), ``signoff_5.rst``, ``signoff_6.rst``.
+const-bench-12 ran the testbench patch of commit c590789 on the RTL of commit 1ff6c09. eco-1, eco-2 and eco-4 ran versions of the ECO script between commits c590789 and f85ef04 that were not kept, on 8 threads; eco-3 is the script of commit f85ef04, and ``make check`` on commit 25ee952 from an empty build folder wrote the same DEF byte for byte. so-eco-1 read eco-3's layout.
+
+Records: ``eco_const_commit.rst`` (const-bench-12, eco-1 to eco-4, so-eco-1, sign-off-11, sign-off-12), ``signoff_10.rst``, ``ram_clock.rst`` (route-19), ``quad.rst`` (quad-1 to quad-8), ``correlation.rst`` (corr-1, corr-2, route-19, route-20), ``band.rst`` (band-1 to band-17, route-9 to route-18), ``signoff_9.rst``, ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``, ``route_1.rst`` (with wA to wC), ``signoff_3.rst``, ``route_2.rst`` (with wD and wE), ``signoff_4.rst``, ``rtl_freeze.rst``, ``route_3.rst`` (with bench-5, attempt-4, outline-1 and v1 to v8), ``signoff_5.rst``, ``signoff_6.rst``.
 
 Sign-off excerpts
 -----------------
