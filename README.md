@@ -5,7 +5,7 @@ zomba-srf is the shader register file pair of a 130 nm graphics processor, built
 
 ![routed layout of release 1.3 (eco-3)](runs/layout.png)
 
-**The block is not signed off.** Release 1.3 is commit 46b94a3: release 1.2's routed layout with the constant commit (Interface, Constant commit), added as an ECO whose patches and layout script are in `eco/const_commit`. Its sign-off, `make signoff SIGNOFF_ARGS=--record` from an empty build folder (sign-off-11, on commit 25ee952), rebuilds release 1.2's database from the frozen scripts, applies the ECO and signs off both: `zomba_srf` (release 1.2's layout) ends SIGNOFF OPEN with 28 checks passed and only the outline goal open, as sign-off-10 did with the same figures, the ECO's sign-off in that run failed on the parasitics of 204 nets whose new cells had unescaped names. Commit 46b94a3 escapes them, and the ECO's part was run again in the same build folder (sign-off-12): `zomba_srf_const_commit` (the ECO's layout) ends SIGNOFF OPEN with 29 checks passed, frozen and the ECO's own goals among them, and only the outline goal open. A single `make signoff` from an empty folder on commit 46b94a3 has not been run. The project's own checks pass on both layouts, with the listed items below. Sign-off-11 recorded release 1.2's figures and sign-off-12 the ECO's in `runs/signoff.csv`. Releases 1.2 (commit 1ff6c09, sign-off-10), 1.1 (commit fbd2192, sign-off-9) and 1.0 (commit 4999f5f, sign-off-8) stay buildable from their own commits. Open, with figure and cause (the same rows stand in `signoff/pending`):
+**The block is not signed off.** Release 1.3 is commit 46b94a3: release 1.2's routed layout with the constant commit (Interface, Constant commit), added as an ECO whose patches and layout script are in `eco/const_commit`. Its sign-off, `make signoff SIGNOFF_ARGS=--record` from an empty build folder (sign-off-11, on commit 25ee952), rebuilds release 1.2's database from the frozen scripts, applies the ECO and signs off both: `zomba_srf` (release 1.2's layout) ends SIGNOFF OPEN with 28 checks passed and only the outline goal open, as sign-off-10 did with the same figures, and the ECO's sign-off in that run failed on the parasitics of 204 nets whose new cells had unescaped names. Commit 46b94a3 escapes them, and the ECO's part was run again in the same build folder (sign-off-12): `zomba_srf_const_commit` (the ECO's layout) ends SIGNOFF OPEN with 29 checks passed, frozen and the ECO's own goals among them, and only the outline goal open. A single `make signoff` from an empty folder on commit 46b94a3 has not been run. The project's own checks pass on both layouts, with the listed items below. Sign-off-11 recorded release 1.2's figures and sign-off-12 the ECO's in `runs/signoff.csv`. Releases 1.2 (commit 1ff6c09, sign-off-10), 1.1 (commit fbd2192, sign-off-9) and 1.0 (commit 4999f5f, sign-off-8) stay buildable from their own commits. Open, with figure and cause (the same rows stand in `signoff/pending`):
 
 - **Outline**, a target missed by four attempts: 10.706 mm2 (2926.63 x 3658.29 um) against under 7 mm2, for both layouts. No arrangement of the RAMs under 7 mm2 at 55% starting utilization has the routing tracks that the data flow needs (at 6.722 mm2 the global route needs 103.7% of met1 to met4; Specification, Track budget), so the block is laid out at the smallest 1.25:1 outline whose channels stay under 90% of their measured demand. Derived again from the global route without the north band's hot spot, that rule gives 10.580 mm2, and the pixel control region still overflows at 10.706 mm2, so the outline stays. The floorplan check's outline rule fails with it.
 - **Global route overflow** of release 1.2's flow: 1,062 gcell edges over capacity after the global route's repair (105% at worst, 0.1% of the die), over the quad table's read and decode logic where it faces the sequencer and the texture and operand paths. Eight arrangements of the pixel control region moved the hot spot with that logic and none removed it (`runs/quad.rst`). Detailed routing closes the overflow with no violation.
