@@ -72,3 +72,5 @@ eco-views: eco-layout views
 	elif [ $$status -ne 0 ]; then exit 1; fi
 	sed '0,/RECT  0 /s/RECT  0 /RECT  0.5 /' $(ECO_VIEWS)/$(DESIGN).lef > $(ECO_RESULTS)/moved_pin.lef
 	python3 scripts/compare_abstracts.py $(VIEWS)/$(DESIGN).lef $(ECO_RESULTS)/moved_pin.lef; test $$? -eq 1
+	sed -E '0,/ANTENNAPARTIALMETALAREA [0-9.]+/s//&1/' $(ECO_VIEWS)/$(DESIGN).lef > $(ECO_RESULTS)/antenna_changed.lef
+	python3 scripts/compare_abstracts.py $(VIEWS)/$(DESIGN).lef $(ECO_RESULTS)/antenna_changed.lef; test $$? -eq 3

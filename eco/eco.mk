@@ -45,7 +45,7 @@ eco-layout: $(ECO_RESULTS)/layout.stamp
 
 $(ECO_RESULTS)/layout.stamp: $(ECO_RESULTS)/size.stamp $(RESULTS)/final.stamp FORCE
 	$(call by_content,$(ECO_RESULTS)/size.stamp $(RESULTS)/final.stamp $(wildcard eco/$(ECO)/*.tcl) \
-	  $(LAYOUT_COMMON) flow/clock.tcl tools/extract.tcl scripts/def_to_gds.py,\
+	  $(LAYOUT_COMMON) flow/clock.tcl tools/extract.tcl tools/route_first.tcl scripts/def_to_gds.py,\
 	  mkdir -p $(ECO_LOGS) && start=$$(date +%s) && \
 	  ECO_BASE_DIR=$(RESULTS) RESULTS_DIR=$(ECO_RESULTS) $(RUN_LAYOUT) $(ECO_LAYOUT) 2>&1 | tee $(ECO_LOGS)/layout.log && \
 	  echo "eco-layout: $$(( $$(date +%s) - start )) s" | tee $(ECO_LOGS)/layout.time)

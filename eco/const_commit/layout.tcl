@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/clock.tcl
 source tools/extract.tcl
+source tools/route_first.tcl
 
 set base_dir $::env(ECO_BASE_DIR)
 read_db $base_dir/6_final.odb
@@ -31,6 +32,123 @@ proc net_pins {} {
     dict set pins [$net getName] [lsort $names]
   }
   return $pins
+}
+
+# A net's wiring as a list of operations, as the wire decoder reads them,
+# and the same wiring written again from that list. Junctions are numbered
+# by the decoder; the encoder's own numbers are mapped to them.
+proc wire_ops {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set ops {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    switch -- $op \
+      $odb::dbWireDecoder_PATH {
+        lappend ops [list PATH [[$decoder getLayer] getName] [$decoder getWireType]]
+      } $odb::dbWireDecoder_JUNCTION {
+        lappend ops [list JUNCTION [$decoder getJunctionValue] [$decoder getWireType]]
+      } $odb::dbWireDecoder_SHORT {
+        lappend ops [list SHORT [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
+      } $odb::dbWireDecoder_VWIRE {
+        lappend ops [list VWIRE [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
+      } $odb::dbWireDecoder_POINT {
+        lappend ops [list POINT {*}[$decoder getPoint] [$decoder getJunctionId]]
+      } $odb::dbWireDecoder_VIA {
+        lappend ops [list VIA [[$decoder getVia] getName] [$decoder getJunctionId]]
+      } $odb::dbWireDecoder_TECH_VIA {
+        lappend ops [list TECH_VIA [[$decoder getTechVia] getName] [$decoder getJunctionId]]
+      } $odb::dbWireDecoder_RECT {
+        lappend ops [list RECT {*}[$decoder getRect]]
+      } $odb::dbWireDecoder_ITERM {
+        set iterm [$decoder getITerm]
+        lappend ops [list ITERM [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      } $odb::dbWireDecoder_BTERM {
+        lappend ops [list BTERM [[$decoder getBTerm] getName]]
+      } default {
+        # points with their own extension and non-default rules are not
+        # written again by restore_wire
+        lappend ops [list UNSUPPORTED $op]
+      }
+  }
+  return $ops
+}
+
+proc restore_wire {net ops} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  set ids {}
+  foreach op $ops {
+    set values [lrange $op 1 end]
+    switch -- [lindex $op 0] {
+      PATH {
+        lassign $values layer type
+        $encoder newPath [$tech findLayer $layer] $type
+      }
+      JUNCTION {
+        lassign $values junction type
+        $encoder newPath [dict get $ids $junction] $type
+      }
+      SHORT {
+        lassign $values junction layer type
+        $encoder newPathShort [dict get $ids $junction] [$tech findLayer $layer] $type
+      }
+      VWIRE {
+        lassign $values junction layer type
+        $encoder newPathVirtualWire [dict get $ids $junction] [$tech findLayer $layer] $type
+      }
+      POINT {
+        lassign $values x y id
+        dict set ids $id [$encoder addPoint $x $y]
+      }
+      VIA {
+        lassign $values name id
+        dict set ids $id [$encoder addVia [$block findVia $name]]
+      }
+      TECH_VIA {
+        lassign $values name id
+        dict set ids $id [$encoder addTechVia [$tech findVia $name]]
+      }
+      RECT {
+        $encoder addRect {*}$values
+      }
+      ITERM {
+        lassign $values inst term
+        $encoder addITerm [[$block findInst $inst] findITerm $term]
+      }
+      BTERM {
+        $encoder addBTerm [$block findBTerm [lindex $values 0]]
+      }
+      default {
+        error "the wire of [$net getName] holds [lindex $op 0], which cannot be written again"
+      }
+    }
+  }
+  $encoder end
+}
+
+proc port_wires {} {
+  set wires {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set wires [$net getName] [wire_ops $net]
+    }
+  }
+  return $wires
 }
 
 proc extract_corners {stage} {
@@ -77,6 +195,7 @@ proc report_figures {figures} {
 remove_fillers
 set base_states [cell_states]
 set base_pins [net_pins]
+set base_port_wires [port_wires]
 extract_corners 5_base
 set before [timing_figures]
 report_figures $before
@@ -1089,6 +1208,90 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
   set after [timing_figures]
   report_figures $after
 }
+# The router re-lays some port nets while it routes their neighbours, which
+# changes the antenna figures of the abstract at those pins. Every port net
+# whose pins are release 1.2's and that the ECO did not route again gets
+# release 1.2's wiring back; nets that then stand in its way lose their wires
+# and are routed again, with the port nets routed first and giving way last.
+proc changed_port_nets {base_wires base_pins} {
+  set pins [net_pins]
+  set changed {}
+  dict for {name ops} [port_wires] {
+    if {[dict exists $::rerouted_nets $name] || ![dict exists $base_pins $name]
+        || [dict get $base_pins $name] ne [dict get $pins $name]} {
+      continue
+    }
+    if {$ops ne [dict get $base_wires $name]} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+proc violation_nets {report} {
+  set handle [open $report]
+  set nets {}
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {net:\S+} $sources] {
+        dict set nets [string range $source 4 end] 1
+      }
+    }
+  }
+  close $handle
+  return [dict keys $nets]
+}
+
+set PORT_RESTORE_ROUNDS 3
+set restored_ports {}
+set port_neighbours {}
+for {set round 1} {$round <= $PORT_RESTORE_ROUNDS} {incr round} {
+  set changed [changed_port_nets $base_port_wires $base_pins]
+  puts "port restore $round: [llength $changed] port nets re-laid by the router: $changed"
+  if {$changed eq {}} {
+    break
+  }
+  global_route -start_incremental -allow_congestion
+  foreach name $changed {
+    if {[lsearch -glob [dict get $base_port_wires $name] UNSUPPORTED*] >= 0} {
+      puts "port restore $round: $name keeps the ECO's wiring, since its start wiring cannot be written again"
+      continue
+    }
+    restore_wire [$block findNet $name] [dict get $base_port_wires $name]
+    dict set restored_ports $name 1
+  }
+  set check_report $RESULTS_DIR/reports/eco_port_check.rpt
+  file delete -force $check_report
+  check_routed $check_report
+  set in_way {}
+  foreach name [violation_nets $check_report] {
+    if {![dict exists $restored_ports $name]} {
+      lappend in_way $name
+      dict set port_neighbours $name 1
+      dict set ::rerouted_nets $name 1
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  puts "port restore $round: [listed_violations $check_report] violations with release 1.2's wiring, nets in the way: $in_way"
+  global_route -end_incremental -allow_congestion
+  set drc_report $RESULTS_DIR/reports/eco_drc.rpt
+  file delete -force $drc_report
+  route_nets_first [dict keys $restored_ports] $drc_report
+  check_antennas
+  set result [lreplace $result 6 6 [listed_violations $drc_report]]
+}
+set ports_left [changed_port_nets $base_port_wires $base_pins]
+puts "port restore: [dict size $restored_ports] port nets given release 1.2's wiring,\
+  [dict size $port_neighbours] nets routed again round them, [llength $ports_left] port nets still re-laid: $ports_left"
+if {[dict size $restored_ports] > 0} {
+  extract_corners 5_eco
+  set after [timing_figures]
+  report_figures $after
+}
+
 write_stage_slack eco
 set eco_violations [lindex $result 6]
 set count_file [open $RESULTS_DIR/reports/eco_violations.txt w]
@@ -1110,6 +1313,8 @@ puts $handle [format "%-22s %s" cells_resized [llength $resized]]
 puts $handle [format "%-22s %s" cells_moved [llength $moved]]
 puts $handle [format "%-22s %s" nets_rerouted $rerouted]
 puts $handle [format "%-22s %s" hold_buffers_added $hold_buffers]
+puts $handle [format "%-22s %s" port_nets_restored [dict size $restored_ports]]
+puts $handle [format "%-22s %s" port_nets_relaid [llength $ports_left]]
 puts $handle [format "%-22s %s" flops_added [llength $new_flops]]
 puts $handle [format "%-22s %s" clock_gates_added [llength $new_gates]]
 puts $handle [format "%-22s %s" cells_swept [llength $swept]]
