@@ -45,7 +45,7 @@ Hand-off views
 Release 1.3 views
 ~~~~~~~~~~~~~~~~~
 
-Release 1.3 is release 1.2's layout with the constant commit added by an ECO. ``make eco-views`` writes its views with the same file names into ``build/zomba_srf_const_commit/views/`` and checks them as ``make views`` does. The abstract keeps release 1.2's outline, pin shapes and obstructions, so the chip's floorplan, pin assignment and routing to the block are unchanged. The antenna figures of five port pins differ (``tx_req_coord[194]``, ``tx_req_coord[196]``, ``vf_data[58]``, ``vf_data[66]`` and ``vf_data[108]``), because the router re-laid those nets, so the chip's antenna check must read release 1.3's abstract. The netlist, parasitics and timing models are new. In the ss model the outputs lie between 2.253 and 9.383 ns (2.251 and 9.244 ns in release 1.2), and the latest clock tree path is 6.124 ns (5.143 ns), because the ECO's new flops take their clock through a tap buffer, their clock gate and a leaf buffer below a leaf of the tree (eco-3). The software-visible change is the constant commit (Interface, Constant commit), and software that streams constants follows the update rule under `Software rules`_.
+Release 1.3 is release 1.2's layout with the constant commit added by an ECO. ``make eco-views`` writes its views with the same file names into ``build/zomba_srf_const_commit/views/`` and checks them as ``make views`` does. The abstract equals release 1.2's: outline, pin shapes, obstructions and the antenna figures of every pin, so the chip's floorplan, pin assignment, routing to the block and antenna check are unchanged (``make eco-checks`` compares the two abstracts). The ECO gives the port nets that the router re-laid their release 1.2 wiring back (eco-5). The netlist, parasitics and timing models are new. In the ss model the outputs lie between 2.253 and 9.383 ns (2.251 and 9.244 ns in release 1.2), and the latest clock tree path is 6.124 ns (5.143 ns), because the ECO's new flops take their clock through a tap buffer, their clock gate and a leaf buffer below a leaf of the tree (eco-3, eco-5). The software-visible change is the constant commit (Interface, Constant commit), and software that streams constants follows the update rule under `Software rules`_.
 
 Each corner is extracted and modelled in a session that loads only that corner's libraries. With several corners loaded, the fast model takes the clock-to-output delays of the slow corner, which would hide hold misses at the top. The models are written from the functional constraints without the driving cell of the inputs. On the clock port its delay would go into every arc, and on every port the chip's own driver would then be counted twice. Their arcs carry no on-chip variation derate, so the chip applies its own. The model writer leaves out path exceptions that name an end point, which in these constraints are only the bounds on paths from one clock to the other. A model arc runs between a port and a register and is measured against that register's own clock, so no arc depends on them.
 

@@ -4,13 +4,13 @@ Release notes
 Release 1.3
 -----------
 
-Release 1.3 is commit 46b94a3. It is release 1.2's routed layout with one change of function, the constant commit, made as an engineering change order: release 1.2's RTL, testbench and flow scripts are unchanged and rebuild its database, and ``eco/const_commit`` holds the patches of the RTL and the testbench and the layout script that applies the change to that database. ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder on commit 25ee952 (sign-off-11, recorded in runs/) rebuilt release 1.2's database, and its configuration ended ``SIGNOFF OPEN zomba_srf (not signed off): 28 passed; open: goals`` with sign-off-10's figures and the project's own checks passing. The ECO's sign-off in that run failed on parasitics, because the ECO had named its new flops with unescaped bus brackets. Commit 46b94a3 escapes them, and the ECO's part of the run was repeated in the same build folder (sign-off-12): ``SIGNOFF OPEN zomba_srf_const_commit (not signed off): 29 passed; open: goals``, with frozen and the ECO's own goals passing, and the project's own checks pass on the ECO's layout. Both runs recorded their figures in ``runs/signoff.csv``. A single ``make signoff`` from an empty folder on commit 46b94a3 has not been run. The block is therefore not signed off.
+Release 1.3 is commit d044fca. It is release 1.2's routed layout with one change of function, the constant commit, made as an engineering change order: release 1.2's RTL, testbench and flow scripts are unchanged and rebuild its database, and ``eco/const_commit`` holds the patches of the RTL and the testbench and the layout script that applies the change to that database. ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder on commit d044fca (sign-off-13, recorded in runs/) rebuilt release 1.2's database, and its configuration ended ``SIGNOFF OPEN zomba_srf (not signed off): 28 passed; open: goals`` with sign-off-10's figures. It then applied the ECO, whose configuration ended ``SIGNOFF OPEN zomba_srf_const_commit (not signed off): 29 passed; open: goals``, with frozen and the ECO's own goals passing. The project's own checks passed on both layouts, and the run recorded both configurations' figures in ``runs/signoff.csv``. The block is therefore not signed off. Two earlier runs of the release are recorded as well: sign-off-11 (commit 25ee952), whose ECO sign-off failed on parasitics because the ECO had named its new flops with unescaped bus brackets, and sign-off-12 (commit 46b94a3), which repeated the ECO's part with the names escaped.
 
 The software-visible change is the constant commit (Interface, Constant commit). Writes of x, y and z of a vertex constant are held in the ``clk`` domain, and the write of w puts the held components and w into the two constant RAMs in two consecutive cycles with no vertex pick between them. A vertex program therefore reads every constant whole, from before or after an update, provided that software writes an update as x, y and z in any order and w last, with no write to another constant in between. Writes of x, y and z no longer delay vertex picks, and a commit delays at most two. An APB read of a constant returns the committed word. The Interface gives the outcome of every other order and of resets during an update.
 
-The ECO adds 110 flops, four clock gates and their logic (257 cells synthesized, 941 in the layout with buffers, clock leaves and 126 hold buffers) and removes 231 cells that drove nothing afterwards. No start cell moved or changed size, ports, pin shapes, pin order and outline are unchanged, and the new flops joined five scan chains, which now hold 1,319 to 1,371 flops. Setup at sign-off is +0.123 ns (release 1.2's worst path, 15 ps lower than on release 1.2's layout) and hold +0.046 ns, and sign-off's power on the workload, which now updates constants all the time, is 303.4 mW. The hand-off views are rebuilt from the ECO's layout (Integration notes, Release 1.3 views). The abstract keeps release 1.2's pins and obstructions, but the antenna figures of five port pins changed because the router re-laid their nets, and this stands in ``signoff/pending``.
+The ECO adds 110 flops, four clock gates and their logic (257 cells synthesized, 941 in the layout with buffers, clock leaves and 126 hold buffers) and removes 231 cells that drove nothing afterwards. No start cell moved or changed size, ports, pin shapes, pin order and outline are unchanged, and the new flops joined five scan chains, which now hold 1,319 to 1,371 flops. Setup at sign-off is +0.123 ns (release 1.2's worst path, 15 ps lower than on release 1.2's layout) and hold +0.046 ns, and sign-off's power on the workload, which now updates constants all the time, is 303.4 mW. The hand-off views are rebuilt from the ECO's layout (Integration notes, Release 1.3 views). The abstract equals release 1.2's, the antenna figures of every pin included: the router had re-laid six port nets beside the ECO's nets, and the ECO gives them their release 1.2 wiring back and routes the one net then in their way again. Sign-off counts 4,098 nets routed again.
 
-Still open: release 1.2's open items for both layouts, and the antenna figures of the ECO's abstract.
+Still open: release 1.2's open items for both layouts.
 
 Release 1.2
 -----------

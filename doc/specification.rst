@@ -718,13 +718,13 @@ Release 1.3 is release 1.2's routed database with the constant commit added by a
 
 #. The patched RTL is synthesized with the same script and settings as release 1.2, and every register input, clock-gate pin, RAM input and output port of the new netlist is compared with release 1.2's netlist by function: both netlists are simulated on the same 4,096 random patterns from matching register states. A point whose values differ is rebuilt from the new netlist, and a net whose values already exist in release 1.2's netlist and whose driver still stands in the layout is reused. Cone structure cannot serve, because any RTL change lets synthesis restructure and size the whole netlist anew (about 10,000 points differ in structure). The rebuilt points and their gates give the size of the change and the ECO's own targets. The random patterns only select what to rebuild, and the equivalence check of the final netlist proves the result.
 #. The layout script reads release 1.2's final database, removes the fillers, copies the fan-in cone of each changed point from the new netlist (register, port and RAM names match, gate and net names do not) and removes the gates that then drive nothing.
-#. New flops become scan flops and join the scan chain nearest to them, in its ``clk`` part ahead of any lockup latch and never at its end, and flops that the patch drops leave their chains. A chain listing of the ECO's layout is written for the scan shift simulation and the checks. Each new clock gate takes its clock from the nearest ungated leaf net of the tree that a clock buffer of size 4 or more drives, and drives its flops through clkbuf_4 leaves of up to 12 flops within 100 um, as the tree's own leaves do. The nearest gate of the constant unit hangs behind a clkbuf_1 delay buffer, and gates tapped there clocked the new flops 5.5 ns late.
+#. New flops become scan flops and join the scan chain nearest to them, in its ``clk`` part ahead of any lockup latch and never at its end, and flops that the patch drops leave their chains. A chain listing of the ECO's layout is written for the scan shift simulation and the checks. Each new clock gate, and the new flops without a gate, take their clock from the nearest ungated leaf net of the tree that a clkbuf_16 drives and whose clock pins have 0.15 ns of slew or less, through a clkbuf_16 beside the tap's nearest sink, and each gate drives its flops through clkbuf_8 leaves of up to 12 flops within 100 um, as the tree's own leaves do. Gates tapped on a branch behind a clkbuf_1 delay buffer clocked the new flops 5.5 ns late, and loads wired straight to a leaf net put its clock pins over the slew target.
 #. New cells are placed on free sites beside their connections while every start cell is locked, only the nets whose pins changed or that reach a new cell are routed again, and setup, hold, slew and capacitance are repaired on the extracted layout with every start cell held at its size, so that no start cell moves.
 #. The layout is filled, extracted and written with its hand-off views, as in the base flow.
 
 The testbench patch teaches the reference model the hold buffer and the commit, judges the four components of every constant read together, and adds its cases inside the existing runs: each outcome of the Interface's table, resets of either domain in each cycle of a two-cycle and a four-cycle commit, and a sustained run that updates constants while vertex programs read them.
 
-The ECO has its own sign-off configuration with the same limits. Its frozen table starts at release 1.2's final layout and keeps the ports, pin shapes, pin order and outline. Its goals keep every start cell in place (no cell moved) and bound the cells added and removed and the nets routed again from the synthesized size of the change. The project's own checks run on the ECO's layout as on the base: the equivalence of its final netlist with the patched RTL, the scan shift simulation through all 24 chains, the four-state simulation of the patched RTL and its netlist, the floorplan and scan check, the final slack, and the views, whose abstract and pins must equal release 1.2's. make signoff runs them with both sign-off configurations, and CI runs the ECO's bench, coverage and mutants, the ECO stage and its equivalence.
+The ECO has its own sign-off configuration with the same limits. Its frozen table starts at release 1.2's final layout and keeps the ports, pin shapes, pin order and outline. Its goals keep every start cell in place (no cell moved) and bound the cells added and removed and the nets routed again from the synthesized size of the change. The project's own checks run on the ECO's layout as on the base: the equivalence of its final netlist with the patched RTL, the scan shift simulation through all 24 chains, the four-state simulation of the patched RTL and its netlist, the floorplan and scan check, the final slack, and the views, whose abstract, pins and pins' antenna figures must equal release 1.2's. Port nets that the router re-lays beside the ECO's nets get their release 1.2 wiring back, and nets then in their way are routed again. make signoff runs them with both sign-off configurations, and CI runs the ECO's bench, coverage and mutants, the ECO stage and its equivalence.
 
 Protocol models
 ---------------

@@ -50,9 +50,11 @@ eco-1 let the repairs size and move any cell. It met timing and was proved equal
 
 eco-2 held every start cell at its size during the repairs. Six runs stopped in the clock-pin slew repair, which walked from the new loads up to start clock buffers (``ODB-0368 Attempt to change master of dont_touch instance clkbuf_leaf_711_clk``, then ``clkbuf_11_0_0_clk``, ``clkbuf_10_108__f_clk``, ``clkbuf_leaf_707_clk`` and twice ``clkbuf_10_113__f_clk``). The cause was the new clock wiring: gates and ungated flops wired straight to a leaf net put a long wire on it (up to 0.41 ns of slew on ``clknet_leaf_665_clk``), and a buffer at the tap alone still left the far flops at 0.53 ns. The fix hangs new clock loads only on leaf nets driven by clkbuf_16 whose clock pins have 0.15 ns of slew or less, each through a clkbuf_16 beside the tap's nearest sink, with clkbuf_8 leaves among the new flops.
 
-eco-3 is that script. It ends with no start cell moved or resized and no router violation, and its netlist is proved equal to the patched RTL. Its abstract equals release 1.2's in every pin shape and obstruction, but the antenna figures of five port pins differ (``tx_req_coord[194]``, ``tx_req_coord[196]``, ``vf_data[58]``, ``vf_data[66]``, ``vf_data[108]``). None of those nets is among the 1,081 that the script routes again; the detailed router re-laid them while it routed their neighbours. eco-4 held the port nets from the repairs and ended with 71 slew violations, so eco-3's script stands and the antenna figures are listed in ``signoff/pending``. Run again in a second build folder, eco-3 wrote the same DEF byte for byte.
+eco-3 is that script. It ends with no start cell moved or resized and no router violation, and its netlist is proved equal to the patched RTL. Its abstract equals release 1.2's in every pin shape and obstruction, but the antenna figures of five port pins differ (``tx_req_coord[194]``, ``tx_req_coord[196]``, ``vf_data[58]``, ``vf_data[66]``, ``vf_data[108]``). None of those nets is among the 1,081 that the script routes again; the detailed router re-laid them while it routed their neighbours. eco-4 held the port nets from the repairs and ended with 71 slew violations, so eco-3's script stood and the antenna figures were listed in ``signoff/pending``. Run again in a second build folder, eco-3 wrote the same DEF byte for byte.
 
-.. list-table:: Release 1.2 and the ECO (eco-3)
+eco-5 (commit d044fca, 6 threads) is the third attempt, and release 1.3's script. It records the wiring of every port net on release 1.2's database, and after the last repair round compares each port net whose pins are unchanged and that the ECO did not route again. Six had been re-laid (the five above and ``tx_req_coord[197]``, whose antenna figures had not changed). Each gets its release 1.2 wiring back, written again from the recorded path, via and patch operations. The router's check of the layout then finds four violations, all between ``vf_data[108]`` and ``net3020`` (the net from ``u_output.output_word[107]`` to the output buffer ``output3020``, which the router had moved onto that track). ``net3020`` loses its wires and is routed again with the six port nets first, and the route ends with no violation and no port net re-laid. Slack on the flow's extraction is unchanged (+0.365 ns setup, +0.071 ns hold), and ``make eco-checks`` passes with the abstract equal to release 1.2's, antenna figures included. A copy of the abstract with one antenna figure changed fails that comparison (exit 3). Run twice, eco-5 wrote the same DEF byte for byte; the layout step took 209 and 229 s. The script's figures: 1,082 nets routed again (eco-3's 1,081 and ``net3020``), six port nets given back their wiring, none left re-laid.
+
+.. list-table:: Release 1.2 and the ECO (eco-3; eco-5 differs only where noted)
    :header-rows: 1
 
    * - figure
@@ -63,7 +65,10 @@ eco-3 is that script. It ends with no start cell moved or resized and no router 
      - 941, 231, 0, 0
    * - nets routed again (sign-off), by the script
      - 
-     - 4,105, 1,081
+     - 4,105, 1,081 (eco-5: 4,098, 1,082)
+   * - port nets re-laid by the router, given back release 1.2's wiring
+     - 
+     - 6, 0 (eco-5: 6 re-laid, 6 given back, 0 left)
    * - hold buffers added
      - 
      - 126
@@ -141,7 +146,26 @@ It took 58 minutes, and every check but the outline goal passed::
         fail die_area_um2: 1.0706e+07 (at most 7e+06) [open: release 1.3 keeps release 1.2's outline: ...]
   SIGNOFF OPEN zomba_srf_const_commit (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
 
-Its figures: setup +0.123 ns and hold +0.046 ns, clock-pin slew 136.4 ps, port registers within 0.328 ns of the mean, IR drop 0.268% (estimate), power 303.4 mW on the workload (304.7 mW for release 1.2, whose workload updated no constants), 78,030 synthesized cells, 941 cells added, 231 removed, none moved or resized, 4,105 nets routed again, coverage 100% of lines and branches, and every mutant caught. ``make eco-checks`` then passed: EQUIVALENT, scan shift through 24 chains at both ``pclk`` lags, four-state on the patched RTL and netlist, the floorplan and scan check (the outline rule listed), final slack +0.365 and +0.071 ns, and the views, with the abstract's antenna figures listed. A single ``make signoff`` from an empty folder on commit 46b94a3 has not been run; sign-off-11's release 1.2 part does not depend on the ECO script, and sign-off-12 repeated the rest of it.
+Its figures: setup +0.123 ns and hold +0.046 ns, clock-pin slew 136.4 ps, port registers within 0.328 ns of the mean, IR drop 0.268% (estimate), power 303.4 mW on the workload (304.7 mW for release 1.2, whose workload updated no constants), 78,030 synthesized cells, 941 cells added, 231 removed, none moved or resized, 4,105 nets routed again, coverage 100% of lines and branches, and every mutant caught. ``make eco-checks`` then passed: EQUIVALENT, scan shift through 24 chains at both ``pclk`` lags, four-state on the patched RTL and netlist, the floorplan and scan check (the outline rule listed), final slack +0.365 and +0.071 ns, and the views, with the abstract's antenna figures listed. No single ``make signoff`` from an empty folder was run on commit 46b94a3; sign-off-13 is that run on release 1.3's commit.
+
+sign-off-13 is ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder in a clean clone of commit d044fca (eco-5's script), on 8 threads. It took 101 minutes. Release 1.2's configuration ended as sign-off-10 and sign-off-11 did, and every figure that it records was equal, so ``runs/signoff.csv`` did not change::
+
+  SIGNOFF OPEN zomba_srf (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's own checks passed on release 1.2's layout. The ECO then wrote eco-5's layout, byte for byte the DEF of eco-5's two runs, and its sign-off ended::
+
+  PASS  frozen       4 of 4 items passed, 475 s
+  PASS  parasitics   3 of 3 items passed, 1099 s
+  PASS  slack        45 of 45 items passed, 1101 s
+  PASS  lvs          10 of 10 items passed, 1663 s
+  PASS  clocks       16 of 16 items passed, 1961 s
+  PASS  routing      6 of 6 items passed, 2364 s
+  PASS  drc          3 of 3 items passed, 2778 s
+  OPEN  goals        6 of 7 items passed, 0 s
+        fail die_area_um2: 1.0706e+07 (at most 7e+06) [open: release 1.3 keeps release 1.2's outline: ...]
+  SIGNOFF OPEN zomba_srf_const_commit (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+
+Its figures equal sign-off-12's but one: setup +0.123 ns and hold +0.046 ns, clock-pin slew 136.4 ps, port registers within 0.328 ns of the mean, IR drop 0.268% (estimate), power 303.4 mW, 78,030 synthesized cells, 941 cells added, 231 removed, none moved or resized, and 4,098 nets routed again (4,105 in sign-off-12: the six port nets are back on their release 1.2 wiring and counted no more). ``make eco-checks`` then passed: EQUIVALENT, scan shift through 24 chains at both ``pclk`` lags, four-state on the patched RTL and netlist, the floorplan and scan check (the outline rule listed), final slack +0.365 and +0.071 ns, and the views, whose abstract equals release 1.2's with the antenna figures included, while the copies with a moved pin and with a changed antenna figure fail the comparison. ``runs/signoff.csv`` holds both configurations' figures as sign-off-13 recorded them, which equal those of sign-off-11 and sign-off-12.
 
 Not checked here
 ----------------

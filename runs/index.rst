@@ -597,3 +597,21 @@ The early sign-off of place-2 (``signoff run signoff/zomba_srf.toml --early buil
   PASS  exceptions   3 of 3 items passed, 113 s
   PASS  constrained  19 of 19 items passed, 115 s
   PASS  sdc          21 of 21 items passed, 117 s
+   * - eco-5
+     - commit d044fca (release 1.3's ECO), port nets given back release 1.2's wiring
+     - ECO to final, ``make eco-checks``
+     - +0.365
+     - 0
+     - +0.071
+     - 
+     - 0 router violations
+     - 6 port nets re-laid by the router given back their wiring, 1 neighbour routed again, none left re-laid; 1,082 nets routed again by the script; EQUIVALENT; scan shift, four-state, views pass with the abstract equal to release 1.2's, antenna figures included
+   * - sign-off-13
+     - commit d044fca (release 1.3), release 1.2's database rebuilt, then the ECO
+     - ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder
+     - +0.123 (flow +0.365)
+     - 0
+     - +0.046 (flow +0.071)
+     - 1,062 gcell edges over at release 1.2's global route
+     - DRC and LVS clean, 0 router violations
+     - release 1.2: SIGNOFF OPEN, 28 passed, sign-off-10's figures; the ECO: SIGNOFF OPEN, 29 passed, the outline open, frozen and the ECO's goals pass (941 added, 231 removed, 0 moved, 4,098 nets routed again); own checks pass on both layouts, the ECO's abstract equal to release 1.2's
