@@ -38,6 +38,16 @@ Targets and results
 | the ECO's own targets: no cell moved, cells added at most 1,028, removed at most 272, nets routed again at most 4,752 | 0 moved, 941 added, 231 removed, 4,098 nets routed again | | sign-off-13 |
 Figures come from the runs in the run table of `runs/`, which names the commit of each: eco-5 is release 1.3's layout and sign-off-13 its whole sign-off, route-20 is release 1.2's layout, which sign-off-13 rebuilt with sign-off-10's figures, and sign-off-10 is release 1.2's whole sign-off. Sign-off's power on the workload is 303.4 mW at tt for release 1.3, whose workload updates constants all the time, and 304.7 mW for release 1.2. Slacks that end at or start from a RAM pin are estimates, because the RAMs have a typical Liberty view only.
 
+Every release, each buildable from its commit, with the figures of its whole sign-off run:
+
+| release | commit | sign-off run | verdict | setup, hold at ss and ff | power on the workload | synthesized cells | wire length |
+|---|---|---|---|---|---|---|---|
+| 1.3 | d044fca | sign-off-13 | SIGNOFF OPEN, 29 passed, outline goal open (ECO layout) | +0.123 ns, +0.046 ns | 303.4 mW | 78,030 | 11.28 m |
+| 1.2 | 1ff6c09 | sign-off-10 | SIGNOFF OPEN, 28 passed, outline goal open | +0.138 ns, +0.042 ns | 304.7 mW | 77,899 | 11.11 m |
+| 1.1 | fbd2192 | sign-off-9 | SIGNOFF OPEN, 28 passed, outline goal open | +0.442 ns, +0.058 ns | 304.8 mW | 77,899 | 11.08 m |
+| 1.0 | 4999f5f | sign-off-8 | SIGNOFF OPEN, 28 passed, electrical and outline goal open | +0.145 ns, +0.064 ns | 290.2 mW | 76,573 | 10.88 m |
+
+
 Building
 --------
 
