@@ -68,6 +68,7 @@ module srf_vertex_half #(
   logic                         const_read;
   logic [7:0]                   const_index;
   logic [127:0]                 constant;
+  logic                         pick_block;
 
   srf_vertex_fetch_in u_fetch_in (
     .clk        (clk),
@@ -137,7 +138,7 @@ module srf_vertex_half #(
     .operand_load      (operand_load),
     .const_read        (const_read),
     .const_index       (const_index),
-    .const_request     (const_request),
+    .pick_block        (pick_block),
     .export_data       (va_op_data[127:0]),
     .vo_valid          (vo_valid),
     .vo_ready          (vo_ready),
@@ -164,7 +165,8 @@ module srf_vertex_half #(
     .const_address    (const_address),
     .const_write_data (const_write_data),
     .const_done       (const_done),
-    .const_read_data  (const_read_data)
+    .const_read_data  (const_read_data),
+    .pick_block       (pick_block)
   );
 
 endmodule

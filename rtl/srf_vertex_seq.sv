@@ -39,7 +39,7 @@ module srf_vertex_seq #(
   // constant RAMs, driven straight from the pick
   output logic                         const_read,
   output logic [7:0]                   const_index,
-  input  logic                         const_request,
+  input  logic                         pick_block,
 
   // vertex output
   input  logic [127:0]                 export_data,
@@ -412,7 +412,7 @@ module srf_vertex_seq #(
   assign prefetch_export_next = (prefetch_export & ~arrival) | (arrival & {THREADS{vfetch_data[31:27] == 5'(EXPORT_OPCODE)}});
   assign recent_next = pick_grant | pick_history[0] | pick_history[1];
   assign credits_left_next = credits_next != 3'd0;
-  assign eligible_next = running_next & prefetch_valid_next & ~recent_next & ~(prefetch_export_next & ~(order_next[0] & {THREADS{credits_left_next}})) & {THREADS{~const_request}};
+  assign eligible_next = running_next & prefetch_valid_next & ~recent_next & ~(prefetch_export_next & ~(order_next[0] & {THREADS{credits_left_next}})) & {THREADS{~pick_block}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -6,6 +6,9 @@ package srf_model_pkg;
   // precedes it, because prefetch and pick run ahead of the ports
   localparam int FETCH_MARGIN = 8;
 
+  // a constant is read at the pick, a few cycles before its operand beat is seen
+  localparam int CONSTANT_MARGIN = 4;
+
   typedef logic [95:0]  vec24_t;
   typedef logic [127:0] vec32_t;
   typedef logic [63:0]  vec16_t;
@@ -247,6 +250,27 @@ package srf_model_pkg;
     ram_word_t   program_ram[512];
     ram_word_t   constant_ram[1024];
 
+    // constant hold buffer, with held state 0 empty, 1 held, 2 perhaps held
+    int          held_index;
+    logic [31:0] held_data[3];
+    int          held_state[3];
+
+    // words of one commit share its number, and 0 marks a word that changes alone
+    int          commits;
+    int          word_commit[1024];
+
+    // constant write under way
+    int          access_words[$];
+    bit          access_perhaps[$];
+    bit          access_commits;
+    int          access_index;
+    int          access_hold;
+    logic [31:0] access_data;
+    bit          access_reset;
+    longint      constant_reads;
+    longint      constant_reads_judged;
+    longint      constant_reads_in_commit;
+
     // control registers
     register_t   pixel_start;
     register_t   pixel_inputs;
@@ -286,6 +310,9 @@ package srf_model_pkg;
     function new();
       foreach (program_ram[i]) program_ram[i] = '{default: 0};
       foreach (constant_ram[i]) constant_ram[i] = '{default: 0};
+      foreach (word_commit[i]) word_commit[i] = 0;
+      held_index = 0;
+      foreach (held_state[c]) held_state[c] = 0;
       reset_registers();
       reset_clk_domain();
     endfunction
@@ -313,6 +340,12 @@ package srf_model_pkg;
     // the thread register file has no reset value, so it is unknown afterwards
     function void reset_clk_domain();
       reset_registers();
+
+      // held components are lost, and a commit under way may have written any of its words
+      foreach (held_state[c]) held_state[c] = 0;
+      access_reset = 1;
+      foreach (access_words[i])
+        if (constant_ram[access_words[i]].change_to == NEVER) word_commit[access_words[i]] = 0;
       quads_complete = 0;
       vertices_complete = vertices_done;
       arrivals.delete();
@@ -448,7 +481,7 @@ package srf_model_pkg;
       logic [15:0] a;
       a = {address[15:2], 2'b00};
       if (a < 16'h0800) word_write_begin(program_ram[a[10:2]], data);
-      else if (a >= 16'h1000 && a < 16'h2000) word_write_begin(constant_ram[a[11:2]], data);
+      else if (a >= 16'h1000 && a < 16'h2000) constant_write_begin(int'(a[11:4]), int'(a[3:2]), data);
 
       // quads may arrive before the write is acknowledged, so R applies here
       else if (a == 16'h2010 && data[0] && resume_expected) begin
@@ -459,12 +492,17 @@ package srf_model_pkg;
       end
     endfunction
 
-    // effects of a write that has ended, with the outcome codes of word_write_end
+    // effects of a write that has ended, with the outcome codes of word_write_end and 3 for a
+    // write abandoned by presetn, which the clk side does whole or not at all
     function void apb_write_end(logic [15:0] address, logic [31:0] data, int outcome);
       logic [15:0] a;
       a = {address[15:2], 2'b00};
+      if (a >= 16'h1000 && a < 16'h2000) begin
+        constant_write_end(outcome);
+        return;
+      end
+      if (outcome == 3) outcome = 2;
       if (a < 16'h0800) word_write_end(program_ram[a[10:2]], outcome);
-      else if (a >= 16'h1000 && a < 16'h2000) word_write_end(constant_ram[a[11:2]], outcome);
       else
         case (a)
           16'h2004: register_write(pixel_start, {23'd0, data[8:0]}, outcome);
@@ -484,6 +522,115 @@ package srf_model_pkg;
           16'h2024: if (outcome != 1) drop_vertex = 0;
           default: ;
         endcase
+    endfunction
+
+    // constant commit
+    function bit constants_held();
+      return held_state[0] != 0 || held_state[1] != 0 || held_state[2] != 0;
+    endfunction
+
+    function void commit_begin(int index, bit with_held, bit with_w, logic [31:0] w);
+      commits++;
+      access_commits = 1;
+      for (int c = 0; c < 4; c++) begin
+        int word;
+        bit perhaps;
+        word = 4 * index + c;
+        if (c < 3 && !(with_held && held_state[c] != 0)) continue;
+        if (c == 3 && !with_w) continue;
+        perhaps = c < 3 && held_state[c] == 2;
+        word_write_begin(constant_ram[word], (c < 3) ? held_data[c] : w);
+        word_commit[word] = perhaps ? 0 : commits;
+        access_words.push_back(word);
+        access_perhaps.push_back(perhaps);
+      end
+    endfunction
+
+    // the RAM words of a commit may change from the start of the access that causes it
+    function void constant_write_begin(int index, int component, logic [31:0] data);
+      bit other;
+      access_words.delete();
+      access_perhaps.delete();
+      access_commits = 0;
+      access_reset = 0;
+      access_index = index;
+      access_hold = (component < 3) ? component : -1;
+      access_data = data;
+      other = constants_held() && held_index != index;
+      if (other) commit_begin(held_index, 1, 0, 0);
+      if (component == 3) commit_begin(index, !other, 1, data);
+    endfunction
+
+    function void hold(int index, int component, logic [31:0] data, int state);
+      held_index = index;
+      held_data[component] = data;
+      held_state[component] = state;
+    endfunction
+
+    // a write cut by rst_n or abandoned by presetn may or may not have been held, and its commit
+    // may or may not have been done. Held components are kept, since a later commit gives them
+    // the same words, and a component that is perhaps held leaves its word open at its commit.
+    function void constant_write_end(int outcome);
+      bit alone;
+      alone = outcome == 2 || access_reset;
+      foreach (access_words[i]) begin
+        if (outcome == 0 && !access_perhaps[i]) word_write_end(constant_ram[access_words[i]], 0);
+        if (outcome == 1) word_write_end(constant_ram[access_words[i]], 1);
+        if (alone) word_commit[access_words[i]] = 0;
+      end
+      if (outcome == 0) begin
+        if (access_commits) foreach (held_state[c]) held_state[c] = 0;
+        if (access_hold >= 0) hold(access_index, access_hold, access_data, 1);
+      end else if (outcome != 1 && access_hold >= 0 && (!constants_held() || held_index == access_index))
+        hold(access_index, access_hold, access_data, 2);
+    endfunction
+
+    // the words of one commit come from one side of it, since an instruction reads its constant
+    // whole at one pick
+    function bit constant_matches(int index, vec32_t observed, ref string text);
+      bit [1:0] sides[4];
+      for (int c = 0; c < 4; c++) begin
+        ram_word_t word;
+        logic [31:0] seen;
+        word = constant_ram[4 * index + c];
+        seen = observed[32*c +: 32];
+        sides[c] = 0;
+        if (cycle >= word.change_from && (!word.known || seen === word.value)) sides[c][1] = 1;
+        if (word.change_to > 0 && cycle - CONSTANT_MARGIN <= word.change_to
+            && (!word.previous_known || seen === word.previous))
+          sides[c][0] = 1;
+        if (sides[c] == 0) begin
+          text = $sformatf("constant %0d component %0d: 0x%08h, expected 0x%08h", index, c, seen, word.value);
+          if (word.change_to > 0 && cycle - CONSTANT_MARGIN <= word.change_to)
+            text = $sformatf("%s or 0x%08h before its commit", text, word.previous);
+          return 0;
+        end
+      end
+      for (int c = 0; c < 4; c++)
+        for (int d = c + 1; d < 4; d++)
+          if (word_commit[4*index + c] != 0 && word_commit[4*index + c] == word_commit[4*index + d]
+              && (sides[c] & sides[d]) == 0) begin
+            text = $sformatf("constant %0d mixes component %0d from %s its commit with component %0d from %s it",
+                             index, c, sides[c][1] ? "after" : "before", d, sides[d][1] ? "after" : "before");
+            return 0;
+          end
+      return 1;
+    endfunction
+
+    function void count_constant_read(int index);
+      bit judged;
+      bit open;
+      judged = 1;
+      open = 0;
+      for (int c = 0; c < 4; c++) begin
+        if (!constant_ram[4*index + c].known) judged = 0;
+        if (constant_ram[4*index + c].change_to > 0 && cycle - CONSTANT_MARGIN <= constant_ram[4*index + c].change_to
+            && constant_ram[4*index + c].previous !== constant_ram[4*index + c].value)
+          open = 1;
+      end
+      constant_reads++;
+      if (judged) constant_reads_judged++;
+      if (judged && open) constant_reads_in_commit++;
     endfunction
 
     function int registers_for(logic [1:0] code);
@@ -998,22 +1145,6 @@ package srf_model_pkg;
       end
     endfunction
 
-    function void constant_value(int index, longint from, ref vec32_t value, ref bit [3:0] known);
-      for (int c = 0; c < 4; c++) begin
-        logic [31:0] options[$];
-        bit unknown;
-        unknown = 0;
-        word_options(constant_ram[4*index + c], from, cycle, options, unknown);
-        if (!unknown && options.size() == 1) begin
-          value[32*c +: 32] = options[0];
-          known[c] = 1;
-        end else begin
-          value[32*c +: 32] = 0;
-          known[c] = 0;
-        end
-      end
-    endfunction
-
     function bit match_vertex(int thread, srf_vertex vertex, logic [31:0] word, logic [6:0] tag,
                               logic [7:0] code, logic [383:0] data, ref string text);
       vec32_t value;
@@ -1032,11 +1163,12 @@ package srf_model_pkg;
         return 0;
       end
       for (int k = 0; k < 3; k++) begin
-        if (k == 2 && word[8]) constant_value(int'(word[7:0]), vertex.last_seen - FETCH_MARGIN, value, known);
-        else begin
-          index = (k == 0) ? int'(word[18:14]) : (k == 1) ? int'(word[13:9]) : int'(word[4:0]);
-          read_vertex(thread, index, value, known);
+        if (k == 2 && word[8]) begin
+          if (!constant_matches(int'(word[7:0]), data[383:256], text)) return 0;
+          continue;
         end
+        index = (k == 0) ? int'(word[18:14]) : (k == 1) ? int'(word[13:9]) : int'(word[4:0]);
+        read_vertex(thread, index, value, known);
         for (int c = 0; c < 4; c++)
           if (known[c] && !$isunknown(value[32*c +: 32]) && data[128*k + 32*c +: 32] !== value[32*c +: 32]) begin
             text = $sformatf("operand %0d component %0d: 0x%08h, expected 0x%08h", k, c,
@@ -1055,6 +1187,7 @@ package srf_model_pkg;
         if (index < 28) learn_vertex(thread, index, data[128*k +: 128]);
       end
       if (!word[8] && int'(word[4:0]) < 28) learn_vertex(thread, int'(word[4:0]), data[383:256]);
+      if (word[8]) count_constant_read(int'(word[7:0]));
       if (word[8])
         for (int c = 0; c < 4; c++) begin
           index = 4 * int'(word[7:0]) + c;

@@ -230,10 +230,16 @@ module zomba_srf_tb;
   longint      last_progress = 0;
   int          progress_mark = 0;
   longint      va_op_cycles[$];
+  vec32_t      va_op_constants[$];
   bit          collect_va_cycles = 0;
   longint      pixel_active_last = 0;
   // clk cycles from a call to apb_access to its RAM cycle, about
   int          chain_lead = 6;
+
+  // constant updates beside the workload
+  bit          constant_updates_on = 0;
+  bit          constant_traffic_done = 0;
+  int          constant_updates = 0;
 
   // background APB traffic
   bit          apb_pause = 0;
@@ -785,7 +791,10 @@ module zomba_srf_tb;
       va_stage_tag = va_op_tag;
       va_stage_result = vertex_alu(va_op_code[4:0], va_op_data[127:0], va_op_data[255:128],
                                    va_op_data[383:256]);
-      if (collect_va_cycles) va_op_cycles.push_back(cycle);
+      if (collect_va_cycles) begin
+        va_op_cycles.push_back(cycle);
+        va_op_constants.push_back(va_op_data[383:256]);
+      end
       model.observe_vertex_op(va_op_tag, va_op_code, va_op_data);
     end
   endtask
@@ -996,7 +1005,7 @@ module zomba_srf_tb;
       end
       2: model.apb_write_end(address, data, model.address_is_ram(address) ? 2 : 1);
       3: model.apb_write_end(address, data, slverr ? 1 : 0);
-      default: model.apb_write_end(address, data, 2);
+      default: model.apb_write_end(address, data, 3);
     endcase
   endtask
 
@@ -1039,8 +1048,30 @@ module zomba_srf_tb;
     foreach (words[i]) apb_write_word(16'(((start + i) % 512) * 4), words[i]);
   endtask
 
+  function automatic logic [15:0] constant_address(int index, int component);
+    return 16'h1000 + 16'(16 * index + 4 * component);
+  endfunction
+
+  // x, y and z are held until the write of w commits the constant
   task automatic write_constant(int index, vec32_t value);
-    for (int c = 0; c < 4; c++) apb_write_word(16'h1000 + 16'(16 * index + 4 * c), value[32*c +: 32]);
+    for (int c = 0; c < 4; c++) apb_write_word(constant_address(index, c), value[32*c +: 32]);
+  endtask
+
+  // the chosen components of x, y and z in a random order
+  task automatic hold_components(int index, vec32_t value, bit [2:0] chosen = 3'b111);
+    int first;
+    int step;
+    first = rng.range(0, 2);
+    step = rng.range(1, 2);
+    for (int i = 0; i < 3; i++) begin
+      int c;
+      c = (first + step * i) % 3;
+      if (chosen[c]) apb_write_word(constant_address(index, c), value[32*c +: 32]);
+    end
+  endtask
+
+  task automatic read_constant(int index);
+    for (int c = 0; c < 4; c++) apb_read_checked(constant_address(index, c));
   endtask
 
   task automatic wait_drained(int code_before = -1);
@@ -1283,6 +1314,8 @@ module zomba_srf_tb;
   endtask
 
   // tests
+  localparam int WORKLOAD_CONSTANTS = 8;
+
   task automatic test_workload();
     logic [31:0] pixel[$];
     logic [31:0] vertex[$];
@@ -1298,7 +1331,7 @@ module zomba_srf_tb;
     vertex.delete();
     for (int i = 0; i < vertex_length; i++)
       vertex.push_back(vertex_alu_word(i % 31, i % 12, 15, (i == 0) ? 0 : 16 + (i + 5) % 12, i % 4,
-                                       16 + (i + 9) % 12, 0));
+                                       (i + 3) % WORKLOAD_CONSTANTS, 1));
     vertex.push_back(vertex_export_word(0, 16 + 3, 0));
     vertex.push_back(vertex_export_word(1, 16 + 7, 1));
     set_traffic(0, 0, 0, 0, 0, 0, 0);
@@ -1309,15 +1342,42 @@ module zomba_srf_tb;
     vf_mode = 0;
     configure_pixel(0, 1, 0, pixel);
     configure_vertex(256, vertex);
+    write_constants(WORKLOAD_CONSTANTS);
     figures_on = 1;
     raster_quads = 1200;
     vf_vertices = 100000;
+    constant_updates_on = 1;
+    fork
+      constant_traffic();
+    join_none
     while (raster_quads > 0) @(posedge clk);
     figures_on = 0;
+    constant_updates_on = 0;
+    wait (constant_traffic_done);
     vf_vertices = 0;
     wait_idle();
     final_checks();
+    $display("constant updates %0d, constant operands %0d, %0d judged, %0d of them in a commit window",
+             constant_updates, model.constant_reads, model.constant_reads_judged, model.constant_reads_in_commit);
+    if (constant_updates < 50 || model.constant_reads_judged < 10000 || model.constant_reads_in_commit < 100)
+      fail("too few constant updates or judged constant operands beside the workload");
     print_figures = 1;
+  endtask
+
+  // whole updates of the constants that the workload reads, with random gaps
+  task automatic constant_traffic();
+    while (constant_updates_on) begin
+      int index;
+      vec32_t value;
+      index = rng.range(0, WORKLOAD_CONSTANTS - 1);
+      value = rng.vec32();
+      hold_components(index, value);
+      apb_write_word(constant_address(index, 3), value[127:96]);
+      constant_updates++;
+      if (rng.chance(10)) apb_read_checked(constant_address(rng.range(0, WORKLOAD_CONSTANTS - 1), rng.range(0, 3)));
+      wait_cycles(rng.range(0, 160));
+    end
+    constant_traffic_done = 1;
   endtask
 
   // table filled to 512/R quads with the results held
@@ -1916,6 +1976,7 @@ module zomba_srf_tb;
       for (int c = 0; c < 4; c++) apb_read_checked(16'h1000 + 16'(16 * index + 4 * c));
     end
     wait_idle();
+    commit_against_picks();
 
     // a program write meets vertex prefetch of the same word
     set_traffic(0, 0, 0, 0, 0, 0, 0);
@@ -1938,6 +1999,135 @@ module zomba_srf_tb;
     wait_idle();
     apb_read_checked(16'((start + 2) * 4));
     final_checks();
+  endtask
+
+  // every instruction of the running threads reads constant k while it is updated. A commit takes
+  // two cycles without a pick, so the last beat with the old constant and the first with the new
+  // one are at least three cycles apart, and at most one idle cycle of the round robin more for
+  // each thread below four. No other gap grows beyond the round robin's own.
+  task automatic commit_against_picks();
+    logic [31:0] vertex[$];
+    vec32_t versions[$];
+    vec32_t value;
+    int k;
+    int j;
+    int lanes;
+    int commits;
+    int widest;
+    k = 77;
+    j = 78;
+    lanes = (model.threads < 4) ? model.threads : 4;
+    set_traffic(0, 0, 0, 0, 0, 0, 0);
+    write_constant(k, rng.vec32());
+    vertex.delete();
+    vertex.push_back(vertex_alu_word(2, 0, 15, 0, 1, k, 1));
+    for (int i = 1; i < 200; i++)
+      vertex.push_back(vertex_alu_word(1 + i % 29, i % 12, 15, 16 + (i + 3) % 12, i % 16, k, 1));
+    vertex.push_back(vertex_export_word(0, 16, 1));
+    configure_vertex(232, vertex);
+    vf_mode = 0;
+    for (int round = 0; round < 10; round++) begin
+      if (round % 2 == 0) begin
+        wait_idle();
+        vf_vertices = model.threads;
+        wait_cycles(60);
+      end
+      versions.delete();
+      versions.push_back(model_constant(k));
+      va_op_cycles.delete();
+      va_op_constants.delete();
+      collect_va_cycles = 1;
+      wait_cycles(rng.range(0, 20));
+      commits = 1;
+      case (round % 5)
+        // whole update
+        0: begin
+          value = rng.vec32();
+          hold_components(k, value);
+          apb_write_word(constant_address(k, 3), value[127:96]);
+        end
+
+        // w with some components not written
+        1: begin
+          value = rng.vec32();
+          hold_components(k, value, 3'(rng.range(1, 6)));
+          apb_write_word(constant_address(k, 3), value[127:96]);
+        end
+
+        // held components of k committed by a write to j, then j's own commit
+        2: begin
+          hold_components(k, rng.vec32(), 3'(rng.range(1, 7)));
+          apb_write_word(constant_address(j, rng.range(0, 2)), rng.next());
+          versions.push_back(model_constant(k));
+          apb_write_word(constant_address(j, 3), rng.next());
+          commits = 2;
+        end
+
+        // back-to-back updates of k
+        3: begin
+          write_constant(k, rng.vec32());
+          versions.push_back(model_constant(k));
+          write_constant(k, rng.vec32());
+          commits = 2;
+        end
+
+        // w alone
+        default: apb_write_word(constant_address(k, 3), rng.next());
+      endcase
+      if (versions.size() == 1 || round % 5 == 3) versions.push_back(model_constant(k));
+      wait_cycles(30);
+      collect_va_cycles = 0;
+      check_commit_gaps(versions, commits, lanes, round);
+    end
+    wait_idle();
+  endtask
+
+  // the committed constant as the model holds it
+  function automatic vec32_t model_constant(int index);
+    vec32_t value;
+    for (int c = 0; c < 4; c++) value[32*c +: 32] = model.constant_ram[4*index + c].value;
+    return value;
+  endfunction
+
+  task automatic check_commit_gaps(vec32_t versions[$], int commits, int lanes, int round);
+    int seen;
+    int wide;
+    seen = 0;
+    wide = 0;
+    if (va_op_cycles.size() < 20) begin
+      fail($sformatf("commit round %0d: only %0d vertex beats while constant k was updated", round,
+                     va_op_cycles.size()));
+      return;
+    end
+    for (int i = 0; i < va_op_cycles.size(); i++) begin
+      int version;
+      longint gap;
+      version = -1;
+      foreach (versions[v]) if (va_op_constants[i] === versions[v]) version = v;
+      if (version < 0) begin
+        fail($sformatf("commit round %0d: beat at cycle %0d reads 0x%032h, no version of the constant",
+                       round, va_op_cycles[i], va_op_constants[i]));
+        return;
+      end
+      gap = (i == 0) ? 1 : va_op_cycles[i] - va_op_cycles[i - 1];
+      if (gap > 5 - lanes) wide++;
+      if (version < seen)
+        fail($sformatf("commit round %0d: beat at cycle %0d reads version %0d after version %0d", round,
+                       va_op_cycles[i], version, seen));
+      else if (version > seen) begin
+        if (version != seen + 1)
+          fail($sformatf("commit round %0d: version %0d never read", round, seen + 1));
+        if (gap < 3 || gap > 7 - lanes)
+          fail($sformatf("commit round %0d: %0d cycles between the last beat before a commit and the first after it, expected 3 to %0d",
+                         round, gap, 7 - lanes));
+        seen = version;
+      end
+    end
+    if (seen != versions.size() - 1)
+      fail($sformatf("commit round %0d: the last version read is %0d of %0d", round, seen, versions.size() - 1));
+    if (wide > commits)
+      fail($sformatf("commit round %0d: %0d gaps wider than the round robin's for %0d commits", round, wide,
+                     commits));
   endtask
 
   // chain with program accesses aimed at its prefetch
@@ -2079,6 +2269,7 @@ module zomba_srf_tb;
       if (rng.chance(50)) apb_read_checked(address);
     end
     for (int i = 0; i < 40; i++) apb_read_checked(16'h1000 + 16'(4 * rng.range(0, 1023)));
+    for (int i = 0; i < 8; i++) commit_cases(rng.range(0, 127), rng.range(128, 255));
 
     // back to back with mixed directions
     for (int i = 0; i < 60; i++) begin
@@ -2092,6 +2283,51 @@ module zomba_srf_tb;
         apb_read_checked(address);
     end
     final_checks();
+  endtask
+
+  // outcomes of the constant commit on constants k and j, read back at once after each write
+  task automatic commit_cases(int k, int j);
+    vec32_t value;
+
+    // a second write of a held component replaces the first, and w commits only what is held
+    write_constant(k, rng.vec32());
+    value = rng.vec32();
+    apb_write_word(constant_address(k, 1), rng.next());
+    read_constant(k);
+    apb_write_word(constant_address(k, 1), value[63:32]);
+    apb_write_word(constant_address(k, 3), value[127:96]);
+    read_constant(k);
+
+    // components held for k are committed on their own by a write of another constant
+    write_constant(j, rng.vec32());
+    hold_components(k, rng.vec32(), 3'b101);
+    apb_write_word(constant_address(j, 1), rng.next());
+    read_constant(k);
+    read_constant(j);
+    apb_write_word(constant_address(j, 3), rng.next());
+    read_constant(j);
+
+    // a w write for another constant commits the held components first, then w alone
+    hold_components(k, rng.vec32(), 3'(rng.range(1, 7)));
+    apb_write_word(constant_address(j, 3), rng.next());
+    read_constant(k);
+    read_constant(j);
+
+    // w alone, and back-to-back updates, the second of the same constant
+    apb_write_word(constant_address(k, 3), rng.next());
+    write_constant(j, rng.vec32());
+    write_constant(k, rng.vec32());
+    write_constant(k, rng.vec32());
+    read_constant(k);
+    read_constant(j);
+
+    // accesses set up in the first pclk cycle after the commit's apb_ready
+    hold_components(j, rng.vec32());
+    apb_write_word(constant_address(j, 3), rng.next());
+    apb_write_word(constant_address(k, 0), rng.next());
+    read_constant(j);
+    apb_write_word(constant_address(k, 3), rng.next());
+    read_constant(k);
   endtask
 
   task automatic read_drops(output logic [31:0] pixel, output logic [31:0] vertex);
@@ -2298,7 +2534,30 @@ module zomba_srf_tb;
     raster_quads = 0;
     vf_vertices = 0;
     wait_idle();
+    for (int i = 0; i < 4; i++) held_at_reset(40 + i, 0);
     final_checks();
+  endtask
+
+  // components held when rst_n (lost) or presetn (kept) falls, then the constant's w write, or
+  // a write to the next constant that commits them
+  task automatic held_at_reset(int index, bit apb_side);
+    write_constant(index, rng.vec32());
+    hold_components(index, rng.vec32(), (apb_side || rng.chance(50)) ? 3'b111 : 3'(rng.range(1, 6)));
+    off_edge();
+    if (apb_side) begin
+      presetn = 0;
+      #(presetn_minimum);
+      presetn = 1;
+    end else
+      reset_pulse(rst_minimum);
+    repeat (8) @(posedge pclk);
+    read_constant(index);
+    if (rng.chance(50)) begin
+      apb_write_word(constant_address(index + 1, rng.range(0, 3)), rng.next());
+      read_constant(index);
+    end
+    apb_write_word(constant_address(index, 3), rng.next());
+    read_constant(index);
   endtask
 
   // presetn alone in each cycle of an APB transfer, with an access in the first pclk cycle after.
@@ -2399,12 +2658,15 @@ module zomba_srf_tb;
     raster_quads = 100000;
     vf_vertices = 100000;
     for (int k = 0; k < 2 * PCLK_OFFSETS; k++) begin
-      address = (k % 2 == 0) ? 16'(4 * (TRIAL_WORD + k)) : 16'h1000 + 16'(4 * (512 + 7 * k));
+      address = (k % 2 == 0) ? 16'(4 * (TRIAL_WORD + k)) : constant_address(128 + k / 2, 3);
+      if (k % 2 == 1) hold_components(128 + k / 2, rng.vec32());
       presetn_in_transfer(k / 2, address, past);
+      if (k % 2 == 1) read_constant(128 + k / 2);
       past_close[k % 2] += int'(past);
       wait_cycles(rng.range(5, 40));
     end
     check_offsets(past_close, "presetn in a RAM write");
+    for (int i = 0; i < 4; i++) held_at_reset(200 + 2 * i, 1);
 
     // registers, with the sources paused
     raster_quads = 0;
@@ -2550,8 +2812,10 @@ module zomba_srf_tb;
     fill_program();
     scan_constants();
     for (int k = 0; k < 2 * CLK_OFFSETS; k++) begin
-      rst_in_transfer(k / 2, (k % 2 == 0) ? 16'(4 * (TRIAL_WORD + k)) : 16'h1000 + 16'(4 * (512 + 6 * k)), 0,
+      if (k % 2 == 1) hold_components(128 + k / 2, rng.vec32());
+      rst_in_transfer(k / 2, (k % 2 == 0) ? 16'(4 * (TRIAL_WORD + k)) : constant_address(128 + k / 2, 3), 0,
                       past);
+      if (k % 2 == 1) read_constant(128 + k / 2);
       past_alone[k % 2] += int'(past);
       wait_cycles(rng.range(5, 40));
     end
@@ -2559,8 +2823,10 @@ module zomba_srf_tb;
 
     // both resets together in each clk cycle of a RAM write
     for (int k = 0; k < 2 * CLK_OFFSETS; k++) begin
+      if (k % 2 == 1) hold_components(160 + k / 2, rng.vec32());
       rst_in_transfer(k / 2, (k % 2 == 0) ? 16'(4 * (TRIAL_WORD + 2 * CLK_OFFSETS + k))
-                                          : 16'h1000 + 16'(4 * (515 + 6 * k)), 1, past);
+                                          : constant_address(160 + k / 2, 3), 1, past);
+      if (k % 2 == 1) read_constant(160 + k / 2);
       past_both[k % 2] += int'(past);
       wait_cycles(rng.range(5, 40));
     end
