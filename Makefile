@@ -202,7 +202,7 @@ margins:
 	python3 scripts/stage_margins.py --reports $(RESULTS)/reports --stages $$stages
 	python3 scripts/stage_margins.py --reports tests/cases/stage_margins --stages place cts; test $$? -eq 1
 
-check: bench ci-flow early floorplan-check equiv scan-sim scan-sim-bad margins correlation views eco-equiv
+check: bench flow-check early floorplan-check equiv scan-sim scan-sim-bad margins correlation views
 
 # Everything is rebuilt, then the sign-off command and the project's own
 # checks run, and either one's failure fails the target. SIGNOFF_ARGS
@@ -214,48 +214,6 @@ signoff:
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) flow-check floorplan-check equiv scan-sim four-state margins correlation views || status=1; \
-	if $(MAKE) eco-layout; then signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; else status=1; fi; \
-	$(MAKE) eco-checks || status=1; \
-	exit $$status
-
-# Release 1.3's constant commit, as patches that make applies to a copy of
-# the frozen sources. The copy has its own design description.
-ECO := const_commit
-ECO_DIR := eco/$(ECO)
-ECO_COPY := $(BUILD)/eco/$(ECO)
-ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
-
-.PHONY: eco-copy
-eco-copy: $(ECO_COPY)/copy.stamp
-
-$(ECO_COPY)/copy.stamp: FORCE
-	$(call by_content,design.json $(RTL_FILES) $(sort $(wildcard tb/*)) $(ECO_PATCHES) scripts/eco_design.py,\
-	  rm -rf $(ECO_COPY)/rtl $(ECO_COPY)/tb $(ECO_COPY)/design.json && \
-	  cp -r rtl tb design.json $(ECO_COPY)/ && \
-	  for patch in $(ECO_PATCHES); do patch -d $(ECO_COPY) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done && \
-	  python3 scripts/eco_design.py --design $(ECO_COPY)/design.json --copy $(ECO_COPY) --out $(ECO_COPY)/design.json)
-
-# the ECO's stages and the project's own checks on its layout
-include eco/eco.mk
-include eco/checks.mk
-
-ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_$(ECO).toml
-
-.PHONY: eco-bench ci-flow
-eco-bench: eco-copy
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
-
-# In CI the ECO's bench runs beside the base flow, which leaves cores free,
-# and its log is printed once both have ended.
-ECO_BENCH_THREADS ?= 6
-ci-flow:
-	@mkdir -p $(LOGS)
-	@$(MAKE) --no-print-directory eco-bench THREADS=$(ECO_BENCH_THREADS) > $(LOGS)/eco_bench.log 2>&1 & bench=$$!; \
-	status=0; \
-	$(MAKE) --no-print-directory flow-check || status=1; \
-	wait $$bench || status=1; \
-	echo "ECO bench, coverage and mutants (log in $(LOGS)/eco_bench.log):"; \
-	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF) ' $(LOGS)/eco_bench.log || status=1; \
 	exit $$status
 
 # model checks, outside CI
@@ -270,6 +228,6 @@ endif
 -include $(wildcard tb/*.mk)
 
 clean:
-	rm -rf $(RESULTS) $(SETUP) $(BUILD)/signoff $(BUILD)/eco $(BUILD)/$(DESIGN)_$(ECO)
+	rm -rf $(RESULTS) $(SETUP) $(BUILD)/signoff
 
 FORCE:

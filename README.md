@@ -5,7 +5,7 @@ zomba-srf is the shader register file pair of a 130 nm graphics processor, built
 
 ![routed layout of release 1.3 (eco-5)](runs/layout.png)
 
-**The block is not signed off.** Release 1.3 is commit d044fca: release 1.2's routed layout with the constant commit (Interface, Constant commit), added as an ECO whose patches and layout script are in `eco/const_commit`. Its sign-off, `make signoff SIGNOFF_ARGS=--record` from an empty build folder on that commit (sign-off-13), rebuilds release 1.2's database from the frozen scripts, applies the ECO and signs off both: `zomba_srf` (release 1.2's layout) ends SIGNOFF OPEN with 28 checks passed and only the outline goal open, with sign-off-10's figures, and `zomba_srf_const_commit` (the ECO's layout) ends SIGNOFF OPEN with 29 checks passed, frozen and the ECO's own goals among them, and only the outline goal open. The project's own checks pass on both layouts, with the listed items below, and the ECO's abstract equals release 1.2's, the pins' antenna figures included. Sign-off-13 recorded both configurations' figures in `runs/signoff.csv`. The release's earlier runs, sign-off-11 and sign-off-12 on commits 25ee952 and 46b94a3, are recorded in `runs/eco_const_commit.rst`. Releases 1.2 (commit 1ff6c09, sign-off-10), 1.1 (commit fbd2192, sign-off-9) and 1.0 (commit 4999f5f, sign-off-8) stay buildable from their own commits. Open, with figure and cause (the same rows stand in `signoff/pending`):
+**The block is not signed off.** Release 1.3 is commit d044fca: release 1.2's routed layout with the constant commit (Interface, Constant commit), added as an ECO whose patches and layout script are in `eco/const_commit` on that commit. Main carries the constant commit in its RTL and testbench, and the full layout of that source is not released yet. Its sign-off, `make signoff SIGNOFF_ARGS=--record` from an empty build folder on that commit (sign-off-13), rebuilds release 1.2's database from the frozen scripts, applies the ECO and signs off both: `zomba_srf` (release 1.2's layout) ends SIGNOFF OPEN with 28 checks passed and only the outline goal open, with sign-off-10's figures, and `zomba_srf_const_commit` (the ECO's layout) ends SIGNOFF OPEN with 29 checks passed, frozen and the ECO's own goals among them, and only the outline goal open. The project's own checks pass on both layouts, with the listed items below, and the ECO's abstract equals release 1.2's, the pins' antenna figures included. Sign-off-13 recorded both configurations' figures in `runs/signoff.csv`. The release's earlier runs, sign-off-11 and sign-off-12 on commits 25ee952 and 46b94a3, are recorded in `runs/eco_const_commit.rst`. Releases 1.2 (commit 1ff6c09, sign-off-10), 1.1 (commit fbd2192, sign-off-9) and 1.0 (commit 4999f5f, sign-off-8) stay buildable from their own commits. Open, with figure and cause (the same rows stand in `signoff/pending`):
 
 - **Outline**, a target missed by four attempts: 10.706 mm2 (2926.63 x 3658.29 um) against under 7 mm2, for both layouts. No arrangement of the RAMs under 7 mm2 at 55% starting utilization has the routing tracks that the data flow needs (at 6.722 mm2 the global route needs 103.7% of met1 to met4; Specification, Track budget), so the block is laid out at the smallest 1.25:1 outline whose channels stay under 90% of their measured demand. Derived again from the global route without the north band's hot spot, that rule gives 10.580 mm2, and the pixel control region still overflows at 10.706 mm2, so the outline stays. The floorplan check's outline rule fails with it.
 - **Global route overflow** of release 1.2's flow: 1,062 gcell edges over capacity after the global route's repair (105% at worst, 0.1% of the die), over the quad table's read and decode logic where it faces the sequencer and the texture and operand paths. Eight arrangements of the pixel control region moved the hot spot with that logic and none removed it (`runs/quad.rst`). Detailed routing closes the overflow with no violation.
@@ -55,19 +55,19 @@ The project needs the installed kit (`$PDK_ROOT/sky130A`), the sign-off command 
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: sign-off's lock, design, bench, coverage and mutant checks, synthesis, the layout flow to the GDS, the early sign-off on the placed DEF, the floorplan and scan check, the equivalence of the final netlist with the RTL, the scan shift simulation, the four-state check, the stage margins, the RC correlation and the hand-off views, and for release 1.3's ECO its bench, coverage and mutants (beside the base flow), the ECO stage and its equivalence. A router violation or negative slack fails unless `signoff/pending` lists it, and each own check is also run on a case that it must fail on |
+| `make check` | the test command: sign-off's lock, design, bench, coverage and mutant checks, synthesis, the layout flow to the GDS, the early sign-off on the placed DEF, the floorplan and scan check, the equivalence of the final netlist with the RTL, the scan shift simulation, the four-state check, the stage margins, the RC correlation and the hand-off views. A router violation or negative slack fails unless `signoff/pending` lists it, and each own check is also run on a case that it must fail on |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | one stage and those before it; a stage is redone only when the content of its inputs changes |
 | `make views` | the hand-off views of the final layout (GDS, LEF, netlist, SDC per mode, and each corner's SPEF and Liberty model), checked against each other and listed in the Integration notes |
 | `make correlation` | the RC table against extraction per layer, and estimated against extracted slack of the 1,000 worst endpoints |
 | `make picture`, `make congestion-map` | the layout picture of the last DEF, and the global router's overflow by direction |
 | `make channel-demand` | the wires across each channel and RAM row on the global routes, and the smallest outline at the aspect ratio that they ask for |
 | `make scan-sim`, `make four-state`, `make margins` | the scan shift simulation, the four-state check and the stage margins alone |
-| `make eco-copy`, `make eco-synth`, `make eco-size`, `make eco-layout`, `make eco-equiv` | release 1.3's ECO: the patches of `eco/const_commit` applied to a copy of the sources, its synthesis, the size of the change against release 1.2's netlist, the layout change on release 1.2's final database, and the equivalence of its netlist with the patched RTL |
-| `make eco-bench`, `make eco-checks` | the ECO's bench, coverage and mutants, and the project's own checks on the ECO's layout (equivalence, scan shift, four-state, floorplan and scan, final slack, views with the abstract compared to release 1.2's) |
 | `make model` | the two Murphi models (needs the `rumur` package), outside CI |
-| `make signoff` | everything rebuilt from an empty build folder to the GDS, then the whole sign-off run and the project's own checks (flow limits, floorplan and scan, equivalence, scan shift, four-state, stage margins, correlation, hand-off views), then the ECO, its whole sign-off and its own checks; any failing fails it |
+| `make signoff` | everything rebuilt from an empty build folder to the GDS, then the whole sign-off run and the project's own checks (flow limits, floorplan and scan, equivalence, scan shift, four-state, stage margins, correlation, hand-off views); any failing fails it |
 
 CI runs `bash .ci/run`, which calls `make check`.
+
+An earlier release is built from its own commit: `git checkout d044fca` (release 1.3), `1ff6c09` (1.2), `fbd2192` (1.1) or `4999f5f` (1.0), then `make signoff` with an empty build folder. Release 1.3's ECO (`eco/const_commit`, its make targets and its sign-off configuration) exists only on its commit, since its start database is release 1.2's layout.
 
 Documents
 ---------
