@@ -75,8 +75,10 @@ set CHANNEL_TRACKS_PER_UM 2.65
 # The band was planned at 0.50 over the core's width, which held 0.63 in its
 # fence, and placed at 0.65 to 0.70 on route-8 and band-1, where its global
 # route overflowed. It is now planned inside its fence. Planned at 0.517 and
-# placed at 0.554, it overflows at 24 gcell edges on route-18.
-set BAND_MAX_DENSITY 0.52
+# placed at 0.554, it overflows at 24 gcell edges on route-18. The
+# constant commit's cells asked 711.1 um of a 710.0 um band at 0.52 with
+# every channel at its minimum, so the band is planned at 0.525.
+set BAND_MAX_DENSITY 0.525
 set BAND_MIN_HEIGHT 100.0
 set BAND_UNITS {u_vertex}
 
