@@ -3,7 +3,7 @@ Integration
 
 zomba-srf is delivered as a routed hard block, ``zomba_srf``, placed twice on the chip. It connects to the rasterizer and ROP on its west edge, the pixel ALU on its east edge, the texture unit on its south edge, and the vertex ALU, vertex fetch and vertex output on its north edge, and it is programmed over APB. The port behaviour is given in the Interface document and the block's construction in the Specification. These notes give the views that the chip takes and what the chip must provide and keep.
 
-The views of release 1.2 are built from the final database of route-20 (commit 1ff6c09), and the figures in these notes are of that layout unless another run is named. Release 1.3 adds the constant commit by an ECO on that layout, and its views are described below. The block is not signed off, and its open items are listed at the end.
+The views of release 1.2 are built from the final database of route-20 (commit 1ff6c09), and the figures in these notes are of that layout unless another run is named. Release 1.3 added the constant commit by an ECO on that layout, and its views are described below. The block is not signed off, and its open items are listed at the end.
 
 Hand-off views
 --------------
@@ -45,7 +45,7 @@ Hand-off views
 Release 1.3 views
 ~~~~~~~~~~~~~~~~~
 
-Release 1.3 is release 1.2's layout with the constant commit added by an ECO. ``make eco-views`` writes its views with the same file names into ``build/zomba_srf_const_commit/views/`` and checks them as ``make views`` does. The abstract equals release 1.2's: outline, pin shapes, obstructions and the antenna figures of every pin, so the chip's floorplan, pin assignment, routing to the block and antenna check are unchanged (``make eco-checks`` compares the two abstracts). The ECO gives the port nets that the router re-laid their release 1.2 wiring back (eco-5). The netlist, parasitics and timing models are new. In the ss model the outputs lie between 2.253 and 9.383 ns (2.251 and 9.244 ns in release 1.2), and the latest clock tree path is 6.124 ns (5.143 ns), because the ECO's new flops take their clock through a tap buffer, their clock gate and a leaf buffer below a leaf of the tree (eco-3, eco-5). The software-visible change is the constant commit (Interface, Constant commit), and software that streams constants follows the update rule under `Software rules`_.
+Release 1.3 is release 1.2's layout with the constant commit added by an ECO. Its views are built on the release's own commit (``git checkout d044fca``), where ``make eco-views`` writes them with the same file names into ``build/zomba_srf_const_commit/views/`` and checks them as ``make views`` does, and ``make signoff`` builds them among the ECO's own checks. The target exists only on that commit, because the present RTL contains the constant commit and is laid out whole by the base flow. The abstract equals release 1.2's: outline, pin shapes, obstructions and the antenna figures of every pin, so the chip's floorplan, pin assignment, routing to the block and antenna check are unchanged (the ECO's checks on that commit compare the two abstracts). The ECO gave the port nets that the router re-laid their release 1.2 wiring back (eco-5). The netlist, parasitics and timing models are new. In the ss model the outputs lie between 2.253 and 9.383 ns (2.251 and 9.244 ns in release 1.2), and the latest clock tree path is 6.124 ns (5.143 ns), because the ECO's new flops take their clock through a tap buffer, their clock gate and a leaf buffer below a leaf of the tree (eco-3, eco-5). The software-visible change is the constant commit (Interface, Constant commit), and software that streams constants follows the update rule under `Software rules`_.
 
 Each corner is extracted and modelled in a session that loads only that corner's libraries. With several corners loaded, the fast model takes the clock-to-output delays of the slow corner, which would hide hold misses at the top. The models are written from the functional constraints without the driving cell of the inputs. On the clock port its delay would go into every arc, and on every port the chip's own driver would then be counted twice. Their arcs carry no on-chip variation derate, so the chip applies its own. The model writer leaves out path exceptions that name an end point, which in these constraints are only the bounds on paths from one clock to the other. A model arc runs between a port and a register and is measured against that register's own clock, so no arc depends on them.
 
@@ -246,7 +246,7 @@ The block cannot stall the two ALU result streams, so both ALUs must keep the ru
 Software rules
 --------------
 
-Program words must be written only while no quad or vertex thread runs them, because a fetch that meets a write can see either word. In release 1.2 the same holds for vertex constants, since a constant written as four words can be read half old and half new. From release 1.3 a constant can be updated while vertex programs read it, by writing x, y and z in any order and w last with no other constant write in between (Interface, Constant commit), and a constant whose update a reset may have cut is written again whole before any other. ``PIXEL_INPUTS`` must stay below the registers per quad in use. Quad input is open with four registers per quad after every reset of the ``clk`` domain, so the rasterizer must not send quads before the pixel program is loaded.
+Program words must be written only while no quad or vertex thread runs them, because a fetch that meets a write can see either word. A vertex constant can be updated while vertex programs read it, by writing x, y and z in any order and w last with no other constant write in between (Interface, Constant commit), and a constant whose update a reset may have cut is written again whole before any other. Release 1.2 has no constant commit, so with its views constants too are written only while no vertex program reads them, since a constant written as four words can be read half old and half new. ``PIXEL_INPUTS`` must stay below the registers per quad in use. Quad input is open with four registers per quad after every reset of the ``clk`` domain, so the rasterizer must not send quads before the pixel program is loaded.
 
 A change of the registers per quad (R) follows this sequence, which ties the new R to its program:
 

@@ -365,16 +365,16 @@ Address map
      - R/W
      - [15:0] vertex ALU results dropped, saturating, any write clears it
 
-Every other address is unmapped. Unused register bits read as zero and are ignored on write. Fields that are written and read back return the value written, and from release 1.3 a constant component does so once its constant is committed (see `Constant commit`_).
+Every other address is unmapped. Unused register bits read as zero and are ignored on write. Fields that are written and read back return the value written, and a constant component does so once its constant is committed (see `Constant commit`_).
 
 The program RAM is shared. Its port 0 serves pixel instruction fetch on alternate cycles and APB on the others, so an APB program access never waits for the pixel half. Its port 1 serves vertex prefetch. When an APB program write and a vertex prefetch name the same word in one cycle, the prefetch waits one cycle. A fetch of either half done after the write has completed (``apb_ready``) returns the new word, and one done before the write was requested returns the old word. Between these two points the order is free, so software writes a program while no quad or thread runs it.
 
-In release 1.2 a constant access takes port 0 of one constant RAM (x and y in RAM 0, z and w in RAM 1, constant k in words 2k and 2k+1) for one cycle and delays the next vertex pick by one cycle. An instruction picked after the access has completed sees the new component. A constant is written as four words, so an instruction picked between them can read a mix of old and new components, and software writes constants while no vertex program reads them.
+An APB read of a constant takes port 0 of one constant RAM (x and y in RAM 0, z and w in RAM 1, constant k in words 2k and 2k+1) for one cycle and delays the next vertex pick by one cycle. Constant writes are described under `Constant commit`_.
 
 Constant commit
 ---------------
 
-Release 1.3 adds the constant commit, so that software can update constants while vertex programs read them. A constant is still written as four words, but only the write of w changes the RAMs. Software updates a constant by writing the components that change, x, y and z in any order and w last, with no write to another constant in between. Every vertex instruction then reads the four components of that constant either all from before the update or all from after it. Reads over APB and the address map are unchanged.
+The constant commit lets software update constants while vertex programs read them. A constant is written as four words, but only the write of w changes the RAMs. Software updates a constant by writing the components that change, x, y and z in any order and w last, with no write to another constant in between. Every vertex instruction then reads the four components of that constant either all from before the update or all from after it. Releases up to 1.2 wrote each component to the RAMs at its own write, with the same address map.
 
 The ``clk`` domain holds one constant under update: its index and the components x, y and z, each with a held flag. A write of x, y or z to constant k, while nothing or only components of k are held, places the word in the held component, which a second write of the same component replaces, and the access ends without using a RAM or delaying a vertex pick. A write of w to constant k commits the constant. The commit takes port 0 of both constant RAMs for two consecutive cycles, in which no vertex instruction is picked:
 
@@ -393,7 +393,7 @@ The ``clk`` domain holds one constant under update: its index and the components
 
 A component that is not held is not written and keeps its value. The held flags clear at the end of the commit. ``apb_ready`` of the write that caused a commit comes after its last RAM write, so an instruction picked after it reads the whole new constant, and an instruction picked before the first commit cycle reads the whole old one. The operand beat of an instruction leaves on ``va_op_data`` two cycles after its pick (Specification, Vertex issue).
 
-An APB read of a constant returns the RAM word, as in release 1.2, so held components are not seen until they are committed. The outcome where requests meet is as follows.
+An APB read of a constant returns the RAM word, so held components are not seen until they are committed. The outcome where requests meet is as follows.
 
 .. list-table::
    :header-rows: 1

@@ -81,7 +81,7 @@ The instance names below are used by the floorplan and the flow scripts to find 
      - thread allocation, round-robin pick, prefetch, operand selects, export order
    * - ``u_vertex/u_vertex_const``
      - ``srf_vertex_const``
-     - 256 FP32 vec4 constants in two RAMs (``u_ram_0``, ``u_ram_1``)
+     - 256 FP32 vec4 constants in two RAMs (``u_ram_0``, ``u_ram_1``), with the hold buffer and commit of constant writes
 
 The RAM macro, the clock-gate cell and the synchronizers are used only through the wrappers ``srf_sram_512x32`` (macro instance ``u_macro``), ``srf_clock_gate``, ``srf_sync`` and ``srf_reset_sync``. The two halves meet only at the program RAM and at ``u_regs``.
 
@@ -135,7 +135,7 @@ All 15 RAMs are ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros of 683.10 x 416.54 
    * - vertex constants
      - 2
      - constant k in words 2k and 2k+1 of each RAM, x and y in RAM 0, z and w in RAM 1
-     - port 0 reads word 2k and port 1 word 2k+1, so a whole constant is read in one cycle. Host access takes port 0 for a cycle.
+     - port 0 reads word 2k and port 1 word 2k+1, so a whole constant is read in one cycle. A host read takes port 0 of one RAM for a cycle, and a commit takes port 0 of both for two.
    * - program
      - 1
      - 512 instruction words, shared by both halves
@@ -308,16 +308,14 @@ Host access to the RAMs
 
 Host requests reach ``u_regs`` one at a time through the APB handshake. A program access uses program RAM port 0 in a cycle without pixel fetch, so it never waits for the pixel half. When a program write names the word that the vertex prefetch reads in the same cycle, the prefetch is retried in the next cycle (``vfetch_taken`` low), so every fetch after the write sees the new word.
 
-In release 1.2 a constant access takes port 0 of RAM c/2 at word 2k + (c mod 2) for one cycle, and the vertex pick skips one cycle so that no constant read meets it. A constant is written as four words and an instruction picked between them can read a mix of old and new components, so software writes programs and constants only while nothing runs them (Interface, Address map).
+Component c of constant k lies in RAM c/2 at word 2k + (c mod 2). A host read of a constant takes port 0 of that RAM for one cycle, and the vertex pick skips that cycle so that no constant read meets it. Constant writes go through the constant commit below. Program words are written only while nothing runs them (Interface, Address map).
 
-Constant commit (release 1.3)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Constant commit
+~~~~~~~~~~~~~~~
 
-Release 1.3 holds writes of x, y and z in ``u_vertex/u_vertex_const`` and writes a constant's RAM words only at the write of w (Interface, Constant commit). The hold buffer has an 8-bit index and three 32-bit components, each with a held flag. Each component and the index have a clock gate whose enable is the write that loads them. Where the write first commits another constant, they load only after that commit's second cycle. The flags and the commit state are the only new registers with a reset. The new flops join the scan chains nearest to them.
+Writes of x, y and z are held in ``u_vertex/u_vertex_const``, and a constant's RAM words are written only at the write of w (Interface, Constant commit). The hold buffer has an 8-bit index and three 32-bit components, each with a held flag. Each component and the index have a clock gate whose enable is the write that loads them. Where the write first commits another constant, they load only after that commit's second cycle. The held flags and the commit state have a reset, and the index and the components have none.
 
-A commit writes RAM 0 and RAM 1 through port 0 in two consecutive cycles, x and z at word 2k first and y and w at word 2k+1 second, with each word's write enable taken from its held flag. The pick is qualified one cycle ahead, so ``u_vertex_const`` tells the sequencer one cycle early which cycles its host accesses take. No pick falls in a commit cycle or in the cycle of a read, and x, y and z writes take no pick. A vertex instruction reads all four components of its constant at one pick edge, so it sees a constant whole from one side of a commit. A write to another constant while components are held commits those first, so no write is lost or applied to another constant. The commit sits behind the APB handshake in ``clk``, so it adds no port, clock or crossing.
-
-The change is an engineering change order on the routed database of release 1.2 (see `ECO: constant commit`_).
+A commit writes RAM 0 and RAM 1 through port 0 in two consecutive cycles, x and z at word 2k first and y and w at word 2k+1 second, with each word's write enable taken from its held flag. The pick is qualified one cycle ahead, so ``u_vertex_const`` tells the sequencer one cycle early which cycles its host accesses take (``pick_block``). No pick falls in a commit cycle or in the cycle of a read, and x, y and z writes take no pick. A vertex instruction reads all four components of its constant at one pick edge, so it sees a constant whole from one side of a commit. A write to another constant while components are held commits those first, so no write is lost or applied to another constant. The commit lies behind the APB handshake in the ``clk`` domain and has no port, clock or crossing of its own.
 
 Throughput
 ----------
@@ -714,17 +712,11 @@ Placement and the clock tree estimate wires from the RC table. The global-route 
 ECO: constant commit
 --------------------
 
-Release 1.3 is release 1.2's routed database with the constant commit added by an engineering change order. The RTL, testbench and flow scripts of release 1.2 stay unchanged, so make rebuilds its database. The change is held in ``eco/const_commit``: a patch of the RTL, a patch of the testbench, and the layout script. Make applies the patches to a copy under the build folder and runs the ECO on the rebuilt database:
+Release 1.3 (commit d044fca) was built as an engineering change order that added the constant commit to release 1.2's routed database. The procedure below is release 1.3's history, and it is kept for later changes of function after routing (Flow release, Functional ECO). Release 1.3 is rebuilt from its own commit, where ``eco/const_commit`` holds a patch of the RTL, a patch of the testbench and the layout script, and ``make signoff`` rebuilds release 1.2's database from its unchanged sources before it applies the change. The present RTL and testbench contain the constant commit, so later layouts of the block come from the base flow.
 
-#. The patched RTL is synthesized with the same script and settings as release 1.2, and every register input, clock-gate pin, RAM input and output port of the new netlist is compared with release 1.2's netlist by function: both netlists are simulated on the same 4,096 random patterns from matching register states. A point whose values differ is rebuilt from the new netlist, and a net whose values already exist in release 1.2's netlist and whose driver still stands in the layout is reused. Cone structure cannot serve, because any RTL change lets synthesis restructure and size the whole netlist anew (about 10,000 points differ in structure). The rebuilt points and their gates give the size of the change and the ECO's own targets. The random patterns only select what to rebuild, and the equivalence check of the final netlist proves the result.
-#. The layout script reads release 1.2's final database, removes the fillers, copies the fan-in cone of each changed point from the new netlist (register, port and RAM names match, gate and net names do not) and removes the gates that then drive nothing.
-#. New flops become scan flops and join the scan chain nearest to them, in its ``clk`` part ahead of any lockup latch and never at its end, and flops that the patch drops leave their chains. A chain listing of the ECO's layout is written for the scan shift simulation and the checks. Each new clock gate, and the new flops without a gate, take their clock from the nearest ungated leaf net of the tree that a clkbuf_16 drives and whose clock pins have 0.15 ns of slew or less, through a clkbuf_16 beside the tap's nearest sink, and each gate drives its flops through clkbuf_8 leaves of up to 12 flops within 100 um, as the tree's own leaves do. Gates tapped on a branch behind a clkbuf_1 delay buffer clocked the new flops 5.5 ns late, and loads wired straight to a leaf net put its clock pins over the slew target.
-#. New cells are placed on free sites beside their connections while every start cell is locked, only the nets whose pins changed or that reach a new cell are routed again, and setup, hold, slew and capacitance are repaired on the extracted layout with every start cell held at its size, so that no start cell moves.
-#. The layout is filled, extracted and written with its hand-off views, as in the base flow.
+The patched RTL was synthesized with release 1.2's script and settings. Because any RTL change lets synthesis restructure and size the whole netlist anew, the changed points were found by function: every register input, clock-gate pin, RAM input and output port of both netlists was simulated on the same 4,096 random patterns from matching register states, and the points whose values differed were rebuilt from the new netlist. The layout script copied their fan-in cones into release 1.2's final database and removed the gates that then drove nothing. New flops joined the ``clk`` part of the nearest scan chain, ahead of any lockup latch and never at its end. New clock gates and ungated flops took their clock from an ungated leaf net driven by a clkbuf_16 with 0.15 ns of clock-pin slew or less, through a clkbuf_16 tap buffer and clkbuf_8 leaves of up to 12 flops. New cells were placed and the changed nets routed while every start cell stayed locked and at its size, and port nets that the router re-laid got their release 1.2 wiring back.
 
-The testbench patch teaches the reference model the hold buffer and the commit, judges the four components of every constant read together, and adds its cases inside the existing runs: each outcome of the Interface's table, resets of either domain in each cycle of a two-cycle and a four-cycle commit, and a sustained run that updates constants while vertex programs read them.
-
-The ECO has its own sign-off configuration with the same limits. Its frozen table starts at release 1.2's final layout and keeps the ports, pin shapes, pin order and outline. Its goals keep every start cell in place (no cell moved) and bound the cells added and removed and the nets routed again from the synthesized size of the change. The project's own checks run on the ECO's layout as on the base: the equivalence of its final netlist with the patched RTL, the scan shift simulation through all 24 chains, the four-state simulation of the patched RTL and its netlist, the floorplan and scan check, the final slack, and the views, whose abstract, pins and pins' antenna figures must equal release 1.2's. Port nets that the router re-lays beside the ECO's nets get their release 1.2 wiring back, and nets then in their way are routed again. make signoff runs them with both sign-off configurations, and CI runs the ECO's bench, coverage and mutants, the ECO stage and its equivalence.
+The ECO had its own sign-off configuration with the same limits, a frozen table from release 1.2's final layout (ports, pin shapes, pin order and outline), and goals of no cell moved and of cells added, cells removed and nets routed again bounded from the synthesized size of the change. The project's own checks ran on its layout as on the base: the equivalence of its netlist with the patched RTL, the scan shift through all 24 chains, the four-state simulation, the floorplan and scan check, the final slack, and the views, whose abstract, pins and antenna figures had to equal release 1.2's. The testbench change taught the reference model the hold buffer and the commit, judged the four components of every constant read together, and added its cases inside the existing runs: each outcome of the Interface's table, resets of either domain in each cycle of a two-cycle and a four-cycle commit, and a sustained run that updates constants while vertex programs read them. Each step and its figures are given in the run record of the ECO.
 
 Protocol models
 ---------------
