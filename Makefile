@@ -83,7 +83,7 @@ $(eval $(call layout_stage,dplace,scan_stitch))
 $(eval $(call layout_stage,cts,dplace,flow/clock_report.tcl flow/clock.tcl tools/cts_tree.tcl))
 $(eval $(call layout_stage,grt,cts,tools/grt_repair.tcl))
 $(eval $(call layout_stage,route,grt))
-$(eval $(call layout_stage,eco,route,tools/extract.tcl flow/clock.tcl))
+$(eval $(call layout_stage,eco,route,tools/extract.tcl flow/extract.tcl flow/clock.tcl))
 $(eval $(call layout_stage,final,eco,scripts/def_to_gds.py))
 
 place: dplace
@@ -162,7 +162,7 @@ VIEW_CHECK = $${PYTHON_EXE:-python3} scripts/check_views.py --views $(VIEWS) --d
 views: $(RESULTS)/views.stamp
 
 $(RESULTS)/views.stamp: $(RESULTS)/final.stamp FORCE
-	$(call by_content,$(RESULTS)/final.stamp flow/views.tcl tools/extract.tcl scripts/check_views.py $(LAYOUT_COMMON),\
+	$(call by_content,$(RESULTS)/final.stamp flow/views.tcl tools/extract.tcl flow/extract.tcl scripts/check_views.py $(LAYOUT_COMMON),\
 	  rm -rf $(VIEWS) && mkdir -p $(VIEWS) && \
 	  for session in $(VIEW_SESSIONS); do \
 	    VIEW_SESSION=$$session $(RUN_LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$session.log || exit 1; \

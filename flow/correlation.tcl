@@ -161,12 +161,9 @@ foreach net [$block getNets] {
 
 # extraction with the rules that the slow table comes from
 source tools/extract.tcl
-set rules $PDK_DIR/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-extract_routed $rules
-set spef $RESULTS_DIR/rc_correlation.spef
-write_spef $spef
-set layer_spef $RESULTS_DIR/rc_correlation_layers.spef
-write_spef -nets [dict keys $candidates] $layer_spef
+set rules rules.openrcx.sky130A.max.calibre
+extract_routed $RESULTS_DIR/rc_correlation {slow max}
+set spef $RESULTS_DIR/rc_correlation_slow.spef
 
 # extracted timing
 read_spef $spef
@@ -181,7 +178,7 @@ foreach pin [sta::endpoints] {
 }
 set extracted_clock [clock_arrival $clock_pins]
 
-# R and C of the chosen nets from their own SPEF. Pin loads are not in it,
+# R and C of the chosen nets from the SPEF. Pin loads are not in it,
 # and each net's total R holds its vias. The SPEF escapes more characters
 # than the database does, so names are matched without their backslashes.
 set plain_names {}
@@ -193,7 +190,7 @@ set extracted {}
 set r_scale 1.0
 set c_scale 1.0
 set section header
-set handle [open $layer_spef]
+set handle [open $spef]
 while {[gets $handle line] >= 0} {
   set words [regexp -all -inline {\S+} $line]
   switch -glob -- [lindex $words 0] {
@@ -235,7 +232,6 @@ while {[gets $handle line] >= 0} {
   }
 }
 close $handle
-file delete $layer_spef
 
 # Per net, the extracted value less the table value of its other layers
 # is what its main layer carries.

@@ -12,10 +12,8 @@ set block [ord::get_db_block]
 source tools/extract.tcl
 
 proc extract_corners {stage} {
-  foreach {corner rules} {slow max fast min} {
-    define_process_corner -ext_model_index 0 $corner
-    extract_routed $::PDK_DIR/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-    write_spef $::RESULTS_DIR/${stage}_$corner.spef
+  extract_routed $::RESULTS_DIR/$stage {slow max fast min}
+  foreach corner {slow fast} {
     read_spef -corner $corner $::RESULTS_DIR/${stage}_$corner.spef
   }
 

@@ -201,11 +201,9 @@ read_db $RESULTS_DIR/6_final.odb
 
 # parasitics from the kit's extraction rules of this corner
 source tools/extract.tcl
-set rules [dict get {ss max tt nom ff min} $session]
-define_process_corner -ext_model_index 0 X
-extract_routed $PDK_DIR/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+extract_routed $views_dir/$DESIGN_NAME [list $session [dict get {ss max tt nom ff min} $session]]
 set spef_file $views_dir/${DESIGN_NAME}_$session.spef
-write_spef $spef_file
+file delete $views_dir/${DESIGN_NAME}_$session.extract.log
 read_spef $spef_file
 
 # The model is written without the driving cell of the inputs. Its delay
