@@ -20,7 +20,7 @@ include tools/tools.mk
 export SETUP_DIR = $(SETUP)
 export RESULTS_DIR = $(RESULTS)
 
-.PHONY: all setup cells-check synth floorplan place cts grt route eco final views correlation picture early bench equiv \
+.PHONY: all setup cells-check synth floorplan place cts grt route eco final views correlation picture early bench equiv agreement agreement-cases \
 	check flow-check floorplan-check margins congestion-map channel-demand signoff model clean FORCE
 .DELETE_ON_ERROR:
 
@@ -184,6 +184,22 @@ correlation: final
 	python3 scripts/rc_correlation.py --report tests/cases/rc_correlation/layer_out_of_range.txt; test $$? -eq 1
 	python3 scripts/rc_correlation.py --report tests/cases/rc_correlation/truncated.txt; test $$? -eq 2
 
+# the flow's final timing against sign-off's on the same layout, after a
+# sign-off run: worst setup at ss and hold at ff within 0.03 ns, and each of
+# the 1,000 worst setup endpoints within 1% of the period. A miss (exit 1)
+# passes only while signoff/pending lists it.
+agreement: agreement-cases
+	@python3 scripts/signoff_agreement.py --flow $(RESULTS)/reports/final_endpoints.tsv \
+	  --signoff $(BUILD)/signoff/$(DESIGN)/timing/func; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^signoff_agreement ' signoff/pending; then echo "sign-off agreement: listed in signoff/pending"; \
+	elif [ $$status -ne 0 ]; then exit 1; fi
+
+agreement-cases:
+	python3 scripts/signoff_agreement.py --flow tests/cases/signoff_agreement/final_endpoints.tsv \
+	  --signoff tests/cases/signoff_agreement/func --endpoints 4; test $$? -eq 1
+	python3 scripts/signoff_agreement.py --flow tests/cases/signoff_agreement/final_endpoints_truncated.tsv \
+	  --signoff tests/cases/signoff_agreement/func --endpoints 4; test $$? -eq 2
+
 # floorplan and scan targets held on the placed design, and the check seen to fail on a bad case
 floorplan-check: place
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --floorplan $(RESULTS)/2_floorplan.def \
@@ -202,7 +218,7 @@ margins:
 	python3 scripts/stage_margins.py --reports $(RESULTS)/reports --stages $$stages
 	python3 scripts/stage_margins.py --reports tests/cases/stage_margins --stages place cts; test $$? -eq 1
 
-check: bench flow-check early floorplan-check equiv scan-sim scan-sim-bad margins correlation views
+check: bench flow-check early floorplan-check equiv scan-sim scan-sim-bad margins correlation views agreement-cases
 
 # Everything is rebuilt, then the sign-off command and the project's own
 # checks run, and either one's failure fails the target. SIGNOFF_ARGS
@@ -213,7 +229,7 @@ signoff:
 	$(MAKE) final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) flow-check floorplan-check equiv scan-sim four-state margins correlation views || status=1; \
+	$(MAKE) flow-check floorplan-check equiv scan-sim four-state margins correlation views agreement || status=1; \
 	exit $$status
 
 # model checks, outside CI

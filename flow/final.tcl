@@ -15,6 +15,28 @@ foreach corner {slow fast} {
 }
 read_mode_constraints func
 write_stage_slack final
+
+# endpoint slack for the comparison with sign-off
+set endpoint_slack {}
+foreach {corner side} {slow max fast min} {
+  foreach end [sta::find_timing_paths -path_delay $side -corner $corner -group_path_count 10000000] {
+    set name [get_full_name [$end pin]]
+    set slack [expr {[$end slack] * 1e9}]
+    if {![dict exists $endpoint_slack $name $side] || $slack < [dict get $endpoint_slack $name $side]} {
+      dict set endpoint_slack $name $side $slack
+    }
+  }
+}
+set handle [open $RESULTS_DIR/reports/final_endpoints.tsv w]
+puts $handle "endpoint\tsetup_slow_ns\thold_fast_ns\tperiod_ns=[get_property [get_clocks clk] period]"
+dict for {name slack} $endpoint_slack {
+  set values [lmap side {max min} {
+    expr {[dict exists $slack $side] ? [format %.4f [dict get $slack $side]] : "-"}
+  }]
+  puts $handle [join [list $name {*}$values] \t]
+}
+close $handle
+
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
   -digits 3 > $RESULTS_DIR/reports/final_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 -digits 3 \

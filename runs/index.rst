@@ -517,6 +517,33 @@ Runs
      - 
      - DRC and LVS clean, 0 router violations
      - SIGNOFF OPEN: 29 passed; the outline open; frozen and the ECO's goals pass; own checks pass
+   * - eco-5
+     - commit d044fca (release 1.3's ECO), port nets given back release 1.2's wiring
+     - ECO to final, ``make eco-checks``
+     - +0.365
+     - 0
+     - +0.071
+     - 
+     - 0 router violations
+     - 6 port nets re-laid by the router given back their wiring, 1 neighbour routed again, none left re-laid; 1,082 nets routed again by the script; EQUIVALENT; scan shift, four-state, views pass with the abstract equal to release 1.2's, antenna figures included
+   * - sign-off-13
+     - commit d044fca (release 1.3), release 1.2's database rebuilt, then the ECO
+     - ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder
+     - +0.123 (flow +0.365)
+     - 0
+     - +0.046 (flow +0.071)
+     - 1,062 gcell edges over at release 1.2's global route
+     - DRC and LVS clean, 0 router violations
+     - release 1.2: SIGNOFF OPEN, 28 passed, sign-off-10's figures; the ECO: SIGNOFF OPEN, 29 passed, the outline open, frozen and the ECO's goals pass (941 added, 231 removed, 0 moved, 4,098 nets routed again); own checks pass on both layouts, the ECO's abstract equal to release 1.2's
+   * - extract-1
+     - release 1.2's layout (sign-off-13's rebuild of route-20), parasitics from OpenROAD's extractor as the ECO stage of commit 0524718 runs it
+     - final-stage timing on the ECO database, ``scripts/signoff_agreement.py`` against sign-off-13's timing
+     - +0.137 (sign-off +0.138; the flow's own extraction +0.449)
+     - 0
+     - +0.042 (sign-off +0.042; the flow's own extraction +0.069)
+     - 
+     - 
+     - R and C equal to sign-off's on every net; 984 of the 1,000 worst endpoints within 0.096 ns of sign-off (825 before), 16 output ports 0.463 ns pessimistic; see ``extraction.rst``
 
 Commits: synth-1 and place-1 ran on the first versions of the two halves, before commit 41a4d5b; synth-2 on commit b7bd2ec and place-2 on commit 61eb6cd; grt-1 on the netlist of b7bd2ec with the stage scripts of commit 88320c8; bench-1 on commit 0b1f5d8.
 
@@ -534,7 +561,7 @@ band-1 to band-17 and route-9 to route-18 ran on 4 to 8 threads from the commits
 
 const-bench-12 ran the testbench patch of commit c590789 on the RTL of commit 1ff6c09. eco-1, eco-2 and eco-4 ran versions of the ECO script between commits c590789 and f85ef04 that were not kept, on 8 threads; eco-3 is the script of commit f85ef04, and ``make check`` on commit 25ee952 from an empty build folder wrote the same DEF byte for byte. so-eco-1 read eco-3's layout.
 
-Records: ``eco_const_commit.rst`` (const-bench-12, eco-1 to eco-4, so-eco-1, sign-off-11, sign-off-12), ``signoff_10.rst``, ``ram_clock.rst`` (route-19), ``quad.rst`` (quad-1 to quad-8), ``correlation.rst`` (corr-1, corr-2, route-19, route-20), ``band.rst`` (band-1 to band-17, route-9 to route-18), ``signoff_9.rst``, ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``, ``route_1.rst`` (with wA to wC), ``signoff_3.rst``, ``route_2.rst`` (with wD and wE), ``signoff_4.rst``, ``rtl_freeze.rst``, ``route_3.rst`` (with bench-5, attempt-4, outline-1 and v1 to v8), ``signoff_5.rst``, ``signoff_6.rst``.
+Records: ``extraction.rst`` (extract-1), ``eco_const_commit.rst`` (const-bench-12, eco-1 to eco-4, so-eco-1, sign-off-11, sign-off-12), ``signoff_10.rst``, ``ram_clock.rst`` (route-19), ``quad.rst`` (quad-1 to quad-8), ``correlation.rst`` (corr-1, corr-2, route-19, route-20), ``band.rst`` (band-1 to band-17, route-9 to route-18), ``signoff_9.rst``, ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``, ``route_1.rst`` (with wA to wC), ``signoff_3.rst``, ``route_2.rst`` (with wD and wE), ``signoff_4.rst``, ``rtl_freeze.rst``, ``route_3.rst`` (with bench-5, attempt-4, outline-1 and v1 to v8), ``signoff_5.rst``, ``signoff_6.rst``.
 
 Sign-off excerpts
 -----------------
@@ -597,21 +624,3 @@ The early sign-off of place-2 (``signoff run signoff/zomba_srf.toml --early buil
   PASS  exceptions   3 of 3 items passed, 113 s
   PASS  constrained  19 of 19 items passed, 115 s
   PASS  sdc          21 of 21 items passed, 117 s
-   * - eco-5
-     - commit d044fca (release 1.3's ECO), port nets given back release 1.2's wiring
-     - ECO to final, ``make eco-checks``
-     - +0.365
-     - 0
-     - +0.071
-     - 
-     - 0 router violations
-     - 6 port nets re-laid by the router given back their wiring, 1 neighbour routed again, none left re-laid; 1,082 nets routed again by the script; EQUIVALENT; scan shift, four-state, views pass with the abstract equal to release 1.2's, antenna figures included
-   * - sign-off-13
-     - commit d044fca (release 1.3), release 1.2's database rebuilt, then the ECO
-     - ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder
-     - +0.123 (flow +0.365)
-     - 0
-     - +0.046 (flow +0.071)
-     - 1,062 gcell edges over at release 1.2's global route
-     - DRC and LVS clean, 0 router violations
-     - release 1.2: SIGNOFF OPEN, 28 passed, sign-off-10's figures; the ECO: SIGNOFF OPEN, 29 passed, the outline open, frozen and the ECO's goals pass (941 added, 231 removed, 0 moved, 4,098 nets routed again); own checks pass on both layouts, the ECO's abstract equal to release 1.2's
