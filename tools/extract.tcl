@@ -1,7 +1,7 @@
 # laypnr's own extractor was seen to disagree with OpenROAD's, which sign-off
-# uses: on release 1.2's layout it put a median 15% more capacitance on short
-# nets and up to 13% less on the clock trunks, and the worst setup slack read
-# 0.31 ns kinder (runs/extraction.rst). The routed database is therefore
+# uses: on release 1.2's layout it put a median 17% more capacitance on short
+# nets, 11% less to 50% more on the clock trunks, and the worst setup slack
+# read 0.31 ns kinder (runs/extraction.rst). The routed database is therefore
 # written as DEF and extracted by OpenROAD, one process per corner side by
 # side. Each corner is a name and the rules of its wire RC, and each SPEF is
 # written to PREFIX_CORNER.spef.
