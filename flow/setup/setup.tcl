@@ -141,8 +141,10 @@ proc interpolate {rows spacing column} {
 # correlation): first on the final layout of route-5, then again on route-14, whose layers came out
 # at 0.961, 0.920, 1.172 and 1.045 of the first scaling on 544 to 5,333 nets a layer. With the plain
 # table the tree was balanced on clock trunks 0.87 ns slower than extracted, and the pixel
-# control's gated branches came out up to 0.58 ns early at sign-off.
-set capacitance_scale {met1 0.879 met2 0.951 met3 0.729 met4 0.734 met5 1.0}
+# control's gated branches came out up to 0.58 ns early at sign-off. The scales were derived again
+# against OpenROAD's extraction, which sign-off uses, on route-22: its layers came out at 0.967,
+# 0.975, 1.151 and 1.102 of the last scaling on 537 to 5,099 nets a layer.
+set capacitance_scale {met1 0.850 met2 0.927 met3 0.839 met4 0.809 met5 1.0}
 
 foreach corner {max nom min} {
     set rules [read_file $kit/libs.tech/openlane/rules.openrcx.sky130A.$corner.calibre]
@@ -186,3 +188,4 @@ foreach corner {max nom min} {
     set name [expr {$corner eq "max" ? "rc.tcl" : "rc_$corner.tcl"}]
     write_file $out_dir/$name "[join $lines \n]\n"
 }
+
