@@ -98,34 +98,45 @@ proc ram_clock_buffers {pins} {
     set pin_box [$iterm getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    # Where no tap within reach is late enough, the earliest limit is dropped
+    # and the chain takes more delay buffers, rather than the tree stage
+    # stopping on one RAM pin.
     set best {}
-    foreach candidate [dict get $trees $port] {
-      lassign $candidate net arrival places
-      if {$arrival < $target - $::RAM_CLOCK_MAX_EARLY || [$net getName] in $taken} {
-        continue
+    foreach max_early [list $::RAM_CLOCK_MAX_EARLY inf] {
+      if {$best ne {}} {
+        break
       }
-      set drive [regexp -inline {\d+$} [[[[driver_of $net] getInst] getMaster] getName]]
-      if {$drive < $::RAM_CLOCK_MIN_TAP_DRIVE} {
-        continue
+      if {$max_early eq "inf"} {
+        puts "RAM clock: no tap of $port within $::RAM_CLOCK_MAX_EARLY ns of the mean near [[$iterm getInst] getName], the earliness limit dropped"
       }
-      foreach place $places {
-        lassign $place px py
-        set distance [expr {abs($px - $x) + abs($py - $y)}]
-        if {[um $distance] > $::RAM_CLOCK_MAX_TAP_UM} {
+      foreach candidate [dict get $trees $port] {
+        lassign $candidate net arrival places
+        if {($max_early ne "inf" && $arrival < $target - $max_early) || [$net getName] in $taken} {
           continue
         }
-        set earliest [expr {$arrival + $::RAM_CLOCK_TAP_DELAY}]
-        set far [expr {[um $distance] > $::RAM_CLOCK_NEAR_UM}]
-        if {$far} {
-          set earliest [expr {$earliest + $::RAM_CLOCK_STAGE_DELAY + [um $distance] * $::RAM_CLOCK_WIRE_DELAY / 1000.0}]
-        }
-        if {$earliest > $target + $::RAM_CLOCK_TOLERANCE} {
+        set drive [regexp -inline {\d+$} [[[[driver_of $net] getInst] getMaster] getName]]
+        if {$drive < $::RAM_CLOCK_MIN_TAP_DRIVE} {
           continue
         }
-        set short [expr {$target - $::RAM_CLOCK_TOLERANCE - $earliest}]
-        set buffers [expr {1 + $far + max(0, int(ceil($short / $::RAM_CLOCK_STAGE_DELAY)))}]
-        if {$best eq {} || $buffers < [lindex $best 5] || ($buffers == [lindex $best 5] && $distance < [lindex $best 2])} {
-          set best [list $net $arrival $distance $px $py $buffers]
+        foreach place $places {
+          lassign $place px py
+          set distance [expr {abs($px - $x) + abs($py - $y)}]
+          if {[um $distance] > $::RAM_CLOCK_MAX_TAP_UM} {
+            continue
+          }
+          set earliest [expr {$arrival + $::RAM_CLOCK_TAP_DELAY}]
+          set far [expr {[um $distance] > $::RAM_CLOCK_NEAR_UM}]
+          if {$far} {
+            set earliest [expr {$earliest + $::RAM_CLOCK_STAGE_DELAY + [um $distance] * $::RAM_CLOCK_WIRE_DELAY / 1000.0}]
+          }
+          if {$earliest > $target + $::RAM_CLOCK_TOLERANCE} {
+            continue
+          }
+          set short [expr {$target - $::RAM_CLOCK_TOLERANCE - $earliest}]
+          set buffers [expr {1 + $far + max(0, int(ceil($short / $::RAM_CLOCK_STAGE_DELAY)))}]
+          if {$best eq {} || $buffers < [lindex $best 5] || ($buffers == [lindex $best 5] && $distance < [lindex $best 2])} {
+            set best [list $net $arrival $distance $px $py $buffers]
+          }
         }
       }
     }
