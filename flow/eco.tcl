@@ -282,6 +282,7 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
     $object setDoNotTouch 1
   }
   set clock_pins_over [repair_clock_pin_slew $ECO_CLOCK_PIN_SLEW $CLOCK_PIN_SLEW_ROUNDS {}]
+  set clock_pins_left [lmap entry $clock_pins_over {get_full_name [lindex $entry 0]}]
 
   # Branches that the extraction shows early get a clock buffer ahead of
   # their gate or leaf driver, one a round, since the tree was balanced on
@@ -417,8 +418,19 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
       set clean 0
     }
   }
+  # Clock pins that the round's own driver sizing left over the target stay
+  # over in every later round, and each of those rounds only pads hold
+  # again. They are left to sign-off when every pin over the target is one
+  # of those and none is over the tree's clock-pin limit.
+  set settled {}
+  set pins_now [lmap entry [slow_clock_pins $ECO_CLOCK_PIN_SLEW] {get_full_name [lindex $entry 0]}]
+  set pins_new [lmap name $pins_now {expr {$name in $clock_pins_left ? [continue] : $name}}]
+  if {[llength $pins_now] && ![llength $pins_new] && ![llength [slow_clock_pins $CTS_MAX_SINK_SLEW]]} {
+    set settled clock_pins_over_slew
+    puts "eco round $round: [llength $pins_now] clock pins over $ECO_CLOCK_PIN_SLEW ns that sizing could not mend, under $CTS_MAX_SINK_SLEW ns, left to sign-off"
+  }
   foreach name {slew_violations cap_violations fanout_violations clock_pins_over_slew early_clock_branches} {
-    if {[dict get $after $name] > 0} {
+    if {[dict get $after $name] > 0 && $name ni $settled} {
       set clean 0
     }
   }
