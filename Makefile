@@ -214,9 +214,10 @@ floorplan-check: place
 margins:
 	@stages="place cts grt"; if [ -f $(RESULTS)/reports/final_slack.txt ]; then stages="$$stages final"; \
 	else echo "stage margins: final not reached, the flow stops before it"; fi; \
-	echo "python3 scripts/stage_margins.py --reports $(RESULTS)/reports --stages $$stages"; \
-	python3 scripts/stage_margins.py --reports $(RESULTS)/reports --stages $$stages
+	echo "python3 scripts/stage_margins.py --reports $(RESULTS)/reports --stages $$stages --pending signoff/pending"; \
+	python3 scripts/stage_margins.py --reports $(RESULTS)/reports --stages $$stages --pending signoff/pending
 	python3 scripts/stage_margins.py --reports tests/cases/stage_margins --stages place cts; test $$? -eq 1
+	python3 scripts/stage_margins.py --reports tests/cases/stage_margins --stages cts --pending tests/cases/stage_margins/pending; test $$? -eq 1
 
 check: bench flow-check early floorplan-check equiv scan-sim scan-sim-bad margins correlation views agreement-cases
 

@@ -33,6 +33,8 @@ def main():
     parser.add_argument("--reports", required=True, type=pathlib.Path)
     parser.add_argument("--stages", nargs="+", default=[stage for stage, _ in MARGINS])
     parser.add_argument("--require", action="store_true", help="fail when a margin is not met")
+    parser.add_argument("--pending", type=pathlib.Path,
+                        help="fail when a margin is not met and its stage_margin_STAGE row is not in this file")
     args = parser.parse_args()
 
     failed = False
@@ -60,6 +62,14 @@ def main():
     if unmet and args.require:
         print(f"stage margins: FAIL, not met after {', '.join(unmet)}")
         return 1
+    if unmet and args.pending:
+        listed = {line.split()[0] for line in args.pending.read_text().splitlines() if line.split()}
+        unlisted = [stage for stage in unmet if f"stage_margin_{stage}" not in listed]
+        if unlisted:
+            print(f"stage margins: FAIL, not met after {', '.join(unlisted)} and not listed in {args.pending}")
+            return 1
+        print(f"stage margins: not met after {', '.join(unmet)}, listed in {args.pending}")
+        return 0
     print("stage margins: " + (f"not met after {', '.join(unmet)}" if unmet else "every margin met"))
     return 0
 
