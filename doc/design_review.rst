@@ -421,6 +421,11 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
      - minor
      - Done. The Interface and the integration notes tell software to write a constant whose update a reset may have cut again whole, w last, before any other.
      - ``test=reset_clk``, ``test=reset_pclk`` (patched bench)
+   * - bi
+     - The ECO's bound on nets routed again was raised from 1,188 to 4,752 after the first clean ECO routed 4,105. An ECO's targets are set before its run from a stated model and are not moved after a miss, and about 3,500 neighbour nets that kept their pins were laid again for a change of 594 nets.
+     - minor
+     - Open. The reason for the new bound is in the ECO's run record, and the Flow release states the re-lay of neighbours as an open limit of the ECO procedure, with what would confine it (untouched nets' wiring written back or held fixed, changed nets routed alone). Release 1.4 builds the change from the RTL, so no ECO bound applies to it.
+     - eco-5, sign-off-13
 
 The planned cell count of about 85,000 and the outline under 7 mm2 cannot both be met with the real macro size. The plan gives the outline precedence and corrects the count after the trial synthesis (Specification, Outline and vertex threads).
 

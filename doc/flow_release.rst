@@ -149,3 +149,5 @@ Functional ECO
 --------------
 
 Release 1.3 added the constant commit to release 1.2's routed database, and later blocks can take the same procedure for a change of function after routing. Its patches and layout script (``eco/const_commit``) and its make targets (``eco/``) are kept on release 1.3's own commit, d044fca. The block's RTL and testbench contain the change from commit 5f2b740 on, so its later layouts come from the base flow. The patched RTL is synthesized with the block's own script, and the points whose function changed are found by simulating both netlists on the same random patterns, since synthesis restructures the whole netlist after any change. Their cones are copied into the database, cells that then drive nothing are removed, new flops become scan flops in the ``clk`` part of the nearest chains, and new cells are placed with every start cell locked. The repairs run on the extraction with every start cell held at its size, so that none moves. New clock loads hang only on leaf nets driven by clkbuf_16 whose clock pins have slew to spare, through a buffer beside the tap and leaf buffers among the new flops, because loads wired straight to a leaf put its pins over the slew target and the slew repair then reached start cells. New cells are named with escaped bus brackets, as the netlist reader stores release 1.2's cells, or sign-off's timing reads other names for them and leaves their nets without parasitics. The detailed router lays about seven nets again for every net that the ECO touches (4,105 for 594), because it re-lays neighbours in each routing window that it opens, so a bound on the nets routed again must allow for them. Port nets among them would change the abstract's antenna figures, so the script records the wiring of every port net before the change and, after the last repair round, writes it back into each port net that the router re-laid without a change of its pins; the router's check names the nets then in the way, which lose their wires and are routed again with the port nets first (six port nets and one neighbour in release 1.3). Holding the port nets from the repairs instead left slew violations. Each step and figure is in ``runs/eco_const_commit.rst``.
+
+The router's re-lay of neighbour nets is an open limit of the procedure. Release 1.3 set its bound on nets routed again at 1,188 and raised it to 4,752 after the first clean run routed 4,105 (design review row bi), about 3,500 of them neighbours whose pins did not change. An ECO's bounds are set before its run from a stated model and are not moved after a miss. Confining the re-lay would take every untouched net's wiring written back after each route, as the port nets are, or marked fixed in the database before the router runs, with the changed nets routed alone in the windows that they need; neither was tried.

@@ -415,7 +415,7 @@ Clock tree
 
 The ``clk`` tree is built from the ``clk`` pin by the tree builder, with the clock gates as branch points that it balances against the ungated branches. Its limits at the slow corner follow sign-off: 0.24 ns of slew at a register clock pin, which is sign-off's 150 ps at the typical corner scaled by the 1.60 that sign-off-6 measured between the two corners, a leaf aim of 0.19 ns, and 0.45 ns of skew, which keeps every port register inside sign-off's 0.5 ns about the mean. The ``pclk`` tree serves the APB front end alone.
 
-The RAM clock pins are not sinks of the tree. Each of the 30 gets a chain of clock buffers of its own, fed from the ungated tree net within 600 um that needs the fewest buffers to bring the pin to the registers' mean arrival, and of those the nearest. A tap must be driven by a clock buffer or inverter of size 4 or more and feeds one chain, because chains on weak tree nets made the registers below them up to 0.29 ns late. A tap more than 100 um away gets a ``clkbuf_8`` at the tap, so the long wire never loads the tree, and a ``clkbuf_4`` stands beside the pin. ``clkbuf_2`` delay buffers are added ahead of it until the pin arrives within 0.1 ns of the registers' mean arrival. The chain's arrival is planned with 0.4 ns for the buffer on the tap, 0.2 ns for each further buffer and 0.5 ns per mm of head wire, as the tree stage measured them at the slow corner. Hung on the nearest register leaf instead, as before, the pins of route-4 lay up to 1.1 mm from it, which gave those leaves 4 ns of slew and failed the minimum pulse width of the registers beside them.
+The RAM clock pins are not sinks of the tree. Each of the 30 gets a chain of clock buffers of its own, fed from the ungated tree net within 600 um that needs the fewest buffers to bring the pin to the registers' mean arrival, and of those the nearest. A tap must be driven by a clock buffer or inverter of size 4 or more and feeds one chain, because chains on weak tree nets made the registers below them up to 0.29 ns late. A tap more than 100 um away gets a ``clkbuf_8`` at the tap, so the long wire never loads the tree, and a ``clkbuf_4`` stands beside the pin. ``clkbuf_2`` delay buffers are added ahead of it until the pin arrives within 0.1 ns of the registers' mean arrival. A tap may arrive at most 2.0 ns before that mean, which bounds a chain's length. Where no tap within reach meets that limit, it is dropped for that pin and the chain takes more delay buffers, rather than the tree stage stopping. The chain's arrival is planned with 0.4 ns for the buffer on the tap, 0.2 ns for each further buffer and 0.5 ns per mm of head wire, as the tree stage measured them at the slow corner. Hung on the nearest register leaf instead, as before, the pins of route-4 lay up to 1.1 mm from it, which gave those leaves 4 ns of slew and failed the minimum pulse width of the registers beside them.
 
 After the tree is built, and again on the extracted route in the ECO, every clock pin over its slew target is mended by the next larger size of the clock buffer, inverter or clock gate that drives it, and of its own driver in turn where it is already the largest. The targets are 0.20 ns at the tree stage and 0.22 ns in the ECO, under the 0.24 ns above.
 
@@ -697,17 +697,67 @@ Timing is closed at ss_100C_1v60 with 5% OCV, a setup uncertainty of 0.29 ns and
 
 Only a typical Liberty view of the RAM exists, so every slack that ends at or starts from a RAM pin is an estimate. The RAM read data arrives about 5.4 ns into the cycle at the slow corner (estimate, typical model with a derate), and is registered with little logic before it.
 
+Hold
+~~~~
+
+Hold is repaired in the ECO stage at the fast corner on the extraction, to 0.01 ns. Before that stage 24 endpoints are under that target on route-21 (13 of them negative) and 8 on release 1.2's layout, almost all input ports (``tx_ret_data``, ``rq_data``, ``va_res_data``), yet the repair added 3,232 buffers on release 1.2's layout and 3,725 on route-21, because it also pads endpoints that meet hold narrowly, up to about 0.16 ns of slack. The padded endpoints fall into these classes (route-21, fast corner, on the tool's own extraction, ``flow/hold_classes.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints padded
+     - buffers
+     - median slack before the ECO
+   * - scan data input, from the previous flop of the chain
+     - 1,959
+     - 2,467
+     - 0.110 ns
+   * - output ports
+     - 421
+     - 759
+     - 0.130 ns
+   * - register to register
+     - 221
+     - 182
+     - 0.129 ns
+   * - input ports
+     - 133
+     - 190
+     - 24 of them failing
+   * - RAM pin at either end
+     - 36
+     - 36
+     -
+   * - shared by several classes
+     -
+     - 91
+     -
+
+Scan is the largest class. A shift path's data delay is one clock-to-output, about 0.23 ns at the fast corner, and the real skew between two flops of a chain is small (median 0.019 ns), but the 5% early and late derates apply to the part of the clock path that the two flops do not share. Stitched by location before the tree existed, about two thirds of the links joined flops on different leaves, and every padded scan endpoint had 0.5 ns or more of unshared clock path, while no link within one leaf was padded. Ordering each chain's ``clk`` part again by leaf after the tree was tried: on a trial of route-21 it left 5,613 of 32,201 links across leaves instead of 20,789 and cut the scan class from 2,467 buffers to 930, but on the release's RC table the leaf-ordered chains raised the global route's overflow from 1,617 to 6,011 gcell edges and lowered its worst setup slack from -0.058 to -0.937 ns (route-27 against route-25), so it is not used.
+
+The ECO's rounds also ended only when no clock pin was over its slew target, and a few pins on vertex file clock gates, already at the largest size, stay up to 4 ps over it, so the later rounds only padded hold again (893 buffers in rounds 2 to 8 on release 1.2). The ECO now ends after a round whose only fault is clock pins over the target when each of them is one that the round's own sizing could not mend and none is over the tree's 0.24 ns limit; sign-off judges their slew. The padding itself is left in place. With a negative hold margin the ECO added 27 buffers, and sign-off then failed hold at seven input ports by up to 0.031 ns, but that trial extracted with the tool's own extractor; with OpenROAD's extraction the input ports agree with sign-off within 12 ps, and a trial without padding on it was not run.
+
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 The static IR drop limit is 3% of 1.8 V, 54 mV per rail. The project has one level, so the whole limit is the block's own. Each RAM is taken as 5 mW on top of its Liberty power. The estimated power at typical conditions is about 150 mW in the RAMs and 100 mW in logic, an estimate because it rests on the typical-only RAM model. The measured drop and power are given in the run record of the first routed run.
 
+Extraction
+~~~~~~~~~~
+
+The routed layout is extracted by OpenROAD's extractor from a DEF of the database, one corner at a time, with the kit's rules of that corner (``max`` at ss, ``nom`` at tt, ``min`` at ff) and the via resistances of the technology LEF, as sign-off extracts it. The ECO stage repairs on this extraction, the final stage times with it, and the hand-off views and the correlation use it. The place-and-route tool's own extractor, used up to release 1.3, read the same wires with a median 17% more capacitance than OpenROAD's on short nets, and on the clock trunks from 11% under to 50% over it, and on release 1.2's layout the flow's worst setup slack came out at +0.449 ns against sign-off's +0.138 ns (extract-1). With the same extraction the flow's slack at every register, RAM pin and input port of that layout came within 17 ps of sign-off's, at ss for setup and at ff for hold.
+
+Output ports are the exception. Their budgets are given against a reference register's clock pin (see `Port budgets`_), and the flow's timer takes that register's early clock arrival with reconvergence credit where sign-off's takes its late arrival, so at an output port the flow reads up to about 0.46 ns less setup slack and 0.04 to 0.17 ns less hold slack than sign-off, and the ECO pads output ports for hold that sign-off would not need. ``make agreement`` compares the flow's final endpoint slacks with sign-off's after a sign-off run.
+
 Correlation
 ~~~~~~~~~~~
 
-The RC table of the flow release must keep the pre-route resistance and capacitance of each layer within 10% of extraction, and the estimated slack of the 1,000 worst endpoints within 3% of the period (0.29 ns) of the extracted slack. The measured correlation is given in the run record that sets the RC table.
+The RC table of the flow release must keep the pre-route resistance and capacitance of each layer within 10% of the extraction above, and the estimated slack of the 1,000 worst endpoints within 3% of the period (0.29 ns) of the extracted slack. The measured correlation is given in the run record that sets the RC table.
 
-Placement and the clock tree estimate wires from the RC table. The global-route stage estimates them from the kit's slow-corner extraction rules, since the table priced nets inside one or two gcells at whole gcells (up to 1.6 times their extracted capacitance) and clock trunks by their guides' layers. The global router lays clock trunks on met3 and met4 only, where the detailed router puts them, and the constraints are read again on the estimated wires, so that port budgets count from the register nearest the mean clock arrival with wires. The correlation reads the estimate the same way. The rules give one set of wires for both corners, so the fast corner is estimated at slow-corner wires until extraction, and the global-route stage repairs setup only.
+Placement and the clock tree estimate wires from the RC table. Each layer's capacitance is scaled by the ratio of extracted to table capacitance that ``make correlation`` measured, last on route-22 against OpenROAD's extraction. The clock tree is built on the same table. On the new scaling it took more buffer levels for its slew aims than on the old one and came out 1.0 ns later (mean clock arrival 6.34 ns extracted on route-23 against 5.35 ns on route-22), while the old scaling had estimated the tree 5% under extraction. Building the tree on the old scaling of met3 and met4 alone gave 0.48 ns of skew and less setup slack after the tree and the global route (route-26), and was not kept.
+
+The global-route stage estimates wires from the kit's slow-corner extraction rules, since the table priced nets inside one or two gcells at whole gcells (up to 1.6 times their extracted capacitance) and clock trunks by their guides' layers. The tool's estimator foretells its own extractor, not OpenROAD's, and prices short, many-pin nets on met1 and met2 up to 22% above OpenROAD's extraction. A copy of the rules scaled per layer to OpenROAD's extraction was tried (corr-3 in ``runs/correlation.rst``). On route-22 it took the endpoints within 0.288 ns from 91.5% to 96.5%, but with the release's table it read the global route's worst setup slack at -0.058 ns against +0.159 ns without it, on a long input port path, and no final layout was built with it, so it is not used. The global router lays clock trunks on met3 and met4 only, where the detailed router puts them, and the constraints are read again on the estimated wires, so that port budgets count from the register nearest the mean clock arrival with wires. The correlation reads the estimate the same way. The rules give one set of wires for both corners, so the fast corner is estimated at slow-corner wires until extraction, and the global-route stage repairs setup only.
 
 ECO: constant commit
 --------------------
