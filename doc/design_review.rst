@@ -364,7 +364,7 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
    * - aw
      - Sign-off's extraction puts 6 to 18% more capacitance than the flow's on the clock trunks and 6 to 8% more on some long data nets, so the release layout's worst setup path, a clock-gating check of the texture edge unit, reads +0.138 ns at sign-off against +0.449 ns in the flow, more than the ECO's setup margin of 0.15 ns covers.
      - minor
-     - Not taken in this release. Sign-off passes, and over all nets sign-off's figure is at or under the flow's (median 0.86). The trunks came out the same way on release 1.1's layout (sign-off-9). A later release can measure the ratio per class of net and either raise the ECO's margin for paths with long trunk branches or extract the trunks in the flow as sign-off does.
+     - Not taken in this release. Sign-off passes, and over all nets sign-off's figure is at or under the flow's (median 0.86). The trunks came out the same way on release 1.1's layout (sign-off-9). A later release can measure the ratio per class of net and either raise the ECO's margin for paths with long trunk branches or extract the trunks in the flow as sign-off does. Done in release 1.4 (row bl): the cause was the place-and-route tool's own extractor, and the flow now extracts with OpenROAD as sign-off does.
      - sign-off-9, sign-off-10
    * - ax
      - A ``presetn`` that falls before a ``clk`` edge has sampled the request of a w write clears the request, so no commit happens and the held components stay held, while the first text said that the ``clk`` side always completes the commit.
@@ -426,7 +426,87 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
      - minor
      - Open. The reason for the new bound is in the ECO's run record, and the Flow release states the re-lay of neighbours as an open limit of the ECO procedure, with what would confine it (untouched nets' wiring written back or held fixed, changed nets routed alone). Release 1.4 builds the change from the RTL, so no ECO bound applies to it.
      - eco-5, sign-off-13
+   * - bj
+     - The ECO's 110 new flops were clocked about 1 ns later than the tree's mean (6.124 ns against 5.143 ns at ss) through a tap low in the tree, and a higher tap was not tried.
+     - minor
+     - Done. Release 1.4 synthesizes the constant commit with the RTL, so its registers are clock-gated, scanned and balanced by the tree builder like every other register; route-29's tree stage spreads all 32,137 ``clk`` registers over 6.012 to 6.304 ns at ss.
+     - route-29 (``reports/cts_clocks.txt``)
+   * - bk
+     - The ECO stage's hold buffers were never explained (finding 2 of the review of release 1.2).
+     - minor
+     - Done. The hold-repaired endpoints are classed with slack, skew and data delay (Specification, Hold; ``flow/hold_classes.tcl``): most buffers pad endpoints that already meet hold, and scan is the largest class because chain links across clock leaves carry the derates of their unshared clock path. Ordering the chains by leaf cut that class from 2,467 to 930 buffers on a trial but raised the overflow to 6,011 edges with the release's table (route-27) and was not taken. The ECO no longer runs rounds that only pad hold again. Route-29 still adds 6,576 hold buffers, more than route-21's 3,725, since its deeper tree lengthens the unshared paths.
+     - route-21, route-27, route-29 (``runs/release_14.rst``)
+   * - bl
+     - The flow's final extraction read 0.24 ns more setup slack than sign-off's on the ECO's worst path.
+     - serious
+     - Done. The cause was the place-and-route tool's own extractor, which read the same wires with a median 17% more capacitance than OpenROAD's on short nets and from 11% under to 50% over it on the clock trunks. The flow now extracts with OpenROAD as sign-off does, and on release 1.2's layout its timing came within 17 ps of sign-off's at every register, RAM pin and input port. Output ports differ by up to 0.40 ns in setup, since the two timers take a port's reference register at different clock arrivals (listed as ``signoff_agreement``).
+     - extract-1, so-29 (``make agreement``)
+   * - bm
+     - Ordering the chains by leaf was adopted on the scan class alone, while the trial's other classes, rounds and sign-off setup slack got worse, on the old extractor and table.
+     - serious
+     - Done. The ordering is not used; on the release's table it raised the global route's overflow to 6,011 edges and its slack to -0.937 ns (route-27). The Specification gives it as tried.
+     - route-27
+   * - bn
+     - Output ports read pessimistic in hold as well as in setup: 0.04 to 0.17 ns at every output port on release 1.2's layout, so the ECO pads them for hold that sign-off does not need, and the agreement script compares hold at the worst endpoint only.
+     - serious
+     - Partly done. The Specification states the hold difference and the output port class is counted (781 endpoints and 1,311 buffers on route-29). Open: a per-endpoint hold comparison in ``make agreement``, and a way to time output budgets alike in both timers.
+     - so-29, ``runs/release_14.rst``
+   * - bo
+     - The reason for keeping the hold padding rested on a trial extracted with the tool's own extractor; with OpenROAD's extraction the input ports agree with sign-off within 12 ps, so the trial's sign-off misses at input ports may not recur.
+     - serious
+     - Open. The Specification says so; a run without padding on OpenROAD's extraction, followed by sign-off's slack check, was not made in this release.
+     - none yet
+   * - bp
+     - The ECO's round-stop rule waived every clock pin over the target as soon as sizing left any pin over, with no bound on how far over.
+     - serious
+     - Done. A round ends the ECO on this ground only when every pin over the 0.22 ns target is one that its own sizing left over and none is over the tree's 0.24 ns limit (commit 451fb9d); route-29 left four pins of vertex file clock gates, at most 0.224 ns.
+     - route-29 (``logs/eco.log``), sign-off's clocks check of the release run
+   * - bq
+     - The rules scaled per layer (corr-3) make long met1 and met2 nets optimistic at global route (median 0.938 to 0.981 of extraction over 300 um) and cannot mend nets that the router moves between layers.
+     - serious
+     - Done. The scaled rules are not used; the estimate keeps the kit's rules (route-25, ``runs/correlation.rst``).
+     - route-25
+   * - br
+     - The text misstated the old extractor's error on the clock trunks (up to 13% less), where it read them from 11% under to 50% over OpenROAD's.
+     - minor
+     - Done. The Specification, the tools notes and the extraction script state the measured range.
+     - extract-1
+   * - bs
+     - The RC table prices every clock net on met3 and met4, while most clock leaves run on met1 and met2 (a median leaf 21 against 271 ohm extracted).
+     - minor
+     - Open. ``make correlation`` has no clock-leaf class; route-29's estimated median clock arrival is 6.225 ns against 6.323 ns extracted.
+     - route-29 (``make correlation``)
+   * - bt
+     - RAM read data nets are priced a few fF above extraction, and the flow and sign-off share the RAM's typical-only timing view, so their agreement says nothing about RAM slack.
+     - minor
+     - Open. Every RAM path stays an estimate, as the Specification says (Timing margins).
+     - none
+   * - bu
+     - The text claimed the flow's timing equals sign-off's at every register, RAM pin and input port, where the comparison shows differences up to 17 ps.
+     - minor
+     - Done. The Specification gives the measured 17 ps.
+     - extract-1
+   * - bv
+     - The correlation figures were a fit on the layout they were derived from, route-23 had no record, ``signoff/pending`` still gave route-20's figures, and the table's slow-corner scales are applied to the typical and fast tables without a measurement.
+     - minor
+     - Partly done. Route-23 and every later run are recorded in ``runs/release_14.rst``, the pending rows give route-29's figures, and the table derived on route-22 holds within 1.7% on route-29. Open: the scales of the typical and fast tables are not measured.
+     - route-29 (``make correlation``)
+   * - bw
+     - Two hold figures of the text were wrong (25 to 35 failing endpoints), and the padding up to about 0.16 ns beyond the 0.01 ns target has no stated cause.
+     - minor
+     - Partly done. The Specification gives 24 endpoints under the target on route-21 (13 negative) and 8 on release 1.2's layout. Open: why the repair pads that far.
+     - route-21
+   * - bx
+     - Worked case: a scan link across leaves and one within a leaf read the same hold slack in the flow and at sign-off (0.1976 against 0.1971 ns, 0.2009 both), and the ordering code kept chain ends, lockup latch and the ``pclk`` part.
+     - minor
+     - No change needed; the ordering is not used.
+     - the trial of route-21's tree stage
+   * - by
+     - ``make agreement`` failed on the output port misses with no ``signoff_agreement`` row in ``signoff/pending``, so ``make signoff`` would stop there.
+     - minor
+     - Done. The row lists the misses with their cause.
+     - ``make signoff``
 
 The planned cell count of about 85,000 and the outline under 7 mm2 cannot both be met with the real macro size. The plan gives the outline precedence and corrects the count after the trial synthesis (Specification, Outline and vertex threads).
 
-Rows j to l show that no floorplan inside the block targets (an outline under 7 mm2 set by 55% starting utilization, signals on met1 to met4, the interfaces on their edges) has the tracks that the data flow needs. Neither review found one, and the what-ifs w21 to w33 agree. The fourth attempt made the changes of rows d to g, m and n together with a new arrangement of the RAMs, and still needed 103.7% of the capacity at 6.722 mm2 (attempt-4), so the outline is now set from measured wire demand at 10.706 mm2, where the route is clean (route-3). Rows s to aa come from an independent review of that arrangement, which was given the requirements, the plan and the Specification. Rows af to ai come from the review of release 1.0, rows aj to ao from an independent review of the change that answered it (the grouped clock gates of the vertex file and the new region sizes), which found the RTL change equal to the old RTL over 200,000 random cycles in two simulators, rows ap to ar from an independent review of the east strip's arrangement, row as from route-17's congestion report, rows at to av from the review of release 1.1, row aw from sign-off-10, and rows ax to bh from an independent review of release 1.3's constant commit (the Interface and Specification text of the change), which was given the requirements, the plan and the change and worked each case of the Interface's table, a reset of each domain in each commit cycle, scan shift through the new flops and the commit against a vertex pick and a prefetch.
+Rows j to l show that no floorplan inside the block targets (an outline under 7 mm2 set by 55% starting utilization, signals on met1 to met4, the interfaces on their edges) has the tracks that the data flow needs. Neither review found one, and the what-ifs w21 to w33 agree. The fourth attempt made the changes of rows d to g, m and n together with a new arrangement of the RAMs, and still needed 103.7% of the capacity at 6.722 mm2 (attempt-4), so the outline is now set from measured wire demand at 10.706 mm2, where the route is clean (route-3). Rows s to aa come from an independent review of that arrangement, which was given the requirements, the plan and the Specification. Rows af to ai come from the review of release 1.0, rows aj to ao from an independent review of the change that answered it (the grouped clock gates of the vertex file and the new region sizes), which found the RTL change equal to the old RTL over 200,000 random cycles in two simulators, rows ap to ar from an independent review of the east strip's arrangement, row as from route-17's congestion report, rows at to av from the review of release 1.1, row aw from sign-off-10, and rows ax to bh from an independent review of release 1.3's constant commit (the Interface and Specification text of the change), which was given the requirements, the plan and the change and worked each case of the Interface's table, a reset of each domain in each commit cycle, scan shift through the new flops and the commit against a vertex pick and a prefetch. Rows bi to bl come from the review of release 1.3, and rows bm to by from an independent review of release 1.4's extraction, correlation and hold method, which was given the requirements, the plan and the Specification's text and code of that method, and worked a clock trunk, a long data net, a short net at a RAM pin and a scan path across two clock leaves through it on release 1.2's layout and its sign-off.

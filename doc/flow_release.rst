@@ -1,7 +1,7 @@
 Flow release
 ============
 
-zomba-srf is the first block through the team's sky130hd flow, so its technology set-up, cell lists, RC table and stage margins are the defaults of later blocks. The tools and their versions are given in the Tools document (tools/). The figures below are those of route-20, the layout of release 1.2 (sign-off-10), unless a row names another run.
+zomba-srf is the first block through the team's sky130hd flow, so its technology set-up, cell lists, RC table and stage margins are the defaults of later blocks. The tools and their versions are given in the Tools document (tools/). The figures below are those of route-29, the layout of release 1.4, and of its sign-off run, unless a row names another run. Release 1.4 changed the flow's extraction, the RC table and the ECO's rounds; what later blocks should take from it is summed up under `Changes for later blocks`_.
 
 Technology set-up
 -----------------
@@ -22,13 +22,16 @@ Technology set-up
      - run-time copies. The three 0.04 ns slew limits of the address and mask pins are removed, since no cell meets them and repair stops on them, and the constraints' 1.0 ns holds there. Every input pin gets ``ANTENNAGATEAREA 0.06``, since the LEF states none and the antenna repair would not see the RAM inputs
    * - RC table
      - the kit's extraction rules (``rules.openrcx.sky130A.{min,nom,max}.calibre``)
-     - per-layer R and C of a minimum-width wire with a neighbour on every other track on both sides, between the layers below and above, and the via resistances. Each layer's C is then scaled by the ratios of extracted to table C that the correlation measured, on route-5 and again on route-14 (met1 0.879, met2 0.951, met3 0.729, met4 0.734). The slow corner takes the maximum rules and the fast corner the minimum
+     - per-layer R and C of a minimum-width wire with a neighbour on every other track on both sides, between the layers below and above, and the via resistances. Each layer's C is then scaled by the ratios of extracted to table C that the correlation measured against OpenROAD's extraction on route-22 (met1 0.850, met2 0.927, met3 0.839, met4 0.809; route-14's scales against the place-and-route tool's own extraction were 0.879, 0.951, 0.729 and 0.734). The slow corner takes the maximum rules and the fast corner the minimum, both with the slow corner's scales
    * - layers
      - technology LEF
      - signals on met1 to met4, met5 for the power grid only; the global router lays clock trunks on met3 and met4 only
    * - estimates on the global routes
      - the kit's slow-corner extraction rules (``rules.openrcx.sky130A.max.calibre``)
-     - read by the router's estimator in the global-route stage and in the correlation (tools/), since the table priced nets inside one or two gcells at whole gcells, up to 1.6 times their extracted capacitance. The rules hold one set of wires for both corners, so placement and the clock tree keep the table, and the global-route stage repairs setup alone
+     - read by the router's estimator in the global-route stage and in the correlation (tools/), since the table priced nets inside one or two gcells at whole gcells, up to 1.6 times their extracted capacitance. The rules hold one set of wires for both corners, so placement and the clock tree keep the table, and the global-route stage repairs setup alone. The estimator foretells the place-and-route tool's own extraction and prices short, many-pin met1 and met2 nets up to 22% above OpenROAD's; rules scaled per layer were tried and not taken (corr-3, route-25)
+   * - extraction of the routed layout
+     - OpenROAD's extractor on a DEF of the database, the kit's rules of each corner (``max`` at ss, ``nom`` at tt, ``min`` at ff) and the via resistances of the technology LEF, one process per corner (``flow/extract.tcl``)
+     - as sign-off extracts. The place-and-route tool's own extractor read a median 17% more capacitance on short nets and from 11% under to 50% over on the clock trunks, and the flow's final setup slack read 0.31 ns kinder than sign-off's (extract-1). The ECO, the final timing, the hand-off SPEF and the correlation all use it
 
 Cell lists
 ----------
@@ -80,8 +83,8 @@ The settings of every stage are in ``flow/settings.tcl``, ordered by stage, with
      - 1
      - weight 3 pulled the bits of each register of a register file together and spread its read multiplexers (route-3)
    * - fenced regions
-     - unit regions sized at 0.41 (pixel control) and 0.52 (north band, inside its fence) density
-     - without fences the placer spread units over every channel and their paths crossed the die (route-3); at 0.50 both regions overflowed (route-8, ``runs/band.rst``)
+     - unit regions sized at 0.41 (pixel control) and 0.525 (north band, inside its fence) density
+     - without fences the placer spread units over every channel and their paths crossed the die (route-3); at 0.50 both regions overflowed (route-8, ``runs/band.rst``); the band went from 0.52 to 0.525 when the constant commit's cells no longer fitted it with every channel at its minimum (route-21)
    * - strips
      - east strip 60 um, west strip the rest
      - the rows' vertical wires needed 479 um of the 866 um of strips and gaps (route-12); the width widens the pixel control region (route-14)
@@ -96,13 +99,13 @@ The settings of every stage are in ``flow/settings.tcl``, ordered by stage, with
      - sign-off's 150 ps at tt scaled by the measured 1.60 between tt and ss; the skew limit keeps port registers inside sign-off's 0.5 ns spread (clock-2)
    * - RAM clock pins
      - a chain each, from the ungated tree net that needs the fewest buffers (driven by a clock cell of size 4 or more, one chain to a net): a ``clkbuf_8`` at a far tap, ``clkbuf_2`` delay buffers and a ``clkbuf_4`` beside the pin, within 0.1 ns of the registers' mean arrival
-     - hung on the nearest register leaf the pins gave 4 ns of slew and failed the pulse width (sign-off-6, clock-3); chains of ``clkbuf_8`` from the nearest tap took 155 buffers and made registers on weak taps up to 0.29 ns late, where these take 136 (route-18 against route-19)
+     - hung on the nearest register leaf the pins gave 4 ns of slew and failed the pulse width (sign-off-6, clock-3); chains of ``clkbuf_8`` from the nearest tap took 155 buffers and made registers on weak taps up to 0.29 ns late, where these take 136 (route-18 against route-19). A pin with no tap within 2.0 ns of the mean takes a longer chain rather than stopping the stage (route-24 needed it at 10 pins, route-29 at none)
    * - global route repair
      - the constraints read again on the estimated wires, electrical repair with the ECO's margins, then setup alone, with the repair's closing sizing kept to failing paths; hold is left to the ECO
      - the closing sizing took 0.35 ns and the hold repair 4,522 buffers and 0.19 ns (route-15, route-16); route-17 met the stage margin at +0.679 ns
    * - ECO
-     - up to eight rounds on fresh extractions; setup to 0.15 ns, hold to 0.01 ns, slew and capacitance 20% under their limits, repeaters on wires over 1 mm and on nets whose drivers are at their largest size, a clock buffer ahead of any branch 0.35 ns early, clock pins to 0.22 ns at ss; the flow stops on an electrical fault that the last round leaves unless it is listed
-     - each margin covers a difference from sign-off measured on clock-3 to clock-8 (runs/, Clock tree and ECO); release 1.0 ended with three slew faults that its last round could see
+     - up to eight rounds on fresh extractions; setup to 0.15 ns, hold to 0.01 ns, slew and capacitance 20% under their limits, repeaters on wires over 1 mm and on nets whose drivers are at their largest size, a clock buffer ahead of any branch 0.35 ns early, clock pins to 0.22 ns at ss; the rounds end when the only fault left is clock pins that the round's own sizing could not mend, none over 0.24 ns; the flow stops on an electrical fault that the last round leaves unless it is listed
+     - each margin covers a difference from sign-off measured on clock-3 to clock-8 (runs/, Clock tree and ECO); release 1.0 ended with three slew faults that its last round could see; release 1.2's rounds 2 to 8 only padded hold again on eight clock pins at their largest driver (893 buffers), and route-23's took 8 rounds and 7,483 cells where route-29 takes 2 and 6,804
    * - antenna repair
      - ratio margin 30%, at global route, again on the detailed wires, and on the ECO's wires
      - sign-off found nets up to 3% over that the router's check passed when the repair ran on the global routes alone (sign-off-5)
@@ -112,7 +115,7 @@ Stage margins and correlation
 
 The Specification asks for 12% of the period as setup slack after placement, 8% after the clock tree, 5% after global route and zero at sign-off, and for the RC table to keep each layer's R and C within 10% of extraction and the estimated slack of the 1,000 worst endpoints within 3% of the period. ``make margins`` and ``make correlation`` measure them on every run.
 
-.. list-table:: Measured on route-20, the layout of release 1.2
+.. list-table:: Measured on route-29, the layout of release 1.4
    :header-rows: 1
 
    * - figure
@@ -120,30 +123,43 @@ The Specification asks for 12% of the period as setup slack after placement, 8% 
      - measured
    * - setup after placement
      - +1.154 ns
-     - +1.340 ns, met
+     - +0.862 ns, not met (listed as ``stage_margin_place``)
    * - setup after the clock tree
      - +0.769 ns
-     - +0.981 ns, met
+     - +0.845 ns, met
    * - setup after global route
      - +0.481 ns
-     - +0.486 ns, met (hold there -0.075 ns, left to the ECO)
+     - +0.159 ns, not met (listed as ``stage_margin_grt``), at output ports that the flow times up to 0.40 ns below sign-off; hold there -0.083 ns, left to the ECO
    * - setup on the extracted final layout
      - 0
-     - +0.449 ns in the flow (hold +0.069 ns), +0.138 ns at sign-off (hold +0.042 ns), where sign-off's extraction puts 6 to 18% more capacitance on the clock trunks (design review row aw)
+     - +0.247 ns in the flow at an output port, +0.385 ns at sign-off (so-29); hold +0.091 ns in both
+   * - the flow's final slack against sign-off's on the same layout
+     - worst setup at ss and hold at ff within 0.03 ns, each of the 1,000 worst setup endpoints within 0.096 ns
+     - hold met (0.000 ns apart); setup 0.139 ns apart and 17 endpoints 0.396 to 0.399 ns apart, all output ports, not met (listed as ``signoff_agreement``); registers, RAM pins and input ports agree
    * - extracted over table C, met1 to met4
      - 0.90 to 1.10
-     - 1.036, 1.033, 0.962, 0.979, met
+     - 1.014, 1.017, 0.984, 1.017, met
    * - extracted over table R, met1 to met4
      - 0.90 to 1.10
-     - 0.998, 0.996, 0.999, 1.000, met
+     - 1.003, 1.006, 1.007, 1.001, met
    * - estimated slack of the 1,000 worst endpoints within 0.288 ns of extracted
      - every endpoint
-     - 95.0% within, largest difference 0.604 ns, mean -0.038 ns; not met (route-18: 91.6%, 0.894 ns)
+     - 98.3% within, largest difference 0.569 ns, mean -0.045 ns, 9 misses pessimistic and 8 optimistic; not met (route-22 before the table was derived again: 91.5%, 0.577 ns)
    * - clock arrival, estimated against extracted
      -
-     - 5.377 against 5.340 ns (route-18: 5.892 against 5.319 ns)
+     - 6.225 against 6.323 ns
 
-The scaled table meets the layer correlation, and the stage margins are met, but the estimate of the worst endpoints is not. Route-18's misses were classed net by net (``runs/correlation.rst``): clock trunks that the global router laid on met1 and met2, nets that the detailed router laid on other layers than their guides, the overflow at the quad table, and short nets priced at whole gcells. The clock trunk layers, the estimate from the extraction rules and the constraints read on the wires took the figure from 90.8% to 95.0%. Every miss left is pessimistic: the rules put about 9% more capacitance than extracted on long single-layer nets, and some nets guided on met1 and met2 are laid on met3 and met4. Later blocks should start from this set-up and check both figures again on their own first clean route (``make correlation``).
+Both figures are now measured against OpenROAD's extraction, which sign-off uses, where release 1.2 measured them against the place-and-route tool's own. The table derived again on route-22 holds within 1.7% per layer on route-29. The endpoint estimate is not met: the estimator prices short, many-pin nets on met1 and met2 like the tool's own extractor, up to 22% above OpenROAD's, and the detailed router lays about a fifth of the long nets guided on met1 and met2 on met3 and met4 (``runs/correlation.rst``). The heavier met3 and met4 of the derived table made the tree builder use more levels (mean arrival 6.17 ns at the tree stage against 5.07 ns on route-21's table), which widens the derated spread of every path and cost setup after placement and global route. Later blocks should start from this set-up and check both figures again on their own first clean route (``make correlation``), and compare the flow with a sign-off slack run of the same layout (``make agreement``).
+
+Changes for later blocks
+------------------------
+
+- Extraction is OpenROAD's, as sign-off's. A flow that reads its own place-and-route tool's extraction was 0.31 ns kinder than sign-off on release 1.2's layout.
+- The RC table's layer scales are derived against that extraction (met1 0.850, met2 0.927, met3 0.839, met4 0.809).
+- Output port budgets given against a reference register are timed up to 0.40 ns more pessimistically in setup and up to 0.17 ns in hold by the flow than by sign-off, so the flow's stage slack at output ports understates sign-off's and the ECO pads them for hold.
+- The ECO's rounds end when only clock pins that sizing cannot mend are left, under 0.24 ns.
+- ``make margins`` fails on a missed stage margin unless ``signoff/pending`` lists it.
+- Most hold buffers pad endpoints that already meet hold, and scan links across clock leaves are the largest class (Specification, Hold); chains ordered by leaf and rules scaled per layer were tried here and not taken.
 
 Functional ECO
 --------------

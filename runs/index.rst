@@ -544,6 +544,132 @@ Runs
      - 
      - 
      - R and C equal to sign-off's on every net; 984 of the 1,000 worst endpoints within 0.096 ns of sign-off (825 before), 16 output ports 0.463 ns pessimistic; see ``extraction.rst``
+   * - bench-14
+     - commit 5f2b740 (the constant commit in the RTL)
+     - ``signoff run --only lock,design,bench,coverage,mutants -j 4``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lock, design, bench, coverage and mutants pass; pixel 99.09%, vertex 96.64%; one mutant drawn in the commit logic, caught
+   * - route-21
+     - commit 38d3197 (the constant commit in the RTL, band at 0.525)
+     - final
+     - +0.540 (the tool's own extraction)
+     - 0
+     - +0.082
+     - 2,217 gcell edges over at global route
+     - 0 router violations
+     - place +0.901, tree +1.012, global route +0.428 ns; see ``release_14.rst``
+   * - route-22
+     - commit 0524718 (OpenROAD's extraction)
+     - ECO, final, ``make correlation``, ``make views``
+     - +0.486
+     - 0
+     - +0.083
+     - 2,217
+     - 0 router violations
+     - met3 and met4 C at 1.151 and 1.102 of the table; 91.5% within 0.288 ns; views agree
+   * - route-23
+     - route-22 with the table derived again (commit 9671e73)
+     - final, ``make correlation``
+     - +0.173
+     - 0
+     - +0.091
+     - 1,894
+     - 0 router violations
+     - place +0.862, tree +0.845, global route +0.159 ns; layers within 2%, 97.4% within; 8 ECO rounds
+   * - route-24
+     - route-23 with RAM read buffers in global placement and the RAM clock fallback (not kept)
+     - final
+     - +0.470
+     - 0
+     - +0.083
+     - 721
+     - 0 router violations
+     - place +0.093 ns (a reset recovery path), tree +0.951, global route +0.536 ns; 10 RAM clock pins on the fallback
+   * - route-25
+     - route-23 with the scaled estimate, corr-3 (not kept)
+     - global route
+     - 
+     - 
+     - 
+     - 1,617
+     - 
+     - global route -0.058 ns; ECO not completed
+   * - route-26
+     - route-25 with the tree built on release 1.2's met3 and met4 scaling (not kept)
+     - global route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tree +0.708 ns, 0.485 ns skew; global route -0.266 ns
+   * - route-27
+     - route-25 with chains ordered by clock leaf (not kept)
+     - global route
+     - 
+     - 
+     - 
+     - 6,011
+     - 
+     - tree +0.678, global route -0.937 ns
+   * - route-28
+     - route-23 with the ECO's round stop, first form
+     - final
+     - +0.247
+     - 0
+     - +0.091
+     - 1,894
+     - 0 router violations
+     - 2 ECO rounds, 6,804 cells added
+   * - route-29
+     - commit 451fb9d, the flow of release 1.4 (b718fa1)
+     - final, ``make correlation``, ``make views``, ``make margins``
+     - +0.247
+     - 0
+     - +0.091
+     - 1,894
+     - 0 router violations
+     - place +0.862, tree +0.845, global route +0.159 ns (listed); layers within 1.7%, 98.3% within, 0.569 ns; views agree
+   * - so-29
+     - route-29's final layout
+     - ``signoff run --only slack,electrical,clocks``
+     - +0.385
+     - 0
+     - +0.091
+     - 
+     - 
+     - slack, electrical and clocks pass; ``make agreement``: hold equal, 17 output ports 0.40 ns apart
+   * - route-30
+     - route-29 with route-24's RAM read buffers, 4 threads (not kept)
+     - final
+     - +0.470
+     - 0
+     - +0.083
+     - 721
+     - 0 router violations
+     - the figures of route-24
+   * - so-30
+     - route-30's final layout
+     - ``signoff run --only slack,electrical,clocks``
+     - +0.487
+     - 0
+     - +0.083
+     - 
+     - 
+     - slack, electrical and clocks pass
+   * - sign-off-14
+     - commit b718fa1 (release 1.4), route-29's layout built again
+     - ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder
+     - +0.385 (flow +0.247)
+     - 0
+     - +0.091 (flow +0.091)
+     - 1,894 gcell edges over at global route
+     - DRC and LVS clean, 0 router violations
+     - SIGNOFF OPEN, 28 passed, the outline open; power 307.5 mW; own checks pass with the listed items; see ``signoff_14.rst``
 
 Commits: synth-1 and place-1 ran on the first versions of the two halves, before commit 41a4d5b; synth-2 on commit b7bd2ec and place-2 on commit 61eb6cd; grt-1 on the netlist of b7bd2ec with the stage scripts of commit 88320c8; bench-1 on commit 0b1f5d8.
 
@@ -561,7 +687,7 @@ band-1 to band-17 and route-9 to route-18 ran on 4 to 8 threads from the commits
 
 const-bench-12 ran the testbench patch of commit c590789 on the RTL of commit 1ff6c09. eco-1, eco-2 and eco-4 ran versions of the ECO script between commits c590789 and f85ef04 that were not kept, on 8 threads; eco-3 is the script of commit f85ef04, and ``make check`` on commit 25ee952 from an empty build folder wrote the same DEF byte for byte. so-eco-1 read eco-3's layout.
 
-Records: ``extraction.rst`` (extract-1), ``eco_const_commit.rst`` (const-bench-12, eco-1 to eco-4, so-eco-1, sign-off-11, sign-off-12), ``signoff_10.rst``, ``ram_clock.rst`` (route-19), ``quad.rst`` (quad-1 to quad-8), ``correlation.rst`` (corr-1, corr-2, route-19, route-20), ``band.rst`` (band-1 to band-17, route-9 to route-18), ``signoff_9.rst``, ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``, ``route_1.rst`` (with wA to wC), ``signoff_3.rst``, ``route_2.rst`` (with wD and wE), ``signoff_4.rst``, ``rtl_freeze.rst``, ``route_3.rst`` (with bench-5, attempt-4, outline-1 and v1 to v8), ``signoff_5.rst``, ``signoff_6.rst``.
+Records: ``signoff_14.rst``, ``release_14.rst`` (route-21 to route-30, so-29), ``extraction.rst`` (extract-1), ``eco_const_commit.rst`` (const-bench-12, eco-1 to eco-4, so-eco-1, sign-off-11, sign-off-12), ``signoff_10.rst``, ``ram_clock.rst`` (route-19), ``quad.rst`` (quad-1 to quad-8), ``correlation.rst`` (corr-1 to corr-5, route-19, route-20), ``band.rst`` (band-1 to band-17, route-9 to route-18), ``signoff_9.rst``, ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``, ``route_1.rst`` (with wA to wC), ``signoff_3.rst``, ``route_2.rst`` (with wD and wE), ``signoff_4.rst``, ``rtl_freeze.rst``, ``route_3.rst`` (with bench-5, attempt-4, outline-1 and v1 to v8), ``signoff_5.rst``, ``signoff_6.rst``.
 
 Sign-off excerpts
 -----------------
