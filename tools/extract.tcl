@@ -25,6 +25,10 @@ proc extract_routed {prefix corners} {
     }
     set spef ${prefix}_$corner.spef
     if {$failed || [regexp -line {^\[ERROR|^Error} $log] || ![file exists $spef] || [lindex [exec tail -n 2 $spef] end] ne "*END"} {
+      # the end of the log and the free space, since a run elsewhere keeps no build folder
+      puts "$corner: [expr {$failed ? "exit: $message" : "exit 0"}]"
+      foreach line [lrange [split [string trimright $log] \n] end-9 end] { puts "$corner log: $line" }
+      catch {puts "free space: [lindex [split [exec df -h [file dirname $prefix]] \n] end]"}
       error "extraction of the $corner corner failed, log in ${prefix}_$corner.extract.log"
     }
   }
