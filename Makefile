@@ -84,7 +84,23 @@ $(eval $(call layout_stage,cts,dplace,flow/clock_report.tcl flow/clock.tcl tools
 $(eval $(call layout_stage,grt,cts,tools/grt_repair.tcl tools/estimate.tcl))
 $(eval $(call layout_stage,route,grt))
 $(eval $(call layout_stage,eco,route,tools/extract.tcl flow/extract.tcl flow/clock.tcl))
-$(eval $(call layout_stage,final,eco,scripts/def_to_gds.py))
+
+# The final stage fills the rows and writes the DEF and GDS, then times the
+# DEF by OpenROAD's timer, one process a corner side by side, on the ECO's
+# last extraction; its figures are the flow's final slack.
+final: $(RESULTS)/final.stamp
+
+$(RESULTS)/final.stamp: $(RESULTS)/eco.stamp FORCE
+	$(call by_content,$(RESULTS)/eco.stamp flow/final.tcl flow/final_timing.tcl scripts/final_timing.py scripts/def_to_gds.py $(LAYOUT_COMMON),\
+	  $(RUN_LAYOUT) flow/final.tcl 2>&1 | tee $(LOGS)/final.log && \
+	  rm -f $(RESULTS)/reports/final_slow.tsv $(RESULTS)/reports/final_fast.tsv && \
+	  for corner in slow fast; do \
+	    FINAL_TIMING_CORNER=$$corner openroad -no_init -no_splash -threads 1 -exit flow/final_timing.tcl \
+	      > $(LOGS)/final_timing_$$corner.log 2>&1 & \
+	  done; \
+	  status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	  grep -h '^final timing\|ERROR\|^Error' $(LOGS)/final_timing_slow.log $(LOGS)/final_timing_fast.log; \
+	  test $$status -eq 0 && python3 scripts/final_timing.py --reports $(RESULTS)/reports)
 
 place: dplace
 
@@ -195,6 +211,7 @@ agreement: agreement-cases
 	elif [ $$status -ne 0 ]; then exit 1; fi
 
 agreement-cases:
+	python3 scripts/final_timing.py --reports tests/cases/final_timing; test $$? -eq 1
 	python3 scripts/signoff_agreement.py --flow tests/cases/signoff_agreement/final_endpoints.tsv \
 	  --signoff tests/cases/signoff_agreement/func --endpoints 4; test $$? -eq 1
 	python3 scripts/signoff_agreement.py --flow tests/cases/signoff_agreement/final_endpoints_truncated.tsv \

@@ -14,9 +14,11 @@ foreach corner {slow fast} {
   read_spef -corner $corner $RESULTS_DIR/5_eco_$corner.spef
 }
 read_mode_constraints func
-write_stage_slack final
 
-# endpoint slack for the comparison with sign-off
+# This timer's own reading of the final layout, beside the final figures
+# that flow/final_timing.tcl takes with OpenROAD's timer. The two differ at
+# output ports alone (Specification, Extraction).
+write_stage_slack final_pnr
 set endpoint_slack {}
 foreach {corner side} {slow max fast min} {
   foreach end [sta::find_timing_paths -path_delay $side -corner $corner -group_path_count 10000000] {
@@ -27,7 +29,7 @@ foreach {corner side} {slow max fast min} {
     }
   }
 }
-set handle [open $RESULTS_DIR/reports/final_endpoints.tsv w]
+set handle [open $RESULTS_DIR/reports/final_pnr_endpoints.tsv w]
 puts $handle "endpoint\tsetup_slow_ns\thold_fast_ns\tperiod_ns=[get_property [get_clocks clk] period]"
 dict for {name slack} $endpoint_slack {
   set values [lmap side {max min} {
@@ -38,9 +40,9 @@ dict for {name slack} $endpoint_slack {
 close $handle
 
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
-  -digits 3 > $RESULTS_DIR/reports/final_setup.rpt
+  -digits 3 > $RESULTS_DIR/reports/final_pnr_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 -digits 3 \
-  > $RESULTS_DIR/reports/final_hold.rpt
+  > $RESULTS_DIR/reports/final_pnr_hold.rpt
 
 write_db $RESULTS_DIR/6_final.odb
 write_def $RESULTS_DIR/6_final.def
