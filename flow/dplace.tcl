@@ -116,8 +116,14 @@ puts "scan enable tree kept: [llength $scan_tree_cells] cells"
 set_placement_padding -masters [lindex $TIE_LOW 0] -left $CELL_PAD_CONB -right $CELL_PAD_CONB
 detailed_placement
 
+# The repair ends by sizing every cell together for slack and area, as at
+# global route. On route-29 every endpoint was over the 1.154 ns margin
+# (+1.283 ns) before that sizing and placement ended at +0.831 ns, with
+# 3,794 cells taken down in the repair; on route-30, +1.298 ns before and
+# +0.048 ns after. With -skip_size_down no cell gets a smaller size, and
+# placement ended at +1.329 ns (route-31).
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $PLACE_SETUP_MARGIN -skip_last_gasp
+repair_timing -setup -setup_margin $PLACE_SETUP_MARGIN -skip_last_gasp -skip_size_down
 detailed_placement
 optimize_mirroring
 check_placement -verbose

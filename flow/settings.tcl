@@ -230,5 +230,10 @@ set CLOCK_MIN_ROUTING_LAYER met3
 set GRID_LAYERS {met1 met4 met5}
 # met1 and met2 also reach the cell pins, so they keep more tracks back
 set GRT_LAYER_ADJUSTMENTS {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
-set GRT_SETUP_MARGIN 0.481
+# The global-route stage's margin is 0.481 ns (5% of the period). The steps
+# after its repair (legalization, the incremental route of the nets that it
+# changed and the antenna repair) took 0.169 ns of the repair's slack on
+# route-29 and 0.063 ns on route-31, so the repair aims at the margin plus
+# that larger loss.
+set GRT_SETUP_MARGIN 0.65
 set ANTENNA_RATIO_MARGIN 30
