@@ -24,10 +24,14 @@ read_liberty [dict get [list slow $LIB_SLOW fast $LIB_FAST] $corner]
 read_liberty $SRAM_LIB
 read_def $RESULTS_DIR/6_final.def
 
+# The parasitics come before the constraints, as in sign-off's timing: the
+# port budgets count from the register nearest the mean clock arrival, which
+# the constraints measure as they are read, and without the wires they chose
+# another register (0.193 ns apart at ss on route-32's layout).
+read_spef $RESULTS_DIR/5_eco_$corner.spef
 set ::clock_tree_built 1
 read_sdc $SDC_DIR/zomba_srf_func.sdc
 set_propagated_clock [all_clocks]
-read_spef $RESULTS_DIR/5_eco_$corner.spef
 
 set worst {}
 set handle [open $RESULTS_DIR/reports/final_$corner.tsv w]
