@@ -91,7 +91,7 @@ $(eval $(call layout_stage,eco,route,tools/extract.tcl flow/extract.tcl flow/clo
 final: $(RESULTS)/final.stamp
 
 $(RESULTS)/final.stamp: $(RESULTS)/eco.stamp FORCE
-	$(call by_content,$(RESULTS)/eco.stamp flow/final.tcl flow/final_timing.tcl scripts/final_timing.py scripts/def_to_gds.py $(LAYOUT_COMMON),\
+	$(call by_content,$(RESULTS)/eco.stamp flow/final.tcl flow/final_timing.tcl scripts/final_timing.py scripts/def_to_gds.py scripts/fill_holes.py $(LAYOUT_COMMON),\
 	  $(RUN_LAYOUT) flow/final.tcl 2>&1 | tee $(LOGS)/final.log && \
 	  rm -f $(RESULTS)/reports/final_slow.tsv $(RESULTS)/reports/final_fast.tsv && \
 	  for corner in slow fast; do \
@@ -212,6 +212,7 @@ agreement: agreement-cases
 
 agreement-cases:
 	python3 scripts/final_timing.py --reports tests/cases/final_timing; test $$? -eq 1
+	$${PYTHON_EXE:-python3} scripts/fill_holes.py --self-test
 	python3 scripts/signoff_agreement.py --flow tests/cases/signoff_agreement/final_endpoints.tsv \
 	  --signoff tests/cases/signoff_agreement/func --endpoints 4; test $$? -eq 1
 	python3 scripts/signoff_agreement.py --flow tests/cases/signoff_agreement/final_endpoints_truncated.tsv \

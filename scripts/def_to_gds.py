@@ -1,10 +1,14 @@
 #!/usr/bin/env python3
-"""Streams a routed DEF to GDS with KLayout, with the cells' and RAMs' own layouts."""
+"""Streams a routed DEF to GDS with KLayout, with the cells' and RAMs' own layouts, and closes
+holes in the routing metal under the kit's least hole area (scripts/fill_holes.py)."""
 import argparse
 import os
 import sys
 
 import klayout.db as db
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from fill_holes import fill_holes, report  # noqa: E402
 
 
 def main():
@@ -48,6 +52,9 @@ def main():
     for cell in list(layout.top_cells()):
         if cell.cell_index() != top.cell_index():
             layout.prune_cell(cell.cell_index(), -1)
+
+    # holes in the routing metal under the kit's least hole area
+    report(fill_holes(layout, top))
 
     layout.write(args.out)
     print(f"wrote {args.out}: top {top.name}, {len(used)} cells")
