@@ -661,8 +661,26 @@ Runs
      - 
      - 
      - slack, electrical and clocks pass
+   * - route-31
+     - commit 0a4b0f1 with the placement repair without size-downs, in a clone (not kept)
+     - global route (stopped)
+     - +0.479 at global route
+     - 0
+     - -0.133 at global route
+     - 1,909
+     - not routed
+     - place +1.329, tree +0.978, global route +0.479 ns (0.002 ns under its margin)
+   * - route-32
+     - commit 0489162 in a clone; release 1.4 (db71288) adds the final timing's read order and the GDS hole fill, with the same DEF
+     - final, ``make correlation``, ``make views``, ``make margins``
+     - +0.428 (OpenROAD's timer; +0.426 in the place-and-route timer)
+     - 0
+     - +0.029 (+0.087 with the constraints read after the parasitics, and in the place-and-route timer)
+     - 1,870
+     - 0 router violations
+     - every stage margin met: place +1.329, tree +0.978, global route +0.632 ns; layers within 3.8%, 95.5% within, 0.556 ns; views agree; 3,519 ECO cells
    * - sign-off-14
-     - commit b718fa1 (release 1.4), route-29's layout built again
+     - commit b718fa1 (release 1.4's first release run), route-29's layout built again
      - ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder
      - +0.385 (flow +0.247)
      - 0
@@ -670,6 +688,24 @@ Runs
      - 1,894 gcell edges over at global route
      - DRC and LVS clean, 0 router violations
      - SIGNOFF OPEN, 28 passed, the outline open; power 307.5 mW; own checks pass with the listed items; see ``signoff_14.rst``
+   * - sign-off-14b
+     - commit f8f2520, route-32's layout built again
+     - ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder
+     - +0.428 (flow +0.428)
+     - 0
+     - +0.087 (flow +0.029)
+     - 1,870 gcell edges over at global route
+     - DRC failed once (m3.7, a met3 hole of 0.096 um2); LVS clean
+     - SIGNOFF FAIL, 27 passed; ``make agreement`` failed (481 endpoints 0.193 ns apart); see ``signoff_14.rst``
+   * - sign-off-14c
+     - commit db71288 (release 1.4), route-32's layout built again, one met3 hole filled in the GDS
+     - ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder
+     - +0.428 (flow +0.428)
+     - 0
+     - +0.087 (flow +0.087)
+     - 1,870 gcell edges over at global route
+     - DRC and LVS clean, 0 router violations
+     - SIGNOFF OPEN, 28 passed, the outline open; power 301.4 mW; every stage margin met; agreement met; own checks pass with the listed items; see ``signoff_14.rst``
 
 Commits: synth-1 and place-1 ran on the first versions of the two halves, before commit 41a4d5b; synth-2 on commit b7bd2ec and place-2 on commit 61eb6cd; grt-1 on the netlist of b7bd2ec with the stage scripts of commit 88320c8; bench-1 on commit 0b1f5d8.
 
@@ -687,7 +723,7 @@ band-1 to band-17 and route-9 to route-18 ran on 4 to 8 threads from the commits
 
 const-bench-12 ran the testbench patch of commit c590789 on the RTL of commit 1ff6c09. eco-1, eco-2 and eco-4 ran versions of the ECO script between commits c590789 and f85ef04 that were not kept, on 8 threads; eco-3 is the script of commit f85ef04, and ``make check`` on commit 25ee952 from an empty build folder wrote the same DEF byte for byte. so-eco-1 read eco-3's layout.
 
-Records: ``signoff_14.rst``, ``release_14.rst`` (route-21 to route-30, so-29), ``extraction.rst`` (extract-1), ``eco_const_commit.rst`` (const-bench-12, eco-1 to eco-4, so-eco-1, sign-off-11, sign-off-12), ``signoff_10.rst``, ``ram_clock.rst`` (route-19), ``quad.rst`` (quad-1 to quad-8), ``correlation.rst`` (corr-1 to corr-5, route-19, route-20), ``band.rst`` (band-1 to band-17, route-9 to route-18), ``signoff_9.rst``, ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``, ``route_1.rst`` (with wA to wC), ``signoff_3.rst``, ``route_2.rst`` (with wD and wE), ``signoff_4.rst``, ``rtl_freeze.rst``, ``route_3.rst`` (with bench-5, attempt-4, outline-1 and v1 to v8), ``signoff_5.rst``, ``signoff_6.rst``.
+Records: ``signoff_14.rst`` (sign-off-14, sign-off-14b, sign-off-14c), ``release_14.rst`` (route-21 to route-32, so-29), ``extraction.rst`` (extract-1), ``eco_const_commit.rst`` (const-bench-12, eco-1 to eco-4, so-eco-1, sign-off-11, sign-off-12), ``signoff_10.rst``, ``ram_clock.rst`` (route-19), ``quad.rst`` (quad-1 to quad-8), ``correlation.rst`` (corr-1 to corr-5, route-19, route-20), ``band.rst`` (band-1 to band-17, route-9 to route-18), ``signoff_9.rst``, ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``, ``route_1.rst`` (with wA to wC), ``signoff_3.rst``, ``route_2.rst`` (with wD and wE), ``signoff_4.rst``, ``rtl_freeze.rst``, ``route_3.rst`` (with bench-5, attempt-4, outline-1 and v1 to v8), ``signoff_5.rst``, ``signoff_6.rst``.
 
 Sign-off excerpts
 -----------------
