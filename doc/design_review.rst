@@ -439,8 +439,8 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
    * - bl
      - The flow's final extraction read 0.24 ns more setup slack than sign-off's on the ECO's worst path.
      - serious
-     - Done. The cause was the place-and-route tool's own extractor, which read the same wires with a median 17% more capacitance than OpenROAD's on short nets and from 11% under to 50% over it on the clock trunks. The flow now extracts with OpenROAD as sign-off does, and on release 1.2's layout its timing came within 17 ps of sign-off's at every register, RAM pin and input port. Output ports differ by up to 0.40 ns in setup, since the two timers take a port's reference register at different clock arrivals (listed as ``signoff_agreement``).
-     - extract-1, so-29 (``make agreement``)
+     - Done. The cause was the place-and-route tool's own extractor, which read the same wires with a median 17% more capacitance than OpenROAD's on short nets and from 11% under to 50% over it on the clock trunks. The flow now extracts with OpenROAD as sign-off does, and on release 1.2's layout its timing came within 17 ps of sign-off's at every register, RAM pin and input port. Output ports differed by up to 0.40 ns in setup, since the two timers take a port's reference register at different clock arrivals; the final timing is now OpenROAD's (row bz).
+     - extract-1, so-29, sign-off-14c (``make agreement``)
    * - bm
      - Ordering the chains by leaf was adopted on the scan class alone, while the trial's other classes, rounds and sign-off setup slack got worse, on the old extractor and table.
      - serious
@@ -449,7 +449,7 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
    * - bn
      - Output ports read pessimistic in hold as well as in setup: 0.04 to 0.17 ns at every output port on release 1.2's layout, so the ECO pads them for hold that sign-off does not need, and the agreement script compares hold at the worst endpoint only.
      - serious
-     - Partly done. The Specification states the hold difference and the output port class is counted (781 endpoints and 1,311 buffers on route-29). Open: a per-endpoint hold comparison in ``make agreement``, and a way to time output budgets alike in both timers.
+     - Partly done. The Specification states the hold difference and the output port class is counted (781 endpoints and 1,311 buffers on route-29), and the final timing reads output ports as sign-off does (row bz). Open: a per-endpoint hold comparison in ``make agreement``, and the ECO's padding of output ports against its own timer's pessimism.
      - so-29, ``runs/release_14.rst``
    * - bo
      - The reason for keeping the hold padding rested on a trial extracted with the tool's own extractor; with OpenROAD's extraction the input ports agree with sign-off within 12 ps, so the trial's sign-off misses at input ports may not recur.
@@ -474,8 +474,8 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
    * - bs
      - The RC table prices every clock net on met3 and met4, while most clock leaves run on met1 and met2 (a median leaf 21 against 271 ohm extracted).
      - minor
-     - Open. ``make correlation`` has no clock-leaf class; route-29's estimated median clock arrival is 6.225 ns against 6.323 ns extracted.
-     - route-29 (``make correlation``)
+     - Open. ``make correlation`` has no clock-leaf class; the estimated median clock arrival is 6.225 ns against 6.323 ns extracted on route-29 and 5.011 against 5.122 ns on route-32.
+     - route-29, route-32 (``make correlation``)
    * - bt
      - RAM read data nets are priced a few fF above extraction, and the flow and sign-off share the RAM's typical-only timing view, so their agreement says nothing about RAM slack.
      - minor
@@ -489,7 +489,7 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
    * - bv
      - The correlation figures were a fit on the layout they were derived from, route-23 had no record, ``signoff/pending`` still gave route-20's figures, and the table's slow-corner scales are applied to the typical and fast tables without a measurement.
      - minor
-     - Partly done. Route-23 and every later run are recorded in ``runs/release_14.rst``, the pending rows give route-29's figures, and the table derived on route-22 holds within 1.7% on route-29. Open: the scales of the typical and fast tables are not measured.
+     - Partly done. Route-23 and every later run are recorded in ``runs/release_14.rst``, the pending rows give the release layout's figures, and the table derived on route-22 holds within 1.7% on route-29 and 3.8% on route-32. Open: the scales of the typical and fast tables are not measured.
      - route-29 (``make correlation``)
    * - bw
      - Two hold figures of the text were wrong (25 to 35 failing endpoints), and the padding up to about 0.16 ns beyond the 0.01 ns target has no stated cause.
@@ -506,7 +506,42 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
      - minor
      - Done. The row lists the misses with their cause.
      - ``make signoff``
+   * - bz
+     - The flow's final timing read output ports up to 0.40 ns below sign-off, so the flow's worst setup slack on the release layout (+0.247 ns) was 0.139 ns under sign-off's, and 17 of the 1,000 worst setup endpoints were 0.40 ns apart.
+     - serious
+     - Done. The final stage times the final DEF with OpenROAD's timer, one corner a process, on the ECO's last extraction (commit 0a4b0f1); on route-29's layout it gave sign-off's worst slacks and all 1,000 worst endpoints within 0.075 ns. The earlier stages and the ECO still time output ports with the place-and-route timer's pessimism.
+     - route-29, sign-off-14c (``make agreement``)
+   * - ca
+     - The placement repair reached every endpoint over the 1.154 ns margin and then gave it away in its closing sizing for area: +1.283 to +0.831 ns on route-29, +1.298 to +0.048 ns on route-30.
+     - serious
+     - Done. The repair sizes no cell down (commit 0489162): +1.329 ns after placement on route-31 and route-32. Keeping the closing sizing to failing paths alone stopped the repair at its first row (-1.067 ns), so that was not used.
+     - route-31, route-32 (``make margins``)
+   * - cb
+     - The global-route repair aimed exactly at the 0.481 ns margin, and the legalization, incremental route and antenna repair after it took 0.063 to 0.169 ns, so the stage missed by 0.002 ns on route-31.
+     - minor
+     - Done. The repair aims at 0.65 ns (commit 0489162); route-32 ended global route at +0.632 ns.
+     - route-32 (``make margins``)
+   * - cc
+     - The final timing read the constraints before the parasitics, so the port budgets counted from other registers than sign-off's: on route-32's layout sign-off-14b's agreement check found 481 of the 1,000 worst setup endpoints (input ports and the clock-gate enables behind them) 0.193 ns apart and the worst hold 0.058 ns apart.
+     - serious
+     - Done. The parasitics are read first, as in sign-off's timing (commit 8bea1ab); on the same layout every endpoint came within 0.0001 ns and the worst slacks were equal. An earlier reading of this case put the difference down to the ECO's sessions with both corners; with the parasitics read first, the ECO's timer and OpenROAD's agree at that port (+0.103 ns).
+     - sign-off-14b, sign-off-14c (``make agreement``)
+   * - cd
+     - The CI run of release 1.4's first release commit stopped at the fast corner's extraction of the hand-off views, and its output named only the log, which a run elsewhere does not keep; the machine's disk then had 6 GB free against the 6.2 GB that a build takes.
+     - serious
+     - Done. A failed corner prints its exit, the end of its log and the free space (commit 2f79060, seen to fail on an empty DEF), and the old build folders were removed; CI then passed on the release commit (1,985 s, beside the release run).
+     - CI of the release commit
+   * - cf
+     - Sign-off-14b's DRC failed rule m3.7 once: the detailed router left net5495's met3 wires, via pad and patch around a gap of 0.096 um2, under the kit's least hole area of 0.2 um2, and the router's own check does not judge hole area.
+     - serious
+     - Done. The GDS writer fills holes in the routing metal under the kit's least area on met1 to met4 (commit 9c6da34); on sign-off-14b's GDS it finds that hole alone. The DEF keeps the router's wires, so the filled 0.096 um2 is in the GDS only.
+     - sign-off-14c (``drc``), the fill's self-test in ``make check``
+   * - ce
+     - The deeper clock tree of release 1.4 (22 levels, 6.17 ns at the tree stage on route-29) was put down to the derived RC table, but route-32 on the same table built 18 levels and 4.97 ns.
+     - minor
+     - Partly done. The Specification gives both trees and says the tree builder spends skew on timing and the placement left it more slack; the share of each cause was not measured.
+     - route-29, route-32 (``reports/cts_clocks.txt``)
 
 The planned cell count of about 85,000 and the outline under 7 mm2 cannot both be met with the real macro size. The plan gives the outline precedence and corrects the count after the trial synthesis (Specification, Outline and vertex threads).
 
-Rows j to l show that no floorplan inside the block targets (an outline under 7 mm2 set by 55% starting utilization, signals on met1 to met4, the interfaces on their edges) has the tracks that the data flow needs. Neither review found one, and the what-ifs w21 to w33 agree. The fourth attempt made the changes of rows d to g, m and n together with a new arrangement of the RAMs, and still needed 103.7% of the capacity at 6.722 mm2 (attempt-4), so the outline is now set from measured wire demand at 10.706 mm2, where the route is clean (route-3). Rows s to aa come from an independent review of that arrangement, which was given the requirements, the plan and the Specification. Rows af to ai come from the review of release 1.0, rows aj to ao from an independent review of the change that answered it (the grouped clock gates of the vertex file and the new region sizes), which found the RTL change equal to the old RTL over 200,000 random cycles in two simulators, rows ap to ar from an independent review of the east strip's arrangement, row as from route-17's congestion report, rows at to av from the review of release 1.1, row aw from sign-off-10, and rows ax to bh from an independent review of release 1.3's constant commit (the Interface and Specification text of the change), which was given the requirements, the plan and the change and worked each case of the Interface's table, a reset of each domain in each commit cycle, scan shift through the new flops and the commit against a vertex pick and a prefetch. Rows bi to bl come from the review of release 1.3, and rows bm to by from an independent review of release 1.4's extraction, correlation and hold method, which was given the requirements, the plan and the Specification's text and code of that method, and worked a clock trunk, a long data net, a short net at a RAM pin and a scan path across two clock leaves through it on release 1.2's layout and its sign-off.
+Rows j to l show that no floorplan inside the block targets (an outline under 7 mm2 set by 55% starting utilization, signals on met1 to met4, the interfaces on their edges) has the tracks that the data flow needs. Neither review found one, and the what-ifs w21 to w33 agree. The fourth attempt made the changes of rows d to g, m and n together with a new arrangement of the RAMs, and still needed 103.7% of the capacity at 6.722 mm2 (attempt-4), so the outline is now set from measured wire demand at 10.706 mm2, where the route is clean (route-3). Rows s to aa come from an independent review of that arrangement, which was given the requirements, the plan and the Specification. Rows af to ai come from the review of release 1.0, rows aj to ao from an independent review of the change that answered it (the grouped clock gates of the vertex file and the new region sizes), which found the RTL change equal to the old RTL over 200,000 random cycles in two simulators, rows ap to ar from an independent review of the east strip's arrangement, row as from route-17's congestion report, rows at to av from the review of release 1.1, row aw from sign-off-10, and rows ax to bh from an independent review of release 1.3's constant commit (the Interface and Specification text of the change), which was given the requirements, the plan and the change and worked each case of the Interface's table, a reset of each domain in each commit cycle, scan shift through the new flops and the commit against a vertex pick and a prefetch. Rows bi to bl come from the review of release 1.3, rows bm to by from an independent review of release 1.4's extraction, correlation and hold method, which was given the requirements, the plan and the Specification's text and code of that method, and worked a clock trunk, a long data net, a short net at a RAM pin and a scan path across two clock leaves through it on release 1.2's layout and its sign-off, and rows bz to cf from route-29's sign-off comparison, release 1.4's first CI run, the runs route-31 and route-32 and sign-off-14b.

@@ -1,7 +1,7 @@
 Flow release
 ============
 
-zomba-srf is the first block through the team's sky130hd flow, so its technology set-up, cell lists, RC table and stage margins are the defaults of later blocks. The tools and their versions are given in the Tools document (tools/). The figures below are those of route-29, the layout of release 1.4, and of its sign-off run, unless a row names another run. Release 1.4 changed the flow's extraction, the RC table and the ECO's rounds; what later blocks should take from it is summed up under `Changes for later blocks`_.
+zomba-srf is the first block through the team's sky130hd flow, so its technology set-up, cell lists, RC table and stage margins are the defaults of later blocks. The tools and their versions are given in the Tools document (tools/). The figures below are those of route-32, the layout of release 1.4, and of its sign-off run (sign-off-14c), unless a row names another run. Release 1.4 changed the flow's extraction and final timing, the RC table, the placement and global-route repairs and the ECO's rounds; what later blocks should take from it is summed up under `Changes for later blocks`_.
 
 Technology set-up
 -----------------
@@ -68,8 +68,11 @@ The settings of every stage are in ``flow/settings.tcl``, ordered by stage, with
      - value
      - reason and run
    * - repair margins
-     - 1.154, 0.769 and 0.481 ns after placement, the tree and global route
-     - the stage margins of the Specification. With repair aiming at zero, route-4 missed them after placement and the tree (-1.310 and +0.442 ns); route-5 met both
+     - 1.154 and 0.769 ns after placement and the tree; 0.65 ns at global route, against its margin of 0.481 ns
+     - the stage margins of the Specification. With repair aiming at zero, route-4 missed them after placement and the tree (-1.310 and +0.442 ns); route-5 met both. At global route the steps after the repair (legalization, the incremental route and the antenna repair) took 0.169 ns (route-29) and 0.063 ns (route-31) of its slack, and route-31 ended 0.002 ns under the margin; route-32 aimed at 0.65 ns and ended at +0.632 ns
+   * - placement repair
+     - setup to the margin with no cell sized down (``-skip_size_down``)
+     - the repair closes by sizing every cell together for slack and area; on route-29 that took placement from +1.283 ns, every endpoint over the margin, to +0.831 ns, and on route-30 from +1.298 to +0.048 ns. Without size-downs route-31 ended placement at +1.329 ns with fewer resized cells and buffers (17,344 and 7,249 against 23,637 and 8,791)
    * - global route layer adjustments
      - met1 0.45, met2 0.35, met3 0.1, met4 0.1
      - met1 and met2 also reach the cell pins; every route since route-3 is detailed with no violation
@@ -99,13 +102,13 @@ The settings of every stage are in ``flow/settings.tcl``, ordered by stage, with
      - sign-off's 150 ps at tt scaled by the measured 1.60 between tt and ss; the skew limit keeps port registers inside sign-off's 0.5 ns spread (clock-2)
    * - RAM clock pins
      - a chain each, from the ungated tree net that needs the fewest buffers (driven by a clock cell of size 4 or more, one chain to a net): a ``clkbuf_8`` at a far tap, ``clkbuf_2`` delay buffers and a ``clkbuf_4`` beside the pin, within 0.1 ns of the registers' mean arrival
-     - hung on the nearest register leaf the pins gave 4 ns of slew and failed the pulse width (sign-off-6, clock-3); chains of ``clkbuf_8`` from the nearest tap took 155 buffers and made registers on weak taps up to 0.29 ns late, where these take 136 (route-18 against route-19). A pin with no tap within 2.0 ns of the mean takes a longer chain rather than stopping the stage (route-24 needed it at 10 pins, route-29 at none)
+     - hung on the nearest register leaf the pins gave 4 ns of slew and failed the pulse width (sign-off-6, clock-3); chains of ``clkbuf_8`` from the nearest tap took 155 buffers and made registers on weak taps up to 0.29 ns late, where these take 136 (route-18 against route-19). A pin with no tap within 2.0 ns of the mean takes a longer chain rather than stopping the stage (route-24 needed it at 10 pins, route-29 and route-32 at none)
    * - global route repair
      - the constraints read again on the estimated wires, electrical repair with the ECO's margins, then setup alone, with the repair's closing sizing kept to failing paths; hold is left to the ECO
      - the closing sizing took 0.35 ns and the hold repair 4,522 buffers and 0.19 ns (route-15, route-16); route-17 met the stage margin at +0.679 ns
    * - ECO
      - up to eight rounds on fresh extractions; setup to 0.15 ns, hold to 0.01 ns, slew and capacitance 20% under their limits, repeaters on wires over 1 mm and on nets whose drivers are at their largest size, a clock buffer ahead of any branch 0.35 ns early, clock pins to 0.22 ns at ss; the rounds end when the only fault left is clock pins that the round's own sizing could not mend, none over 0.24 ns; the flow stops on an electrical fault that the last round leaves unless it is listed
-     - each margin covers a difference from sign-off measured on clock-3 to clock-8 (runs/, Clock tree and ECO); release 1.0 ended with three slew faults that its last round could see; release 1.2's rounds 2 to 8 only padded hold again on eight clock pins at their largest driver (893 buffers), and route-23's took 8 rounds and 7,483 cells where route-29 takes 2 and 6,804
+     - each margin covers a difference from sign-off measured on clock-3 to clock-8 (runs/, Clock tree and ECO); release 1.0 ended with three slew faults that its last round could see; release 1.2's rounds 2 to 8 only padded hold again on eight clock pins at their largest driver (893 buffers), and route-23's took 8 rounds and 7,483 cells where route-29 takes 2 and 6,804 and route-32 3 and 3,519
    * - antenna repair
      - ratio margin 30%, at global route, again on the detailed wires, and on the ECO's wires
      - sign-off found nets up to 3% over that the router's check passed when the repair ran on the global routes alone (sign-off-5)
@@ -115,7 +118,7 @@ Stage margins and correlation
 
 The Specification asks for 12% of the period as setup slack after placement, 8% after the clock tree, 5% after global route and zero at sign-off, and for the RC table to keep each layer's R and C within 10% of extraction and the estimated slack of the 1,000 worst endpoints within 3% of the period. ``make margins`` and ``make correlation`` measure them on every run.
 
-.. list-table:: Measured on route-29, the layout of release 1.4
+.. list-table:: Measured on route-32, the layout of release 1.4
    :header-rows: 1
 
    * - figure
@@ -123,40 +126,44 @@ The Specification asks for 12% of the period as setup slack after placement, 8% 
      - measured
    * - setup after placement
      - +1.154 ns
-     - +0.862 ns, not met (listed as ``stage_margin_place``)
+     - +1.329 ns, met (route-29: +0.862 ns, before the repair kept its sizes)
    * - setup after the clock tree
      - +0.769 ns
-     - +0.845 ns, met
+     - +0.978 ns, met
    * - setup after global route
      - +0.481 ns
-     - +0.159 ns, not met (listed as ``stage_margin_grt``), at output ports that the flow times up to 0.40 ns below sign-off; hold there -0.083 ns, left to the ECO
+     - +0.632 ns, met (route-29: +0.159 ns); hold there -0.133 ns, left to the ECO
    * - setup on the extracted final layout
      - 0
-     - +0.247 ns in the flow at an output port, +0.385 ns at sign-off (so-29); hold +0.091 ns in both
+     - +0.428 ns in the flow's final timing and at sign-off; hold +0.087 ns in both
    * - the flow's final slack against sign-off's on the same layout
      - worst setup at ss and hold at ff within 0.03 ns, each of the 1,000 worst setup endpoints within 0.096 ns
-     - hold met (0.000 ns apart); setup 0.139 ns apart and 17 endpoints 0.396 to 0.399 ns apart, all output ports, not met (listed as ``signoff_agreement``); registers, RAM pins and input ports agree
+     - worst setup and hold 0.000 ns apart, all 1,000 worst setup endpoints within 0.0001 ns (route-29 with the place-and-route timer's final reading: setup 0.139 ns apart and 17 output ports 0.40 ns apart)
    * - extracted over table C, met1 to met4
      - 0.90 to 1.10
-     - 1.014, 1.017, 0.984, 1.017, met
+     - 1.017, 1.038, 0.996, 0.983, met
    * - extracted over table R, met1 to met4
      - 0.90 to 1.10
-     - 1.003, 1.006, 1.007, 1.001, met
+     - 1.003, 1.006, 1.009, 1.002, met
    * - estimated slack of the 1,000 worst endpoints within 0.288 ns of extracted
      - every endpoint
-     - 98.3% within, largest difference 0.569 ns, mean -0.045 ns, 9 misses pessimistic and 8 optimistic; not met (route-22 before the table was derived again: 91.5%, 0.577 ns)
+     - 95.5% within, largest difference 0.556 ns, mean -0.040 ns, 36 misses optimistic and 9 pessimistic, 19 of them output ports; not met (route-29: 98.3%, 0.569 ns; route-22 before the table was derived again: 91.5%, 0.577 ns)
    * - clock arrival, estimated against extracted
      -
-     - 6.225 against 6.323 ns
+     - 5.011 against 5.122 ns (route-29: 6.225 against 6.323 ns)
 
-Both figures are now measured against OpenROAD's extraction, which sign-off uses, where release 1.2 measured them against the place-and-route tool's own. The table derived again on route-22 holds within 1.7% per layer on route-29. The endpoint estimate is not met: the estimator prices short, many-pin nets on met1 and met2 like the tool's own extractor, up to 22% above OpenROAD's, and the detailed router lays about a fifth of the long nets guided on met1 and met2 on met3 and met4 (``runs/correlation.rst``). The heavier met3 and met4 of the derived table made the tree builder use more levels (mean arrival 6.17 ns at the tree stage against 5.07 ns on route-21's table), which widens the derated spread of every path and cost setup after placement and global route. Later blocks should start from this set-up and check both figures again on their own first clean route (``make correlation``), and compare the flow with a sign-off slack run of the same layout (``make agreement``).
+Both figures are now measured against OpenROAD's extraction, which sign-off uses, where release 1.2 measured them against the place-and-route tool's own. The table derived again on route-22 holds within 1.7% per layer on route-29 and 3.8% on route-32. The endpoint estimate is not met: the estimator prices short, many-pin nets on met1 and met2 like the tool's own extractor, up to 22% above OpenROAD's, and the detailed router lays about a fifth of the long nets guided on met1 and met2 on met3 and met4 (``runs/correlation.rst``). On route-29 the tree on the derived table used more levels (mean arrival 6.17 ns at the tree stage against 5.07 ns on route-21's table); on route-32, with the same table and a placement that kept the repair's sizes, it took 18 levels against 22 and 4.97 ns, so the table is not the whole cause (design review row ce). Later blocks should start from this set-up and check both figures again on their own first clean route (``make correlation``), and compare the flow with a sign-off slack run of the same layout (``make agreement``).
 
 Changes for later blocks
 ------------------------
 
 - Extraction is OpenROAD's, as sign-off's. A flow that reads its own place-and-route tool's extraction was 0.31 ns kinder than sign-off on release 1.2's layout.
 - The RC table's layer scales are derived against that extraction (met1 0.850, met2 0.927, met3 0.839, met4 0.809).
-- Output port budgets given against a reference register are timed up to 0.40 ns more pessimistically in setup and up to 0.17 ns in hold by the flow than by sign-off, so the flow's stage slack at output ports understates sign-off's and the ECO pads them for hold.
+- The final timing is OpenROAD's timer's, one corner a process, on the ECO's last extraction. The place-and-route timer reads output port budgets given against a reference register up to 0.40 ns more pessimistically in setup and up to 0.17 ns in hold than sign-off, so its stage slack at output ports understates sign-off's and the ECO pads them for hold.
+- Read the parasitics before the constraints in every timing session: the port budgets count from the register nearest the mean clock arrival, which the constraints measure as they are read, and read first they chose registers 0.19 ns away from sign-off's.
+- The GDS writer fills holes in the routing metal under the kit's least hole area (m1.7 to m4.7), which the detailed router can leave and its check does not judge.
+- The placement repair sizes no cell down (``-skip_size_down``): its closing sizing for area gave back up to 1.25 ns of the margin that it had reached. The global-route repair aims 0.17 ns over the margin, for the legalization, incremental route and antenna repair that follow it.
+- Keep free disk space for two builds: a build takes 6.2 GB, and a CI run stopped at the hand-off views' extraction with 6 GB free.
 - The ECO's rounds end when only clock pins that sizing cannot mend are left, under 0.24 ns.
 - ``make margins`` fails on a missed stage margin unless ``signoff/pending`` lists it.
 - Most hold buffers pad endpoints that already meet hold, and scan links across clock leaves are the largest class (Specification, Hold); chains ordered by leaf and rules scaled per layer were tried here and not taken.

@@ -3,7 +3,7 @@ Integration
 
 zomba-srf is delivered as a routed hard block, ``zomba_srf``, placed twice on the chip. It connects to the rasterizer and ROP on its west edge, the pixel ALU on its east edge, the texture unit on its south edge, and the vertex ALU, vertex fetch and vertex output on its north edge, and it is programmed over APB. The port behaviour is given in the Interface document and the block's construction in the Specification. These notes give the views that the chip takes and what the chip must provide and keep.
 
-The views of release 1.4 are built from the final database of route-29 (commit b718fa1), which sign-off-14 built again byte for byte; its figures are given under `Release 1.4 views`_. The figures in the other sections are of release 1.2's layout (route-20, commit 1ff6c09) unless another run is named, and the outline, pin positions, keep-out, power grid pins, constraints and port budgets are the same in both. Release 1.3 added the constant commit by an ECO on that layout, and its views are described below. The block is not signed off, and its open items are listed at the end.
+The views of release 1.4 are built from the final database of route-32 (commit db71288), which sign-off-14c built again byte for byte; its figures are given under `Release 1.4 views`_. The figures in the other sections are of release 1.2's layout (route-20, commit 1ff6c09) unless another run is named, and the outline, pin positions, keep-out, power grid pins, constraints and port budgets are the same in both. Release 1.3 added the constant commit by an ECO on that layout, and its views are described below. The block is not signed off, and its open items are listed at the end.
 
 Hand-off views
 --------------
@@ -45,7 +45,7 @@ Hand-off views
 Release 1.4 views
 ~~~~~~~~~~~~~~~~~
 
-Release 1.4 is a full layout of the RTL with the constant commit, so every view is new, with the same file names, outline and pin positions as release 1.2's. The SPEF of each corner comes from OpenROAD's extractor, as sign-off extracts, in place of the place-and-route tool's own extractor of the earlier releases. The figures below are those of ``make views`` in sign-off-14.
+Release 1.4 is a full layout of the RTL with the constant commit, so every view is new, with the same file names, outline and pin positions as release 1.2's. The SPEF of each corner comes from OpenROAD's extractor, as sign-off extracts, in place of the place-and-route tool's own extractor of the earlier releases. The figures below are those of ``make views`` in sign-off-14c.
 
 .. list-table::
    :header-rows: 1
@@ -56,22 +56,22 @@ Release 1.4 is a full layout of the RTL with the constant commit, so every view 
      - latest clock tree path
      - mean ``clk`` arrival at the registers (earliest to latest)
    * - ss (1.60 V, 100 C)
-     - 9.444 ns
-     - 2.649 to 10.434 ns
-     - 6.180 ns
-     - 5.940 ns (5.613 to 6.180 ns)
+     - 8.966 ns
+     - 2.593 to 8.966 ns
+     - 5.174 ns
+     - 4.811 ns (4.480 to 5.174 ns)
    * - tt (1.80 V, 25 C)
-     - 5.206 ns
-     - 1.387 to 5.710 ns
-     - 3.460 ns
-     - 3.297 ns (3.084 to 3.460 ns)
+     - 4.926 ns
+     - 1.357 to 4.926 ns
+     - 2.883 ns
+     - 2.691 ns (2.508 to 2.883 ns)
    * - ff (1.95 V, -40 C)
-     - 3.392 ns
-     - 0.906 to 3.709 ns
-     - 2.320 ns
-     - 2.197 ns (2.041 to 2.320 ns)
+     - 3.204 ns
+     - 0.887 to 3.204 ns
+     - 1.937 ns
+     - 1.805 ns (1.664 to 1.937 ns)
 
-The clock tree is about 0.8 ns deeper at ss than release 1.2's (latest path 6.180 against 5.143 ns), so every clock-to-output arc is longer by about as much. The port budgets are measured from the mean clock arrival at the block's registers, which moves with the tree, so a chip path keeps the same budget; sign-off measured the port registers within 0.326 ns of the mean at ss. The abstract equals release 1.2's in size, pins and obstructions, and its antenna figures differ on 2,556 pins, since every port net is routed anew, so the chip's antenna check must read the new abstract (compared with release 1.3's abstract check script on the two views). Sign-off measured a static IR drop of 0.271% on ``VDD`` and 0.268% on ``VSS``, worst at constant RAM 0 (estimates, typical RAM model with 5 mW for each RAM). The software-visible behaviour is that of the Interface, with the constant commit.
+The latest clock tree path at ss is 5.174 ns, about as release 1.2's (5.143 ns), where the layout built before the placement repair kept its sizes (route-29) had 6.180 ns. The port budgets are measured from the mean clock arrival at the block's registers, which moves with the tree, so a chip path keeps the same budget; sign-off measured the port registers within 0.353 ns of the mean at ss. The abstract has release 1.2's size, pins and obstructions; its antenna figures were not compared with the earlier abstracts on this layout, and every port net is routed anew, so the chip's antenna check must read the new abstract. Sign-off measured a static IR drop of 0.267% on ``VDD`` and 0.264% on ``VSS`` (estimates, typical RAM model with 5 mW for each RAM). The software-visible behaviour is that of the Interface, with the constant commit.
 
 Release 1.3 views
 ~~~~~~~~~~~~~~~~~

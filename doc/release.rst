@@ -4,18 +4,21 @@ Release notes
 Release 1.4
 -----------
 
-Release 1.4 is commit b718fa1, the first full layout of the RTL with the constant commit. Its whole sign-off, ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder (sign-off-14, recorded in runs/), ends ``SIGNOFF OPEN zomba_srf (not signed off): 28 passed; open: goals``, with the outline goal alone open, and it recorded ``runs/signoff.csv``. The layout is route-29's, built again by that run with the same DEF.
+Release 1.4 is commit db71288, the first full layout of the RTL with the constant commit. Its whole sign-off, ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder (sign-off-14c, recorded in runs/), ends ``SIGNOFF OPEN zomba_srf (not signed off): 28 passed; open: goals``, with the outline goal alone open, and it recorded ``runs/signoff.csv``. The layout is route-32's, built again by that run with the same DEF. Two earlier release runs of this release are kept in runs/ as history: sign-off-14 (commit b718fa1, route-29's layout) ended with the same verdict, but its flow missed two stage margins and read output ports 0.40 ns below sign-off, and its CI run stopped at the hand-off views' extraction on a nearly full disk; sign-off-14b (commit f8f2520, route-32's layout) failed DRC once, a met3 hole under the least area that the router left, and its final timing read the constraints before the parasitics, so the agreement with sign-off failed (design review rows cc and cf).
 
 Changes from 1.3:
 
 - the constant commit is part of the RTL and testbench (release 1.3's patches applied unchanged), so its registers are clock-gated, scanned and balanced in the tree like every other register; the north band is planned at 0.525 density to hold its cells;
-- the routed layout is extracted by OpenROAD's extractor, as sign-off's is, in place of the place-and-route tool's own, which read the clock trunks and short nets differently and made the flow's final setup slack 0.31 ns kinder than sign-off's (design review rows aw and bl, extract-1); the ECO, the final timing, the hand-off SPEF and the correlation use it, and ``make agreement`` compares the flow's final slack with sign-off's;
-- the RC table's layer scales are derived against that extraction, and the clock tree built on it is deeper (mean arrival 6.17 against 5.07 ns at the tree stage);
-- the ECO's rounds end when the only fault left is clock pins that sizing cannot mend, under 0.24 ns, where release 1.2 ran seven rounds that only padded hold;
+- the routed layout is extracted by OpenROAD's extractor, as sign-off's is, in place of the place-and-route tool's own, which read the clock trunks and short nets differently and made the flow's final setup slack 0.31 ns kinder than sign-off's (design review rows aw and bl, extract-1); the ECO, the final timing, the hand-off SPEF and the correlation use it;
+- the final stage times the final layout with OpenROAD's timer, one process a corner, since the place-and-route timer reads output port budgets up to 0.40 ns below sign-off; the flow's final slack is then sign-off's reading (worst setup and hold 0.000 ns apart, all 1,000 worst setup endpoints within 0.0001 ns), and ``make agreement`` compares every one of the 1,000 worst setup endpoints after a sign-off run;
+- the placement repair sizes no cell down, since its closing sizing had taken placement from over the margin to +0.831 ns, and the global-route repair aims at 0.65 ns, over its 0.481 ns margin, for the steps that follow it; every stage margin is met (+1.329, +0.978 and +0.632 ns, route-32);
+- the RC table's layer scales are derived against OpenROAD's extraction;
+- the ECO's rounds end when the only fault left is clock pins that sizing cannot mend, under 0.24 ns, where release 1.2 ran seven rounds that only padded hold; on route-32 the ECO took three rounds and 3,519 cells, 3,290 of them hold buffers (6,576 on route-29);
 - a RAM clock pin with no tap late enough takes a longer chain instead of stopping the tree stage;
-- ``make margins`` fails on a missed stage margin that ``signoff/pending`` does not list.
+- the GDS writer fills holes in the routing metal under the kit's least hole area;
+- ``make margins`` fails on a missed stage margin that ``signoff/pending`` does not list, and a failed extraction prints the end of its log and the free disk space.
 
-Still open, each with its figure and cause, as ``signoff/pending`` lists them: the outline; the global route's 1,894 overflowing gcell edges; the stage margins after placement (+0.862 ns against +1.154 ns) and global route (+0.159 ns against +0.481 ns); the flow's timing of output ports, 0.40 ns more pessimistic than sign-off's at 17 of the 1,000 worst setup endpoints; and the estimated slack of the 1,000 worst endpoints, 98.3% within 0.288 ns and up to 0.569 ns apart. The hold-repaired endpoints are classed (Specification, Hold) and no fix of the largest class was taken. The figures of every RAM path rest on the RAMs' typical-only timing view and are estimates.
+Still open, each with its figure and cause, as ``signoff/pending`` lists them: the outline; the global route's 1,870 overflowing gcell edges; and the estimated slack of the 1,000 worst endpoints, 95.5% within 0.288 ns and up to 0.556 ns apart. The hold-repaired endpoints are classed (Specification, Hold) and no fix of the largest class was taken. The figures of every RAM path rest on the RAMs' typical-only timing view and are estimates.
 
 Release 1.3
 -----------

@@ -748,16 +748,18 @@ Extraction
 
 The routed layout is extracted by OpenROAD's extractor from a DEF of the database, one corner at a time, with the kit's rules of that corner (``max`` at ss, ``nom`` at tt, ``min`` at ff) and the via resistances of the technology LEF, as sign-off extracts it. The ECO stage repairs on this extraction, the final stage times with it, and the hand-off views and the correlation use it. The place-and-route tool's own extractor, used up to release 1.3, read the same wires with a median 17% more capacitance than OpenROAD's on short nets, and on the clock trunks from 11% under to 50% over it, and on release 1.2's layout the flow's worst setup slack came out at +0.449 ns against sign-off's +0.138 ns (extract-1). With the same extraction the flow's slack at every register, RAM pin and input port of that layout came within 17 ps of sign-off's, at ss for setup and at ff for hold.
 
-Output ports are the exception. Their budgets are given against a reference register's clock pin (see `Port budgets`_), and the flow's timer takes that register's early clock arrival with reconvergence credit where sign-off's takes its late arrival, so at an output port the flow reads up to about 0.46 ns less setup slack and 0.04 to 0.17 ns less hold slack than sign-off, and the ECO pads output ports for hold that sign-off would not need. ``make agreement`` compares the flow's final endpoint slacks with sign-off's after a sign-off run.
+Output ports are the exception in the place-and-route tool's timer. Their budgets are given against a reference register's clock pin (see `Port budgets`_), and that timer takes the register's early clock arrival with reconvergence credit where OpenROAD's, which sign-off uses, takes its late arrival, so at an output port it reads up to about 0.46 ns less setup slack and 0.04 to 0.17 ns less hold slack than sign-off. The placement, tree, global-route and ECO stages time with it, so they see output ports pessimistically, and the ECO pads output ports for hold that sign-off would not need. The final stage therefore times the final DEF with OpenROAD's timer, one process a corner (slow for setup, fast for hold), on the ECO's last extraction, and those figures are the flow's final slack, its final stage margin and its endpoint list (``reports/final_slack.txt``, ``reports/final_endpoints.tsv``); the place-and-route timer's own reading stays beside them (``reports/final_pnr_*``). ``make agreement`` compares the flow's final endpoint slacks with sign-off's after a sign-off run.
+
+The final timing reads the parasitics before the constraints, as sign-off's timing does. The constraints measure the mean clock arrival as they are read and take the register nearest it as each port's reference, so read before the wires they chose other registers than sign-off: on route-32's layout 481 of the 1,000 worst setup endpoints, input ports and the clock-gate enables behind them, were 0.193 ns apart and the worst hold 0.058 ns (sign-off-14b). Read after them, every one of the 1,000 worst setup endpoints came within 0.0001 ns of sign-off's, and the worst setup and hold slack were equal. The ECO, the correlation and the hand-off views read the constraints after the parasitics too.
 
 Correlation
 ~~~~~~~~~~~
 
 The RC table of the flow release must keep the pre-route resistance and capacitance of each layer within 10% of the extraction above, and the estimated slack of the 1,000 worst endpoints within 3% of the period (0.29 ns) of the extracted slack. The measured correlation is given in the run record that sets the RC table.
 
-Placement and the clock tree estimate wires from the RC table. Each layer's capacitance is scaled by the ratio of extracted to table capacitance that ``make correlation`` measured, last on route-22 against OpenROAD's extraction. The clock tree is built on the same table. On the new scaling it took more buffer levels for its slew aims than on the old one and came out 1.0 ns later (mean clock arrival 6.34 ns extracted on route-23 against 5.35 ns on route-22), while the old scaling had estimated the tree 5% under extraction. Building the tree on the old scaling of met3 and met4 alone gave 0.48 ns of skew and less setup slack after the tree and the global route (route-26), and was not kept.
+Placement and the clock tree estimate wires from the RC table. Each layer's capacitance is scaled by the ratio of extracted to table capacitance that ``make correlation`` measured, last on route-22 against OpenROAD's extraction. The clock tree is built on the same table. On the new scaling it took more buffer levels for its slew aims than on the old one and came out 1.0 ns later (mean clock arrival 6.34 ns extracted on route-23 against 5.35 ns on route-22), while the old scaling had estimated the tree 5% under extraction. Building the tree on the old scaling of met3 and met4 alone gave 0.48 ns of skew and less setup slack after the tree and the global route (route-26), and was not kept. On route-32, whose placement repair keeps the sizes that it chose, the tree on the same table took 18 levels against route-29's 22, with a mean arrival of 4.97 ns at the tree stage against 6.17 ns and 5.12 ns extracted. The tree builder spends skew on timing within its 0.45 ns bound, and placement left it more slack (+1.329 against +0.862 ns); the share of each in the difference was not measured.
 
-The global-route stage estimates wires from the kit's slow-corner extraction rules, since the table priced nets inside one or two gcells at whole gcells (up to 1.6 times their extracted capacitance) and clock trunks by their guides' layers. The tool's estimator foretells its own extractor, not OpenROAD's, and prices short, many-pin nets on met1 and met2 up to 22% above OpenROAD's extraction. A copy of the rules scaled per layer to OpenROAD's extraction was tried (corr-3 in ``runs/correlation.rst``). On route-22 it took the endpoints within 0.288 ns from 91.5% to 96.5%, but with the release's table it read the global route's worst setup slack at -0.058 ns against +0.159 ns without it, on a long input port path, and no final layout was built with it, so it is not used. The global router lays clock trunks on met3 and met4 only, where the detailed router puts them, and the constraints are read again on the estimated wires, so that port budgets count from the register nearest the mean clock arrival with wires. The correlation reads the estimate the same way. The rules give one set of wires for both corners, so the fast corner is estimated at slow-corner wires until extraction, and the global-route stage repairs setup only.
+The global-route stage estimates wires from the kit's slow-corner extraction rules, since the table priced nets inside one or two gcells at whole gcells (up to 1.6 times their extracted capacitance) and clock trunks by their guides' layers. The tool's estimator foretells its own extractor, not OpenROAD's, and prices short, many-pin nets on met1 and met2 up to 22% above OpenROAD's extraction. A copy of the rules scaled per layer to OpenROAD's extraction was tried (corr-3 in ``runs/correlation.rst``). On route-22 it took the endpoints within 0.288 ns from 91.5% to 96.5%, but with the release's table it read the global route's worst setup slack at -0.058 ns against +0.159 ns without it, on a long input port path, and no final layout was built with it, so it is not used. The global router lays clock trunks on met3 and met4 only, where the detailed router puts them, and the constraints are read again on the estimated wires, so that port budgets count from the register nearest the mean clock arrival with wires. The correlation reads the estimate the same way. On route-32, 19 of the 45 endpoints beyond 0.288 ns are output ports: the constraints pick the register nearest the mean arrival anew on each set of wires, so the estimate and the extraction can time a port against different registers, and the place-and-route timer's reconvergence credit against that register then differs by up to about 0.3 ns (0.452 against 0.159 ns at ``rop_data[251]``). The rules give one set of wires for both corners, so the fast corner is estimated at slow-corner wires until extraction, and the global-route stage repairs setup only.
 
 ECO: constant commit
 --------------------
