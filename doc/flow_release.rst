@@ -160,7 +160,7 @@ Changes for later blocks
 - Extraction is OpenROAD's, as sign-off's. A flow that reads its own place-and-route tool's extraction was 0.31 ns kinder than sign-off on release 1.2's layout.
 - The RC table's layer scales are derived against that extraction (met1 0.850, met2 0.927, met3 0.839, met4 0.809).
 - The final timing is OpenROAD's timer's, one corner a process, on the ECO's last extraction. The place-and-route timer reads output port budgets given against a reference register up to 0.40 ns more pessimistically in setup and up to 0.17 ns in hold than sign-off, so its stage slack at output ports understates sign-off's and the ECO pads them for hold.
-- Read the parasitics before the constraints in every timing session: the port budgets count from the register nearest the mean clock arrival, which the constraints measure as they are read, and read first they chose registers 0.19 ns away from sign-off's.
+- Read the parasitics before the constraints in every timing session: the port budgets count from the register nearest the mean clock arrival, which the constraints measure as they are read; read before the parasitics, they chose registers whose port budgets were 0.19 ns away from sign-off's.
 - The GDS writer fills holes in the routing metal under the kit's least hole area (m1.7 to m4.7), which the detailed router can leave and its check does not judge.
 - The placement repair sizes no cell down (``-skip_size_down``): its closing sizing for area gave back up to 1.25 ns of the margin that it had reached. The global-route repair aims 0.17 ns over the margin, for the legalization, incremental route and antenna repair that follow it.
 - Keep free disk space for two builds: a build takes 6.2 GB, and a CI run stopped at the hand-off views' extraction with 6 GB free.
