@@ -293,7 +293,7 @@ Vertex fetch and output (north)
      - out
      - last output of the vertex
 
-A vertex is loaded into the lowest-numbered free thread, one input register a beat, in any register order and any count. Input registers that the vertex does not write keep their previous values. The beat with ``vf_last`` completes the load. The thread starts at the address that ``VERTEX_START`` held when the load's first beat was taken, because its first instruction is prefetched from then on. Beats pass through a two-entry input buffer before a thread is chosen, so ``vf_ready`` depends only on the buffer's fill and can be high while no thread is free. A beat then waits in the buffer until a thread is freed. ``vf_ready`` is low while the buffer is full and while the ``clk`` domain is in reset.
+A vertex is loaded into the lowest-numbered free thread, one input register a beat, in any register order and any count. Input registers that the vertex does not write keep their previous values. The beat with ``vf_last`` completes the load. The thread starts at the address that ``VERTEX_START`` held when the load's first beat was taken, also when that beat waited in the input buffer. Beats pass through a two-entry input buffer before a thread is chosen, so ``vf_ready`` depends only on the buffer's fill and can be high while no thread is free. A beat then waits in the buffer until a thread is freed. ``vf_ready`` is low while the buffer is full and while the ``clk`` domain is in reset.
 
 Vertices leave whole and in load order. All exports of one vertex are sent before any export of the next, and the export with ``vo_last`` ends the vertex and frees its thread. ``vo_ready`` may stay low for any time, because output buffer space is counted when an export is picked.
 

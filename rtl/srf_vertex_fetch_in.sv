@@ -9,13 +9,15 @@ module srf_vertex_fetch_in (
   input  logic [127:0] vf_data,
   input  logic [3:0]   vf_reg,
   input  logic         vf_last,
+  input  logic [8:0]   cfg_vertex_start,
 
   // towards allocation
   output logic         beat_valid,
   input  logic         beat_ready,
   output logic [127:0] beat_data,
   output logic [3:0]   beat_reg,
-  output logic         beat_last
+  output logic         beat_last,
+  output logic [8:0]   beat_start
 );
 
   logic [1:0]   count;
@@ -26,9 +28,9 @@ module srf_vertex_fetch_in (
   logic         read_slot;
   logic [1:0]   entry_load;
   logic [1:0]   entry_clock;
-  logic [132:0] entry_0;
-  logic [132:0] entry_1;
-  logic [132:0] head;
+  logic [141:0] entry_0;
+  logic [141:0] entry_1;
+  logic [141:0] head;
 
   // two entries, so the port's ready is a flop fed only by the valid/ready pair
   assign push = vf_valid & vf_ready;
@@ -53,7 +55,8 @@ module srf_vertex_fetch_in (
     end
   end
 
-  // entries
+  // entries. Each keeps VERTEX_START as it was when its beat was taken at the
+  // port, so a vertex whose first beat waits here starts at that address.
   assign entry_load[0] = push & ~write_slot;
   assign entry_load[1] = push & write_slot;
 
@@ -72,11 +75,11 @@ module srf_vertex_fetch_in (
   );
 
   always_ff @(posedge entry_clock[0]) begin
-    entry_0 <= {vf_last, vf_reg, vf_data};
+    entry_0 <= {cfg_vertex_start, vf_last, vf_reg, vf_data};
   end
 
   always_ff @(posedge entry_clock[1]) begin
-    entry_1 <= {vf_last, vf_reg, vf_data};
+    entry_1 <= {cfg_vertex_start, vf_last, vf_reg, vf_data};
   end
 
   assign head = read_slot ? entry_1 : entry_0;
@@ -85,5 +88,6 @@ module srf_vertex_fetch_in (
   assign beat_data = head[127:0];
   assign beat_reg = head[131:128];
   assign beat_last = head[132];
+  assign beat_start = head[141:133];
 
 endmodule

@@ -56,6 +56,7 @@ module srf_vertex_half #(
   logic [127:0]                 beat_data;
   logic [3:0]                   beat_reg;
   logic                         beat_last;
+  logic [8:0]                   beat_start;
   logic [VERTEX_THREADS*16-1:0] input_write;
   logic [VERTEX_THREADS*48-1:0] temp_write;
   logic                         pick_valid;
@@ -79,11 +80,13 @@ module srf_vertex_half #(
     .vf_data    (vf_data),
     .vf_reg     (vf_reg),
     .vf_last    (vf_last),
+    .cfg_vertex_start (cfg_vertex_start),
     .beat_valid (beat_valid),
     .beat_ready (beat_ready),
     .beat_data  (beat_data),
     .beat_reg   (beat_reg),
-    .beat_last  (beat_last)
+    .beat_last  (beat_last),
+    .beat_start (beat_start)
   );
 
   srf_vertex_regs #(
@@ -117,6 +120,7 @@ module srf_vertex_half #(
     .vf_ready          (beat_ready),
     .vf_reg            (beat_reg),
     .vf_last           (beat_last),
+    .vf_start          (beat_start),
     .fetch_load        (fetch_load),
     .input_write       (input_write),
     .va_op_valid       (va_op_valid),
@@ -145,7 +149,6 @@ module srf_vertex_half #(
     .vo_data           (vo_data),
     .vo_reg            (vo_reg),
     .vo_last           (vo_last),
-    .cfg_vertex_start  (cfg_vertex_start),
     .loaded_threads    (loaded_threads),
     .free_threads      (free_threads),
     .drop_vertex       (drop_vertex)

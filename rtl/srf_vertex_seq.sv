@@ -10,6 +10,7 @@ module srf_vertex_seq #(
   output logic                         vf_ready,
   input  logic [3:0]                   vf_reg,
   input  logic                         vf_last,
+  input  logic [8:0]                   vf_start,
   output logic                         fetch_load,
   output logic [VERTEX_THREADS*16-1:0] input_write,
 
@@ -50,7 +51,6 @@ module srf_vertex_seq #(
   output logic                         vo_last,
 
   // configuration and status
-  input  logic [8:0]                   cfg_vertex_start,
   output logic [3:0]                   loaded_threads,
   output logic [3:0]                   free_threads,
   output logic                         drop_vertex
@@ -300,7 +300,7 @@ module srf_vertex_seq #(
 
     always_ff @(posedge clk) begin
       if (allocate && beat_thread[t]) begin
-        fetch_pc[t] <= cfg_vertex_start;
+        fetch_pc[t] <= vf_start;
       end else if (fetch_grant[t]) begin
         fetch_pc[t] <= fetch_pc[t] + 9'd1;
       end
