@@ -26,9 +26,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$sram_cell]
 # the design-wide slew limit is 1.0 ns, about a tenth of the clk period, against the cell library's
 # 1.5 ns. On one layout it took 3,483 more buffers at placement than 1.5 ns (route-13 against
 # route-12), and the ECO then closed every limit in two rounds. At 0.5 ns an earlier repair added
-# 25,540 buffers and left the channels too full to route. The RAM view limits its address
-# and mask pins to 0.04 ns, which no driver meets, so the run-time view drops that limit and its
-# default of 0.5 ns holds every RAM pin instead
+# 25,540 buffers and left the channels too full to route. The RAM inputs are held to 0.5 ns
+# by the run-time RAM view, which the flow and sign-off read in both modes, since the timer takes
+# no slew limit on a macro's pin from an SDC (Specification, Timing margins)
 set_max_transition 1.0 [current_design]
 
 source /opt/signoff/sdc.tcl

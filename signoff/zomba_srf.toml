@@ -10,10 +10,14 @@ synth = "build/zomba_srf/1_synth.v"
 def = "build/zomba_srf/$layout.def"
 gds = "build/zomba_srf/6_final.gds"
 
-# the run-time LEF carries the antenna gate area of every input pin
+# the run-time LEF carries the antenna gate area of every input pin. The run-time Liberty view is
+# the kit's with its slew limits changed alone: every address, mask, data and select input is held
+# to 0.5 ns, in place of the 0.04 ns on the address and mask pins that no driver meets (the view's
+# tables end at 0.04 ns) and of no limit on the others; the flow reads the same view
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/setup/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = "build/setup/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
 
 [[mode]]
 name = "func"
@@ -22,10 +26,6 @@ sdc = ["constraints/zomba_srf_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/zomba_srf_shift.sdc"]
-
-[[timing.macro_pin]]
-name = ["*/addr0[*]", "*/addr1[*]", "*/wmask0[*]"]
-reason = "the RAM view limits these pins to 0.04 ns, beyond its own table range and below any driver's slew; the flow holds them to the view's default of 0.5 ns and sign-off to the SDC's 1.5 ns"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -32,12 +32,27 @@ set tech_lef $cells_ref/techlef/sky130_fd_sc_hd__nom.tlef
 set sram_lib_orig $sram_ref/lib/${sram}_TT_1p8V_25C.lib
 set sram_lef_orig $sram_ref/lef/$sram.lef
 
-# the address and mask pins carry a 0.04 ns slew limit that no cell meets, which stops repair at the
-# slow corner. the copy drops it, and the SDC sets its own limit on those pins.
+# The view is characterised for input slews up to 0.04 ns. Its address and mask pins carry a
+# 0.04 ns slew limit that no cell meets, which stops repair at the slow corner, and its data and
+# select pins carry none, so the timer would hold them only to the design-wide limit of the SDC
+# (the library's default limit binds output pins alone). The copy holds every address, mask, data
+# and select input to 0.5 ns instead; the flow and sign-off both read it, and an SDC cannot set a
+# slew limit on a macro's pin.
 set text [read_file $sram_lib_orig]
-set count [regsub -all -line {^\s*max_transition\s*:\s*0\.04\s*;\s*\n} $text {} text]
+set count [regsub -all -line {^(\s*)max_transition\s*:\s*0\.04\s*;\s*$} $text {\1max_transition : 0.5;} text]
 if {$count != 3} {
     error "expected three 0.04 ns pin limits in $sram_lib_orig, found $count"
+}
+set input_pin {(bus|pin)\(NAME\)\s*\{[^{}]*?\n([ \t]*)direction\s*:\s*input\s*;}
+foreach name {din0 csb0 web0 csb1} {
+    set count [regsub [string map [list NAME $name] $input_pin] $text "&\n\\2max_transition : 0.5;" text]
+    if {$count != 1} {
+        error "expected one input $name in $sram_lib_orig, found $count"
+    }
+}
+set count [regsub -all -line {^\s*max_transition\s*:\s*0\.5\s*;\s*$} $text {&} text]
+if {$count != 7} {
+    error "expected seven 0.5 ns pin limits in the run-time view, found $count"
 }
 write_file $out_dir/${sram}_TT_1p8V_25C.lib $text
 
