@@ -187,7 +187,7 @@ Clocks and resets
      - high
      - the test controls
 
-The minimum lengths are the longer of 16 ``clk`` and 8 ``pclk`` cycles for ``rst_n`` and 4 ``pclk`` cycles for ``presetn``, as given in Interface, Clocks and resets and derived in Specification, Resets. ``rst_n`` is synchronized inside the block in both directions, so ``clk`` must keep running while it is low, and ``pclk`` must run as well for the APB side to close an access that the reset cuts short. Either reset can be asserted alone. ``rst_n`` must reset the neighbours on ``clk`` together with the block, because the block relies on it to keep any transfer from before a reset from arriving after it. Both resets are asynchronous at the ports, and the constraints bound the wire of each by one ``clk`` period (one shift period in shift) with no hold check.
+The minimum lengths are the longer of 16 ``clk`` and 8 ``pclk`` cycles for ``rst_n`` and 4 ``pclk`` cycles for ``presetn``, as given in Interface, Clocks and resets and derived in Specification, Resets. ``rst_n`` is synchronized inside the block in both directions, so ``clk`` must keep running while it is low, and ``pclk`` must run as well for the APB side to close an access that the reset cuts short. Otherwise ``pclk`` can stop while no APB access is under way. Either reset can be asserted alone. ``rst_n`` must reset the neighbours on ``clk`` together with the block, because the block relies on it to keep any transfer from before a reset from arriving after it. Both resets are asynchronous at the ports, and the constraints bound the wire of each by one ``clk`` period (one shift period in shift) with no hold check.
 
 The block's clock trees are inside the models. The mean clock arrival at the block's registers, midway between early and late, is given below, and the port budgets are measured from it.
 
@@ -277,7 +277,7 @@ The block cannot stall the two ALU result streams, so both ALUs must keep the ru
 Software rules
 --------------
 
-Program words must be written only while no quad or vertex thread runs them, because a fetch that meets a write can see either word. A vertex constant can be updated while vertex programs read it, by writing x, y and z in any order and w last with no other constant write in between (Interface, Constant commit), and a constant whose update a reset may have cut is written again whole before any other. Release 1.2 has no constant commit, so with its views constants too are written only while no vertex program reads them, since a constant written as four words can be read half old and half new. ``PIXEL_INPUTS`` must stay below the registers per quad in use. Quad input is open with four registers per quad after every reset of the ``clk`` domain, so the rasterizer must not send quads before the pixel program is loaded.
+Program words must be written only while no quad or vertex thread runs them, because a fetch that meets a write can see either word. A vertex constant can be updated while vertex programs read it, by writing x, y and z in any order and w last with no other constant write in between (Interface, Constant commit), and a constant whose update a reset may have cut is written again whole before any other. Release 1.2 has no constant commit, so with its views constants too are written only while no vertex program reads them, since a constant written as four words can be read half old and half new. ``PIXEL_INPUTS`` must stay below the registers per quad in use, and is written only while no quad is partly input, such as while quad input is closed. Quad input is open with four registers per quad after every reset of the ``clk`` domain, so the rasterizer must not send quads before the pixel program is loaded.
 
 A change of the registers per quad (R) follows this sequence, which ties the new R to its program:
 

@@ -56,9 +56,9 @@ Clocks and resets
      - 4 cycles of ``pclk``
      - the release synchronizer and the clearing of the request flag
 
-While the ``clk`` domain is in reset, ``rq_ready``, ``vf_ready`` and ``tx_ret_ready`` are low, and ``rop_valid``, ``pa_op_valid``, ``tx_req_valid``, ``va_op_valid`` and ``vo_valid`` are low. In the cycles between the fall of ``rst_n`` and the domain entering reset the block can still accept and send transfers, and each one completes normally. After the domain leaves reset, the quad table is empty, every vertex thread is free, the control registers hold their reset values, quad input is open with four registers per quad, and the drop counters are zero.
+While the ``clk`` domain is in reset, ``rq_ready``, ``vf_ready`` and ``tx_ret_ready`` are low, and ``rop_valid``, ``pa_op_valid``, ``tx_req_valid``, ``va_op_valid`` and ``vo_valid`` are low. Up to and including the edge at which the domain enters reset, the block can still accept and send transfers, and each one completes normally, except that a pixel operand beat 0 sent at that edge has no beat 1. After the domain leaves reset, the quad table is empty, every vertex thread is free, the control registers hold their reset values, quad input is open with four registers per quad, and the drop counters are zero.
 
-RAM contents are kept across either reset. An APB write to a RAM that is under way when ``rst_n`` falls may or may not have taken effect, and no other word changes.
+RAM contents are kept across either reset. An APB write to a RAM that is under way when ``rst_n`` falls may or may not have taken effect, and no other word changes. In the same way, a bank word that an ALU result, texel or quad beat taken before the domain entered reset was to write may or may not have been written, and no other word changes.
 
 The neighbours on ``clk`` (rasterizer, ROP, pixel ALU, texture unit, vertex ALU and vertex fetch) are reset by the chip with ``rst_n``, so no transfer from before a reset arrives after it. As a second guard, an ALU result or texture return whose tag names no slot or thread that waits for it is dropped and counted (see `Drop counters`_).
 
@@ -81,11 +81,11 @@ Rasterizer quads (west)
      - in
      - bits [96p+95:96p] hold pixel p's FP24 vector, bits [415:384] the quad header
 
-A quad arrives as ``PIXEL_INPUTS.count + 1`` consecutive beats (consecutive as transfers, idle cycles may come between them). Beat k writes register k of the quad in all four banks. With R registers per quad, beat k writes register k mod R, so software keeps the count below R. The header of the first beat is kept until the quad is exported and is returned with the export on ``rop_quad``. The headers of later beats are not used.
+A quad arrives as ``PIXEL_INPUTS.count + 1`` consecutive beats (consecutive as transfers, idle cycles may come between them). Beat k writes register k of the quad in all four banks. With R registers per quad, beat k writes register k mod R, so software keeps the count below R. The count is compared with ``PIXEL_INPUTS`` at every beat, so the register is written only while no quad is partly input (for example while quad input is closed). The header of the first beat is kept until the quad is exported and is returned with the export on ``rop_quad``. The headers of later beats are not used.
 
 A quad takes the lowest free table slot below 512/R when its first beat is accepted, and it enters the arrival order at that point. The first pixel instruction address is taken from ``PIXEL_START`` at the same point. The quad becomes eligible for issue once its last beat has been written into the banks.
 
-``rq_ready`` is low while the table has no free slot below 512/R, while the beat holding register is full, while quad input is closed (see `Registers per quad`_), and while the ``clk`` domain is in reset. Input beats are written into the banks in write slots that ALU write-back and texture returns leave free.
+``rq_ready`` is low while the beat holding register is full and while the ``clk`` domain is in reset. For a quad's first beat it is also low while the table has no free slot below 512/R and while quad input is closed (see `Registers per quad`_). The later beats of a quad whose first beat has been taken are taken in both cases, because the quad already owns its slot. Input beats are written into the banks in write slots that ALU write-back and texture returns leave free.
 
 ROP (west)
 ----------
@@ -199,7 +199,7 @@ Texture unit (south)
      - bits [72p+71:72p] hold pixel p's x, y and z, FP24, x in the low bits
    * - ``tx_req_tag[10:0]``
      - out
-     - {slot[6:0], dst[3:0]}
+     - {slot[6:0], dst[3:0]}, dst as written in the instruction
    * - ``tx_req_sampler[3:0]``
      - out
      - bits [3:0] of the instruction's opcode field
@@ -293,14 +293,14 @@ Vertex fetch and output (north)
      - out
      - last output of the vertex
 
-A vertex is loaded into the lowest-numbered free thread, one input register a beat, in any register order and any count. Input registers that the vertex does not write keep their previous values. The beat with ``vf_last`` completes the load. The thread starts at the address that ``VERTEX_START`` held when the load's first beat was taken, also when that beat waited in the input buffer. Beats pass through a two-entry input buffer before a thread is chosen, so ``vf_ready`` depends only on the buffer's fill and can be high while no thread is free. A beat then waits in the buffer until a thread is freed. ``vf_ready`` is low while the buffer is full and while the ``clk`` domain is in reset.
+A vertex is loaded into the lowest-numbered free thread, one input register a beat, in any register order and any count. Input registers that the vertex does not write keep their previous values. Temporaries are undefined until the vertex writes them. The beat with ``vf_last`` completes the load. The thread starts at the address that ``VERTEX_START`` held when the load's first beat was taken, also when that beat waited in the input buffer. Beats pass through a two-entry input buffer before a thread is chosen, so ``vf_ready`` depends only on the buffer's fill and can be high while no thread is free. A beat then waits in the buffer until a thread is freed. ``vf_ready`` is low while the buffer is full and while the ``clk`` domain is in reset.
 
-Vertices leave whole and in load order. All exports of one vertex are sent before any export of the next, and the export with ``vo_last`` ends the vertex and frees its thread. ``vo_ready`` may stay low for any time, because output buffer space is counted when an export is picked.
+Vertices leave whole and in load order. All exports of one vertex are sent before any export of the next, and the export with ``vo_last`` ends the vertex. It frees its thread as it issues, before it is offered on ``vo_valid``. ``vo_ready`` may stay low for any time, because output buffer space is counted when an export is picked.
 
 APB (west)
 ----------
 
-``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_addr[15:0]``, ``apb_wdata[31:0]``, ``apb_rdata[31:0]``, ``apb_ready`` and ``apb_slverr`` form an APB slave in the ``pclk`` domain, with the usual setup and access phases. ``apb_ready`` is high in exactly one cycle of each access phase, the last one, and ``apb_slverr`` and (for a read) ``apb_rdata`` are valid in that cycle. Every access is carried into the ``clk`` domain by a request and acknowledge handshake, so it takes several cycles of ``pclk``, and accesses are done one at a time in the order given. ``apb_addr[1:0]`` are ignored.
+``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_addr[15:0]``, ``apb_wdata[31:0]``, ``apb_rdata[31:0]``, ``apb_ready`` and ``apb_slverr`` form an APB slave in the ``pclk`` domain, with the usual setup and access phases. ``apb_ready`` is high in exactly one cycle of each access phase, the last one, and ``apb_slverr`` and (for a read) ``apb_rdata`` are valid in that cycle. Every access is carried into the ``clk`` domain by a request and acknowledge handshake, so it takes several cycles of ``pclk``, and accesses are done one at a time in the order given. A register write takes effect at a ``clk`` edge between its setup phase and its ``apb_ready``, so a quad or vertex whose first beat is taken in between may start at either value of ``PIXEL_START`` or ``VERTEX_START``. ``apb_addr[1:0]`` are ignored.
 
 An access ends with ``apb_slverr`` high, and no effect, when its address is unmapped, when it writes a read-only register, when it is a ``PIXEL_RESUME`` write while the block is not drained, or when the ``clk`` domain is in reset as seen through the ``pclk`` side's synchronizer. An access that was under way when the ``clk`` domain entered reset ends with ``apb_slverr`` high and may have taken effect, unless the ``clk`` side had already acknowledged it, in which case it can also end normally with its effect. The testbench accepts either outcome for an access whose ``apb_ready`` comes within four cycles of ``pclk`` after the ``clk`` domain enters reset. Because the ``pclk`` side learns of the ``clk`` domain's reset state through a synchronizer, an access that starts within four cycles of ``pclk`` after either edge of the ``clk`` domain's reset can end either way, and the testbench accepts both outcomes there.
 
@@ -355,7 +355,7 @@ Address map
    * - 0x201C
      - ``VERTEX_STATUS``
      - R
-     - [3:0] loaded threads, [7:4] free threads
+     - [3:0] loaded threads, [7:4] free threads. A thread counts as loaded from its last input beat until its export with ``vo_last`` issues, and as free from then until a first beat reaches it. A thread being loaded counts as neither
    * - 0x2020
      - ``DROP_PIXEL``
      - R/W
@@ -473,7 +473,7 @@ A pixel instruction is one 32-bit word.
      - opcode
      - ``pa_op_code`` of an ALU instruction, ``tx_req_sampler`` (bits [3:0]) of a texture request
 
-Each quad runs a straight program from its start address, one instruction after the other. One quad instruction issues every two cycles at most, picked round robin among the eligible quads by slot number, starting after the last slot picked.
+Each quad runs a straight program from its start address, one instruction after the other. A program address past 511 wraps to 0. One quad instruction issues every two cycles at most, picked round robin among the eligible quads by slot number, starting after the last slot picked.
 
 An ALU instruction reads src0, src1 and src2 (when it has one) and sends them to the pixel ALU. The quad is not picked again until the result has been written. A texture instruction reads src0, sends x, y and z of each pixel with its tag, and puts the quad in the texture pass. The quad leaves it, in request order, once its return is written. An export reads src0, converts it to FP16, sends it with the quad header, and frees the slot. It is the quad's last instruction.
 
@@ -518,7 +518,7 @@ A vertex instruction is one 32-bit word.
 
 A register number selects i0 to i15 for 0 to 15, t0 to t11 for 16 to 27, and reads zero for 28 to 31.
 
-Threads are picked round robin, at most one instruction a cycle. A thread is picked at most once in any four cycles, and its next instruction reads the result of the previous one. A thread whose next instruction is an export is picked only while it holds the export token, which the oldest loaded thread holds and which passes on at the export with ``vo_last``. Each thread keeps its next instruction in a prefetch register, so a thread waits only for its first instruction after a load. Program RAM port 1 refills one thread's prefetch register a cycle.
+Threads are picked round robin, at most one instruction a cycle. A thread is picked at most once in any four cycles, and its next instruction reads the result of the previous one. A thread whose next instruction is an export is picked only while it holds the export token, which the oldest loaded thread holds and which passes on at the export with ``vo_last``. A thread runs a straight program from its start address, and an address past 511 wraps to 0. Each thread keeps its next instruction in a prefetch register, so a thread waits only for its first instruction after a load. Program RAM port 1 refills one thread's prefetch register a cycle.
 
 Number formats
 --------------
@@ -527,7 +527,7 @@ FP24 has a sign bit [23], a 7-bit exponent [22:16] with bias 63, and a 16-bit ma
 
 An FP16 texel (sign, 5-bit exponent with bias 15, 10-bit mantissa) converts to FP24 exactly. A normal number gets exponent e+48 and mantissa m followed by six zeros. A subnormal is normalized. Zero keeps its sign, infinity becomes FP24 infinity, and NaN becomes FP24 NaN with mantissa m followed by six zeros.
 
-An FP24 export converts to FP16 by truncation towards zero. With FP24 exponent E, E from 49 to 78 gives FP16 exponent E-48 and the top ten mantissa bits. E of 79 to 126 gives infinity, E of 48 or less gives zero (subnormals are flushed), both with the sign kept. Infinity stays infinity, and a NaN gives sign, exponent 31 and mantissa 0x200.
+An FP24 export converts to FP16 by dropping the low six mantissa bits. With FP24 exponent E, E from 49 to 78 gives FP16 exponent E-48 and the top ten mantissa bits. E of 79 to 126 gives infinity, E of 48 or less gives zero (subnormals are flushed), both with the sign kept. Infinity stays infinity, and a NaN gives sign, exponent 31 and mantissa 0x200.
 
 Drop counters
 -------------

@@ -335,7 +335,7 @@ Two figures measure the sustained workload of the testbench, each over a steady 
      - vertex instructions issued per cycle as a percentage of min(n,4)/4
      - the cycles in which every thread holds a loaded vertex
 
-The measured figures are given in the run record of the workload bench run.
+Both figures depend on the workload. The pixel figure is measured at R = 4 with a seven-instruction program that holds one texture instruction, with ALU results 2 to 10 cycles and texels 8 to 30 cycles after their requests. With fewer quads in flight (R = 16) or later texels, in-order resume lowers it. The vertex figure is measured with a program of 60 ALU instructions and its two exports last. Exports placed earlier wait for the export token and lower it. The measured figures are given in the run record of the workload bench run.
 
 Clocks, resets and modes
 ------------------------
