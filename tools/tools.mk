@@ -20,9 +20,6 @@ SIMULATE = $(SIM_TOOL) sim
 # netlist against the RTL: results folder, netlist, threads
 EQUIV_CHECK = bash tools/equiv.sh
 
-# scan shift simulation: netlist of a layout database (NETLIST_ODB and NETLIST_OUT set)
-SCAN_NETLIST = $(LAYOUT_TOOL) -no_init -no_splash -exit tools/odb_netlist.tcl
-
 # scan shift simulation of a gate netlist: file list and plusargs follow.
 # flops and latches switch 1 ns after their clock edge and every gate at once,
 # so the shifted data never races the clock buffers and gates.
