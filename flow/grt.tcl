@@ -51,6 +51,21 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
+# The legalization and incremental route after the repair can detour nets
+# round the pixel control region's hot spot. On route-33 that took one
+# output path from +0.52 to -0.48 ns (a repeater's net grew to 0.52 pF), so
+# a second round repairs on the new routes when the first left the aim.
+set setup_slack [worst_slack -max]
+if {$setup_slack < $GRT_SETUP_MARGIN} {
+  puts "global route: second repair round from [format %.3f $setup_slack] ns"
+  global_route -start_incremental
+  repair_design -slew_margin $ECO_SLEW_MARGIN -cap_margin $ECO_CAP_MARGIN -max_wire_length $ECO_MAX_WIRE_LENGTH
+  source tools/grt_repair.tcl
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 # The RAM pins carry an antenna gate area in the run-time LEF, so their nets
 # are repaired too.
 repair_antennas $DIODE_CELL -ratio_margin $ANTENNA_RATIO_MARGIN
