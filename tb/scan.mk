@@ -1,6 +1,7 @@
-# scan shift simulation of the last placed or routed netlist
+# scan shift simulation of the netlist that the hand-off views carry, which
+# holds the ECO's hold buffers and repeaters on the scan links
 SCAN_WORK := $(BUILD)/scan_sim
-SCAN_DATABASE ?=
+SCAN_NETLIST_FILE := $(VIEWS)/$(DESIGN).v
 SCAN_CHAINS ?= $(RESULTS)/scan_chains.txt
 SCAN_CASES := $(wildcard tests/cases/scan_shift/*.txt)
 SCAN_TIME_LIMIT := 600
@@ -12,24 +13,14 @@ SCAN_TABLE := '^ *[0-9]+ +[0-9]+ +[0-9a-z]+ +[0-9]+ +(pass|fail)$$|^chain +expec
 
 .PHONY: scan-netlist scan-sim scan-sim-bad
 
-# a later stage's database is taken only when it is newer than the placement,
-# so one left over from an earlier run is never simulated
-scan-netlist: place
+scan-netlist: views
 	@mkdir -p $(SCAN_WORK) $(LOGS)
-	@database=$(SCAN_DATABASE); \
-	if [ -z "$$database" ]; then \
-	  database=$(RESULTS)/3_place.odb; \
-	  for stage in 4_cts 5_route; do \
-	    if [ $(RESULTS)/$$stage.odb -nt $$database ]; then database=$(RESULTS)/$$stage.odb; fi; \
-	  done; \
-	fi; \
-	for input in $$database $(SCAN_CHAINS) $(SCAN_MODELS); do \
+	@for input in $(SCAN_NETLIST_FILE) $(SCAN_CHAINS) $(SCAN_MODELS); do \
 	  if [ ! -f $$input ]; then echo "scan shift: $$input is missing"; exit 1; fi; \
-	done; \
-	echo "scan shift: netlist of $$database"; \
-	rm -f $(SCAN_WORK)/netlist.v; \
-	NETLIST_ODB=$$database NETLIST_OUT=$(SCAN_WORK)/netlist.v $(SCAN_NETLIST) 2>&1 | tee $(LOGS)/scan_netlist.log
-	test -s $(SCAN_WORK)/netlist.v
+	done
+	@echo "scan shift: netlist $(SCAN_NETLIST_FILE)"
+	rm -f $(SCAN_WORK)/netlist.v
+	cp $(SCAN_NETLIST_FILE) $(SCAN_WORK)/netlist.v
 	python3 scripts/scan_shift.py probes --chains $(SCAN_CHAINS) --out $(SCAN_WORK)/flops.sv
 	printf '%s\n' $(abspath $(SCAN_MODELS) $(SCAN_WORK)/netlist.v $(SCAN_WORK)/flops.sv tb/scan_shift_tb.sv) \
 	  > $(SCAN_WORK)/files.f
