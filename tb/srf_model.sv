@@ -276,6 +276,8 @@ package srf_model_pkg;
     register_t   pixel_inputs;
     register_t   pixel_regs;
     register_t   vertex_start;
+    bit          vertex_start_writing;
+    logic [8:0]  vertex_start_written;
     int          registers_in_use;
     bit          input_open;
     bit          resume_expected;
@@ -482,6 +484,10 @@ package srf_model_pkg;
       a = {address[15:2], 2'b00};
       if (a < 16'h0800) word_write_begin(program_ram[a[10:2]], data);
       else if (a >= 16'h1000 && a < 16'h2000) constant_write_begin(int'(a[11:4]), int'(a[3:2]), data);
+      else if (a == 16'h2018) begin
+        vertex_start_writing = 1;
+        vertex_start_written = data[8:0];
+      end
 
       // quads may arrive before the write is acknowledged, so R applies here
       else if (a == 16'h2010 && data[0] && resume_expected) begin
@@ -514,7 +520,10 @@ package srf_model_pkg;
               input_closed_at = cycle;
             end
           end
-          16'h2018: register_write(vertex_start, {23'd0, data[8:0]}, outcome);
+          16'h2018: begin
+            register_write(vertex_start, {23'd0, data[8:0]}, outcome);
+            vertex_start_writing = 0;
+          end
           16'h2020: if (outcome != 1) begin
             drop_alu = 0;
             drop_texture = 0;
@@ -848,7 +857,7 @@ package srf_model_pkg;
         text = $sformatf("opcode 0x%02h, expected 0x%02h", code, word[7:0]);
         return 0;
       end
-      if (tag[3:0] !== word[23:20] && int'(tag[3:0]) != pixel_reg(quad, word[23:20])) begin
+      if (tag[3:0] !== word[23:20]) begin
         text = $sformatf("tag dst %0d, expected %0d", tag[3:0], word[23:20]);
         return 0;
       end
@@ -881,7 +890,7 @@ package srf_model_pkg;
         text = $sformatf("sampler %0d, expected %0d", sampler, word[3:0]);
         return 0;
       end
-      if (tag[3:0] !== word[23:20] && int'(tag[3:0]) != pixel_reg(quad, word[23:20])) begin
+      if (tag[3:0] !== word[23:20]) begin
         text = $sformatf("tag dst %0d, expected %0d", tag[3:0], word[23:20]);
         return 0;
       end
@@ -1109,6 +1118,17 @@ package srf_model_pkg;
       quads_exported++;
     endfunction
 
+    // VERTEX_START at a first beat. A write under way, or one whose outcome is open, may or may
+    // not have reached the register yet, so its value is a second choice.
+    function void vertex_start_options(ref int options[$]);
+      options.push_back(int'(vertex_start.value[8:0]));
+      if (vertex_start.other_valid && vertex_start.other[8:0] != vertex_start.value[8:0])
+        options.push_back(int'(vertex_start.other[8:0]));
+      if (vertex_start_writing && vertex_start_written != vertex_start.value[8:0]
+          && !(vertex_start.other_valid && vertex_start_written == vertex_start.other[8:0]))
+        options.push_back(int'(vertex_start_written));
+    endfunction
+
     // vertex input
     function void vertex_beat(logic [3:0] index, vec32_t data, bit last);
       srf_vertex vertex;
@@ -1116,7 +1136,9 @@ package srf_model_pkg;
         vertex = new();
         vertex.number = vertices_loaded++;
         vertex.last_seen = cycle;
-        vertex.start_options.push_back(int'(vertex_start.value[8:0]));
+        vertex_start_options(vertex.start_options);
+        vertex.start = vertex.start_options[0];
+        vertex.pc = vertex.start;
         vertices.push_back(vertex);
         vertex_loading = vertex;
       end
@@ -1126,11 +1148,6 @@ package srf_model_pkg;
       if (last) begin
         vertex.loaded = 1;
         vertices_complete++;
-        vertex.start = int'(vertex_start.value[8:0]);
-        vertex.pc = vertex.start;
-
-        // the specification does not say whether the start is taken at the first or the last beat
-        if (vertex.start_options[0] != vertex.start) vertex.start_options.push_back(vertex.start);
         vertex_loading = null;
       end
     endfunction

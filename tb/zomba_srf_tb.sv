@@ -219,6 +219,14 @@ module zomba_srf_tb;
   int          vo_stall_pct = 0;
   int          vo_burst = 0;
 
+  // vertex port record of the held start case
+  bit          record_vertex_ports = 0;
+  longint      vf_take_cycles[$];
+  longint      vo_last_cycles[$];
+  longint      va_record_cycles[$];
+  logic [6:0]  va_record_tags[$];
+  logic [7:0]  va_record_codes[$];
+
   // figures
   bit          figures_on = 0;
   longint      pixel_window_cycles = 0;
@@ -795,6 +803,11 @@ module zomba_srf_tb;
         va_op_cycles.push_back(cycle);
         va_op_constants.push_back(va_op_data[383:256]);
       end
+      if (record_vertex_ports) begin
+        va_record_cycles.push_back(cycle);
+        va_record_tags.push_back(va_op_tag);
+        va_record_codes.push_back(va_op_code);
+      end
       model.observe_vertex_op(va_op_tag, va_op_code, va_op_data);
     end
   endtask
@@ -807,6 +820,7 @@ module zomba_srf_tb;
     vf_values.delete();
     case (vf_mode)
       0: for (int r = 0; r < 4; r++) order.push_back(r);
+      3: order.push_back(0);
       1: begin
         for (int r = 0; r < 16; r++) order.push_back(r);
         order.shuffle();
@@ -833,6 +847,7 @@ module zomba_srf_tb;
     bit taken;
     taken = vf_valid && vf_ready;
     if (taken) begin
+      if (record_vertex_ports) vf_take_cycles.push_back(cycle);
       model.vertex_beat(vf_reg, vf_data, vf_last);
       void'(vf_regs.pop_front());
       void'(vf_values.pop_front());
@@ -854,7 +869,10 @@ module zomba_srf_tb;
 
   // vertex output
   task automatic step_output();
-    if (vo_valid && vo_ready) model.observe_vo(vo_reg, vo_data, vo_last);
+    if (vo_valid && vo_ready) begin
+      if (record_vertex_ports && vo_last) vo_last_cycles.push_back(cycle);
+      model.observe_vo(vo_reg, vo_data, vo_last);
+    end
     vo_ready <= !hold(vo_stall_pct, vo_burst);
   endtask
 
@@ -1998,7 +2016,108 @@ module zomba_srf_tb;
     end
     wait_idle();
     apb_read_checked(16'((start + 2) * 4));
+
+    // VERTEX_START written while a loaded vertex waits in the input buffer
+    held_start(1);
+    held_start(4);
     final_checks();
+  endtask
+
+  localparam int HELD_OLD_START = 0;
+  localparam int HELD_NEW_START = 300;
+  localparam int HELD_LENGTH = 60;
+
+  // The VERTEX_START write must end before any thread shows its last ALU instruction, because the
+  // export that frees a thread can only be picked after that.
+  task automatic held_start(int beats);
+    logic [31:0] old_program[$];
+    logic [31:0] new_program[$];
+    int threads;
+    int held_index;
+    int issued[8];
+    int held_thread;
+    int next;
+    longint taken;
+    longint written;
+    longint first_last_alu;
+    logic [7:0] held_code;
+    string name;
+
+    name = $sformatf("held start with %0d-beat vertices", beats);
+
+    // old program long enough to keep every thread busy through the write
+    old_program.delete();
+    old_program.push_back(vertex_alu_word(3, 0, 15, 0, 1, 2, 0));
+    for (int i = 1; i < HELD_LENGTH; i++)
+      old_program.push_back(vertex_alu_word(10 + i % 20, i % 12, 15, 16 + (i - 1) % 12, i % 16,
+                                            16 + (i + 5) % 12, 0));
+    old_program.push_back(vertex_export_word(4, 16 + (HELD_LENGTH - 1) % 12, 1));
+    new_program.delete();
+    new_program.push_back(vertex_alu_word(9, 0, 15, 0, 2, 1, 0));
+    for (int i = 1; i < 4; i++) new_program.push_back(vertex_alu_word(i, i, 15, 16 + i - 1, i, 3, 0));
+    new_program.push_back(vertex_export_word(4, 19, 1));
+    set_traffic(0, 0, 0, 0, 0, 0, 0);
+    load_program(HELD_NEW_START, new_program);
+    configure_vertex(HELD_OLD_START, old_program);
+
+    // one vertex more than there are threads, offered back to back
+    threads = model.threads;
+    held_index = beats * threads;
+    vf_take_cycles.delete();
+    vo_last_cycles.delete();
+    va_record_cycles.delete();
+    va_record_tags.delete();
+    va_record_codes.delete();
+    foreach (issued[t]) issued[t] = 0;
+    record_vertex_ports = 1;
+    vf_mode = (beats == 1) ? 3 : 0;
+    vf_vertices = threads + 1;
+    wait (vf_take_cycles.size() > held_index);
+    taken = vf_take_cycles[held_index];
+    apb_write_word(VERTEX_START, HELD_NEW_START);
+    written = cycle;
+
+    // the buffered vertex's first instruction is the first after a thread's whole program
+    first_last_alu = 0;
+    held_thread = -1;
+    next = 0;
+    while (held_thread < 0) begin
+      int thread;
+      wait (va_record_cycles.size() > next);
+      thread = int'(va_record_tags[next][6:4]);
+      issued[thread]++;
+      if (issued[thread] == HELD_LENGTH && first_last_alu == 0) first_last_alu = va_record_cycles[next];
+      if (issued[thread] > HELD_LENGTH) begin
+        held_thread = thread;
+        held_code = va_record_codes[next];
+      end
+      next++;
+    end
+    wait (vf_take_cycles.size() >= held_index + beats);
+
+    if (vo_last_cycles.size() > 0 && vo_last_cycles[0] <= taken)
+      fail($sformatf("%s: a vertex ended at cycle %0d, before the buffered vertex was taken at cycle %0d",
+                     name, vo_last_cycles[0], taken));
+    if (taken >= first_last_alu)
+      fail($sformatf("%s: the buffered vertex was taken at cycle %0d, not before the first thread could be freed (cycle %0d)",
+                     name, taken, first_last_alu));
+    if (written >= first_last_alu)
+      fail($sformatf("%s: the VERTEX_START write ended at cycle %0d, not before the first thread could be freed (cycle %0d)",
+                     name, written, first_last_alu));
+    if (beats > 1 && vf_take_cycles[held_index + beats - 1] <= written)
+      fail($sformatf("%s: the buffered vertex's last beat was taken at cycle %0d, before the VERTEX_START write ended",
+                     name, vf_take_cycles[held_index + beats - 1]));
+
+    // the model has lost the vertex if it started elsewhere, so the run ends here
+    if (held_code !== 8'(old_program[0][31:27])) begin
+      fail($sformatf("%s: the vertex taken into the input buffer at cycle %0d while every thread (%0d) was busy started on thread %0d with opcode %0d, expected %0d from VERTEX_START %0d at its first beat%s",
+                     name, taken, threads, held_thread, held_code, old_program[0][31:27], HELD_OLD_START,
+                     (held_code === 8'(new_program[0][31:27]))
+                       ? $sformatf(" (it took the value %0d written after that beat)", HELD_NEW_START) : ""));
+      finish_run();
+    end
+    wait_idle();
+    record_vertex_ports = 0;
   endtask
 
   // every instruction of the running threads reads constant k while it is updated. A commit takes
