@@ -187,17 +187,18 @@ $(RESULTS)/views.stamp: $(RESULTS)/final.stamp FORCE
 	  $(VIEW_CHECK) --corners $(VIEW_CORNERS) 2>&1 | tee $(LOGS)/views_check.log && \
 	  { $(VIEW_CHECK) --corners ff ss --models-only > $(LOGS)/views_check_reversed.log 2>&1; test $$? -eq 1; })
 
-# RC table against extraction of the routed layout. A miss (exit 1) passes
-# only while signoff/pending lists it, and a report that cannot be judged
-# (exit 2) always fails.
+# RC table against extraction of the routed layout, per layer and on the
+# worst endpoints. Each result has its own key, and a miss passes only while
+# signoff/pending lists that key. A report that cannot be judged (exit 2)
+# always fails.
 CORRELATION_DB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb) $(RESULTS)/5_route.odb)
 
 correlation: final
 	CORRELATION_DB=$(CORRELATION_DB) $(RUN_LAYOUT) flow/correlation.tcl 2>&1 | tee $(LOGS)/correlation.log
-	@python3 scripts/rc_correlation.py --report $(RESULTS)/reports/rc_correlation.txt; status=$$?; \
-	if [ $$status -eq 1 ] && grep -q '^rc_correlation ' signoff/pending; then echo "rc correlation: listed in signoff/pending"; \
-	elif [ $$status -ne 0 ]; then exit 1; fi
+	python3 scripts/rc_correlation.py --report $(RESULTS)/reports/rc_correlation.txt --pending signoff/pending
 	python3 scripts/rc_correlation.py --report tests/cases/rc_correlation/layer_out_of_range.txt; test $$? -eq 1
+	python3 scripts/rc_correlation.py --report tests/cases/rc_correlation/layer_out_of_range.txt \
+	  --pending tests/cases/rc_correlation/pending_endpoints.txt; test $$? -eq 1
 	python3 scripts/rc_correlation.py --report tests/cases/rc_correlation/truncated.txt; test $$? -eq 2
 
 # the flow's final timing against sign-off's on the same layout, after a
@@ -224,6 +225,9 @@ floorplan-check: place
 	  --chains $(RESULTS)/scan_chains.txt --pending signoff/pending 2>&1 | tee $(LOGS)/check_floorplan.log
 	python3 scripts/check_floorplan.py --def tests/cases/check_floorplan/keepout.def --only keepout; test $$? -eq 1
 	python3 scripts/check_floorplan.py --def tests/cases/check_floorplan/keepout.def --only keepout \
+	  --pending tests/cases/check_floorplan/pending_outline.txt; test $$? -eq 1
+	python3 scripts/check_floorplan.py --floorplan tests/cases/check_floorplan/aspect.def --only aspect; test $$? -eq 1
+	python3 scripts/check_floorplan.py --floorplan tests/cases/check_floorplan/aspect.def --only aspect \
 	  --pending tests/cases/check_floorplan/pending_outline.txt; test $$? -eq 1
 	python3 scripts/check_floorplan.py --chains tests/cases/check_floorplan/chain_return.txt --only chain_clocks; test $$? -eq 1
 

@@ -5,10 +5,11 @@ import re
 import subprocess
 import sys
 
-RULES = ["outline", "keepout", "pins", "macros", "chains", "chain_clocks", "layers"]
+RULES = ["outline", "aspect", "keepout", "pins", "macros", "chains", "chain_clocks", "layers"]
 
-# rules that read only the chain listing
+# rules that read only the chain listing, or only the floorplan's die
 LISTING_RULES = {"chain_clocks"}
+DIE_RULES = {"aspect"}
 
 PIN_SIDES = {
     "west": ["rq_", "rop_", "apb_", "clk", "rst_n", "pclk", "presetn", "scan_en", "test_mode", "scan_in", "scan_out"],
@@ -286,19 +287,19 @@ class Checker:
         macro = self.settings["SRAM_MACRO"]
         return {name: location for name, (master, location) in layout.components.items() if master == macro}
 
-    def check_outline(self):
+    def load_floorplan(self):
         if self.floorplan is None:
             self.floorplan = Layout(self.args.floorplan)
-        layout = self.floorplan
+        return self.floorplan
+
+    def check_outline(self):
+        layout = self.load_floorplan()
         x0, y0, x1, y1 = layout.die
         width, height = x1 - x0, y1 - y0
         problems = []
         area = width * height
         if area >= self.number("DIE_AREA_LIMIT"):
             problems.append("die %.3f mm2 is not under %.3f mm2" % (area / 1e6, self.number("DIE_AREA_LIMIT") / 1e6))
-        aspect = height / width
-        if abs(aspect - self.number("CORE_ASPECT_RATIO")) > self.args.aspect_tolerance:
-            problems.append("height to width %.3f, target %s" % (aspect, self.settings["CORE_ASPECT_RATIO"]))
         core = (min(r[0] for r in layout.rows), min(r[1] for r in layout.rows),
                 max(r[2] for r in layout.rows), max(r[1] for r in layout.rows) + self.row_height(layout))
         macro_area = 0.0
@@ -318,8 +319,15 @@ class Checker:
         target = self.number("CORE_UTILIZATION")
         if abs(utilization - target) > self.args.utilization_tolerance:
             problems.append("starting utilization %.3f, target %.2f within %.2f" % (utilization, target, self.args.utilization_tolerance))
-        detail = "die %.2f x %.2f um (%.3f mm2, %.3f to 1), starting utilization %.3f" % (width, height, area / 1e6, aspect, utilization)
+        detail = "die %.2f x %.2f um (%.3f mm2), starting utilization %.3f" % (width, height, area / 1e6, utilization)
         self.report("outline", not problems, "; ".join(problems) if problems else detail)
+
+    def check_aspect(self):
+        x0, y0, x1, y1 = self.load_floorplan().die
+        aspect = (y1 - y0) / (x1 - x0)
+        target = self.number("CORE_ASPECT_RATIO")
+        detail = "height to width %.3f, target %s within %.2f" % (aspect, self.settings["CORE_ASPECT_RATIO"], self.args.aspect_tolerance)
+        self.report("aspect", abs(aspect - target) <= self.args.aspect_tolerance, detail)
 
     def row_height(self, layout):
         ys = sorted({r[1] for r in layout.rows})
@@ -541,7 +549,7 @@ class Checker:
     def run(self, rules):
         for rule in rules:
             try:
-                if rule not in LISTING_RULES:
+                if rule not in LISTING_RULES | DIE_RULES:
                     self.load()
                 getattr(self, "check_" + rule)()
             except Exception as error:

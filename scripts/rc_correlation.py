@@ -11,6 +11,10 @@ ENDPOINTS = 1000
 # a layer figure fitted over fewer nets than this is not judged, and fails
 MIN_NETS = 10
 
+# each result passes a miss only under its own key in the pending list
+LAYER_KEY = "rc_correlation_layers"
+ENDPOINT_KEY = "rc_correlation"
+
 TEXT_KEYS = ("database", "rules", "estimate")
 NUMBER_KEYS = ("nets_left_out_shorted", "via_r_ratio", "clock_arrival_estimated_ns", "clock_arrival_extracted_ns",
                "period_ns", "limit_ns", "endpoints", "worst_extracted_slack_ns", "largest_difference_ns",
@@ -57,9 +61,14 @@ def read_report(path):
     return layers, details, figures
 
 
+def read_listed(path):
+    return {line.split()[0] for line in path.read_text().splitlines() if line.split()}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", type=pathlib.Path, default=pathlib.Path("build/zomba_srf/reports/rc_correlation.txt"))
+    parser.add_argument("--pending", type=pathlib.Path, help="list of open items whose misses pass")
     args = parser.parse_args()
 
     try:
@@ -67,20 +76,40 @@ def main():
     except (OSError, ValueError) as error:
         print(f"rc correlation: FAIL, the report cannot be read: {error}")
         return 2
+    try:
+        listed = read_listed(args.pending) if args.pending else set()
+    except OSError as error:
+        print(f"rc correlation: FAIL, the pending list cannot be read: {error}")
+        return 2
 
-    # a layer or endpoint count too small to judge is a check that cannot run
-    failures = []
+    # a result too small to judge is a check that cannot run, and no listing passes it
+    missed = []
     unjudged = []
+
+    def judge(key, problems, cannot_judge, detail):
+        if cannot_judge:
+            print(f"FAIL {key}: cannot judge, {'; '.join(cannot_judge + problems)}")
+            unjudged.append(key)
+        elif problems:
+            print(f"FAIL {key}: {'; '.join(problems)}")
+            missed.append(key)
+            if key in listed:
+                print(f"LISTED {key}: stands in {args.pending}")
+        else:
+            print(f"PASS {key}: {detail}")
+
     low, high = RATIO_RANGE
     print(f"{args.report}: {figures.get('database', 'database not named')}, "
           f"estimate from {figures.get('estimate', 'an unnamed source')}")
     print(f"{'layer':6} {'nets':>5} {'R table':>8} {'R ext':>8} {'ratio':>6} {'C table':>8} {'C ext':>8} {'ratio':>6}"
           f"  {'net median R, C':>16}  result")
+    layer_problems = []
+    layer_unjudged = []
     for layer in LAYERS:
         figure = layers[layer]
         if figure["nets"] < MIN_NETS:
             print(f"{layer:6} {figure['nets']:5d}  too few nets to judge")
-            unjudged.append(f"{layer} has {figure['nets']} nets")
+            layer_unjudged.append(f"{layer} has {figure['nets']} nets")
             continue
         median = details.get(layer, {}).get("net_median")
         median_text = f"{median[0]:.3f}, {median[1]:.3f}" if median else "-"
@@ -91,7 +120,8 @@ def main():
         print(f"{layer:6} {figure['nets']:5d} {figure['table_r']:8.4f} {figure['extracted_r']:8.4f} "
               f"{figure['r_ratio']:6.3f} {figure['table_c']:8.4f} {figure['extracted_c']:8.4f} {figure['c_ratio']:6.3f}"
               f"  {median_text:>16}  {'outside ' + ' and '.join(name[0].upper() for name in bad) if bad else 'within'}")
-        failures += [f"{layer} {name[0].upper()} ratio {figure[name]:.3f}" for name in bad]
+        layer_problems += [f"{layer} {name[0].upper()} ratio {figure[name]:.3f}" for name in bad]
+    judge(LAYER_KEY, layer_problems, layer_unjudged, f"R and C of every layer within {low} to {high} of the table")
     if "via_r_ratio" in figures:
         print(f"via resistance, extracted to table: {figures['via_r_ratio']:.3f} (not judged)")
     if "clock_arrival_estimated_ns" in figures and "clock_arrival_extracted_ns" in figures:
@@ -103,17 +133,22 @@ def main():
     largest = figures["largest_difference_ns"]
     print(f"endpoints compared {endpoints}, largest slack difference {largest:.3f} ns against {limit:.3f} ns, "
           f"{100 * figures['within_limit']:.1f}% within")
-    if endpoints < ENDPOINTS:
-        unjudged.append(f"only {endpoints} endpoints compared")
-    if largest > limit:
-        failures.append(f"slack difference {largest:.3f} ns over {limit:.3f} ns")
+    endpoint_problems = [f"slack difference {largest:.3f} ns over {limit:.3f} ns"] if largest > limit else []
+    endpoint_unjudged = [f"only {endpoints} endpoints compared"] if endpoints < ENDPOINTS else []
+    judge(ENDPOINT_KEY, endpoint_problems, endpoint_unjudged,
+          f"{endpoints} worst endpoints within {limit:.3f} ns of extracted slack")
 
     if unjudged:
-        print(f"rc correlation: FAIL, cannot judge: {'; '.join(unjudged + failures)}")
+        print(f"rc correlation: FAIL, cannot judge {', '.join(unjudged)}")
         return 2
-    if failures:
-        print(f"rc correlation: FAIL, {'; '.join(failures)}")
+    unlisted = [key for key in missed if key not in listed]
+    if unlisted:
+        print(f"rc correlation: FAIL, {', '.join(unlisted)} missed and not listed"
+              + (f" in {args.pending}" if args.pending else ""))
         return 1
+    if missed:
+        print(f"rc correlation: {', '.join(missed)} missed, listed in {args.pending}")
+        return 0
     print("rc correlation: every layer and endpoint within its limit")
     return 0
 
