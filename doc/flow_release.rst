@@ -19,7 +19,7 @@ Technology set-up
      - a run-time copy of the cell LEF without the gate area of the antenna diode's pin. With it the router's antenna check counted each repair diode as gate and passed nets that sign-off, which reads the diode as diffusion alone, found over the ratio (design review row ac). The cell lists below restrict the use of the cells
    * - RAM views
      - ``sky130_sram_macros``, typical Liberty and LEF of ``sky130_sram_2kbyte_1rw1r_32x512_8``
-     - run-time copies. The three 0.04 ns slew limits of the address and mask pins are removed, since no cell meets them and repair stops on them, and the constraints' 1.0 ns holds there. Every input pin gets ``ANTENNAGATEAREA 0.06``, since the LEF states none and the antenna repair would not see the RAM inputs
+     - run-time copies, which sign-off reads too. Every address, mask, data and select input of the Liberty view is held to 0.5 ns, in place of the 0.04 ns of the address and mask pins, which no cell meets and on which repair stops, and of no limit on the others, which only the constraints' 1.0 ns would then hold. Every input pin gets ``ANTENNAGATEAREA 0.06``, since the LEF states none and the antenna repair would not see the RAM inputs
    * - RC table
      - the kit's extraction rules (``rules.openrcx.sky130A.{min,nom,max}.calibre``)
      - per-layer R and C of a minimum-width wire with a neighbour on every other track on both sides, between the layers below and above, and the via resistances. Each layer's C is then scaled by the ratios of extracted to table C that the correlation measured against OpenROAD's extraction on route-22 (met1 0.850, met2 0.927, met3 0.839, met4 0.809; route-14's scales against the place-and-route tool's own extraction were 0.879, 0.951, 0.729 and 0.734). The slow corner takes the maximum rules and the fast corner the minimum, both with the slow corner's scales

@@ -674,7 +674,7 @@ The first synthesis at n = 4 (run synth-1) gave 87,791 cells, and its placement 
 Timing margins
 ~~~~~~~~~~~~~~
 
-Timing is closed at ss_100C_1v60 with 5% OCV, a setup uncertainty of 0.29 ns and a hold uncertainty of 0.05 ns. Data slew is held to 1.0 ns in both modes, about a tenth of the period, where the library allows 1.5 ns; on one layout that took 3,483 more buffers at placement (route-13 against route-12). Each stage of the flow must leave the setup margin below. The measured slack at each stage is given in the run record of that stage.
+Timing is closed at ss_100C_1v60 with 5% OCV, a setup uncertainty of 0.29 ns and a hold uncertainty of 0.05 ns. Data slew is held to 1.0 ns in both modes, about a tenth of the period, where the library allows 1.5 ns; on one layout that took 3,483 more buffers at placement (route-13 against route-12). The RAM address, mask, data and select inputs are held to 0.5 ns in both modes, because the RAM view is characterised for input slews up to 0.04 ns only. The limit is set in the run-time RAM view, which the flow and sign-off both read, since the timer takes no slew limit on a macro's pin from the constraints. Each stage of the flow must leave the setup margin below. The measured slack at each stage is given in the run record of that stage.
 
 .. list-table::
    :header-rows: 1
