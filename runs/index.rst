@@ -706,6 +706,42 @@ Runs
      - 1,870 gcell edges over at global route
      - DRC and LVS clean, 0 router violations
      - SIGNOFF OPEN, 28 passed, the outline open; power 301.4 mW; every stage margin met; agreement met; own checks pass with the listed items; see ``signoff_14.rst``
+   * - route-33
+     - commit 7fe7e9c (the vertex start kept in the input buffer, RAM inputs held to 0.5 ns)
+     - final, ``signoff run --only slack,electrical``
+     - +0.333 (sign-off +0.3328)
+     - 0
+     - +0.072 (sign-off +0.0716)
+     - 2,804
+     - 0 router violations
+     - global route -0.481 ns, 0.962 ns under its margin; every RAM input within 0.5 ns at sign-off; see ``release_15.rst``
+   * - route-34
+     - commit 5d6c67a, built again on d6f9169 with the same figures; release 1.5 (8daecb0) has the same DEF
+     - final, ``make views``, ``make scan-sim``, ``make correlation``, ``make margins``
+     - +0.329 (OpenROAD's timer)
+     - 0
+     - +0.088
+     - 2,690
+     - 0 router violations
+     - place +1.350, tree +0.956 met, global route -0.216 ns not met (listed); layers within 6.8%, 93.4% within, 0.685 ns; hand-off netlist shifts; 4,025 ECO cells; see ``release_15.rst``
+   * - exp-ram
+     - route-34's commit with release 1.4's RAM view set-up, in a worktree (not kept)
+     - final
+     - +0.544
+     - 0
+     - not read
+     - 2,481
+     - 0 router violations
+     - global route -0.415 ns, so the RAM limit is not the cause of the global-route miss; see ``release_15.rst``
+   * - sign-off-15
+     - commit 8daecb0 (release 1.5), route-34's layout built again
+     - ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder
+     - +0.329 (flow +0.329)
+     - 0
+     - +0.088 (flow +0.088)
+     - 2,690 gcell edges over at global route
+     - DRC and LVS clean, 0 router violations
+     - SIGNOFF OPEN, 28 passed, the outline open; power 301.2 mW; global-route margin listed; agreement met; own checks pass with the listed items; see ``signoff_15.rst``
 
 Commits: synth-1 and place-1 ran on the first versions of the two halves, before commit 41a4d5b; synth-2 on commit b7bd2ec and place-2 on commit 61eb6cd; grt-1 on the netlist of b7bd2ec with the stage scripts of commit 88320c8; bench-1 on commit 0b1f5d8.
 
@@ -723,7 +759,7 @@ band-1 to band-17 and route-9 to route-18 ran on 4 to 8 threads from the commits
 
 const-bench-12 ran the testbench patch of commit c590789 on the RTL of commit 1ff6c09. eco-1, eco-2 and eco-4 ran versions of the ECO script between commits c590789 and f85ef04 that were not kept, on 8 threads; eco-3 is the script of commit f85ef04, and ``make check`` on commit 25ee952 from an empty build folder wrote the same DEF byte for byte. so-eco-1 read eco-3's layout.
 
-Records: ``signoff_14.rst`` (sign-off-14, sign-off-14b, sign-off-14c), ``release_14.rst`` (route-21 to route-32, so-29), ``extraction.rst`` (extract-1), ``eco_const_commit.rst`` (const-bench-12, eco-1 to eco-4, so-eco-1, sign-off-11, sign-off-12), ``signoff_10.rst``, ``ram_clock.rst`` (route-19), ``quad.rst`` (quad-1 to quad-8), ``correlation.rst`` (corr-1 to corr-5, route-19, route-20), ``band.rst`` (band-1 to band-17, route-9 to route-18), ``signoff_9.rst``, ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``, ``route_1.rst`` (with wA to wC), ``signoff_3.rst``, ``route_2.rst`` (with wD and wE), ``signoff_4.rst``, ``rtl_freeze.rst``, ``route_3.rst`` (with bench-5, attempt-4, outline-1 and v1 to v8), ``signoff_5.rst``, ``signoff_6.rst``.
+Records: ``signoff_15.rst`` (sign-off-15), ``release_15.rst`` (route-33, route-34, exp-ram), ``signoff_14.rst`` (sign-off-14, sign-off-14b, sign-off-14c), ``release_14.rst`` (route-21 to route-32, so-29), ``extraction.rst`` (extract-1), ``eco_const_commit.rst`` (const-bench-12, eco-1 to eco-4, so-eco-1, sign-off-11, sign-off-12), ``signoff_10.rst``, ``ram_clock.rst`` (route-19), ``quad.rst`` (quad-1 to quad-8), ``correlation.rst`` (corr-1 to corr-5, route-19, route-20), ``band.rst`` (band-1 to band-17, route-9 to route-18), ``signoff_9.rst``, ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``, ``route_1.rst`` (with wA to wC), ``signoff_3.rst``, ``route_2.rst`` (with wD and wE), ``signoff_4.rst``, ``rtl_freeze.rst``, ``route_3.rst`` (with bench-5, attempt-4, outline-1 and v1 to v8), ``signoff_5.rst``, ``signoff_6.rst``.
 
 Sign-off excerpts
 -----------------
