@@ -541,7 +541,42 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
      - minor
      - Partly done. The Specification gives both trees and says the tree builder spends skew on timing and the placement left it more slack; the share of each cause was not measured.
      - route-29, route-32 (``reports/cts_clocks.txt``)
+   * - cg
+     - A vertex whose first beat waited in the input buffer took its program start from ``VERTEX_START`` when the beat left the buffer for a thread, so a write after the port transfer started it at the new address, against Interface, Vertex fetch and output. The reference model accepted the start at the first or the last beat, and dst modulo R on the pixel tags.
+     - serious
+     - Done. Each buffer entry keeps the start of its own port transfer (commit 10bd160). A case at the end of the ``vertex`` run fails on the earlier RTL and passes now, and the model takes the start at the first beat alone and dst as written (commit a66dd5f).
+     - ``make bench`` (``vertex``), sign-off-15
+   * - ch
+     - The constraints and the sign-off configuration said that the RAM view's default of 0.5 ns held every RAM pin once its 0.04 ns limits were dropped, but the timer applies a library's default limit to output pins only, so the RAM inputs were held by the design-wide 1.0 ns (0.746 ns at a bank address pin on release 1.4). An SDC cannot set a slew limit on a macro's pin.
+     - serious
+     - Done. The run-time RAM view sets 0.5 ns on every address, mask, data and select input, and sign-off reads it (commit 7fe7e9c). On route-34 the worst RAM input is 0.362 ns at ss.
+     - route-34, sign-off-15 (``electrical``)
+   * - ci
+     - ``make scan-sim`` simulated the netlist of the placed, tree or routed database, so the ECO's hold buffers on the scan links were never shifted, and no other check shifts the final netlist.
+     - serious
+     - Done. It simulates the hand-off netlist (commit d6f9169); every chain of route-34 shifts with both ``pclk`` lags.
+     - route-34, sign-off-15 (``make scan-sim``)
+   * - cj
+     - The correlation script failed alike for a layer out of range and for the endpoint result, and a listed ``rc_correlation`` row, whose reason names the endpoints, passed both; the floorplan's outline rule held the aspect ratio beside the area and utilization that ``floorplan_outline`` names.
+     - minor
+     - Done. The layer result (``rc_correlation_layers``) and the aspect ratio (``floorplan_aspect``) have keys of their own, and bad cases show a layer miss and a wrong aspect ratio failing while the other row is listed (commit 903fe5d).
+     - ``make correlation``, ``make floorplan-check``
+   * - ck
+     - Route-33, the layout of rows cg and ch, missed the global-route margin by 0.96 ns: the incremental route after the repair detoured a repeater's net round the pixel control region's hot spot.
+     - serious
+     - Partly done. A second repair round on the routes that the first left took route-34 to -0.216 ns (commit 5d6c67a). The input path from ``tx_req_ready`` crosses the hot spot and stays under the margin, and the same RTL with release 1.4's RAM view misses as well (exp-ram), so the margin is listed as ``stage_margin_grt``; the ECO closes every path.
+     - route-33, route-34, exp-ram (``make margins``)
+   * - cl
+     - The Integration notes gave release 1.2's sign-off, overflow, correlation and IR figures in their open items and power grid sections.
+     - minor
+     - Done. They give release 1.5's layout figures.
+     - sign-off-15
+   * - cm
+     - A reader of the Interface had to guess at twelve points: ``rq_ready`` for later beats, dst on ``tx_req_tag``, when ``PIXEL_INPUTS`` may be written, what ``VERTEX_STATUS`` counts, temporaries after a load, when an export frees its thread, transfers at the reset edge, bank words at reset, when a register write takes effect, address wrap, the FP16 conversion, and the workload behind the throughput figures.
+     - minor
+     - Done. The Interface, the Specification and the Integration notes state each (commit 7236aae); the block's behaviour is unchanged.
+     - none needed
 
 The planned cell count of about 85,000 and the outline under 7 mm2 cannot both be met with the real macro size. The plan gives the outline precedence and corrects the count after the trial synthesis (Specification, Outline and vertex threads).
 
-Rows j to l show that no floorplan inside the block targets (an outline under 7 mm2 set by 55% starting utilization, signals on met1 to met4, the interfaces on their edges) has the tracks that the data flow needs. Neither review found one, and the what-ifs w21 to w33 agree. The fourth attempt made the changes of rows d to g, m and n together with a new arrangement of the RAMs, and still needed 103.7% of the capacity at 6.722 mm2 (attempt-4), so the outline is now set from measured wire demand at 10.706 mm2, where the route is clean (route-3). Rows s to aa come from an independent review of that arrangement, which was given the requirements, the plan and the Specification. Rows af to ai come from the review of release 1.0, rows aj to ao from an independent review of the change that answered it (the grouped clock gates of the vertex file and the new region sizes), which found the RTL change equal to the old RTL over 200,000 random cycles in two simulators, rows ap to ar from an independent review of the east strip's arrangement, row as from route-17's congestion report, rows at to av from the review of release 1.1, row aw from sign-off-10, and rows ax to bh from an independent review of release 1.3's constant commit (the Interface and Specification text of the change), which was given the requirements, the plan and the change and worked each case of the Interface's table, a reset of each domain in each commit cycle, scan shift through the new flops and the commit against a vertex pick and a prefetch. Rows bi to bl come from the review of release 1.3, rows bm to by from an independent review of release 1.4's extraction, correlation and hold method, which was given the requirements, the plan and the Specification's text and code of that method, and worked a clock trunk, a long data net, a short net at a RAM pin and a scan path across two clock leaves through it on release 1.2's layout and its sign-off, and rows bz to cf from route-29's sign-off comparison, release 1.4's first CI run, the runs route-31 and route-32 and sign-off-14b.
+Rows j to l show that no floorplan inside the block targets (an outline under 7 mm2 set by 55% starting utilization, signals on met1 to met4, the interfaces on their edges) has the tracks that the data flow needs. Neither review found one, and the what-ifs w21 to w33 agree. The fourth attempt made the changes of rows d to g, m and n together with a new arrangement of the RAMs, and still needed 103.7% of the capacity at 6.722 mm2 (attempt-4), so the outline is now set from measured wire demand at 10.706 mm2, where the route is clean (route-3). Rows s to aa come from an independent review of that arrangement, which was given the requirements, the plan and the Specification. Rows af to ai come from the review of release 1.0, rows aj to ao from an independent review of the change that answered it (the grouped clock gates of the vertex file and the new region sizes), which found the RTL change equal to the old RTL over 200,000 random cycles in two simulators, rows ap to ar from an independent review of the east strip's arrangement, row as from route-17's congestion report, rows at to av from the review of release 1.1, row aw from sign-off-10, and rows ax to bh from an independent review of release 1.3's constant commit (the Interface and Specification text of the change), which was given the requirements, the plan and the change and worked each case of the Interface's table, a reset of each domain in each commit cycle, scan shift through the new flops and the commit against a vertex pick and a prefetch. Rows bi to bl come from the review of release 1.3, rows bm to by from an independent review of release 1.4's extraction, correlation and hold method, which was given the requirements, the plan and the Specification's text and code of that method, and worked a clock trunk, a long data net, a short net at a RAM pin and a scan path across two clock leaves through it on release 1.2's layout and its sign-off, rows bz to cf from route-29's sign-off comparison, release 1.4's first CI run, the runs route-31 and route-32 and sign-off-14b, and rows cg to cm from the review of release 1.4's Interface, constraints and own checks and from route-33.

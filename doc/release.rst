@@ -1,6 +1,22 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 is commit 8daecb0, a full layout of one RTL change with the RAM inputs held to a tighter slew limit. Its whole sign-off, ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder (sign-off-15, recorded in runs/), ends ``SIGNOFF OPEN zomba_srf (not signed off): 28 passed; open: goals``, with the outline goal alone open, and it recorded ``runs/signoff.csv``. Setup (+0.329 ns at ss) and hold (+0.088 ns at ff) are met in both modes, equal to the flow's final timing, and the project's own checks pass with the listed items, the global-route stage margin now among them. The layout is route-34's, built again by that run with the same DEF.
+
+Changes from 1.4:
+
+- a vertex whose first beat waits in the input buffer starts at the ``VERTEX_START`` of that beat's port transfer, as the Interface says; it took the value at the time the beat left the buffer, so a write in between started it at the new address (18 flops); the testbench checks it, and its reference model now takes the start at the first beat alone and the dst field of the pixel tags as written;
+- every RAM address, mask, data and select input is held to 0.5 ns of slew in both modes, in the flow and at sign-off, by the run-time RAM view (the worst is 0.362 ns at ss on route-34); they were held only by the design-wide 1.0 ns;
+- a second global-route repair round runs on the routes that the first left when it ended under its aim;
+- the scan shift simulation runs on the hand-off netlist, with the ECO's hold buffers;
+- the correlation's layer result and the floorplan's aspect ratio are results of their own, so the pending rows of the endpoint correlation and of the outline waive nothing else;
+- the Interface states the points that a reader had to guess (design review row cm), with no change of behaviour.
+
+Still open, each with its figure and cause, as ``signoff/pending`` lists them: the outline; the global route's 2,690 overflowing gcell edges; the global-route stage margin, -0.216 ns against +0.481 ns on paths that cross the pixel control region's hot spot, which release 1.4 met by 0.15 ns and which the RTL change's placement no longer meets; and the estimated slack of the 1,000 worst endpoints, 93.4% within 0.288 ns and up to 0.685 ns apart. The figures of every RAM path rest on the RAMs' typical-only timing view and are estimates.
+
 Release 1.4
 -----------
 
