@@ -89,3 +89,5 @@ Checks on route-34 (commit d6f9169, ``make views scan-sim scan-sim-bad`` and ``m
 - Floorplan: the outline rule is a listed miss (10.706 mm2, 20.8% starting utilization), and the aspect ratio, now a rule of its own, passes at 1.250.
 
 The whole sign-off ran on the release commit, which builds route-34's DEF again (sign-off-15, runs/signoff_15.rst). The ECO's hold classes were not counted again.
+
+Weaknesses noticed in this release and left as they are: the own checks' bad cases pass on exit 1 alone, and a rule that cannot run (for example a missing set-up folder) also exits 1, so a bad case could pass on a crash; the buffered vertex start is probed at one write timing, and the testbench's ``vertex`` run fails at one thread in its constant-commit case (Testbench, Not checked).
