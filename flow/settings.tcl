@@ -64,8 +64,10 @@ set SRAM_TOP_OFFSET 0.8
 
 # Channels, south to north, below each bank row and below the constant row,
 # each from its worst count of horizontal wires in the global route of
-# band-1 at 10.706 mm2 (make channel-demand) over 90% of the 2.94 usable
-# tracks per um. On that route they ran at 59% to 79% of their tracks, and
+# band-1 at 10.706 mm2 (make channel-demand) over 2.65 tracks per um, which
+# is 90% of the horizontal tracks that the global route leaves with 0.45 of
+# met1 kept back and 78% of those it leaves with 0.30 (below). On that route
+# they ran at 59% to 79% of their tracks, and
 # the height that they give up goes to the north band and the pixel control
 # region. The spare height is shared evenly.
 set CHANNEL_LONG_WIRES {494 394 663 322 309}
@@ -228,8 +230,12 @@ set SIGNAL_LAYERS {met1 met2 met3 met4}
 # extracted (route-18). The global router is held to the trunks' layers.
 set CLOCK_MIN_ROUTING_LAYER met3
 set GRID_LAYERS {met1 met4 met5}
-# met1 and met2 also reach the cell pins, so they keep more tracks back
-set GRT_LAYER_ADJUSTMENTS {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+# met1 and met2 also reach the cell pins, so they keep more tracks back.
+# Over the pixel control region's read logic the detailed router lays as
+# much horizontal wire as the global router allows with 0.45 kept back on
+# met1, with no violation, and at 0.45 the global router leads the nets
+# that cross that logic round it at several times their length.
+set GRT_LAYER_ADJUSTMENTS {met1 0.30 met2 0.35 met3 0.1 met4 0.1}
 # The global-route stage's margin is 0.481 ns (5% of the period). The steps
 # after its repair (legalization, the incremental route of the nets that it
 # changed and the antenna repair) took 0.169 ns of the repair's slack on
