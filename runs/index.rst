@@ -742,6 +742,78 @@ Runs
      - 2,690 gcell edges over at global route
      - DRC and LVS clean, 0 router violations
      - SIGNOFF OPEN, 28 passed, the outline open; power 301.2 mW; global-route margin listed; agreement met; own checks pass with the listed items; see ``signoff_15.rst``
+   * - late-1
+     - route-34's tree database; the nets of late paths given a length limit before each global route (script not kept)
+     - global route
+     - -0.884
+     - -1.673
+     - -0.045
+     - 2,808
+     - not routed
+     - worse than route-34; see ``release_16.rst``
+   * - reroute-1
+     - route-34's tree database; a full global route after each repair round (script not kept)
+     - global route
+     - -0.192
+     - -0.192
+     - not read
+     - 3,565
+     - not routed
+     - see ``release_16.rst``
+   * - reroute-2
+     - reroute-1 with late-1's length limits after each repair
+     - global route
+     - +0.467
+     - 0
+     - not read
+     - 1,494
+     - not routed
+     - under the 0.481 ns margin; see ``release_16.rst``
+   * - reroute-3
+     - reroute-2 repeated up to four rounds
+     - global route
+     - -1.655
+     - -86.2
+     - not read
+     - 2,942
+     - not routed
+     - no convergence (+0.591, +0.534, then -1.655 ns); see ``release_16.rst``
+   * - adj-1
+     - route-34's commit with 0.35 of met1 kept back at global route, in a worktree (not kept)
+     - final, ``make correlation``, ``make margins``
+     - +0.274
+     - 0
+     - +0.080
+     - 919
+     - 0 router violations
+     - global route +0.706 ns; 98.1% within, 0.609 ns; see ``release_16.rst``
+   * - route-35
+     - commit f0ea810 (0.30 of met1 kept back at global route); release 1.6 has the same DEF
+     - final, ``make flow-check floorplan-check equiv four-state margins correlation views``
+     - +0.403 (OpenROAD's timer)
+     - 0
+     - +0.083
+     - 628
+     - 0 router violations
+     - place +1.350, tree +0.956, global route +0.705 ns, every margin met; layers within 6.7%, 97.8% within, 0.630 ns; 1 ECO round, 3,339 cells; see ``release_16.rst``
+   * - exp-long
+     - route-35 with signal nets over 800 um held to met3 and met4 (not kept)
+     - final, ``make correlation``
+     - +0.350
+     - 0
+     - +0.083
+     - 589
+     - 0 router violations
+     - 96.2% within, 0.698 ns; not taken; see ``release_16.rst``
+   * - sign-off-16
+     - commit 3329ccc (release 1.6), route-35's layout built again
+     - ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder
+     - +0.403 (flow +0.403)
+     - 0
+     - +0.083 (flow +0.083)
+     - 628 gcell edges over at global route
+     - DRC and LVS clean, 0 router violations
+     - SIGNOFF OPEN, 28 passed, the outline open; power 300.7 mW; every stage margin met; agreement met; own checks pass with the listed items; see ``signoff_16.rst``
 
 Commits: synth-1 and place-1 ran on the first versions of the two halves, before commit 41a4d5b; synth-2 on commit b7bd2ec and place-2 on commit 61eb6cd; grt-1 on the netlist of b7bd2ec with the stage scripts of commit 88320c8; bench-1 on commit 0b1f5d8.
 
@@ -757,9 +829,11 @@ route-3, bench-5, attempt-4, outline-1 and v1 to v8 ran on the RTL of commit 846
 
 band-1 to band-17 and route-9 to route-18 ran on 4 to 8 threads from the commits named in ``band.rst``; bench-6 is ``signoff run signoff/zomba_srf.toml --only lock,design,bench,coverage,mutants -j 2`` on the RTL of f7998c2.
 
+late-1 and reroute-1 to reroute-3 ran the global-route stage alone on route-34's tree database, on 4 threads. adj-1 ran on 8 threads, route-35's flow first on 6 threads and then on 8 threads with the same DEF byte for byte, and exp-long on 7 threads.
+
 const-bench-12 ran the testbench patch of commit c590789 on the RTL of commit 1ff6c09. eco-1, eco-2 and eco-4 ran versions of the ECO script between commits c590789 and f85ef04 that were not kept, on 8 threads; eco-3 is the script of commit f85ef04, and ``make check`` on commit 25ee952 from an empty build folder wrote the same DEF byte for byte. so-eco-1 read eco-3's layout.
 
-Records: ``signoff_15.rst`` (sign-off-15), ``release_15.rst`` (route-33, route-34, exp-ram), ``signoff_14.rst`` (sign-off-14, sign-off-14b, sign-off-14c), ``release_14.rst`` (route-21 to route-32, so-29), ``extraction.rst`` (extract-1), ``eco_const_commit.rst`` (const-bench-12, eco-1 to eco-4, so-eco-1, sign-off-11, sign-off-12), ``signoff_10.rst``, ``ram_clock.rst`` (route-19), ``quad.rst`` (quad-1 to quad-8), ``correlation.rst`` (corr-1 to corr-5, route-19, route-20), ``band.rst`` (band-1 to band-17, route-9 to route-18), ``signoff_9.rst``, ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``, ``route_1.rst`` (with wA to wC), ``signoff_3.rst``, ``route_2.rst`` (with wD and wE), ``signoff_4.rst``, ``rtl_freeze.rst``, ``route_3.rst`` (with bench-5, attempt-4, outline-1 and v1 to v8), ``signoff_5.rst``, ``signoff_6.rst``.
+Records: ``signoff_16.rst`` (sign-off-16), ``release_16.rst`` (late-1, reroute-1 to reroute-3, adj-1, route-35, exp-long), ``signoff_15.rst`` (sign-off-15), ``release_15.rst`` (route-33, route-34, exp-ram), ``signoff_14.rst`` (sign-off-14, sign-off-14b, sign-off-14c), ``release_14.rst`` (route-21 to route-32, so-29), ``extraction.rst`` (extract-1), ``eco_const_commit.rst`` (const-bench-12, eco-1 to eco-4, so-eco-1, sign-off-11, sign-off-12), ``signoff_10.rst``, ``ram_clock.rst`` (route-19), ``quad.rst`` (quad-1 to quad-8), ``correlation.rst`` (corr-1 to corr-5, route-19, route-20), ``band.rst`` (band-1 to band-17, route-9 to route-18), ``signoff_9.rst``, ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``, ``route_1.rst`` (with wA to wC), ``signoff_3.rst``, ``route_2.rst`` (with wD and wE), ``signoff_4.rst``, ``rtl_freeze.rst``, ``route_3.rst`` (with bench-5, attempt-4, outline-1 and v1 to v8), ``signoff_5.rst``, ``signoff_6.rst``.
 
 Sign-off excerpts
 -----------------
