@@ -564,8 +564,8 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
    * - ck
      - Route-33, the layout of rows cg and ch, missed the global-route margin by 0.96 ns: the incremental route after the repair detoured a repeater's net round the pixel control region's hot spot.
      - serious
-     - Partly done. A second repair round on the routes that the first left took route-34 to -0.216 ns (commit 5d6c67a). The input path from ``tx_req_ready`` crosses the hot spot and stays under the margin, and the same RTL with release 1.4's RAM view misses as well (exp-ram), so the margin is listed as ``stage_margin_grt``; the ECO closes every path.
-     - route-33, route-34, exp-ram (``make margins``)
+     - Done. The hot spot was the global router's capacity, not the routes: over the quad table's read logic the detailed route of route-34 laid as much horizontal wire as the global router allowed with 0.45 of met1 kept back, with no violation, while the global router led the nets that cross that logic round it at up to 7.5 times their distance. The global router keeps 0.30 of met1 back (commit f0ea810), and route-35 ends the stage at +0.705 ns with 628 edges over capacity, so no margin is listed. Length limits on late nets and full global routes after each repair (late-1, reroute-1 to reroute-3) only moved the detours to other nets. The second repair round of commit 5d6c67a stays and does not run on route-35.
+     - route-33, route-34, exp-ram, late-1, reroute-1 to reroute-3, adj-1, route-35, sign-off-16 (``make margins``)
    * - cl
      - The Integration notes gave release 1.2's sign-off, overflow, correlation and IR figures in their open items and power grid sections.
      - minor
@@ -576,7 +576,12 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
      - minor
      - Done. The Interface, the Specification and the Integration notes state each (commit 7236aae); the block's behaviour is unchanged.
      - none needed
+   * - cn
+     - Route-34's estimated slack of the 1,000 worst endpoints fell to 93.4% within 0.288 ns of extracted, up to 0.685 ns apart, with 45 misses at the texture request lane's registers, against 95.5% and 0.556 ns on route-32.
+     - minor
+     - Partly done. With the global router's met1 capacity of row ck, route-35 has 97.8% within and 22 misses (three at the request lane), but its largest difference, 0.630 ns at one request lane register whose repeater hops the detailed router lays on met4 beside a parallel net where the global route guides them on met2, is over route-32's. Long nets held to met3 and met4 (exp-long) gave 96.2% and 0.698 ns and were not taken; ``rc_correlation`` stays listed with route-35's figure.
+     - route-35, exp-long (``make correlation``)
 
 The planned cell count of about 85,000 and the outline under 7 mm2 cannot both be met with the real macro size. The plan gives the outline precedence and corrects the count after the trial synthesis (Specification, Outline and vertex threads).
 
-Rows j to l show that no floorplan inside the block targets (an outline under 7 mm2 set by 55% starting utilization, signals on met1 to met4, the interfaces on their edges) has the tracks that the data flow needs. Neither review found one, and the what-ifs w21 to w33 agree. The fourth attempt made the changes of rows d to g, m and n together with a new arrangement of the RAMs, and still needed 103.7% of the capacity at 6.722 mm2 (attempt-4), so the outline is now set from measured wire demand at 10.706 mm2, where the route is clean (route-3). Rows s to aa come from an independent review of that arrangement, which was given the requirements, the plan and the Specification. Rows af to ai come from the review of release 1.0, rows aj to ao from an independent review of the change that answered it (the grouped clock gates of the vertex file and the new region sizes), which found the RTL change equal to the old RTL over 200,000 random cycles in two simulators, rows ap to ar from an independent review of the east strip's arrangement, row as from route-17's congestion report, rows at to av from the review of release 1.1, row aw from sign-off-10, and rows ax to bh from an independent review of release 1.3's constant commit (the Interface and Specification text of the change), which was given the requirements, the plan and the change and worked each case of the Interface's table, a reset of each domain in each commit cycle, scan shift through the new flops and the commit against a vertex pick and a prefetch. Rows bi to bl come from the review of release 1.3, rows bm to by from an independent review of release 1.4's extraction, correlation and hold method, which was given the requirements, the plan and the Specification's text and code of that method, and worked a clock trunk, a long data net, a short net at a RAM pin and a scan path across two clock leaves through it on release 1.2's layout and its sign-off, rows bz to cf from route-29's sign-off comparison, release 1.4's first CI run, the runs route-31 and route-32 and sign-off-14b, and rows cg to cm from the review of release 1.4's Interface, constraints and own checks and from route-33.
+Rows j to l show that no floorplan inside the block targets (an outline under 7 mm2 set by 55% starting utilization, signals on met1 to met4, the interfaces on their edges) has the tracks that the data flow needs. Neither review found one, and the what-ifs w21 to w33 agree. The fourth attempt made the changes of rows d to g, m and n together with a new arrangement of the RAMs, and still needed 103.7% of the capacity at 6.722 mm2 (attempt-4), so the outline is now set from measured wire demand at 10.706 mm2, where the route is clean (route-3). Rows s to aa come from an independent review of that arrangement, which was given the requirements, the plan and the Specification. Rows af to ai come from the review of release 1.0, rows aj to ao from an independent review of the change that answered it (the grouped clock gates of the vertex file and the new region sizes), which found the RTL change equal to the old RTL over 200,000 random cycles in two simulators, rows ap to ar from an independent review of the east strip's arrangement, row as from route-17's congestion report, rows at to av from the review of release 1.1, row aw from sign-off-10, and rows ax to bh from an independent review of release 1.3's constant commit (the Interface and Specification text of the change), which was given the requirements, the plan and the change and worked each case of the Interface's table, a reset of each domain in each commit cycle, scan shift through the new flops and the commit against a vertex pick and a prefetch. Rows bi to bl come from the review of release 1.3, rows bm to by from an independent review of release 1.4's extraction, correlation and hold method, which was given the requirements, the plan and the Specification's text and code of that method, and worked a clock trunk, a long data net, a short net at a RAM pin and a scan path across two clock leaves through it on release 1.2's layout and its sign-off, rows bz to cf from route-29's sign-off comparison, release 1.4's first CI run, the runs route-31 and route-32 and sign-off-14b, rows cg to cm from the review of release 1.4's Interface, constraints and own checks and from route-33, and row cn from route-34's correlation.

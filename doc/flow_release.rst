@@ -1,7 +1,7 @@
 Flow release
 ============
 
-zomba-srf is the first block through the team's sky130hd flow, so its technology set-up, cell lists, RC table and stage margins are the defaults of later blocks. The tools and their versions are given in the Tools document (tools/). The figures below are those of route-32, the layout of release 1.4, and of its sign-off run (sign-off-14c), unless a row names another run. Release 1.4 changed the flow's extraction and final timing, the RC table, the placement and global-route repairs and the ECO's rounds; what later blocks should take from it is summed up under `Changes for later blocks`_.
+zomba-srf is the first block through the team's sky130hd flow, so its technology set-up, cell lists, RC table and stage margins are the defaults of later blocks. The tools and their versions are given in the Tools document (tools/). The figures below are those of route-35, the layout of release 1.6, and of its sign-off run (sign-off-16), unless a row names another run. Release 1.6 changed the share of met1 that the global router keeps back, and release 1.4 the flow's extraction and final timing, the RC table, the placement and global-route repairs and the ECO's rounds; what later blocks should take from them is summed up under `Changes for later blocks`_.
 
 Technology set-up
 -----------------
@@ -69,13 +69,13 @@ The settings of every stage are in ``flow/settings.tcl``, ordered by stage, with
      - reason and run
    * - repair margins
      - 1.154 and 0.769 ns after placement and the tree; 0.65 ns at global route, against its margin of 0.481 ns
-     - the stage margins of the Specification. With repair aiming at zero, route-4 missed them after placement and the tree (-1.310 and +0.442 ns); route-5 met both. At global route the steps after the repair (legalization, the incremental route and the antenna repair) took 0.169 ns (route-29) and 0.063 ns (route-31) of its slack, and route-31 ended 0.002 ns under the margin; route-32 aimed at 0.65 ns and ended at +0.632 ns. When the first round leaves the slack under 0.65 ns, a second round repairs slew and setup on the routes that it left, since the incremental route can detour a repaired net round a hot spot (route-33: one output path from +0.52 to -0.48 ns); route-34 then ended at -0.216 ns, under the margin (design review row ck)
+     - the stage margins of the Specification. With repair aiming at zero, route-4 missed them after placement and the tree (-1.310 and +0.442 ns); route-5 met both. At global route the steps after the repair (legalization, the incremental route and the antenna repair) took 0.169 ns (route-29) and 0.063 ns (route-31) of its slack, and route-31 ended 0.002 ns under the margin; route-32 aimed at 0.65 ns and ended at +0.632 ns. When the first round leaves the slack under 0.65 ns, a second round repairs slew and setup on the routes that it left, since the incremental route can detour a repaired net round a hot spot (route-33: one output path from +0.52 to -0.48 ns). On route-35 the first round ends at +0.705 ns and the second does not run
    * - placement repair
      - setup to the margin with no cell sized down (``-skip_size_down``)
      - the repair closes by sizing every cell together for slack and area; on route-29 that took placement from +1.283 ns, every endpoint over the margin, to +0.831 ns, and on route-30 from +1.298 to +0.048 ns. Without size-downs route-31 ended placement at +1.329 ns with fewer resized cells and buffers (17,344 and 7,249 against 23,637 and 8,791)
    * - global route layer adjustments
-     - met1 0.45, met2 0.35, met3 0.1, met4 0.1
-     - met1 and met2 also reach the cell pins; every route since route-3 is detailed with no violation
+     - met1 0.30, met2 0.35, met3 0.1, met4 0.1
+     - met1 and met2 also reach the cell pins. With 0.45 on met1 the detailed route laid as much horizontal wire over the quad table's read logic as the global router allowed there, with no violation, and the global router led the nets that cross that logic round it at up to 7.5 times their distance (route-34: -0.216 ns after global route, 2,690 edges over capacity); with 0.30, route-35 ends global route at +0.705 ns with 628 edges over and no router violation (``runs/release_16.rst``). Every route since route-3 is detailed with no violation
    * - placement density
      - 0.40
      - lower than 0.62 halved the global route overflow at the same outline (route-3, v4); 0.5, 0.45 and 0.40 gave 2,982, 2,490 and 2,428 overflowing edges (band-4 to band-6)
@@ -92,7 +92,7 @@ The settings of every stage are in ``flow/settings.tcl``, ordered by stage, with
      - east strip 60 um, west strip the rest
      - the rows' vertical wires needed 479 um of the 866 um of strips and gaps (route-12); the width widens the pixel control region (route-14)
    * - channel height
-     - worst count of horizontal wires over 90% of 2.94 usable tracks per um
+     - worst count of horizontal wires over 2.65 tracks per um, 90% of the 2.94 usable tracks per um with 0.45 of met1 kept back and 78% of the 3.38 with 0.30
      - ``make channel-demand`` on a global route; route-3, counts of band-1
    * - scan enable and reset trees
      - balanced trees by location, leaves of 32 loads on ``buf_8``, repaired with the test controls free
@@ -118,7 +118,7 @@ Stage margins and correlation
 
 The Specification asks for 12% of the period as setup slack after placement, 8% after the clock tree, 5% after global route and zero at sign-off, and for the RC table to keep each layer's R and C within 10% of extraction and the estimated slack of the 1,000 worst endpoints within 3% of the period. ``make margins`` and ``make correlation`` measure them on every run.
 
-.. list-table:: Measured on route-34, the layout of release 1.5
+.. list-table:: Measured on route-35, the layout of release 1.6
    :header-rows: 1
 
    * - figure
@@ -132,27 +132,27 @@ The Specification asks for 12% of the period as setup slack after placement, 8% 
      - +0.956 ns, met
    * - setup after global route
      - +0.481 ns
-     - -0.216 ns, not met and listed (route-32: +0.632 ns); hold there -0.046 ns, left to the ECO
+     - +0.705 ns, met (route-34: -0.216 ns, route-32: +0.632 ns); hold there -0.042 ns, left to the ECO
    * - setup on the extracted final layout
      - 0
-     - +0.329 ns in the flow's final timing and at sign-off (sign-off-15); hold +0.088 ns in both
+     - +0.403 ns in the flow's final timing and at sign-off (sign-off-16); hold +0.083 ns in both
    * - the flow's final slack against sign-off's on the same layout
      - worst setup at ss and hold at ff within 0.03 ns, each of the 1,000 worst setup endpoints within 0.096 ns
-     - worst setup 0.0001 ns and worst hold 0.0000 ns apart, all 1,000 worst setup endpoints within 0.0001 ns (sign-off-15, ``make agreement``)
+     - worst setup 0.0000 ns and worst hold 0.0000 ns apart, all 1,000 worst setup endpoints within 0.0001 ns (sign-off-16, ``make agreement``)
    * - extracted over table C, met1 to met4
      - 0.90 to 1.10
-     - 1.011, 1.016, 0.997, 0.932, met
+     - 1.009, 1.026, 0.960, 0.933, met
    * - extracted over table R, met1 to met4
      - 0.90 to 1.10
-     - 1.002, 1.008, 1.008, 1.000, met
+     - 1.002, 1.007, 1.005, 1.000, met
    * - estimated slack of the 1,000 worst endpoints within 0.288 ns of extracted
      - every endpoint
-     - 93.4% within, largest difference 0.685 ns, mean -0.049 ns; of the 66 misses 45 are the texture request lane's output registers and 8 output ports; not met (route-32: 95.5%, 0.556 ns; route-29: 98.3%, 0.569 ns)
+     - 97.8% within, largest difference 0.630 ns, mean -0.039 ns; of the 22 misses 15 are pessimistic (bank write data and addresses that cross the overflow left at the quad table) and 5 are output ports; not met (route-34: 93.4%, 0.685 ns; route-32: 95.5%, 0.556 ns; route-29: 98.3%, 0.569 ns)
    * - clock arrival, estimated against extracted
      -
-     - 5.145 against 5.247 ns (route-32: 5.011 against 5.122 ns)
+     - 5.161 against 5.253 ns (route-34: 5.145 against 5.247 ns)
 
-Both figures are now measured against OpenROAD's extraction, which sign-off uses, where release 1.2 measured them against the place-and-route tool's own. The table derived again on route-22 holds within 1.7% per layer on route-29, 3.8% on route-32 and 6.8% on route-34 (met4's capacitance). The endpoint estimate is not met: the estimator prices short, many-pin nets on met1 and met2 like the tool's own extractor, up to 22% above OpenROAD's, and the detailed router lays about a fifth of the long nets guided on met1 and met2 on met3 and met4 (``runs/correlation.rst``). On route-29 the tree on the derived table used more levels (mean arrival 6.17 ns at the tree stage against 5.07 ns on route-21's table); on route-32, with the same table and a placement that kept the repair's sizes, it took 18 levels against 22 and 4.97 ns, so the table is not the whole cause (design review row ce). Later blocks should start from this set-up and check both figures again on their own first clean route (``make correlation``), and compare the flow with a sign-off slack run of the same layout (``make agreement``).
+Both figures are now measured against OpenROAD's extraction, which sign-off uses, where release 1.2 measured them against the place-and-route tool's own. The table derived again on route-22 holds within 1.7% per layer on route-29, 3.8% on route-32, 6.8% on route-34 and 6.7% on route-35 (met4's capacitance). The endpoint estimate is not met: the estimator prices short, many-pin nets on met1 and met2 like the tool's own extractor, up to 22% above OpenROAD's, and the detailed router lays about a fifth of the long nets guided on met1 and met2 on met3 and met4 (``runs/correlation.rst``). On route-35 the largest difference is at one texture request lane register, whose repeater hops the global route guides on met2 and the detailed router lays on met4 beside a parallel net, with half as much capacitance again as estimated (``runs/release_16.rst``). On route-29 the tree on the derived table used more levels (mean arrival 6.17 ns at the tree stage against 5.07 ns on route-21's table); on route-32, with the same table and a placement that kept the repair's sizes, it took 18 levels against 22 and 4.97 ns, so the table is not the whole cause (design review row ce). Later blocks should start from this set-up and check both figures again on their own first clean route (``make correlation``), and compare the flow with a sign-off slack run of the same layout (``make agreement``).
 
 Changes for later blocks
 ------------------------
@@ -164,7 +164,8 @@ Changes for later blocks
 - The GDS writer fills holes in the routing metal under the kit's least hole area (m1.7 to m4.7), which the detailed router can leave and its check does not judge.
 - The placement repair sizes no cell down (``-skip_size_down``): its closing sizing for area gave back up to 1.25 ns of the margin that it had reached. The global-route repair aims 0.17 ns over the margin, for the legalization, incremental route and antenna repair that follow it.
 - The run-time RAM view holds every RAM address, mask, data and select input to 0.5 ns, and sign-off reads the same view. The timer applies a library's default slew limit to output pins only, and an SDC cannot set a limit on a macro's pin, so without it the RAM inputs were held only by the design-wide 1.0 ns.
-- A second global-route repair round runs on the routes that the first one left when it ended under its aim. The global-route margin stays fragile on this floorplan: route-32 met it by 0.15 ns and route-34, after an RTL change of 18 flops, missed it by 0.70 ns over the pixel control region's hot spot.
+- The global router keeps 0.30 of met1 back, not 0.45. Where dense logic fills a region, as the quad table's read logic does here, the detailed router lays as much wire as the global router allows with 0.45 kept back, and the global router then leads every net that crosses the region round it; on route-34 that took the global-route stage 0.70 ns under its margin. Compare the detailed route's wire with the global router's capacity over the worst spot of the first clean route.
+- A second global-route repair round runs on the routes that the first one left when it ended under its aim; on route-35 it does not run.
 - The scan shift simulation runs on the hand-off netlist, with the ECO's hold buffers on the scan links.
 - Each result that ``signoff/pending`` can waive has a key of its own (the correlation's layers and endpoints, the floorplan's outline and aspect ratio), so that a row waives only what it names.
 - Keep free disk space for two builds: a build takes 6.2 GB, and a CI run stopped at the hand-off views' extraction with 6 GB free.

@@ -3,7 +3,7 @@ Integration
 
 zomba-srf is delivered as a routed hard block, ``zomba_srf``, placed twice on the chip. It connects to the rasterizer and ROP on its west edge, the pixel ALU on its east edge, the texture unit on its south edge, and the vertex ALU, vertex fetch and vertex output on its north edge, and it is programmed over APB. The port behaviour is given in the Interface document and the block's construction in the Specification. These notes give the views that the chip takes and what the chip must provide and keep.
 
-The views of release 1.5 are built from the final database of route-34 (commit 8daecb0), which sign-off-15 built again with the same DEF; they are described under `Release 1.5 views`_. The figures in the other sections are of that layout unless another run is named. The outline, pin positions, keep-out, power grid pins, constraints and port budgets are the same in every release from 1.2 on. Release 1.3 added the constant commit by an ECO on release 1.2's layout, and its views are described below. The block is not signed off, and its open items are listed at the end.
+The views of release 1.6 are built from the final database of route-35 (commit 3329ccc), which sign-off-16 built again with the same DEF; they are described under `Release 1.6 views`_. The figures in the other sections are of that layout unless another run is named. The outline, pin positions, keep-out, power grid pins, constraints and port budgets are the same in every release from 1.2 on. Release 1.3 added the constant commit by an ECO on release 1.2's layout, and its views are described below. The block is not signed off, and its open items are listed at the end.
 
 Hand-off views
 --------------
@@ -42,10 +42,10 @@ Hand-off views
      - the block's constraints of each mode as the flow reads them, with the port delays written out against a reference register, so they need no helper script
      - functional and scan shift
 
-Release 1.5 views
+Release 1.6 views
 ~~~~~~~~~~~~~~~~~
 
-Release 1.5 is a full layout of the RTL in which a vertex waiting in the input buffer keeps the start of its first beat, with every RAM input held to 0.5 ns of slew. Every view is new, with the same file names, outline and pin positions as release 1.2's. The SPEF of each corner comes from OpenROAD's extractor, as sign-off extracts. The figures below are those of ``make views`` on route-34.
+Release 1.6 lays release 1.5's RTL out again with a global route that keeps less of met1 back, so that it no longer leads nets round the pixel control region; the RTL, the constraints and the behaviour are release 1.5's. Every view is new, with the same file names, outline and pin positions as release 1.2's. The SPEF of each corner comes from OpenROAD's extractor, as sign-off extracts. The figures below are those of ``make views`` on route-35.
 
 .. list-table::
    :header-rows: 1
@@ -56,22 +56,22 @@ Release 1.5 is a full layout of the RTL in which a vertex waiting in the input b
      - latest clock tree path
      - mean ``clk`` arrival at the registers (earliest to latest)
    * - ss (1.60 V, 100 C)
-     - 8.724 ns
-     - 2.448 to 9.112 ns
-     - 5.359 ns
-     - 4.929 ns (4.621 to 5.359 ns)
+     - 8.617 ns
+     - 2.456 to 8.924 ns
+     - 5.343 ns
+     - 4.931 ns (4.603 to 5.343 ns)
    * - tt (1.80 V, 25 C)
-     - 4.778 ns
-     - 1.294 to 4.935 ns
-     - 2.984 ns
-     - 2.748 ns (2.567 to 2.984 ns)
+     - 4.710 ns
+     - 1.297 to 4.873 ns
+     - 2.965 ns
+     - 2.738 ns (2.545 to 2.965 ns)
    * - ff (1.95 V, -40 C)
-     - 3.126 ns
-     - 0.855 to 3.214 ns
-     - 1.994 ns
-     - 1.842 ns (1.714 to 1.994 ns)
+     - 3.075 ns
+     - 0.856 to 3.173 ns
+     - 1.977 ns
+     - 1.830 ns (1.700 to 1.977 ns)
 
-The latest clock tree path at ss is 5.359 ns, against 5.174 ns in release 1.4 and 5.143 ns in release 1.2. The port budgets are measured from the mean clock arrival at the block's registers, which moves with the tree, so a chip path keeps the same budget; sign-off measured the port registers within 0.306 ns of the mean at ss. The abstract has release 1.2's size, pins and obstructions. Every port net is routed anew, so the chip's antenna check must read the new abstract. The software-visible behaviour is that of the Interface.
+The latest clock tree path at ss is 5.343 ns, against 5.359 ns in release 1.5, 5.174 ns in release 1.4 and 5.143 ns in release 1.2. The port budgets are measured from the mean clock arrival at the block's registers, which moves with the tree, so a chip path keeps the same budget; sign-off measured the port registers within 0.326 ns of the mean at ss. The abstract has release 1.2's size, pins and obstructions. Every port net is routed anew, so the chip's antenna check must read the new abstract. The software-visible behaviour is that of the Interface.
 
 Release 1.3 views
 ~~~~~~~~~~~~~~~~~
@@ -91,22 +91,22 @@ Each corner is extracted and modelled in a session that loads only that corner's
      - clock-to-output of the outputs
      - ``pa_op_valid``
    * - ss
-     - 4.621 to 5.359 ns
-     - 1.273 to 1.310 ns
-     - 2.448 to 9.112 ns
-     - 8.724 ns
+     - 4.603 to 5.343 ns
+     - 1.272 to 1.309 ns
+     - 2.456 to 8.924 ns
+     - 8.617 ns
    * - tt
-     - 2.567 to 2.984 ns
-     - 0.715 to 0.726 ns
-     - 1.294 to 4.935 ns
-     - 4.778 ns
+     - 2.545 to 2.965 ns
+     - 0.713 to 0.723 ns
+     - 1.297 to 4.873 ns
+     - 4.710 ns
    * - ff
-     - 1.714 to 1.994 ns
-     - 0.476 to 0.485 ns
-     - 0.855 to 3.214 ns
-     - 3.126 ns
+     - 1.700 to 1.977 ns
+     - 0.473 to 0.484 ns
+     - 0.856 to 3.173 ns
+     - 3.075 ns
 
-The RAMs have a typical Liberty view only, which every corner uses. Every slack of a path that starts or ends at a RAM is therefore an estimate, and so are the models' minimum period and pulse width of ``clk``. The ss model asks for a period of at least 9.290 ns and a high pulse of at least 1.90 ns on ``clk`` (estimates), which the 9.615 ns clock meets. No port arc passes through a RAM. The RAM clock pins arrive inside the range of the register clock pins, so both ends of the ``clk`` tree paths are registers and do not rest on the RAM model.
+The RAMs have a typical Liberty view only, which every corner uses. Every slack of a path that starts or ends at a RAM is therefore an estimate, and so are the models' minimum period and pulse width of ``clk``. The ss model asks for a period of at least 8.980 ns and a high pulse of at least 1.84 ns on ``clk`` (estimates), which the 9.615 ns clock meets. No port arc passes through a RAM. The RAM clock pins arrive inside the range of the register clock pins, so both ends of the ``clk`` tree paths are registers and do not rest on the RAM model.
 
 Outline and pins
 ----------------
@@ -154,7 +154,7 @@ The 250 x 250 um square in the northeast corner (x from 2676.63 um, y from 3408.
 Power grid
 ----------
 
-The grid has met1 rails, vertical met4 straps and horizontal met5 straps across the whole width. There are 134 ``VDD`` straps and 134 ``VSS`` straps, 3.2 um wide, alternating every 13.6 um, the lowest ``VSS`` at y = 17.44 um and the lowest ``VDD`` at y = 31.04 um. Because met5 is the top metal, the chip cannot feed the grid over the block's area. Each strap end is a pin 4 um long on the east and west edges, 268 for each net, and the chip must connect every one of them on both edges. The static IR drop limit of 3% of 1.8 V is all the block's own and is judged from these pins, so the chip grid must deliver 1.8 V at them. Sign-off of this layout (sign-off-15) measured 0.265% on ``VDD`` and 0.261% on ``VSS``, worst at constant RAM 0 (estimates, typical RAM model with 5 mW for each RAM).
+The grid has met1 rails, vertical met4 straps and horizontal met5 straps across the whole width. There are 134 ``VDD`` straps and 134 ``VSS`` straps, 3.2 um wide, alternating every 13.6 um, the lowest ``VSS`` at y = 17.44 um and the lowest ``VDD`` at y = 31.04 um. Because met5 is the top metal, the chip cannot feed the grid over the block's area. Each strap end is a pin 4 um long on the east and west edges, 268 for each net, and the chip must connect every one of them on both edges. The static IR drop limit of 3% of 1.8 V is all the block's own and is judged from these pins, so the chip grid must deliver 1.8 V at them. Sign-off of this layout (sign-off-16) measured 0.264% on ``VDD`` and 0.260% on ``VSS``, worst at constant RAM 0 (estimates, typical RAM model with 5 mW for each RAM).
 
 Clocks and resets
 -----------------
@@ -198,14 +198,14 @@ The block's clock trees are inside the models. The mean clock arrival at the blo
      - ``clk``, mean and range over 32,154 registers
      - ``pclk``, mean over 90 registers
    * - ss
-     - 4.929 ns, 4.621 to 5.359 ns
-     - 1.299 ns
+     - 4.931 ns, 4.603 to 5.343 ns
+     - 1.300 ns
    * - tt
-     - 2.748 ns, 2.567 to 2.984 ns
-     - 0.718 ns
+     - 2.738 ns, 2.545 to 2.965 ns
+     - 0.717 ns
    * - ff
-     - 1.842 ns, 1.714 to 1.994 ns
-     - 0.480 ns
+     - 1.830 ns, 1.700 to 1.977 ns
+     - 0.479 ns
 
 Port budgets
 ------------
@@ -305,7 +305,7 @@ A ``PIXEL_RESUME`` write before the block is drained ends with ``apb_slverr`` an
 Open items
 ----------
 
-The block is not signed off. The release sign-off of this layout (sign-off-15) ends SIGNOFF OPEN with the outline goal alone open, and every other check passes. The items below are those open in ``signoff/pending``, with the figures of this layout (route-34).
+The block is not signed off. The release sign-off of this layout (sign-off-16) ends SIGNOFF OPEN with the outline goal alone open, and every other check passes. The items below are those open in ``signoff/pending``, with the figures of this layout (route-35).
 
 .. list-table::
    :header-rows: 1
@@ -317,13 +317,10 @@ The block is not signed off. The release sign-off of this layout (sign-off-15) e
      - 10.706 mm2 against at most 7 mm2
      - the chip floorplan reserves the larger outline for both copies
    * - global route overflow
-     - 2,690 gcell edges over capacity after repair, over the pixel control region and a smaller spot in the north band
+     - 628 gcell edges over capacity after repair, 548 of them over the pixel control region
      - none, since detailed routing closes it with no violation
-   * - setup margin after global route
-     - -0.216 ns against +0.481 ns, on texture path, export and bank paths that cross the pixel control region
-     - none, since the ECO closes every path and the final slack is sign-off's
    * - RC correlation
-     - the estimated slack of the 1,000 worst endpoints up to 0.685 ns from the extracted slack against 0.288 ns (93.4% within); each layer's R and C is within 7% of the table and passes on its own
+     - the estimated slack of the 1,000 worst endpoints up to 0.630 ns from the extracted slack against 0.288 ns (97.8% within); each layer's R and C is within 7% of the table and passes on its own
      - none, since the parasitics and models are taken from extraction
 
-The other stage margins, the minimum pulse width, the clock-pin slew, the spread of the port registers, the electrical limits (1.0 ns of slew, 0.5 ns at every RAM input), DRC, LVS and the antennas are met on this layout at sign-off. Each RAM clock pin has a buffer chain of its own (design review row u). A trial layout of release 1.0's flow (clock-6) left one net over the antenna ratio at a RAM address pin (870.8 against 400), which the router's own check passes, so the chip's own antenna check should include the block's RAM input nets.
+The stage margins, the minimum pulse width, the clock-pin slew, the spread of the port registers, the electrical limits (1.0 ns of slew, 0.5 ns at every RAM input), DRC, LVS and the antennas are met on this layout at sign-off. Each RAM clock pin has a buffer chain of its own (design review row u). A trial layout of release 1.0's flow (clock-6) left one net over the antenna ratio at a RAM address pin (870.8 against 400), which the router's own check passes, so the chip's own antenna check should include the block's RAM input nets.

@@ -1,6 +1,18 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 is commit 3329ccc, a new layout of release 1.5's RTL with the same limits, constraints and testbench. Its whole sign-off, ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder (sign-off-16, recorded in runs/), ends ``SIGNOFF OPEN zomba_srf (not signed off): 28 passed; open: goals``, with the outline goal alone open, and it recorded ``runs/signoff.csv``. Setup (+0.403 ns at ss) and hold (+0.083 ns at ff) are met, and the flow's final timing agrees with sign-off's. The project's own checks pass with the items that ``signoff/pending`` lists.
+
+Changes from 1.5:
+
+- the global router keeps 0.30 of met1's tracks back for the detailed router, not 0.45. Over the quad table's read logic the detailed router had laid as much horizontal wire as the global router allowed there, and the global router led every net that crosses that logic round it, so release 1.5's layout read -0.216 ns after global route. Route-35 reads +0.705 ns there with 628 gcell edges over capacity in place of 2,690, the ECO takes one round and 3,339 cells in place of two and 4,025, and the final setup rises from +0.329 to +0.403 ns;
+- the estimated slack of the 1,000 worst endpoints is within 0.288 ns of extracted at 97.8% of them, with 22 misses, against 93.4% and 66 in release 1.5.
+
+Still open, each with its figure and cause, as ``signoff/pending`` lists them: the outline; the global route's 628 overflowing gcell edges, which detailed routing closes; and the estimated slack of the 1,000 worst endpoints, whose largest difference is 0.630 ns at one texture request lane register, over release 1.4's 0.556 ns though release 1.5's was 0.685 ns. The figures of every RAM path rest on the RAMs' typical-only view and are estimates.
+
 Release 1.5
 -----------
 

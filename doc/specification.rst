@@ -497,7 +497,7 @@ The pixel control region is close to square, so the quad table's slot groups, th
 Track budget
 ~~~~~~~~~~~~
 
-Every signal between regions crosses a channel along its length or a RAM row through the strips and gaps. The counts below are the long wires of each data flow, taken from the port widths of the units after the changes of rows d to g, m and n of the Design review and the two-beat texture path. Usable tracks are those that the global route leaves after its layer adjustments: 2.94 horizontal tracks per um of channel height on met1 and met3, and 2.39 vertical tracks per um of strip and gap width on met2 and met4.
+Every signal between regions crosses a channel along its length or a RAM row through the strips and gaps. The counts below are the long wires of each data flow, taken from the port widths of the units after the changes of rows d to g, m and n of the Design review and the two-beat texture path. Usable tracks are those that the global route left after its layer adjustments when the channels were sized, with 0.45 of met1 kept back: 2.94 horizontal tracks per um of channel height on met1 and met3, and 2.39 vertical tracks per um of strip and gap width on met2 and met4. The channel heights stand on these figures. The global route now keeps 0.30 of met1 back (Flow release, Stage settings), which leaves 3.38 horizontal tracks per um.
 
 .. list-table:: Long wires along each channel (worst cut)
    :header-rows: 1
@@ -623,7 +623,7 @@ An external budget B on an edge leaves 9.615 - 0.29 - B ns inside the block for 
 Channels and north band
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each channel's height is its own worst count of horizontal wires over 2.65 tracks per um, which is 90% of the usable tracks and leaves the rest to detailed routing. The counts are those that the global route of band-1 measured at 10.706 mm2 (494, 394, 663, 322 and 309 wires from south to north, ``make channel-demand``), where the channels ran at 59% to 79% of their tracks. Heights are rounded up to the 6.9 um grid of the RAM edges, and the height that is left is shared evenly.
+Each channel's height is its own worst count of horizontal wires over 2.65 tracks per um, which is 90% of the 2.94 usable tracks of the Track budget and 78% of the 3.38 that the global route now leaves. The counts are those that the global route of band-1 measured at 10.706 mm2 (494, 394, 663, 322 and 309 wires from south to north, ``make channel-demand``), where the channels ran at 59% to 79% of their tracks. Heights are rounded up to the 6.9 um grid of the RAM edges, and the height that is left is shared evenly.
 
 The pixel control region's height is set from its cell area at no more than 41% density, and the program RAM stands on its top edge with at least 30 um of rows above it. The north band's height is set from its own cell area at no more than 52% density inside its fence, together with the keep-out, the program RAM and the core that no fence holds beside and above the RAM, and is at least the height that the program RAM needs above the constant row. Repair, clock buffers and scan add about a quarter to a region's cells after the floorplan, and the band placed at 0.65 to 0.70 when it was planned at 0.50 over the core's width (route-8). At n = 3 the band holds about 0.61 mm2 of cells.
 
