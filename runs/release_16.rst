@@ -8,7 +8,7 @@ Cause
 
 The global route of route-34 listed 2,690 gcell edges over capacity, 2,166 of them in the box from (650, 2400) to (1100, 2850) um over the quad table's read and decode logic. Of the 6,050 nets through those edges, 5,921 (269 of them clock nets) have every pin inside the pixel control region, 85 run south and 44 east, so the overflow is the region's own wiring. The nets that cross the box were led round it: the last hop of the ``tx_req_ready`` path, from the column-gap mouth at (1262, 2440) um to (915, 2434) um, was routed in 2,298 um (0.444 pF), and a bank 1 write-data repeater net from (896, 2411) to (1091, 1914) um in 3,402 um (0.574 pF). Both nets were laid by the incremental route after the repair, which finds the box's edges full and goes round the whole box.
 
-Route-34's detailed route laid 2.09 horizontal tracks of wire per um of height inside that box (met1 41% and met3 60% of their tracks), against about 2.0 tracks per um (13 to 15 a gcell edge) that the global router allowed there with 0.45 of met1 kept back, and it left no violation. The global router's capacity, not the detailed router's, was short there. ``congestion_route34.png`` and ``congestion_route35.png`` are the congestion maps of both routes after the stage (``make congestion-map``: red horizontal, green vertical, RAMs in blue).
+Route-34's detailed route laid 2.09 horizontal tracks of wire per um of height inside that box (met1 41% and met3 60% of their tracks), against about 2.0 tracks per um (13 to 15 tracks a gcell edge) that the global router allowed there with 0.45 of met1 kept back, and it left no violation. The global router's capacity, not the detailed router's, was short there. ``congestion_route34.png`` and ``congestion_route35.png`` are the congestion maps of both routes after the stage (``make congestion-map``: red horizontal, green vertical, RAMs in blue).
 
 Trials
 ------
