@@ -579,8 +579,8 @@ Bench runs are named by their test (``test=workload`` and so on). The models are
    * - cn
      - Route-34's estimated slack of the 1,000 worst endpoints fell to 93.4% within 0.288 ns of extracted, up to 0.685 ns apart, with 45 misses at the texture request lane's registers, against 95.5% and 0.556 ns on route-32.
      - minor
-     - Partly done. With the global router's met1 capacity of row ck, route-35 has 97.8% within and 22 misses (three at the request lane), but its largest difference, 0.630 ns at one request lane register whose repeater hops the detailed router lays on met4 beside a parallel net where the global route guides them on met2, is over route-32's. Long nets held to met3 and met4 (exp-long) gave 96.2% and 0.698 ns and were not taken; ``rc_correlation`` stays listed with route-35's figure.
-     - route-35, exp-long (``make correlation``)
+     - Partly done. With the global router's met1 capacity of row ck, route-35 has 97.8% within and 22 misses (three at the request lane), but its largest difference, 0.630 ns at one request lane register whose repeater hops the detailed router lays on met4 beside a parallel net where the global route guides them on met2, is over route-32's. Long nets held to met3 and met4 (exp-long) gave 96.2% and 0.698 ns, and 0.50 of met2 kept back (adj-2) missed the global-route margin with 3,988 edges over, so neither was taken; ``rc_correlation`` stays listed with route-35's figure.
+     - route-35, adj-2, exp-long (``make correlation``)
 
 The planned cell count of about 85,000 and the outline under 7 mm2 cannot both be met with the real macro size. The plan gives the outline precedence and corrects the count after the trial synthesis (Specification, Outline and vertex threads).
 

@@ -796,6 +796,15 @@ Runs
      - 628
      - 0 router violations
      - place +1.350, tree +0.956, global route +0.705 ns, every margin met; layers within 6.7%, 97.8% within, 0.630 ns; 1 ECO round, 3,339 cells; see ``release_16.rst``
+   * - adj-2
+     - route-35 with 0.50 of met2 kept back at global route, in a worktree (not kept)
+     - global route
+     - +0.477
+     - 0
+     - not read
+     - 3,988
+     - not routed
+     - under the 0.481 ns margin; stopped; see ``release_16.rst``
    * - exp-long
      - route-35 with signal nets over 800 um held to met3 and met4 (not kept)
      - final, ``make correlation``
@@ -829,11 +838,11 @@ route-3, bench-5, attempt-4, outline-1 and v1 to v8 ran on the RTL of commit 846
 
 band-1 to band-17 and route-9 to route-18 ran on 4 to 8 threads from the commits named in ``band.rst``; bench-6 is ``signoff run signoff/zomba_srf.toml --only lock,design,bench,coverage,mutants -j 2`` on the RTL of f7998c2.
 
-late-1 and reroute-1 to reroute-3 ran the global-route stage alone on route-34's tree database, on 4 threads. adj-1 ran on 8 threads, route-35's flow first on 6 threads and then on 8 threads with the same DEF byte for byte, and exp-long on 7 threads.
+late-1 and reroute-1 to reroute-3 ran the global-route stage alone on route-34's tree database, on 4 threads. adj-1 ran on 8 threads, route-35's flow first on 6 threads and then on 8 threads with the same DEF byte for byte, exp-long on 7 threads and adj-2 on 6.
 
 const-bench-12 ran the testbench patch of commit c590789 on the RTL of commit 1ff6c09. eco-1, eco-2 and eco-4 ran versions of the ECO script between commits c590789 and f85ef04 that were not kept, on 8 threads; eco-3 is the script of commit f85ef04, and ``make check`` on commit 25ee952 from an empty build folder wrote the same DEF byte for byte. so-eco-1 read eco-3's layout.
 
-Records: ``signoff_16.rst`` (sign-off-16), ``release_16.rst`` (late-1, reroute-1 to reroute-3, adj-1, route-35, exp-long), ``signoff_15.rst`` (sign-off-15), ``release_15.rst`` (route-33, route-34, exp-ram), ``signoff_14.rst`` (sign-off-14, sign-off-14b, sign-off-14c), ``release_14.rst`` (route-21 to route-32, so-29), ``extraction.rst`` (extract-1), ``eco_const_commit.rst`` (const-bench-12, eco-1 to eco-4, so-eco-1, sign-off-11, sign-off-12), ``signoff_10.rst``, ``ram_clock.rst`` (route-19), ``quad.rst`` (quad-1 to quad-8), ``correlation.rst`` (corr-1 to corr-5, route-19, route-20), ``band.rst`` (band-1 to band-17, route-9 to route-18), ``signoff_9.rst``, ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``, ``route_1.rst`` (with wA to wC), ``signoff_3.rst``, ``route_2.rst`` (with wD and wE), ``signoff_4.rst``, ``rtl_freeze.rst``, ``route_3.rst`` (with bench-5, attempt-4, outline-1 and v1 to v8), ``signoff_5.rst``, ``signoff_6.rst``.
+Records: ``signoff_16.rst`` (sign-off-16), ``release_16.rst`` (late-1, reroute-1 to reroute-3, adj-1, route-35, adj-2, exp-long), ``signoff_15.rst`` (sign-off-15), ``release_15.rst`` (route-33, route-34, exp-ram), ``signoff_14.rst`` (sign-off-14, sign-off-14b, sign-off-14c), ``release_14.rst`` (route-21 to route-32, so-29), ``extraction.rst`` (extract-1), ``eco_const_commit.rst`` (const-bench-12, eco-1 to eco-4, so-eco-1, sign-off-11, sign-off-12), ``signoff_10.rst``, ``ram_clock.rst`` (route-19), ``quad.rst`` (quad-1 to quad-8), ``correlation.rst`` (corr-1 to corr-5, route-19, route-20), ``band.rst`` (band-1 to band-17, route-9 to route-18), ``signoff_9.rst``, ``synth_1.rst``, ``place_1.rst``, ``synth_2.rst``, ``place_2.rst``, ``grt_1.rst``, ``flow_2.rst``, ``grt_2.rst`` (with w1 to w17 and grt-3), ``signoff_1.rst``, ``route_1.rst`` (with wA to wC), ``signoff_3.rst``, ``route_2.rst`` (with wD and wE), ``signoff_4.rst``, ``rtl_freeze.rst``, ``route_3.rst`` (with bench-5, attempt-4, outline-1 and v1 to v8), ``signoff_5.rst``, ``signoff_6.rst``.
 
 Sign-off excerpts
 -----------------

@@ -1,5 +1,5 @@
-Release 1.6 flow runs (late-1 to route-35, exp-long)
-====================================================
+Release 1.6 flow runs (late-1 to route-35, adj-2, exp-long)
+===========================================================
 
 Release 1.6 lays release 1.5's RTL out again with the same limits, constraints and testbench. Route-34, release 1.5's layout, missed the setup margin after global route (-0.216 ns against +0.481 ns) that release 1.4 had met, and its endpoint correlation fell to 93.4% within 0.288 ns. The trials below started from route-34's clock tree database (``4_cts.odb``), since placement and tree met their margins, and were judged at global route before any of them was routed in detail.
 
@@ -58,6 +58,12 @@ Trials
      - 0 violations; 1 round, 3,339 cells; +0.403 / +0.083
      - 97.8% within, largest 0.630 ns
      - taken
+   * - adj-2
+     - route-35 with 0.50 of met2 kept back in place of 0.35, so that long vertical wires would be guided on met4, where the detailed router lays them
+     - +0.477; 3,988
+     - stopped before detailed routing
+     - not run
+     - under the margin, and the overflow six times route-35's
    * - exp-long
      - route-35 with every signal net whose pin box spans over 800 um (1,182 nets) held to met3 and met4
      - +0.687; 589
@@ -65,7 +71,7 @@ Trials
      - 96.2% within, largest 0.698 ns
      - worse correlation and final slack
 
-The trials of the global-route stage ran on 4 threads with scripts that were not kept. Adj-1 ran ``make final`` on 8 threads and route-35's flow on 6 threads in worktrees, and route-35 was built again by ``make final`` on 8 threads with the same DEF byte for byte; exp-long ran on 7 threads.
+The trials of the global-route stage ran on 4 threads with scripts that were not kept. Adj-1 ran ``make final`` on 8 threads and route-35's flow on 6 threads in worktrees, and route-35 was built again by ``make final`` on 8 threads with the same DEF byte for byte; exp-long ran on 7 threads and adj-2 on 6.
 
 The length limits and the full reroutes only moved the detours to other nets, because the box stayed full. Keeping less of met1 back gives the global router the tracks that the detailed router uses there, so no net is led round the box. On route-35 the worst path of the stage is a vertex result input of the north band (+0.705 ns); the paths from ``tx_req_ready`` into the texture path read about +1.2 ns and bank 1's write data +0.720 ns. Of the 34 paths under the margin on route-34 (read again in a timing session on its database), whose routed length was up to 7.5 times their distance (median 1.55), none remains, and the global route's total wire length fell from 14.40 to 13.88 m. The second repair round of the stage did not run, since the first ended over its aim of 0.65 ns. The antenna repair put 185 repeaters and 333 diodes in.
 
@@ -110,7 +116,7 @@ Endpoint correlation
 
 Of route-35's 22 misses, 15 are pessimistic: seven of bank 3's write data, four of bank 0's and bank 1's addresses and four single registers, whose nets cross the overflow left at the quad table. The seven optimistic ones are two texture request lane registers, three ``scan_out`` ports and two ``rop_data`` ports, where the port budget's reference register is picked anew on each set of wires. The largest, ``u_pixel.u_tex_edge.u_request_lane.out_data[181]`` (+1.823 ns estimated, +1.192 ns extracted), has its worst extracted path down column gap 1/2 through six 300 um repeater hops of ``inv_2``. The global route guides them on met2 and the detailed router lays them on met4 beside a parallel net, 0.066 pF each extracted against 0.043 pF estimated, so each hop is about 0.13 ns slower than estimated. On all long nets (over 250 um) the estimate of net capacitance is 12% under the extraction on met4 (median, 635 nets) and 11% over on met1 and met2. Route-34's 45 request lane misses are down to three.
 
-Exp-long held long nets to met3 and met4, so that their guides take the layers that the detailed router gives them. The correlation fell to 96.2% and 0.698 ns, with 11 ``rop_data`` ports and 7 request lane registers missing, and the final slack to +0.350 ns, so it was not taken. The largest difference stays over release 1.4's 0.556 ns, at one endpoint, and ``rc_correlation`` stays listed with route-35's figure.
+Exp-long held long nets to met3 and met4, so that their guides take the layers that the detailed router gives them. The correlation fell to 96.2% and 0.698 ns, with 11 ``rop_data`` ports and 7 request lane registers missing, and the final slack to +0.350 ns, so it was not taken. Adj-2 kept more of met2 back, so that the global route would guide long vertical wires on met4 as the detailed router lays them; it ended global route at +0.477 ns, under the margin, with 3,988 edges over capacity, and was stopped there. The largest difference stays over release 1.4's 0.556 ns, at one endpoint, and ``rc_correlation`` stays listed with route-35's figure.
 
 Checks on route-35 (``make flow-check floorplan-check equiv four-state margins correlation views``): EQUIVALENT, four-state passes on the RTL and the netlist, the views agree, every stage margin is met with no margin listed, the floorplan check passes but for the listed outline, and ``rc_correlation_layers`` passes. The whole sign-off ran on the release commit (sign-off-16, ``runs/signoff_16.rst``).
 
